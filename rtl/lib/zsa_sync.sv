@@ -1,0 +1,24 @@
+// -----------------------------------------------------------------------------
+// zsa_sync.sv : two-stage level synchronizer
+// -----------------------------------------------------------------------------
+
+module zsa_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  // No reset: each bit is a lone level or toggle, settled two cycles after reset
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule
