@@ -1,0 +1,191 @@
+// -----------------------------------------------------------------------------
+// zsa_top_link_pipe.sv : register stages on one channel's south links
+// -----------------------------------------------------------------------------
+
+module zsa_top_link_pipe
+  import zsa_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // OPEN lane
+  input  logic                  open_in_valid,
+  input  logic                  open_in_store,
+  input  logic [ENTRY_BITS-1:0] open_in_entry,
+  input  logic [LINE_BITS-1:0]  open_in_line,
+  output logic                  open_out_valid,
+  output logic                  open_out_store,
+  output logic [ENTRY_BITS-1:0] open_out_entry,
+  output logic [LINE_BITS-1:0]  open_out_line,
+
+  // Uplink from the channel
+  input  logic                  up_req_valid,
+  output logic                  up_req_ready,
+  input  logic [1:0]            up_req_kind,
+  input  logic [ADDR_BITS-1:0]  up_req_addr,
+  input  logic [2:0]            up_req_len,
+  input  logic [ENTRY_BITS-1:0] up_req_entry,
+  input  logic                  up_req_store,
+  input  logic                  up_data_valid,
+  output logic                  up_data_ready,
+  input  logic [DATA_BITS-1:0]  up_data_data,
+  input  logic                  up_data_last,
+
+  // Uplink toward the arbiters
+  output logic                  request_valid,
+  input  logic                  request_pop,
+  output logic [1:0]            request_kind,
+  output logic [ADDR_BITS-1:0]  request_addr,
+  output logic [2:0]            request_len,
+  output logic [ENTRY_BITS-1:0] request_entry,
+  output logic                  request_store,
+  output logic                  data_valid,
+  input  logic                  data_pop,
+  output logic [DATA_BITS-1:0]  data_data,
+  output logic                  data_last,
+
+  // Downlink sources, already routed to this channel
+  input  logic                  r_valid,
+  input  logic [DATA_BITS-1:0]  r_data,
+  input  logic [1:0]            r_resp,
+  input  logic                  r_last,
+  input  logic                  line_valid,
+  input  logic [ENTRY_BITS-1:0] line_entry,
+  input  logic [DATA_BITS-1:0]  line_data,
+  input  logic                  message_valid,
+  input  logic [1:0]            message_kind,
+  input  logic [ENTRY_BITS-1:0] message_entry,
+  input  logic                  b_valid,
+  input  logic [1:0]            b_resp,
+
+  // Downlink to the channel
+  output logic                  dn_data_valid,
+  output logic                  dn_data_line,
+  output logic [ENTRY_BITS-1:0] dn_data_entry,
+  output logic [DATA_BITS-1:0]  dn_data_data,
+  output logic [1:0]            dn_data_resp,
+  output logic                  dn_data_last,
+  output logic                  dn_msg_valid,
+  output logic [1:0]            dn_msg_kind,
+  output logic [ENTRY_BITS-1:0] dn_msg_entry,
+  output logic [1:0]            dn_msg_resp
+);
+
+  localparam int REQUEST_BITS = 2 + ADDR_BITS + 3 + ENTRY_BITS + 1;
+
+  logic                 downlink_load;
+  logic                 downlink_clk;
+
+  // ===========================================================================
+  // OPEN lane
+  // ===========================================================================
+
+  // Exactly one plain stage, so every channel's OPEN reaches the tracker with
+  // the same fixed latency.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_out_valid <= 1'b0;
+    end else begin
+      open_out_valid <= open_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    open_out_store <= open_in_store;
+    open_out_entry <= open_in_entry;
+    open_out_line  <= open_in_line;
+  end
+
+  // ===========================================================================
+  // Uplink stages
+  // ===========================================================================
+
+  zsa_top_skid_buffer #(
+    .WIDTH (REQUEST_BITS)
+  ) u_request_stage (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (up_req_valid),
+    .in_ready  (up_req_ready),
+    .in_data   ({up_req_kind, up_req_addr, up_req_len, up_req_entry, up_req_store}),
+    .out_valid (request_valid),
+    .out_ready (request_pop),
+    .out_data  ({request_kind, request_addr, request_len, request_entry, request_store})
+  );
+
+  zsa_top_skid_buffer #(
+    .WIDTH (DATA_BITS + 1)
+  ) u_data_stage (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (up_data_valid),
+    .in_ready  (up_data_ready),
+    .in_data   ({up_data_data, up_data_last}),
+    .out_valid (data_valid),
+    .out_ready (data_pop),
+    .out_data  ({data_data, data_last})
+  );
+
+  // ===========================================================================
+  // Downlink data
+  // ===========================================================================
+
+  // An R beat wins over LINE; the router holds a LINE that loses.
+  assign downlink_load = r_valid | line_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dn_data_valid <= 1'b0;
+    end else begin
+      dn_data_valid <= downlink_load;
+    end
+  end
+
+  zsa_clock_gate u_downlink_gate (
+    .clk         (clk),
+    .enable      (downlink_load),
+    .test_enable (scan_en),
+    .gated_clk   (downlink_clk)
+  );
+
+  always_ff @(posedge downlink_clk) begin
+    dn_data_line  <= ~r_valid;
+    dn_data_entry <= line_entry;
+    dn_data_data  <= r_valid ? r_data : line_data;
+    dn_data_resp  <= r_valid ? r_resp : RESP_OKAY;
+    dn_data_last  <= r_valid ? r_last : 1'b1;
+  end
+
+  // ===========================================================================
+  // Downlink messages
+  // ===========================================================================
+
+  // GO and FREE win over B; the router holds B back when they meet.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dn_msg_valid <= 1'b0;
+    end else begin
+      dn_msg_valid <= message_valid | b_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dn_msg_kind  <= message_valid ? message_kind : MSG_B;
+    dn_msg_entry <= message_entry;
+    dn_msg_resp  <= message_valid ? RESP_OKAY : b_resp;
+  end
+
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(message_valid && b_valid))
+    else $error("GO or FREE and B routed to one channel in one cycle");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(r_valid && line_valid))
+    else $error("R beat and LINE routed to one channel in one cycle");
+
+endmodule

@@ -1,0 +1,213 @@
+// -----------------------------------------------------------------------------
+// zsa_top_response_router.sv : R, B and header responses to their owners
+// -----------------------------------------------------------------------------
+
+module zsa_top_response_router
+  import zsa_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+
+  // AXI responses
+  input  logic                          r_valid,
+  output logic                          r_ready,
+  input  logic [AXI_ID_BITS-1:0]        r_id,
+  input  logic [DATA_BITS-1:0]          r_data,
+  input  logic [1:0]                    r_resp,
+  input  logic                          r_last,
+  input  logic                          b_valid,
+  output logic                          b_ready,
+  input  logic [AXI_ID_BITS-1:0]        b_id,
+  input  logic [1:0]                    b_resp,
+
+  // Header response port
+  input  logic                          rsp_valid,
+  output logic                          rsp_ready,
+  input  logic [1:0]                    rsp_channel,
+  input  logic [1:0]                    rsp_kind,
+  input  logic [ENTRY_BITS-1:0]         rsp_entry,
+  input  logic [DATA_BITS-1:0]          rsp_data,
+
+  // Header L2 responses
+  output logic                          mem_r_valid,
+  output logic [DATA_BITS-1:0]          mem_r_data,
+  output logic [1:0]                    mem_r_resp,
+  output logic                          mem_b_valid,
+  output logic [1:0]                    mem_b_resp,
+
+  // Channel downlink sources
+  output logic [CHANNELS-1:0]           channel_r_valid,
+  output logic [DATA_BITS-1:0]          channel_r_data,
+  output logic [1:0]                    channel_r_resp,
+  output logic                          channel_r_last,
+  output logic [CHANNELS-1:0]           channel_line_valid,
+  output logic [ENTRY_BITS-1:0]         channel_line_entry,
+  output logic [DATA_BITS-1:0]          channel_line_data,
+  output logic [CHANNELS-1:0]           channel_message_valid,
+  output logic [1:0]                    channel_message_kind,
+  output logic [ENTRY_BITS-1:0]         channel_message_entry,
+  output logic [CHANNELS-1:0]           channel_b_valid,
+  output logic [1:0]                    channel_b_resp
+);
+
+  logic                   beat_valid;
+  logic [AXI_ID_BITS-1:0] beat_id;
+  logic [DATA_BITS-1:0]   beat_data;
+  logic [1:0]             beat_resp;
+  logic                   beat_last;
+  logic [CHANNELS-1:0]    beat_to_channel;
+
+  logic                   rsp_fire;
+  logic                   line_arrives;
+  logic                   message_arrives;
+  logic                   hold_valid;
+  logic [1:0]             hold_channel;
+  logic [ENTRY_BITS-1:0]  hold_entry;
+  logic [DATA_BITS-1:0]   hold_data;
+  logic                   hold_clk;
+  logic                   line_pending;
+  logic [1:0]             line_channel;
+  logic                   line_blocked;
+  logic                   hold_valid_next;
+
+  logic                   write_valid;
+  logic [AXI_ID_BITS-1:0] write_id;
+  logic [1:0]             write_resp;
+  logic                   write_pop;
+  logic [CHANNELS-1:0]    write_to_channel;
+
+  // ===========================================================================
+  // R capture
+  // ===========================================================================
+
+  // Every destination takes R without back pressure (channels reserve staging
+  // space before a read, the header reserves the way), so RREADY is high
+  // whenever the port is out of reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_ready    <= 1'b0;
+      beat_valid <= 1'b0;
+    end else begin
+      r_ready    <= 1'b1;
+      beat_valid <= r_valid & r_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_id   <= r_id;
+    beat_data <= r_data;
+    beat_resp <= r_resp;
+    beat_last <= r_last;
+  end
+
+  for (genvar k = 0; k < CHANNELS; k++) begin : g_beat_route
+    assign beat_to_channel[k] = beat_valid & (beat_id == AXI_ID_BITS'(k));
+  end
+
+  assign channel_r_valid = beat_to_channel;
+  assign channel_r_data  = beat_data;
+  assign channel_r_resp  = beat_resp;
+  assign channel_r_last  = beat_last;
+
+  assign mem_r_valid = beat_valid & (beat_id == AXI_ID_BITS'(AXI_HEADER_ID));
+  assign mem_r_data  = beat_data;
+  assign mem_r_resp  = beat_resp;
+
+  // ===========================================================================
+  // Header responses
+  // ===========================================================================
+
+  assign rsp_fire        = rsp_valid & rsp_ready;
+  assign line_arrives    = rsp_fire & (rsp_kind == MSG_LINE);
+  assign message_arrives = rsp_fire & ((rsp_kind == MSG_GO) | (rsp_kind == MSG_FREE));
+
+  // A LINE that meets an R beat for its channel waits in the hold register,
+  // and the response port stops until it has gone.
+  assign line_pending    = hold_valid | line_arrives;
+  assign line_channel    = hold_valid ? hold_channel : rsp_channel;
+  assign line_blocked    = beat_valid & (beat_id == {2'b00, line_channel});
+  assign hold_valid_next = line_pending & line_blocked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      rsp_ready  <= 1'b0;
+    end else begin
+      hold_valid <= hold_valid_next;
+      rsp_ready  <= ~hold_valid_next;
+    end
+  end
+
+  zsa_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (line_arrives & line_blocked),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_channel <= rsp_channel;
+    hold_entry   <= rsp_entry;
+    hold_data    <= rsp_data;
+  end
+
+  for (genvar k = 0; k < CHANNELS; k++) begin : g_line_route
+    assign channel_line_valid[k] = line_pending & ~line_blocked & (line_channel == 2'(k));
+  end
+
+  assign channel_line_entry = hold_valid ? hold_entry : rsp_entry;
+  assign channel_line_data  = hold_valid ? hold_data : rsp_data;
+
+  for (genvar k = 0; k < CHANNELS; k++) begin : g_message_route
+    assign channel_message_valid[k] = message_arrives & (rsp_channel == 2'(k));
+  end
+
+  assign channel_message_kind  = rsp_kind;
+  assign channel_message_entry = rsp_entry;
+
+  // ===========================================================================
+  // B
+  // ===========================================================================
+
+  zsa_top_skid_buffer #(
+    .WIDTH (AXI_ID_BITS + 2)
+  ) u_write_response_stage (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (b_valid),
+    .in_ready  (b_ready),
+    .in_data   ({b_id, b_resp}),
+    .out_valid (write_valid),
+    .out_ready (write_pop),
+    .out_data  ({write_id, write_resp})
+  );
+
+  // GO and FREE take the channel's message register first, so a B waits
+  for (genvar k = 0; k < CHANNELS; k++) begin : g_write_route
+    assign write_to_channel[k] = write_valid & (write_id == AXI_ID_BITS'(k))
+                               & ~channel_message_valid[k];
+  end
+
+  assign channel_b_valid = write_to_channel;
+  assign channel_b_resp  = write_resp;
+
+  assign mem_b_valid = write_valid & (write_id == AXI_ID_BITS'(AXI_HEADER_ID));
+  assign mem_b_resp  = write_resp;
+
+  assign write_pop = write_valid
+                   & ~((write_id < AXI_ID_BITS'(CHANNELS))
+                       & channel_message_valid[write_id[1:0]]);
+
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+
+  assert property (@(posedge clk) disable iff (!rst_n) !beat_valid || (beat_id <= AXI_ID_BITS'(AXI_HEADER_ID)))
+    else $error("R beat with an ID that was never issued");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !write_valid || (write_id <= AXI_ID_BITS'(AXI_HEADER_ID)))
+    else $error("B response with an ID that was never issued");
+
+endmodule
