@@ -1,0 +1,83 @@
+{
+  "top": "chert_zsa",
+  "files": [
+    "rtl/zsa_pkg.sv",
+    "rtl/lib/*.sv",
+    "rtl/channel/*.sv",
+    "rtl/header/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "chert_zsa_tb",
+    "files": [
+      "tb/*.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=header_hit",
+      "+test=forms",
+      "+test=order",
+      "+test=slots",
+      "+test=evict",
+      "+test=uplink",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=errors",
+      "+test=descriptor",
+      "+test=flush"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/zsa_ref.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/chert_zsa/config.mk",
+    "sdc": [
+      "constraints/chert_zsa.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bin_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,70 @@
+{
+  "top": "zsa_channel",
+  "files": [
+    "rtl/zsa_pkg.sv",
+    "rtl/lib/*.sv",
+    "rtl/channel/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "chert_zsa_tb",
+    "files": [
+      "rtl/header/*.sv",
+      "rtl/top/*.sv",
+      "tb/*.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_channel0",
+    "plusargs": [
+      "+test=workload",
+      "+test=header_hit",
+      "+test=forms",
+      "+test=order",
+      "+test=slots",
+      "+test=evict",
+      "+test=uplink",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=errors",
+      "+test=descriptor",
+      "+test=flush"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/zsa_ref.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/zsa_channel/config.mk",
+    "sdc": [
+      "constraints/zsa_channel.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bin_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

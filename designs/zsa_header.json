@@ -1,0 +1,71 @@
+{
+  "top": "zsa_header",
+  "files": [
+    "rtl/zsa_pkg.sv",
+    "rtl/lib/*.sv",
+    "rtl/header/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "chert_zsa_tb",
+    "files": [
+      "rtl/channel/*.sv",
+      "rtl/top/*.sv",
+      "tb/*.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_header",
+    "plusargs": [
+      "+test=workload",
+      "+test=header_hit",
+      "+test=forms",
+      "+test=order",
+      "+test=slots",
+      "+test=evict",
+      "+test=uplink",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=errors",
+      "+test=descriptor",
+      "+test=flush"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/zsa_ref.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/zsa_header/config.mk",
+    "sdc": [
+      "constraints/zsa_header.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bin_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
