@@ -8,7 +8,7 @@ package zsa_pkg;
   // Sizes
   // ===========================================================================
 
-  localparam int TRACKER_ENTRIES = 32;
+  localparam int TRACKER_ENTRIES = 16;
   localparam int CHANNELS        = 4;
   localparam int SLICE_ENTRIES   = TRACKER_ENTRIES / CHANNELS;
   localparam int ENTRY_BITS      = $clog2(SLICE_ENTRIES);
