@@ -112,9 +112,14 @@ module zsa_top_cfg_master
     assign window_channel[k] = in_channel_window & (window == 3'(k + 1));
   end
 
-  // Descriptor writes go to every channel in one cycle; reads come from channel 0
+  // Descriptor writes go to every channel in one cycle; reads come from channel 0.
+  // A write to a channel window's descriptor words is dropped, so that the four
+  // channels' descriptors never differ.
   always_comb begin
     target = {in_header_window, window_channel};
+    if (command_write && !command_addr[7]) begin
+      target[CHANNELS-1:0] = '0;
+    end
     if (in_descriptors) begin
       target[CHANNELS-1:0] = command_write ? '1 : CHANNELS'(1);
     end

@@ -1,0 +1,110 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : Chert-ZSA design review table
+.. ----------------------------------------------------------------------------
+
+===========================
+Chert-ZSA Design Review
+===========================
+
+1. Scope
+========
+
+The architecture was reviewed before any design work, from the requirements
+and the plan alone, by reviewers who had no part in the plan. They worked
+concrete cases through it and reported only faults that they could show. A
+second review then worked the header protocol through its corner cases. The
+plan was fixed after each, and the Chert-ZSA specification holds the result.
+
+2. Findings
+===========
+
+Cases 1 to 14 come from the review of the plan and cases 15 to 20 from the
+review of the protocol. The covering tests are the testbench runs
+(``+test=NAME``), the model check (``make model``) and the flow runs named in the
+table, which are marked open until they have run.
+
+====  ==============================================  ========  ==============================================  ======================
+Case  Failing case                                    Severity  Fix, or reason for none                         Covering test or run
+====  ==============================================  ========  ==============================================  ======================
+1     OPEN shared the uplink with AW and AR. With     high      OPEN has its own lane of fixed latency, the     +test=order
+      AWREADY low for 300 cycles, a store accepted              tracker allocates the OPENs of one cycle
+      at cycle 0 reached the tracker after a load of            together, and age is the acceptance cycle with
+      the same tile accepted at cycle 100 on another            ties by core number.
+      core, and the load returned the old tile.
+2     A block of 16-bit deltas with a raw stencil     high      Stencils go in two beats held by a 64-byte      +test=forms
+      took 9 beats, one more than its 256-byte slot.            register in the decompressor, and deltas
+                                                                follow as whole rows to a beat. The forms are
+                                                                3, 5, 5 and 7 beats.
+3     A W beat sent ahead of its AW sat at the head   high      Data leaves strictly in the order of the        +test=uplink, make
+      of ``up_data``, while a CLOSE queued ahead of             requests that own it, never ahead of its        model
+      that AW waited for its line behind the W beat.            request, and the top keeps that order.
+      The uplink deadlocked.
+4     Each channel filled both staging slots with     high      Slots are claimed in command order, so an       +test=slots, make
+      stores while its own older load waited for a              older load holds its slot before younger        model
+      slot, and each store waited for the other                 stores.
+      channel's load. Two channels deadlocked
+      through the tracker.
+5     Models of two tiles on one set and two entries  high      Models use three tiles on one set, four         make model,
+      never reach an eviction. They missed a CLOSE              entries, the write-back buffer and flush. A     +test=evict
+      that hit a way already chosen as victim, whose            victim is invalidated at once and reserved
+      fill then overwrote the new line.                         until its fill returns.
+6     After ``rst_n`` alone, W beats, R beats or a    high      ``rst_n`` is also the reset of the AXI port,    +test=core_reset
+      header fill left from the old traffic were                and the L2 side drops its outstanding
+      taken as new.                                             transactions with it. A drain before reset was
+                                                                not adopted, since it needs a second reset for
+                                                                its own state.
+7     The R idle allowance assumed a warm header      high      A load's OPEN starts its header fill, and R     +test=workload
+      cache. Cold, the fill and the block reads are             beats pass to the channels back to back across
+      two serial latencies, and one idle cycle at               destinations.
+      each change of destination gave about 675
+      cycles.
+8     An 80 ps sink window with 5% derates on about   high      A 60 ps window before derates, 87 ps after,     skew at SS with
+      270 ps of unshared path each side gave 107 ps             with branch points as late as the layout        derates after the tree
+      of skew, over the 100 ps limit.                           allows.                                         (open)
+9     In a 44 x 186 um channel with one SRAM column,  medium    A die 1.6 times as wide as tall, with 77 x 108  zsa_channel global-
+      the 256-bit paths took about 45% of the                   um channels, SRAM columns on both side edges    route congestion
+      vertical tracks of a 25 um logic column before            and a central region about 40 um wide.          (open)
+      the cells' own wiring.
+10    A 40-bit base takes two register writes, and a  medium    Descriptor words are staged, the CLEAR write    +test=descriptor
+      command accepted between them used a torn                 makes the whole descriptor active, and each
+      descriptor.                                               command's addresses are computed at
+                                                                acceptance.
+11    With ``scan_en`` held by case analysis in the   medium    The flow's constraints leave ``scan_en`` free,  shift hold at FF after
+      flow, the timer passes no clock through a                 and only the sign-off modes hold it.            routing (open)
+      clock gate whose test enable is 1, so shift
+      paths behind gates got no hold repair.
+12    The round-trip counter and error addresses      medium    The ``cfg_`` bus of every partition reads as    +test=header_hit,
+      live in the channels, which had no path back              well as writes.                                 +test=errors
+      to the register port.
+13    A 186 um tall channel needed about 260 ps of    low       The 108 um tall channel of case 9 keeps about   zsa_channel clock
+      clock insertion inside, not the 220 ps                    220 ps inside and 250 ps of trunk.              latency (open)
+      planned.
+14    At 0.13 um2 a cell, the estimated outlines      low       Outlines are derived from the cell areas,       floorplan check
+      gave 51% utilization in the channel and 48% in            fixed at RTL freeze from measured areas, and    utilization (open)
+      the header.                                               the floorplan check reports utilization.
+15    No message returned a tracker credit. A         high      FREE returns each index, and a channel reuses   +test=uplink, make
+      channel reused an index when it sent CLOSE, so            an index only after its FREE.                   model
+      its next OPEN could reach the tracker before
+      that CLOSE freed the entry and overflow the
+      slice.
+16    A fill started by a load's OPEN could bring     high      A load's OPEN starts no fill while an older     +test=flush, make
+      back the header line from before an older                 store to the same line is allocated. The        model
+      store to that tile that had not yet closed.               LOOKUP after GO fetches the line instead.
+17    A flush could report done while accepted        high      A flush first waits until every entry           +test=flush, make
+      stores had not yet written their header lines.            allocated at or before its request is freed,    model
+                                                                then writes back, and sets done after the last
+                                                                B.
+18    A queued load expanded cleared blocks with the  medium    Each command captures its surface's clear       +test=descriptor
+      new clear value after its descriptor changed.             value at acceptance.
+19    Clean header lines go stale when another        medium    An invalidate request flushes and then          +test=evict, make
+      cluster or the driver writes headers in                   invalidates every line, and reports done.       model
+      memory.
+20    A core reset discards the dirty headers of      medium    None in hardware. Keeping them needs a second   +test=core_reset
+      completed stores while memory keeps their                 reset or a drain, as in case 6. The
+      blocks, so those tiles read back wrong.                   specification states the loss, and a planned
+                                                                reset follows a completed flush.
+====  ==============================================  ========  ==============================================  ======================
+
+The testbench runs are listed in the Chert-ZSA specification, section 15, and
+the model check in section 14. Each counterexample that the model check found
+is also a testbench case.

@@ -1,0 +1,950 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst : Chert-ZSA block specification
+.. ----------------------------------------------------------------------------
+
+=========================
+Chert-ZSA Specification
+=========================
+
+1. Overview
+===========
+
+Chert-ZSA moves depth and stencil bins between the four shader cores of one
+cluster and the GPU L2. Each core keeps its 32x32 bin in D24S8 form in its own
+tile buffer. A bin store streams the bin from the tile buffer, compresses each
+8x8 block and writes it to memory. A bin load reads the blocks back and expands
+them to the tile buffer. A header cache records how each block was stored, and
+an ordering tracker keeps the loads and stores of one tile in order. The GPU
+has three clusters, each with its own Chert-ZSA.
+
+The block is built in ASAP7 at 1.125 GHz as four channel partitions, one header
+partition and the top logic, with the levels and instances that follow.
+
+================  ===========================  =====================  ==============
+Level             Instances                    Cells (est.)           SRAMs
+================  ===========================  =====================  ==============
+``chert_zsa``     top logic                    12,000                 none
+``zsa_channel``   ``u_channel0``..``3``        21,000 each            4 x 256x64
+``zsa_header``    ``u_header``                 19,000                 4 x 256x128,
+                                                                      2 x 256x32
+Total                                          115,000                22
+================  ===========================  =====================  ==============
+
+Figures marked (est.) rest on a mean placed cell area of 0.13 um2 and are
+replaced by measured figures after the first synthesis. The sizing parameter
+``TRACKER_ENTRIES`` in ``zsa_pkg`` is 16 and may be set from 16 to 48 in steps of
+4. Each channel owns ``SLICE_ENTRIES = TRACKER_ENTRIES / 4`` entries (4), addressed
+by an index of ``ENTRY_BITS = clog2(SLICE_ENTRIES)`` bits (2).
+
+2. Data Formats
+===============
+
+2.1 Tile, block and beat
+------------------------
+
+A pixel is 32 bits with depth in bits 23:0 and stencil in bits 31:24. A tile is
+one 32x32 bin of 4 KB and holds 16 blocks of 8x8 pixels. Blocks are numbered in
+Morton order, with block index ``b = {by[1], bx[1], by[0], bx[0]}`` for block
+column ``bx`` and block row ``by``. A beat is 256 bits and carries one row of one
+block, with pixel column ``c`` in bits ``32c+31:32c``. A block is therefore 8
+beats and a tile 128 beats.
+
+The tile-buffer links carry a tile block by block in Morton order, rows in
+order, so tile beat ``8b + row`` holds row ``row`` of block ``b``. The ``last``
+flag is set on beat 127 only.
+
+2.2 Block header and header line
+--------------------------------
+
+Each block has a 16-bit header with these fields.
+
+=======  ===============  ==============================================================
+Bits     Field            Meaning
+=======  ===============  ==============================================================
+1:0      ``form``         0 cleared, 1 compressed, 2 raw, 3 reserved (a load treats it as raw)
+2        ``delta_wide``   0 for 8-bit deltas, 1 for 16-bit deltas
+3        ``stencil_raw``  0 for a constant stencil, 1 for a raw stencil
+7:4      ``beats``        stored length in beats: 0, 3, 5, 5, 7 or 8
+15:8     reserved         written as zero
+=======  ===============  ==============================================================
+
+A store writes the encodings in the next table, and no others. A cleared or raw
+block has ``delta_wide`` and ``stencil_raw`` at zero.
+
+=====================  ==========  ======
+Form                   Header      Beats
+=====================  ==========  ======
+cleared                ``0x0000``  0
+8-bit, constant        ``0x0031``  3
+8-bit, raw stencil     ``0x0059``  5
+16-bit, constant       ``0x0055``  5
+16-bit, raw stencil    ``0x007D``  7
+raw                    ``0x0082``  8
+=====================  ==========  ======
+
+A load takes the burst length and the layout from ``form``, ``delta_wide`` and
+``stencil_raw`` alone, and ignores bits 15:4. A reserved form is read as 8 raw
+beats. Any 16-bit value in memory therefore gives a defined load of at most 8
+beats.
+
+A header line is 256 bits and holds the 16 headers of one tile, block ``b`` in
+bits ``16b+15:16b``. An all-zero line means that every block is cleared, so a
+tile that was never stored reads back as the clear value of the load's surface.
+The driver must zero a surface's header area before its first use.
+
+2.3 Block classification
+------------------------
+
+A store classifies each block from its 8 beats, in this order of priority:
+
+1. Cleared, when every 32-bit pixel equals the command's clear value. Nothing
+   is written.
+2. Compressed, when ``max(depth) - min(depth)`` is at most 255 (8-bit deltas)
+   or at most 65535 (16-bit deltas). The stencil is constant when all 64
+   stencils are equal, and raw otherwise.
+3. Raw otherwise, 8 beats of rows in order.
+
+Every block keeps its full 256-byte slot, so compression saves bandwidth and not
+footprint.
+
+2.4 Compressed layout
+---------------------
+
+A compressed block is stored in the beat order below. Unused bits are zero.
+
+==========  ==================  ===============================================================
+Beats       Present             Contents
+==========  ==================  ===============================================================
+base        always              bits 23:0 minimum depth (the base), bits 31:24 the constant stencil, zero when raw
+stencil     raw stencil only    two beats, the stencil of pixel ``p = 8*row + col`` in byte ``p%32`` of stencil beat ``p/32``
+delta       always              ``depth - base``, whole rows to a beat, 2 beats (8-bit) or 4 beats (16-bit)
+==========  ==================  ===============================================================
+
+Byte ``k`` of a beat is bits ``8k+7:8k``. In an 8-bit delta beat, row ``r`` sits
+in bits ``64*(r%4)+63:64*(r%4)`` of delta beat ``r/4``, column ``c`` in byte ``c`` of
+that row. In a 16-bit delta beat, row ``r`` sits in bits
+``128*(r%2)+127:128*(r%2)`` of delta beat ``r/2``, column ``c`` in bits ``16c+15:16c``
+of that row. The four compressed forms are 3, 5, 5 and 7 beats long. The
+decompressor holds the two stencil beats in a 64-byte register and expands one
+row per cycle from one delta beat.
+
+A block of any form is written at the start of its slot as one INCR burst of
+its beats (``len = beats - 1``), and read back the same way.
+
+2.5 Addresses
+-------------
+
+Addresses are 40 bits and wrap modulo 2\ :sup:`40`. Each of four surface
+descriptors gives a depth base (4 KB aligned), a header base (32-byte aligned),
+a pitch in tiles (9 bits) and a 32-bit clear value. Tile coordinates are 8 bits.
+The addresses of a command follow from the formulas below.
+
+======================  ========================================================
+Quantity                Formula
+======================  ========================================================
+Tile index              ``tile_y * pitch + tile_x`` (17 bits, at most 130,560)
+Block address           ``depth_base + tile_index * 4096 + b * 256``
+Header line address     ``header_base + tile_index * 32``
+Line                    header line address bits 39:5 (35 bits)
+Cache set and tag       line bits 7:0 and line bits 34:8
+======================  ========================================================
+
+``tile_x`` is not checked against the pitch. Two coordinates that give one
+tile index name one header line, and the tracker orders them as one tile.
+
+3. Units and Pipelines
+======================
+
+3.1 Units
+---------
+
+The table below gives the units of each partition with their estimated size.
+
+================  ======================  ===============================================================  =============
+Partition         Unit                    Function                                                         Cells (est.)
+================  ======================  ===============================================================  =============
+``zsa_channel``   command queue           accepts a command while an entry index is free, sends OPEN,      2,000
+                                          claims staging slots in command order
+\                 address generator       tile index, 16 block addresses and the header line address,      1,500
+                                          computed at acceptance and kept with the command
+\                 compressor              min, max, stencil and clear tests per beat, packing toward L2    6,000
+\                 decompressor            stencil register and row expansion to the load link              4,500
+\                 staging buffer          four 256x64 SRAMs as one 256-bit word, two 128-beat slots        3,000
+\                 link interface          link, uplink and downlink registers, status and ``cfg_``         4,000
+                                          registers, round-trip counter
+``zsa_header``    lookup pipeline         one request per cycle, tag and data read, compare, way select    4,000
+\                 ordering tracker        one slice per channel, four allocations per cycle, age order     7,000
+\                 miss and write-back     four outstanding fills, write-back buffer, flush, invalidate     5,000
+\                 request and response    request queue, response formatting                               3,000
+top               link pipeline           one register stage on every channel link and OPEN lane           4,000
+\                 AXI arbiter and router  round robin AR and AW over five sources, R and B by ID           4,000
+\                 header request arbiter  four channel streams into one header request per cycle           1,500
+\                 registers               descriptors, control, four-phase port on ``reg_clk``             2,500
+================  ======================  ===============================================================  =============
+
+SRAMs are used only through ``zsa_sram_256x64``, ``zsa_sram_256x128`` and
+``zsa_sram_256x32``, clock gates only through ``zsa_clock_gate`` (test enable on
+``scan_en``) and synchronizers only through ``zsa_sync``. SRAM read data is valid
+only in the cycle after the read. The SRAMs have no write mask. Clock gates sit
+on register banks with a common enable, such as the tracker entries, the
+descriptor shadows, the compressor's block state and the header line buffers.
+No partition is gated off as a whole.
+
+3.2 Partition boundaries
+------------------------
+
+Every partition input is captured in a register inside the partition, or is the
+address or data of an SRAM, which captures it. Every partition output comes
+straight from a register. Only a small mux or AND gate may sit between a port
+and its register. Partition flops use ``rst_n`` synchronously, and datapath
+registers that need no reset have none.
+
+3.3 Top pipeline
+----------------
+
+The top adds exactly one register stage on each OPEN lane and one full-rate skid
+buffer on every channel's ``up_req``, ``up_data``, ``dn_data`` and ``dn_msg``
+link. The core links on the north edge run straight from the top's ports to the
+channel ports. ``rst_n`` passes a ``zsa_reset_sync`` and two register stages in
+the top, and each partition registers it once more on entry. The top's own
+logic takes it through three stages, so every level leaves reset in the same
+cycle.
+
+3.4 Channel flow
+----------------
+
+A store takes link data into its staging slot once it holds a slot. The
+compressor classifies each block as its 8 beats arrive. After GO the channel
+prefetches the packed beats from staging and writes each non-cleared block as
+one burst. Once every B response of the command has returned, the channel sends
+CLOSE with the new header line.
+
+A load sends LOOKUP after GO. When LINE returns, it issues one READ burst for
+each non-cleared block in Morton order into the slot's block area (slot base
+plus ``8b``). The decompressor emits the rows of every block in order, the
+command's clear value for a cleared block. CLOSE follows once every R beat of
+the command has arrived.
+
+The staging buffer serves four requesters, one access per cycle, with priority
+to the downlink write, then the write prefetch read, then the load link read,
+then the store link write.
+
+4. Protocol
+===========
+
+4.1 Commands and order
+----------------------
+
+A core sends a command (load or store, surface, tile x and y) on its link. The
+channel accepts it while a free entry index exists. At acceptance the channel
+computes the command's addresses and captures its surface's clear value from
+the active descriptor, so a later descriptor change never reaches an accepted
+command.
+
+The order of commands is the cycle of their acceptance at the core ports, with
+commands accepted in one cycle ordered by core number. OPEN leaves the channel
+exactly 3 cycles after acceptance, the top adds one register and the header
+registers it on entry, so every OPEN reaches the tracker a fixed 5 cycles after
+acceptance. The tracker allocates all OPENs of one cycle together, ordered by
+channel number.
+
+Two entries conflict when they name the same line and at least one is a store.
+An entry gets GO when no older conflicting entry is still allocated. Each load
+therefore waits for earlier stores to its tile, each store for earlier loads
+and stores of that tile, and loads of one tile may overlap.
+
+4.2 Messages
+------------
+
+The messages between a channel and the header are listed below.
+
+==========  ===========================  ===============================================================
+Message     Path                         Meaning
+==========  ===========================  ===============================================================
+OPEN        OPEN lane                    allocate entry (channel, index) for a line and an operation,
+                                         and for a load possibly start a fill (section 5.2)
+GO          ``dn_msg``                   no older conflicting entry is allocated
+LOOKUP      ``up_req``                   read the header line of a load, sent after GO
+LINE        ``dn_data`` with ``line``    the header line, one beat
+CLOSE       ``up_req``, line on          retire the entry, with a store's new header line, which is
+            ``up_data``                  written into the cache before the entry is freed
+FREE        ``dn_msg``                   the entry is freed and its index may be reused
+==========  ===========================  ===============================================================
+
+A channel chooses an entry index from its free list at acceptance. The index
+returns to the list only when FREE for it arrives, so an OPEN can never reach
+the tracker ahead of the CLOSE that frees its entry.
+
+4.3 Channel sequencing
+----------------------
+
+A channel works on at most two commands at once, one per staging slot, and
+claims the slots strictly in command order. An earlier load therefore holds its
+slot before later stores. A store issues block writes only after GO and sends
+CLOSE only after every B response. A store whose 16 blocks are all cleared
+sends no AW and sends CLOSE after GO. A load issues its block reads only after
+LINE and sends CLOSE only after every R beat.
+
+4.4 Link ordering
+-----------------
+
+The uplink carries requests (``up_req``) and data (``up_data``) as two
+valid/ready streams. Data leaves strictly in the order of the requests that
+own it. The W beats of a WRITE follow its request or go in the same cycle, and
+a store's line goes as one beat with ``last`` set after its CLOSE or with it.
+No data beat leaves ahead of its request. The top passes each channel's data on
+in the same order, so no beat waits behind a request that is queued after it.
+
+The downlink has no ready. A channel reserves staging space before each READ
+and one line buffer for each LOOKUP, so it never refuses a beat. R beats of one
+channel arrive in the order of its READs and B responses in the order of its
+WRITEs. On ``dn_data`` an R beat has priority over LINE. On ``dn_msg`` GO and
+FREE have priority over B, and the top may hold BREADY low meanwhile.
+
+5. Header Cache
+===============
+
+5.1 Organization
+----------------
+
+The cache has 2 ways and 256 sets, one 256-bit line per tile. The data lies in
+four 256x128 SRAMs (way 0 low half, way 1 low half, way 0 high half, way 1 high
+half) and the tags in two 256x32 SRAMs, one per way, with a 27-bit tag. Valid,
+dirty, reserved and the replacement bit of each set are flops, cleared by
+reset. The cache is write-back with write-allocate, since a store's CLOSE
+writes a whole line.
+
+5.2 Requests
+------------
+
+The header handles its requests as follows:
+
+- A load's OPEN marks its entry for a fill probe when no older store to the
+  same line is allocated. Same-cycle OPENs of lower-numbered channels count as
+  older for this test and for GO. Without the test, a fill could bring back the
+  line from before that store. The lookup pipeline serves the probe later as an
+  internal request without a waiter. It starts a fill when the line is neither
+  cached nor held by a fill buffer and a victim is free, and is dropped
+  otherwise, which is safe because the load's own LOOKUP starts or joins the
+  fill. The mark is cleared when the probe is served or the entry freed. Two
+  loads of one line in one cycle start at most one fill.
+- A LOOKUP that hits answers LINE from its way. A LOOKUP whose line is held by a
+  fill buffer, found by comparing the buffers' line addresses rather than the
+  tag SRAM, joins that fill as a waiter. Otherwise it chooses a victim and starts
+  a fill with itself as waiter.
+- A store's CLOSE that hits overwrites the line and sets it dirty. On a miss it
+  chooses a victim and writes the line there, valid and dirty at once, with no
+  fill. A store's CLOSE never finds a fill of its own line outstanding, because
+  of the probe test and of GO, and the RTL asserts this.
+- A load's CLOSE frees its entry at once. A store's CLOSE frees it in the cycle
+  in which the compare stage decides the cache write. FREE goes to the channel
+  then, and the freeing wakes the younger entries that were waiting (GO).
+
+5.3 Victims, fills and write-back
+---------------------------------
+
+A victim is the lowest-numbered way that is invalid and not reserved, else the
+way named by the set's replacement bit if it is not reserved, else the other
+way if it is not reserved. A dirty victim also needs the write-back buffer to
+be empty. Choosing a victim clears its valid bit at once, reserves it when a
+fill follows, copies a dirty line into the write-back buffer and points the
+replacement bit at the other way. A reserved way is never chosen. A LOOKUP or
+CLOSE that finds no victim is replayed (section 5.4), and a probe is dropped.
+
+The write-back buffer holds one line. It issues a one-beat AW and W and is free
+again after the B response. A fill's AR waits while the write-back buffer holds
+the same line address, so the fill reads the written-back line. Up to four fill
+buffers may be outstanding. Returned data stays in its buffer until the
+pipeline writes it. The write sets the tag, the data and valid, clears reserved
+and dirty, and sends LINE to every waiter from the buffer.
+
+5.4 Lookup pipeline
+-------------------
+
+The lookup pipeline takes one request per cycle in three stages.
+
+=====  ========  ==========================================================================
+Cycle  Stage     Work
+=====  ========  ==========================================================================
+0      read      request, replay, probe or flush walker drives the SRAM address directly
+1      compare   tag compare against the valid flops, fill buffer compare, way select,
+                 victim choice, result into the response register
+2      write     a store's CLOSE writes tag and data
+=====  ========  ==========================================================================
+
+Valid, dirty, reserved, replacement and fill buffer state are flops, read in the
+compare stage as they stand at the start of its cycle. Reads and writes of one
+set that meet in the pipeline are resolved by stalls alone, with no bypass:
+
+1. No SRAM read takes place in the cycle in which a store's CLOSE is in the
+   compare stage, and its write takes the port in the next cycle, so a store's
+   CLOSE holds the port for three cycles. Otherwise a request read in the
+   decide cycle would see the flops valid beside the evicted line's tag, and a
+   CLOSE or LOOKUP of that evicted line would hit.
+2. Returned fill data is written only in a cycle in which the compare stage is
+   empty and no CLOSE write is due. While any fill buffer holds returned data, no
+   new request is read. Otherwise a LOOKUP could join the fill buffer in the cycle
+   it is released and never receive LINE.
+3. A LOOKUP or store's CLOSE that finds no victim enters a two-entry replay
+   buffer. No new request is accepted while it holds one, and replays read the
+   SRAM again whenever the port is free. Two entries hold the failing request and
+   the one read behind it.
+
+The port goes, in order of priority, to a CLOSE write, a fill write, a replay,
+and then a request or a probe. ``req_ready`` is low in every cycle that the port
+cannot take a request. A LOOKUP never writes the SRAM, and a victim chosen by a
+LOOKUP only clears a valid flop until its fill returns, so the requests behind
+it see a miss without a stall. A LOOKUP hit without contention leaves on ``rsp``
+two cycles after it is taken on ``req``.
+
+5.5 Flush and invalidate
+------------------------
+
+A flush starts with a write to the header's CONTROL register. It marks every
+entry allocated at or before the cycle in which the request reaches the header,
+and waits until every marked entry has been freed. It then walks every way of
+every set. A valid dirty line is copied into the write-back buffer, waiting for
+the buffer if needed, and stays valid and clean. Reserved ways are skipped.
+DONE is set when the walk is over and the write-back buffer has received its
+last B. Allocation of new entries goes on throughout.
+
+An invalidate makes the same wait and a single walk in which each valid way is
+first written back if dirty and then invalidated. A separate clearing pass after
+a flush would drop a line that a store dirtied between the two passes, since
+allocation is not stopped. A line that a store writes after the walk has passed
+its way therefore stays valid and dirty, and fills in flight complete normally.
+The walker reads like a LOOKUP and never writes the SRAMs.
+
+5.6 Errors
+----------
+
+An error response to a fill or write-back is recorded in the header's sticky
+status with its address, and the operation completes. A failed fill installs
+the data it got, and a failed write-back leaves the line clean.
+
+6. AXI Usage
+============
+
+The L2 port is one AXI4 interface with 256-bit data and 40-bit addresses. Its
+use is summarized below.
+
+==================  =========================================================
+Item                Use
+==================  =========================================================
+Bursts              INCR, size 32 bytes (``3'b101``), 1 to 8 beats, all strobes set
+IDs                 0 to 3 for channels 0 to 3, 4 for the header
+Order               each ID keeps its responses in order, different IDs are free
+AR and AW           round robin over the five sources
+W                   in AW order, and WVALID never waits for AWREADY
+R                   routed by ID, back to back with no idle cycle at a change of destination
+B                   routed by ID
+Errors              passed to the source, which records the address and completes
+Header traffic      single-beat fills and write-backs
+==================  =========================================================
+
+The W beats of a granted AW may leave in the cycle of its grant or later, never
+earlier.
+
+7. Registers
+============
+
+Software reaches the block through a four-phase request and acknowledge port on
+``reg_clk`` with a 12-bit byte address and 32-bit data. The port forwards each
+access to a ``cfg_`` bus in the core clock domain, one bus per partition.
+Descriptor writes go to the four channels in the same cycle. The maps and the
+handshake are given in the Chert-ZSA interface, sections 5 and 6.
+
+A descriptor takes effect as a whole when its CLEAR word is written. The other
+five words are staged until then.
+
+8. Timing Budgets
+=================
+
+8.1 Clocks and corners
+----------------------
+
+The two clocks carry the following constraints.
+
+===========  ==========  ==========  =====================================================
+Clock        ``func``    ``shift``   Notes
+===========  ==========  ==========  =====================================================
+``clk``      888 ps      5.0 ns      setup uncertainty 27 ps, hold 8 ps
+``reg_clk``  5.0 ns      5.0 ns      asynchronous to ``clk``
+===========  ==========  ==========  =====================================================
+
+Setup is checked at SS, 0.63 V, 100 C and hold at SS and FF, with 5% derates
+on cells and nets, early and late. The SRAMs have only a typical view and carry
+a 10% derate, so the 218 ps access becomes 240 ps. Mode ``func`` holds
+``scan_en`` at 0 and mode ``shift`` holds it at 1. The flow's own constraints
+leave ``scan_en`` free, so that repair sees both shift and functional paths.
+
+Crossings between ``clk`` and ``reg_clk`` pass only through ``zsa_sync`` on the
+handshake bits. The address and data that the handshake qualifies are held
+stable while they are sampled. Each crossing is bounded by a maximum delay of
+888 ps without clock latency, with its hold check removed.
+
+8.2 Top port budgets
+--------------------
+
+The external delays at the top's ports, in mode ``func``, are listed below.
+Every port is driven by a ``BUFx4f_ASAP7_75t_R`` and loaded with 4 fF. In mode
+``shift`` every port has 40% of the 5.0 ns period (2.0 ns).
+
+=================  ===========================  ================
+Ports              Clock                        Input and output
+=================  ===========================  ================
+``core*``          ``clk``                      355 ps
+``axi_*``          ``clk``                      445 ps
+``reg_*``          ``reg_clk``                  2.2 ns
+``scan_*``         ``clk``                      40% (355 ps)
+=================  ===========================  ================
+
+The core links reach the channel's link registers straight from the north
+edge, so a core input has 888 - 355 - 27 = 506 ps inside the block. That
+covers the channel's own budget below, since the wire from a top pin to the
+abutting channel edge is short.
+
+8.3 Partition port budgets
+--------------------------
+
+Every partition path that crosses a boundary gets 35% of the period inside the
+partition and 65% outside in mode ``func``. In mode ``shift`` the partitions
+take the top's rule of 40% outside, so that a scan path from a top pin through
+a partition pin sees one budget. The delays that each partition's constraints
+use follow below and apply to every port of ``zsa_channel`` and ``zsa_header``
+except ``clk``.
+
+==================================  ===============  ===============
+Quantity                            ``func``         ``shift``
+==================================  ===============  ===============
+Period                              888 ps           5,000 ps
+Inside the partition                310.8 ps (35%)   3,000 ps (60%)
+Input delay, maximum                577.2 ps (65%)   2,000 ps (40%)
+Output delay, maximum               577.2 ps (65%)   2,000 ps (40%)
+Input and output delay, minimum     0 ps             0 ps
+==================================  ===============  ===============
+
+The inside share holds clock-to-output and the wire to the pin for an output,
+and the pin to the register with setup for an input. After the 27 ps setup
+uncertainty 283.8 ps remain in mode ``func``, which suits one register with at
+most a small gate beside the port. Apart from the core links, every boundary
+path runs between a partition register and a top register, because the top
+registers every uplink, downlink, OPEN lane and ``cfg_`` bus. The top therefore
+has 577.2 - 27 = 550.2 ps for the wire and its own register on each such path.
+
+8.4 Header round trip
+---------------------
+
+A header hit must reach the farthest channel within 7 cycles of its request
+without contention. The round trip is counted from the clock edge at which a
+LOOKUP transfers on the channel's ``up_req`` to the edge at which the channel
+samples the LINE beat on ``dn_data``. The stages are listed below.
+
+=====  ==========================================================  ==========
+Edge   Register that captures                                      Level
+=====  ==========================================================  ==========
+0      ``up_req`` link register (the LOOKUP transfer)              top
+1      header request arbiter output (``req_``)                    top
+2      data and tag SRAM address                                   header
+3      response register after tag compare and way select          header
+4      ``dn_data`` link register                                   top
+5      channel ``dn_data`` input register                          channel
+=====  ==========================================================  ==========
+
+The round trip is 5 cycles, which leaves 2 cycles for further registers. The
+critical stage ends at edge 3, where the SRAM access (240 ps with derate), the
+27-bit tag compare of both ways and the 256-bit way select must fit in one
+period. Each channel counts the round trip of every LOOKUP and keeps the
+largest in HIT_MAX.
+
+8.5 Throughput
+--------------
+
+Four channels that each store one raw bin and then load the next must finish
+within 640 cycles at 32 entries. The workload holds two entries a channel, so
+the budget is the same at 16. The budget below assumes the bench's L2
+model (first R beat 32 cycles after AR, W taken every cycle, B 8 cycles after
+the last W) and a cold header cache.
+
+=====================================================  ============
+Step                                                   Cycle
+=====================================================  ============
+load command accepted (one cycle after the store)      1
+OPEN allocated, header fill requested                  6 to 8
+fill AR on the AXI port                                about 10
+fill R beat, line installed                            about 45
+LINE at the channel, first block READ                  about 50
+first block R beat                                     about 85
+512 block R beats back to back on one R channel        to about 600
+last load row on the link, CLOSE, FREE                 about 615
+limit                                                  640
+=====================================================  ============
+
+The R channel is the bottleneck. It carries 512 block beats and 4 header beats,
+so R may idle about 25 cycles in all between the first block beat and the end.
+This is why a load's OPEN starts its header fill, and why R beats pass to the
+channels with no idle cycle at a change of destination. Each channel has all 16
+reads of its tile available once LINE arrives, so the AR stream stays well
+ahead of the 32-cycle read latency. The 512 W beats share the independent W
+channel and end near cycle 525, with the last B near 535.
+
+Each channel's staging buffer sees 128 accesses from each of its four
+requesters, 512 in 640 cycles (80%).
+
+9. Floorplan
+============
+
+9.1 Outlines
+------------
+
+The outlines follow from the estimated cell areas and the utilization targets.
+Utilization is the standard-cell area over the core area less macros and their
+halos, with a 2 um halo on every macro edge that faces cells. The derivation
+is shown below.
+
+=====================================  ===================  ==============================
+Quantity                               ``zsa_channel``      ``zsa_header``
+=====================================  ===================  ==============================
+Cells (est.)                           21,000               19,000
+Cell area at 0.13 um2 (est.)           2,730 um2            2,470 um2
+Utilization target                     54%                  52%
+Free area needed                       5,056 um2            4,750 um2
+SRAM area                              4 x 16.72 x 42.0     4 x 16.72 x 84.0 and
+                                       = 2,809 um2          2 x 8.36 x 42.0 = 6,320 um2
+Halo area                              486 um2              1,357 um2
+Height                                 108.0 um             88.0 um
+Width                                  77.3 um              141.2 um
+=====================================  ===================  ==============================
+
+The channel's height is its SRAM column (84 um) with 12 um above and below for
+the link and south-edge registers. The header's height is its 84 um data SRAMs
+with a 2 um halo at each end. The widths follow from the area, and the flow
+rounds them to the site and row grid. The outlines are fixed at RTL freeze from
+the measured cell areas. The first flat synthesis of the channel (run record
+"zsa_channel synthesis 1") measured 34,384 cells and 4,938 um2, 81% above the
+estimate, so the flow derives each outline by the same rule from the measured
+area, and the figures above remain the plan's estimate.
+
+The die is about 331.2 x 207.0 um (est.), a ratio of 1.6. Its height is the
+channel band (108.0 um), an 11.0 um strip for the top's link registers and the
+header band (88.0 um). Each channel stands centred in its quarter of the north
+edge (82.8 um), in core order, which leaves 5.5 um between channels and 2.75 um
+at the die edges. Every gap between partitions is therefore within 12 um.
+
+9.2 Placement
+-------------
+
+Each channel's four SRAMs stand in two columns of two, against its west edge
+(MY) and east edge (R0), pins facing the logic between them. The central region
+is 77.3 - 2 x 18.72 = 39.9 um wide and offers about 1,100 vertical tracks on M3
+and 830 on M5 for the 256-bit paths, so data flows from the north link through
+compressor and staging buffer to the south uplink, and back.
+
+In the header, each pair of data SRAMs that holds one half of the line for the
+two ways faces the other across its way-select logic, one in MY and one in R0.
+The two tag SRAMs stand back to back with the way 1 low-half SRAM and face the
+central region, which holds the compare, the tracker and the request logic near
+the north pins. The L2 port logic lies toward the west edge.
+
+The header stands near the middle of the south band, and the top logic in its
+west part beside the AXI and register pins, where the clock enters. The south
+band has more area than the header and the top logic need, because the
+outline's ratio and the header's SRAM height fix its size. That room carries
+the east-west buses between the channels, the header and the arbiter. The strip
+holds about 930 link register bits for each channel (skid buffers on the
+uplink streams, single registers on the downlink and OPEN lane), about 340 um2
+of scan flops in 911 um2 of strip.
+
+9.3 Pins
+--------
+
+The pin counts per edge follow from the port lists of the Chert-ZSA interface
+at 16 entries. They are listed below with the tracks available.
+
+===============  ==============  ======  ====================================================
+Level            Edge            Pins    Contents
+===============  ==============  ======  ====================================================
+``zsa_channel``  north           539     ``link_cmd_`` 21, ``link_st_`` 259, ``link_ld_`` 259
+\                south           703     ``open_`` 39, ``up_req_`` 50, ``up_data_`` 259,
+                                         ``dn_data_`` 263, ``dn_msg_`` 7, ``cfg_`` 74,
+                                         ``clk``, ``rst_n`` and scan 11
+``zsa_header``   north           720     four ``open`` lanes 156, ``req_`` 299, ``rsp_`` 264,
+                                         ``clk``
+\                west            688     ``mem_`` 604, ``cfg_`` 74, ``rst_n`` and scan 10
+``chert_zsa``    north           2,156   539 in each quarter, core order
+\                south, west     814     ``axi_`` 682, ``reg_`` 81, ``clk``, ``rst_n`` and
+                 half                    scan 51
+===============  ==============  ======  ====================================================
+
+Each further bit of ``ENTRY_BITS`` adds 4 pins to a channel's south edge and 6
+to the header's north edge. A channel edge of 77.3 um offers 805 tracks on
+alternate M5 tracks, enough for the 703 south pins. The header's west edge
+offers 916 alternate M4 tracks for 688 pins. Each quarter of the top's north
+edge offers 646 alternate M7 tracks for 539 pins.
+
+9.4 Routing layers
+------------------
+
+The channel routes on M2 to M5 and the header on M2 to M6. The top routes to
+M7, so its east-west buses run on M6 over the channel band and in the south
+band, and only M7 crosses the header. M8 and M9 carry power only.
+
+10. Clocking
+============
+
+The core clock enters at the south-west corner. A top trunk on M7 runs to a
+point in the strip below the middle of the channel band and splits twice, as
+an H, to the four channel clock pins at the middle of each channel's south
+edge. The header's clock pin is on its north edge and is fed from the same
+point. The top's own registers hang from the end of the trunk, not from the
+corner, so they arrive with the partitions' registers. SRAM clock pins are
+taken off the macro tree and hung on the register tree.
+
+The insertion delay must stay within 595 ps and the skew within 100 ps at SS
+with 5% derates, to every flop and SRAM through both levels. The budget is
+shown below.
+
+===========================================  ==========
+Quantity                                     Value
+===========================================  ==========
+Trunk to each partition clock pin            250 ps
+Inside each partition                        220 ps
+Insertion delay before derates               470 ps
+Insertion delay, late derate (x 1.05)        494 ps
+Margin to 595 ps                             101 ps
+Sink window before derates                   60 ps
+Unshared path on each side (branch, inside)  270 ps
+Skew with derates, 60 + 0.05 x 540           87 ps
+Margin to 100 ps                             13 ps
+===========================================  ==========
+
+Branch points are placed as late as the layout allows, because the derates
+widen only the unshared part of each path. ``reg_clk`` reaches only the
+register port's own registers in the top logic.
+
+11. Power Grid
+==============
+
+The top has an M8 and M9 mesh fed from bump positions about 40 um apart, with
+straps on M7 and M6 down to the partition supply pins. The channel's grid ends
+on M5 and the header's on M6, with their supply pins on those layers. SRAM
+supplies are strapped from the partition grid with M5 over the macros.
+
+The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add. The split and the SRAM powers assumed are listed below, at SS
+and 0.63 V.
+
+===============  ==========  =========  ===================================  ==============
+Level            Share       Drop       SRAM power                           SRAM current
+===============  ==========  =========  ===================================  ==============
+``zsa_channel``  1%          6.3 mV     4 x 2.5 mW = 10.0 mW                 15.9 mA
+``zsa_header``   1%          6.3 mV     4 x 4.0 mW + 2 x 1.5 mW = 19.0 mW    30.2 mA
+``chert_zsa``    2%          12.6 mV    59.0 mW for all 22 SRAMs             93.7 mA
+===============  ==========  =========  ===================================  ==============
+
+The logic power comes from the bench's workload run.
+
+12. Test
+========
+
+Every flop except those of ``zsa_sync`` and ``zsa_reset_sync`` is replaced by
+``SDFHx1`` in the project's own scan script. Each partition has four chains and the top logic
+four more, one of them for ``reg_clk`` registers alone. The top has
+``scan_in[23:0]`` and ``scan_out[23:0]``, with bits ``4K+3:4K`` on channel ``K``,
+bits 19:16 on the header and bits 23:20 on the top's own chains (bit 23 for
+``reg_clk``). Chains never mix clock domains, never end on a synchronizer and
+shift at 200 MHz. ``SDFHx1`` has only an inverted output, so a chain may invert
+its data. In the RTL the scan inputs are unused and the scan outputs are tied
+to 0.
+
+13. Resets
+==========
+
+Both resets are active low and asynchronous at the pins. Each is synchronized
+in its own clock domain by ``zsa_reset_sync``. No port accepts a transfer while
+the logic behind it is in reset, so every ready, valid and ``reg_ack`` output is
+held low. The effect of each reset alone is listed below.
+
+=============  ==============================================================================
+Reset          Effect
+=============  ==============================================================================
+``rst_n``      Clears the command queues, tracker, header valid, dirty and reserved bits,
+               registers (descriptors to zero), status and the arbiter. It is also the reset
+               of the AXI port, so the L2 side drops its outstanding transactions while memory
+               keeps its contents. Dirty header lines of completed stores are lost, and their
+               tiles read back undefined headers until stored again or their headers
+               rewritten. A planned reset therefore needs a completed flush first.
+``reg_rst_n``  Returns the ``reg_clk`` side of the register port handshake to idle. Descriptors,
+               status and every core-domain state are kept.
+=============  ==============================================================================
+
+A register request that is pending when the core domain enters reset waits,
+and completes after the core domain leaves reset. The Chert-ZSA interface,
+section 7.8, gives what a request in flight sees at each reset.
+
+14. Model Checking
+==================
+
+The header protocol and the lookup pipeline were model-checked in Murphi before
+their RTL was written. ``make model`` translates each model with rumur,
+compiles it with ``-O2 -mcx16`` and runs it on one thread, and fails on an
+error, a deadlock, a missed cover or a run over five minutes. ``make
+model-variants`` runs the faulty variants of section 14.3, each of which must
+fail with its own error.
+
+14.1 Models
+-----------
+
+The message model (``zsa_messages``) holds the command flow with credits, the
+OPEN lane, slots in command order, GO, LOOKUP, LINE, CLOSE and FREE, the
+tracker, the cache with victims, fills and one write-back buffer, flush,
+invalidate, and the headers and blocks in memory. It treats every message that
+a state does not expect as an error. The pipeline model (``zsa_lookup``) holds
+the lookup pipeline cycle by cycle, with tags, valid, dirty, reserved,
+replacement, the fill, write-back and replay buffers, probes and both kinds of
+CLOSE. A header version stands for the contents of a line, and the models track
+only whether a copy is current or stale. The runs of ``make model`` are listed
+below, each on one thread with 3 tiles on one set of 2 ways.
+
+====================  ==============================================  ==========  =======  =====================
+Run                   Size                                            States      Time     Result
+====================  ==============================================  ==========  =======  =====================
+messages, protocol    2 channels with 2 and 1 entries, 2 slots each,  450,033     55 s     no error, covers hit
+                      no flush
+messages, flush       2 channels with 1 entry each, flush and         1,005,657   53 s     no error, covers hit
+                      invalidate
+lookup pipeline       3 operations in flight                          1,899,117   155 s    no error, covers hit
+====================  ==============================================  ==========  =======  =====================
+
+The plan's size of two entries on each channel exceeds five minutes, so it
+runs outside ``make model``. Without flush it finished with 6,952,815 states in
+800 s and no error. With flush it was stopped by its time limit after 27.85
+million states without an error, so that size has not been checked to the end.
+
+The models check the properties below:
+
+- Ownership. No store is past GO together with a conflicting entry past GO.
+- Order. No entry is past GO while an older conflicting entry is allocated.
+- Header data. Every LINE carries the line of the newest store older than its
+  load.
+- Flush. At DONE every store allocated before the request has closed, and
+  memory holds the current line of every tile that no later store has written.
+- Progress. No deadlock is reached, and every command or operation can finish.
+
+The runs must hit their covers. Both models reach a write-back of a line that
+is pending while a fill of the same line waits for it. The message model also
+reaches a flush that completes with a store allocated after its request, and
+the pipeline model a store's CLOSE writing beside a waiting fill.
+
+14.2 Decisions
+--------------
+
+Writing the models fixed the rules below, which sections 4 and 5 now state and
+the RTL follows:
+
+- OPENs that reach the tracker in one cycle are allocated as if one after
+  another in channel order, for GO and for the fill probe alike.
+- A load's OPEN only marks a fill probe, which the pipeline serves later and may
+  drop. No check of older stores is needed when it is served, because the set
+  of entries older than a load only shrinks.
+- The victim rule, and a dirty victim only when the write-back buffer is empty.
+- The hazard rules of section 5.4, stalls alone with a two-entry replay buffer,
+  and the port priority.
+- FREE and the GO wake-up leave from the compare stage of a store's CLOSE.
+  Rule 1 of section 5.4 makes that safe for a LOOKUP in the very next cycle.
+- An invalidate is one walk that writes back and then clears each way. A
+  flush followed by a clearing pass, as first planned, would drop a line that a
+  store dirtied between the passes.
+
+14.3 Counterexamples
+--------------------
+
+Each faulty variant below fails in the model, and the testbench run named
+beside it covers the same case on the RTL.
+
+==============================================  =====================================  ==================
+Variant                                         Failure                                Testbench run
+==============================================  =====================================  ==================
+no FREE, credit returned when CLOSE is sent     a channel reuses an index whose CLOSE  ``uplink``
+                                                is still queued, and the slice
+                                                overflows
+fill at a load's OPEN behind an older store     the fill returns the line from before  ``flush``
+                                                the store over the store's own line
+flush that does not wait for older entries      DONE while an accepted store has not   ``flush``
+                                                closed
+a read in a store CLOSE's decide cycle          a request compares against the         ``evict``
+                                                evicted line's tag and hits it
+fill written beside a busy compare stage        a LOOKUP joins the fill buffer being   ``evict``, ``slots``
+                                                released and never gets LINE
+==============================================  =====================================  ==================
+
+14.4 What the models leave out
+------------------------------
+
+The message model takes acceptance and allocation as one step, delivers GO,
+LINE and FREE in the cycle they are sent, and sends a load's LOOKUP with its
+GO. A command's block writes, B responses and CLOSE, or its block reads and
+CLOSE, are one step each. Slots are claimed as early as command order allows,
+the fill at a load's OPEN is decided at allocation, and requests reach the
+header in any order, which includes the in-order port. Ages are kept only
+between conflicting entries, and entry indexes and tiles are symmetric. These
+reductions drop only interleavings that commute with the others, or allow more
+orders than the RTL has. The delayed fill probe, the in-order request port and
+the replay buffer are checked in the pipeline model instead.
+
+Neither model holds block data, which ownership covers because blocks are
+written and read only past GO. Also left out are more than one set, error
+responses, descriptors and clear values, resets, the wait for the load link to
+drain, and cycle counts between partitions. The pipeline model leaves out the
+flush walker, which reads like a LOOKUP and never writes the SRAMs, and holds
+one fill buffer for each way rather than four, since one set has at most two
+reserved ways.
+
+15. Verification
+================
+
+The self-checking top-level testbench drives the four links, a register-port
+master on ``reg_clk`` and an L2 model whose port state resets with ``rst_n``
+while its memory persists. It checks every load against a reference model
+written from this specification (``model/zsa_ref.py``), which also generates the
+block vectors in ``tests/cases/block_forms.hex``. Each vector record holds 17
+words of 256 bits, listed below, and the file holds 32 records (two tiles of
+16 blocks, each tile with its own clear value).
+
+=======  =============================================================
+Word     Contents
+=======  =============================================================
+0        bits 15:0 the expected block header, bits 63:32 the clear value
+1 to 8   the block's pixel rows 0 to 7 as sent on the store link
+9 to 16  the expected stored beats 0 to 7, zero past the block's length
+=======  =============================================================
+
+The testbench runs are listed below. Each has a watchdog, and all together run
+in under 40 seconds.
+
+================  =========================================================================
+Run               Checks
+================  =========================================================================
+``workload``      four channels store one raw bin and load the next, cold cache, prints
+                  ``FIGURE bin_cycles N`` and the idle R cycles
+``header_hit``    store then load one tile per channel, read HIT_MAX of all four, prints
+                  ``FIGURE header_hit_cycles N`` (the largest)
+``forms``         the block vectors, stored beats and headers against the model, loads back
+``order``         AWREADY low 300 cycles while core 1 loads a tile that core 0 stored 100
+                  cycles earlier, cross-core order on one tile
+``slots``         the two-channel slot case of section 4.3, header fills delayed 300 cycles,
+                  no-progress watchdog
+``evict``         two channels cycle three tiles of one set while a flush runs, invalidate
+``uplink``        back-to-back stores with the write prefetch running ahead, a full slice with
+                  CLOSE delayed behind W beats
+``core_reset``    ``rst_n`` alone in mid-traffic, an access in the first cycle after it ends
+``reg_reset``     ``reg_rst_n`` alone in mid-traffic of the register port, an access in the
+                  first ``reg_clk`` cycle after it ends
+``errors``        SLVERR on a read and on a write, status and error address read back
+``descriptor``    descriptors rewritten at random cycles while all cores issue commands
+``flush``         flush after the last store beat of stores still writing, and a load's fill
+                  raced against an older store's CLOSE
+================  =========================================================================
+
+``python3 -m pytest -q tests/test_zsa_ref.py`` tests the reference model itself,
+and ``python3 model/zsa_ref.py cases`` regenerates the vectors.
