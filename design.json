@@ -35,11 +35,17 @@
   "bench": {
     "top": "chert_zsa_tb",
     "files": [
-      "tb/*.sv"
+      "tb/zsa_tb_pkg.sv",
+      "tb/zsa_tb_scoreboard_pkg.sv",
+      "tb/zsa_tb_l2.sv",
+      "tb/zsa_tb_axi_monitor.sv",
+      "tb/zsa_tb_links.sv",
+      "tb/zsa_tb_reg_master.sv",
+      "tb/chert_zsa_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/block_forms.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

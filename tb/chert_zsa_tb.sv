@@ -1,0 +1,1471 @@
+// -----------------------------------------------------------------------------
+// chert_zsa_tb.sv : Chert-ZSA self-checking top-level testbench
+// -----------------------------------------------------------------------------
+
+module chert_zsa_tb;
+
+  import zsa_tb_pkg::*;
+  import zsa_tb_scoreboard_pkg::*;
+
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
+
+  real    period_ns = 0.888;
+  logic   clk       = 1'b0;
+  logic   reg_clk   = 1'b0;
+  logic   rst_n     = 1'b0;
+  logic   reg_rst_n = 1'b0;
+  string  test_name = "workload";
+  longint cycle_cap = 40000;
+  int     stall_limit = 2000;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // reg_clk starts at an odd phase to keep it apart from clk edges
+  initial begin
+    #1.37;
+    forever #2.5 reg_clk = ~reg_clk;
+  end
+
+  // ===========================================================================
+  // Design under test
+  // ===========================================================================
+
+  logic              scan_en = 1'b0;
+  logic [23:0]       scan_in = '0;
+  logic [23:0]       scan_out;
+
+  logic [3:0]        cmd_valid;
+  logic [3:0]        cmd_ready;
+  logic [3:0]        cmd_op;
+  logic [3:0][1:0]   cmd_surface;
+  logic [3:0][7:0]   cmd_tile_x;
+  logic [3:0][7:0]   cmd_tile_y;
+  logic [3:0]        st_valid;
+  logic [3:0]        st_ready;
+  logic [3:0][255:0] st_data;
+  logic [3:0]        st_last;
+  logic [3:0]        ld_valid;
+  logic [3:0]        ld_ready;
+  logic [3:0][255:0] ld_data;
+  logic [3:0]        ld_last;
+
+  logic              axi_arvalid;
+  logic              axi_arready;
+  logic [3:0]        axi_arid;
+  logic [39:0]       axi_araddr;
+  logic [7:0]        axi_arlen;
+  logic [2:0]        axi_arsize;
+  logic [1:0]        axi_arburst;
+  logic              axi_rvalid;
+  logic              axi_rready;
+  logic [3:0]        axi_rid;
+  logic [255:0]      axi_rdata;
+  logic [1:0]        axi_rresp;
+  logic              axi_rlast;
+  logic              axi_awvalid;
+  logic              axi_awready;
+  logic [3:0]        axi_awid;
+  logic [39:0]       axi_awaddr;
+  logic [7:0]        axi_awlen;
+  logic [2:0]        axi_awsize;
+  logic [1:0]        axi_awburst;
+  logic              axi_wvalid;
+  logic              axi_wready;
+  logic [255:0]      axi_wdata;
+  logic [31:0]       axi_wstrb;
+  logic              axi_wlast;
+  logic              axi_bvalid;
+  logic              axi_bready;
+  logic [3:0]        axi_bid;
+  logic [1:0]        axi_bresp;
+
+  logic              reg_req;
+  logic              reg_ack;
+  logic              reg_we;
+  logic [11:0]       reg_addr;
+  logic [31:0]       reg_wdata;
+  logic [31:0]       reg_rdata;
+
+  chert_zsa dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .reg_clk          (reg_clk),
+    .reg_rst_n        (reg_rst_n),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .core0_cmd_valid  (cmd_valid[0]),
+    .core0_cmd_ready  (cmd_ready[0]),
+    .core0_cmd_op     (cmd_op[0]),
+    .core0_cmd_surface(cmd_surface[0]),
+    .core0_cmd_tile_x (cmd_tile_x[0]),
+    .core0_cmd_tile_y (cmd_tile_y[0]),
+    .core0_st_valid   (st_valid[0]),
+    .core0_st_ready   (st_ready[0]),
+    .core0_st_data    (st_data[0]),
+    .core0_st_last    (st_last[0]),
+    .core0_ld_valid   (ld_valid[0]),
+    .core0_ld_ready   (ld_ready[0]),
+    .core0_ld_data    (ld_data[0]),
+    .core0_ld_last    (ld_last[0]),
+    .core1_cmd_valid  (cmd_valid[1]),
+    .core1_cmd_ready  (cmd_ready[1]),
+    .core1_cmd_op     (cmd_op[1]),
+    .core1_cmd_surface(cmd_surface[1]),
+    .core1_cmd_tile_x (cmd_tile_x[1]),
+    .core1_cmd_tile_y (cmd_tile_y[1]),
+    .core1_st_valid   (st_valid[1]),
+    .core1_st_ready   (st_ready[1]),
+    .core1_st_data    (st_data[1]),
+    .core1_st_last    (st_last[1]),
+    .core1_ld_valid   (ld_valid[1]),
+    .core1_ld_ready   (ld_ready[1]),
+    .core1_ld_data    (ld_data[1]),
+    .core1_ld_last    (ld_last[1]),
+    .core2_cmd_valid  (cmd_valid[2]),
+    .core2_cmd_ready  (cmd_ready[2]),
+    .core2_cmd_op     (cmd_op[2]),
+    .core2_cmd_surface(cmd_surface[2]),
+    .core2_cmd_tile_x (cmd_tile_x[2]),
+    .core2_cmd_tile_y (cmd_tile_y[2]),
+    .core2_st_valid   (st_valid[2]),
+    .core2_st_ready   (st_ready[2]),
+    .core2_st_data    (st_data[2]),
+    .core2_st_last    (st_last[2]),
+    .core2_ld_valid   (ld_valid[2]),
+    .core2_ld_ready   (ld_ready[2]),
+    .core2_ld_data    (ld_data[2]),
+    .core2_ld_last    (ld_last[2]),
+    .core3_cmd_valid  (cmd_valid[3]),
+    .core3_cmd_ready  (cmd_ready[3]),
+    .core3_cmd_op     (cmd_op[3]),
+    .core3_cmd_surface(cmd_surface[3]),
+    .core3_cmd_tile_x (cmd_tile_x[3]),
+    .core3_cmd_tile_y (cmd_tile_y[3]),
+    .core3_st_valid   (st_valid[3]),
+    .core3_st_ready   (st_ready[3]),
+    .core3_st_data    (st_data[3]),
+    .core3_st_last    (st_last[3]),
+    .core3_ld_valid   (ld_valid[3]),
+    .core3_ld_ready   (ld_ready[3]),
+    .core3_ld_data    (ld_data[3]),
+    .core3_ld_last    (ld_last[3]),
+    .axi_arvalid      (axi_arvalid),
+    .axi_arready      (axi_arready),
+    .axi_arid         (axi_arid),
+    .axi_araddr       (axi_araddr),
+    .axi_arlen        (axi_arlen),
+    .axi_arsize       (axi_arsize),
+    .axi_arburst      (axi_arburst),
+    .axi_rvalid       (axi_rvalid),
+    .axi_rready       (axi_rready),
+    .axi_rid          (axi_rid),
+    .axi_rdata        (axi_rdata),
+    .axi_rresp        (axi_rresp),
+    .axi_rlast        (axi_rlast),
+    .axi_awvalid      (axi_awvalid),
+    .axi_awready      (axi_awready),
+    .axi_awid         (axi_awid),
+    .axi_awaddr       (axi_awaddr),
+    .axi_awlen        (axi_awlen),
+    .axi_awsize       (axi_awsize),
+    .axi_awburst      (axi_awburst),
+    .axi_wvalid       (axi_wvalid),
+    .axi_wready       (axi_wready),
+    .axi_wdata        (axi_wdata),
+    .axi_wstrb        (axi_wstrb),
+    .axi_wlast        (axi_wlast),
+    .axi_bvalid       (axi_bvalid),
+    .axi_bready       (axi_bready),
+    .axi_bid          (axi_bid),
+    .axi_bresp        (axi_bresp),
+    .reg_req          (reg_req),
+    .reg_ack          (reg_ack),
+    .reg_we           (reg_we),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_rdata        (reg_rdata)
+  );
+
+  // ===========================================================================
+  // Bench components
+  // ===========================================================================
+
+  zsa_tb_links u_links (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .cmd_valid  (cmd_valid),
+    .cmd_ready  (cmd_ready),
+    .cmd_op     (cmd_op),
+    .cmd_surface(cmd_surface),
+    .cmd_tile_x (cmd_tile_x),
+    .cmd_tile_y (cmd_tile_y),
+    .st_valid   (st_valid),
+    .st_ready   (st_ready),
+    .st_data    (st_data),
+    .st_last    (st_last),
+    .ld_valid   (ld_valid),
+    .ld_ready   (ld_ready),
+    .ld_data    (ld_data),
+    .ld_last    (ld_last)
+  );
+
+  zsa_tb_l2 u_l2 (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .arvalid(axi_arvalid),
+    .arready(axi_arready),
+    .arid   (axi_arid),
+    .araddr (axi_araddr),
+    .arlen  (axi_arlen),
+    .arsize (axi_arsize),
+    .arburst(axi_arburst),
+    .rvalid (axi_rvalid),
+    .rready (axi_rready),
+    .rid    (axi_rid),
+    .rdata  (axi_rdata),
+    .rresp  (axi_rresp),
+    .rlast  (axi_rlast),
+    .awvalid(axi_awvalid),
+    .awready(axi_awready),
+    .awid   (axi_awid),
+    .awaddr (axi_awaddr),
+    .awlen  (axi_awlen),
+    .awsize (axi_awsize),
+    .awburst(axi_awburst),
+    .wvalid (axi_wvalid),
+    .wready (axi_wready),
+    .wdata  (axi_wdata),
+    .wstrb  (axi_wstrb),
+    .wlast  (axi_wlast),
+    .bvalid (axi_bvalid),
+    .bready (axi_bready),
+    .bid    (axi_bid),
+    .bresp  (axi_bresp)
+  );
+
+  zsa_tb_axi_monitor u_monitor (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .arvalid(axi_arvalid),
+    .arready(axi_arready),
+    .arid   (axi_arid),
+    .araddr (axi_araddr),
+    .arlen  (axi_arlen),
+    .rvalid (axi_rvalid),
+    .rready (axi_rready),
+    .rid    (axi_rid),
+    .rlast  (axi_rlast),
+    .awvalid(axi_awvalid),
+    .awready(axi_awready),
+    .awid   (axi_awid),
+    .awaddr (axi_awaddr),
+    .awlen  (axi_awlen),
+    .wvalid (axi_wvalid),
+    .wready (axi_wready),
+    .wdata  (axi_wdata),
+    .wlast  (axi_wlast),
+    .bvalid (axi_bvalid),
+    .bready (axi_bready),
+    .bid    (axi_bid)
+  );
+
+  zsa_tb_reg_master u_reg (
+    .reg_clk  (reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .rst_n    (rst_n),
+    .reg_req  (reg_req),
+    .reg_ack  (reg_ack),
+    .reg_we   (reg_we),
+    .reg_addr (reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata)
+  );
+
+  // ===========================================================================
+  // Cycle count and watchdogs
+  // ===========================================================================
+
+  task automatic stop(string reason);
+    $display("BENCH ERROR at cycle %0d: %s", cycle, reason);
+    sb.list_outstanding();
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  always @(negedge clk) begin
+    cycle++;
+    if (cycle > cycle_cap)
+      stop($sformatf("run exceeded its cap of %0d cycles", cycle_cap));
+    if (cycle - last_progress > stall_limit)
+      stop($sformatf("no progress for %0d cycles", stall_limit));
+    if (error_count > 40)
+      stop("too many errors");
+  end
+
+  // ===========================================================================
+  // Register map
+  // ===========================================================================
+
+  localparam logic [11:0] REG_ID         = 12'hC00;
+  localparam int          CH_STATUS      = 'h20;
+  localparam int          CH_ERR_LO      = 'h21;
+  localparam int          CH_ERR_HI      = 'h22;
+  localparam int          CH_HIT_MAX     = 'h23;
+  localparam int          CH_CREDITS     = 'h24;
+  localparam int          HD_CONTROL     = 0;
+  localparam int          HD_STATUS      = 1;
+  localparam int          HD_ERR_LO      = 2;
+  localparam int          HD_ERR_HI      = 3;
+
+  // Sizes come from the ID register, so the bench runs at any TRACKER_ENTRIES
+  logic [31:0] identity;
+  int          slice_entries = 8;
+
+  function automatic logic [11:0] surface_register(int surface, int word);
+    return 12'(32 * surface + 4 * word);
+  endfunction
+
+  function automatic logic [11:0] channel_register(int channel, int word);
+    return 12'(256 + 256 * channel + 4 * word);
+  endfunction
+
+  function automatic logic [11:0] header_register(int word);
+    return 12'(2048 + 4 * word);
+  endfunction
+
+  function automatic reg_request post(bit write, logic [11:0] address, logic [31:0] data);
+    reg_request request;
+    request = new(write, address, data);
+    u_reg.requests.push_back(request);
+    return request;
+  endfunction
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    reg_request request;
+    request = post(1'b1, address, data);
+    while (!request.done)
+      @(posedge reg_clk);
+    if (request.aborted)
+      report_error($sformatf("register write at %h aborted", address));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    reg_request request;
+    request = post(1'b0, address, '0);
+    while (!request.done)
+      @(posedge reg_clk);
+    if (request.aborted)
+      report_error($sformatf("register read at %h aborted", address));
+    data = request.read_data;
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) != (expected & mask))
+      report_error($sformatf("%s (register %h) reads %h, expected %h under mask %h", what, address, value,
+                             expected, mask));
+  endtask
+
+  // ===========================================================================
+  // Surface descriptors
+  // ===========================================================================
+
+  function automatic logic [31:0] descriptor_word(descriptor_t descriptor, int word);
+    case (word)
+      0:       return {descriptor.depth_base[31:12], 12'd0};
+      1:       return {24'd0, descriptor.depth_base[39:32]};
+      2:       return {descriptor.header_base[31:5], 5'd0};
+      3:       return {24'd0, descriptor.header_base[39:32]};
+      4:       return {23'd0, descriptor.pitch};
+      default: return descriptor.clear;
+    endcase
+  endfunction
+
+  function automatic descriptor_t make_descriptor(logic [39:0] depth_base, logic [39:0] header_base,
+                                                  logic [8:0] pitch, logic [31:0] clear);
+    descriptor_t descriptor;
+    descriptor.depth_base  = {depth_base[39:12], 12'd0};
+    descriptor.header_base = {header_base[39:5], 5'd0};
+    descriptor.pitch       = pitch;
+    descriptor.clear       = clear;
+    return descriptor;
+  endfunction
+
+  // No command may be accepted while the activating write is in flight, so that
+  // the reference knows which descriptor each command used.
+  task automatic activate_descriptor(int surface);
+    sb.hold_commands = 1;
+    @(negedge clk);
+    while (u_links.commands_pending())
+      @(negedge clk);
+    sb.activation_window = 1;
+    reg_write(surface_register(surface, 5), sb.staged[surface].clear);
+    sb.active[surface]   = sb.staged[surface];
+    sb.activation_window = 0;
+    sb.hold_commands     = 0;
+  endtask
+
+  task automatic write_descriptor(int surface, descriptor_t descriptor, bit activate = 1, int spacing = 0);
+    for (int word = 0; word < 5; word++) begin
+      reg_write(surface_register(surface, word), descriptor_word(descriptor, word));
+      if (spacing > 0)
+        repeat ($urandom_range(spacing, 0)) @(posedge clk);
+    end
+    sb.staged[surface] = descriptor;
+    if (activate)
+      activate_descriptor(surface);
+  endtask
+
+  task automatic check_staged(int surface);
+    for (int word = 0; word < 6; word++) begin
+      reg_expect(surface_register(surface, word), descriptor_word(sb.staged[surface], word), '1,
+                 $sformatf("surface %0d word %0d", surface, word));
+      for (int channel = 0; channel < 4; channel++)
+        reg_expect(channel_register(channel, 8 * surface + word), descriptor_word(sb.staged[surface], word), '1,
+                   $sformatf("channel %0d surface %0d word %0d", channel, surface, word));
+    end
+  endtask
+
+  descriptor_t surface_a = make_descriptor(40'h12_3400_0000, 40'h0A_0000_0400, 9'd64,  32'h00FF_FFFF);
+  descriptor_t surface_b = make_descriptor(40'h30_0000_0000, 40'h0B_0000_0000, 9'd100, 32'h5A12_3456);
+  descriptor_t surface_c = make_descriptor(40'hFF_FFF0_0000, 40'hFF_FFFF_FE00, 9'd37,  32'h0000_0000);
+  descriptor_t surface_d = make_descriptor(40'h07_FF00_0000, 40'h0D_0000_0000, 9'd256, 32'h1234_5678);
+
+  // ===========================================================================
+  // Commands and tiles
+  // ===========================================================================
+
+  function automatic zsa_command make_command(int core, logic store, int surface, int tile_x, int tile_y,
+                                              tile_style_e style = STYLE_MIXED);
+    zsa_command command;
+    command = new(core, store, 2'(surface), 8'(tile_x), 8'(tile_y));
+    if (store)
+      command.fill(style, sb.active[surface].clear);
+    return command;
+  endfunction
+
+  function automatic zsa_command issue(int core, logic store, int surface, int tile_x, int tile_y,
+                                       tile_style_e style = STYLE_MIXED);
+    zsa_command command;
+    command = make_command(core, store, surface, tile_x, tile_y, style);
+    u_links.issue[core].push_back(command);
+    return command;
+  endfunction
+
+  // Writes a packed tile straight into L2 and into the reference image
+  function automatic void preload_packed(descriptor_t descriptor, int tile_x, int tile_y,
+                                         logic [255:0] header_line, block_t stored [BLOCKS]);
+    logic [39:0] line;
+    line = line_address(descriptor, 8'(tile_x), 8'(tile_y));
+    u_l2.write_word(line[39:5], header_line);
+    sb.preload(line, header_line);
+    for (int block = 0; block < BLOCKS; block++) begin
+      logic [39:0] address;
+      address = block_address(descriptor, 8'(tile_x), 8'(tile_y), block);
+      for (int beat = 0; beat < load_length(header_line[16*block +: 16]); beat++) begin
+        u_l2.write_word(address[39:5] + 35'(beat), stored[block][beat]);
+        sb.preload(address + 40'(32 * beat), stored[block][beat]);
+      end
+    end
+  endfunction
+
+  function automatic void preload_tile(int surface, int tile_x, int tile_y, tile_style_e style);
+    zsa_command   source;
+    logic [255:0] header_line;
+    block_t       stored [BLOCKS];
+    source = make_command(0, 1'b1, surface, tile_x, tile_y, style);
+    for (int block = 0; block < BLOCKS; block++) begin
+      logic [15:0] header;
+      pack_block(source.pixels[block], sb.active[surface].clear, header, stored[block]);
+      header_line[16*block +: 16] = header;
+    end
+    preload_packed(sb.active[surface], tile_x, tile_y, header_line, stored);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_idle();
+    @(negedge clk);
+    while (!(u_links.idle() && sb.outstanding_bursts() == 0 && !u_l2.busy()))
+      @(negedge clk);
+  endtask
+
+  // ===========================================================================
+  // Flush, invalidate and end-of-run checks
+  // ===========================================================================
+
+  // Returns the cycle in which reg_req rose for the CONTROL write
+  task automatic header_operation(int control, output longint start);
+    reg_request  request;
+    logic [31:0] status;
+    int          polls;
+    request = post(1'b1, header_register(HD_CONTROL), 32'(control));
+    while (!request.done)
+      @(posedge reg_clk);
+    start = request.raised_cycle;
+    polls = 0;
+    do begin
+      reg_read(header_register(HD_STATUS), status);
+      polls++;
+    end while (!status[0] && polls < 400);
+    if (!status[0])
+      report_error($sformatf("header %s never reported done", control == 1 ? "flush" : "invalidate"));
+  endtask
+
+  function automatic void check_flushed(longint start);
+    foreach (sb.lines[line]) begin
+      int           needed;
+      bit           found;
+      logic [255:0] value;
+      if (sb.unknown.exists(line))
+        continue;
+      needed = -1;
+      foreach (sb.lines[line].versions[index])
+        if (sb.lines[line].cycles[index] < start - 1)
+          needed = index;
+      if (needed < 0)
+        continue;
+      value = u_l2.read_word(line);
+      found = 0;
+      for (int index = needed; index < sb.lines[line].versions.size(); index++)
+        if (sb.lines[line].versions[index] == value)
+          found = 1;
+      if (!found)
+        report_error($sformatf("after the flush, header line %h in L2 holds %h, expected %h or newer",
+                               {line, 5'd0}, value, sb.lines[line].versions[needed]));
+    end
+  endfunction
+
+  task automatic flush(bit check = 1);
+    longint start;
+    header_operation(1, start);
+    if (check)
+      check_flushed(start);
+  endtask
+
+  task automatic invalidate();
+    longint start;
+    header_operation(2, start);
+    check_flushed(start);
+  endtask
+
+  function automatic void check_memory();
+    int compared;
+    compared = 0;
+    foreach (sb.image[address]) begin
+      if (sb.unknown.exists(address))
+        continue;
+      compared++;
+      if (u_l2.read_word(address) != sb.image[address])
+        report_error($sformatf("L2 at %h holds %h, expected %h", {address, 5'd0}, u_l2.read_word(address),
+                               sb.image[address]));
+    end
+    $display("memory check: %0d beats compared", compared);
+  endfunction
+
+  task automatic check_credits();
+    for (int channel = 0; channel < 4; channel++)
+      reg_expect(channel_register(channel, CH_CREDITS), 32'(slice_entries), 32'h0000_FFFF,
+                 $sformatf("channel %0d credits when idle", channel));
+  endtask
+
+  task automatic check_clean_status();
+    for (int channel = 0; channel < 4; channel++)
+      reg_expect(channel_register(channel, CH_STATUS), '0, 32'h7, $sformatf("channel %0d status", channel));
+    reg_expect(header_register(HD_STATUS), '0, 32'h4, "header error status");
+  endtask
+
+  task automatic finish_run(bit clean_status = 1);
+    wait_idle();
+    flush();
+    wait_idle();
+    check_memory();
+    check_credits();
+    if (clean_status)
+      check_clean_status();
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  task automatic power_on_reset();
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_cycles(20);
+    #0.31;
+    reg_rst_n = 1'b1;
+    wait_cycles(3);
+    #0.23;
+    rst_n = 1'b1;
+    wait_cycles(12);
+    reset_checks = 1;
+  endtask
+
+  // ===========================================================================
+  // Runs
+  // ===========================================================================
+
+  task automatic run_workload();
+    zsa_command commands [$];
+    longint     first;
+    longint     bin_cycles;
+
+    write_descriptor(0, surface_a);
+    for (int core = 0; core < 4; core++)
+      preload_tile(0, 2 * core + 1, 3, STYLE_RAW);
+    for (int core = 0; core < 4; core++) begin
+      commands.push_back(make_command(core, 1'b1, 0, 2 * core, 3, STYLE_RAW));
+      commands.push_back(make_command(core, 1'b0, 0, 2 * core + 1, 3));
+    end
+    wait_cycles(4);
+    u_monitor.clear_statistics();
+    u_links.first_command_cycle = -1;
+    foreach (commands[index])
+      u_links.issue[commands[index].core].push_back(commands[index]);
+    wait_idle();
+
+    first      = u_links.first_command_cycle;
+    bin_cycles = sb.last_completion - first;
+    $display("workload: first R beat at %0d, last R beat at %0d, %0d R beats, %0d idle R cycles, %0d R stall cycles",
+             u_monitor.first_r_cycle - first, u_monitor.last_r_cycle - first, u_monitor.r_beats,
+             u_monitor.r_idle_cycles(), u_monitor.r_stall_cycles);
+    foreach (commands[index])
+      $display("workload: %s accepted at %0d, done at %0d", commands[index].name(),
+               commands[index].accept_cycle - first, commands[index].done_cycle - first);
+    $display("FIGURE bin_cycles %0d", bin_cycles);
+  endtask
+
+  task automatic run_header_hit();
+    logic [31:0] value;
+    int          largest;
+
+    write_descriptor(1, surface_b);
+    for (int core = 0; core < 4; core++) begin
+      void'(issue(core, 1'b1, 1, core, 5));
+      wait_idle();
+      void'(issue(core, 1'b0, 1, core, 5));
+      wait_idle();
+    end
+    largest = 0;
+    for (int channel = 0; channel < 4; channel++) begin
+      reg_read(channel_register(channel, CH_HIT_MAX), value);
+      $display("header_hit: channel %0d HIT_MAX %0d", channel, value);
+      if (value[15:0] == 0)
+        report_error($sformatf("channel %0d HIT_MAX is 0 after a header hit", channel));
+      if (value[31:16] != 0)
+        report_error($sformatf("channel %0d HIT_MAX %h has bits above 15 set", channel, value));
+      if (int'(value[15:0]) > largest)
+        largest = int'(value[15:0]);
+    end
+    $display("FIGURE header_hit_cycles %0d", largest);
+  endtask
+
+  task automatic run_forms();
+    logic [255:0] vectors [0:543];
+    int           handle;
+    logic [31:0]  clears [2];
+
+    handle = $fopen("tests/cases/block_forms.hex", "r");
+    if (handle == 0) begin
+      report_error("tests/cases/block_forms.hex cannot be read");
+    end else begin
+      $fclose(handle);
+      $readmemh("tests/cases/block_forms.hex", vectors);
+    end
+
+    // bench packing against the vector file
+    for (int record = 0; record < 32; record++) begin
+      logic [15:0] header;
+      block_t      rows;
+      block_t      stored;
+      block_t      expected;
+      logic [31:0] clear;
+      clear = vectors[17 * record][63:32];
+      for (int row = 0; row < ROWS; row++) begin
+        rows[row]     = vectors[17 * record + 1 + row];
+        expected[row] = vectors[17 * record + 9 + row];
+      end
+      pack_block(rows, clear, header, stored);
+      if (header != vectors[17 * record][15:0] || stored != expected)
+        report_error($sformatf("bench packing of record %0d disagrees with block_forms.hex: header %h, expected %h",
+                               record, header, vectors[17 * record][15:0]));
+      if (unpack_block(vectors[17 * record][15:0], expected, clear) != rows)
+        report_error($sformatf("bench unpacking of record %0d disagrees with block_forms.hex", record));
+    end
+    clears[0] = vectors[0][63:32];
+    clears[1] = vectors[17 * 16][63:32];
+
+    // store each vector tile, then load it back on another core
+    for (int tile = 0; tile < 2; tile++) begin
+      zsa_command   command;
+      logic [255:0] header_line;
+      block_t       stored [BLOCKS];
+      write_descriptor(1, make_descriptor(surface_b.depth_base, surface_b.header_base, surface_b.pitch,
+                                          clears[tile]));
+      command = make_command(tile + 1, 1'b1, 1, 10 + tile, 2);
+      for (int block = 0; block < BLOCKS; block++) begin
+        for (int row = 0; row < ROWS; row++) begin
+          command.pixels[block][row] = vectors[17 * (16 * tile + block) + 1 + row];
+          stored[block][row]         = vectors[17 * (16 * tile + block) + 9 + row];
+        end
+        header_line[16*block +: 16] = vectors[17 * (16 * tile + block)][15:0];
+      end
+      u_links.issue[tile + 1].push_back(command);
+      wait_idle();
+      if (command.header_line != header_line)
+        report_error($sformatf("vector tile %0d: reference header line %h, file %h", tile, command.header_line,
+                               header_line));
+      void'(issue(3, 1'b0, 1, 10 + tile, 2));
+
+      // the decompressor alone, from packed vectors placed in L2
+      preload_packed(sb.active[1], 20 + tile, 2, header_line, stored);
+      void'(issue(0, 1'b0, 1, 20 + tile, 2));
+      wait_idle();
+    end
+
+    // every form and edge case of the bench's own generator, with link gaps
+    write_descriptor(1, surface_b);
+    u_links.st_gap_pct = 30;
+    u_links.ld_gap_pct = 30;
+    for (int round = 0; round < 2; round++) begin
+      zsa_command command;
+      command = make_command(round, 1'b1, 1, 30 + round, 2);
+      for (int block = 0; block < BLOCKS; block++)
+        command.pixels[block] = make_block(block_kind_e'((block + 5 * round) % KIND_COUNT), surface_b.clear);
+      u_links.issue[round].push_back(command);
+      void'(issue(round + 2, 1'b0, 1, 30 + round, 2));
+    end
+    wait_idle();
+
+    // reserved form reads as raw
+    begin
+      logic [255:0] header_line;
+      block_t       stored [BLOCKS];
+      for (int block = 0; block < BLOCKS; block++) begin
+        stored[block] = make_block(KIND_RAW, surface_b.clear);
+        header_line[16*block +: 16] = make_header((block % 3 == 0) ? 2'd3 : 2'd2, 1'b0, 1'b0, 4'd8);
+      end
+      preload_packed(surface_b, 32, 2, header_line, stored);
+      void'(issue(1, 1'b0, 1, 32, 2));
+    end
+
+    // block and line addresses wrapping past 2^40
+    write_descriptor(2, surface_c);
+    void'(issue(0, 1'b1, 2, 30, 7));
+    void'(issue(1, 1'b1, 2, 200, 2));
+    wait_idle();
+    void'(issue(2, 1'b0, 2, 30, 7));
+    void'(issue(3, 1'b0, 2, 200, 2));
+    u_links.st_gap_pct = 0;
+    u_links.ld_gap_pct = 0;
+  endtask
+
+  task automatic run_order();
+    zsa_command tied [8];
+
+    write_descriptor(0, surface_a);
+    write_descriptor(2, surface_c);
+    preload_tile(0, 7, 7, STYLE_MIXED);
+    preload_tile(0, 8, 7, STYLE_MIXED);
+
+    // a store held behind AWREADY must still order the load that follows it
+    u_l2.hold_awready(cycle + 2, 300);
+    void'(issue(0, 1'b1, 0, 7, 7));
+    wait_cycles(50);
+    void'(issue(2, 1'b0, 0, 7, 7));
+    wait_cycles(50);
+    void'(issue(1, 1'b0, 0, 7, 7));
+    wait_cycles(50);
+    void'(issue(3, 1'b1, 0, 7, 7, STYLE_SMALL));
+    wait_cycles(50);
+    void'(issue(1, 1'b0, 0, 7, 7));
+    wait_idle();
+
+    // same-cycle commands on one tile, ties by core number
+    tied[0] = issue(0, 1'b1, 0, 8, 7);
+    tied[1] = issue(1, 1'b0, 0, 8, 7);
+    tied[2] = issue(2, 1'b0, 0, 8, 7);
+    tied[3] = issue(3, 1'b1, 0, 8, 7, STYLE_SMALL);
+    wait_idle();
+    tied[4] = issue(0, 1'b0, 0, 8, 7);
+    tied[5] = issue(1, 1'b1, 0, 8, 7, STYLE_SMALL);
+    tied[6] = issue(2, 1'b1, 0, 8, 7);
+    tied[7] = issue(3, 1'b0, 0, 8, 7);
+    wait_idle();
+    foreach (tied[index])
+      if (tied[index].accept_cycle != tied[index - index % 4].accept_cycle)
+        report_error($sformatf("%s and %s were offered together to idle channels but accepted in different cycles",
+                               tied[index].name(), tied[index - index % 4].name()));
+
+    // random traffic on few tiles, including addresses that wrap past 2^40
+    u_l2.interleave     = 1;
+    u_l2.wready_gap_pct = 30;
+    u_links.cmd_gap_pct = 40;
+    u_links.ld_gap_pct  = 20;
+    u_links.st_gap_pct  = 10;
+    for (int core = 0; core < 4; core++) begin
+      for (int index = 0; index < 8; index++) begin
+        int surface;
+        surface = ($urandom_range(3, 0) == 0) ? 2 : 0;
+        void'(issue(core, 1'($urandom_range(1, 0)), surface, (surface == 2) ? 30 : 7 + $urandom_range(1, 0), 7,
+                    STYLE_SMALL));
+      end
+    end
+    wait_idle();
+    u_links.cmd_gap_pct = 0;
+    u_links.ld_gap_pct  = 0;
+    u_links.st_gap_pct  = 0;
+
+    $display("order: %0d commands accepted", sb.accepted_count);
+  endtask
+
+  task automatic run_slots();
+    write_descriptor(0, surface_a);
+    preload_tile(0, 1, 1, STYLE_MIXED);
+    preload_tile(0, 2, 1, STYLE_MIXED);
+    u_l2.header_read_extra = 300;
+
+    void'(issue(1, 1'b0, 0, 1, 1));
+    wait_cycles(1);
+    void'(issue(0, 1'b0, 0, 2, 1));
+    wait_cycles(1);
+    void'(issue(0, 1'b1, 0, 1, 1, STYLE_SMALL));
+    wait_cycles(1);
+    void'(issue(1, 1'b1, 0, 2, 1, STYLE_SMALL));
+    wait_cycles(1);
+    void'(issue(0, 1'b1, 0, 1, 1, STYLE_SMALL));
+    wait_cycles(1);
+    void'(issue(1, 1'b1, 0, 2, 1, STYLE_SMALL));
+    wait_idle();
+
+    u_l2.header_read_extra = 0;
+  endtask
+
+  task automatic run_evict();
+    int tile_y [3] = '{0, 1, 2};
+
+    write_descriptor(3, surface_d);
+    for (int tile = 0; tile < 3; tile++)
+      preload_tile(3, 9, tile_y[tile], STYLE_MIXED);
+
+    // one tile at a time: two ways hold only two of the three lines, so loads refill
+    void'(issue(0, 1'b1, 3, 9, tile_y[0], STYLE_SMALL));
+    wait_idle();
+    void'(issue(1, 1'b1, 3, 9, tile_y[1], STYLE_SMALL));
+    wait_idle();
+    void'(issue(0, 1'b1, 3, 9, tile_y[2], STYLE_SMALL));
+    void'(issue(1, 1'b0, 3, 9, tile_y[0]));
+    wait_idle();
+    for (int step = 0; step < 6; step++) begin
+      void'(issue(2 + step % 2, 1'b0, 3, 9, tile_y[(step + 1) % 3]));
+      wait_idle();
+    end
+    $display("evict: %0d header reads, %0d header write-backs one tile at a time", sb.header_reads,
+             sb.header_writes);
+
+    // stores on two channels and loads on two more, all cycling the three tiles
+    for (int step = 0; step < 6; step++) begin
+      void'(issue(0, 1'b1, 3, 9, tile_y[step % 3], STYLE_SMALL));
+      void'(issue(1, 1'b1, 3, 9, tile_y[(step + 1) % 3], STYLE_SMALL));
+      void'(issue(2, 1'b0, 3, 9, tile_y[(step + 2) % 3]));
+      void'(issue(3, 1'b0, 3, 9, tile_y[step % 3]));
+    end
+    while (u_links.accepted[0] < 3)
+      @(negedge clk);
+    flush();
+    wait_idle();
+    $display("evict: %0d header reads, %0d header write-backs before the invalidate", sb.header_reads,
+             sb.header_writes);
+    if (sb.header_writes == 0 || sb.header_reads < 2)
+      report_error("three tiles cycled through one set without a write-back and refills");
+
+    invalidate();
+
+    // two slow fills reserve both ways while a store's CLOSE needs a third line of the set
+    u_l2.header_read_extra = 300;
+    void'(issue(2, 1'b0, 3, 9, tile_y[0]));
+    void'(issue(3, 1'b0, 3, 9, tile_y[1]));
+    void'(issue(0, 1'b1, 3, 9, tile_y[2], STYLE_CLEARED));
+    wait_idle();
+    u_l2.header_read_extra = 0;
+    for (int tile = 0; tile < 3; tile++)
+      void'(issue(2 + tile % 2, 1'b0, 3, 9, tile_y[tile]));
+    wait_idle();
+
+    // every set: a store, then a load that must hit its dirty line
+    for (int tile_x = 0; tile_x < 256; tile_x++) begin
+      void'(issue(tile_x % 4, 1'b1, 3, tile_x, 5, STYLE_SPARSE));
+      void'(issue(tile_x % 4, 1'b0, 3, tile_x, 5));
+    end
+    wait_idle();
+  endtask
+
+  task automatic run_uplink();
+    int          accepted_before [4];
+    logic [31:0] value;
+
+    write_descriptor(0, surface_a);
+    write_descriptor(1, surface_b);
+
+    // back-to-back stores on every core with AWREADY windows, store data offered early
+    u_links.st_early    = 1;
+    u_l2.wready_gap_pct = 20;
+    u_l2.hold_awready(cycle + 100, 40);
+    u_l2.hold_awready(cycle + 300, 40);
+    u_l2.hold_awready(cycle + 520, 25);
+    for (int index = 0; index < 5; index++)
+      for (int core = 0; core < 4; core++)
+        void'(issue(core, 1'b1, core % 2, 10 * core + index, 12,
+                    (index % 3 == 0) ? STYLE_RAW : (index % 3 == 1) ? STYLE_SMALL : STYLE_MIXED));
+    wait_idle();
+    u_links.st_early = 0;
+
+    // full slices on every channel while AWREADY is held low
+    for (int core = 0; core < 4; core++)
+      accepted_before[core] = u_links.accepted[core];
+    u_l2.hold_awready(cycle + 2, 700);
+    u_l2.wready_gap_pct = 30;
+    for (int index = 0; index < slice_entries + 3; index++)
+      for (int core = 0; core < 4; core++)
+        void'(issue(core, 1'b1, core % 2, 50 + index, 13 + core, STYLE_COMPACT));
+    wait_cycles(500);
+    for (int core = 0; core < 4; core++) begin
+      if (u_links.accepted[core] - accepted_before[core] != slice_entries)
+        report_error($sformatf("channel %0d accepted %0d commands with no store able to finish, expected %0d",
+                               core, u_links.accepted[core] - accepted_before[core], slice_entries));
+      reg_read(channel_register(core, CH_CREDITS), value);
+      $display("uplink: channel %0d CREDITS %h with the slice full", core, value);
+      if (value[7:0] != 8'd0 || value[15:8] != 8'(slice_entries))
+        report_error($sformatf("channel %0d CREDITS %h with the slice full, expected 0 free and %0d open",
+                               core, value, slice_entries));
+    end
+    wait_idle();
+    u_l2.wready_gap_pct = 0;
+  endtask
+
+  task automatic run_core_reset();
+    reg_request pending;
+    int         accepted [4];
+    longint     released;
+
+    write_descriptor(0, surface_a);
+    write_descriptor(1, surface_b);
+    for (int core = 0; core < 4; core++)
+      preload_tile(core % 2, 20 + core, 4, STYLE_MIXED);
+    for (int core = 0; core < 4; core++)
+      void'(issue(core, 1'b1, core % 2, 30 + core, 4));
+    wait_idle();
+    flush();
+    sb.checkpoint();
+
+    // traffic in flight on every channel and on the L2 port, and a flush walking the cache
+    reg_write(header_register(HD_CONTROL), 32'h1);
+    for (int core = 0; core < 4; core++) begin
+      void'(issue(core, 1'b1, core % 2, 40 + core, 4, STYLE_RAW));
+      void'(issue(core, 1'b0, core % 2, 20 + core, 4));
+      void'(issue(core, 1'b0, core % 2, 30 + core, 4));
+    end
+    wait_cycles(150);
+    while (u_l2.outstanding_reads + u_l2.outstanding_writes == 0)
+      @(negedge clk);
+    $display("core_reset: reset with %0d reads and %0d writes outstanding at L2", u_l2.outstanding_reads,
+             u_l2.outstanding_writes);
+
+    // a register read waits across the reset
+    pending = post(1'b0, REG_ID, '0);
+    while (!reg_req)
+      @(posedge reg_clk);
+    #0.29;
+    rst_n = 1'b0;
+    u_links.abandon();
+    sb.core_reset();
+
+    // commands presented during reset and in the first cycle after it
+    wait_cycles(RESET_GRACE + 2);
+    for (int core = 0; core < 4; core++)
+      accepted[core] = u_links.accepted[core];
+    void'(issue(0, 1'b0, 0, 0, 0));
+    void'(issue(1, 1'b0, 1, 3, 0));
+    void'(issue(2, 1'b1, 0, 200, 0));
+    u_links.ld_gap_pct = 0;
+    wait_cycles(14);
+    if (pending.done)
+      report_error("register read completed while the core domain was in reset");
+    #0.37;
+    rst_n = 1'b1;
+    released = cycle;
+    wait_cycles(RELEASE_LIMIT + 2);
+    for (int core = 0; core < 3; core++)
+      if (u_links.accepted[core] != accepted[core] + 1)
+        report_error($sformatf("core %0d: the command offered during reset was not taken within %0d cycles of the release",
+                               core, RELEASE_LIMIT));
+    wait_idle();
+    while (!pending.done)
+      @(negedge clk);
+    if (pending.aborted || pending.read_data != identity)
+      report_error($sformatf("register read across the core reset returned %h", pending.read_data));
+    for (int word = 0; word < 6; word++)
+      reg_expect(surface_register(0, word), '0, '1, $sformatf("surface 0 word %0d after reset", word));
+    reg_expect(header_register(HD_STATUS), '0, 32'h7, "header status after reset");
+    for (int channel = 2; channel < 4; channel++)
+      reg_expect(channel_register(channel, CH_HIT_MAX), '0, 32'hFFFF,
+                 $sformatf("channel %0d HIT_MAX after reset, with no load since", channel));
+    void'(issue(3, 1'b0, 0, 200, 0));
+    wait_idle();
+
+    // state kept in L2 across the reset
+    write_descriptor(0, surface_a);
+    write_descriptor(1, surface_b);
+    for (int core = 0; core < 4; core++) begin
+      void'(issue((core + 1) % 4, 1'b0, core % 2, 20 + core, 4));
+      void'(issue((core + 2) % 4, 1'b0, core % 2, 30 + core, 4));
+      void'(issue(core, 1'b1, core % 2, 40 + core, 4));
+    end
+    wait_idle();
+    for (int core = 0; core < 4; core++)
+      void'(issue((core + 3) % 4, 1'b0, core % 2, 40 + core, 4));
+
+    // dirty lines spread over the sets for the final flush to find
+    write_descriptor(3, surface_d);
+    for (int tile_x = 3; tile_x < 256; tile_x += 16)
+      void'(issue(tile_x % 4, 1'b1, 3, tile_x, 6, STYLE_SPARSE));
+  endtask
+
+  task automatic run_reg_reset();
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] written;
+    reg_request  interrupted;
+    reg_request  first;
+    real         delays [6] = '{0.7, 14.1, 29.3, 32.9, 35.7, 44.3};
+
+    write_descriptor(0, surface_a);
+    write_descriptor(3, surface_d, 0);
+    u_links.cmd_gap_pct = 60;
+    u_links.ld_gap_pct  = 20;
+    for (int core = 0; core < 4; core++)
+      for (int index = 0; index < 4; index++)
+        void'(issue(core, 1'(index % 2 == 0), 0, 60 + core, 9, STYLE_SMALL));
+
+    for (int round = 0; round < 6; round++) begin
+      previous = descriptor_word(sb.staged[3], 0);
+      written  = {20'(32'hA5A5A + 32'(round)), 12'd0};
+
+      // interrupt a write (even rounds) or a read (odd rounds) at a different phase each time
+      if (round % 2 == 0)
+        interrupted = post(1'b1, surface_register(3, 0), written);
+      else
+        interrupted = post(1'b0, channel_register(round % 4, CH_CREDITS), '0);
+      while (!reg_req)
+        @(posedge reg_clk);
+      #(delays[round]);
+      reg_rst_n = 1'b0;
+      #(5.0 * (2 + round % 3) + 0.41);
+      if (!interrupted.done)
+        report_error("an access interrupted by reg_rst_n did not end");
+      $display("reg_reset: round %0d, reset %0.1f ns after reg_req rose, %s %s", round, delays[round],
+               interrupted.write ? "write" : "read",
+               interrupted.acknowledged ? (interrupted.aborted ? "acknowledged, cut off before reg_ack fell" : "completed")
+                                        : "cut off before reg_ack");
+
+      // the next access starts on the first reg_clk edge after the release
+      first = post(1'b0, REG_ID, '0);
+      #0.77;
+      reg_rst_n = 1'b1;
+      while (!first.done)
+        @(posedge reg_clk);
+      if (first.aborted || first.read_data != identity)
+        report_error($sformatf("ID read in the first cycle after reg_rst_n returned %h", first.read_data));
+
+      // descriptors and status are kept
+      reg_read(surface_register(3, 0), value);
+      if (value != previous && !(round % 2 == 0 && value == written))
+        report_error($sformatf("surface 3 depth base reads %h after reg_rst_n, expected %h%s", value, previous,
+                               (round % 2 == 0) ? $sformatf(" or %h", written) : ""));
+      sb.staged[3].depth_base[31:12] = value[31:12];
+      for (int word = 1; word < 5; word++)
+        reg_expect(surface_register(3, word), descriptor_word(sb.staged[3], word), '1,
+                   $sformatf("surface 3 word %0d after reg_rst_n", word));
+      reg_expect(surface_register(0, 5), surface_a.clear, '1, "surface 0 clear after reg_rst_n");
+    end
+    wait_idle();
+    u_links.cmd_gap_pct = 0;
+    u_links.ld_gap_pct  = 0;
+    for (int core = 0; core < 4; core++)
+      void'(issue(core, 1'b0, 0, 60 + (core + 1) % 4, 9));
+  endtask
+
+  task automatic run_errors();
+    logic [39:0] read_address;
+    logic [39:0] second_address;
+    logic [39:0] write_address;
+    logic [39:0] fill_line;
+    logic [39:0] writeback_line;
+
+    write_descriptor(0, surface_a);
+    preload_tile(0, 3, 9, STYLE_RAW);
+    preload_tile(0, 5, 9, STYLE_RAW);
+
+    // read error: the first of two is recorded
+    read_address   = block_address(surface_a, 8'd3, 8'd9, 3);
+    second_address = block_address(surface_a, 8'd3, 8'd9, 9);
+    u_l2.read_error[read_address]   = 1;
+    u_l2.read_error[second_address] = 1;
+    sb.failing_reads[read_address]   = 1;
+    sb.failing_reads[second_address] = 1;
+    void'(issue(1, 1'b0, 0, 3, 9));
+    wait_idle();
+    reg_expect(channel_register(1, CH_STATUS), 32'h1, 32'h7, "channel 1 status after a read error");
+    reg_expect(channel_register(1, CH_ERR_LO), read_address[31:0], '1, "channel 1 error address low");
+    reg_expect(channel_register(1, CH_ERR_HI), 32'(read_address[39:32]), 32'hFF, "channel 1 error address high");
+
+    // W1C, then a new error records its own address
+    reg_write(channel_register(1, CH_STATUS), 32'h7);
+    reg_expect(channel_register(1, CH_STATUS), 32'h0, 32'h7, "channel 1 status after W1C");
+    u_l2.read_error.delete();
+    u_l2.read_error[block_address(surface_a, 8'd3, 8'd9, 12)] = 1;
+    sb.failing_reads[block_address(surface_a, 8'd3, 8'd9, 12)] = 1;
+    void'(issue(1, 1'b0, 0, 3, 9));
+    wait_idle();
+    second_address = block_address(surface_a, 8'd3, 8'd9, 12);
+    reg_expect(channel_register(1, CH_STATUS), 32'h1, 32'h7, "channel 1 status after a second read error");
+    reg_expect(channel_register(1, CH_ERR_LO), second_address[31:0], '1, "channel 1 second error address");
+
+    // write error
+    write_address = block_address(surface_a, 8'd4, 8'd9, 5);
+    u_l2.write_error[write_address] = 1;
+    void'(issue(2, 1'b1, 0, 4, 9, STYLE_RAW));
+    wait_idle();
+    reg_expect(channel_register(2, CH_STATUS), 32'h2, 32'h7, "channel 2 status after a write error");
+    reg_expect(channel_register(2, CH_ERR_LO), write_address[31:0], '1, "channel 2 error address low");
+    reg_expect(channel_register(2, CH_ERR_HI), 32'(write_address[39:32]), 32'hFF, "channel 2 error address high");
+    reg_expect(channel_register(0, CH_STATUS), 32'h0, 32'h7, "channel 0 status");
+    reg_expect(channel_register(3, CH_STATUS), 32'h0, 32'h7, "channel 3 status");
+
+    // header fill error
+    fill_line = line_address(surface_a, 8'd5, 8'd9);
+    u_l2.read_error[fill_line] = 1;
+    void'(issue(3, 1'b0, 0, 5, 9));
+    wait_idle();
+    reg_expect(header_register(HD_STATUS), 32'h4, 32'h4, "header status after a fill error");
+    reg_expect(header_register(HD_ERR_LO), fill_line[31:0], '1, "header error address low");
+    reg_expect(header_register(HD_ERR_HI), 32'(fill_line[39:32]), 32'hFF, "header error address high");
+    reg_expect(channel_register(3, CH_STATUS), 32'h0, 32'h7, "channel 3 status after a header fill error");
+
+    // header write-back error
+    reg_write(header_register(HD_STATUS), 32'h4);
+    reg_expect(header_register(HD_STATUS), 32'h0, 32'h4, "header status after W1C");
+    writeback_line = line_address(surface_a, 8'd4, 8'd9);
+    u_l2.write_error[writeback_line] = 1;
+    flush();
+    reg_expect(header_register(HD_STATUS), 32'h4, 32'h4, "header status after a write-back error");
+    reg_expect(header_register(HD_ERR_LO), writeback_line[31:0], '1, "header write-back error address");
+    u_l2.read_error.delete();
+    u_l2.write_error.delete();
+
+    // link framing error: last on beat 5 and missing on beat 127, beats used as counted
+    begin
+      zsa_command command;
+      command = make_command(0, 1'b1, 0, 6, 9, STYLE_SMALL);
+      command.last_beat = 5;
+      u_links.issue[0].push_back(command);
+      wait_idle();
+      void'(issue(1, 1'b0, 0, 6, 9));
+      wait_idle();
+      reg_expect(channel_register(0, CH_STATUS), 32'h4, 32'h7, "channel 0 status after a framing error");
+      reg_expect(channel_register(0, CH_ERR_LO), '0, '1, "channel 0 error address after a framing error");
+      reg_write(channel_register(0, CH_STATUS), 32'h4);
+      reg_expect(channel_register(0, CH_STATUS), 32'h0, 32'h7, "channel 0 status after W1C");
+    end
+  endtask
+
+  task automatic run_descriptor();
+    descriptor_t versions [4];
+    bit          writer_done;
+
+    versions[0] = make_descriptor(40'h21_0040_0000, 40'h61_0000_0400, 9'd40, 32'h1111_1111);
+    versions[1] = make_descriptor(40'h35_0180_0000, 40'h75_0002_0000, 9'd40, 32'h2222_2222);
+    versions[2] = make_descriptor(40'h21_0040_0000, 40'h61_0000_0400, 9'd40, 32'h3333_3333);
+    versions[3] = make_descriptor(40'h35_0180_0000, 40'h75_0002_0000, 9'd41, 32'h2222_2222);
+    write_descriptor(2, versions[0]);
+
+    // stores carry blocks equal to every version's clear value
+    u_links.cmd_gap_pct = 85;
+    for (int core = 0; core < 4; core++) begin
+      for (int index = 0; index < 10; index++) begin
+        zsa_command command;
+        command = make_command(core, 1'($urandom_range(1, 0)), 2, $urandom_range(3, 0), $urandom_range(1, 0),
+                               STYLE_SMALL);
+        if (command.store)
+          for (int block = 0; block < BLOCKS; block += 3)
+            command.pixels[block] = make_block(KIND_CLEARED, versions[$urandom_range(3, 0)].clear);
+        u_links.issue[core].push_back(command);
+      end
+    end
+
+    u_l2.interleave = 1;
+    for (int round = 1; round < 7; round++) begin
+      wait_cycles($urandom_range(200, 20));
+      write_descriptor(2, versions[round % 4], 1, 40);
+      check_staged(2);
+    end
+
+    // channel windows do not take descriptor writes, and unmapped words read 0
+    reg_write(channel_register(1, 8 * 2 + 4), 32'h155);
+    reg_expect(surface_register(2, 4), descriptor_word(sb.staged[2], 4), '1, "surface 2 pitch after a channel-window write");
+    reg_expect(channel_register(1, 8 * 2 + 4), descriptor_word(sb.staged[2], 4), '1,
+               "channel 1 surface 2 pitch after a channel-window write");
+    reg_write(12'h500, 32'hFFFF_FFFF);
+    reg_expect(12'h500, '0, '1, "unmapped word 0x500");
+    reg_expect(12'h080, '0, '1, "unmapped word 0x080");
+    reg_expect(12'hC04, '0, '1, "unmapped word 0xC04");
+    reg_expect(channel_register(3, 'h25), '0, '1, "channel 3 word 0x25");
+    reg_expect(surface_register(2, 6), '0, '1, "surface 2 word 6");
+    reg_expect(surface_register(2, 7), '0, '1, "surface 2 word 7");
+    reg_expect(header_register(HD_CONTROL), '0, '1, "header CONTROL read");
+    wait_idle();
+    u_links.cmd_gap_pct = 0;
+  endtask
+
+  task automatic run_flush();
+    zsa_command  stores [4];
+    longint      start;
+    logic [31:0] status;
+    bit          busy_seen;
+    int          polls;
+    reg_request  control;
+    int          header_reads;
+
+    write_descriptor(0, surface_a);
+    write_descriptor(1, surface_b);
+
+    // flush issued as the last store beat is taken, while the stores still write
+    for (int core = 0; core < 4; core++)
+      stores[core] = issue(core, 1'b1, core % 2, 50 + core, 6, STYLE_RAW);
+    @(negedge clk);
+    while (!(u_links.issue[0].size() == 0 && u_links.issue[3].size() == 0 &&
+             u_links.stores[0].size() == 0 && u_links.stores[1].size() == 0 &&
+             u_links.stores[2].size() == 0 && u_links.stores[3].size() == 0 &&
+             u_links.current[0] == null && u_links.current[3] == null))
+      @(negedge clk);
+    if (sb.outstanding_bursts() == 0)
+      $display("flush: note, every store had finished writing when the flush was issued");
+    control = post(1'b1, header_register(HD_CONTROL), 32'h1);
+    while (!control.done)
+      @(posedge reg_clk);
+    start = control.raised_cycle;
+    busy_seen = 0;
+    polls = 0;
+    do begin
+      reg_read(header_register(HD_STATUS), status);
+      if (status[1])
+        busy_seen = 1;
+      polls++;
+    end while (!status[0] && polls < 400);
+    if (!status[0])
+      report_error("flush never reported done");
+    for (int core = 0; core < 4; core++)
+      if (!stores[core].done)
+        report_error($sformatf("flush done before %s finished writing", stores[core].name()));
+    check_flushed(start);
+    $display("flush: busy %0s seen, done after %0d cycles", busy_seen ? "was" : "was not", cycle - start);
+
+    // a flush leaves its lines valid, so loading them again reads no header from L2
+    header_reads = sb.header_reads;
+    for (int core = 0; core < 4; core++)
+      void'(issue((core + 1) % 4, 1'b0, core % 2, 50 + core, 6));
+    wait_idle();
+    if (sb.header_reads != header_reads)
+      report_error($sformatf("%0d header reads for lines that the flush should have left valid",
+                             sb.header_reads - header_reads));
+
+    // a load's fill raced against an older store's CLOSE to the same line, in the
+    // same cycle and the next; the cleared store closes long before a slow fill returns
+    preload_tile(0, 60, 6, STYLE_MIXED);
+    preload_tile(0, 61, 6, STYLE_MIXED);
+    u_l2.header_read_extra = 400;
+    void'(issue(0, 1'b1, 0, 60, 6, STYLE_CLEARED));
+    void'(issue(1, 1'b0, 0, 60, 6));
+    wait_cycles(1);
+    void'(issue(2, 1'b0, 0, 60, 6));
+    wait_idle();
+    u_l2.header_read_extra = 150;
+    void'(issue(2, 1'b1, 0, 61, 6, STYLE_SMALL));
+    void'(issue(3, 1'b0, 0, 61, 6));
+    wait_cycles(1);
+    void'(issue(0, 1'b0, 0, 61, 6));
+    wait_idle();
+    u_l2.header_read_extra = 0;
+    void'(issue(3, 1'b0, 0, 60, 6));
+    void'(issue(1, 1'b0, 0, 61, 6));
+    wait_idle();
+    flush();
+    invalidate();
+    void'(issue(0, 1'b0, 0, 60, 6));
+    void'(issue(2, 1'b0, 0, 61, 6));
+    void'(issue(1, 1'b0, 1, 51, 6));
+  endtask
+
+  // ===========================================================================
+  // Main sequence
+  // ===========================================================================
+
+  // Each run has its own process, which keeps the generated simulation code small
+  bit started;
+  bit finished;
+
+  initial begin
+    logic [31:0] identity_at_end;
+
+    void'($value$plusargs("test=%s", test_name));
+    sb = new;
+    power_on_reset();
+    last_progress = cycle;
+    reg_read(REG_ID, identity);
+    if (identity[31:16] != 16'h5A5A || identity[15:0] < 16 || identity[15:0] > 48 || identity[1:0] != 0)
+      report_error($sformatf("ID register reads %h", identity));
+    slice_entries = int'(identity[15:0]) / 4;
+    started = 1;
+    if (!(test_name inside {"workload", "header_hit", "forms", "order", "slots", "evict", "uplink", "core_reset",
+                            "reg_reset", "errors", "descriptor", "flush"})) begin
+      report_error($sformatf("unknown test %s", test_name));
+      finished = 1;
+    end
+    while (!finished)
+      @(negedge clk);
+
+    finish_run(test_name != "errors");
+    reg_read(REG_ID, identity_at_end);
+    if (identity_at_end != identity)
+      report_error($sformatf("ID register reads %h at the end of the run, %h at the start", identity_at_end, identity));
+
+    $display("%s: %0d cycles, %0d commands, %0d ld beats, %0d AR, %0d AW, %0d register accesses", test_name, cycle,
+             sb.accepted_count, u_links.ld_beats, u_monitor.ar_count, u_monitor.aw_count, u_reg.accesses);
+    if (error_count != 0) begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      cycle_cap = 12000;
+      run_workload();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "header_hit") begin
+      cycle_cap = 20000;
+      run_header_hit();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "forms") begin
+      cycle_cap = 30000;
+      run_forms();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "order") begin
+      cycle_cap = 30000;
+      run_order();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "slots") begin
+      cycle_cap = 20000;
+      run_slots();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "evict") begin
+      cycle_cap = 60000;
+      run_evict();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "uplink") begin
+      cycle_cap = 30000;
+      run_uplink();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "core_reset") begin
+      cycle_cap = 30000;
+      run_core_reset();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reg_reset") begin
+      cycle_cap = 30000;
+      run_reg_reset();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "errors") begin
+      cycle_cap = 30000;
+      run_errors();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "descriptor") begin
+      cycle_cap = 30000;
+      run_descriptor();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "flush") begin
+      cycle_cap = 30000;
+      run_flush();
+      finished = 1;
+    end
+  end
+
+endmodule
