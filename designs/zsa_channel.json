@@ -56,7 +56,9 @@
   "spec": "doc/specification.rst",
   "model": "model/zsa_ref.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_256x32"
   ],
   "platform": "asap7",
   "flow": {

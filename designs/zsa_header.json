@@ -56,6 +56,7 @@
   "spec": "doc/specification.rst",
   "model": "model/zsa_ref.py",
   "macros": [
+    "fakeram_256x64",
     "fakeram_256x128",
     "fakeram7_256x32"
   ],

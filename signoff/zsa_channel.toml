@@ -1,5 +1,37 @@
 include = "signoff/zsa_channel.limits.toml"
 design = "designs/zsa_channel.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/zsa_channel.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zsa_channel.sdc"]
+
 [[macro]]
 name = "fakeram_256x64"
+
+# the header's SRAMs, for the bench, which runs the whole design
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5772]
+output_ns = [0.0, 0.5772]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 4.0

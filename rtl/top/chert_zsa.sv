@@ -128,14 +128,12 @@ module chert_zsa
   logic                                 reset_stage1;
   logic [CHANNELS-1:0]                  channel_rst_n;
   logic                                 header_rst_n;
-  logic                                 top_rst_n;
   logic                                 top_stage2;
   logic [CHANNELS-1:0]                  link_rst_n;
-
-  // Channel link handshakes before the reset gate
-  logic [CHANNELS-1:0]                  link_cmd_ready;
-  logic [CHANNELS-1:0]                  link_st_ready;
-  logic [CHANNELS-1:0]                  link_ld_valid;
+  logic                                 request_rst_n;
+  logic                                 memory_rst_n;
+  logic                                 response_rst_n;
+  logic                                 register_rst_n;
 
   // Channel south edges
   logic [CHANNELS-1:0]                  open_valid;
@@ -145,7 +143,10 @@ module chert_zsa
   logic [CHANNELS-1:0]                  up_req_valid;
   logic [CHANNELS-1:0]                  up_req_ready;
   logic [CHANNELS-1:0][1:0]             up_req_kind;
+  // Bits 4:0 are tied to zero in the channel and have no timing arc
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [CHANNELS-1:0][ADDR_BITS-1:0]   up_req_addr;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [CHANNELS-1:0][2:0]             up_req_len;
   logic [CHANNELS-1:0][ENTRY_BITS-1:0]  up_req_entry;
   logic [CHANNELS-1:0]                  up_req_store;
@@ -170,10 +171,23 @@ module chert_zsa
   logic [CHANNELS-1:0][ENTRY_BITS-1:0]  header_open_entry;
   logic [CHANNELS-1:0][LINE_BITS-1:0]   header_open_line;
 
-  // Heads of the uplink stages
+  // Uplink stages under the channels
+  logic [CHANNELS-1:0]                  link_request_valid;
+  logic [CHANNELS-1:0]                  link_request_ready;
+  logic [CHANNELS-1:0][1:0]             link_request_kind;
+  logic [CHANNELS-1:0][ADDR_BITS-1:5]   link_request_addr;
+  logic [CHANNELS-1:0][2:0]             link_request_len;
+  logic [CHANNELS-1:0][ENTRY_BITS-1:0]  link_request_entry;
+  logic [CHANNELS-1:0]                  link_request_store;
+  logic [CHANNELS-1:0]                  link_data_valid;
+  logic [CHANNELS-1:0]                  link_data_ready;
+  logic [CHANNELS-1:0][DATA_BITS-1:0]   link_data_data;
+  logic [CHANNELS-1:0]                  link_data_last;
+
+  // Uplink heads in the south band
   logic [CHANNELS-1:0]                  request_valid;
   logic [CHANNELS-1:0][1:0]             request_kind;
-  logic [CHANNELS-1:0][ADDR_BITS-1:0]   request_addr;
+  logic [CHANNELS-1:0][ADDR_BITS-1:5]   request_addr;
   logic [CHANNELS-1:0][2:0]             request_len;
   logic [CHANNELS-1:0][ENTRY_BITS-1:0]  request_entry;
   logic [CHANNELS-1:0]                  request_store;
@@ -189,6 +203,7 @@ module chert_zsa
   logic [CHANNELS-1:0]                  write_pending;
 
   // Downlink sources
+  logic                                 route_response_present;
   logic [CHANNELS-1:0]                  route_r_valid;
   logic [DATA_BITS-1:0]                 route_r_data;
   logic [1:0]                           route_r_resp;
@@ -217,29 +232,31 @@ module chert_zsa
   logic [1:0]                           rsp_kind;
   logic [ENTRY_BITS-1:0]                rsp_entry;
   logic [DATA_BITS-1:0]                 rsp_data;
+  // Header L2 addresses are line aligned, so bits 4:0 go unused
   logic                                 mem_ar_valid;
   logic                                 mem_ar_ready;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [ADDR_BITS-1:0]                 mem_ar_addr;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                                 mem_r_valid;
   logic [DATA_BITS-1:0]                 mem_r_data;
   logic [1:0]                           mem_r_resp;
   logic                                 mem_aw_valid;
   logic                                 mem_aw_ready;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [ADDR_BITS-1:0]                 mem_aw_addr;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                                 mem_w_valid;
   logic                                 mem_w_ready;
   logic [DATA_BITS-1:0]                 mem_w_data;
   logic                                 mem_b_valid;
   logic [1:0]                           mem_b_resp;
 
-  // AXI before the reset gate
-  logic                                 ar_valid;
+  // AXI addresses and lengths before widening
+  logic [ADDR_BITS-1:5]                 ar_addr;
   logic [2:0]                           ar_len;
-  logic                                 aw_valid;
+  logic [ADDR_BITS-1:5]                 aw_addr;
   logic [2:0]                           aw_len;
-  logic                                 w_valid;
-  logic                                 r_ready;
-  logic                                 b_ready;
 
   // Register buses
   logic                                 request_level;
@@ -267,15 +284,57 @@ module chert_zsa
 
   // Two stages to every partition, which re-times it once more inside, and
   // three to the top logic, so all leave reset in the same cycle. The second
-  // stage is split by destination for placement, and each channel's link
-  // stages take a third stage from that channel's copy.
+  // stage also takes the synchronizer output, so that an asserted reset clears
+  // every level's logic at the third clock edge. The channels' link ports,
+  // which leave channel registers, fall at that edge too.
   always_ff @(posedge clk) begin
-    reset_stage1  <= port_alive;
-    channel_rst_n <= {CHANNELS{reset_stage1}};
-    header_rst_n  <= reset_stage1;
-    top_stage2    <= reset_stage1;
-    top_rst_n     <= top_stage2;
-    link_rst_n    <= channel_rst_n;
+    reset_stage1 <= port_alive;
+  end
+
+  // From the second stage on there is one register per destination, placed
+  // beside it. keep stops synthesis from merging the equal copies back into
+  // one register with a fan-out across the die.
+  for (genvar k = 0; k < CHANNELS; k++) begin : g_channel_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      channel_rst_n[k] <= reset_stage1 & port_alive;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      link_rst_n[k] <= channel_rst_n[k];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    header_rst_n <= reset_stage1 & port_alive;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    top_stage2 <= reset_stage1 & port_alive;
+  end
+
+  // Third stage of the south-band units
+  (* keep *)
+  always_ff @(posedge clk) begin
+    request_rst_n <= top_stage2;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    memory_rst_n <= top_stage2;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    response_rst_n <= top_stage2;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    register_rst_n <= top_stage2;
   end
 
   // ===========================================================================
@@ -288,18 +347,18 @@ module chert_zsa
     .scan_en           (scan_en),
     .scan_in           (scan_in[3:0]),
     .scan_out          (scan_out[3:0]),
-    .link_cmd_valid    (core0_cmd_valid & port_alive),
-    .link_cmd_ready    (link_cmd_ready[0]),
+    .link_cmd_valid    (core0_cmd_valid),
+    .link_cmd_ready    (core0_cmd_ready),
     .link_cmd_op       (core0_cmd_op),
     .link_cmd_surface  (core0_cmd_surface),
     .link_cmd_tile_x   (core0_cmd_tile_x),
     .link_cmd_tile_y   (core0_cmd_tile_y),
-    .link_st_valid     (core0_st_valid & port_alive),
-    .link_st_ready     (link_st_ready[0]),
+    .link_st_valid     (core0_st_valid),
+    .link_st_ready     (core0_st_ready),
     .link_st_data      (core0_st_data),
     .link_st_last      (core0_st_last),
-    .link_ld_valid     (link_ld_valid[0]),
-    .link_ld_ready     (core0_ld_ready & port_alive),
+    .link_ld_valid     (core0_ld_valid),
+    .link_ld_ready     (core0_ld_ready),
     .link_ld_data      (core0_ld_data),
     .link_ld_last      (core0_ld_last),
     .open_valid        (open_valid[0]),
@@ -340,18 +399,18 @@ module chert_zsa
     .scan_en           (scan_en),
     .scan_in           (scan_in[7:4]),
     .scan_out          (scan_out[7:4]),
-    .link_cmd_valid    (core1_cmd_valid & port_alive),
-    .link_cmd_ready    (link_cmd_ready[1]),
+    .link_cmd_valid    (core1_cmd_valid),
+    .link_cmd_ready    (core1_cmd_ready),
     .link_cmd_op       (core1_cmd_op),
     .link_cmd_surface  (core1_cmd_surface),
     .link_cmd_tile_x   (core1_cmd_tile_x),
     .link_cmd_tile_y   (core1_cmd_tile_y),
-    .link_st_valid     (core1_st_valid & port_alive),
-    .link_st_ready     (link_st_ready[1]),
+    .link_st_valid     (core1_st_valid),
+    .link_st_ready     (core1_st_ready),
     .link_st_data      (core1_st_data),
     .link_st_last      (core1_st_last),
-    .link_ld_valid     (link_ld_valid[1]),
-    .link_ld_ready     (core1_ld_ready & port_alive),
+    .link_ld_valid     (core1_ld_valid),
+    .link_ld_ready     (core1_ld_ready),
     .link_ld_data      (core1_ld_data),
     .link_ld_last      (core1_ld_last),
     .open_valid        (open_valid[1]),
@@ -392,18 +451,18 @@ module chert_zsa
     .scan_en           (scan_en),
     .scan_in           (scan_in[11:8]),
     .scan_out          (scan_out[11:8]),
-    .link_cmd_valid    (core2_cmd_valid & port_alive),
-    .link_cmd_ready    (link_cmd_ready[2]),
+    .link_cmd_valid    (core2_cmd_valid),
+    .link_cmd_ready    (core2_cmd_ready),
     .link_cmd_op       (core2_cmd_op),
     .link_cmd_surface  (core2_cmd_surface),
     .link_cmd_tile_x   (core2_cmd_tile_x),
     .link_cmd_tile_y   (core2_cmd_tile_y),
-    .link_st_valid     (core2_st_valid & port_alive),
-    .link_st_ready     (link_st_ready[2]),
+    .link_st_valid     (core2_st_valid),
+    .link_st_ready     (core2_st_ready),
     .link_st_data      (core2_st_data),
     .link_st_last      (core2_st_last),
-    .link_ld_valid     (link_ld_valid[2]),
-    .link_ld_ready     (core2_ld_ready & port_alive),
+    .link_ld_valid     (core2_ld_valid),
+    .link_ld_ready     (core2_ld_ready),
     .link_ld_data      (core2_ld_data),
     .link_ld_last      (core2_ld_last),
     .open_valid        (open_valid[2]),
@@ -444,18 +503,18 @@ module chert_zsa
     .scan_en           (scan_en),
     .scan_in           (scan_in[15:12]),
     .scan_out          (scan_out[15:12]),
-    .link_cmd_valid    (core3_cmd_valid & port_alive),
-    .link_cmd_ready    (link_cmd_ready[3]),
+    .link_cmd_valid    (core3_cmd_valid),
+    .link_cmd_ready    (core3_cmd_ready),
     .link_cmd_op       (core3_cmd_op),
     .link_cmd_surface  (core3_cmd_surface),
     .link_cmd_tile_x   (core3_cmd_tile_x),
     .link_cmd_tile_y   (core3_cmd_tile_y),
-    .link_st_valid     (core3_st_valid & port_alive),
-    .link_st_ready     (link_st_ready[3]),
+    .link_st_valid     (core3_st_valid),
+    .link_st_ready     (core3_st_ready),
     .link_st_data      (core3_st_data),
     .link_st_last      (core3_st_last),
-    .link_ld_valid     (link_ld_valid[3]),
-    .link_ld_ready     (core3_ld_ready & port_alive),
+    .link_ld_valid     (core3_ld_valid),
+    .link_ld_ready     (core3_ld_ready),
     .link_ld_data      (core3_ld_data),
     .link_ld_last      (core3_ld_last),
     .open_valid        (open_valid[3]),
@@ -490,90 +549,114 @@ module chert_zsa
     .cfg_rdata         (cfg_rdata[3])
   );
 
-  // The synchronizer output falls with rst_n itself. Gating both sides of
-  // every port handshake with it keeps each port quiet from the first instant
-  // of a core reset, and a transfer counts inside only if it happened at the
-  // port.
-  assign core0_cmd_ready = link_cmd_ready[0] & port_alive;
-  assign core0_st_ready  = link_st_ready[0] & port_alive;
-  assign core0_ld_valid  = link_ld_valid[0] & port_alive;
-
-  assign core1_cmd_ready = link_cmd_ready[1] & port_alive;
-  assign core1_st_ready  = link_st_ready[1] & port_alive;
-  assign core1_ld_valid  = link_ld_valid[1] & port_alive;
-
-  assign core2_cmd_ready = link_cmd_ready[2] & port_alive;
-  assign core2_st_ready  = link_st_ready[2] & port_alive;
-  assign core2_ld_valid  = link_ld_valid[2] & port_alive;
-
-  assign core3_cmd_ready = link_cmd_ready[3] & port_alive;
-  assign core3_st_ready  = link_st_ready[3] & port_alive;
-  assign core3_ld_valid  = link_ld_valid[3] & port_alive;
-
   // ===========================================================================
   // Link stages
   // ===========================================================================
 
+  for (genvar k = 0; k < CHANNELS; k++) begin : g_link
+    zsa_top_link_pipe u_link_pipe (
+      .clk              (clk),
+      .rst_n            (link_rst_n[k]),
+      .scan_en          (scan_en),
+      .open_in_valid    (open_valid[k]),
+      .open_in_store    (open_store[k]),
+      .open_in_entry    (open_entry[k]),
+      .open_in_line     (open_line[k]),
+      .open_out_valid   (header_open_valid[k]),
+      .open_out_store   (header_open_store[k]),
+      .open_out_entry   (header_open_entry[k]),
+      .open_out_line    (header_open_line[k]),
+      .up_req_valid     (up_req_valid[k]),
+      .up_req_ready     (up_req_ready[k]),
+      .up_req_kind      (up_req_kind[k]),
+      .up_req_addr      (up_req_addr[k][ADDR_BITS-1:5]),
+      .up_req_len       (up_req_len[k]),
+      .up_req_entry     (up_req_entry[k]),
+      .up_req_store     (up_req_store[k]),
+      .up_data_valid    (up_data_valid[k]),
+      .up_data_ready    (up_data_ready[k]),
+      .up_data_data     (up_data_data[k]),
+      .up_data_last     (up_data_last[k]),
+      .request_valid    (link_request_valid[k]),
+      .request_ready    (link_request_ready[k]),
+      .request_kind     (link_request_kind[k]),
+      .request_addr     (link_request_addr[k]),
+      .request_len      (link_request_len[k]),
+      .request_entry    (link_request_entry[k]),
+      .request_store    (link_request_store[k]),
+      .data_valid       (link_data_valid[k]),
+      .data_ready       (link_data_ready[k]),
+      .data_data        (link_data_data[k]),
+      .data_last        (link_data_last[k]),
+      .response_present (route_response_present),
+      .r_valid          (route_r_valid[k]),
+      .r_data           (route_r_data),
+      .r_resp           (route_r_resp),
+      .r_last           (route_r_last),
+      .line_valid       (route_line_valid[k]),
+      .line_entry       (route_line_entry),
+      .line_data        (route_line_data),
+      .message_valid    (route_message_valid[k]),
+      .message_kind     (route_message_kind),
+      .message_entry    (route_message_entry),
+      .b_valid          (route_b_valid[k]),
+      .b_resp           (route_b_resp),
+      .dn_data_valid    (dn_data_valid[k]),
+      .dn_data_line     (dn_data_line[k]),
+      .dn_data_entry    (dn_data_entry[k]),
+      .dn_data_data     (dn_data_data[k]),
+      .dn_data_resp     (dn_data_resp[k]),
+      .dn_data_last     (dn_data_last[k]),
+      .dn_msg_valid     (dn_msg_valid[k]),
+      .dn_msg_kind      (dn_msg_kind[k]),
+      .dn_msg_entry     (dn_msg_entry[k]),
+      .dn_msg_resp      (dn_msg_resp[k])
+    );
+  end
+
+  // ===========================================================================
+  // Uplink heads
+  // ===========================================================================
+
+  // A second skid stage per channel beside the arbiters. The path across the
+  // die then runs between two registers, and arbitration, its payload mux and
+  // the pops stay inside the south band.
+  localparam int HEAD_REQUEST_BITS = 2 + (ADDR_BITS - 5) + 3 + ENTRY_BITS + 1;
+
   assign request_pop = header_request_pop | memory_request_pop;
   assign data_pop    = header_data_pop | memory_data_pop;
 
-  for (genvar k = 0; k < CHANNELS; k++) begin : g_link
-    zsa_top_link_pipe u_link_pipe (
-      .clk            (clk),
-      .rst_n          (link_rst_n[k]),
-      .scan_en        (scan_en),
-      .open_in_valid  (open_valid[k]),
-      .open_in_store  (open_store[k]),
-      .open_in_entry  (open_entry[k]),
-      .open_in_line   (open_line[k]),
-      .open_out_valid (header_open_valid[k]),
-      .open_out_store (header_open_store[k]),
-      .open_out_entry (header_open_entry[k]),
-      .open_out_line  (header_open_line[k]),
-      .up_req_valid   (up_req_valid[k]),
-      .up_req_ready   (up_req_ready[k]),
-      .up_req_kind    (up_req_kind[k]),
-      .up_req_addr    (up_req_addr[k]),
-      .up_req_len     (up_req_len[k]),
-      .up_req_entry   (up_req_entry[k]),
-      .up_req_store   (up_req_store[k]),
-      .up_data_valid  (up_data_valid[k]),
-      .up_data_ready  (up_data_ready[k]),
-      .up_data_data   (up_data_data[k]),
-      .up_data_last   (up_data_last[k]),
-      .request_valid  (request_valid[k]),
-      .request_pop    (request_pop[k]),
-      .request_kind   (request_kind[k]),
-      .request_addr   (request_addr[k]),
-      .request_len    (request_len[k]),
-      .request_entry  (request_entry[k]),
-      .request_store  (request_store[k]),
-      .data_valid     (data_valid[k]),
-      .data_pop       (data_pop[k]),
-      .data_data      (data_data[k]),
-      .data_last      (data_last[k]),
-      .r_valid        (route_r_valid[k]),
-      .r_data         (route_r_data),
-      .r_resp         (route_r_resp),
-      .r_last         (route_r_last),
-      .line_valid     (route_line_valid[k]),
-      .line_entry     (route_line_entry),
-      .line_data      (route_line_data),
-      .message_valid  (route_message_valid[k]),
-      .message_kind   (route_message_kind),
-      .message_entry  (route_message_entry),
-      .b_valid        (route_b_valid[k]),
-      .b_resp         (route_b_resp),
-      .dn_data_valid  (dn_data_valid[k]),
-      .dn_data_line   (dn_data_line[k]),
-      .dn_data_entry  (dn_data_entry[k]),
-      .dn_data_data   (dn_data_data[k]),
-      .dn_data_resp   (dn_data_resp[k]),
-      .dn_data_last   (dn_data_last[k]),
-      .dn_msg_valid   (dn_msg_valid[k]),
-      .dn_msg_kind    (dn_msg_kind[k]),
-      .dn_msg_entry   (dn_msg_entry[k]),
-      .dn_msg_resp    (dn_msg_resp[k])
+  for (genvar k = 0; k < CHANNELS; k++) begin : g_head
+    zsa_top_skid_buffer #(
+      .WIDTH (HEAD_REQUEST_BITS)
+    ) u_request_head (
+      .clk       (clk),
+      .rst_n     (request_rst_n),
+      .scan_en   (scan_en),
+      .in_enable (1'b1),
+      .in_valid  (link_request_valid[k]),
+      .in_ready  (link_request_ready[k]),
+      .in_data   ({link_request_kind[k], link_request_addr[k], link_request_len[k],
+                   link_request_entry[k], link_request_store[k]}),
+      .out_valid (request_valid[k]),
+      .out_ready (request_pop[k]),
+      .out_data  ({request_kind[k], request_addr[k], request_len[k], request_entry[k],
+                   request_store[k]})
+    );
+
+    zsa_top_skid_buffer #(
+      .WIDTH (DATA_BITS + 1)
+    ) u_data_head (
+      .clk       (clk),
+      .rst_n     (request_rst_n),
+      .scan_en   (scan_en),
+      .in_enable (1'b1),
+      .in_valid  (link_data_valid[k]),
+      .in_ready  (link_data_ready[k]),
+      .in_data   ({link_data_data[k], link_data_last[k]}),
+      .out_valid (data_valid[k]),
+      .out_ready (data_pop[k]),
+      .out_data  ({data_data[k], data_last[k]})
     );
   end
 
@@ -583,7 +666,7 @@ module chert_zsa
 
   zsa_top_request_arbiter u_request_arbiter (
     .clk           (clk),
-    .rst_n         (top_rst_n),
+    .rst_n         (request_rst_n),
     .scan_en       (scan_en),
     .request_valid (request_valid),
     .request_kind  (request_kind),
@@ -672,8 +755,9 @@ module chert_zsa
 
   zsa_top_axi_arbiter u_axi_arbiter (
     .clk           (clk),
-    .rst_n         (top_rst_n),
+    .rst_n         (memory_rst_n),
     .scan_en       (scan_en),
+    .port_alive    (port_alive),
     .request_valid (request_valid),
     .request_kind  (request_kind),
     .request_addr  (request_addr),
@@ -686,38 +770,37 @@ module chert_zsa
     .write_pending (write_pending),
     .mem_ar_valid  (mem_ar_valid),
     .mem_ar_ready  (mem_ar_ready),
-    .mem_ar_addr   (mem_ar_addr),
+    .mem_ar_addr   (mem_ar_addr[ADDR_BITS-1:5]),
     .mem_aw_valid  (mem_aw_valid),
     .mem_aw_ready  (mem_aw_ready),
-    .mem_aw_addr   (mem_aw_addr),
+    .mem_aw_addr   (mem_aw_addr[ADDR_BITS-1:5]),
     .mem_w_valid   (mem_w_valid),
     .mem_w_ready   (mem_w_ready),
     .mem_w_data    (mem_w_data),
-    .ar_valid      (ar_valid),
-    .ar_ready      (axi_arready & port_alive),
+    .ar_valid      (axi_arvalid),
+    .ar_ready      (axi_arready),
     .ar_id         (axi_arid),
-    .ar_addr       (axi_araddr),
+    .ar_addr       (ar_addr),
     .ar_len        (ar_len),
-    .aw_valid      (aw_valid),
-    .aw_ready      (axi_awready & port_alive),
+    .aw_valid      (axi_awvalid),
+    .aw_ready      (axi_awready),
     .aw_id         (axi_awid),
-    .aw_addr       (axi_awaddr),
+    .aw_addr       (aw_addr),
     .aw_len        (aw_len),
-    .w_valid       (w_valid),
-    .w_ready       (axi_wready & port_alive),
+    .w_valid       (axi_wvalid),
+    .w_ready       (axi_wready),
     .w_data        (axi_wdata),
     .w_last        (axi_wlast)
   );
 
-  assign axi_arvalid = ar_valid & port_alive;
+  assign axi_araddr  = {ar_addr, 5'b00000};
   assign axi_arlen   = {5'b00000, ar_len};
   assign axi_arsize  = AXI_SIZE_32_BYTES;
   assign axi_arburst = AXI_BURST_INCR;
-  assign axi_awvalid = aw_valid & port_alive;
+  assign axi_awaddr  = {aw_addr, 5'b00000};
   assign axi_awlen   = {5'b00000, aw_len};
   assign axi_awsize  = AXI_SIZE_32_BYTES;
   assign axi_awburst = AXI_BURST_INCR;
-  assign axi_wvalid  = w_valid & port_alive;
   assign axi_wstrb   = '1;
 
   // ===========================================================================
@@ -726,16 +809,17 @@ module chert_zsa
 
   zsa_top_response_router u_response_router (
     .clk                   (clk),
-    .rst_n                 (top_rst_n),
+    .rst_n                 (response_rst_n),
     .scan_en               (scan_en),
-    .r_valid               (axi_rvalid & port_alive),
-    .r_ready               (r_ready),
+    .port_alive            (port_alive),
+    .r_valid               (axi_rvalid),
+    .r_ready               (axi_rready),
     .r_id                  (axi_rid),
     .r_data                (axi_rdata),
     .r_resp                (axi_rresp),
     .r_last                (axi_rlast),
-    .b_valid               (axi_bvalid & port_alive),
-    .b_ready               (b_ready),
+    .b_valid               (axi_bvalid),
+    .b_ready               (axi_bready),
     .b_id                  (axi_bid),
     .b_resp                (axi_bresp),
     .rsp_valid             (rsp_valid),
@@ -749,6 +833,7 @@ module chert_zsa
     .mem_r_resp            (mem_r_resp),
     .mem_b_valid           (mem_b_valid),
     .mem_b_resp            (mem_b_resp),
+    .response_present      (route_response_present),
     .channel_r_valid       (route_r_valid),
     .channel_r_data        (route_r_data),
     .channel_r_resp        (route_r_resp),
@@ -762,9 +847,6 @@ module chert_zsa
     .channel_b_valid       (route_b_valid),
     .channel_b_resp        (route_b_resp)
   );
-
-  assign axi_rready = r_ready & port_alive;
-  assign axi_bready = b_ready & port_alive;
 
   // ===========================================================================
   // Register port
@@ -792,7 +874,7 @@ module chert_zsa
 
   zsa_top_cfg_master u_cfg_master (
     .clk               (clk),
-    .rst_n             (top_rst_n),
+    .rst_n             (register_rst_n),
     .scan_en           (scan_en),
     .request_level     (request_level),
     .held_write        (held_write),

@@ -8,11 +8,12 @@ module zsa_top_axi_arbiter
   input  logic                                 clk,
   input  logic                                 rst_n,
   input  logic                                 scan_en,
+  input  logic                                 port_alive,
 
-  // Heads of the channels' uplink stages
+  // Heads of the channels' uplinks
   input  logic [CHANNELS-1:0]                  request_valid,
   input  logic [CHANNELS-1:0][1:0]             request_kind,
-  input  logic [CHANNELS-1:0][ADDR_BITS-1:0]   request_addr,
+  input  logic [CHANNELS-1:0][ADDR_BITS-1:5]   request_addr,
   input  logic [CHANNELS-1:0][2:0]             request_len,
   output logic [CHANNELS-1:0]                  request_pop,
   input  logic [CHANNELS-1:0]                  data_valid,
@@ -24,24 +25,24 @@ module zsa_top_axi_arbiter
   // Header L2 port
   input  logic                                 mem_ar_valid,
   output logic                                 mem_ar_ready,
-  input  logic [ADDR_BITS-1:0]                 mem_ar_addr,
+  input  logic [ADDR_BITS-1:5]                 mem_ar_addr,
   input  logic                                 mem_aw_valid,
   output logic                                 mem_aw_ready,
-  input  logic [ADDR_BITS-1:0]                 mem_aw_addr,
+  input  logic [ADDR_BITS-1:5]                 mem_aw_addr,
   input  logic                                 mem_w_valid,
   output logic                                 mem_w_ready,
   input  logic [DATA_BITS-1:0]                 mem_w_data,
 
-  // AXI request channels
+  // AXI request channels, straight from registers
   output logic                                 ar_valid,
   input  logic                                 ar_ready,
   output logic [AXI_ID_BITS-1:0]               ar_id,
-  output logic [ADDR_BITS-1:0]                 ar_addr,
+  output logic [ADDR_BITS-1:5]                 ar_addr,
   output logic [2:0]                           ar_len,
   output logic                                 aw_valid,
   input  logic                                 aw_ready,
   output logic [AXI_ID_BITS-1:0]               aw_id,
-  output logic [ADDR_BITS-1:0]                 aw_addr,
+  output logic [ADDR_BITS-1:5]                 aw_addr,
   output logic [2:0]                           aw_len,
   output logic                                 w_valid,
   input  logic                                 w_ready,
@@ -52,13 +53,13 @@ module zsa_top_axi_arbiter
   localparam int SOURCES      = CHANNELS + 1;
   localparam int ORDER_DEPTH  = 4;
   localparam int ORDER_BITS   = $clog2(ORDER_DEPTH);
-  localparam int REQUEST_BITS = AXI_ID_BITS + ADDR_BITS + 3;
+  localparam int REQUEST_BITS = AXI_ID_BITS + (ADDR_BITS - 5) + 3;
 
   logic [SOURCES-1:0]     read_request;
   logic [SOURCES-1:0]     read_grant;
   logic                   read_stage_ready;
   logic [AXI_ID_BITS-1:0] read_id;
-  logic [ADDR_BITS-1:0]   read_addr;
+  logic [ADDR_BITS-1:5]   read_addr;
   logic [2:0]             read_len;
 
   logic [SOURCES-1:0]     write_request;
@@ -66,7 +67,7 @@ module zsa_top_axi_arbiter
   logic                   write_stage_ready;
   logic                   write_accept;
   logic [AXI_ID_BITS-1:0] write_id;
-  logic [ADDR_BITS-1:0]   write_addr;
+  logic [ADDR_BITS-1:5]   write_addr;
   logic [2:0]             write_len;
 
   logic [ORDER_DEPTH-1:0] order_valid;
@@ -111,31 +112,32 @@ module zsa_top_axi_arbiter
 
   always_comb begin
     read_id   = '0;
-    read_addr = {ADDR_BITS{read_grant[CHANNELS]}} & mem_ar_addr;
+    read_addr = {(ADDR_BITS - 5){read_grant[CHANNELS]}} & mem_ar_addr;
     read_len  = '0;
     for (int k = 0; k < SOURCES; k++) begin
       read_id = read_id | ({AXI_ID_BITS{read_grant[k]}} & AXI_ID_BITS'(k));
     end
     for (int k = 0; k < CHANNELS; k++) begin
-      read_addr = read_addr | ({ADDR_BITS{read_grant[k]}} & request_addr[k]);
+      read_addr = read_addr | ({(ADDR_BITS - 5){read_grant[k]}} & request_addr[k]);
       read_len  = read_len | ({3{read_grant[k]}} & request_len[k]);
     end
   end
 
   assign mem_ar_ready = read_grant[CHANNELS] & read_stage_ready;
 
-  zsa_top_skid_buffer #(
+  zsa_top_port_stage #(
     .WIDTH (REQUEST_BITS)
   ) u_read_stage (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (|read_request),
-    .in_ready  (read_stage_ready),
-    .in_data   ({read_id, read_addr, read_len}),
-    .out_valid (ar_valid),
-    .out_ready (ar_ready),
-    .out_data  ({ar_id, ar_addr, ar_len})
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .port_enable (port_alive),
+    .in_valid    (|read_request),
+    .in_ready    (read_stage_ready),
+    .in_data     ({read_id, read_addr, read_len}),
+    .out_valid   (ar_valid),
+    .out_ready   (ar_ready),
+    .out_data    ({ar_id, ar_addr, ar_len})
   );
 
   // ===========================================================================
@@ -162,13 +164,13 @@ module zsa_top_axi_arbiter
 
   always_comb begin
     write_id   = '0;
-    write_addr = {ADDR_BITS{write_grant[CHANNELS]}} & mem_aw_addr;
+    write_addr = {(ADDR_BITS - 5){write_grant[CHANNELS]}} & mem_aw_addr;
     write_len  = '0;
     for (int k = 0; k < SOURCES; k++) begin
       write_id = write_id | ({AXI_ID_BITS{write_grant[k]}} & AXI_ID_BITS'(k));
     end
     for (int k = 0; k < CHANNELS; k++) begin
-      write_addr = write_addr | ({ADDR_BITS{write_grant[k]}} & request_addr[k]);
+      write_addr = write_addr | ({(ADDR_BITS - 5){write_grant[k]}} & request_addr[k]);
       write_len  = write_len | ({3{write_grant[k]}} & request_len[k]);
     end
   end
@@ -176,18 +178,19 @@ module zsa_top_axi_arbiter
   assign mem_aw_ready = write_grant[CHANNELS] & write_accept;
   assign order_push   = (|write_request) & write_accept;
 
-  zsa_top_skid_buffer #(
+  zsa_top_port_stage #(
     .WIDTH (REQUEST_BITS)
   ) u_write_stage (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (order_push),
-    .in_ready  (write_stage_ready),
-    .in_data   ({write_id, write_addr, write_len}),
-    .out_valid (aw_valid),
-    .out_ready (aw_ready),
-    .out_data  ({aw_id, aw_addr, aw_len})
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .port_enable (port_alive),
+    .in_valid    (order_push),
+    .in_ready    (write_stage_ready),
+    .in_data     ({write_id, write_addr, write_len}),
+    .out_valid   (aw_valid),
+    .out_ready   (aw_ready),
+    .out_data    ({aw_id, aw_addr, aw_len})
   );
 
   assign request_pop = (read_grant[CHANNELS-1:0] & {CHANNELS{read_stage_ready}})
@@ -269,18 +272,19 @@ module zsa_top_axi_arbiter
     end
   end
 
-  zsa_top_skid_buffer #(
+  zsa_top_port_stage #(
     .WIDTH (DATA_BITS + 1)
   ) u_beat_stage (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (beat_valid),
-    .in_ready  (beat_stage_ready),
-    .in_data   ({beat_data, beat_last}),
-    .out_valid (w_valid),
-    .out_ready (w_ready),
-    .out_data  ({w_data, w_last})
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .port_enable (port_alive),
+    .in_valid    (beat_valid),
+    .in_ready    (beat_stage_ready),
+    .in_data     ({beat_data, beat_last}),
+    .out_valid   (w_valid),
+    .out_ready   (w_ready),
+    .out_data    ({w_data, w_last})
   );
 
   // ===========================================================================

@@ -23,7 +23,7 @@ module zsa_top_link_pipe
   input  logic                  up_req_valid,
   output logic                  up_req_ready,
   input  logic [1:0]            up_req_kind,
-  input  logic [ADDR_BITS-1:0]  up_req_addr,
+  input  logic [ADDR_BITS-1:5]  up_req_addr,
   input  logic [2:0]            up_req_len,
   input  logic [ENTRY_BITS-1:0] up_req_entry,
   input  logic                  up_req_store,
@@ -32,20 +32,21 @@ module zsa_top_link_pipe
   input  logic [DATA_BITS-1:0]  up_data_data,
   input  logic                  up_data_last,
 
-  // Uplink toward the arbiters
+  // Uplink toward the heads in the south band
   output logic                  request_valid,
-  input  logic                  request_pop,
+  input  logic                  request_ready,
   output logic [1:0]            request_kind,
-  output logic [ADDR_BITS-1:0]  request_addr,
+  output logic [ADDR_BITS-1:5]  request_addr,
   output logic [2:0]            request_len,
   output logic [ENTRY_BITS-1:0] request_entry,
   output logic                  request_store,
   output logic                  data_valid,
-  input  logic                  data_pop,
+  input  logic                  data_ready,
   output logic [DATA_BITS-1:0]  data_data,
   output logic                  data_last,
 
   // Downlink sources, already routed to this channel
+  input  logic                  response_present,
   input  logic                  r_valid,
   input  logic [DATA_BITS-1:0]  r_data,
   input  logic [1:0]            r_resp,
@@ -72,7 +73,7 @@ module zsa_top_link_pipe
   output logic [1:0]            dn_msg_resp
 );
 
-  localparam int REQUEST_BITS = 2 + ADDR_BITS + 3 + ENTRY_BITS + 1;
+  localparam int REQUEST_BITS = 2 + (ADDR_BITS - 5) + 3 + ENTRY_BITS + 1;
 
   logic                 downlink_load;
   logic                 downlink_clk;
@@ -107,11 +108,12 @@ module zsa_top_link_pipe
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .in_enable (1'b1),
     .in_valid  (up_req_valid),
     .in_ready  (up_req_ready),
     .in_data   ({up_req_kind, up_req_addr, up_req_len, up_req_entry, up_req_store}),
     .out_valid (request_valid),
-    .out_ready (request_pop),
+    .out_ready (request_ready),
     .out_data  ({request_kind, request_addr, request_len, request_entry, request_store})
   );
 
@@ -121,11 +123,12 @@ module zsa_top_link_pipe
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .in_enable (1'b1),
     .in_valid  (up_data_valid),
     .in_ready  (up_data_ready),
     .in_data   ({up_data_data, up_data_last}),
     .out_valid (data_valid),
-    .out_ready (data_pop),
+    .out_ready (data_ready),
     .out_data  ({data_data, data_last})
   );
 
@@ -134,15 +137,18 @@ module zsa_top_link_pipe
   // ===========================================================================
 
   // An R beat wins over LINE; the router holds a LINE that loses.
-  assign downlink_load = r_valid | line_valid;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dn_data_valid <= 1'b0;
     end else begin
-      dn_data_valid <= downlink_load;
+      dn_data_valid <= r_valid | line_valid;
     end
   end
+
+  // The bank also loads while any header response is at the router, whatever
+  // its channel, so that the enable is an OR of registers that crosses the
+  // die in time. dn_data_valid alone marks a beat for this channel.
+  assign downlink_load = r_valid | response_present;
 
   zsa_clock_gate u_downlink_gate (
     .clk         (clk),

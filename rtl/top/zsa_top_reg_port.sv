@@ -38,6 +38,7 @@ module zsa_top_reg_port
   logic        start;
   logic        complete;
   logic        ack_register;
+  logic        ack_next;
   logic        held_clk;
   logic        read_clk;
 
@@ -92,17 +93,29 @@ module zsa_top_reg_port
     end
   end
 
-  always_ff @(posedge reg_clk) begin
-    if (!port_reset_n) begin
-      ack_register <= 1'b0;
-    end else if (complete) begin
-      ack_register <= 1'b1;
+  always_comb begin
+    ack_next = ack_register;
+    if (complete) begin
+      ack_next = 1'b1;
     end else if (!reg_req) begin
-      ack_register <= 1'b0;
+      ack_next = 1'b0;
     end
   end
 
-  assign reg_ack = ack_register & port_reset_n & core_up;
+  always_ff @(posedge reg_clk) begin
+    if (!port_reset_n) begin
+      ack_register <= 1'b0;
+    end else begin
+      ack_register <= ack_next;
+    end
+  end
+
+  // reg_ack is its own register, gated by both resets at its input, so it
+  // falls at the first reg_clk edge of either reset and rises again with
+  // the core domain if the answer is still standing.
+  always_ff @(posedge reg_clk) begin
+    reg_ack <= ack_next & port_reset_n & core_up;
+  end
 
   // ===========================================================================
   // Held request and read data

@@ -9,10 +9,10 @@ module zsa_top_request_arbiter
   input  logic                                 rst_n,
   input  logic                                 scan_en,
 
-  // Heads of the channels' uplink stages
+  // Heads of the channels' uplinks
   input  logic [CHANNELS-1:0]                  request_valid,
   input  logic [CHANNELS-1:0][1:0]             request_kind,
-  input  logic [CHANNELS-1:0][ADDR_BITS-1:0]   request_addr,
+  input  logic [CHANNELS-1:0][ADDR_BITS-1:5]   request_addr,
   input  logic [CHANNELS-1:0][ENTRY_BITS-1:0]  request_entry,
   input  logic [CHANNELS-1:0]                  request_store,
   input  logic [CHANNELS-1:0]                  data_valid,
@@ -34,6 +34,7 @@ module zsa_top_request_arbiter
 
   logic [CHANNELS-1:0] is_lookup;
   logic [CHANNELS-1:0] is_close;
+  logic [CHANNELS-1:0] header_request;
   logic [CHANNELS-1:0][LINE_BITS-1:0] request_line;
   logic [CHANNELS-1:0] eligible;
   logic [CHANNELS-1:0] grant;
@@ -55,13 +56,14 @@ module zsa_top_request_arbiter
   // the channel's data stage once the W beats of the channel's earlier writes
   // have left, and no later write can pass the CLOSE on the request stream.
   for (genvar k = 0; k < CHANNELS; k++) begin : g_eligible
-    assign is_lookup[k] = request_kind[k] == UP_LOOKUP;
-    assign is_close[k]  = request_kind[k] == UP_CLOSE;
-    assign request_line[k] = request_addr[k][ADDR_BITS-1:5];
-    assign eligible[k]  = request_valid[k]
-                        & (is_lookup[k]
-                           | (is_close[k]
-                              & (~request_store[k] | (data_valid[k] & ~write_pending[k]))));
+    assign is_lookup[k]      = request_kind[k] == UP_LOOKUP;
+    assign is_close[k]       = request_kind[k] == UP_CLOSE;
+    assign header_request[k] = request_valid[k] & (is_lookup[k] | is_close[k]);
+    assign request_line[k]   = request_addr[k];
+    assign eligible[k]       = request_valid[k]
+                             & (is_lookup[k]
+                                | (is_close[k]
+                                   & (~request_store[k] | (data_valid[k] & ~write_pending[k]))));
   end
 
   // ===========================================================================
@@ -119,9 +121,11 @@ module zsa_top_request_arbiter
     end
   end
 
+  // The payload loads whenever a head holds a LOOKUP or CLOSE, eligible or
+  // not, so that the eligibility logic stays off the gate's enable.
   zsa_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (stage_ready & (|eligible)),
+    .enable      (stage_ready & (|header_request)),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );

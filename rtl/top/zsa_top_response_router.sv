@@ -8,8 +8,9 @@ module zsa_top_response_router
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          scan_en,
+  input  logic                          port_alive,
 
-  // AXI responses
+  // AXI responses, RREADY and BREADY straight from registers
   input  logic                          r_valid,
   output logic                          r_ready,
   input  logic [AXI_ID_BITS-1:0]        r_id,
@@ -37,6 +38,7 @@ module zsa_top_response_router
   output logic [1:0]                    mem_b_resp,
 
   // Channel downlink sources
+  output logic                          response_present,
   output logic [CHANNELS-1:0]           channel_r_valid,
   output logic [DATA_BITS-1:0]          channel_r_data,
   output logic [1:0]                    channel_r_resp,
@@ -51,12 +53,12 @@ module zsa_top_response_router
   output logic [1:0]                    channel_b_resp
 );
 
-  logic                   beat_valid;
-  logic [AXI_ID_BITS-1:0] beat_id;
+  logic                   r_fire;
+  logic [CHANNELS-1:0]    beat_to_channel;
+  logic                   beat_to_header;
   logic [DATA_BITS-1:0]   beat_data;
   logic [1:0]             beat_resp;
   logic                   beat_last;
-  logic [CHANNELS-1:0]    beat_to_channel;
 
   logic                   rsp_fire;
   logic                   line_arrives;
@@ -84,25 +86,28 @@ module zsa_top_response_router
   // Every destination takes R without back pressure (channels reserve staging
   // space before a read, the header reserves the way), so RREADY is high
   // whenever the port is out of reset.
+  assign r_fire = r_valid & r_ready;
+
+  // The ID is decoded as the beat is captured, so each destination's valid
+  // leaves a register of its own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      r_ready    <= 1'b0;
-      beat_valid <= 1'b0;
+      r_ready         <= 1'b0;
+      beat_to_channel <= '0;
+      beat_to_header  <= 1'b0;
     end else begin
-      r_ready    <= 1'b1;
-      beat_valid <= r_valid & r_ready;
+      r_ready <= port_alive;
+      for (int k = 0; k < CHANNELS; k++) begin
+        beat_to_channel[k] <= r_fire & (r_id == AXI_ID_BITS'(k));
+      end
+      beat_to_header <= r_fire & (r_id == AXI_ID_BITS'(AXI_HEADER_ID));
     end
   end
 
   always_ff @(posedge clk) begin
-    beat_id   <= r_id;
     beat_data <= r_data;
     beat_resp <= r_resp;
     beat_last <= r_last;
-  end
-
-  for (genvar k = 0; k < CHANNELS; k++) begin : g_beat_route
-    assign beat_to_channel[k] = beat_valid & (beat_id == AXI_ID_BITS'(k));
   end
 
   assign channel_r_valid = beat_to_channel;
@@ -110,7 +115,7 @@ module zsa_top_response_router
   assign channel_r_resp  = beat_resp;
   assign channel_r_last  = beat_last;
 
-  assign mem_r_valid = beat_valid & (beat_id == AXI_ID_BITS'(AXI_HEADER_ID));
+  assign mem_r_valid = beat_to_header;
   assign mem_r_data  = beat_data;
   assign mem_r_resp  = beat_resp;
 
@@ -126,7 +131,7 @@ module zsa_top_response_router
   // and the response port stops until it has gone.
   assign line_pending    = hold_valid | line_arrives;
   assign line_channel    = hold_valid ? hold_channel : rsp_channel;
-  assign line_blocked    = beat_valid & (beat_id == {2'b00, line_channel});
+  assign line_blocked    = beat_to_channel[line_channel];
   assign hold_valid_next = line_pending & line_blocked;
 
   always_ff @(posedge clk) begin
@@ -139,9 +144,11 @@ module zsa_top_response_router
     end
   end
 
+  // The hold register loads any response while it is free, and hold_valid
+  // alone marks a held LINE, so the enable is the AND of two registers.
   zsa_clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (line_arrives & line_blocked),
+    .enable      (rsp_valid & ~hold_valid),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
@@ -151,6 +158,9 @@ module zsa_top_response_router
     hold_entry   <= rsp_entry;
     hold_data    <= rsp_data;
   end
+
+  // Downlink bank enable, shared by the four channels
+  assign response_present = rsp_valid | hold_valid;
 
   for (genvar k = 0; k < CHANNELS; k++) begin : g_line_route
     assign channel_line_valid[k] = line_pending & ~line_blocked & (line_channel == 2'(k));
@@ -176,6 +186,7 @@ module zsa_top_response_router
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .in_enable (port_alive),
     .in_valid  (b_valid),
     .in_ready  (b_ready),
     .in_data   ({b_id, b_resp}),
@@ -193,8 +204,19 @@ module zsa_top_response_router
   assign channel_b_valid = write_to_channel;
   assign channel_b_resp  = write_resp;
 
-  assign mem_b_valid = write_valid & (write_id == AXI_ID_BITS'(AXI_HEADER_ID));
-  assign mem_b_resp  = write_resp;
+  // The header's B is registered here, so that only wire remains on the path
+  // to the header's pins.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_b_valid <= 1'b0;
+    end else begin
+      mem_b_valid <= write_valid & (write_id == AXI_ID_BITS'(AXI_HEADER_ID));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mem_b_resp <= write_resp;
+  end
 
   assign write_pop = write_valid
                    & ~((write_id < AXI_ID_BITS'(CHANNELS))
@@ -204,7 +226,7 @@ module zsa_top_response_router
   // Checks
   // ===========================================================================
 
-  assert property (@(posedge clk) disable iff (!rst_n) !beat_valid || (beat_id <= AXI_ID_BITS'(AXI_HEADER_ID)))
+  assert property (@(posedge clk) disable iff (!rst_n) !r_fire || (r_id <= AXI_ID_BITS'(AXI_HEADER_ID)))
     else $error("R beat with an ID that was never issued");
 
   assert property (@(posedge clk) disable iff (!rst_n) !write_valid || (write_id <= AXI_ID_BITS'(AXI_HEADER_ID)))

@@ -8,6 +8,7 @@ module zsa_top_skid_buffer #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             in_enable,
 
   input  logic             in_valid,
   output logic             in_ready,
@@ -45,19 +46,24 @@ module zsa_top_skid_buffer #(
     end
   end
 
-  // in_ready is a register, so out_ready never reaches the producer and the
-  // data banks are enabled from the input side alone.
+  // in_ready and out_valid are registers, so out_ready never reaches the
+  // producer, in_valid never reaches the consumer, and the data banks are
+  // enabled from the input side alone. The head entry is valid whenever
+  // either entry is. in_enable gates in_ready at its register input, for a
+  // stage that drives a top port.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid   <= 2'b00;
       write_pointer <= 1'b0;
       read_pointer  <= 1'b0;
       in_ready      <= 1'b0;
+      out_valid     <= 1'b0;
     end else begin
       entry_valid   <= entry_valid_next;
       write_pointer <= write_pointer ^ push;
       read_pointer  <= read_pointer ^ pop;
-      in_ready      <= ~&entry_valid_next;
+      in_ready      <= in_enable & ~&entry_valid_next;
+      out_valid     <= |entry_valid_next;
     end
   end
 
@@ -87,7 +93,6 @@ module zsa_top_skid_buffer #(
     entry1_data <= in_data;
   end
 
-  assign out_valid = entry_valid[read_pointer];
-  assign out_data  = read_pointer ? entry1_data : entry0_data;
+  assign out_data = read_pointer ? entry1_data : entry0_data;
 
 endmodule
