@@ -1,0 +1,103 @@
+# -----------------------------------------------------------------------------
+# zsa_channel.sdc : channel partition constraints for every mode
+# -----------------------------------------------------------------------------
+
+# Times in ps, capacitance in fF. SIGNOFF_MODE selects func or shift; the flow
+# sets no mode and leaves scan_en free, so that repair sees shift paths too.
+source /opt/signoff/sdc.tcl
+
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# =============================================================================
+# Clock clk
+# =============================================================================
+
+set clk_period [expr {$mode eq "shift" ? 5000.0 : 888.0}]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# =============================================================================
+# Test mode
+# =============================================================================
+
+# Functional mode holds the scan enable low
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Shift mode holds the scan enable high
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# In the flow, scan_en is free but changes only under the 5 ns shift clock, so
+# its paths get five core periods. The sign-off modes hold it constant instead.
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 5 -from [get_ports scan_en]
+  set_multicycle_path -hold 4 -from [get_ports scan_en]
+}
+
+# =============================================================================
+# Port electrical
+# =============================================================================
+
+set_load 4 [all_outputs]
+
+# Timing views are written without the driver, which would be counted into every arc
+if {![info exists ::env(ZSA_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# =============================================================================
+# Derates
+# =============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The staging SRAM has only a typical view, so it carries 10% in place of 5%
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# =============================================================================
+# Boundary budget
+# =============================================================================
+
+# Every port is registered inside the partition, which keeps 35% of the period
+# on a boundary path. The outside gets the other 65%: 0.65 x 888 = 577.2 ps.
+# Shift mode gives every port 40% of the 5 ns period.
+set outside [at_mean_arrival clk]
+set budget [expr {$mode eq "shift" ? 0.40 * $clk_period : 0.65 * $clk_period}]
+
+# North edge: tile-buffer link
+set link_in  [get_ports -filter "direction == input" link_*]
+set link_out [get_ports -filter "direction == output" link_*]
+set_input_delay {*}$outside -max $budget $link_in
+set_input_delay {*}$outside -min 0 $link_in
+set_output_delay {*}$outside -max $budget $link_out
+set_output_delay {*}$outside -min 0 $link_out
+
+# South edge: OPEN lane, uplink, downlink, register bus
+set south_in  [get_ports -filter "direction == input" {up_* dn_* cfg_*}]
+set south_out [get_ports -filter "direction == output" {open_* up_* cfg_*}]
+set_input_delay {*}$outside -max $budget $south_in
+set_input_delay {*}$outside -min 0 $south_in
+set_output_delay {*}$outside -max $budget $south_out
+set_output_delay {*}$outside -min 0 $south_out
+
+# Reset, already synchronized by the top
+set_input_delay {*}$outside -max $budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Scan
+set scan_in [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max $budget $scan_in
+set_input_delay {*}$outside -min 0 $scan_in
+set_output_delay {*}$outside -max $budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,77 @@
+# -----------------------------------------------------------------------------
+# config.mk : ORFS settings of the chert_zsa top level
+# -----------------------------------------------------------------------------
+
+export ZSA_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export ZSA_COMMON := $(ZSA_ROOT)/flow/common
+export ZSA_LEVEL  := $(ZSA_ROOT)/flow/chert_zsa
+export ZSA_VIEWS  ?= $(ZSA_ROOT)/build/flow
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = chert_zsa
+export DESIGN_NICKNAME = chert_zsa
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+# The partitions enter as their placed abstracts. Their RTL stays out: slang
+# given both the RTL and the Liberty cell of a black box stops on a parameter
+# that the cell lacks.
+export VERILOG_FILES ?= $(ZSA_ROOT)/rtl/zsa_pkg.sv \
+                        $(sort $(wildcard $(ZSA_ROOT)/rtl/lib/*.sv)) \
+                        $(sort $(wildcard $(ZSA_ROOT)/rtl/top/*.sv))
+export SDC_FILE           = $(ZSA_ROOT)/constraints/chert_zsa.sdc
+export ZSA_SDC            = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT RVT SLVT
+export ADDER_MAP_FILE     =
+
+# The SDC sets its period by mode, which the flow cannot parse
+export ABC_CLOCK_PERIOD_IN_PS = 888
+
+# The SRAM wrappers are read with the rest of the RTL, so their macros must be
+# known too, although no SRAM is instantiated at this level
+ZSA_PARTITIONS = zsa_channel zsa_header
+ZSA_SRAM_LIBS  = $(foreach m,fakeram_256x64 fakeram_256x128 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export ADDITIONAL_LEFS = $(foreach p,$(ZSA_PARTITIONS),$(ZSA_VIEWS)/$(p)/views/$(p).lef)
+export ADDITIONAL_LIBS = $(foreach p,$(ZSA_PARTITIONS),$(ZSA_VIEWS)/$(p)/views/$(p)_slow.lib) $(ZSA_SRAM_LIBS)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach p,$(ZSA_PARTITIONS),$(ZSA_VIEWS)/$(p)/views/$(p)_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach p,$(ZSA_PARTITIONS),$(ZSA_VIEWS)/$(p)/views/$(p)_fast.lib)
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# Four channels of 95.904 um abreast with 4.32 um between them and 2.16 um to
+# the die edge give 400.896 um. The height is 2.16 + 146.88 (channels) + 10.8
+# (link register strip) + the header's 90.72 + 2.16 = 252.72 um, so 1.59:1.
+# layout.tcl derives the same outline from the abstracts and stops on a mismatch.
+export DIE_AREA  = 0 0 400.896 252.72
+export CORE_AREA = 1.08 1.08 399.816 251.64
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export FOOTPRINT_TCL       = $(ZSA_LEVEL)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(ZSA_COMMON)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(ZSA_LEVEL)/macros.tcl
+export MACRO_PLACE_HALO    = 2.16 2.16
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 2.16
+export PDN_TCL             = $(ZSA_LEVEL)/pdn.tcl
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(ZSA_COMMON)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(ZSA_COMMON)/supplies.tcl
+export ZSA_SCAN_CHAINS       = {scan_in[20] scan_out[20] clk} {scan_in[21] scan_out[21] clk} \
+                               {scan_in[22] scan_out[22] clk} {scan_in[23] scan_out[23] reg_clk}
+export HOLD_SLACK_MARGIN     = 20

@@ -1,0 +1,30 @@
+# -----------------------------------------------------------------------------
+# abstract.tcl : timing view and abstract of a placed partition
+# -----------------------------------------------------------------------------
+
+# One session a corner: with both corners loaded, the fast view would get the
+# slow clock-to-output and hide hold misses at the top. The SDC is read
+# without its driving cell, which would otherwise be counted into every arc.
+
+set corner $::env(ZSA_VIEW_CORNER)
+set design $::env(DESIGN_NAME)
+set libraries [dict get [dict create \
+  slow $::env(SLOW_LIB_FILES) \
+  fast $::env(FAST_LIB_FILES) \
+  typical [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]] $corner]
+
+foreach library $libraries {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+set ::env(ZSA_TIMING_VIEW) 1
+read_sdc $::env(ZSA_SDC)
+source $::env(SET_RC_TCL)
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+  $::env(ZSA_VIEW_DIR)/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(ZSA_VIEW_DIR)/$design.lef
+}

@@ -1,0 +1,69 @@
+# -----------------------------------------------------------------------------
+# macro_place.tcl : macro queries and placement by odb
+# -----------------------------------------------------------------------------
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDefUnits])}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
+}
+
+# Instances of a master, sorted by name, checked against the expected count
+proc macros_of {master count} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  if {[llength $found] != $count} {
+    utl::error FLW 910 "expected $count instances of $master, found [llength $found]"
+  }
+  set ordered {}
+  foreach entry [lsort -dictionary -index 0 $found] {
+    lappend ordered [lindex $entry 1]
+  }
+  return $ordered
+}
+
+proc master_width {name} {
+  return [um [[[ord::get_db] findMaster $name] getWidth]]
+}
+
+proc master_height {name} {
+  return [um [[[ord::get_db] findMaster $name] getHeight]]
+}
+
+proc core_box {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+}
+
+# Rounds a height to the row grid (0.27 um) and a width to the site grid (0.054 um)
+proc on_row {y} {
+  return [expr {round($y / 0.27) * 0.27}]
+}
+
+proc on_site {x} {
+  return [expr {round($x / 0.054) * 0.054}]
+}
+
+proc on_row_above {y} {
+  return [expr {ceil($y / 0.27 - 1e-6) * 0.27}]
+}
+
+proc on_site_below {x} {
+  return [expr {floor($x / 0.054 + 1e-6) * 0.054}]
+}
+
+# Places a macro with its outline's lower-left corner at (x, y) in um, fixed
+proc place_macro_at {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] [dbu $y]
+  set box [$inst getBBox]
+  $inst setLocation [expr {2 * [dbu $x] - [$box xMin]}] [expr {2 * [dbu $y] - [$box yMin]}]
+  $inst setPlacementStatus FIRM
+  utl::report "Placed [$inst getName] ([[$inst getMaster] getName]) $orient at $x $y"
+}

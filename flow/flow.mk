@@ -1,0 +1,200 @@
+# -----------------------------------------------------------------------------
+# flow.mk : synthesis, floorplan and placement of the three levels
+# -----------------------------------------------------------------------------
+
+# Each stage runs when the content of its inputs changes: a stamp holds their
+# checksums and is rewritten only when they differ. The stage then runs ORFS's
+# do- steps, which ignore ORFS's own time stamps, so that a touched file
+# rebuilds nothing and a changed hook script rebuilds its stage.
+
+FLOW_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD    ?= $(FLOW_ROOT)/build/flow
+FLOW_ORFS     ?= /opt/orfs/flow
+FLOW_CORES    := 4
+FLOW_PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+# The platform sets DONT_USE_CELLS itself, so the full list goes on the command line
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+FLOW_LEVELS := zsa_channel zsa_header chert_zsa
+
+# ORFS for one level: $(call flow_orfs,LEVEL[,WORK_HOME])
+flow_orfs = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_ORFS)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(if $(2),$(2),$(FLOW_BUILD)/$(1)) \
+  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" VERILOG_FILES="$(FLOW_RTL_$(1))" \
+  ZSA_VIEWS=$(FLOW_BUILD)
+
+flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+
+# =============================================================================
+# Inputs by stage
+# =============================================================================
+
+FLOW_RTL_COMMON := $(FLOW_ROOT)/rtl/zsa_pkg.sv $(sort $(wildcard $(FLOW_ROOT)/rtl/lib/*.sv))
+FLOW_RTL_zsa_channel := $(FLOW_RTL_COMMON) $(sort $(wildcard $(FLOW_ROOT)/rtl/channel/*.sv))
+FLOW_RTL_zsa_header  := $(FLOW_RTL_COMMON) $(sort $(wildcard $(FLOW_ROOT)/rtl/header/*.sv))
+FLOW_RTL_chert_zsa   := $(FLOW_RTL_COMMON) $(sort $(wildcard $(FLOW_ROOT)/rtl/top/*.sv))
+
+FLOW_VIEWS := $(foreach level,zsa_channel zsa_header,$(FLOW_BUILD)/$(level)/views/$(level).lef \
+  $(FLOW_BUILD)/$(level)/views/$(level)_slow.lib $(FLOW_BUILD)/$(level)/views/$(level)_fast.lib)
+
+FLOW_SYNTH_INPUTS = $(FLOW_RTL_$(1)) $(FLOW_ROOT)/constraints/$(1).sdc $(FLOW_ROOT)/flow/$(1)/config.mk \
+  $(if $(filter chert_zsa,$(1)),$(FLOW_VIEWS))
+FLOW_FLOORPLAN_INPUTS = $(call FLOW_SYNTH_INPUTS,$(1)) $(wildcard $(FLOW_ROOT)/flow/$(1)/*.tcl) \
+  $(FLOW_ROOT)/flow/common/pin_rows.tcl $(FLOW_ROOT)/flow/common/macro_place.tcl \
+  $(FLOW_ROOT)/flow/common/scan_swap.tcl
+FLOW_PLACE_INPUTS = $(call FLOW_FLOORPLAN_INPUTS,$(1)) $(FLOW_ROOT)/flow/common/scan_stitch.tcl \
+  $(FLOW_ROOT)/flow/common/supplies.tcl
+FLOW_VIEW_INPUTS = $(call FLOW_PLACE_INPUTS,$(1)) $(FLOW_ROOT)/flow/common/abstract.tcl
+
+# =============================================================================
+# Stamps
+# =============================================================================
+
+# Each stamp is reached from its own stage alone: GNU make takes a stamp that
+# two targets share as changed the second time, whatever its time stamp.
+.PHONY: flow-always
+flow-always:
+
+.PRECIOUS: $(FLOW_BUILD)/%/stamps/synth.sha $(FLOW_BUILD)/%/stamps/floorplan.sha \
+  $(FLOW_BUILD)/%/stamps/place.sha $(FLOW_BUILD)/%/stamps/views.sha \
+  $(FLOW_BUILD)/%/synth.done $(FLOW_BUILD)/%/floorplan.done $(FLOW_BUILD)/%/place.done \
+  $(FLOW_BUILD)/%/views.done
+
+flow_stamp = @mkdir -p $(@D); sha256sum $(2) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_BUILD)/%/stamps/synth.sha: flow-always
+	$(call flow_stamp,$*,$(call FLOW_SYNTH_INPUTS,$*))
+
+$(FLOW_BUILD)/%/stamps/floorplan.sha: flow-always
+	$(call flow_stamp,$*,$(call FLOW_FLOORPLAN_INPUTS,$*))
+
+$(FLOW_BUILD)/%/stamps/place.sha: flow-always
+	$(call flow_stamp,$*,$(call FLOW_PLACE_INPUTS,$*))
+
+$(FLOW_BUILD)/%/stamps/views.sha: flow-always
+	$(call flow_stamp,$*,$(call FLOW_VIEW_INPUTS,$*))
+
+# The top reads the partitions' views, so they are built before its stamp
+$(FLOW_BUILD)/chert_zsa/stamps/synth.sha: $(FLOW_BUILD)/zsa_channel/views.done \
+  $(FLOW_BUILD)/zsa_header/views.done flow-always
+	$(call flow_stamp,chert_zsa,$(call FLOW_SYNTH_INPUTS,chert_zsa))
+
+# =============================================================================
+# Stages
+# =============================================================================
+
+# The earlier stage comes first among the prerequisites, so that the top's
+# stamps see the partitions' views already built.
+
+$(FLOW_BUILD)/%/synth.done: $(FLOW_BUILD)/%/stamps/synth.sha
+	$(call flow_orfs,$*) clean_synth
+	$(call flow_orfs,$*) do-yosys-canonicalize do-yosys do-1_synth
+	$(FLOW_PYTHON) $(FLOW_ROOT)/flow/common/cell_report.py \
+	  $(FLOW_BUILD)/$*/reports/asap7/$*/base/synth_stat.txt \
+	  --netlist $(call flow_results,$*)/1_2_yosys.v > $(FLOW_BUILD)/$*/synth_cells.txt; \
+	  status=$$?; cat $(FLOW_BUILD)/$*/synth_cells.txt; exit $$status
+	touch $@
+
+$(FLOW_BUILD)/%/floorplan.done: $(FLOW_BUILD)/%/synth.done $(FLOW_BUILD)/%/stamps/floorplan.sha
+	$(call flow_orfs,$*) do-floorplan
+	touch $@
+
+$(FLOW_BUILD)/%/place.done: $(FLOW_BUILD)/%/floorplan.done $(FLOW_BUILD)/%/stamps/place.sha
+	$(call flow_orfs,$*) do-place
+	touch $@
+
+# Timing views and abstract of a placed partition, one session a corner
+$(FLOW_BUILD)/%/views.done: $(FLOW_BUILD)/%/place.done $(FLOW_BUILD)/%/stamps/views.sha
+	mkdir -p $(FLOW_BUILD)/$*/views
+	for corner in slow fast typical; do \
+	  $(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner ZSA_VIEW_CORNER=$$corner \
+	    ZSA_VIEW_DIR=$(FLOW_BUILD)/$*/views || exit 1; \
+	done
+	touch $@
+
+
+# =============================================================================
+# Targets
+# =============================================================================
+
+.PHONY: channel-synth channel-floorplan channel-place channel-views
+channel-synth: $(FLOW_BUILD)/zsa_channel/synth.done
+channel-floorplan: $(FLOW_BUILD)/zsa_channel/floorplan.done
+channel-place: $(FLOW_BUILD)/zsa_channel/place.done
+channel-views: $(FLOW_BUILD)/zsa_channel/views.done
+
+.PHONY: header-synth header-floorplan header-place header-views
+header-synth: $(FLOW_BUILD)/zsa_header/synth.done
+header-floorplan: $(FLOW_BUILD)/zsa_header/floorplan.done
+header-place: $(FLOW_BUILD)/zsa_header/place.done
+header-views: $(FLOW_BUILD)/zsa_header/views.done
+
+.PHONY: top-synth top-floorplan top-place
+top-synth: $(FLOW_BUILD)/chert_zsa/synth.done
+top-floorplan: $(FLOW_BUILD)/chert_zsa/floorplan.done
+top-place: $(FLOW_BUILD)/chert_zsa/place.done
+
+.PHONY: place-all
+place-all: channel-place header-place top-place
+
+# Floorplan and scan rules on each placed level
+.PHONY: check-floorplan
+check-floorplan: place-all
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level zsa_channel --results $(call flow_results,zsa_channel)
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level zsa_header --results $(call flow_results,zsa_header)
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level chert_zsa --results $(call flow_results,chert_zsa)
+
+# Pictures of the placed levels for runs/
+.PHONY: pictures
+pictures: place-all
+	for level in $(FLOW_LEVELS); do \
+	  $(FLOW_PYTHON) $(FLOW_ROOT)/flow/common/picture.py $(FLOW_BUILD)/$$level/results/asap7/$$level/base/3_place.odb \
+	    $(FLOW_ROOT)/runs/$$level-place.png || exit 1; \
+	done
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+# The channel from a clean start through global placement, in a folder of its
+# own, then its constraints, macros and supplies, and its floorplan rules
+FLOW_CI         := $(FLOW_BUILD)/ci/zsa_channel
+FLOW_CI_RESULTS := $(FLOW_CI)/results/asap7/zsa_channel/base
+
+.PHONY: ci-place ci-floorplan-check
+ci-place:
+	rm -rf $(FLOW_CI)
+	$(call flow_orfs,zsa_channel,$(FLOW_CI)) synth
+	$(call flow_orfs,zsa_channel,$(FLOW_CI)) floorplan
+	$(call flow_orfs,zsa_channel,$(FLOW_CI)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call flow_orfs,zsa_channel,$(FLOW_CI)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/ci_check.tcl \
+	  RUN_LOG_NAME_STEM=ci_check ZSA_CHECK_ODB=3_3_place_gp.odb
+
+ci-floorplan-check:
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level zsa_channel \
+	  --results $(FLOW_CI_RESULTS) --odb 3_3_place_gp.odb
+
+# Early sign-off of each level: the channel on what ci-place placed, the
+# header on its netlist, and the top on a netlist with the partitions as
+# black boxes, since their abstracts need the partitions placed first
+FLOW_TOP_EARLY := $(FLOW_BUILD)/chert_zsa_early
+FLOW_EARLY_OUT ?= $(FLOW_ROOT)/build/signoff-early
+
+.PHONY: ci-early-zsa_channel ci-early-zsa_header ci-early-chert_zsa top-synth-early
+ci-early-zsa_channel:
+	signoff run signoff/zsa_channel.toml -j $(FLOW_CORES) --out $(FLOW_EARLY_OUT)/zsa_channel --early $(FLOW_CI_RESULTS)/3_3_place_gp.odb
+
+ci-early-zsa_header: $(FLOW_BUILD)/zsa_header/synth.done
+	signoff run signoff/zsa_header.toml -j $(FLOW_CORES) --out $(FLOW_EARLY_OUT)/zsa_header --early $(call flow_results,zsa_header)/1_2_yosys.v
+
+top-synth-early:
+	$(call flow_orfs,chert_zsa) WORK_HOME=$(FLOW_TOP_EARLY) ADDITIONAL_LEFS= \
+	  ADDITIONAL_LIBS='$$(ZSA_SRAM_LIBS)' SYNTH_BLACKBOXES="zsa_channel zsa_header" \
+	  SYNTH_CANONICALIZE_TCL=$(FLOW_ROOT)/flow/common/blackbox_params.tcl \
+	  VERILOG_FILES="$(FLOW_RTL_chert_zsa) $(FLOW_RTL_zsa_channel) $(FLOW_RTL_zsa_header)" \
+	  clean_synth do-yosys-canonicalize do-yosys
+
+ci-early-chert_zsa: top-synth-early
+	signoff run signoff/chert_zsa.toml -j $(FLOW_CORES) --out $(FLOW_EARLY_OUT)/chert_zsa --early $(FLOW_TOP_EARLY)/results/asap7/chert_zsa/base/1_2_yosys.v

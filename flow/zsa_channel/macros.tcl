@@ -1,0 +1,23 @@
+# -----------------------------------------------------------------------------
+# macros.tcl : staging SRAM columns on the channel's west and east edges
+# -----------------------------------------------------------------------------
+
+source $::env(ZSA_COMMON)/macro_place.tcl
+
+set block [ord::get_db_block]
+set srams [macros_of fakeram_256x64 4]
+
+# Two columns of two, centred on the core's height. West copies are mirrored
+# so that every SRAM's pin edge faces the logic between the columns; the first
+# two by name (the low half of the word) go west.
+set sram_width [master_width fakeram_256x64]
+set sram_height [master_height fakeram_256x64]
+lassign [core_box] core_left core_bottom core_right core_top
+set bottom [on_row [expr {($core_bottom + $core_top) / 2.0 - $sram_height}]]
+set top [on_row_above [expr {$bottom + $sram_height}]]
+set east [on_site_below [expr {$core_right - $sram_width}]]
+
+place_macro_at [lindex $srams 0] $core_left $bottom MY
+place_macro_at [lindex $srams 1] $core_left $top MY
+place_macro_at [lindex $srams 2] $east $bottom R0
+place_macro_at [lindex $srams 3] $east $top R0

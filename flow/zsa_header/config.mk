@@ -1,0 +1,73 @@
+# -----------------------------------------------------------------------------
+# config.mk : ORFS settings of the header partition
+# -----------------------------------------------------------------------------
+
+export ZSA_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export ZSA_COMMON := $(ZSA_ROOT)/flow/common
+export ZSA_LEVEL  := $(ZSA_ROOT)/flow/zsa_header
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = zsa_header
+export DESIGN_NICKNAME = zsa_header
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+export VERILOG_FILES ?= $(ZSA_ROOT)/rtl/zsa_pkg.sv \
+                        $(sort $(wildcard $(ZSA_ROOT)/rtl/lib/*.sv)) \
+                        $(sort $(wildcard $(ZSA_ROOT)/rtl/header/*.sv))
+export SDC_FILE           = $(ZSA_ROOT)/constraints/zsa_header.sdc
+export ZSA_SDC            = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT RVT SLVT
+export ADDER_MAP_FILE     =
+
+# The SDC sets its period by mode, which the flow cannot parse
+export ABC_CLOCK_PERIOD_IN_PS = 888
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# The SRAMs have only a typical view, so both corners read them
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# Outline from the synthesis of the revised RTL (23,019 cells, 3,406 um2,
+# 5,116 flops): scan adds 373 um2 and placement about 5%, so 3,970 um2 at 52%
+# needs 7,630 um2 of free core. The SRAMs with their halos take 7,840 um2. The
+# height is the data SRAMs' 84 um, their 2.16 um halo, a 2.4 um strip and the
+# 1.08 um insets: 90.72 um (42 x 2.16). 15,470 um2 then needs a width of
+# 177.12 um (410 x 0.432).
+export DIE_AREA  = 0 0 177.12 90.72
+export CORE_AREA = 1.08 1.08 176.04 89.64
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+export FOOTPRINT_TCL       = $(ZSA_LEVEL)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(ZSA_COMMON)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(ZSA_LEVEL)/macros.tcl
+export MACRO_PLACE_HALO    = 2.16 2.16
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 2.16
+export PDN_TCL             = $(ZSA_LEVEL)/pdn.tcl
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+export PLACE_DENSITY        = 0.62
+export POST_GLOBAL_PLACE_TCL = $(ZSA_COMMON)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(ZSA_COMMON)/supplies.tcl
+export ZSA_SCAN_CHAINS      = {scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] clk} \
+                              {scan_in[2] scan_out[2] clk} {scan_in[3] scan_out[3] clk}
+export HOLD_SLACK_MARGIN    = 20
+export SKIP_REPORT_METRICS  = 0
