@@ -19,12 +19,15 @@ module zsa_channel_fifo #(
   logic [WIDTH-1:0] entry [DEPTH];
 
   // Entries fill from index 0, so valid is a thermometer code. A push lands
-  // in the lowest free entry after this cycle's pop.
+  // in the lowest free entry after this cycle's pop. The data select of an
+  // entry is the registered valid bit above it, and a pop opens every valid
+  // entry, so that a handshake port reaches only the valid bits and, through
+  // one gate, the clock-gate enables. An entry that empties may load a stale
+  // value, which its valid bit hides.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic             above;
     logic             below;
     logic             load_here;
-    logic             shift_here;
     logic [WIDTH-1:0] next_data;
 
     if (i + 1 < DEPTH) begin : g_inner
@@ -41,16 +44,15 @@ module zsa_channel_fifo #(
       assign below = valid[i-1];
     end
 
-    assign load_here  = push && (pop ? (valid[i] && !above) : (below && !valid[i]));
-    assign shift_here = pop && above;
+    assign load_here = push && (pop ? (valid[i] && !above) : (below && !valid[i]));
 
     zsa_channel_register_bank #(
       .WIDTH (WIDTH)
     ) u_entry (
       .clk     (clk),
       .scan_en (scan_en),
-      .enable  (load_here || shift_here),
-      .d       (load_here ? push_data : next_data),
+      .enable  ((pop && valid[i]) || (push && below && !valid[i])),
+      .d       (above ? next_data : push_data),
       .q       (entry[i])
     );
 

@@ -57,7 +57,9 @@ module zsa_cmd_queue
   logic [7:0]               accepted_tile_x;
   logic [7:0]               accepted_tile_y;
 
-  logic [COUNT_BITS-1:0]    credits;
+  logic [SLICE_ENTRIES-1:0] free_level;
+  logic [SLICE_ENTRIES-1:0] free_level_next;
+  logic                     spare;
   logic [SLICE_ENTRIES-1:0] entry_free;
   logic [ENTRY_BITS-1:0]    alloc_entry;
 
@@ -65,6 +67,9 @@ module zsa_cmd_queue
   // Command port and credits
   // ===========================================================================
 
+  // The port reaches only the ready register, the accepted flag and the
+  // command register, which takes the link every cycle and is read only in
+  // the cycle after a transfer.
   assign take = link_cmd_valid && link_cmd_ready;
 
   always_ff @(posedge clk) begin
@@ -75,30 +80,48 @@ module zsa_cmd_queue
     end
   end
 
-  zsa_channel_register_bank #(
-    .WIDTH (1 + 2 + 8 + 8)
-  ) u_command (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (take),
-    .d       ({link_cmd_op, link_cmd_surface, link_cmd_tile_x, link_cmd_tile_y}),
-    .q       ({accepted_op, accepted_surface, accepted_tile_x, accepted_tile_y})
-  );
-
-  // Ready looks one cycle ahead: it stays high only if a credit is left after
-  // this cycle's transfer.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credits        <= COUNT_BITS'(SLICE_ENTRIES);
-      link_cmd_ready <= 1'b0;
-    end else begin
-      credits        <= credits - COUNT_BITS'(take) + COUNT_BITS'(free_valid);
-      link_cmd_ready <= free_valid || credits > COUNT_BITS'(1) || (credits == COUNT_BITS'(1) && !take);
+    accepted_op      <= link_cmd_op;
+    accepted_surface <= link_cmd_surface;
+    accepted_tile_x  <= link_cmd_tile_x;
+    accepted_tile_y  <= link_cmd_tile_y;
+  end
+
+  // Credits are a thermometer code that takes a transfer off one cycle late,
+  // from the accepted flag: bit k is set while more than k entries are free
+  // or were taken in the last cycle. Ready looks one cycle ahead: it stays
+  // high only if a credit is left after this cycle's transfer, which needs
+  // the port itself only when exactly one entry is free.
+  always_comb begin
+    free_level_next = free_level;
+    if (accepted && !free_valid) begin
+      free_level_next = {1'b0, free_level[SLICE_ENTRIES-1:1]};
+    end else if (free_valid && !accepted) begin
+      free_level_next = {free_level[SLICE_ENTRIES-2:0], 1'b1};
     end
   end
 
+  assign spare = accepted ? free_level[2] : free_level[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_level     <= '1;
+      link_cmd_ready <= 1'b0;
+    end else begin
+      free_level     <= free_level_next;
+      link_cmd_ready <= free_valid || spare || (link_cmd_ready && !link_cmd_valid);
+    end
+  end
+
+  always_comb begin
+    free_entries = 4'd0;
+    for (int i = 0; i < SLICE_ENTRIES; i++) begin
+      free_entries = free_entries + 4'(free_level[i]);
+    end
+    free_entries = free_entries - 4'(accepted);
+  end
+
   assign command_accepted = accepted;
-  assign free_entries     = 4'(credits);
 
   // ===========================================================================
   // Free entry list

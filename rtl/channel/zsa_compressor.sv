@@ -46,9 +46,11 @@ module zsa_compressor
   logic [1:0]   buffer_valid;
   logic [256:0] buffer_head;
   logic         take;
-  logic         full_next;
-  logic         allow_next;
+  logic         taken;
+  logic         full_if_take;
+  logic         full_if_idle;
   logic [8:0]   allowance;
+  logic [8:0]   allowance_known;
 
   assign take = link_st_valid && link_st_ready;
 
@@ -67,18 +69,24 @@ module zsa_compressor
   );
 
   // Each claimed store allows 128 beats, so the link is held off until a slot
-  // is ready for the store's data.
-  assign full_next  = (buffer_valid[1] && !st_grant)
-                      || (buffer_valid[0] && !buffer_valid[1] && take && !st_grant);
-  assign allow_next = claim_store || allowance > 9'd1 || (allowance == 9'd1 && !take);
+  // is ready for the store's data. The allowance follows the registered
+  // transfer, one cycle late. Ready is decided without the port: a cycle with
+  // ready high counts as a transfer, which at most idles ready for one cycle
+  // when the core pauses with the buffer full or the allowance spent.
+  assign full_if_take    = buffer_valid[1] || (buffer_valid[0] && !st_grant);
+  assign full_if_idle    = buffer_valid[1] && !st_grant;
+  assign allowance_known = allowance - 9'(taken) + (claim_store ? 9'd128 : 9'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      taken         <= 1'b0;
       allowance     <= 9'd0;
       link_st_ready <= 1'b0;
     end else begin
-      allowance     <= allowance + (claim_store ? 9'd128 : 9'd0) - 9'(take);
-      link_st_ready <= !full_next && allow_next;
+      taken         <= take;
+      allowance     <= allowance_known;
+      link_st_ready <= link_st_ready ? (!full_if_take && allowance_known > 9'd1)
+                                     : (!full_if_idle && allowance_known != 9'd0);
     end
   end
 
@@ -87,20 +95,26 @@ module zsa_compressor
   // ===========================================================================
 
   logic       target;
+  logic       target_next;
   logic [6:0] beat;
   logic       beat_last;
 
-  assign target    = st_want[older] ? older : !older;
-  assign st_write  = buffer_valid[0] && (st_want != 2'b00);
-  assign st_addr   = {target, beat};
-  assign st_data   = buffer_head[255:0];
-  assign beat_last = beat == 7'd127;
+  // The slot that takes the beats is registered, so that the row tests select
+  // the clear value from a flop. A beat is written only while the register
+  // agrees with the slot state, which costs one cycle when the store changes.
+  assign target_next = st_want[older] ? older : !older;
+  assign st_write    = buffer_valid[0] && (st_want != 2'b00) && target == target_next;
+  assign st_addr     = {target, beat};
+  assign st_data     = buffer_head[255:0];
+  assign beat_last   = beat == 7'd127;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      target        <= 1'b0;
       beat          <= 7'd0;
       framing_error <= 1'b0;
     end else begin
+      target        <= target_next;
       if (st_grant) begin
         beat <= beat + 7'd1;
       end
@@ -179,6 +193,41 @@ module zsa_compressor
     max24 = (a < b) ? b : a;
   endfunction
 
+  // Every value is compared with every other in a single level and the result
+  // is taken by a one-hot select, in place of two compare levels in series.
+  // Ties go to one fixed index, so exactly one value is picked.
+  function automatic logic [23:0] min_of_four(input logic [4*24-1:0] value);
+    logic [3:0] pick;
+    min_of_four = '0;
+    for (int i = 0; i < 4; i++) begin
+      pick[i] = 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        if (j < i) begin
+          pick[i] = pick[i] && !(value[24*j +: 24] < value[24*i +: 24]);
+        end else if (j > i) begin
+          pick[i] = pick[i] && (value[24*i +: 24] < value[24*j +: 24]);
+        end
+      end
+      min_of_four = min_of_four | ({24{pick[i]}} & value[24*i +: 24]);
+    end
+  endfunction
+
+  function automatic logic [23:0] max_of_four(input logic [4*24-1:0] value);
+    logic [3:0] pick;
+    max_of_four = '0;
+    for (int i = 0; i < 4; i++) begin
+      pick[i] = 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        if (j < i) begin
+          pick[i] = pick[i] && (value[24*j +: 24] < value[24*i +: 24]);
+        end else if (j > i) begin
+          pick[i] = pick[i] && !(value[24*i +: 24] < value[24*j +: 24]);
+        end
+      end
+      max_of_four = max_of_four | ({24{pick[i]}} & value[24*i +: 24]);
+    end
+  endfunction
+
   logic        reduce_valid;
   logic        reduce_slot;
   logic [6:0]  reduce_beat;
@@ -202,11 +251,7 @@ module zsa_compressor
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (row_valid),
-    .d       ({row_slot, row_beat,
-               min24(min24(row_pair_min[0 +: 24], row_pair_min[24 +: 24]),
-                     min24(row_pair_min[48 +: 24], row_pair_min[72 +: 24])),
-               max24(max24(row_pair_max[0 +: 24], row_pair_max[24 +: 24]),
-                     max24(row_pair_max[48 +: 24], row_pair_max[72 +: 24])),
+    .d       ({row_slot, row_beat, min_of_four(row_pair_min), max_of_four(row_pair_max),
                row_clear, row_stencil_const, row_stencil}),
     .q       ({reduce_slot, reduce_beat, reduce_min, reduce_max, reduce_clear,
                reduce_stencil_const, reduce_stencil})

@@ -66,18 +66,21 @@ module zsa_decompressor
   logic          draining;
   logic          slot;
   logic [3:0]    block;
+  logic          wide;
+  logic          stencil_raw;
   phase_e        phase;
   logic [2:0]    row;
-  logic [2:0]    credits;
+  logic          credit_ok;
   logic          row_pop;
+
+  logic [ROW_DEPTH-1:0] credits;
+  logic                 row_used;
 
   logic          pick;
   logic          start;
   logic [1:0]    next_form;
   logic [1:0]    start_form;
   logic [3:0]    next_block;
-  logic          wide;
-  logic          stencil_raw;
   logic [2:0]    beat;
   logic          needs_read;
   logic          emit;
@@ -95,9 +98,6 @@ module zsa_decompressor
   assign next_block   = block + 4'd1;
   assign next_form    = slot_headers[128*slot + 8*next_block +: 2];
   assign start_form   = slot_headers[128*pick +: 2];
-
-  assign wide        = slot_headers[128*slot + 8*block + 2];
-  assign stencil_raw = slot_headers[128*slot + 8*block + 3];
 
   always_comb begin
     case (phase)
@@ -124,39 +124,47 @@ module zsa_decompressor
   assign beat_ready = block_received[16*slot + block]
                       || (burst_active && burst_slot == slot && burst_block == block && burst_beat > beat);
 
-  assign go          = active && !draining && (!needs_read || beat_ready) && (!emit || credits != 3'd0);
+  assign go          = active && !draining && (!needs_read || beat_ready) && (!emit || credit_ok);
   assign unpack_read = go && needs_read;
   assign unpack_addr = {slot, block, beat};
   assign advance     = go && (!needs_read || unpack_grant);
   assign block_end   = emit && row == 3'd7;
   assign slot_end    = block_end && block == 4'd15;
 
+  // The current block's header fields are registered when the block starts,
+  // so that the read decision does not wait on a 32-way header select
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active   <= 1'b0;
-      draining <= 1'b0;
-      slot     <= 1'b0;
-      block    <= 4'd0;
-      phase    <= PHASE_CLEAR;
-      row      <= 3'd0;
+      active      <= 1'b0;
+      draining    <= 1'b0;
+      slot        <= 1'b0;
+      block       <= 4'd0;
+      wide        <= 1'b0;
+      stencil_raw <= 1'b0;
+      phase       <= PHASE_CLEAR;
+      row         <= 3'd0;
     end else if (start) begin
-      active   <= 1'b1;
-      draining <= 1'b0;
-      slot     <= pick;
-      block    <= 4'd0;
-      phase    <= first_phase(start_form);
-      row      <= 3'd0;
+      active      <= 1'b1;
+      draining    <= 1'b0;
+      slot        <= pick;
+      block       <= 4'd0;
+      wide        <= slot_headers[128*pick + 2];
+      stencil_raw <= slot_headers[128*pick + 3];
+      phase       <= first_phase(start_form);
+      row         <= 3'd0;
     end else if (done) begin
-      active   <= 1'b0;
-      draining <= 1'b0;
+      active      <= 1'b0;
+      draining    <= 1'b0;
     end else if (advance) begin
       if (slot_end) begin
         draining <= 1'b1;
       end
       if (block_end) begin
-        block <= next_block;
-        phase <= first_phase(next_form);
-        row   <= 3'd0;
+        block       <= next_block;
+        wide        <= slot_headers[128*slot + 8*next_block + 2];
+        stencil_raw <= slot_headers[128*slot + 8*next_block + 3];
+        phase       <= first_phase(next_form);
+        row         <= 3'd0;
       end else begin
         case (phase)
           PHASE_BASE: begin
@@ -180,11 +188,23 @@ module zsa_decompressor
     end
   end
 
+  // Row credits are a thermometer code, bit k set while more than k rows are
+  // free. A row is taken from it one cycle after it is used, and given back
+  // in the cycle the port takes it, so that the port reaches each bit through
+  // a small select and never through the step logic.
+  assign credit_ok = row_used ? credits[1] : credits[0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits <= 3'(ROW_DEPTH);
+      row_used <= 1'b0;
+      credits  <= '1;
     end else begin
-      credits <= credits - 3'(advance && emit) + 3'(row_pop);
+      row_used <= advance && emit;
+      if (row_used && !row_pop) begin
+        credits <= {1'b0, credits[ROW_DEPTH-1:1]};
+      end else if (row_pop && !row_used) begin
+        credits <= {credits[ROW_DEPTH-2:0], 1'b1};
+      end
     end
   end
 
@@ -197,7 +217,6 @@ module zsa_decompressor
   logic                read_valid;
   logic [TAG_BITS-1:0] read_tag;
   logic                expand_valid;
-  logic [TAG_BITS-1:0] expand_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -220,27 +239,34 @@ module zsa_decompressor
     .q       (read_tag)
   );
 
-  zsa_channel_register_bank #(
-    .WIDTH (TAG_BITS)
-  ) u_expand_tag (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (read_valid),
-    .d       (read_tag),
-    .q       (expand_tag)
-  );
+  phase_e     tag_phase;
+  logic [2:0] tag_row;
+  logic       tag_read;
+  logic       tag_emit;
+  logic       tag_last;
+  logic       tag_slot;
+  logic       tag_wide;
+  logic       tag_stencil_raw;
+
+  assign {tag_phase, tag_row, tag_read, tag_emit, tag_last, tag_slot, tag_wide,
+          tag_stencil_raw} = read_tag;
 
   phase_e     expand_phase;
-  logic [2:0] expand_row;
   logic       expand_read;
   logic       expand_emit;
   logic       expand_last;
   logic       expand_slot;
   logic       expand_wide;
-  logic       expand_stencil_raw;
 
-  assign {expand_phase, expand_row, expand_read, expand_emit, expand_last, expand_slot,
-          expand_wide, expand_stencil_raw} = expand_tag;
+  zsa_channel_register_bank #(
+    .WIDTH (3 + 1 + 1 + 1 + 1 + 1)
+  ) u_expand_tag (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (read_valid),
+    .d       ({tag_phase, tag_read, tag_emit, tag_last, tag_slot, tag_wide}),
+    .q       ({expand_phase, expand_read, expand_emit, expand_last, expand_slot, expand_wide})
+  );
 
   assign done = expand_valid && expand_last;
 
@@ -255,7 +281,7 @@ module zsa_decompressor
   logic [23:0]  base;
   logic [7:0]   stencil_const;
   logic [511:0] stencils;
-  logic [255:0] deltas;
+  logic [191:0] deltas;
 
   zsa_channel_register_bank #(
     .WIDTH (32)
@@ -287,13 +313,30 @@ module zsa_decompressor
     .q       (stencils[511:256])
   );
 
+  // A delta beat is used one row at a time from its low end. Its first row is
+  // taken from the read data itself, and this register holds the rest,
+  // shifted down by one row for each row used, so that no row select sits in
+  // front of the adders. A 16-bit delta beat holds two rows, so only 8-bit
+  // rows are ever shifted.
+  logic [191:0] deltas_next;
+
+  always_comb begin
+    if (!expand_read) begin
+      deltas_next = {64'd0, deltas[191:64]};
+    end else if (expand_wide) begin
+      deltas_next = {64'd0, read_data[255:128]};
+    end else begin
+      deltas_next = read_data[255:64];
+    end
+  end
+
   zsa_channel_register_bank #(
-    .WIDTH (256)
+    .WIDTH (192)
   ) u_deltas (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (expand_valid && expand_phase == PHASE_ROW && expand_read),
-    .d       (read_data),
+    .enable  (expand_valid && expand_phase == PHASE_ROW),
+    .d       (deltas_next),
     .q       (deltas)
   );
 
@@ -301,36 +344,52 @@ module zsa_decompressor
   // Row expansion
   // ===========================================================================
 
-  logic [255:0] delta_source;
-  logic [63:0]  row_stencils;
-  logic [255:0] expanded;
+  // Each quarter of the row (two columns) takes its selects from its own copy
+  // of the expand tag, so that no select drives more than a quarter of the
+  // 256-bit expansion.
+  localparam int SELECT_BITS = 3 + 3 + 1 + 1 + 1 + 1;
+
   logic [255:0] row_data;
-  logic [31:0]  clear_value;
 
-  // The first row of a delta beat is taken from the read data itself
-  assign delta_source = expand_read ? read_data : deltas;
-  assign row_stencils = stencils[64*expand_row +: 64];
-  assign clear_value  = slot_clear[32*expand_slot +: 32];
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    phase_e      select_phase;
+    logic [2:0]  select_row;
+    logic        select_read;
+    logic        select_slot;
+    logic        select_wide;
+    logic        select_stencil_raw;
+    logic [31:0] clear_value;
 
-  for (genvar c = 0; c < 8; c++) begin : g_column
-    logic [7:0]  narrow_delta;
-    logic [15:0] wide_delta;
-    logic [23:0] delta;
+    zsa_channel_register_bank #(
+      .WIDTH (SELECT_BITS)
+    ) u_select (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (read_valid),
+      .d       ({tag_phase, tag_row, tag_read, tag_slot, tag_wide, tag_stencil_raw}),
+      .q       ({select_phase, select_row, select_read, select_slot, select_wide,
+                 select_stencil_raw})
+    );
 
-    assign narrow_delta = delta_source[64*expand_row[1:0] + 8*c +: 8];
-    assign wide_delta   = delta_source[128*expand_row[0] + 16*c +: 16];
-    assign delta        = expand_wide ? {8'd0, wide_delta} : {16'd0, narrow_delta};
+    assign clear_value = slot_clear[32*select_slot +: 32];
 
-    assign expanded[32*c +: 32] = {expand_stencil_raw ? row_stencils[8*c +: 8] : stencil_const,
-                                   base + delta};
-  end
+    for (genvar k = 0; k < 2; k++) begin : g_column
+      localparam int COLUMN = 2*q + k;
 
-  always_comb begin
-    case (expand_phase)
-      PHASE_CLEAR: row_data = {8{clear_value}};
-      PHASE_RAW:   row_data = read_data;
-      default:     row_data = expanded;
-    endcase
+      logic [7:0]  narrow_delta;
+      logic [15:0] wide_delta;
+      logic [23:0] delta;
+      logic [7:0]  stencil;
+
+      assign narrow_delta = select_read ? read_data[8*COLUMN +: 8] : deltas[8*COLUMN +: 8];
+      assign wide_delta   = select_read ? read_data[16*COLUMN +: 16] : deltas[16*COLUMN +: 16];
+      assign delta        = select_wide ? {8'd0, wide_delta} : {16'd0, narrow_delta};
+      assign stencil      = select_stencil_raw ? stencils[64*select_row + 8*COLUMN +: 8] : stencil_const;
+
+      assign row_data[32*COLUMN +: 32] = (select_phase == PHASE_CLEAR) ? clear_value
+                                       : (select_phase == PHASE_RAW)   ? read_data[32*COLUMN +: 32]
+                                       :                                 {stencil, base + delta};
+    end
   end
 
   // ===========================================================================

@@ -86,13 +86,17 @@ module zsa_link_if
   // Port registers
   // ===========================================================================
 
+  // FREE is decoded at the port, so that the command port's ready register
+  // sees it straight from a flop
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_valid <= 1'b0;
       msg_valid  <= 1'b0;
+      free_valid <= 1'b0;
     end else begin
       data_valid <= dn_data_valid;
       msg_valid  <= dn_msg_valid;
+      free_valid <= dn_msg_valid && dn_msg_kind == MSG_FREE;
     end
   end
 
@@ -221,7 +225,6 @@ module zsa_link_if
   assign line_entry = data_entry;
   assign line_data  = data_beat;
 
-  assign free_valid = msg_valid && msg_kind == MSG_FREE;
   assign free_entry = msg_entry;
 
   always_ff @(posedge clk) begin

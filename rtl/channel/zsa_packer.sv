@@ -109,8 +109,10 @@ module zsa_packer
   logic          step_last;
   logic          credit_ok;
   logic          advance;
-  logic [2:0]    credits;
   logic          data_pop;
+
+  logic [DATA_DEPTH-1:0] credits;
+  logic                  beat_used;
 
   assign start = !current_valid && job_valid[0] && armed != 3'd0;
 
@@ -136,7 +138,7 @@ module zsa_packer
   end
 
   assign step_last = phase == PHASE_LINE || (row == 3'd7 && (phase == PHASE_RAW || phase == PHASE_DELTA));
-  assign credit_ok = !emit || credits != 3'd0;
+  assign credit_ok = !emit || (beat_used ? credits[1] : credits[0]);
   assign pack_read = current_valid && needs_read && credit_ok;
   assign pack_addr = {current_slot, current_block, row};
   assign advance   = current_valid && credit_ok && (!needs_read || pack_grant);
@@ -182,12 +184,21 @@ module zsa_packer
     end
   end
 
-  // Beats are counted against the data queue when their last row is read
+  // Beats are counted against the data queue when their last row is read.
+  // The credits are a thermometer code, bit k set while more than k beats are
+  // free. A beat is taken from it one cycle after it is used and given back in
+  // the cycle the port takes it, so that the port never reaches the step logic.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits <= 3'(DATA_DEPTH);
+      beat_used <= 1'b0;
+      credits   <= '1;
     end else begin
-      credits <= credits - 3'(advance && emit) + 3'(data_pop);
+      beat_used <= advance && emit;
+      if (beat_used && !data_pop) begin
+        credits <= {1'b0, credits[DATA_DEPTH-1:1]};
+      end else if (data_pop && !beat_used) begin
+        credits <= {credits[DATA_DEPTH-2:0], 1'b1};
+      end
     end
   end
 
@@ -200,7 +211,6 @@ module zsa_packer
   logic                read_valid;
   logic [TAG_BITS-1:0] read_tag;
   logic                pack_valid;
-  logic [TAG_BITS-1:0] pack_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -223,45 +233,43 @@ module zsa_packer
     .q       (read_tag)
   );
 
+  phase_e      tag_phase;
+  logic [2:0]  tag_row;
+  logic        tag_emit;
+  logic        tag_last;
+  logic        tag_slot;
+  logic        tag_wide;
+  logic [23:0] tag_base;
+  logic [7:0]  tag_stencil;
+
+  assign {tag_phase, tag_row, tag_emit, tag_last, tag_slot, tag_wide, tag_base,
+          tag_stencil} = read_tag;
+
+  phase_e      pack_phase;
+  logic        pack_emit;
+  logic        pack_last;
+  logic        pack_slot;
+  logic [23:0] pack_base;
+  logic [7:0]  pack_stencil;
+
   zsa_channel_register_bank #(
-    .WIDTH (TAG_BITS)
+    .WIDTH (3 + 1 + 1 + 1 + 24 + 8)
   ) u_pack_tag (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (read_valid),
-    .d       (read_tag),
-    .q       (pack_tag)
+    .d       ({tag_phase, tag_emit, tag_last, tag_slot, tag_base, tag_stencil}),
+    .q       ({pack_phase, pack_emit, pack_last, pack_slot, pack_base, pack_stencil})
   );
 
   // ===========================================================================
   // Packing
   // ===========================================================================
 
-  phase_e      pack_phase;
-  logic [2:0]  pack_row;
-  logic        pack_emit;
-  logic        pack_last;
-  logic        pack_slot;
-  logic        pack_wide;
-  logic [23:0] pack_base;
-  logic [7:0]  pack_stencil;
-
-  assign {pack_phase, pack_row, pack_emit, pack_last, pack_slot, pack_wide, pack_base,
-          pack_stencil} = pack_tag;
-
-  logic [255:0] line_beat;
-  logic [255:0] whole_beat;
   logic [63:0]  narrow_lane;
   logic [127:0] wide_lane;
-  logic         whole;
-  logic         narrow;
-  logic         wide;
   logic [255:0] merged;
   logic [255:0] accumulator;
-
-  for (genvar b = 0; b < 16; b++) begin : g_line
-    assign line_beat[16*b +: 16] = {8'd0, slot_headers[128*pack_slot + 8*b +: 8]};
-  end
 
   for (genvar c = 0; c < 8; c++) begin : g_column
     logic [15:0] delta;
@@ -272,26 +280,55 @@ module zsa_packer
                                                                    : delta[7:0];
   end
 
-  always_comb begin
-    case (pack_phase)
-      PHASE_LINE: whole_beat = line_beat;
-      PHASE_RAW:  whole_beat = read_data;
-      default:    whole_beat = {224'd0, pack_stencil, pack_base};
-    endcase
-  end
-
-  assign whole  = pack_phase == PHASE_LINE || pack_phase == PHASE_RAW || pack_phase == PHASE_BASE;
-  assign wide   = pack_phase == PHASE_DELTA && pack_wide;
-  assign narrow = !whole && !wide;
-
+  // Each 64-bit segment takes its selects from its own copy of the pack tag,
+  // so that no select drives more than a quarter of the beat
   for (genvar k = 0; k < 4; k++) begin : g_segment
+    phase_e      select_phase;
+    logic [1:0]  select_row;
+    logic        select_slot;
+    logic        select_wide;
+    logic        whole;
+    logic        wide;
+    logic        narrow;
     logic        write_here;
+    logic [63:0] whole_beat;
     logic [63:0] value;
 
-    assign write_here = whole || (narrow && pack_row[1:0] == 2'(k)) || (wide && pack_row[0] == 1'(k / 2));
-    assign value      = whole ? whole_beat[64*k +: 64]
+    zsa_channel_register_bank #(
+      .WIDTH (3 + 2 + 1 + 1)
+    ) u_select (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (read_valid),
+      .d       ({tag_phase, tag_row[1:0], tag_slot, tag_wide}),
+      .q       ({select_phase, select_row, select_slot, select_wide})
+    );
+
+    always_comb begin
+      case (select_phase)
+        PHASE_LINE: begin
+          for (int b = 0; b < 4; b++) begin
+            whole_beat[16*b +: 16] = {8'd0, slot_headers[128*select_slot + 8*(4*k + b) +: 8]};
+          end
+        end
+        PHASE_RAW: begin
+          whole_beat = read_data[64*k +: 64];
+        end
+        default: begin
+          whole_beat = (k == 0) ? {32'd0, pack_stencil, pack_base} : 64'd0;
+        end
+      endcase
+    end
+
+    assign whole      = select_phase == PHASE_LINE || select_phase == PHASE_RAW
+                        || select_phase == PHASE_BASE;
+    assign wide       = select_phase == PHASE_DELTA && select_wide;
+    assign narrow     = !whole && !wide;
+    assign write_here = whole || (narrow && select_row == 2'(k)) || (wide && select_row[0] == 1'(k / 2));
+    assign value      = whole ? whole_beat
                       : wide  ? wide_lane[64*(k % 2) +: 64]
                       :         narrow_lane;
+
     assign merged[64*k +: 64] = write_here ? value : accumulator[64*k +: 64];
   end
 

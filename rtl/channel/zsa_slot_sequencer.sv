@@ -88,6 +88,9 @@ module zsa_slot_sequencer
   logic [31:0]   base_state [16];
 
   logic          line_capture;
+  logic          view_fresh;
+  logic          view_ready;
+  logic [7:0]    view_header;
   logic          walking;
   logic          block_ready;
   logic          block_cleared;
@@ -108,7 +111,15 @@ module zsa_slot_sequencer
     .q       ({store, entry, line, tile_base, clear})
   );
 
-  assign go = go_bits[entry];
+  // GO of the held entry, registered to keep the entry select off the request
+  // path. It is cleared at a claim, so a new command never sees the old GO.
+  always_ff @(posedge clk) begin
+    if (!rst_n || claim) begin
+      go <= 1'b0;
+    end else begin
+      go <= go_bits[entry];
+    end
+  end
 
   // ===========================================================================
   // Block state
@@ -147,12 +158,34 @@ module zsa_slot_sequencer
   end
 
   // ===========================================================================
+  // Block view
+  // ===========================================================================
+
+  // The walk decides on the current block's header and classified flag from
+  // registers loaded in the cycle before, which keeps the 16-way selects off
+  // the request path. The view is stale for one cycle after the block moves,
+  // the slot is claimed or LINE is captured, and the walk waits for it. The
+  // base and stencil are data only and are still selected directly.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      view_fresh <= 1'b0;
+    end else begin
+      view_fresh <= !(claim || skip || block_ack || line_capture);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    view_ready  <= store ? classified[block] : 1'b1;
+    view_header <= header[block];
+  end
+
+  // ===========================================================================
   // Block walk
   // ===========================================================================
 
-  assign walking       = busy && !blocks_done && (store ? go : line_ready);
-  assign block_ready   = store ? classified[block] : 1'b1;
-  assign block_header  = header[block];
+  assign walking       = busy && !blocks_done && (store ? go : line_ready) && view_fresh;
+  assign block_ready   = view_ready;
+  assign block_header  = view_header;
   assign block_cleared = block_header[1:0] == FORM_CLEARED;
   assign {block_stencil, block_base} = base_state[block];
 
