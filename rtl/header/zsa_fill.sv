@@ -9,6 +9,8 @@ module zsa_fill
   input  logic                  rst_n,
   input  logic                  scan_en,
 
+  input  logic                  query_valid,
+  input  logic                  query_lookup,
   input  logic [LINE_BITS-1:0]  query_line,
   output logic                  query_match,
   output logic [1:0]            query_index,
@@ -33,6 +35,7 @@ module zsa_fill
   output logic [26:0]           write_tag,
   output logic [DATA_BITS-1:0]  write_data,
   input  logic                  write_take,
+  output logic                  write_wait_next,
 
   output logic                  line_valid,
   input  logic                  line_ready,
@@ -74,18 +77,49 @@ module zsa_fill
   logic [1:0]                       order_tail;
   logic [1:0]                       return_index;
 
+  // Read data port register
+  logic                             return_valid;
+  logic [1:0]                       return_buffer;
+  logic [1:0]                       return_resp;
+  logic [FILLS-1:0]                 returned_next;
+  logic [FILLS-1:0]                 written_next;
+
   // Waiting LOOKUPs
   logic [N-1:0]                     waiting;
+  logic [N-1:0]                     answer;
+  logic [N-1:0]                     answer_next;
+  logic [FILLS-1:0]                 answered;
+  logic [FILLS-1:0]                 answer_buffer;
+  logic [N-1:0]                     answer_here;
   logic [1:0]                       wait_index [N];
+  logic [N-1:0]                     join_offer;
+  logic [N-1:0]                     join_target;
+  logic                             join_late;
   logic [N-1:0]                     join_now;
   logic [N-1:0]                     line_pick;
-  logic [1:0]                       line_index;
+
+  // Lowest set bit, as a one-hot vector. The OR of the bits below each one
+  // is a parallel prefix, so the depth grows with the log of the width.
+  function automatic logic [N-1:0] first_one(input logic [N-1:0] bits);
+    logic [N-1:0] prefix;
+    prefix = bits;
+    for (int step = 1; step < N; step = step * 2) begin
+      for (int e = N - 1; e >= step; e--) begin
+        prefix[e] = prefix[e] | prefix[e - step];
+      end
+    end
+    first_one = bits & ~(prefix << 1);
+  endfunction
 
   // Read request
   logic                             ar_load;
   logic                             ar_found;
   logic [1:0]                       ar_index;
-  logic [1:0]                       write_index;
+  logic                             ar_pending;
+  logic [1:0]                       ar_buffer;
+  logic [LINE_BITS-1:0]             ar_line;
+  logic [FILLS-1:0]                 write_ready;
+  logic [FILLS-1:0]                 write_pick;
 
   // ===========================================================================
   // Compare-stage queries
@@ -124,38 +158,44 @@ module zsa_fill
   // ===========================================================================
 
   for (genvar f = 0; f < FILLS; f++) begin : g_buffer
+    // A buffer is kept while a LOOKUP of its line is in the compare stage,
+    // since that LOOKUP may join it
     assign release_now[f] = busy[f] & written[f] & !waited[f]
-                          & !(join_valid & (join_index == 2'(f)));
+                          & !(query_lookup & query_match & (query_index == 2'(f)));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        busy[f]      <= 1'b0;
-        requested[f] <= 1'b0;
-        returned[f]  <= 1'b0;
-        written[f]   <= 1'b0;
+        busy[f] <= 1'b0;
       end else if (alloc_valid & (free_index == 2'(f))) begin
-        busy[f]      <= 1'b1;
+        busy[f] <= 1'b1;
+      end else if (release_now[f]) begin
+        busy[f] <= 1'b0;
+      end
+    end
+
+    // The flags of a free buffer are cleared, so an allocation sets busy alone
+    always_ff @(posedge clk) begin
+      if (!rst_n | !busy[f]) begin
         requested[f] <= 1'b0;
         returned[f]  <= 1'b0;
         written[f]   <= 1'b0;
       end else begin
-        if (release_now[f]) begin
-          busy[f] <= 1'b0;
-        end
-        if (ar_load & (ar_index == 2'(f))) begin
+        if (ar_load & (ar_buffer == 2'(f))) begin
           requested[f] <= 1'b1;
         end
-        if (mem_r_valid & (return_index == 2'(f))) begin
+        if (return_valid & (return_buffer == 2'(f))) begin
           returned[f] <= 1'b1;
         end
-        if (write_take & (write_index == 2'(f))) begin
+        if (write_take & write_pick[f]) begin
           written[f] <= 1'b1;
         end
       end
     end
 
+    // A free buffer takes the line of every query, so that only busy waits
+    // for the compare stage's decision
     always_ff @(posedge clk) begin
-      if (alloc_valid & (free_index == 2'(f))) begin
+      if (query_valid & !busy[f] & (free_index == 2'(f))) begin
         line[f] <= query_line;
         way[f]  <= alloc_way;
       end
@@ -181,7 +221,11 @@ module zsa_fill
   // L2 reads
   // ===========================================================================
 
-  // A fill of a line whose write-back still waits for B is held back
+  // A fill of a line whose write-back still waits for B is held back. The
+  // buffer to read is picked a cycle ahead. The pick stays good, because a
+  // write-back of a line that is being filled cannot start, and a buffer is
+  // not picked again in the cycle after its read is loaded, since the AR
+  // register is then full.
   always_comb begin
     ar_found = 1'b0;
     ar_index = '0;
@@ -193,21 +237,34 @@ module zsa_fill
     end
   end
 
-  assign ar_load = ar_found & (!mem_ar_valid | mem_ar_ready);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_pending <= 1'b0;
+    end else begin
+      ar_pending <= ar_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ar_buffer <= ar_index;
+  end
+
+  // A new read is loaded only into an empty AR register, so mem_ar_ready
+  // reaches nothing but the valid flop
+  assign ar_load = ar_pending & !mem_ar_valid;
+  assign ar_line = line[ar_buffer];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_ar_valid <= 1'b0;
-    end else if (ar_load) begin
-      mem_ar_valid <= 1'b1;
-    end else if (mem_ar_ready) begin
-      mem_ar_valid <= 1'b0;
+    end else begin
+      mem_ar_valid <= ar_load | (mem_ar_valid & !mem_ar_ready);
     end
   end
 
   always_ff @(posedge clk) begin
     if (ar_load) begin
-      mem_ar_addr <= {line[ar_index], 5'd0};
+      mem_ar_addr <= {ar_line, 5'd0};
     end
   end
 
@@ -228,34 +285,72 @@ module zsa_fill
 
   always_ff @(posedge clk) begin
     if (ar_load) begin
-      order[order_tail] <= ar_index;
+      order[order_tail] <= ar_buffer;
     end
   end
 
-  assign return_index  = order[order_head];
-  assign error_event   = mem_r_valid & (mem_r_resp != RESP_OKAY);
-  assign error_address = {line[return_index], 5'd0};
+  assign return_index = order[order_head];
+
+  // The beat's data goes straight into its buffer. Its flags, response and
+  // the write request follow from these registers a cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_valid <= 1'b0;
+    end else begin
+      return_valid <= mem_r_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mem_r_valid) begin
+      return_buffer <= return_index;
+      return_resp   <= mem_r_resp;
+    end
+  end
+
+  assign error_event   = return_valid & (return_resp != RESP_OKAY);
+  assign error_address = {line[return_buffer], 5'd0};
 
   // ===========================================================================
   // SRAM write of a returned line
   // ===========================================================================
 
+  // Returned data still to be written in the next cycle closes the request
+  // port for that cycle. The buffer to write is chosen a cycle ahead, so the
+  // write request and its address come from registers.
+  for (genvar f = 0; f < FILLS; f++) begin : g_wait
+    assign returned_next[f] = returned[f] | (return_valid & (return_buffer == 2'(f)));
+    assign written_next[f]  = written[f] | (write_take & write_pick[f]);
+  end
+
+  assign write_ready     = returned_next & ~written_next;
+  assign write_wait_next = |write_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pick <= '0;
+    end else begin
+      write_pick <= write_ready & ~(write_ready << 1) & ~(write_ready << 2) & ~(write_ready << 3);
+    end
+  end
+
+  assign write_valid = |write_pick;
+
   always_comb begin
-    write_valid = 1'b0;
-    write_index = '0;
-    for (int f = FILLS - 1; f >= 0; f--) begin
-      if (returned[f] & !written[f]) begin
-        write_valid = 1'b1;
-        write_index = 2'(f);
+    write_line = '0;
+    write_way  = 1'b0;
+    write_data = '0;
+    for (int f = 0; f < FILLS; f++) begin
+      if (write_pick[f]) begin
+        write_line = write_line | line[f];
+        write_way  = write_way | way[f];
+        write_data = write_data | data[f];
       end
     end
   end
 
-  assign write_line = line[write_index];
-  assign write_set  = write_line[7:0];
-  assign write_tag  = write_line[LINE_BITS-1:8];
-  assign write_way  = way[write_index];
-  assign write_data = data[write_index];
+  assign write_set = write_line[7:0];
+  assign write_tag = write_line[LINE_BITS-1:8];
 
   // ===========================================================================
   // Waiting LOOKUPs
@@ -264,10 +359,27 @@ module zsa_fill
   always_comb begin
     for (int k = 0; k < CHANNELS; k++) begin
       for (int i = 0; i < S; i++) begin
-        join_now[k*S+i] = join_valid & (join_channel == 2'(k)) & (join_entry == ENTRY_BITS'(i));
+        join_offer[k*S+i] = query_lookup & (join_channel == 2'(k)) & (join_entry == ENTRY_BITS'(i));
       end
     end
   end
+
+  // A join marks its entry waiting one cycle later, from registers, so the
+  // compare stage's decision reaches a single flop. Its buffer counts as
+  // waited on from the join, since the entry's buffer index is already set.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      join_late <= 1'b0;
+    end else begin
+      join_late <= join_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    join_target <= join_offer;
+  end
+
+  assign join_now = join_target & {N{join_late}};
 
   for (genvar e = 0; e < N; e++) begin : g_waiter
     always_ff @(posedge clk) begin
@@ -280,8 +392,22 @@ module zsa_fill
       end
     end
 
+    // Waiters whose line is written, registered for the response arbiter
+    assign answer_next[e] = waiting[e] & written[wait_index[e]] & !(line_pick[e] & line_ready);
+
     always_ff @(posedge clk) begin
-      if (join_now[e]) begin
+      if (!rst_n) begin
+        answer[e] <= 1'b0;
+      end else begin
+        answer[e] <= answer_next[e];
+      end
+    end
+
+    assign answer_here[e] = answer[e] & answer_buffer[wait_index[e]];
+
+    // Set for every LOOKUP of the entry, and used once the entry waits
+    always_ff @(posedge clk) begin
+      if (join_offer[e] & !waiting[e]) begin
         wait_index[e] <= join_index;
       end
     end
@@ -290,41 +416,79 @@ module zsa_fill
   always_comb begin
     waited = '0;
     for (int e = 0; e < N; e++) begin
-      if (waiting[e]) begin
+      if (waiting[e] | join_now[e]) begin
         waited[wait_index[e]] = 1'b1;
       end
     end
   end
 
-  // LINE goes out once the line is in the SRAM, from the buffer's copy
+  // LINE goes out once the line is in the SRAM, from the buffer's copy. The
+  // buffer answered next is chosen a cycle ahead and registered, so the
+  // 256-bit data select comes straight from a register. The choice ignores
+  // the LINE sent in the same cycle, which costs one idle cycle when a
+  // buffer's last waiter has just been answered.
   always_comb begin
-    line_pick    = '0;
-    line_valid   = 1'b0;
-    line_channel = '0;
-    line_entry   = '0;
-    line_index   = '0;
-    for (int e = N - 1; e >= 0; e--) begin
-      if (waiting[e] & written[wait_index[e]]) begin
-        line_pick    = '0;
-        line_pick[e] = 1'b1;
-        line_valid   = 1'b1;
-        line_channel = 2'(e / S);
-        line_entry   = ENTRY_BITS'(e % S);
-        line_index   = wait_index[e];
+    answered = '0;
+    for (int e = 0; e < N; e++) begin
+      if (waiting[e]) begin
+        answered[wait_index[e]] = 1'b1;
       end
+    end
+    answered = answered & written;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_buffer <= '0;
+    end else begin
+      answer_buffer <= answered & ~(answered << 1) & ~(answered << 2) & ~(answered << 3);
     end
   end
 
-  assign line_data = data[line_index];
+  assign line_pick  = first_one(answer_here);
+  assign line_valid = |answer_here;
+
+  always_comb begin
+    line_channel = '0;
+    line_entry   = '0;
+    line_data    = '0;
+    for (int e = 0; e < N; e++) begin
+      if (line_pick[e]) begin
+        line_channel = line_channel | 2'(e / S);
+        line_entry   = line_entry | ENTRY_BITS'(e % S);
+      end
+    end
+    for (int f = 0; f < FILLS; f++) begin
+      if (answer_buffer[f]) begin
+        line_data = line_data | data[f];
+      end
+    end
+  end
 
   // ===========================================================================
   // Checks
   // ===========================================================================
 
+  assert property (@(posedge clk) disable iff (!rst_n) !(alloc_valid & !query_valid))
+    else $error("fill allocated outside a LOOKUP or probe");
+  assert property (@(posedge clk) disable iff (!rst_n) !(join_valid & !query_lookup))
+    else $error("fill joined outside a LOOKUP");
+  assert property (@(posedge clk) disable iff (!rst_n) !(|(join_now & waiting)))
+    else $error("LOOKUP joined a fill while its entry already waits");
   assert property (@(posedge clk) disable iff (!rst_n) !(alloc_valid & !free_available))
     else $error("fill allocated with no free fill buffer");
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(mem_r_valid & !(busy[return_index] & requested[return_index] & !returned[return_index])))
     else $error("header read data with no read outstanding");
+  assert property (@(posedge clk) disable iff (!rst_n) !(ar_load & !(busy[ar_buffer] & !requested[ar_buffer])))
+    else $error("header read requested for a buffer without a pending fill");
+  assert property (@(posedge clk) disable iff (!rst_n) !(ar_load & wb_busy & (wb_line == ar_line)))
+    else $error("header read requested while the write-back of its line waits for B");
+  assert property (@(posedge clk) disable iff (!rst_n) !(|(answer & ~waiting)))
+    else $error("LINE offered for an entry that is not waiting");
+  assert property (@(posedge clk) disable iff (!rst_n) !(write_pick != (returned & ~written & ~((returned & ~written) << 1) & ~((returned & ~written) << 2) & ~((returned & ~written) << 3))))
+    else $error("registered fill write choice differs from the returned buffers");
+  assert property (@(posedge clk) disable iff (!rst_n) !(alloc_valid & busy[free_index]))
+    else $error("fill allocated into a busy fill buffer");
 
 endmodule

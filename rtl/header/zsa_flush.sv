@@ -21,8 +21,6 @@ module zsa_flush (
   input  logic       walk_take,
   input  logic       walk_done,
   input  logic       walk_retry,
-  input  logic       walk_line_valid,
-  input  logic       walk_line_dirty,
 
   input  logic       wb_busy
 );
@@ -32,11 +30,11 @@ module zsa_flush (
     FLUSH_WAIT  = 3'd1,
     FLUSH_WALK  = 3'd2,
     FLUSH_STEP  = 3'd3,
-    FLUSH_DRAIN = 3'd4
+    FLUSH_CHECK = 3'd4,
+    FLUSH_DRAIN = 3'd5
   } flush_state_e;
 
   flush_state_e state;
-  logic         need;
   logic         advance;
   logic         last;
 
@@ -44,13 +42,14 @@ module zsa_flush (
   // Walk over every way of every set
   // ===========================================================================
 
-  // A flush visits valid dirty lines and leaves them valid. Invalidate visits
-  // every valid line, writes it back if dirty, then clears it, in one pass,
-  // so a line dirtied behind the walk by a later store is kept.
-  assign need       = walk_line_valid & (walk_invalidate | walk_line_dirty);
-  assign walk_valid = (state == FLUSH_WALK) & need;
+  // Every way is read through the lookup pipeline, whose compare stage
+  // writes back a valid dirty line and leaves it valid and clean. Invalidate
+  // then clears the way in the same pass, so a line dirtied behind the walk
+  // by a later store is kept. The compare stage's outcome arrives registered,
+  // in the cycle after the compare.
+  assign walk_valid = (state == FLUSH_WALK);
   assign last       = (walk_set == 8'hFF) & walk_way;
-  assign advance    = ((state == FLUSH_WALK) & !need) | ((state == FLUSH_STEP) & walk_done);
+  assign advance    = (state == FLUSH_CHECK) & walk_done;
 
   // Every entry allocated up to the request is marked, and the walk starts
   // once all of them are freed
@@ -88,6 +87,10 @@ module zsa_flush (
         end
 
         FLUSH_STEP: begin
+          state <= FLUSH_CHECK;
+        end
+
+        FLUSH_CHECK: begin
           if (walk_retry) begin
             state <= FLUSH_WALK;
           end

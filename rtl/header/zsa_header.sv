@@ -80,16 +80,11 @@ module zsa_header
     reset_n <= rst_n;
   end
 
-  // Request head
-  logic                      head_valid;
-  logic [1:0]                head_channel;
-  logic                      head_close;
-  logic                      head_store;
-  logic [ENTRY_BITS-1:0]     head_entry;
-  logic [LINE_BITS-1:0]      head_line;
-  logic                      head_take;
+  // Request port
+  logic                      port_open;
+  logic                      req_take;
+  logic                      req_take_close_store;
   logic [DATA_BITS-1:0]      close_data;
-  logic                      close_done;
 
   // Tracker
   logic                      probe_valid;
@@ -98,6 +93,8 @@ module zsa_header
   logic [LINE_BITS-1:0]      probe_line;
   logic                      probe_take;
   logic                      lookup_issue;
+  logic [1:0]                lookup_channel;
+  logic [ENTRY_BITS-1:0]     lookup_entry;
   logic                      free_valid;
   logic [1:0]                free_channel;
   logic [ENTRY_BITS-1:0]     free_entry;
@@ -121,10 +118,10 @@ module zsa_header
   logic                      walk_take;
   logic                      walk_done;
   logic                      walk_retry;
-  logic                      walk_line_valid;
-  logic                      walk_line_dirty;
 
   // Fill
+  logic                      query_valid;
+  logic                      query_lookup;
   logic [LINE_BITS-1:0]      query_line;
   logic                      query_match;
   logic [1:0]                query_index;
@@ -143,6 +140,7 @@ module zsa_header
   logic [26:0]               fill_write_tag;
   logic [DATA_BITS-1:0]      fill_write_data;
   logic                      fill_write_take;
+  logic                      fill_wait_next;
   logic                      fill_line_valid;
   logic                      fill_line_ready;
   logic [1:0]                fill_line_channel;
@@ -155,6 +153,7 @@ module zsa_header
   logic                      wb_busy;
   logic [LINE_BITS-1:0]      wb_line;
   logic                      wb_capture;
+  logic                      wb_capture_offer;
   logic [LINE_BITS-1:0]      wb_capture_line;
   logic [DATA_BITS-1:0]      wb_capture_data;
   logic                      wb_error;
@@ -166,12 +165,13 @@ module zsa_header
   logic [ENTRY_BITS-1:0]     hit_entry;
   logic [DATA_BITS-1:0]      hit_data;
   logic                      line_slot;
-  logic                      hold_valid;
+  logic                      send_ok;
 
   // SRAM port
   logic                      array_read;
   logic [1:0]                array_write;
   logic [7:0]                array_set;
+  logic [7:0]                array_address;
   logic [26:0]               array_write_tag;
   logic [DATA_BITS-1:0]      array_write_data;
   logic [1:0][26:0]          array_read_tag;
@@ -185,26 +185,18 @@ module zsa_header
   // ===========================================================================
 
   zsa_header_request u_request (
-    .clk          (clk),
-    .rst_n        (reset_n),
-    .scan_en      (scan_en),
-    .req_valid    (req_valid),
-    .req_ready    (req_ready),
-    .req_channel  (req_channel),
-    .req_close    (req_close),
-    .req_store    (req_store),
-    .req_entry    (req_entry),
-    .req_line     (req_line),
-    .req_data     (req_data),
-    .head_valid   (head_valid),
-    .head_channel (head_channel),
-    .head_close   (head_close),
-    .head_store   (head_store),
-    .head_entry   (head_entry),
-    .head_line    (head_line),
-    .head_take    (head_take),
-    .close_data   (close_data),
-    .close_done   (close_done)
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .scan_en          (scan_en),
+    .req_valid        (req_valid),
+    .req_ready        (req_ready),
+    .req_close        (req_close),
+    .req_store        (req_store),
+    .req_data         (req_data),
+    .port_open        (port_open),
+    .take             (req_take),
+    .take_close_store (req_take_close_store),
+    .close_data       (close_data)
   );
 
   // ===========================================================================
@@ -223,8 +215,8 @@ module zsa_header
     .free_channel    (free_channel),
     .free_entry      (free_entry),
     .lookup_issue    (lookup_issue),
-    .lookup_channel  (head_channel),
-    .lookup_entry    (head_entry),
+    .lookup_channel  (lookup_channel),
+    .lookup_entry    (lookup_entry),
     .probe_valid     (probe_valid),
     .probe_channel   (probe_channel),
     .probe_entry     (probe_entry),
@@ -244,83 +236,93 @@ module zsa_header
   // ===========================================================================
 
   zsa_lookup u_lookup (
-    .clk              (clk),
-    .rst_n            (reset_n),
-    .scan_en          (scan_en),
-    .head_valid       (head_valid),
-    .head_channel     (head_channel),
-    .head_close       (head_close),
-    .head_store       (head_store),
-    .head_entry       (head_entry),
-    .head_line        (head_line),
-    .head_take        (head_take),
-    .close_data       (close_data),
-    .close_done       (close_done),
-    .probe_valid      (probe_valid),
-    .probe_channel    (probe_channel),
-    .probe_entry      (probe_entry),
-    .probe_line       (probe_line),
-    .probe_take       (probe_take),
-    .lookup_issue     (lookup_issue),
-    .free_valid       (free_valid),
-    .free_channel     (free_channel),
-    .free_entry       (free_entry),
-    .walk_valid       (walk_valid),
-    .walk_set         (walk_set),
-    .walk_way         (walk_way),
-    .walk_invalidate  (walk_invalidate),
-    .walk_take        (walk_take),
-    .walk_done        (walk_done),
-    .walk_retry       (walk_retry),
-    .walk_line_valid  (walk_line_valid),
-    .walk_line_dirty  (walk_line_dirty),
-    .query_line       (query_line),
-    .query_match      (query_match),
-    .query_index      (query_index),
-    .query_reserved   (query_reserved),
-    .fill_free        (fill_free),
-    .fill_free_index  (fill_free_index),
-    .fill_start       (fill_start),
-    .fill_way         (fill_way),
-    .join_valid       (join_valid),
-    .join_index       (join_index),
-    .join_channel     (join_channel),
-    .join_entry       (join_entry),
-    .fill_write_valid (fill_write_valid),
-    .fill_write_set   (fill_write_set),
-    .fill_write_way   (fill_write_way),
-    .fill_write_tag   (fill_write_tag),
-    .fill_write_data  (fill_write_data),
-    .fill_write_take  (fill_write_take),
-    .wb_busy          (wb_busy),
-    .wb_capture       (wb_capture),
-    .wb_capture_line  (wb_capture_line),
-    .wb_capture_data  (wb_capture_data),
-    .hit_valid        (hit_valid),
-    .hit_channel      (hit_channel),
-    .hit_entry        (hit_entry),
-    .hit_data         (hit_data),
-    .line_slot        (line_slot),
-    .hold_valid       (hold_valid),
-    .rsp_valid        (rsp_valid),
-    .array_read       (array_read),
-    .array_write      (array_write),
-    .array_set        (array_set),
-    .array_write_tag  (array_write_tag),
-    .array_write_data (array_write_data),
-    .array_read_tag   (array_read_tag),
-    .array_read_data  (array_read_data)
+    .clk                  (clk),
+    .rst_n                (reset_n),
+    .scan_en              (scan_en),
+    .req_ready            (req_ready),
+    .req_take             (req_take),
+    .req_take_close_store (req_take_close_store),
+    .req_valid            (req_valid),
+    .req_channel          (req_channel),
+    .req_close            (req_close),
+    .req_store            (req_store),
+    .req_entry            (req_entry),
+    .req_line             (req_line),
+    .port_open            (port_open),
+    .close_data           (close_data),
+    .probe_valid          (probe_valid),
+    .probe_channel        (probe_channel),
+    .probe_entry          (probe_entry),
+    .probe_line           (probe_line),
+    .probe_take           (probe_take),
+    .lookup_issue         (lookup_issue),
+    .lookup_channel       (lookup_channel),
+    .lookup_entry         (lookup_entry),
+    .free_valid           (free_valid),
+    .free_channel         (free_channel),
+    .free_entry           (free_entry),
+    .walk_valid           (walk_valid),
+    .walk_set             (walk_set),
+    .walk_way             (walk_way),
+    .walk_invalidate      (walk_invalidate),
+    .walk_take            (walk_take),
+    .walk_done            (walk_done),
+    .walk_retry           (walk_retry),
+    .query_valid          (query_valid),
+    .query_lookup         (query_lookup),
+    .query_line           (query_line),
+    .query_match          (query_match),
+    .query_index          (query_index),
+    .query_reserved       (query_reserved),
+    .fill_free            (fill_free),
+    .fill_free_index      (fill_free_index),
+    .fill_start           (fill_start),
+    .fill_way             (fill_way),
+    .join_valid           (join_valid),
+    .join_index           (join_index),
+    .join_channel         (join_channel),
+    .join_entry           (join_entry),
+    .fill_write_valid     (fill_write_valid),
+    .fill_write_set       (fill_write_set),
+    .fill_write_way       (fill_write_way),
+    .fill_write_tag       (fill_write_tag),
+    .fill_write_data      (fill_write_data),
+    .fill_write_take      (fill_write_take),
+    .fill_wait_next       (fill_wait_next),
+    .wb_busy              (wb_busy),
+    .wb_capture           (wb_capture),
+    .wb_capture_offer     (wb_capture_offer),
+    .wb_capture_line      (wb_capture_line),
+    .wb_capture_data      (wb_capture_data),
+    .hit_valid            (hit_valid),
+    .hit_channel          (hit_channel),
+    .hit_entry            (hit_entry),
+    .hit_data             (hit_data),
+    .line_slot            (line_slot),
+    .send_ok              (send_ok),
+    .array_read           (array_read),
+    .array_write          (array_write),
+    .array_set            (array_set),
+    .array_address        (array_address),
+    .array_write_tag      (array_write_tag),
+    .array_write_data     (array_write_data),
+    .array_read_tag       (array_read_tag),
+    .array_read_data      (array_read_data)
   );
 
   zsa_header_array u_array (
-    .clk        (clk),
-    .read       (array_read),
-    .write      (array_write),
-    .set        (array_set),
-    .write_tag  (array_write_tag),
-    .write_data (array_write_data),
-    .read_tag   (array_read_tag),
-    .read_data  (array_read_data)
+    .clk           (clk),
+    .request_valid (req_valid),
+    .request_open  (req_ready),
+    .request_set   (req_line[7:0]),
+    .read          (array_read),
+    .write         (array_write),
+    .set           (array_set),
+    .address       (array_address),
+    .write_tag     (array_write_tag),
+    .write_data    (array_write_data),
+    .read_tag      (array_read_tag),
+    .read_data     (array_read_data)
   );
 
   // ===========================================================================
@@ -328,63 +330,67 @@ module zsa_header
   // ===========================================================================
 
   zsa_fill u_fill (
-    .clk            (clk),
-    .rst_n          (reset_n),
-    .scan_en        (scan_en),
-    .query_line     (query_line),
-    .query_match    (query_match),
-    .query_index    (query_index),
-    .query_reserved (query_reserved),
-    .free_available (fill_free),
-    .free_index     (fill_free_index),
-    .alloc_valid    (fill_start),
-    .alloc_way      (fill_way),
-    .join_valid     (join_valid),
-    .join_index     (join_index),
-    .join_channel   (join_channel),
-    .join_entry     (join_entry),
-    .wb_busy        (wb_busy),
-    .wb_line        (wb_line),
-    .write_valid    (fill_write_valid),
-    .write_set      (fill_write_set),
-    .write_way      (fill_write_way),
-    .write_tag      (fill_write_tag),
-    .write_data     (fill_write_data),
-    .write_take     (fill_write_take),
-    .line_valid     (fill_line_valid),
-    .line_ready     (fill_line_ready),
-    .line_channel   (fill_line_channel),
-    .line_entry     (fill_line_entry),
-    .line_data      (fill_line_data),
-    .mem_ar_valid   (mem_ar_valid),
-    .mem_ar_ready   (mem_ar_ready),
-    .mem_ar_addr    (mem_ar_addr),
-    .mem_r_valid    (mem_r_valid),
-    .mem_r_data     (mem_r_data),
-    .mem_r_resp     (mem_r_resp),
-    .error_event    (fill_error),
-    .error_address  (fill_error_address)
+    .clk             (clk),
+    .rst_n           (reset_n),
+    .scan_en         (scan_en),
+    .query_valid     (query_valid),
+    .query_lookup    (query_lookup),
+    .query_line      (query_line),
+    .query_match     (query_match),
+    .query_index     (query_index),
+    .query_reserved  (query_reserved),
+    .free_available  (fill_free),
+    .free_index      (fill_free_index),
+    .alloc_valid     (fill_start),
+    .alloc_way       (fill_way),
+    .join_valid      (join_valid),
+    .join_index      (join_index),
+    .join_channel    (join_channel),
+    .join_entry      (join_entry),
+    .wb_busy         (wb_busy),
+    .wb_line         (wb_line),
+    .write_valid     (fill_write_valid),
+    .write_set       (fill_write_set),
+    .write_way       (fill_write_way),
+    .write_tag       (fill_write_tag),
+    .write_data      (fill_write_data),
+    .write_take      (fill_write_take),
+    .write_wait_next (fill_wait_next),
+    .line_valid      (fill_line_valid),
+    .line_ready      (fill_line_ready),
+    .line_channel    (fill_line_channel),
+    .line_entry      (fill_line_entry),
+    .line_data       (fill_line_data),
+    .mem_ar_valid    (mem_ar_valid),
+    .mem_ar_ready    (mem_ar_ready),
+    .mem_ar_addr     (mem_ar_addr),
+    .mem_r_valid     (mem_r_valid),
+    .mem_r_data      (mem_r_data),
+    .mem_r_resp      (mem_r_resp),
+    .error_event     (fill_error),
+    .error_address   (fill_error_address)
   );
 
   zsa_writeback u_writeback (
-    .clk            (clk),
-    .rst_n          (reset_n),
-    .scan_en        (scan_en),
-    .capture        (wb_capture),
-    .capture_line   (wb_capture_line),
-    .capture_data   (wb_capture_data),
-    .busy           (wb_busy),
-    .line           (wb_line),
-    .mem_aw_valid   (mem_aw_valid),
-    .mem_aw_ready   (mem_aw_ready),
-    .mem_aw_addr    (mem_aw_addr),
-    .mem_w_valid    (mem_w_valid),
-    .mem_w_ready    (mem_w_ready),
-    .mem_w_data     (mem_w_data),
-    .mem_b_valid    (mem_b_valid),
-    .mem_b_resp     (mem_b_resp),
-    .error_event    (wb_error),
-    .error_address  (wb_error_address)
+    .clk           (clk),
+    .rst_n         (reset_n),
+    .scan_en       (scan_en),
+    .capture       (wb_capture),
+    .capture_offer (wb_capture_offer),
+    .capture_line  (wb_capture_line),
+    .capture_data  (wb_capture_data),
+    .busy          (wb_busy),
+    .line          (wb_line),
+    .mem_aw_valid  (mem_aw_valid),
+    .mem_aw_ready  (mem_aw_ready),
+    .mem_aw_addr   (mem_aw_addr),
+    .mem_w_valid   (mem_w_valid),
+    .mem_w_ready   (mem_w_ready),
+    .mem_w_data    (mem_w_data),
+    .mem_b_valid   (mem_b_valid),
+    .mem_b_resp    (mem_b_resp),
+    .error_event   (wb_error),
+    .error_address (wb_error_address)
   );
 
   zsa_flush u_flush (
@@ -403,8 +409,6 @@ module zsa_header
     .walk_take       (walk_take),
     .walk_done       (walk_done),
     .walk_retry      (walk_retry),
-    .walk_line_valid (walk_line_valid),
-    .walk_line_dirty (walk_line_dirty),
     .wb_busy         (wb_busy)
   );
 
@@ -421,6 +425,7 @@ module zsa_header
     .hit_entry       (hit_entry),
     .hit_data        (hit_data),
     .line_slot       (line_slot),
+    .send_ok         (send_ok),
     .fill_valid      (fill_line_valid),
     .fill_ready      (fill_line_ready),
     .fill_channel    (fill_line_channel),
@@ -431,7 +436,6 @@ module zsa_header
     .message_kind    (message_kind),
     .message_channel (message_channel),
     .message_entry   (message_entry),
-    .hold_valid      (hold_valid),
     .rsp_valid       (rsp_valid),
     .rsp_ready       (rsp_ready),
     .rsp_channel     (rsp_channel),

@@ -2,14 +2,22 @@
 // zsa_header_array.sv : header cache tag and data SRAMs
 // -----------------------------------------------------------------------------
 
+// Kept as its own level through synthesis, so that the request port's gate
+// and mux before the macro pins are not merged into the pipeline's logic
+(* keep_hierarchy *)
 module zsa_header_array
   import zsa_pkg::*;
 (
   input  logic                      clk,
 
+  input  logic                      request_valid,
+  input  logic                      request_open,
+  input  logic [7:0]                request_set,
+
   input  logic                      read,
   input  logic [1:0]                write,
   input  logic [7:0]                set,
+  output logic [7:0]                address,
   input  logic [26:0]               write_tag,
   input  logic [DATA_BITS-1:0]      write_data,
 
@@ -19,12 +27,22 @@ module zsa_header_array
 
   localparam int HALF = DATA_BITS / 2;
 
-  logic [1:0]  enable;
+  logic             request;
+  logic [1:0]       enable;
   logic [1:0][31:0] tag_word;
 
-  // A read enables every macro, a write only those of its way
-  assign enable[0] = read | write[0];
-  assign enable[1] = read | write[1];
+  // ===========================================================================
+  // Port
+  // ===========================================================================
+
+  // The request port's valid meets the registered accept in one gate before
+  // the macro pins, and its address passes one mux. An idle port drives
+  // address zero rather than whatever its line holds. A read enables every
+  // macro, a write only those of its way.
+  assign request   = request_valid & request_open;
+  assign enable[0] = request | read | write[0];
+  assign enable[1] = request | read | write[1];
+  assign address   = request_open ? (request_set & {8{request_valid}}) : set;
 
   // ===========================================================================
   // Data halves
@@ -34,7 +52,7 @@ module zsa_header_array
     .clk   (clk),
     .ce    (enable[0]),
     .we    (write[0]),
-    .addr  (set),
+    .addr  (address),
     .wdata (write_data[HALF-1:0]),
     .rdata (read_data[0][HALF-1:0])
   );
@@ -43,7 +61,7 @@ module zsa_header_array
     .clk   (clk),
     .ce    (enable[1]),
     .we    (write[1]),
-    .addr  (set),
+    .addr  (address),
     .wdata (write_data[HALF-1:0]),
     .rdata (read_data[1][HALF-1:0])
   );
@@ -52,7 +70,7 @@ module zsa_header_array
     .clk   (clk),
     .ce    (enable[0]),
     .we    (write[0]),
-    .addr  (set),
+    .addr  (address),
     .wdata (write_data[DATA_BITS-1:HALF]),
     .rdata (read_data[0][DATA_BITS-1:HALF])
   );
@@ -61,7 +79,7 @@ module zsa_header_array
     .clk   (clk),
     .ce    (enable[1]),
     .we    (write[1]),
-    .addr  (set),
+    .addr  (address),
     .wdata (write_data[DATA_BITS-1:HALF]),
     .rdata (read_data[1][DATA_BITS-1:HALF])
   );
@@ -74,7 +92,7 @@ module zsa_header_array
     .clk   (clk),
     .ce    (enable[0]),
     .we    (write[0]),
-    .addr  (set),
+    .addr  (address),
     .wdata ({5'd0, write_tag}),
     .rdata (tag_word[0])
   );
@@ -83,7 +101,7 @@ module zsa_header_array
     .clk   (clk),
     .ce    (enable[1]),
     .we    (write[1]),
-    .addr  (set),
+    .addr  (address),
     .wdata ({5'd0, write_tag}),
     .rdata (tag_word[1])
   );

@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// zsa_header_response.sv : header response arbiter and output register
+// zsa_header_response.sv : header response arbiter and skid output register
 // -----------------------------------------------------------------------------
 
 module zsa_header_response
@@ -14,6 +14,7 @@ module zsa_header_response
   input  logic [ENTRY_BITS-1:0] hit_entry,
   input  logic [DATA_BITS-1:0]  hit_data,
   input  logic                  line_slot,
+  output logic                  send_ok,
 
   input  logic                  fill_valid,
   output logic                  fill_ready,
@@ -27,8 +28,6 @@ module zsa_header_response
   input  logic [1:0]            message_channel,
   input  logic [ENTRY_BITS-1:0] message_entry,
 
-  output logic                  hold_valid,
-
   output logic                  rsp_valid,
   input  logic                  rsp_ready,
   output logic [1:0]            rsp_channel,
@@ -37,110 +36,123 @@ module zsa_header_response
   output logic [DATA_BITS-1:0]  rsp_data
 );
 
-  logic                  rsp_free;
-  logic                  send_hold;
-  logic                  send_hit;
-  logic                  keep_hit;
-  logic                  send_other;
-  logic                  load_data;
+  logic                  push;
+  logic                  out_load;
+  logic [1:0]            next_channel;
+  logic [1:0]            next_kind;
+  logic [ENTRY_BITS-1:0] next_entry;
+  logic [DATA_BITS-1:0]  next_data;
 
-  logic [1:0]            hold_channel;
-  logic [ENTRY_BITS-1:0] hold_entry;
-  logic [DATA_BITS-1:0]  hold_data;
+  logic                  skid_valid;
+  logic [1:0]            skid_channel;
+  logic [1:0]            skid_kind;
+  logic [ENTRY_BITS-1:0] skid_entry;
+  logic [DATA_BITS-1:0]  skid_data;
 
-  logic                  hold_clk;
+  logic                  skid_clk;
   logic                  data_clk;
 
   // ===========================================================================
   // Source selection
   // ===========================================================================
 
-  // A LINE from the lookup cannot wait, because the SRAM output lasts one
-  // cycle. It takes the output register or the hold register, and the lookup
-  // issues no further LOOKUP while the hold register is full.
-  assign rsp_free      = !rsp_valid | rsp_ready;
-  assign send_hold     = hold_valid & rsp_free;
-  assign send_hit      = hit_valid & !hold_valid & rsp_free;
-  assign keep_hit      = hit_valid & !send_hit;
-  assign send_other    = rsp_free & !hold_valid & !line_slot;
-  assign fill_ready    = send_other;
-  assign message_ready = send_other & !fill_valid;
-  assign load_data     = send_hold | send_hit | (send_other & fill_valid);
+  // The sources see only the skid register's state, never rsp_ready. A
+  // LOOKUP in the compare stage keeps the slot, because whether it hits is
+  // known too late for the other sources to wait on it.
+  assign send_ok       = !skid_valid;
+  assign fill_ready    = send_ok & !line_slot;
+  assign message_ready = send_ok & !line_slot & !fill_valid;
+  assign push          = hit_valid | (fill_ready & fill_valid) | (message_ready & message_valid);
 
-  // ===========================================================================
-  // Hold register
-  // ===========================================================================
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_valid <= 1'b0;
+  always_comb begin
+    if (line_slot) begin
+      next_channel = hit_channel;
+      next_kind    = MSG_LINE;
+      next_entry   = hit_entry;
+      next_data    = hit_data;
+    end else if (fill_valid) begin
+      next_channel = fill_channel;
+      next_kind    = MSG_LINE;
+      next_entry   = fill_entry;
+      next_data    = fill_data;
     end else begin
-      hold_valid <= keep_hit | (hold_valid & !send_hold);
+      next_channel = message_channel;
+      next_kind    = message_kind;
+      next_entry   = message_entry;
+      next_data    = fill_data;
     end
   end
 
-  zsa_clock_gate u_hold_gate (
+  // ===========================================================================
+  // Skid register
+  // ===========================================================================
+
+  // Takes what is sent while the output register is stalled
+  assign out_load = !rsp_valid | rsp_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= !out_load & (skid_valid | push);
+    end
+  end
+
+  zsa_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (keep_hit),
+    .enable      (send_ok & (line_slot | fill_valid | message_valid)),
     .test_enable (scan_en),
-    .gated_clk   (hold_clk)
+    .gated_clk   (skid_clk)
   );
 
-  always_ff @(posedge hold_clk) begin
-    hold_channel <= hit_channel;
-    hold_entry   <= hit_entry;
-    hold_data    <= hit_data;
+  always_ff @(posedge skid_clk) begin
+    skid_channel <= next_channel;
+    skid_kind    <= next_kind;
+    skid_entry   <= next_entry;
+    skid_data    <= next_data;
   end
 
   // ===========================================================================
   // Output register
   // ===========================================================================
 
+  // rsp_ready reaches the valid flop and the clock gate enable only
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_valid   <= 1'b0;
-      rsp_channel <= '0;
-      rsp_kind    <= '0;
-      rsp_entry   <= '0;
-    end else if (send_hold) begin
-      rsp_valid   <= 1'b1;
-      rsp_channel <= hold_channel;
-      rsp_kind    <= MSG_LINE;
-      rsp_entry   <= hold_entry;
-    end else if (send_hit) begin
-      rsp_valid   <= 1'b1;
-      rsp_channel <= hit_channel;
-      rsp_kind    <= MSG_LINE;
-      rsp_entry   <= hit_entry;
-    end else if (send_other & fill_valid) begin
-      rsp_valid   <= 1'b1;
-      rsp_channel <= fill_channel;
-      rsp_kind    <= MSG_LINE;
-      rsp_entry   <= fill_entry;
-    end else if (send_other & message_valid) begin
-      rsp_valid   <= 1'b1;
-      rsp_channel <= message_channel;
-      rsp_kind    <= message_kind;
-      rsp_entry   <= message_entry;
-    end else if (rsp_free) begin
-      rsp_valid   <= 1'b0;
+      rsp_valid <= 1'b0;
+    end else if (out_load) begin
+      rsp_valid <= skid_valid | push;
     end
   end
 
   zsa_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (load_data),
+    .enable      (!rst_n | out_load & (skid_valid | line_slot | fill_valid | message_valid)),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    if (send_hold) begin
-      rsp_data <= hold_data;
-    end else if (send_hit) begin
-      rsp_data <= hit_data;
+    if (!rst_n) begin
+      rsp_channel <= '0;
+      rsp_kind    <= '0;
+      rsp_entry   <= '0;
+    end else if (skid_valid) begin
+      rsp_channel <= skid_channel;
+      rsp_kind    <= skid_kind;
+      rsp_entry   <= skid_entry;
     end else begin
-      rsp_data <= fill_data;
+      rsp_channel <= next_channel;
+      rsp_kind    <= next_kind;
+      rsp_entry   <= next_entry;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (skid_valid) begin
+      rsp_data <= skid_data;
+    end else begin
+      rsp_data <= next_data;
     end
   end
 
@@ -148,7 +160,7 @@ module zsa_header_response
   // Checks
   // ===========================================================================
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(hit_valid & hold_valid & !rsp_free))
-    else $error("header LINE lost: output and hold registers both full");
+  assert property (@(posedge clk) disable iff (!rst_n) !(push & skid_valid))
+    else $error("header response sent while the skid register is full");
 
 endmodule

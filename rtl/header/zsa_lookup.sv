@@ -9,15 +9,17 @@ module zsa_lookup
   input  logic                       rst_n,
   input  logic                       scan_en,
 
-  input  logic                       head_valid,
-  input  logic [1:0]                 head_channel,
-  input  logic                       head_close,
-  input  logic                       head_store,
-  input  logic [ENTRY_BITS-1:0]      head_entry,
-  input  logic [LINE_BITS-1:0]       head_line,
-  output logic                       head_take,
+  input  logic                       req_ready,
+  input  logic                       req_take,
+  input  logic                       req_take_close_store,
+  input  logic                       req_valid,
+  input  logic [1:0]                 req_channel,
+  input  logic                       req_close,
+  input  logic                       req_store,
+  input  logic [ENTRY_BITS-1:0]      req_entry,
+  input  logic [LINE_BITS-1:0]       req_line,
+  output logic                       port_open,
   input  logic [DATA_BITS-1:0]       close_data,
-  output logic                       close_done,
 
   input  logic                       probe_valid,
   input  logic [1:0]                 probe_channel,
@@ -26,6 +28,8 @@ module zsa_lookup
   output logic                       probe_take,
 
   output logic                       lookup_issue,
+  output logic [1:0]                 lookup_channel,
+  output logic [ENTRY_BITS-1:0]      lookup_entry,
   output logic                       free_valid,
   output logic [1:0]                 free_channel,
   output logic [ENTRY_BITS-1:0]      free_entry,
@@ -37,9 +41,9 @@ module zsa_lookup
   output logic                       walk_take,
   output logic                       walk_done,
   output logic                       walk_retry,
-  output logic                       walk_line_valid,
-  output logic                       walk_line_dirty,
 
+  output logic                       query_valid,
+  output logic                       query_lookup,
   output logic [LINE_BITS-1:0]       query_line,
   input  logic                       query_match,
   input  logic [1:0]                 query_index,
@@ -58,9 +62,11 @@ module zsa_lookup
   input  logic [26:0]                fill_write_tag,
   input  logic [DATA_BITS-1:0]       fill_write_data,
   output logic                       fill_write_take,
+  input  logic                       fill_wait_next,
 
   input  logic                       wb_busy,
   output logic                       wb_capture,
+  output logic                       wb_capture_offer,
   output logic [LINE_BITS-1:0]       wb_capture_line,
   output logic [DATA_BITS-1:0]       wb_capture_data,
 
@@ -69,12 +75,12 @@ module zsa_lookup
   output logic [ENTRY_BITS-1:0]      hit_entry,
   output logic [DATA_BITS-1:0]       hit_data,
   output logic                       line_slot,
-  input  logic                       hold_valid,
-  input  logic                       rsp_valid,
+  input  logic                       send_ok,
 
   output logic                       array_read,
   output logic [1:0]                 array_write,
   output logic [7:0]                 array_set,
+  input  logic [7:0]                 array_address,
   output logic [26:0]                array_write_tag,
   output logic [DATA_BITS-1:0]       array_write_data,
   input  logic [1:0][26:0]           array_read_tag,
@@ -120,6 +126,10 @@ module zsa_lookup
 
   // Replay buffer
   logic [1:0]                   replay_count;
+  logic [1:0]                   replay_count_next;
+  logic                         replay_head;
+  logic                         replay_slot;
+  logic                         replay_load;
   logic [1:0]                   replay_store;
   logic [1:0][1:0]              replay_channel;
   logic [1:0][ENTRY_BITS-1:0]   replay_entry;
@@ -129,9 +139,13 @@ module zsa_lookup
 
   // Issue
   logic                         close_compare;
+  logic                         alt_cycle;
   logic                         read_free;
-  logic                         line_free;
-  logic                         head_read;
+  logic                         alt_read;
+  logic [7:0]                   alt_set;
+  logic                         alt_want;
+  logic                         alt_turn;
+  logic                         alt_turn_next;
 
   // Compare results
   logic [7:0]                   cmp_set;
@@ -153,71 +167,98 @@ module zsa_lookup
   logic                         is_close_store;
   logic                         is_walk;
   logic                         need_fill;
+  logic                         line_wait;
   logic                         store_ok;
   logic                         store_way;
   logic                         evict;
   logic                         walk_dirty;
+  logic                         walk_end;
   logic                         walk_capture;
   logic                         capture_way;
 
   // Line state update
-  logic                         state_touch;
+  logic                         fill_update;
+  logic                         fill_update_way;
   logic [7:0]                   state_set;
+  logic [1:0][15:0]             state_select;
+  set_state_t                   state_read;
   set_state_t                   state_now;
   set_state_t                   state_next;
   logic [1:0]                   next_valid;
   logic [1:0]                   next_dirty;
   logic                         next_replace;
-  logic [3:0]                   walk_ways;
+  logic                         update_valid;
+  logic [7:0]                   update_set;
+  set_state_t                   update_state;
 
   // ===========================================================================
   // Issue
   // ===========================================================================
 
-  // Stalls of the hazard rule. No read while a store CLOSE decides, since the
-  // way it picks is marked valid a cycle before its tag is written. No read
-  // while returned fill data waits, so the compare stage empties for the fill
-  // write. A LOOKUP is read only when its LINE has a free register ahead.
+  // Cycles with req_ready low belong to the internal sources. Stalls of the
+  // hazard rule: no read while a store CLOSE decides, since the way it picks
+  // is marked valid before its tag is written; no read while returned fill
+  // data waits, so the compare stage empties for the fill write.
   assign close_compare   = cmp_valid & (cmp_kind == KIND_CLOSE_STORE);
-  assign fill_write_take = fill_write_valid & !write_valid & !cmp_valid;
-  assign read_free       = !write_valid & !close_compare & !fill_write_valid;
-  assign line_free       = !hold_valid & !(cmp_valid & (cmp_kind == KIND_LOOKUP) & rsp_valid);
+  assign alt_cycle       = rst_n & !req_ready;
+  assign fill_write_take = alt_cycle & fill_write_valid & !write_valid & !cmp_valid;
+  assign read_free       = alt_cycle & !write_valid & !close_compare & !fill_write_valid;
 
-  // Replays go first, and nothing new is read while one waits
-  assign replay_take = read_free & (replay_count != 2'd0) & (replay_store[0] | line_free);
-  assign head_take   = read_free & (replay_count == 2'd0) & head_valid & line_free;
-  assign probe_take  = read_free & (replay_count == 2'd0) & !head_valid & probe_valid;
-  assign walk_take   = read_free & (replay_count == 2'd0) & !head_valid & !probe_valid & walk_valid;
+  // Replays go first, and nothing new is read while one waits. A replay is
+  // never read behind a LOOKUP, because two LOOKUPs replayed in turn would
+  // hold the response slot in every cycle and keep the fill buffers they
+  // wait for from answering their own waiters. A LOOKUP replay also waits
+  // for room on the response port.
+  assign replay_take = read_free & (replay_count != 2'd0) & !line_slot & (replay_store[replay_head] | send_ok);
+  assign probe_take  = read_free & (replay_count == 2'd0) & probe_valid;
+  assign walk_take   = read_free & (replay_count == 2'd0) & !probe_valid & walk_valid;
+  assign alt_read    = replay_take | probe_take | walk_take;
 
-  assign head_read    = head_take & !(head_close & !head_store);
-  assign lookup_issue = head_take & !head_close;
+  // Probes and the flush walk get every other cycle while they wait
+  assign alt_want      = (probe_valid & !probe_take) | (walk_valid & !walk_take);
+  assign alt_turn_next = alt_want & !alt_turn;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alt_turn <= 1'b0;
+    end else begin
+      alt_turn <= alt_turn_next;
+    end
+  end
+
+  // Port for the next cycle, decided from this cycle's state. A request read
+  // behind one that replays can replay too, which the second replay entry holds.
+  assign port_open = rst_n
+                   & !(replay_take & replay_store[replay_head])
+                   & !close_compare
+                   & !fill_wait_next
+                   & (replay_count_next == 2'd0)
+                   & !alt_turn_next;
 
   // ===========================================================================
   // SRAM port
   // ===========================================================================
 
-  // Enables are held low in reset so that the macros never see an unknown
-  assign array_read = rst_n & (replay_take | head_read | probe_take | walk_take);
+  // The request port's enable and address join these at the macros
+  assign array_read = alt_read;
+  assign array_set  = alt_set;
 
-  assign array_write[0] = rst_n & ((write_valid & !write_way) | (fill_write_take & !fill_write_way));
-  assign array_write[1] = rst_n & ((write_valid & write_way)  | (fill_write_take & fill_write_way));
-
-  // The request port drives the address through the last mux only
   always_comb begin
-    if (head_take) begin
-      array_set = head_line[7:0];
-    end else if (write_valid) begin
-      array_set = write_set;
-    end else if (fill_write_take) begin
-      array_set = fill_write_set;
-    end else if (replay_take) begin
-      array_set = replay_line[0][7:0];
-    end else if (probe_take) begin
-      array_set = probe_line[7:0];
+    if (write_valid) begin
+      alt_set = write_set;
+    end else if (fill_write_valid) begin
+      alt_set = fill_write_set;
+    end else if (replay_count != 2'd0) begin
+      alt_set = replay_line[replay_head][7:0];
+    end else if (probe_valid) begin
+      alt_set = probe_line[7:0];
     end else begin
-      array_set = walk_set;
+      alt_set = walk_set;
     end
   end
+
+  assign array_write[0] = alt_cycle & ((write_valid & !write_way) | (fill_write_take & !fill_write_way));
+  assign array_write[1] = alt_cycle & ((write_valid & write_way)  | (fill_write_take & fill_write_way));
 
   assign array_write_tag  = write_valid ? write_tag  : fill_write_tag;
   assign array_write_data = write_valid ? close_data : fill_write_data;
@@ -230,31 +271,31 @@ module zsa_lookup
     if (!rst_n) begin
       cmp_valid <= 1'b0;
     end else begin
-      cmp_valid <= replay_take | head_take | probe_take | walk_take;
+      cmp_valid <= req_take | alt_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (replay_take) begin
-      if (replay_store[0]) begin
-        cmp_kind <= KIND_CLOSE_STORE;
-      end else begin
+    if (req_ready) begin
+      if (!req_close) begin
         cmp_kind <= KIND_LOOKUP;
-      end
-      cmp_channel <= replay_channel[0];
-      cmp_entry   <= replay_entry[0];
-      cmp_line    <= replay_line[0];
-    end else if (head_take) begin
-      if (!head_close) begin
-        cmp_kind <= KIND_LOOKUP;
-      end else if (head_store) begin
+      end else if (req_store) begin
         cmp_kind <= KIND_CLOSE_STORE;
       end else begin
         cmp_kind <= KIND_CLOSE_LOAD;
       end
-      cmp_channel <= head_channel;
-      cmp_entry   <= head_entry;
-      cmp_line    <= head_line;
+      cmp_channel <= req_channel;
+      cmp_entry   <= req_entry;
+      cmp_line    <= req_line;
+    end else if (replay_take) begin
+      if (replay_store[replay_head]) begin
+        cmp_kind <= KIND_CLOSE_STORE;
+      end else begin
+        cmp_kind <= KIND_LOOKUP;
+      end
+      cmp_channel <= replay_channel[replay_head];
+      cmp_entry   <= replay_entry[replay_head];
+      cmp_line    <= replay_line[replay_head];
     end else if (probe_take) begin
       cmp_kind    <= KIND_PROBE;
       cmp_channel <= probe_channel;
@@ -284,37 +325,42 @@ module zsa_lookup
   assign hit_way    = tag_hit[1];
 
   // An invalid way first, then the replacement way, then the other. A
-  // reserved way is never chosen.
+  // reserved way is never chosen, so a victim exists unless both ways are
+  // reserved, which the fill buffers tell without the line state.
   always_comb begin
-    victim_found = 1'b1;
     if (!way_valid[0] & !query_reserved[0]) begin
       victim = 1'b0;
     end else if (!way_valid[1] & !query_reserved[1]) begin
       victim = 1'b1;
     end else if (!query_reserved[way_replace]) begin
       victim = way_replace;
-    end else if (!query_reserved[!way_replace]) begin
-      victim = !way_replace;
     end else begin
-      victim       = 1'b0;
-      victim_found = 1'b0;
+      victim = !way_replace;
     end
   end
 
+  assign victim_found = !(query_reserved[0] & query_reserved[1]);
   assign victim_dirty = way_valid[victim] & way_dirty[victim];
-  assign victim_ok    = victim_found & !(victim_dirty & wb_busy);
+  assign victim_ok    = victim_found & !(wb_busy & victim_dirty);
 
   // ===========================================================================
   // Compare stage outcome
   // ===========================================================================
 
-  assign query_line = cmp_line;
+  assign query_valid  = is_lookup | is_probe;
+  assign query_lookup = is_lookup;
+  assign query_line   = cmp_line;
 
   assign is_lookup      = cmp_valid & (cmp_kind == KIND_LOOKUP);
   assign is_probe       = cmp_valid & (cmp_kind == KIND_PROBE);
   assign is_close_load  = cmp_valid & (cmp_kind == KIND_CLOSE_LOAD);
   assign is_close_store = cmp_valid & (cmp_kind == KIND_CLOSE_STORE);
   assign is_walk        = cmp_valid & (cmp_kind == KIND_WALK);
+
+  // A LOOKUP in the compare stage cancels its entry's OPEN fill request
+  assign lookup_issue   = is_lookup;
+  assign lookup_channel = cmp_channel;
+  assign lookup_entry   = cmp_entry;
 
   // LOOKUP and probe
   assign need_fill  = (is_lookup | is_probe) & !hit & !query_match;
@@ -326,7 +372,10 @@ module zsa_lookup
   assign join_channel = cmp_channel;
   assign join_entry   = cmp_entry;
 
-  assign hit_valid   = is_lookup & hit;
+  // A hit that finds the response port full is replayed. It changes no
+  // state, so reading it again later is the same as a later request.
+  assign hit_valid   = is_lookup & hit & send_ok;
+  assign line_wait   = is_lookup & hit & !send_ok;
   assign hit_channel = cmp_channel;
   assign hit_entry   = cmp_entry;
   assign hit_data    = hit_way ? array_read_data[1] : array_read_data[0];
@@ -337,15 +386,28 @@ module zsa_lookup
   assign store_way = hit ? hit_way : victim;
   assign evict     = fill_start | (is_close_store & !hit & victim_ok);
 
-  // Flush walk
+  // Flush walk. A dirty way that finds the write-back buffer busy is read
+  // again; the walker sees the outcome in the next cycle.
   assign walk_dirty   = is_walk & (cmp_way ? (way_valid[1] & way_dirty[1]) : (way_valid[0] & way_dirty[0]));
-  assign walk_retry   = walk_dirty & wb_busy;
   assign walk_capture = walk_dirty & !wb_busy;
-  assign walk_done    = is_walk & !walk_retry;
+  assign walk_end     = is_walk & !(walk_dirty & wb_busy);
 
-  // Write-back of a dirty victim or of a flushed line
-  assign capture_way     = is_walk ? cmp_way : victim;
-  assign wb_capture      = (evict & victim_dirty) | walk_capture;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_done  <= 1'b0;
+      walk_retry <= 1'b0;
+    end else begin
+      walk_done  <= walk_end;
+      walk_retry <= walk_dirty & wb_busy;
+    end
+  end
+
+  // Write-back of a dirty victim or of a flushed line. A dirty victim is
+  // valid, so both ways are valid and the victim is the replacement way
+  // unless that is reserved: the data select needs the replacement bit alone.
+  assign capture_way      = is_walk ? cmp_way : way_replace ^ query_reserved[way_replace];
+  assign wb_capture       = (evict & victim_dirty) | walk_capture;
+  assign wb_capture_offer = is_lookup | is_probe | is_close_store | is_walk;
   assign wb_capture_line = {array_read_tag[capture_way], cmp_set};
   assign wb_capture_data = array_read_data[capture_way];
 
@@ -367,7 +429,7 @@ module zsa_lookup
   end
 
   always_ff @(posedge clk) begin
-    if (store_ok) begin
+    if (is_close_store) begin
       write_way     <= store_way;
       write_set     <= cmp_set;
       write_tag     <= cmp_tag;
@@ -376,40 +438,41 @@ module zsa_lookup
     end
   end
 
-  assign close_done = write_valid;
-
   // ===========================================================================
   // Replay buffer
   // ===========================================================================
 
-  assign replay_push = (is_lookup & need_fill & !fill_start) | (is_close_store & !store_ok);
+  assign replay_push       = line_wait | (is_lookup & need_fill & !fill_start) | (is_close_store & !store_ok);
+  assign replay_count_next = replay_count + 2'(replay_push) - 2'(replay_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_count <= '0;
     end else begin
-      replay_count <= replay_count + 2'(replay_push) - 2'(replay_take);
+      replay_count <= replay_count_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (replay_take) begin
-      replay_store[0]   <= replay_store[1];
-      replay_channel[0] <= replay_channel[1];
-      replay_entry[0]   <= replay_entry[1];
-      replay_line[0]    <= replay_line[1];
+    if (!rst_n) begin
+      replay_head <= 1'b0;
+    end else begin
+      replay_head <= replay_head ^ replay_take;
     end
-    if (replay_push) begin
-      if ((replay_count == 2'd0) | (replay_count == 2'd1) & replay_take) begin
-        replay_store[0]   <= is_close_store;
-        replay_channel[0] <= cmp_channel;
-        replay_entry[0]   <= cmp_entry;
-        replay_line[0]    <= cmp_line;
-      end else begin
-        replay_store[1]   <= is_close_store;
-        replay_channel[1] <= cmp_channel;
-        replay_entry[1]   <= cmp_entry;
-        replay_line[1]    <= cmp_line;
+  end
+
+  // Every compare stage is copied into the free slot, and the count decides
+  // whether it was pushed, so the slot enables do not wait for the compare
+  assign replay_slot = replay_head ^ replay_count[0];
+  assign replay_load = cmp_valid & ((replay_count != 2'd2) | replay_take);
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_replay
+    always_ff @(posedge clk) begin
+      if (replay_load & (replay_slot == 1'(slot))) begin
+        replay_store[slot]   <= cmp_kind == KIND_CLOSE_STORE;
+        replay_channel[slot] <= cmp_channel;
+        replay_entry[slot]   <= cmp_entry;
+        replay_line[slot]    <= cmp_line;
       end
     end
   end
@@ -418,21 +481,64 @@ module zsa_lookup
   // Line state
   // ===========================================================================
 
-  // The compare stage and a fill write never meet, so one set is read and
-  // written back per cycle. A set's flops are clocked whenever it is touched,
-  // which keeps the SRAM compare out of the clock-gate enables.
-  assign state_touch = cmp_valid | fill_write_take;
-  assign state_set   = cmp_valid ? cmp_set : fill_write_set;
-  assign state_now   = set_state[state_set];
+  // A written fill updates its set one cycle later from registers. That cycle
+  // always has an empty compare stage, because the fill write held the SRAM
+  // port, so one set is read and changed per cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_update <= 1'b0;
+    end else begin
+      fill_update <= fill_write_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_write_take) begin
+      fill_update_way <= fill_write_way;
+    end
+  end
+
+  // The set read is a copy of the SRAM address register: the set of the
+  // request in the compare stage, or of the fill written in the last cycle.
+  // The new state is registered and written into its bank in the next cycle,
+  // so a read of the same set takes the registered value.
+  always_ff @(posedge clk) begin
+    state_set <= array_address;
+  end
+
+  // The read takes the address predecoded by halves, one-hot, so that each
+  // set is picked by one AND gate and the states meet in an OR tree. The
+  // request port's half is decoded beside the macro address mux rather than
+  // behind it, which keeps the port path short.
+  always_ff @(posedge clk) begin
+    if (req_ready) begin
+      state_select[0] <= 16'(req_valid) << req_line[3:0];
+      state_select[1] <= 16'(req_valid) << req_line[7:4];
+    end else begin
+      state_select[0] <= 16'b1 << alt_set[3:0];
+      state_select[1] <= 16'b1 << alt_set[7:4];
+    end
+  end
+
+  always_comb begin
+    state_read = '0;
+    for (int set = 0; set < SETS; set++) begin
+      if (state_select[0][set % 16] & state_select[1][set / 16]) begin
+        state_read = state_read | set_state[set];
+      end
+    end
+  end
+
+  assign state_now = (update_valid & (update_set == state_set)) ? update_state : state_read;
 
   always_comb begin
     next_valid   = state_now.valid;
     next_dirty   = state_now.dirty;
     next_replace = state_now.replace;
 
-    if (fill_write_take) begin
-      next_valid[fill_write_way] = 1'b1;
-      next_dirty[fill_write_way] = 1'b0;
+    if (fill_update) begin
+      next_valid[fill_update_way] = 1'b1;
+      next_dirty[fill_update_way] = 1'b0;
     end
 
     // A chosen victim is invalid at once and reserved by its fill buffer
@@ -453,19 +559,32 @@ module zsa_lookup
     if (walk_capture) begin
       next_dirty[cmp_way] = 1'b0;
     end
-    if (walk_done & cmp_invalidate) begin
+    if (walk_end & cmp_invalidate) begin
       next_valid[cmp_way] = 1'b0;
     end
   end
 
   assign state_next = {next_replace, next_dirty, next_valid};
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= cmp_valid | fill_update;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_set   <= state_set;
+    update_state <= state_next;
+  end
+
   for (genvar set = 0; set < SETS; set++) begin : g_set
     set_state_t state;
 
     zsa_clock_gate u_set_gate (
       .clk         (clk),
-      .enable      (!rst_n | state_touch & (state_set == 8'(set))),
+      .enable      (!rst_n | update_valid & (update_set == 8'(set))),
       .test_enable (scan_en),
       .gated_clk   (set_clk[set])
     );
@@ -474,31 +593,38 @@ module zsa_lookup
       if (!rst_n) begin
         state <= '0;
       end else begin
-        state <= state_next;
+        state <= update_state;
       end
     end
 
     assign set_state[set] = state;
   end
 
-  // Dirty and valid bits of the set the flush walk looks at
-  assign walk_ways       = 4'(set_state[walk_set]);
-  assign walk_line_valid = walk_ways[{1'b0, walk_way}];
-  assign walk_line_dirty = walk_ways[{1'b1, walk_way}];
-
   // ===========================================================================
   // Checks
   // ===========================================================================
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(close_compare & array_read))
+  assert property (@(posedge clk) disable iff (!rst_n) !(close_compare & (array_read | req_take)))
     else $error("header SRAM read while a store CLOSE decides");
+  assert property (@(posedge clk) disable iff (!rst_n) !(fill_write_valid & (array_read | req_take)))
+    else $error("header SRAM read while returned fill data waits");
   assert property (@(posedge clk) disable iff (!rst_n) !(fill_write_take & cmp_valid))
     else $error("fill written beside a busy compare stage");
+  assert property (@(posedge clk) disable iff (!rst_n) !(fill_update & cmp_valid))
+    else $error("fill state update beside a busy compare stage");
+  assert property (@(posedge clk) disable iff (!rst_n) !(req_ready & (write_valid | fill_write_valid | close_compare)))
+    else $error("request port open in a cycle it cannot read");
+  assert property (@(posedge clk) disable iff (!rst_n) !(req_take_close_store & (close_compare | write_valid | (replay_count != 2'd0))))
+    else $error("store CLOSE accepted while another still holds the close data");
   assert property (@(posedge clk) disable iff (!rst_n) !(is_close_store & query_match))
     else $error("store CLOSE meets a fill of its line");
   assert property (@(posedge clk) disable iff (!rst_n) !(replay_push & !replay_take & (replay_count == 2'd2)))
     else $error("replay buffer overrun");
+  assert property (@(posedge clk) disable iff (!rst_n) !(wb_capture & !is_walk & (capture_way != victim)))
+    else $error("write-back data taken from another way than the victim");
   assert property (@(posedge clk) disable iff (!rst_n) !(is_close_load & write_valid))
     else $error("two tracker entries freed in one cycle");
+  assert property (@(posedge clk) disable iff (!rst_n) !(cmp_valid & (state_set != cmp_set)))
+    else $error("line state read of another set than the compare stage's");
 
 endmodule

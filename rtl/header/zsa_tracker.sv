@@ -65,10 +65,35 @@ module zsa_tracker
   logic [N-1:0]                        older_row [CHANNELS];
   logic [N-1:0]                        go_ready;
   logic [N-1:0]                        probe_pick;
+  logic [N-1:0]                        probe_keep;
+  logic [N-1:0]                        probe_next;
+  logic [N-1:0]                        probe_hold;
+  logic [N-1:0]                        probe_select;
+  logic [1:0]                          pick_channel;
+  logic [ENTRY_BITS-1:0]               pick_entry;
+  logic [LINE_BITS-1:0]                pick_line;
   logic [N-1:0]                        go_pick;
   logic [N-1:0]                        free_pick;
   logic [N-1:0]                        go_done;
   logic [N-1:0]                        free_done;
+  logic                                free_any;
+  logic [N-1:0]                        message_pick;
+  logic                                message_load;
+  logic [1:0]                          pick_message_channel;
+  logic [ENTRY_BITS-1:0]               pick_message_entry;
+
+  // Lowest set bit, as a one-hot vector. The OR of the bits below each one
+  // is a parallel prefix, so the depth grows with the log of the width.
+  function automatic logic [N-1:0] first_one(input logic [N-1:0] bits);
+    logic [N-1:0] prefix;
+    prefix = bits;
+    for (int step = 1; step < N; step = step * 2) begin
+      for (int e = N - 1; e >= step; e--) begin
+        prefix[e] = prefix[e] | prefix[e - step];
+      end
+    end
+    first_one = bits & ~(prefix << 1);
+  endfunction
 
   // ===========================================================================
   // OPEN lanes
@@ -165,14 +190,7 @@ module zsa_tracker
         go_sent[e]      <= !alloc[e] & (go_sent[e] | go_done[e]);
         free_pending[e] <= free_now[e] | (free_pending[e] & !free_done[e]);
 
-        // OPEN fill of a load with no older store to its line. Its LOOKUP
-        // cancels it, so that no fill of the line starts once the load may
-        // have closed and let a younger store in.
-        if (alloc[e]) begin
-          probe[e] <= !lane_store[K] & (older_row[K] == '0);
-        end else if (free_now[e] | lookup_now[e] | probe_pick[e] & probe_take) begin
-          probe[e] <= 1'b0;
-        end
+        probe[e] <= probe_next[e];
 
         // Entries a flush waits for
         if (flush_mark) begin
@@ -194,6 +212,12 @@ module zsa_tracker
     end
 
     assign go_ready[e] = allocated[e] & !go_sent[e] & (depend[e] == '0);
+
+    // OPEN fill of a load with no older store to its line. Its LOOKUP
+    // cancels it, so that no fill of the line starts once the load may
+    // have closed and let a younger store in.
+    assign probe_keep[e] = probe[e] & !(free_now[e] | lookup_now[e] | probe_select[e] & probe_take);
+    assign probe_next[e] = alloc[e] ? !lane_store[K] & (older_row[K] == '0) : probe_keep[e];
   end
 
   assign flush_wait = |mark;
@@ -202,60 +226,86 @@ module zsa_tracker
   // OPEN fill requests
   // ===========================================================================
 
+  // The request is picked from one cycle's probe bits, registered, and
+  // offered in the cycle after, only if its entry still holds the probe bit
+  // then. A probe may wait or be dropped at any time, so the added cycle is
+  // safe.
+  assign probe_pick = first_one(probe);
+
+  always_ff @(posedge clk) begin
+    probe_hold <= probe_pick;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      probe_valid <= 1'b0;
+    end else begin
+      probe_valid <= |(probe_hold & probe_keep & ~alloc);
+    end
+  end
+
   always_comb begin
-    probe_pick    = '0;
-    probe_valid   = 1'b0;
-    probe_channel = '0;
-    probe_entry   = '0;
-    probe_line    = '0;
-    for (int e = N - 1; e >= 0; e--) begin
-      if (probe[e]) begin
-        probe_pick    = '0;
-        probe_pick[e] = 1'b1;
-        probe_valid   = 1'b1;
-        probe_channel = 2'(e / S);
-        probe_entry   = ENTRY_BITS'(e % S);
-        probe_line    = line[e];
+    pick_channel = '0;
+    pick_entry   = '0;
+    pick_line    = '0;
+    for (int e = 0; e < N; e++) begin
+      if (probe_hold[e]) begin
+        pick_channel = pick_channel | 2'(e / S);
+        pick_entry   = pick_entry | ENTRY_BITS'(e % S);
+        pick_line    = pick_line | line[e];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    probe_select  <= probe_hold;
+    probe_channel <= pick_channel;
+    probe_entry   <= pick_entry;
+    probe_line    <= pick_line;
   end
 
   // ===========================================================================
   // GO and FREE messages
   // ===========================================================================
 
-  // FREE goes first, so that credits return ahead of further GOs
+  // FREE goes first, so that credits return ahead of further GOs. The
+  // message is registered here, and its GO or FREE counts as sent when it is
+  // loaded.
+  assign free_any     = |free_pending;
+  assign free_pick    = first_one(free_pending);
+  assign go_pick      = free_any ? '0 : first_one(go_ready);
+  assign message_pick = free_pick | go_pick;
+  assign message_load = !message_valid | message_ready;
+
   always_comb begin
-    go_pick         = '0;
-    free_pick       = '0;
-    message_valid   = 1'b0;
-    message_kind    = MSG_GO;
-    message_channel = '0;
-    message_entry   = '0;
-    for (int e = N - 1; e >= 0; e--) begin
-      if (go_ready[e]) begin
-        go_pick         = '0;
-        go_pick[e]      = 1'b1;
-        message_valid   = 1'b1;
-        message_channel = 2'(e / S);
-        message_entry   = ENTRY_BITS'(e % S);
-      end
-    end
-    for (int e = N - 1; e >= 0; e--) begin
-      if (free_pending[e]) begin
-        go_pick         = '0;
-        free_pick       = '0;
-        free_pick[e]    = 1'b1;
-        message_valid   = 1'b1;
-        message_kind    = MSG_FREE;
-        message_channel = 2'(e / S);
-        message_entry   = ENTRY_BITS'(e % S);
+    pick_message_channel = '0;
+    pick_message_entry   = '0;
+    for (int e = 0; e < N; e++) begin
+      if (message_pick[e]) begin
+        pick_message_channel = pick_message_channel | 2'(e / S);
+        pick_message_entry   = pick_message_entry | ENTRY_BITS'(e % S);
       end
     end
   end
 
-  assign go_done   = go_pick & {N{message_ready}};
-  assign free_done = free_pick & {N{message_ready}};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      message_valid <= 1'b0;
+    end else if (message_load) begin
+      message_valid <= free_any | (|go_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (message_load) begin
+      message_kind    <= free_any ? MSG_FREE : MSG_GO;
+      message_channel <= pick_message_channel;
+      message_entry   <= pick_message_entry;
+    end
+  end
+
+  assign go_done   = go_pick & {N{message_load}};
+  assign free_done = free_pick & {N{message_load}};
 
   // ===========================================================================
   // Checks
@@ -267,6 +317,9 @@ module zsa_tracker
     assert property (@(posedge clk) disable iff (!rst_n) !(free_now[e] & !allocated[e]))
       else $error("CLOSE for tracker entry %0d, which is not allocated", e);
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(probe_valid & !(|(probe_select & probe))))
+    else $error("OPEN fill request offered for an entry without its probe bit");
 
   for (genvar k = 0; k < CHANNELS; k++) begin : g_lane_check
     assert property (@(posedge clk) disable iff (!rst_n) !(lane_valid[k] & ({1'b0, lane_entry[k]} >= (ENTRY_BITS+1)'(S))))

@@ -10,6 +10,7 @@ module zsa_writeback
   input  logic                  scan_en,
 
   input  logic                  capture,
+  input  logic                  capture_offer,
   input  logic [LINE_BITS-1:0]  capture_line,
   input  logic [DATA_BITS-1:0]  capture_data,
 
@@ -29,7 +30,9 @@ module zsa_writeback
   output logic [ADDR_BITS-1:0]  error_address
 );
 
-  logic gated_clk;
+  logic       gated_clk;
+  logic       response_valid;
+  logic [1:0] response;
 
   // ===========================================================================
   // Buffer state
@@ -44,7 +47,7 @@ module zsa_writeback
     end else begin
       if (capture) begin
         busy <= 1'b1;
-      end else if (mem_b_valid) begin
+      end else if (response_valid) begin
         busy <= 1'b0;
       end
 
@@ -66,9 +69,11 @@ module zsa_writeback
   // Line address and data
   // ===========================================================================
 
+  // The free buffer takes the data of every compare stage that could write
+  // back, so that the enable does not wait for the victim choice
   zsa_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (capture),
+    .enable      (capture_offer & !busy),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -84,7 +89,25 @@ module zsa_writeback
   // Write response
   // ===========================================================================
 
-  assign error_event   = busy & mem_b_valid & (mem_b_resp != RESP_OKAY);
+  // B is registered at the port and acted on a cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= mem_b_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mem_b_valid) begin
+      response <= mem_b_resp;
+    end
+  end
+
+  assign error_event   = busy & response_valid & (response != RESP_OKAY);
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(capture & (busy | !capture_offer)))
+    else $error("write-back captured outside an offered cycle or into a busy buffer");
   assign error_address = mem_aw_addr;
 
 endmodule
