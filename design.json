@@ -69,7 +69,9 @@
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "zsa_channel",
+    "zsa_header"
   ],
   "platform": "asap7",
   "flow": {

@@ -172,28 +172,36 @@ module chert_zsa
   logic [CHANNELS-1:0][LINE_BITS-1:0]   header_open_line;
 
   // Uplink stages under the channels
-  logic [CHANNELS-1:0]                  link_request_valid;
-  logic [CHANNELS-1:0]                  link_request_ready;
+  logic [CHANNELS-1:0]                  link_read_valid;
+  logic [CHANNELS-1:0]                  link_read_ready;
+  logic [CHANNELS-1:0]                  link_write_valid;
+  logic [CHANNELS-1:0]                  link_write_ready;
   logic [CHANNELS-1:0][1:0]             link_request_kind;
   logic [CHANNELS-1:0][ADDR_BITS-1:5]   link_request_addr;
   logic [CHANNELS-1:0][2:0]             link_request_len;
   logic [CHANNELS-1:0][ENTRY_BITS-1:0]  link_request_entry;
-  logic [CHANNELS-1:0]                  link_request_store;
   logic [CHANNELS-1:0]                  link_data_valid;
   logic [CHANNELS-1:0]                  link_data_ready;
   logic [CHANNELS-1:0][DATA_BITS-1:0]   link_data_data;
   logic [CHANNELS-1:0]                  link_data_last;
 
   // Uplink heads in the south band
-  logic [CHANNELS-1:0]                  request_valid;
-  logic [CHANNELS-1:0][1:0]             request_kind;
-  logic [CHANNELS-1:0][ADDR_BITS-1:5]   request_addr;
-  logic [CHANNELS-1:0][2:0]             request_len;
-  logic [CHANNELS-1:0][ENTRY_BITS-1:0]  request_entry;
-  logic [CHANNELS-1:0]                  request_store;
-  logic [CHANNELS-1:0]                  request_pop;
-  logic [CHANNELS-1:0]                  header_request_pop;
-  logic [CHANNELS-1:0]                  memory_request_pop;
+  logic [CHANNELS-1:0]                  read_head_valid;
+  logic [CHANNELS-1:0][1:0]             read_head_kind;
+  logic [CHANNELS-1:0][ADDR_BITS-1:5]   read_head_addr;
+  logic [CHANNELS-1:0][2:0]             read_head_len;
+  logic [CHANNELS-1:0][ENTRY_BITS-1:0]  read_head_entry;
+  logic [CHANNELS-1:0]                  read_head_pop;
+  logic [CHANNELS-1:0]                  header_read_pop;
+  logic [CHANNELS-1:0]                  memory_read_pop;
+  logic [CHANNELS-1:0]                  write_head_valid;
+  logic [CHANNELS-1:0]                  write_head_close;
+  logic [CHANNELS-1:0][ADDR_BITS-1:5]   write_head_addr;
+  logic [CHANNELS-1:0][2:0]             write_head_len;
+  logic [CHANNELS-1:0][ENTRY_BITS-1:0]  write_head_entry;
+  logic [CHANNELS-1:0]                  write_head_pop;
+  logic [CHANNELS-1:0]                  header_write_pop;
+  logic [CHANNELS-1:0]                  memory_write_pop;
   logic [CHANNELS-1:0]                  data_valid;
   logic [CHANNELS-1:0][DATA_BITS-1:0]   data_data;
   logic [CHANNELS-1:0]                  data_last;
@@ -577,13 +585,14 @@ module chert_zsa
       .up_data_ready    (up_data_ready[k]),
       .up_data_data     (up_data_data[k]),
       .up_data_last     (up_data_last[k]),
-      .request_valid    (link_request_valid[k]),
-      .request_ready    (link_request_ready[k]),
+      .read_valid       (link_read_valid[k]),
+      .read_ready       (link_read_ready[k]),
+      .write_valid      (link_write_valid[k]),
+      .write_ready      (link_write_ready[k]),
       .request_kind     (link_request_kind[k]),
       .request_addr     (link_request_addr[k]),
       .request_len      (link_request_len[k]),
       .request_entry    (link_request_entry[k]),
-      .request_store    (link_request_store[k]),
       .data_valid       (link_data_valid[k]),
       .data_ready       (link_data_ready[k]),
       .data_data        (link_data_data[k]),
@@ -618,30 +627,54 @@ module chert_zsa
   // Uplink heads
   // ===========================================================================
 
-  // A second skid stage per channel beside the arbiters. The path across the
-  // die then runs between two registers, and arbitration, its payload mux and
-  // the pops stay inside the south band.
-  localparam int HEAD_REQUEST_BITS = 2 + (ADDR_BITS - 5) + 3 + ENTRY_BITS + 1;
+  // One stage per channel beside the arbiters, so that the path across the
+  // die runs between two registers and arbitration stays in the south band.
+  // Requests are split by kind. The read queue takes READ, LOOKUP and a
+  // load's CLOSE, the write queue takes the requests that own up_data (WRITE
+  // and a store's CLOSE) in their uplink order, so a READ never waits behind
+  // a WRITE that waits for AW. A channel storing raw blocks sends up to five
+  // WRITEs ahead of their data, and six entries keep the link stage moving.
+  localparam int READ_HEAD_BITS    = 2 + (ADDR_BITS - 5) + 3 + ENTRY_BITS;
+  localparam int WRITE_HEAD_BITS   = 1 + (ADDR_BITS - 5) + 3 + ENTRY_BITS;
+  localparam int WRITE_QUEUE_DEPTH = 6;
 
-  assign request_pop = header_request_pop | memory_request_pop;
-  assign data_pop    = header_data_pop | memory_data_pop;
+  assign read_head_pop  = header_read_pop | memory_read_pop;
+  assign write_head_pop = header_write_pop | memory_write_pop;
+  assign data_pop       = header_data_pop | memory_data_pop;
 
   for (genvar k = 0; k < CHANNELS; k++) begin : g_head
     zsa_top_skid_buffer #(
-      .WIDTH (HEAD_REQUEST_BITS)
-    ) u_request_head (
+      .WIDTH (READ_HEAD_BITS)
+    ) u_read_head (
       .clk       (clk),
       .rst_n     (request_rst_n),
       .scan_en   (scan_en),
       .in_enable (1'b1),
-      .in_valid  (link_request_valid[k]),
-      .in_ready  (link_request_ready[k]),
+      .in_valid  (link_read_valid[k]),
+      .in_ready  (link_read_ready[k]),
       .in_data   ({link_request_kind[k], link_request_addr[k], link_request_len[k],
-                   link_request_entry[k], link_request_store[k]}),
-      .out_valid (request_valid[k]),
-      .out_ready (request_pop[k]),
-      .out_data  ({request_kind[k], request_addr[k], request_len[k], request_entry[k],
-                   request_store[k]})
+                   link_request_entry[k]}),
+      .out_valid (read_head_valid[k]),
+      .out_ready (read_head_pop[k]),
+      .out_data  ({read_head_kind[k], read_head_addr[k], read_head_len[k], read_head_entry[k]})
+    );
+
+    // Only WRITE and CLOSE reach this queue, so kind bit 1 marks the CLOSE
+    zsa_top_queue #(
+      .WIDTH (WRITE_HEAD_BITS),
+      .DEPTH (WRITE_QUEUE_DEPTH)
+    ) u_write_head (
+      .clk       (clk),
+      .rst_n     (request_rst_n),
+      .scan_en   (scan_en),
+      .in_valid  (link_write_valid[k]),
+      .in_ready  (link_write_ready[k]),
+      .in_data   ({link_request_kind[k][1], link_request_addr[k], link_request_len[k],
+                   link_request_entry[k]}),
+      .out_valid (write_head_valid[k]),
+      .out_ready (write_head_pop[k]),
+      .out_data  ({write_head_close[k], write_head_addr[k], write_head_len[k],
+                   write_head_entry[k]})
     );
 
     zsa_top_skid_buffer #(
@@ -665,27 +698,32 @@ module chert_zsa
   // ===========================================================================
 
   zsa_top_request_arbiter u_request_arbiter (
-    .clk           (clk),
-    .rst_n         (request_rst_n),
-    .scan_en       (scan_en),
-    .request_valid (request_valid),
-    .request_kind  (request_kind),
-    .request_addr  (request_addr),
-    .request_entry (request_entry),
-    .request_store (request_store),
-    .data_valid    (data_valid),
-    .data_data     (data_data),
-    .write_pending (write_pending),
-    .request_pop   (header_request_pop),
-    .data_pop      (header_data_pop),
-    .req_valid     (req_valid),
-    .req_ready     (req_ready),
-    .req_channel   (req_channel),
-    .req_close     (req_close),
-    .req_store     (req_store),
-    .req_entry     (req_entry),
-    .req_line      (req_line),
-    .req_data      (req_data)
+    .clk              (clk),
+    .rst_n            (request_rst_n),
+    .scan_en          (scan_en),
+    .read_head_valid  (read_head_valid),
+    .read_head_kind   (read_head_kind),
+    .read_head_addr   (read_head_addr),
+    .read_head_entry  (read_head_entry),
+    .read_head_pop    (header_read_pop),
+    .write_head_valid (write_head_valid),
+    .write_head_close (write_head_close),
+    .write_head_addr  (write_head_addr),
+    .write_head_entry (write_head_entry),
+    .write_head_pop   (header_write_pop),
+    .data_valid       (data_valid),
+    .data_data        (data_data),
+    .data_last        (data_last),
+    .write_pending    (write_pending),
+    .data_pop         (header_data_pop),
+    .req_valid        (req_valid),
+    .req_ready        (req_ready),
+    .req_channel      (req_channel),
+    .req_close        (req_close),
+    .req_store        (req_store),
+    .req_entry        (req_entry),
+    .req_line         (req_line),
+    .req_data         (req_data)
   );
 
   // ===========================================================================
@@ -754,43 +792,48 @@ module chert_zsa
   // ===========================================================================
 
   zsa_top_axi_arbiter u_axi_arbiter (
-    .clk           (clk),
-    .rst_n         (memory_rst_n),
-    .scan_en       (scan_en),
-    .port_alive    (port_alive),
-    .request_valid (request_valid),
-    .request_kind  (request_kind),
-    .request_addr  (request_addr),
-    .request_len   (request_len),
-    .request_pop   (memory_request_pop),
-    .data_valid    (data_valid),
-    .data_data     (data_data),
-    .data_last     (data_last),
-    .data_pop      (memory_data_pop),
-    .write_pending (write_pending),
-    .mem_ar_valid  (mem_ar_valid),
-    .mem_ar_ready  (mem_ar_ready),
-    .mem_ar_addr   (mem_ar_addr[ADDR_BITS-1:5]),
-    .mem_aw_valid  (mem_aw_valid),
-    .mem_aw_ready  (mem_aw_ready),
-    .mem_aw_addr   (mem_aw_addr[ADDR_BITS-1:5]),
-    .mem_w_valid   (mem_w_valid),
-    .mem_w_ready   (mem_w_ready),
-    .mem_w_data    (mem_w_data),
-    .ar_valid      (axi_arvalid),
-    .ar_ready      (axi_arready),
-    .ar_id         (axi_arid),
-    .ar_addr       (ar_addr),
-    .ar_len        (ar_len),
-    .aw_valid      (axi_awvalid),
-    .aw_ready      (axi_awready),
-    .aw_id         (axi_awid),
-    .aw_addr       (aw_addr),
-    .aw_len        (aw_len),
-    .w_valid       (axi_wvalid),
-    .w_ready       (axi_wready),
-    .w_data        (axi_wdata),
-    .w_last        (axi_wlast)
+    .clk              (clk),
+    .rst_n            (memory_rst_n),
+    .scan_en          (scan_en),
+    .port_alive       (port_alive),
+    .read_head_valid  (read_head_valid),
+    .read_head_kind   (read_head_kind),
+    .read_head_addr   (read_head_addr),
+    .read_head_len    (read_head_len),
+    .read_head_pop    (memory_read_pop),
+    .write_head_valid (write_head_valid),
+    .write_head_close (write_head_close),
+    .write_head_addr  (write_head_addr),
+    .write_head_len   (write_head_len),
+    .write_head_pop   (memory_write_pop),
+    .data_valid       (data_valid),
+    .data_data        (data_data),
+    .data_last        (data_last),
+    .data_pop         (memory_data_pop),
+    .write_pending    (write_pending),
+    .mem_ar_valid     (mem_ar_valid),
+    .mem_ar_ready     (mem_ar_ready),
+    .mem_ar_addr      (mem_ar_addr[ADDR_BITS-1:5]),
+    .mem_aw_valid     (mem_aw_valid),
+    .mem_aw_ready     (mem_aw_ready),
+    .mem_aw_addr      (mem_aw_addr[ADDR_BITS-1:5]),
+    .mem_w_valid      (mem_w_valid),
+    .mem_w_ready      (mem_w_ready),
+    .mem_w_data       (mem_w_data),
+    .ar_valid         (axi_arvalid),
+    .ar_ready         (axi_arready),
+    .ar_id            (axi_arid),
+    .ar_addr          (ar_addr),
+    .ar_len           (ar_len),
+    .aw_valid         (axi_awvalid),
+    .aw_ready         (axi_awready),
+    .aw_id            (axi_awid),
+    .aw_addr          (aw_addr),
+    .aw_len           (aw_len),
+    .w_valid          (axi_wvalid),
+    .w_ready          (axi_wready),
+    .w_data           (axi_wdata),
+    .w_last           (axi_wlast)
   );
 
   assign axi_araddr  = {ar_addr, 5'b00000};

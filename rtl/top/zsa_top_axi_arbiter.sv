@@ -10,12 +10,17 @@ module zsa_top_axi_arbiter
   input  logic                                 scan_en,
   input  logic                                 port_alive,
 
-  // Heads of the channels' uplinks
-  input  logic [CHANNELS-1:0]                  request_valid,
-  input  logic [CHANNELS-1:0][1:0]             request_kind,
-  input  logic [CHANNELS-1:0][ADDR_BITS-1:5]   request_addr,
-  input  logic [CHANNELS-1:0][2:0]             request_len,
-  output logic [CHANNELS-1:0]                  request_pop,
+  // Heads of the channels' read and write request queues
+  input  logic [CHANNELS-1:0]                  read_head_valid,
+  input  logic [CHANNELS-1:0][1:0]             read_head_kind,
+  input  logic [CHANNELS-1:0][ADDR_BITS-1:5]   read_head_addr,
+  input  logic [CHANNELS-1:0][2:0]             read_head_len,
+  output logic [CHANNELS-1:0]                  read_head_pop,
+  input  logic [CHANNELS-1:0]                  write_head_valid,
+  input  logic [CHANNELS-1:0]                  write_head_close,
+  input  logic [CHANNELS-1:0][ADDR_BITS-1:5]   write_head_addr,
+  input  logic [CHANNELS-1:0][2:0]             write_head_len,
+  output logic [CHANNELS-1:0]                  write_head_pop,
   input  logic [CHANNELS-1:0]                  data_valid,
   input  logic [CHANNELS-1:0][DATA_BITS-1:0]   data_data,
   input  logic [CHANNELS-1:0]                  data_last,
@@ -96,7 +101,7 @@ module zsa_top_axi_arbiter
   // ===========================================================================
 
   for (genvar k = 0; k < CHANNELS; k++) begin : g_read_request
-    assign read_request[k] = request_valid[k] & (request_kind[k] == UP_READ);
+    assign read_request[k] = read_head_valid[k] & (read_head_kind[k] == UP_READ);
   end
   assign read_request[CHANNELS] = mem_ar_valid;
 
@@ -118,8 +123,8 @@ module zsa_top_axi_arbiter
       read_id = read_id | ({AXI_ID_BITS{read_grant[k]}} & AXI_ID_BITS'(k));
     end
     for (int k = 0; k < CHANNELS; k++) begin
-      read_addr = read_addr | ({(ADDR_BITS - 5){read_grant[k]}} & request_addr[k]);
-      read_len  = read_len | ({3{read_grant[k]}} & request_len[k]);
+      read_addr = read_addr | ({(ADDR_BITS - 5){read_grant[k]}} & read_head_addr[k]);
+      read_len  = read_len | ({3{read_grant[k]}} & read_head_len[k]);
     end
   end
 
@@ -145,7 +150,7 @@ module zsa_top_axi_arbiter
   // ===========================================================================
 
   for (genvar k = 0; k < CHANNELS; k++) begin : g_write_request
-    assign write_request[k] = request_valid[k] & (request_kind[k] == UP_WRITE);
+    assign write_request[k] = write_head_valid[k] & ~write_head_close[k];
   end
   assign write_request[CHANNELS] = mem_aw_valid;
 
@@ -170,8 +175,8 @@ module zsa_top_axi_arbiter
       write_id = write_id | ({AXI_ID_BITS{write_grant[k]}} & AXI_ID_BITS'(k));
     end
     for (int k = 0; k < CHANNELS; k++) begin
-      write_addr = write_addr | ({(ADDR_BITS - 5){write_grant[k]}} & request_addr[k]);
-      write_len  = write_len | ({3{write_grant[k]}} & request_len[k]);
+      write_addr = write_addr | ({(ADDR_BITS - 5){write_grant[k]}} & write_head_addr[k]);
+      write_len  = write_len | ({3{write_grant[k]}} & write_head_len[k]);
     end
   end
 
@@ -193,8 +198,8 @@ module zsa_top_axi_arbiter
     .out_data    ({aw_id, aw_addr, aw_len})
   );
 
-  assign request_pop = (read_grant[CHANNELS-1:0] & {CHANNELS{read_stage_ready}})
-                     | (write_grant[CHANNELS-1:0] & {CHANNELS{write_accept}});
+  assign read_head_pop  = read_grant[CHANNELS-1:0] & {CHANNELS{read_stage_ready}};
+  assign write_head_pop = write_grant[CHANNELS-1:0] & {CHANNELS{write_accept}};
 
   // ===========================================================================
   // W order queue

@@ -32,14 +32,15 @@ module zsa_top_link_pipe
   input  logic [DATA_BITS-1:0]  up_data_data,
   input  logic                  up_data_last,
 
-  // Uplink toward the heads in the south band
-  output logic                  request_valid,
-  input  logic                  request_ready,
+  // Uplink toward the queues in the south band, requests split by kind
+  output logic                  read_valid,
+  input  logic                  read_ready,
+  output logic                  write_valid,
+  input  logic                  write_ready,
   output logic [1:0]            request_kind,
   output logic [ADDR_BITS-1:5]  request_addr,
   output logic [2:0]            request_len,
   output logic [ENTRY_BITS-1:0] request_entry,
-  output logic                  request_store,
   output logic                  data_valid,
   input  logic                  data_ready,
   output logic [DATA_BITS-1:0]  data_data,
@@ -73,8 +74,12 @@ module zsa_top_link_pipe
   output logic [1:0]            dn_msg_resp
 );
 
-  localparam int REQUEST_BITS = 2 + (ADDR_BITS - 5) + 3 + ENTRY_BITS + 1;
+  localparam int REQUEST_BITS = 1 + 2 + (ADDR_BITS - 5) + 3 + ENTRY_BITS;
 
+  logic                 up_req_write;
+  logic                 request_valid;
+  logic                 request_ready;
+  logic                 request_write;
   logic                 downlink_load;
   logic                 downlink_clk;
 
@@ -102,6 +107,10 @@ module zsa_top_link_pipe
   // Uplink stages
   // ===========================================================================
 
+  // Requests that own up_data (WRITE and a store's CLOSE) are marked on entry,
+  // so that the split below is one stored bit.
+  assign up_req_write = (up_req_kind == UP_WRITE) | ((up_req_kind == UP_CLOSE) & up_req_store);
+
   zsa_top_skid_buffer #(
     .WIDTH (REQUEST_BITS)
   ) u_request_stage (
@@ -111,11 +120,16 @@ module zsa_top_link_pipe
     .in_enable (1'b1),
     .in_valid  (up_req_valid),
     .in_ready  (up_req_ready),
-    .in_data   ({up_req_kind, up_req_addr, up_req_len, up_req_entry, up_req_store}),
+    .in_data   ({up_req_write, up_req_kind, up_req_addr, up_req_len, up_req_entry}),
     .out_valid (request_valid),
     .out_ready (request_ready),
-    .out_data  ({request_kind, request_addr, request_len, request_entry, request_store})
+    .out_data  ({request_write, request_kind, request_addr, request_len, request_entry})
   );
+
+  // Split by kind
+  assign read_valid    = request_valid & ~request_write;
+  assign write_valid   = request_valid & request_write;
+  assign request_ready = request_write ? write_ready : read_ready;
 
   zsa_top_skid_buffer #(
     .WIDTH (DATA_BITS + 1)

@@ -9,16 +9,21 @@ module zsa_top_request_arbiter
   input  logic                                 rst_n,
   input  logic                                 scan_en,
 
-  // Heads of the channels' uplinks
-  input  logic [CHANNELS-1:0]                  request_valid,
-  input  logic [CHANNELS-1:0][1:0]             request_kind,
-  input  logic [CHANNELS-1:0][ADDR_BITS-1:5]   request_addr,
-  input  logic [CHANNELS-1:0][ENTRY_BITS-1:0]  request_entry,
-  input  logic [CHANNELS-1:0]                  request_store,
+  // Heads of the channels' read and write request queues
+  input  logic [CHANNELS-1:0]                  read_head_valid,
+  input  logic [CHANNELS-1:0][1:0]             read_head_kind,
+  input  logic [CHANNELS-1:0][ADDR_BITS-1:5]   read_head_addr,
+  input  logic [CHANNELS-1:0][ENTRY_BITS-1:0]  read_head_entry,
+  output logic [CHANNELS-1:0]                  read_head_pop,
+  input  logic [CHANNELS-1:0]                  write_head_valid,
+  input  logic [CHANNELS-1:0]                  write_head_close,
+  input  logic [CHANNELS-1:0][ADDR_BITS-1:5]   write_head_addr,
+  input  logic [CHANNELS-1:0][ENTRY_BITS-1:0]  write_head_entry,
+  output logic [CHANNELS-1:0]                  write_head_pop,
   input  logic [CHANNELS-1:0]                  data_valid,
   input  logic [CHANNELS-1:0][DATA_BITS-1:0]   data_data,
+  input  logic [CHANNELS-1:0]                  data_last,
   input  logic [CHANNELS-1:0]                  write_pending,
-  output logic [CHANNELS-1:0]                  request_pop,
   output logic [CHANNELS-1:0]                  data_pop,
 
   // Header request port
@@ -32,11 +37,15 @@ module zsa_top_request_arbiter
   output logic [DATA_BITS-1:0]                 req_data
 );
 
-  logic [CHANNELS-1:0] is_lookup;
-  logic [CHANNELS-1:0] is_close;
+  logic [CHANNELS-1:0] read_lookup;
+  logic [CHANNELS-1:0] read_close;
+  logic [CHANNELS-1:0] read_eligible;
+  logic [CHANNELS-1:0] store_close;
+  logic [CHANNELS-1:0] store_eligible;
   logic [CHANNELS-1:0] header_request;
-  logic [CHANNELS-1:0][LINE_BITS-1:0] request_line;
   logic [CHANNELS-1:0] eligible;
+  logic [CHANNELS-1:0][LINE_BITS-1:0]  channel_line;
+  logic [CHANNELS-1:0][ENTRY_BITS-1:0] channel_entry;
   logic [CHANNELS-1:0] grant;
   logic [CHANNELS-1:0] taken;
   logic                stage_ready;
@@ -52,18 +61,22 @@ module zsa_top_request_arbiter
   // Eligibility
   // ===========================================================================
 
-  // A store's CLOSE goes only with its header line. That line is at the head of
-  // the channel's data stage once the W beats of the channel's earlier writes
-  // have left, and no later write can pass the CLOSE on the request stream.
+  // A store's CLOSE goes only with its header line. It waits in the write
+  // queue behind the channel's earlier WRITEs, and once those have been
+  // granted and their W beats have left, the line is at the head of the data
+  // stage. LOOKUP and a load's CLOSE come from the read queue. When both heads
+  // of one channel are eligible the store's CLOSE goes first. Neither can
+  // starve the other, because every store's CLOSE needs a line of its own.
   for (genvar k = 0; k < CHANNELS; k++) begin : g_eligible
-    assign is_lookup[k]      = request_kind[k] == UP_LOOKUP;
-    assign is_close[k]       = request_kind[k] == UP_CLOSE;
-    assign header_request[k] = request_valid[k] & (is_lookup[k] | is_close[k]);
-    assign request_line[k]   = request_addr[k];
-    assign eligible[k]       = request_valid[k]
-                             & (is_lookup[k]
-                                | (is_close[k]
-                                   & (~request_store[k] | (data_valid[k] & ~write_pending[k]))));
+    assign read_lookup[k]    = read_head_kind[k] == UP_LOOKUP;
+    assign read_close[k]     = read_head_kind[k] == UP_CLOSE;
+    assign read_eligible[k]  = read_head_valid[k] & (read_lookup[k] | read_close[k]);
+    assign store_close[k]    = write_head_valid[k] & write_head_close[k];
+    assign store_eligible[k] = store_close[k] & data_valid[k] & ~write_pending[k];
+    assign header_request[k] = read_eligible[k] | store_close[k];
+    assign eligible[k]       = read_eligible[k] | store_eligible[k];
+    assign channel_line[k]   = store_eligible[k] ? write_head_addr[k] : read_head_addr[k];
+    assign channel_entry[k]  = store_eligible[k] ? write_head_entry[k] : read_head_entry[k];
   end
 
   // ===========================================================================
@@ -80,9 +93,10 @@ module zsa_top_request_arbiter
     .grant   (grant)
   );
 
-  assign taken       = grant & {CHANNELS{stage_ready}};
-  assign request_pop = taken;
-  assign data_pop    = taken & is_close & request_store;
+  assign taken          = grant & {CHANNELS{stage_ready}};
+  assign write_head_pop = taken & store_eligible;
+  assign read_head_pop  = taken & ~store_eligible;
+  assign data_pop       = taken & store_eligible;
 
   // ===========================================================================
   // Payload select
@@ -97,10 +111,10 @@ module zsa_top_request_arbiter
     grant_data    = '0;
     for (int k = 0; k < CHANNELS; k++) begin
       grant_channel = grant_channel | ({2{grant[k]}} & 2'(k));
-      grant_close   = grant_close | (grant[k] & is_close[k]);
-      grant_store   = grant_store | (grant[k] & is_close[k] & request_store[k]);
-      grant_entry   = grant_entry | ({ENTRY_BITS{grant[k]}} & request_entry[k]);
-      grant_line    = grant_line | ({LINE_BITS{grant[k]}} & request_line[k]);
+      grant_close   = grant_close | (grant[k] & (store_eligible[k] | read_close[k]));
+      grant_store   = grant_store | (grant[k] & store_eligible[k]);
+      grant_entry   = grant_entry | ({ENTRY_BITS{grant[k]}} & channel_entry[k]);
+      grant_line    = grant_line | ({LINE_BITS{grant[k]}} & channel_line[k]);
       grant_data    = grant_data | ({DATA_BITS{grant[k]}} & data_data[k]);
     end
   end
@@ -137,6 +151,18 @@ module zsa_top_request_arbiter
     req_entry   <= grant_entry;
     req_line    <= grant_line;
     req_data    <= grant_data;
+  end
+
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+
+  for (genvar k = 0; k < CHANNELS; k++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) !data_pop[k] || data_last[k])
+      else $error("channel %0d store CLOSE took a beat that is not a header line", k);
+
+    assert property (@(posedge clk) disable iff (!rst_n) !(read_head_pop[k] && write_head_pop[k]))
+      else $error("channel %0d read and write heads both taken by the header", k);
   end
 
 endmodule
