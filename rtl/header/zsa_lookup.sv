@@ -134,6 +134,7 @@ module zsa_lookup
   logic [1:0][1:0]              replay_channel;
   logic [1:0][ENTRY_BITS-1:0]   replay_entry;
   logic [1:0][LINE_BITS-1:0]    replay_line;
+  logic [LINE_BITS-1:0]         replay_head_line;
   logic                         replay_take;
   logic                         replay_push;
 
@@ -243,13 +244,15 @@ module zsa_lookup
   assign array_read = alt_read;
   assign array_set  = alt_set;
 
+  assign replay_head_line = replay_line[replay_head];
+
   always_comb begin
     if (write_valid) begin
       alt_set = write_set;
     end else if (fill_write_valid) begin
       alt_set = fill_write_set;
     end else if (replay_count != 2'd0) begin
-      alt_set = replay_line[replay_head][7:0];
+      alt_set = replay_head_line[7:0];
     end else if (probe_valid) begin
       alt_set = probe_line[7:0];
     end else begin
