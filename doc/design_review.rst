@@ -108,3 +108,19 @@ Case  Failing case                                    Severity  Fix, or reason f
 The testbench runs are listed in the Chert-ZSA specification, section 15, and
 the model check in section 14. Each counterexample that the model check found
 is also a testbench case.
+
+3. Status
+=========
+
+All twelve testbench runs pass on the RTL, and ``make model`` passes at the
+sizes that section 14 of the specification gives. The workload of case 7 measures
+627 cycles against the limit of 640, after the top was changed so that a
+channel's reads no longer wait behind its queued writes (676 cycles before).
+Case 14 has been run: the floorplan check reads 53.5% in the channel and 51.4%
+in the header on the placed netlists. The flow runs of cases 8, 9, 11 and 13 need
+the clock tree or routing, which have not been run, so they stay open.
+
+Two later changes of the pipeline were made for timing after placement and were
+not put through a second review: the header round trip grew from 5 to 6 cycles
+by a register beside the top's arbiters, and the header's port is decided a
+cycle ahead with replays of LOOKUP hits. The testbench covers both.

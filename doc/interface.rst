@@ -532,7 +532,9 @@ behind it accepts a transfer.
 ``rst_n`` asserted in mid-traffic:
 
 - Every ready and valid output of the core domain falls, and ``reg_ack`` stays
-  low. A beat or command whose valid was high is not taken. Accepted commands
+  low. The AXI handshake outputs fall at the first ``clk`` edge after ``rst_n``
+  falls, the core-link outputs by the third, and ``reg_ack`` at the first
+  ``reg_clk`` edge, since every one of them comes from a register. A beat or command whose valid was high is not taken. Accepted commands
   are discarded with every queue, entry and cache line. A store may leave part
   of its blocks in memory, and its header line is not written. Dirty header
   lines of completed stores are lost, and their tiles read undefined data until
@@ -540,7 +542,9 @@ behind it accepts a transfer.
 - The AXI port is reset with the core domain, so the L2 drops every outstanding
   transaction. Memory keeps its contents.
 - A register request pending at that moment waits, and completes after the core
-  domain leaves reset. A write is then applied on top of the reset values.
+  domain leaves reset. A write is then applied on top of the reset values. A request whose acknowledge was lost to the reset may be performed a second
+  time, which is harmless for reads and for writes of the same value, but a
+  write of 1 to a W1C bit or to CONTROL can act twice.
 - The core domain leaves reset within 8 cycles of ``clk`` after ``rst_n`` rises
   at the pin. ``coreK_cmd_ready`` then rises with every entry free, and a
   command already offered is taken in that first cycle. A pending register

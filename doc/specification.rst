@@ -204,11 +204,17 @@ registers that need no reset have none.
 
 The top adds exactly one register stage on each OPEN lane and one full-rate skid
 buffer on every channel's ``up_req``, ``up_data``, ``dn_data`` and ``dn_msg``
-link. The core links on the north edge run straight from the top's ports to the
-channel ports. ``rst_n`` passes a ``zsa_reset_sync`` and two register stages in
-the top, and each partition registers it once more on entry. The top's own
-logic takes it through three stages, so every level leaves reset in the same
-cycle.
+link, in the strip below the channel band. A second stage beside the arbiters in
+the south band splits each channel's requests into a two-entry read queue
+(READ, LOOKUP and a load's CLOSE) and a six-entry write queue (WRITE and a
+store's CLOSE), so that a read never waits behind a write that waits for the AW
+side, while a store's CLOSE still follows the W beats of its channel's earlier
+writes. Every AXI and register output of the top comes straight from a register,
+with the reset gate at that register's input. The core links on the north edge
+run straight from the top's ports to the channel ports. ``rst_n`` passes a
+``zsa_reset_sync`` and two register stages in the top, and each partition
+registers it once more on entry. The top's own logic takes it through three
+stages, so every level leaves reset in the same cycle.
 
 3.4 Channel flow
 ----------------
@@ -397,6 +403,18 @@ LOOKUP only clears a valid flop until its fill returns, so the requests behind
 it see a miss without a stall. A LOOKUP hit without contention leaves on ``rsp``
 two cycles after it is taken on ``req``.
 
+The port is decided one cycle ahead from registers, so that ``req_valid`` reaches
+the SRAM enables through one gate. Internal sources (writes, replays, probes and
+the flush walker) use only cycles in which ``req_ready`` is low, and a waiting
+probe or walker takes every other cycle. A LOOKUP hit that finds the response
+path full is replayed, which is safe because a hit changes no state, and no
+replay is read behind a LOOKUP in the compare stage, since two LOOKUP replays
+could otherwise starve the LINE of a fill. Set-state updates from the compare
+stage and from a fill are registered and written to the 256 set banks in the
+next cycle, with a bypass on read. These three rules were added for timing after
+the model check and are argued, not model-checked (section 14.4). GO and FREE
+leave through a registered message stage one cycle after the tracker decides.
+
 5.5 Flush and invalidate
 ------------------------
 
@@ -413,7 +431,8 @@ first written back if dirty and then invalidated. A separate clearing pass after
 a flush would drop a line that a store dirtied between the two passes, since
 allocation is not stopped. A line that a store writes after the walk has passed
 its way therefore stays valid and dirty, and fills in flight complete normally.
-The walker reads like a LOOKUP and never writes the SRAMs.
+The walker reads like a LOOKUP and never writes the SRAMs. It takes about four cycles a way, so a flush of an idle cache takes
+about 2,000 cycles.
 
 5.6 Errors
 ----------
@@ -544,18 +563,20 @@ samples the LINE beat on ``dn_data``. The stages are listed below.
 Edge   Register that captures                                      Level
 =====  ==========================================================  ==========
 0      ``up_req`` link register (the LOOKUP transfer)              top
-1      header request arbiter output (``req_``)                    top
-2      data and tag SRAM address                                   header
-3      response register after tag compare and way select          header
-4      ``dn_data`` link register                                   top
-5      channel ``dn_data`` input register                          channel
+1      read queue beside the arbiters                              top
+2      header request arbiter output (``req_``)                    top
+3      data and tag SRAM address                                   header
+4      response register after tag compare and way select          header
+5      ``dn_data`` link register                                   top
+6      channel ``dn_data`` input register                          channel
 =====  ==========================================================  ==========
 
-The round trip is 5 cycles, which leaves 2 cycles for further registers. The
-critical stage ends at edge 3, where the SRAM access (240 ps with derate), the
-27-bit tag compare of both ways and the 256-bit way select must fit in one
-period. Each channel counts the round trip of every LOOKUP and keeps the
-largest in HIT_MAX.
+The round trip is 6 cycles, which leaves 1 cycle for a further register. The
+register at edge 1 was added when placement of the top showed that the
+arbitration and the wire across the die did not fit one period. The critical
+stage ends at edge 4, where the SRAM access (240 ps with derate), the 27-bit tag
+compare of both ways and the 256-bit way select must fit in one period. Each
+channel counts the round trip of every LOOKUP and keeps the largest in HIT_MAX.
 
 8.5 Throughput
 --------------
@@ -590,6 +611,13 @@ channel and end near cycle 525, with the last B near 535.
 
 Each channel's staging buffer sees 128 accesses from each of its four
 requesters, 512 in 640 cycles (80%).
+
+The testbench's workload run measures 627 cycles on the current RTL, with 42
+idle R cycles. The fill's R beat comes at cycle 48, and 14 cycles pass from it to
+the channel's first block AR: one in the top's R capture, five in the header
+(fill capture, write pick, SRAM write, answer, response register), one in the
+top's downlink stage, four in the channel (input register, LINE capture, block
+view, request register) and three in the top's request path to the AR port.
 
 9. Floorplan
 ============
@@ -899,6 +927,12 @@ drain, and cycle counts between partitions. The pipeline model leaves out the
 flush walker, which reads like a LOOKUP and never writes the SRAMs, and holds
 one fill buffer for each way rather than four, since one set has at most two
 reserved ways.
+
+The pipeline model also predates the timing changes of section 5.4: the port
+decided a cycle ahead, the replay of a LOOKUP hit with a full response path, the
+rule against replays behind a LOOKUP, the registered set-state update with its
+bypass, and the extra GO and FREE stage. The testbench and the header's own
+assertions cover them, and the model has not been run on them.
 
 15. Verification
 ================
