@@ -23,6 +23,7 @@ zsa_channel-place-2        placement   -86.0      -0.41       -     -         - 
 zsa_channel-place-3        placement   +29.7      0           -     -         -     5,472        meets the placed target
 zsa_header-place-1         placement   -330.6     -430.5      -     -         -     4,248        ports and set state deep
 zsa_header-place-3         placement   -89.1      -19.6       -     -         -     3,933        set-select fan-out
+zsa_header-place-3b        placement   -64.5      -3.0        -     -         -     3,900        request port to SRAM
 zsa_header-place-4         placement   -82.7      -8.2        -     -         -     -            trial, not adopted
 chert_zsa-place-1          placement   -449.4     -43.4       -     -         -     -            arbiters across the die
 chert_zsa-place-3          placement   -163.4     -2.2        -     -         -     5,336        write-queue head decision

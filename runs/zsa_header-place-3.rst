@@ -48,6 +48,23 @@ failing endpoints              2,710       377         564
 utilization (check_floorplan)  39.8%       58.9%       51.4%
 =============================  ==========  ==========  ==========
 
-Run 2 was an intermediate RTL whose outline no longer matched its size; run 3
-is the committed RTL. Slack is from placement parasitics with ideal clocks and
+Run 2 was an intermediate RTL whose outline no longer matched its size.
+
+The header was then synthesized and placed once more after a signal of the
+lookup unit was renamed for Icarus, with no change of logic, and the top was
+built on that placement. Synthesis gave 21,718 cells (SLVT 21.0%), placement
+51.0% utilization, and the same report read::
+
+    worst slack max -64.48
+    tns max -2997.20
+    Failing endpoints by startpoint, with the worst path of each
+        62  req_valid     worst -64.5 ps, depth 6, to u_array/u_way1_low.u_macro/addr_in[1]
+        27  req_line[*]   worst -49.5 ps, depth 6, to u_lookup.state_select[16]
+
+The set-select paths met in this placement, and the request port into the SRAM
+address and into the select predecode failed instead. Two placements of the same
+logic thus differ by 25 ps of WNS and in which group fails, so both groups are
+within reach of each other and both need a fix: the port paths by capturing the
+raw set index at the port, and the select fan-out by copies near the set banks.
+This placement (run 3b) is the one in the run table. Slack is from placement parasitics with ideal clocks and
 the SRAMs' typical view, so it is an estimate. Not run: clock tree, routing.

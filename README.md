@@ -12,7 +12,7 @@ header partition (`zsa_header`) and top logic (`chert_zsa`), with 22 SRAMs.
 ![chert_zsa placed](runs/chert_zsa-place.png)
 
 The picture is the top level placed on the partitions' abstracts (run
-`chert_zsa-place-2`): the four channels along the north edge in core order, the
+`chert_zsa-place-3`): the four channels along the north edge in core order, the
 header in the south band, the top logic in the south-west beside the AXI and
 register pins.
 
@@ -22,11 +22,30 @@ full `signoff run` yet. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
-Results come from commit `RESULT_COMMIT`. Timing figures are from placement with
+Results come from the RTL of commit `b78818b`, which every run named here used. Timing figures are from placement with
 ideal clocks and placement parasitics, with SRAMs on their typical view, so they
 are estimates.
 
-RESULTS_TABLE
+The table below compares the requirements' targets with what has been measured.
+A dash means not measured yet.
+
+| Target | Limit | Measured | Where |
+|---|---|---|---|
+| Setup at SS, placed (trial aim -44 ps) | 0 ps at sign-off | channel +29.7 ps, header -64.5 ps, top -163.4 ps | `runs/zsa_channel-place-3`, `zsa_header-place-3`, `chert_zsa-place-3` |
+| Bin store and load, four channels | 640 cycles | 627 cycles (42 idle R cycles) | bench `+test=workload` |
+| Header hit to the farthest channel | 7 cycles | 6 cycles | bench `+test=header_hit` |
+| Utilization, channel / header | 54% / 52% | 53.5% / 51.0% | `make check-floorplan` |
+| Channels between partitions | 12 um | 4.32 and 10.8 um | `runs/chert_zsa-place-3` |
+| SLVT share | 35% | channel 10.7%, header 21.0%, top 8.0% (synthesis) | `build/flow/*/synth_cells.txt` |
+| Cells, channel / header / top (est. 21,000 / 19,000 / 12,000) | locked 42,000 / 38,000 / 24,000 | 33,902 / 21,718 / 25,019 (synthesis) | `runs/` records |
+| `TRACKER_ENTRIES` | 16 to 48 | 16 | `rtl/zsa_pkg.sv` |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 27, 19; header 18, 15; top 24, 18 | `signoff --only mutants` |
+| Clock insertion / skew through both levels | 595 ps / 100 ps | - (no clock tree yet) | |
+| Hold at FF, static IR drop, DRC, LVS | 0 / 3% / 0 / 0 | - (not routed yet) | |
+
+The header and top mutant scores are under their bars and stand in
+`signoff/pending`. Coverage was 99.2% of lines and branches on an earlier
+revision of the RTL and is not yet part of CI.
 
 ## Tools
 
