@@ -70,6 +70,22 @@ The project needs these installed tools, and copies none of their files:
 | `make check-floorplan` | utilization, pin sides, macro orientation, chains and channel widths of the placed levels |
 | `make xcheck` | the four-state Icarus run after reset |
 
+## Project checks
+
+The project's own checks cover what `signoff` does not measure. Each was run once
+on a bad input and seen to fail, as listed below.
+
+| Check | Measures | Seen to fail on |
+|---|---|---|
+| `scripts/xcheck.sh` | no control output of `chert_zsa` unknown after reset (Icarus, four-state) | `+skip_reset` |
+| `scripts/check_floorplan.py` | utilization, macro orientation and halos, pin sides, routing and supply layers, scan chains, channel widths | the channel's database checked as the header |
+| `flow/common/ci_check.tcl` | unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies after global placement | a misspelled port in the SDC |
+| `tests/test_zsa_ref.py` | the reference model's forms, layouts, addresses and order | a mirrored delta column order |
+
+Not written yet: the scan shift simulation through every chain, flat timing
+across both levels, and insertion delay and skew through both levels, which need
+the clock tree and routing.
+
 ## Layout
 
 | Folder | Contents |
