@@ -405,8 +405,9 @@ two cycles after it is taken on ``req``.
 
 The port is decided one cycle ahead from registers, so that ``req_valid`` reaches
 the SRAM enables through one gate. Internal sources (writes, replays, probes and
-the flush walker) use only cycles in which ``req_ready`` is low, and a waiting
-probe or walker takes every other cycle. A LOOKUP hit that finds the response
+the flush walker) use only cycles in which ``req_ready`` is low. A waiting probe
+or walker takes at most every other cycle, and the probes of OPENs allocated in
+one cycle are served about four cycles apart. A LOOKUP hit that finds the response
 path full is replayed, which is safe because a hit changes no state, and no
 replay is read behind a LOOKUP in the compare stage, since two LOOKUP replays
 could otherwise starve the LINE of a fill. Set-state updates from the compare
@@ -585,35 +586,37 @@ Four channels that each store one raw bin and then load the next must finish
 within 640 cycles at 32 entries. The workload holds two entries a channel, so
 the budget is the same at 16. The budget below assumes the bench's L2
 model (first R beat 32 cycles after AR, W taken every cycle, B 8 cycles after
-the last W) and a cold header cache.
+the last W) and a cold header cache. The cycles are those that the testbench's
+workload run measures on the current RTL.
 
 =====================================================  ============
 Step                                                   Cycle
 =====================================================  ============
 load command accepted (one cycle after the store)      1
 OPEN allocated, header fill requested                  6 to 8
-fill AR on the AXI port                                about 10
-fill R beat, line installed                            about 45
-LINE at the channel, first block READ                  about 50
-first block R beat                                     about 85
-512 block R beats back to back on one R channel        to about 600
-last load row on the link, CLOSE, FREE                 about 615
+fill AR on the AXI port                                about 15
+fill R beat, line installed                            about 48
+LINE at the channel, first block READ                  about 60
+first block R beat                                     about 95
+512 block R beats on one R channel, 42 idle cycles     to about 605
+last load row on the link, CLOSE, FREE                 about 627
 limit                                                  640
 =====================================================  ============
 
-The R channel is the bottleneck. It carries 512 block beats and 4 header beats,
-so R may idle about 25 cycles in all between the first block beat and the end.
+The R channel is the bottleneck. It carries 512 block beats and 4 header beats
+between the first fill beat and the end, so R may idle about 55 cycles in all
+within the limit, and 42 are used: the two serial L2 latencies of a cold load
+account for most of them.
 This is why a load's OPEN starts its header fill, and why R beats pass to the
 channels with no idle cycle at a change of destination. Each channel has all 16
 reads of its tile available once LINE arrives, so the AR stream stays well
 ahead of the 32-cycle read latency. The 512 W beats share the independent W
-channel and end near cycle 525, with the last B near 535.
+channel, and in the workload run the stores' last B arrives before cycle 610.
 
 Each channel's staging buffer sees 128 accesses from each of its four
 requesters, 512 in 640 cycles (80%).
 
-The testbench's workload run measures 627 cycles on the current RTL, with 42
-idle R cycles. The fill's R beat comes at cycle 48, and 14 cycles pass from it to
+The fill's R beat comes at cycle 48, and 14 cycles pass from it to
 the channel's first block AR: one in the top's R capture, five in the header
 (fill capture, write pick, SRAM write, answer, response register), one in the
 top's downlink stage, four in the channel (input register, LINE capture, block

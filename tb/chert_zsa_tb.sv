@@ -500,6 +500,52 @@ module chert_zsa_tb;
   endtask
 
   // ===========================================================================
+  // Header reads and fill timing
+  // ===========================================================================
+
+  // The throughput budget has the fill's R beat at cycle 48 for a load accepted
+  // at cycle 1, and L2 answers 32 cycles after AR, so AR comes about 15 cycles
+  // after acceptance. A fill left to the load's LOOKUP comes at 21 or later.
+  localparam int FILL_AR_BOUND = 16;
+
+  longint      header_read_cycles [$];
+  logic [39:0] header_read_lines [$];
+
+  always @(posedge clk)
+    if (rst_n && axi_arvalid && axi_arready && axi_arid == 4'(HEADER_ID)) begin
+      header_read_cycles.push_back(cycle);
+      header_read_lines.push_back(axi_araddr);
+    end
+
+  function automatic int header_reads_of(logic [39:0] line, longint from);
+    int count;
+    count = 0;
+    foreach (header_read_cycles[index])
+      if (header_read_cycles[index] >= from && header_read_lines[index] == line)
+        count++;
+    return count;
+  endfunction
+
+  // Cycles from acceptance to the first header read of the load's line, -1 if none
+  function automatic int fill_delay(zsa_command load);
+    foreach (header_read_cycles[index])
+      if (header_read_cycles[index] >= load.accept_cycle && header_read_lines[index] == load.line)
+        return int'(header_read_cycles[index] - load.accept_cycle);
+    return -1;
+  endfunction
+
+  function automatic int check_fill_start(zsa_command load);
+    int delay;
+    delay = fill_delay(load);
+    if (delay < 0)
+      report_error($sformatf("no header read for cold %s", load.name()));
+    else if (delay > FILL_AR_BOUND)
+      report_error($sformatf("header read for cold %s on AR %0d cycles after acceptance, bound %0d", load.name(),
+                             delay, FILL_AR_BOUND));
+    return delay;
+  endfunction
+
+  // ===========================================================================
   // Flush, invalidate and end-of-run checks
   // ===========================================================================
 
@@ -643,6 +689,28 @@ module chert_zsa_tb;
       $display("workload: %s accepted at %0d, done at %0d", commands[index].name(),
                commands[index].accept_cycle - first, commands[index].done_cycle - first);
     $display("FIGURE bin_cycles %0d", bin_cycles);
+    if (bin_cycles > 640)
+      report_error($sformatf("workload took %0d cycles, the limit is 640", bin_cycles));
+
+    // every load's line is cold, so each OPEN starts its own fill, and the
+    // probes of one cycle take turns on the port
+    begin
+      int earliest;
+      earliest = -1;
+      foreach (commands[index]) begin
+        int delay;
+        if (commands[index].store)
+          continue;
+        delay = fill_delay(commands[index]);
+        $display("workload: %s header read %0d cycles after acceptance", commands[index].name(), delay);
+        if (delay < 0)
+          report_error($sformatf("no header read for cold %s", commands[index].name()));
+        else if (earliest < 0 || delay < earliest)
+          earliest = delay;
+      end
+      if (earliest > FILL_AR_BOUND)
+        report_error($sformatf("first header read %0d cycles after acceptance, bound %0d", earliest, FILL_AR_BOUND));
+    end
   endtask
 
   task automatic run_header_hit();
@@ -668,6 +736,89 @@ module chert_zsa_tb;
         largest = int'(value[15:0]);
     end
     $display("FIGURE header_hit_cycles %0d", largest);
+    if (largest > 7)
+      report_error($sformatf("header round trip of %0d cycles, the limit is 7", largest));
+
+    // two loads of one cold line, in one cycle and then a cycle apart, share one fill
+    for (int gap = 0; gap < 2; gap++) begin
+      zsa_command first;
+      zsa_command second;
+      longint     start;
+      preload_tile(1, 20 + gap, 5, STYLE_MIXED);
+      start  = cycle;
+      first  = issue(gap, 1'b0, 1, 20 + gap, 5);
+      wait_cycles(gap);
+      second = issue(gap + 2, 1'b0, 1, 20 + gap, 5);
+      wait_idle();
+      $display("header_hit: %s header read %0d cycles after acceptance", first.name(), check_fill_start(first));
+      if (header_reads_of(first.line, start) != 1)
+        report_error($sformatf("%0d header reads for two loads of line %h %0d cycles apart",
+                               header_reads_of(first.line, start), first.line, gap));
+    end
+
+    // four cold loads on each core in turn, 12 cycles apart so that each probe
+    // is alone, while the earlier ones hold the other entry indexes
+    for (int core = 0; core < 4; core++) begin
+      zsa_command loads [4];
+      for (int index = 0; index < 4; index++) begin
+        preload_tile(1, 40 + 4 * core + index, 5, STYLE_SMALL);
+        loads[index] = issue(core, 1'b0, 1, 40 + 4 * core + index, 5);
+        wait_cycles(12);
+      end
+      wait_idle();
+      foreach (loads[index])
+        $display("header_hit: %s header read %0d cycles after acceptance", loads[index].name(),
+                 check_fill_start(loads[index]));
+    end
+
+    // pairs of cold loads of two lines accepted in one cycle on neighbouring cores,
+    // 60 cycles apart so that every fill buffer is free again. A waiting probe
+    // takes every other cycle, and the AR port may carry block reads of the earlier
+    // pairs, so the second fill is allowed four more cycles.
+    for (int core = 0; core < 3; core++) begin
+      zsa_command pairs [4][2];
+      for (int index = 0; index < 4; index++) begin
+        for (int side = 0; side < 2; side++) begin
+          preload_tile(1, 60 + 8 * core + 2 * index + side, 5, STYLE_SMALL);
+          pairs[index][side] = issue(core + side, 1'b0, 1, 60 + 8 * core + 2 * index + side, 5);
+        end
+        wait_cycles(60);
+      end
+      wait_idle();
+      foreach (pairs[index]) begin
+        int first;
+        int second;
+        first  = fill_delay(pairs[index][0]);
+        second = fill_delay(pairs[index][1]);
+        $display("header_hit: %s and %s header reads %0d and %0d cycles after acceptance",
+                 pairs[index][0].name(), pairs[index][1].name(), first, second);
+        if (pairs[index][0].accept_cycle != pairs[index][1].accept_cycle)
+          report_error($sformatf("%s and %s offered together to idle channels but accepted apart",
+                                 pairs[index][0].name(), pairs[index][1].name()));
+        if (first < 0 || second < 0 || (first < second ? first : second) > FILL_AR_BOUND ||
+            (first < second ? second : first) > FILL_AR_BOUND + 4)
+          report_error($sformatf("header reads %0d and %0d cycles after acceptance, bounds %0d and %0d", first,
+                                 second, FILL_AR_BOUND, FILL_AR_BOUND + 4));
+      end
+    end
+
+    // no header read without a load, once every entry has held a probing load
+    begin
+      int reads;
+      invalidate();
+      reads = sb.header_reads;
+      wait_cycles(200);
+      if (sb.header_reads != reads)
+        report_error($sformatf("%0d header reads after the invalidate with no load open", sb.header_reads - reads));
+    end
+
+    // only CONTROL starts a flush, so writes to the other header words leave done set
+    flush(0);
+    for (int word = HD_STATUS; word <= HD_ERR_HI; word++) begin
+      reg_write(header_register(word), 32'h3);
+      reg_expect(header_register(HD_STATUS), 32'h1, 32'h3, $sformatf("header status after a write of 3 to word %0d",
+                                                                     word));
+    end
   endtask
 
   task automatic run_forms();
@@ -791,6 +942,27 @@ module chert_zsa_tb;
     void'(issue(1, 1'b0, 0, 7, 7));
     wait_idle();
 
+    // loads on every entry behind an open store of their line start no fill. With
+    // the store on core 0 the first loads are accepted with it, younger by core
+    // number; with it on core 1 they follow its acceptance, since a tie would
+    // make the load of core 0 older.
+    for (int store_core = 0; store_core < 2; store_core++) begin
+      zsa_command store;
+      preload_tile(0, 40 + store_core, 9, STYLE_MIXED);
+      u_l2.hold_awready(cycle + 2, 200);
+      store = issue(store_core, 1'b1, 0, 40 + store_core, 9, STYLE_RAW);
+      while (store_core != 0 && !store.accepted)
+        @(negedge clk);
+      for (int index = 0; index < 4; index++)
+        for (int core = 0; core < 4; core++)
+          if (core != store_core)
+            void'(issue(core, 1'b0, 0, 40 + store_core, 9));
+      wait_idle();
+      if (header_reads_of(store.line, store.accept_cycle) != 0)
+        report_error($sformatf("%0d header reads for loads behind the open %s",
+                               header_reads_of(store.line, store.accept_cycle), store.name()));
+    end
+
     // same-cycle commands on one tile, ties by core number
     tied[0] = issue(0, 1'b1, 0, 8, 7);
     tied[1] = issue(1, 1'b0, 0, 8, 7);
@@ -848,6 +1020,30 @@ module chert_zsa_tb;
     void'(issue(1, 1'b1, 0, 2, 1, STYLE_SMALL));
     wait_idle();
 
+    // a store of another tile does not wait for loads whose fills are slow, with
+    // the loads on every entry of three channels and the store on the fourth
+    for (int store_core = 3; store_core >= 0; store_core -= 3) begin
+      zsa_command loads [$];
+      zsa_command store;
+      for (int core = 0; core < 4; core++) begin
+        if (core == store_core)
+          continue;
+        for (int index = 0; index < 4; index++) begin
+          preload_tile(0, 10 + 4 * core + index, 5 - store_core, STYLE_SMALL);
+          loads.push_back(issue(core, 1'b0, 0, 10 + 4 * core + index, 5 - store_core));
+        end
+      end
+      wait_cycles(30);
+      store = issue(store_core, 1'b1, 0, 30 + store_core, 2, STYLE_RAW);
+      wait_idle();
+      foreach (loads[index])
+        if (store.done_cycle >= loads[index].done_cycle)
+          report_error($sformatf("%s of another tile finished after %s, whose fill was slow", store.name(),
+                                 loads[index].name()));
+      $display("slots: %s done %0d cycles after acceptance, first load done %0d cycles after the store's acceptance",
+               store.name(), store.done_cycle - store.accept_cycle, loads[0].done_cycle - store.accept_cycle);
+    end
+
     u_l2.header_read_extra = 0;
   endtask
 
@@ -890,6 +1086,22 @@ module chert_zsa_tb;
       report_error("three tiles cycled through one set without a write-back and refills");
 
     invalidate();
+
+    // victims after the invalidate: an invalid way first, then the way named by the
+    // replacement bit, which points away from each chosen victim
+    begin
+      int order [8]  = '{0, 1, 2, 1, 0, 2, 1, 0};
+      bit misses [8] = '{1, 1, 1, 0, 1, 0, 1, 0};
+      for (int step = 0; step < 8; step++) begin
+        int reads;
+        reads = sb.header_reads;
+        void'(issue(step % 4, 1'b0, 3, 9, tile_y[order[step]]));
+        wait_idle();
+        if (sb.header_reads - reads != int'(misses[step]))
+          report_error($sformatf("victim step %0d, load of tile y %0d read %0d header lines, expected %0d", step,
+                                 tile_y[order[step]], sb.header_reads - reads, misses[step]));
+      end
+    end
 
     // two slow fills reserve both ways while a store's CLOSE needs a third line of the set
     u_l2.header_read_extra = 300;
@@ -1293,6 +1505,7 @@ module chert_zsa_tb;
     // same cycle and the next; the cleared store closes long before a slow fill returns
     preload_tile(0, 60, 6, STYLE_MIXED);
     preload_tile(0, 61, 6, STYLE_MIXED);
+    header_reads = sb.header_reads;
     u_l2.header_read_extra = 400;
     void'(issue(0, 1'b1, 0, 60, 6, STYLE_CLEARED));
     void'(issue(1, 1'b0, 0, 60, 6));
@@ -1306,14 +1519,39 @@ module chert_zsa_tb;
     void'(issue(0, 1'b0, 0, 61, 6));
     wait_idle();
     u_l2.header_read_extra = 0;
+    if (sb.header_reads != header_reads)
+      report_error($sformatf("%0d header reads for loads that follow an open store of their line",
+                             sb.header_reads - header_reads));
     void'(issue(3, 1'b0, 0, 60, 6));
     void'(issue(1, 1'b0, 0, 61, 6));
     wait_idle();
     flush();
+
+    // one dirty line, so the write-back buffer is left holding its address
+    // when the fill for its cold load comes
+    void'(issue(3, 1'b1, 0, 62, 6, STYLE_SMALL));
+    wait_idle();
+    flush();
     invalidate();
-    void'(issue(0, 1'b0, 0, 60, 6));
-    void'(issue(2, 1'b0, 0, 61, 6));
-    void'(issue(1, 1'b0, 1, 51, 6));
+    header_reads = sb.header_reads;
+    wait_cycles(200);
+    if (sb.header_reads != header_reads)
+      report_error($sformatf("%0d header reads after the invalidate with no load open",
+                             sb.header_reads - header_reads));
+    begin
+      zsa_command cold [4];
+      cold[3] = issue(1, 1'b0, 0, 62, 6);
+      wait_cycles(12);
+      cold[0] = issue(0, 1'b0, 0, 60, 6);
+      wait_cycles(12);
+      cold[1] = issue(2, 1'b0, 0, 61, 6);
+      wait_cycles(12);
+      cold[2] = issue(1, 1'b0, 1, 51, 6);
+      wait_idle();
+      foreach (cold[index])
+        $display("flush: %s header read %0d cycles after acceptance", cold[index].name(),
+                 check_fill_start(cold[index]));
+    end
   endtask
 
   // ===========================================================================
