@@ -106,7 +106,7 @@ var
   memory     : array [tile_t] of boolean;
 
 -- =============================================================================
--- Helpers
+-- Functions
 -- =============================================================================
 
 function conflict(c: channel_t; i: index_t; d: channel_t; j: index_t): boolean;
