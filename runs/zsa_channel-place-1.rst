@@ -33,7 +33,7 @@ path, and these need up to 410 ps. The only register-to-register miss is the
 slot sequencer's block count into the packer's job queue, 17 cells deep.
 
 Diagnosis: the RTL registers these inputs later than the implementation
-contract asks (a port captured in a register, with at most a small gate in
+specification asks (a port captured in a register, with at most a small gate in
 front). No flow setting was changed. The fix belongs in the RTL: a skid
 register on ``link_ld_ready``, ``up_data_ready`` and ``up_req_ready`` and a
 registered ``link_st_valid`` and ``link_cmd_valid``, and one pipeline stage

@@ -45,7 +45,7 @@ The flow's detailed-placement report at the slow corner, runs 1 and 2::
 Three groups stand out. The request port drives the SRAMs' chip enable and
 address through 13 to 15 cells in the same cycle (``req_valid``), and the
 response ready reaches the tracker's GO state through 15 (``rsp_ready``), so
-neither port is registered as the implementation contract asks. The fill
+neither port is registered as the specification asks. The fill
 unit's return flags update the 256-set line state of the lookup through 22 to
 23 cells, a read-modify-write of a set chosen in the same cycle. The L2
 port's ready, valid and B inputs reach their registers through 6 to 8 cells.
