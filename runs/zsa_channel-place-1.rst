@@ -32,7 +32,7 @@ The partition budget leaves 35% of the period (311 ps) inside for such a
 path, and these need up to 410 ps. The only register-to-register miss is the
 slot sequencer's block count into the packer's job queue, 17 cells deep.
 
-Diagnosis: the RTL registers these inputs later than the implementation
+Diagnosis: the RTL registers these inputs later than the Chert-ZSA
 specification asks (a port captured in a register, with at most a small gate in
 front). No flow setting was changed. The fix belongs in the RTL: a skid
 register on ``link_ld_ready``, ``up_data_ready`` and ``up_req_ready`` and a
