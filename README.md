@@ -39,7 +39,7 @@ A dash means not measured yet.
 | SLVT share | 35% | channel 10.7%, header 21.0%, top 8.0% (synthesis) | `build/flow/*/synth_cells.txt` |
 | Cells, channel / header / top (est. 21,000 / 19,000 / 12,000) | locked 42,000 / 38,000 / 24,000 | 33,902 / 21,718 / 25,019 (synthesis) | `runs/` records |
 | `TRACKER_ENTRIES` | 16 to 48 | 16 | `rtl/zsa_pkg.sv` |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 27, 19; header 18, 15; top 24, 18 | `signoff --only mutants` |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 27, 19; header 25, 17; top 24, 18 | `signoff --only mutants` |
 | Clock insertion / skew through both levels | 595 ps / 100 ps | - (no clock tree yet) | |
 | Hold at FF, static IR drop, DRC, LVS | 0 / 3% / 0 / 0 | - (not routed yet) | |
 
