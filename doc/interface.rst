@@ -490,8 +490,9 @@ request reaches the header. Its outcomes are listed below.
   free.
 - An invalidate makes the same wait and then writes back and invalidates every
   line that is valid when its walk reaches it, so the next access to such a line
-  reads it from memory. It is the way to see header lines that another cluster
-  or the driver wrote in memory. A line that a store writes after the walk has
+  reads it from memory. Software must issue one, and wait for done, before it
+  loads tiles whose header lines another cluster or the driver wrote in memory,
+  since a flush leaves clean lines valid. A line that a store writes after the walk has
   passed it stays valid and dirty, and a fill in flight completes and stays
   valid.
 
