@@ -36,8 +36,20 @@ bench:
 lock:
 	signoff lock
 
+# Every level from RTL to GDS, then a full sign-off run of each, partitions
+# first, since the top reads their reports. A failing level stops nothing, and
+# the target fails at the end. The runs renew runs/signoff.csv.
+signoff:
+	$(MAKE) channel-views header-views top-final
+	status=0; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(JOBS) --record || status=1; \
+	done; \
+	$(MAKE) project-checks || status=1; \
+	exit $$status
+
 -include model/model.mk
 -include flow/flow.mk
+-include flow/checks.mk
 
 clean:
 	rm -rf build/*

@@ -45,7 +45,12 @@ FLOW_FLOORPLAN_INPUTS = $(call FLOW_SYNTH_INPUTS,$(1)) $(wildcard $(FLOW_ROOT)/f
   $(FLOW_ROOT)/flow/common/scan_swap.tcl
 FLOW_PLACE_INPUTS = $(call FLOW_FLOORPLAN_INPUTS,$(1)) $(FLOW_ROOT)/flow/common/scan_stitch.tcl \
   $(FLOW_ROOT)/flow/common/supplies.tcl
-FLOW_VIEW_INPUTS = $(call FLOW_PLACE_INPUTS,$(1)) $(FLOW_ROOT)/flow/common/abstract.tcl
+FLOW_CTS_INPUTS = $(call FLOW_PLACE_INPUTS,$(1)) $(FLOW_ROOT)/flow/common/cts_pre.tcl \
+  $(FLOW_ROOT)/flow/common/cts_post.tcl
+FLOW_GRT_INPUTS = $(call FLOW_CTS_INPUTS,$(1)) $(wildcard $(FLOW_ROOT)/flow/common/grt_*.tcl)
+FLOW_ROUTE_INPUTS = $(call FLOW_GRT_INPUTS,$(1)) $(wildcard $(FLOW_ROOT)/flow/common/route_*.tcl)
+FLOW_FINAL_INPUTS = $(call FLOW_ROUTE_INPUTS,$(1)) $(wildcard $(FLOW_ROOT)/flow/common/final_*.tcl)
+FLOW_VIEW_INPUTS = $(call FLOW_FINAL_INPUTS,$(1)) $(FLOW_ROOT)/flow/common/abstract.tcl
 
 # =============================================================================
 # Stamps
@@ -58,8 +63,11 @@ flow-always:
 
 .PRECIOUS: $(FLOW_BUILD)/%/stamps/synth.sha $(FLOW_BUILD)/%/stamps/floorplan.sha \
   $(FLOW_BUILD)/%/stamps/place.sha $(FLOW_BUILD)/%/stamps/views.sha \
+  $(FLOW_BUILD)/%/stamps/cts.sha $(FLOW_BUILD)/%/stamps/grt.sha \
+  $(FLOW_BUILD)/%/stamps/route.sha $(FLOW_BUILD)/%/stamps/final.sha \
   $(FLOW_BUILD)/%/synth.done $(FLOW_BUILD)/%/floorplan.done $(FLOW_BUILD)/%/place.done \
-  $(FLOW_BUILD)/%/views.done
+  $(FLOW_BUILD)/%/cts.done $(FLOW_BUILD)/%/grt.done $(FLOW_BUILD)/%/route.done \
+  $(FLOW_BUILD)/%/final.done $(FLOW_BUILD)/%/views.done
 
 flow_stamp = @mkdir -p $(@D); sha256sum $(2) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -71,6 +79,18 @@ $(FLOW_BUILD)/%/stamps/floorplan.sha: flow-always
 
 $(FLOW_BUILD)/%/stamps/place.sha: flow-always
 	$(call flow_stamp,$*,$(call FLOW_PLACE_INPUTS,$*))
+
+$(FLOW_BUILD)/%/stamps/cts.sha: flow-always
+	$(call flow_stamp,$*,$(call FLOW_CTS_INPUTS,$*))
+
+$(FLOW_BUILD)/%/stamps/grt.sha: flow-always
+	$(call flow_stamp,$*,$(call FLOW_GRT_INPUTS,$*))
+
+$(FLOW_BUILD)/%/stamps/route.sha: flow-always
+	$(call flow_stamp,$*,$(call FLOW_ROUTE_INPUTS,$*))
+
+$(FLOW_BUILD)/%/stamps/final.sha: flow-always
+	$(call flow_stamp,$*,$(call FLOW_FINAL_INPUTS,$*))
 
 $(FLOW_BUILD)/%/stamps/views.sha: flow-always
 	$(call flow_stamp,$*,$(call FLOW_VIEW_INPUTS,$*))
@@ -104,8 +124,24 @@ $(FLOW_BUILD)/%/place.done: $(FLOW_BUILD)/%/floorplan.done $(FLOW_BUILD)/%/stamp
 	$(call flow_orfs,$*) do-place
 	touch $@
 
-# Timing views and abstract of a placed partition, one session a corner
-$(FLOW_BUILD)/%/views.done: $(FLOW_BUILD)/%/place.done $(FLOW_BUILD)/%/stamps/views.sha
+$(FLOW_BUILD)/%/cts.done: $(FLOW_BUILD)/%/place.done $(FLOW_BUILD)/%/stamps/cts.sha
+	$(call flow_orfs,$*) do-cts
+	touch $@
+
+$(FLOW_BUILD)/%/grt.done: $(FLOW_BUILD)/%/cts.done $(FLOW_BUILD)/%/stamps/grt.sha
+	$(call flow_orfs,$*) do-grt
+	touch $@
+
+$(FLOW_BUILD)/%/route.done: $(FLOW_BUILD)/%/grt.done $(FLOW_BUILD)/%/stamps/route.sha
+	$(call flow_orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(FLOW_BUILD)/%/final.done: $(FLOW_BUILD)/%/route.done $(FLOW_BUILD)/%/stamps/final.sha
+	$(call flow_orfs,$*) do-finish do-gds
+	touch $@
+
+# Timing views and abstract of a routed partition, one session a corner
+$(FLOW_BUILD)/%/views.done: $(FLOW_BUILD)/%/final.done $(FLOW_BUILD)/%/stamps/views.sha
 	mkdir -p $(FLOW_BUILD)/$*/views
 	for corner in slow fast typical; do \
 	  $(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
@@ -119,22 +155,13 @@ $(FLOW_BUILD)/%/views.done: $(FLOW_BUILD)/%/place.done $(FLOW_BUILD)/%/stamps/vi
 # Targets
 # =============================================================================
 
-.PHONY: channel-synth channel-floorplan channel-place channel-views
-channel-synth: $(FLOW_BUILD)/zsa_channel/synth.done
-channel-floorplan: $(FLOW_BUILD)/zsa_channel/floorplan.done
-channel-place: $(FLOW_BUILD)/zsa_channel/place.done
-channel-views: $(FLOW_BUILD)/zsa_channel/views.done
+FLOW_STAGES := synth floorplan place cts grt route final
 
-.PHONY: header-synth header-floorplan header-place header-views
-header-synth: $(FLOW_BUILD)/zsa_header/synth.done
-header-floorplan: $(FLOW_BUILD)/zsa_header/floorplan.done
-header-place: $(FLOW_BUILD)/zsa_header/place.done
-header-views: $(FLOW_BUILD)/zsa_header/views.done
-
-.PHONY: top-synth top-floorplan top-place
-top-synth: $(FLOW_BUILD)/chert_zsa/synth.done
-top-floorplan: $(FLOW_BUILD)/chert_zsa/floorplan.done
-top-place: $(FLOW_BUILD)/chert_zsa/place.done
+$(foreach stage,$(FLOW_STAGES) views,$(eval .PHONY: channel-$(stage) header-$(stage)))
+$(foreach stage,$(FLOW_STAGES) views,$(eval channel-$(stage): $(FLOW_BUILD)/zsa_channel/$(stage).done))
+$(foreach stage,$(FLOW_STAGES) views,$(eval header-$(stage): $(FLOW_BUILD)/zsa_header/$(stage).done))
+$(foreach stage,$(FLOW_STAGES),$(eval .PHONY: top-$(stage)))
+$(foreach stage,$(FLOW_STAGES),$(eval top-$(stage): $(FLOW_BUILD)/chert_zsa/$(stage).done))
 
 .PHONY: place-all
 place-all: channel-place header-place top-place

@@ -35,3 +35,15 @@ output_pct = [0.0, 40.0]
 name = ["*"]
 driver = "BUFx4f_ASAP7_75t_R"
 load_ff = 4.0
+
+# Scan is stitched after synthesis; functional mode holds its enable low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[files]
+synth = "build/flow/zsa_header/results/asap7/zsa_header/base/1_2_yosys.v"
+odb = "build/flow/zsa_header/results/asap7/zsa_header/base/6_final.odb"
+gds = "build/flow/zsa_header/results/asap7/zsa_header/base/6_final.gds"

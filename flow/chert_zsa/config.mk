@@ -74,4 +74,23 @@ export POST_GLOBAL_PLACE_TCL = $(ZSA_COMMON)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(ZSA_COMMON)/supplies.tcl
 export ZSA_SCAN_CHAINS       = {scan_in[20] scan_out[20] clk} {scan_in[21] scan_out[21] clk} \
                                {scan_in[22] scan_out[22] clk} {scan_in[23] scan_out[23] reg_clk}
-export HOLD_SLACK_MARGIN     = 20
+export HOLD_SLACK_MARGIN     = 10
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+export PRE_CTS_TCL            = $(ZSA_COMMON)/cts_pre.tcl
+export POST_CTS_TCL           = $(ZSA_COMMON)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export SETUP_SLACK_MARGIN     = 10
+
+# =============================================================================
+# Routing and reports
+# =============================================================================
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+export PRE_FINAL_REPORT_TCL = $(ZSA_LEVEL)/final_rc.tcl

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# abstract.tcl : timing view and abstract of a placed partition
+# abstract.tcl : timing view and abstract of a routed partition
 # -----------------------------------------------------------------------------
 
 # One session a corner: with both corners loaded, the fast view would get the
@@ -16,12 +16,13 @@ set libraries [dict get [dict create \
 foreach library $libraries {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 set ::env(ZSA_TIMING_VIEW) 1
+set ::clock_tree_built 1
 read_sdc $::env(ZSA_SDC)
-source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $::env(ZSA_VIEW_DIR)/${design}_$corner.lib

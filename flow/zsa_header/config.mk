@@ -64,10 +64,29 @@ export PDN_TCL             = $(ZSA_LEVEL)/pdn.tcl
 # Placement
 # =============================================================================
 
-export PLACE_DENSITY        = 0.62
+# Global placement diverged (GPL-0305) at a target density of 0.62 once the
+# request register and the set-select copies were added, so the target follows
+# the tool's advice and is lowered
+export PLACE_DENSITY        = 0.60
 export POST_GLOBAL_PLACE_TCL = $(ZSA_COMMON)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(ZSA_COMMON)/supplies.tcl
 export ZSA_SCAN_CHAINS      = {scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] clk} \
                               {scan_in[2] scan_out[2] clk} {scan_in[3] scan_out[3] clk}
-export HOLD_SLACK_MARGIN    = 20
+export HOLD_SLACK_MARGIN    = 5
 export SKIP_REPORT_METRICS  = 0
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+export PRE_CTS_TCL            = $(ZSA_COMMON)/cts_pre.tcl
+export POST_CTS_TCL           = $(ZSA_COMMON)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export SETUP_SLACK_MARGIN     = 10
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

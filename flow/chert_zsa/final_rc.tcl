@@ -1,0 +1,7 @@
+# -----------------------------------------------------------------------------
+# final_rc.tcl : M8 and M9 resistance for the final report
+# -----------------------------------------------------------------------------
+
+# Resistance from the extraction rules; capacitance as M7, since no signal runs there
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01
