@@ -2,19 +2,47 @@
 # cts_post.tcl : SRAM clock pins onto the tree, then timing repair
 # -----------------------------------------------------------------------------
 
-# Leaf nets of the register tree: a clock buffer's output that reaches a flop
+# Leaf nets of the ungated register tree: a clock buffer's output that reaches
+# a flop, with no clock gate between it and the clock port
 set block [ord::get_db_block]
+proc ::zsa_ungated {inst} {
+  while {1} {
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+        break
+      }
+    }
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} { return 0 }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return 0 }
+    set inst $driver
+  }
+}
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
   set output [$inst getFirstOutput]
   if {$output eq "NULL"} continue
   set net [$output getNet]
+  set drives_flop 0
   foreach sink [$net getITerms] {
-    if {[[$sink getMTerm] getSigType] eq "CLOCK" || [[$sink getMTerm] getName] eq "CLK"} {
-      lappend leaves [list $net {*}[$inst getLocation]]
+    if {[[$sink getMTerm] getName] eq "CLK" && ![string match ICG* [[[$sink getInst] getMaster] getName]]} {
+      set drives_flop 1
       break
     }
+  }
+  if {$drives_flop && [::zsa_ungated $inst]} {
+    lappend leaves [list $net {*}[$inst getLocation]]
   }
 }
 if {![llength $leaves] && [llength $::zsa_sram_clock_pins]} {

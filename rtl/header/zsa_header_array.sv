@@ -2,8 +2,8 @@
 // zsa_header_array.sv : header cache tag and data SRAMs
 // -----------------------------------------------------------------------------
 
-// Kept as its own level through synthesis, so that the request port's gate
-// and mux before the macro pins are not merged into the pipeline's logic
+// Kept as its own level through synthesis, so that the address gate and mux
+// before the macro pins are not merged into the pipeline's logic
 (* keep_hierarchy *)
 module zsa_header_array
   import zsa_pkg::*;
@@ -35,10 +35,10 @@ module zsa_header_array
   // Port
   // ===========================================================================
 
-  // The request port's valid meets the registered accept in one gate before
-  // the macro pins, and its address passes one mux. An idle port drives
-  // address zero rather than whatever its line holds. A read enables every
-  // macro, a write only those of its way.
+  // The request register's valid meets the registered accept in one gate
+  // before the macro pins, and its set passes one mux. An empty request
+  // register drives address zero rather than whatever its line holds. A read
+  // enables every macro, a write only those of its way.
   assign request   = request_valid & request_open;
   assign enable[0] = request | read | write[0];
   assign enable[1] = request | read | write[1];

@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// zsa_header_request.sv : header request port and close data register
+// zsa_header_request.sv : header request register and close data
 // -----------------------------------------------------------------------------
 
 module zsa_header_request
@@ -11,34 +11,92 @@ module zsa_header_request
 
   input  logic                  req_valid,
   output logic                  req_ready,
+  input  logic [1:0]            req_channel,
   input  logic                  req_close,
   input  logic                  req_store,
+  input  logic [ENTRY_BITS-1:0] req_entry,
+  input  logic [LINE_BITS-1:0]  req_line,
   input  logic [DATA_BITS-1:0]  req_data,
 
   input  logic                  port_open,
-  output logic                  take,
-  output logic                  take_close_store,
+  input  logic                  close_write,
+  output logic                  read_open,
+  output logic                  read_take,
+  output logic                  read_take_close_store,
+  output logic                  request_valid,
+  output logic [1:0]            request_channel,
+  output logic                  request_close,
+  output logic                  request_store,
+  output logic [ENTRY_BITS-1:0] request_entry,
+  output logic [LINE_BITS-1:0]  request_line,
   output logic [DATA_BITS-1:0]  close_data
 );
 
+  logic take;
+  logic take_close_store;
+  logic read_open_next;
+  logic request_next;
+  logic close_held;
+  logic close_held_next;
+  logic request_clk;
   logic data_clk;
 
-  // req_ready is the registered accept: a request offered while it is high is
-  // read by the SRAMs in that cycle, so the lookup decides it a cycle ahead
+  // A request is taken into the request register, which sits beside the port,
+  // and is read by the SRAMs from there in a cycle with read_open high. The
+  // SRAM address and the set decode therefore start at a register.
   assign take             = req_valid & req_ready;
   assign take_close_store = take & req_close & req_store;
+
+  assign read_take             = request_valid & read_open;
+  assign read_take_close_store = read_take & request_close & request_store;
 
   // ===========================================================================
   // Ready
   // ===========================================================================
 
-  // A store CLOSE keeps the port closed in the next cycle, its decide cycle
+  // read_open is the lookup's registered accept. A store CLOSE keeps it low in
+  // the next cycle, its decide cycle.
+  assign read_open_next = port_open & !read_take_close_store;
+  assign request_next   = take | (request_valid & !read_open);
+
+  // The close data register holds one store CLOSE from the port to its write,
+  // so the port stays closed in between. A later store CLOSE would overwrite
+  // the data, and ready cannot depend on the kind of request offered.
+  assign close_held_next = take_close_store | (close_held & !close_write);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_ready <= 1'b0;
+      read_open     <= 1'b0;
+      request_valid <= 1'b0;
+      close_held    <= 1'b0;
+      req_ready     <= 1'b0;
     end else begin
-      req_ready <= port_open & !take_close_store;
+      read_open     <= read_open_next;
+      request_valid <= request_next;
+      close_held    <= close_held_next;
+      req_ready     <= (!request_next | read_open_next) & !close_held_next;
     end
+  end
+
+  // ===========================================================================
+  // Request register
+  // ===========================================================================
+
+  // Loads in every cycle with req_ready high, so that req_valid stays off the
+  // gate's enable. request_valid tells whether it holds a request.
+  zsa_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (req_ready),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_channel <= req_channel;
+    request_close   <= req_close;
+    request_store   <= req_store;
+    request_entry   <= req_entry;
+    request_line    <= req_line;
   end
 
   // ===========================================================================
@@ -55,5 +113,14 @@ module zsa_header_request
   always_ff @(posedge data_clk) begin
     close_data <= req_data;
   end
+
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(take & request_valid & !read_open))
+    else $error("header request register overwritten before it was read");
+  assert property (@(posedge clk) disable iff (!rst_n) !(take_close_store & close_held))
+    else $error("store CLOSE taken while another holds the close data");
 
 endmodule

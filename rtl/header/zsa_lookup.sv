@@ -9,16 +9,16 @@ module zsa_lookup
   input  logic                       rst_n,
   input  logic                       scan_en,
 
-  input  logic                       req_ready,
-  input  logic                       req_take,
-  input  logic                       req_take_close_store,
-  input  logic                       req_valid,
-  input  logic [1:0]                 req_channel,
-  input  logic                       req_close,
-  input  logic                       req_store,
-  input  logic [ENTRY_BITS-1:0]      req_entry,
-  input  logic [LINE_BITS-1:0]       req_line,
+  input  logic                       read_open,
+  input  logic                       read_take,
+  input  logic                       read_take_close_store,
+  input  logic [1:0]                 request_channel,
+  input  logic                       request_close,
+  input  logic                       request_store,
+  input  logic [ENTRY_BITS-1:0]      request_entry,
+  input  logic [LINE_BITS-1:0]       request_line,
   output logic                       port_open,
+  output logic                       close_write,
   input  logic [DATA_BITS-1:0]       close_data,
 
   input  logic                       probe_valid,
@@ -181,7 +181,9 @@ module zsa_lookup
   logic                         fill_update;
   logic                         fill_update_way;
   logic [7:0]                   state_set;
-  logic [1:0][15:0]             state_select;
+  logic [3:0][15:0]             select_low;
+  logic [3:0][15:0]             select_high;
+  logic [SETS-1:0]              set_select;
   set_state_t                   state_read;
   set_state_t                   state_now;
   set_state_t                   state_next;
@@ -196,12 +198,12 @@ module zsa_lookup
   // Issue
   // ===========================================================================
 
-  // Cycles with req_ready low belong to the internal sources. Stalls of the
+  // Cycles with read_open low belong to the internal sources. Stalls of the
   // hazard rule: no read while a store CLOSE decides, since the way it picks
   // is marked valid before its tag is written; no read while returned fill
   // data waits, so the compare stage empties for the fill write.
   assign close_compare   = cmp_valid & (cmp_kind == KIND_CLOSE_STORE);
-  assign alt_cycle       = rst_n & !req_ready;
+  assign alt_cycle       = rst_n & !read_open;
   assign fill_write_take = alt_cycle & fill_write_valid & !write_valid & !cmp_valid;
   assign read_free       = alt_cycle & !write_valid & !close_compare & !fill_write_valid;
 
@@ -240,7 +242,7 @@ module zsa_lookup
   // SRAM port
   // ===========================================================================
 
-  // The request port's enable and address join these at the macros
+  // The request register's enable and address join these at the macros
   assign array_read = alt_read;
   assign array_set  = alt_set;
 
@@ -274,22 +276,22 @@ module zsa_lookup
     if (!rst_n) begin
       cmp_valid <= 1'b0;
     end else begin
-      cmp_valid <= req_take | alt_read;
+      cmp_valid <= read_take | alt_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (req_ready) begin
-      if (!req_close) begin
+    if (read_open) begin
+      if (!request_close) begin
         cmp_kind <= KIND_LOOKUP;
-      end else if (req_store) begin
+      end else if (request_store) begin
         cmp_kind <= KIND_CLOSE_STORE;
       end else begin
         cmp_kind <= KIND_CLOSE_LOAD;
       end
-      cmp_channel <= req_channel;
-      cmp_entry   <= req_entry;
-      cmp_line    <= req_line;
+      cmp_channel <= request_channel;
+      cmp_entry   <= request_entry;
+      cmp_line    <= request_line;
     end else if (replay_take) begin
       if (replay_store[replay_head]) begin
         cmp_kind <= KIND_CLOSE_STORE;
@@ -431,6 +433,9 @@ module zsa_lookup
     end
   end
 
+  // The request register may take the next store CLOSE once this one writes
+  assign close_write = write_valid;
+
   always_ff @(posedge clk) begin
     if (is_close_store) begin
       write_way     <= store_way;
@@ -509,24 +514,29 @@ module zsa_lookup
     state_set <= array_address;
   end
 
-  // The read takes the address predecoded by halves, one-hot, so that each
-  // set is picked by one AND gate and the states meet in an OR tree. The
-  // request port's half is decoded beside the macro address mux rather than
-  // behind it, which keeps the port path short.
-  always_ff @(posedge clk) begin
-    if (req_ready) begin
-      state_select[0] <= 16'(req_valid) << req_line[3:0];
-      state_select[1] <= 16'(req_valid) << req_line[7:4];
-    end else begin
-      state_select[0] <= 16'b1 << alt_set[3:0];
-      state_select[1] <= 16'b1 << alt_set[7:4];
+  // The read takes the SRAM address predecoded by halves, one-hot, so that
+  // each set is picked by one AND gate and the states meet in an OR tree.
+  // Each half is registered in four copies, so that one select bit drives
+  // four set banks rather than sixteen spread over the core. Copy g of the
+  // low half serves sets 64g to 64g+63, copy g of the high half the sets
+  // whose bits [3:2] equal g.
+  for (genvar group = 0; group < 4; group++) begin : g_select
+    logic [15:0] low;
+    logic [15:0] high;
+
+    always_ff @(posedge clk) begin
+      low  <= 16'(array_address[7:6] == 2'(group)) << array_address[3:0];
+      high <= 16'(array_address[3:2] == 2'(group)) << array_address[7:4];
     end
+
+    assign select_low[group]  = low;
+    assign select_high[group] = high;
   end
 
   always_comb begin
     state_read = '0;
     for (int set = 0; set < SETS; set++) begin
-      if (state_select[0][set % 16] & state_select[1][set / 16]) begin
+      if (set_select[set]) begin
         state_read = state_read | set_state[set];
       end
     end
@@ -585,6 +595,8 @@ module zsa_lookup
   for (genvar set = 0; set < SETS; set++) begin : g_set
     set_state_t state;
 
+    assign set_select[set] = select_low[set / 64][set % 16] & select_high[(set % 16) / 4][set / 16];
+
     zsa_clock_gate u_set_gate (
       .clk         (clk),
       .enable      (!rst_n | update_valid & (update_set == 8'(set))),
@@ -607,17 +619,17 @@ module zsa_lookup
   // Checks
   // ===========================================================================
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(close_compare & (array_read | req_take)))
+  assert property (@(posedge clk) disable iff (!rst_n) !(close_compare & (array_read | read_take)))
     else $error("header SRAM read while a store CLOSE decides");
-  assert property (@(posedge clk) disable iff (!rst_n) !(fill_write_valid & (array_read | req_take)))
+  assert property (@(posedge clk) disable iff (!rst_n) !(fill_write_valid & (array_read | read_take)))
     else $error("header SRAM read while returned fill data waits");
   assert property (@(posedge clk) disable iff (!rst_n) !(fill_write_take & cmp_valid))
     else $error("fill written beside a busy compare stage");
   assert property (@(posedge clk) disable iff (!rst_n) !(fill_update & cmp_valid))
     else $error("fill state update beside a busy compare stage");
-  assert property (@(posedge clk) disable iff (!rst_n) !(req_ready & (write_valid | fill_write_valid | close_compare)))
-    else $error("request port open in a cycle it cannot read");
-  assert property (@(posedge clk) disable iff (!rst_n) !(req_take_close_store & (close_compare | write_valid | (replay_count != 2'd0))))
+  assert property (@(posedge clk) disable iff (!rst_n) !(read_open & (write_valid | fill_write_valid | close_compare)))
+    else $error("SRAM read open to a request in a cycle it cannot read");
+  assert property (@(posedge clk) disable iff (!rst_n) !(read_take_close_store & (close_compare | write_valid | (replay_count != 2'd0))))
     else $error("store CLOSE accepted while another still holds the close data");
   assert property (@(posedge clk) disable iff (!rst_n) !(is_close_store & query_match))
     else $error("store CLOSE meets a fill of its line");
@@ -629,5 +641,7 @@ module zsa_lookup
     else $error("two tracker entries freed in one cycle");
   assert property (@(posedge clk) disable iff (!rst_n) !(cmp_valid & (state_set != cmp_set)))
     else $error("line state read of another set than the compare stage's");
+  assert property (@(posedge clk) disable iff (!rst_n) ((set_select & (set_select - 1'b1)) == '0) & !(cmp_valid & !set_select[cmp_set]))
+    else $error("set select does not pick the compare stage's set");
 
 endmodule
