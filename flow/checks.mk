@@ -1,0 +1,142 @@
+# -----------------------------------------------------------------------------
+# checks.mk : scan, clock tree, SLVT and flat timing checks
+# -----------------------------------------------------------------------------
+
+# The checks read each level's database from the flow (CHECKS_STAGE, placed by
+# default), or, when CHECKS_SIGNOFF names a folder holding each level's
+# sign-off output (LEVEL/layout/final.v, LEVEL/parasitics/CORNER.spef), the
+# netlists and parasitics that sign-off extracted.
+
+SHELL          := /bin/bash
+CHECKS_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_BUILD   ?= $(CHECKS_ROOT)/build/checks
+CHECKS_FLOW    ?= $(CHECKS_ROOT)/build/flow
+CHECKS_STAGE   ?= 3_place
+CHECKS_SIGNOFF ?=
+CHECKS_PYTHON  ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+CHECKS_STA     := sta -no_init -no_splash -exit -threads 4
+CHECKS_LEVELS  := zsa_channel zsa_header chert_zsa
+CHECKS_COPIES  := u_channel0 u_channel1 u_channel2 u_channel3 u_header
+
+checks_db = $(CHECKS_FLOW)/$(1)/results/asap7/$(1)/base/$(CHECKS_STAGE).odb
+checks_netlist = $(if $(CHECKS_SIGNOFF),$(CHECKS_SIGNOFF)/$(1)/layout/final.v,$(CHECKS_BUILD)/netlists/$(1).v)
+checks_copy_level = $(if $(filter u_header,$(1)),zsa_header,zsa_channel)
+
+# Flat parasitics of one corner: the top's own, then each partition copy's
+checks_spef = $(if $(CHECKS_SIGNOFF),$(CHECKS_SIGNOFF)/chert_zsa/parasitics/$(1).spef \
+  $(foreach copy,$(CHECKS_COPIES),$(copy)=$(CHECKS_SIGNOFF)/$(call checks_copy_level,$(copy))/parasitics/$(1).spef))
+CHECKS_FLAT_NETLISTS = $(foreach level,chert_zsa zsa_channel zsa_header,$(call checks_netlist,$(level)))
+
+# A placed database has no clock tree, so its clocks are timed ideal
+CHECKS_CLOCKS ?= $(if $(CHECKS_SIGNOFF),propagated,$(if $(filter 3_%,$(CHECKS_STAGE)),ideal,propagated))
+
+.PHONY: project-checks scan-shift clock-tree slvt-share flat-timing checks-netlists checks-bad
+
+# Every check, on sign-off's output unless told otherwise. A failing check
+# stops none of the others.
+project-checks:
+	status=0; \
+	for target in scan-shift clock-tree slvt-share flat-timing; do \
+	  $(MAKE) -k $$target CHECKS_SIGNOFF=$(or $(CHECKS_SIGNOFF),$(CHECKS_ROOT)/build/signoff) || status=1; \
+	done; \
+	exit $$status
+
+# =============================================================================
+# Netlists from the databases
+# =============================================================================
+
+checks-netlists:
+ifeq ($(CHECKS_SIGNOFF),)
+	mkdir -p $(CHECKS_BUILD)/netlists
+	for level in $(CHECKS_LEVELS); do \
+	  openroad -no_init -no_splash -exit -threads 4 <(printf '%s\n' \
+	    "read_db $(call checks_db,$$level)" \
+	    "write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $(CHECKS_BUILD)/netlists/$$level.v") \
+	    >$(CHECKS_BUILD)/netlists/$$level.log 2>&1 || { tail $(CHECKS_BUILD)/netlists/$$level.log; exit 1; }; \
+	done
+endif
+
+# =============================================================================
+# Scan shift through every chain
+# =============================================================================
+
+# The top runs with its partitions' own netlists, so that its 16 partition
+# chains are shifted through them
+checks_scan_input = $(if $(CHECKS_SIGNOFF),--netlist $(call checks_netlist,$(1)),--odb $(call checks_db,$(1)))
+checks_scan_partition = $(if $(CHECKS_SIGNOFF),$(call checks_netlist,$(1)),$(call checks_db,$(1)))
+
+scan-shift:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py --level zsa_channel \
+	  $(call checks_scan_input,zsa_channel) --out $(CHECKS_BUILD)/scan/zsa_channel
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py --level zsa_header \
+	  $(call checks_scan_input,zsa_header) --out $(CHECKS_BUILD)/scan/zsa_header
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py --level chert_zsa \
+	  $(call checks_scan_input,chert_zsa) \
+	  --partition zsa_channel=$(call checks_scan_partition,zsa_channel) \
+	  --partition zsa_header=$(call checks_scan_partition,zsa_header) \
+	  --out $(CHECKS_BUILD)/scan/chert_zsa
+
+# =============================================================================
+# Clock insertion and skew at SS
+# =============================================================================
+
+# Each partition alone, then the top flat through both levels
+clock-tree: checks-netlists
+	mkdir -p $(CHECKS_BUILD)/clock_tree
+	status=0; \
+	for level in zsa_channel zsa_header; do \
+	  ZSA_TOP=$$level ZSA_NETLISTS=$(call checks_netlist,$$level) \
+	  ZSA_SPEF="$(if $(CHECKS_SIGNOFF),$(CHECKS_SIGNOFF)/$$level/parasitics/slow.spef)" \
+	    $(CHECKS_STA) $(CHECKS_ROOT)/scripts/clock_tree.tcl >$(CHECKS_BUILD)/clock_tree/$$level.log 2>&1 || status=1; \
+	  grep -v '^Warning' $(CHECKS_BUILD)/clock_tree/$$level.log; \
+	done; \
+	ZSA_TOP=chert_zsa ZSA_NETLISTS="$(CHECKS_FLAT_NETLISTS)" ZSA_SPEF="$(call checks_spef,slow)" \
+	  $(CHECKS_STA) $(CHECKS_ROOT)/scripts/clock_tree.tcl >$(CHECKS_BUILD)/clock_tree/chert_zsa.log 2>&1 || status=1; \
+	grep -v '^Warning' $(CHECKS_BUILD)/clock_tree/chert_zsa.log; \
+	exit $$status
+
+# =============================================================================
+# SLVT share
+# =============================================================================
+
+slvt-share:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/slvt_share.py \
+	  $(foreach level,$(CHECKS_LEVELS),$(if $(CHECKS_SIGNOFF),$(call checks_netlist,$(level)),$(call checks_db,$(level))))
+
+# =============================================================================
+# Flat timing across both levels, a session for each mode and corner
+# =============================================================================
+
+CHECKS_FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+
+.PHONY: $(addprefix flat-timing-,$(CHECKS_FLAT_RUNS))
+flat-timing: $(addprefix flat-timing-,$(CHECKS_FLAT_RUNS))
+
+$(addprefix flat-timing-,$(CHECKS_FLAT_RUNS)): flat-timing-%: checks-netlists
+	mkdir -p $(CHECKS_BUILD)/flat_timing
+	SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) ZSA_CORNER=$(word 2,$(subst -, ,$*)) ZSA_CLOCKS=$(CHECKS_CLOCKS) \
+	ZSA_NETLISTS="$(CHECKS_FLAT_NETLISTS)" ZSA_SPEF="$(call checks_spef,$(word 2,$(subst -, ,$*)))" \
+	  $(CHECKS_STA) $(CHECKS_ROOT)/scripts/flat_timing.tcl >$(CHECKS_BUILD)/flat_timing/$*.log 2>&1; \
+	status=$$?; sed -n '/^flat_timing: chert_zsa/p;/^setup WNS/,$$p' $(CHECKS_BUILD)/flat_timing/$*.log; exit $$status
+
+# =============================================================================
+# Each check on its bad input
+# =============================================================================
+
+# Passes only when every check fails on its fixture
+checks-bad:
+	mkdir -p $(CHECKS_BUILD)/bad
+	! $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py --level zsa_channel \
+	  --netlist $(CHECKS_ROOT)/tests/checks/scan_enable_tied.v --out $(CHECKS_BUILD)/bad/scan_shift \
+	  >$(CHECKS_BUILD)/bad/scan_shift.log 2>&1
+	grep '^SCAN' $(CHECKS_BUILD)/bad/scan_shift.log
+	grep -q '^SCAN chain 2 .* mismatches [1-9]' $(CHECKS_BUILD)/bad/scan_shift.log
+	! ZSA_TOP=zsa_channel ZSA_NETLISTS=$(CHECKS_ROOT)/tests/checks/clock_skewed.v \
+	  $(CHECKS_STA) $(CHECKS_ROOT)/scripts/clock_tree.tcl >$(CHECKS_BUILD)/bad/clock_tree.log 2>&1
+	grep '^clock_tree: FAIL' $(CHECKS_BUILD)/bad/clock_tree.log
+	! $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/slvt_share.py $(CHECKS_ROOT)/tests/checks/slvt_heavy.v \
+	  >$(CHECKS_BUILD)/bad/slvt_share.log 2>&1
+	grep 'over 35%' $(CHECKS_BUILD)/bad/slvt_share.log
+	! SIGNOFF_MODE=func ZSA_CORNER=slow ZSA_NETLISTS=$(CHECKS_ROOT)/tests/checks/flat_budget.v \
+	  $(CHECKS_STA) $(CHECKS_ROOT)/scripts/flat_timing.tcl >$(CHECKS_BUILD)/bad/flat_timing.log 2>&1
+	grep 'ports of u_channel2 outside the budget' $(CHECKS_BUILD)/bad/flat_timing.log
