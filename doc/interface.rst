@@ -110,13 +110,17 @@ Port               Dir   Width  Meaning
 ``axi_wstrb``      out   32     always all ones
 ``axi_wlast``      out   1      last beat of a burst
 ``axi_bvalid``     in    1      write response valid
-``axi_bready``     out   1      may be held low while the destination's message lane is busy
+``axi_bready``     out   1      may fall after each response, as described below
 ``axi_bid``        in    4      write response ID
 ``axi_bresp``      in    2      OKAY, or SLVERR and DECERR taken as errors
 =================  ====  =====  ==================================================
 
 Any response other than OKAY counts as an error. The L2 must return only IDs
 that have a transaction outstanding.
+
+A B response is captured in a register before it is routed, so BREADY falls for
+one or two cycles after each response that it accepts. It also stays low while
+accepted responses wait behind GO and FREE on their channel's message lane.
 
 2.4 Register port
 -----------------

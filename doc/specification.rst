@@ -204,13 +204,19 @@ registers that need no reset have none.
 
 The top adds exactly one register stage on each OPEN lane and one full-rate skid
 buffer on every channel's ``up_req``, ``up_data``, ``dn_data`` and ``dn_msg``
-link, in the strip below the channel band. A second stage beside the arbiters in
-the south band splits each channel's requests into a two-entry read queue
-(READ, LOOKUP and a load's CLOSE) and a six-entry write queue (WRITE and a
-store's CLOSE), so that a read never waits behind a write that waits for the AW
-side, while a store's CLOSE still follows the W beats of its channel's earlier
-writes. Every AXI and register output of the top comes straight from a register,
-with the reset gate at that register's input. The core links on the north edge
+link, in the strip below the channel band. The ``up_req`` buffer is split by
+kind into a read stage (READ, LOOKUP and a load's CLOSE) and a write stage
+(WRITE and a store's CLOSE) of two entries each, and ``up_req_ready`` is high
+while both have room. A second stage beside the arbiters in the south band
+holds a two-entry read queue and a six-entry write queue for each channel, so
+that a read never waits behind a write that waits for the AW side, while a
+store's CLOSE still follows the W beats of its channel's earlier writes. Every
+queue head leaves a register. The AXI and header request arbiters pop a request
+head from a register in the cycle after its grant, so each arbiter takes at most
+one request from a channel every other cycle. Every AXI and register output of
+the top comes straight from a register, with the reset gate at that register's
+input. R and B are captured in a register at the port before their ID is
+decoded. The core links on the north edge
 run straight from the top's ports to the channel ports. ``rst_n`` passes a
 ``zsa_reset_sync`` and two register stages in the top, and each partition
 registers it once more on entry. The top's own logic takes it through three
@@ -367,15 +373,19 @@ and dirty, and sends LINE to every waiter from the buffer.
 5.4 Lookup pipeline
 -------------------
 
-The lookup pipeline takes one request per cycle in three stages.
+The lookup pipeline takes one request per cycle. A request taken on ``req`` is
+held in a request register beside the port and passes the three stages below
+from there. It waits in the request register while the SRAM port belongs to
+another source.
 
 =====  ========  ==========================================================================
 Cycle  Stage     Work
 =====  ========  ==========================================================================
-0      read      request, replay, probe or flush walker drives the SRAM address directly
-1      compare   tag compare against the valid flops, fill buffer compare, way select,
+0      request   the request register captures the request from ``req``
+1      read      request register, replay, probe or flush walker drives the SRAM address
+2      compare   tag compare against the valid flops, fill buffer compare, way select,
                  victim choice, result into the response register
-2      write     a store's CLOSE writes tag and data
+3      write     a store's CLOSE writes tag and data
 =====  ========  ==========================================================================
 
 Valid, dirty, reserved, replacement and fill buffer state are flops, read in the
@@ -392,21 +402,25 @@ set that meet in the pipeline are resolved by stalls alone, with no bypass:
    new request is read. Otherwise a LOOKUP could join the fill buffer in the cycle
    it is released and never receive LINE.
 3. A LOOKUP or store's CLOSE that finds no victim enters a two-entry replay
-   buffer. No new request is accepted while it holds one, and replays read the
+   buffer. No new request is read while it holds one, and replays read the
    SRAM again whenever the port is free. Two entries hold the failing request and
    the one read behind it.
 
-The port goes, in order of priority, to a CLOSE write, a fill write, a replay,
-and then a request or a probe. ``req_ready`` is low in every cycle that the port
-cannot take a request. A LOOKUP never writes the SRAM, and a victim chosen by a
-LOOKUP only clears a valid flop until its fill returns, so the requests behind
-it see a miss without a stall. A LOOKUP hit without contention leaves on ``rsp``
-two cycles after it is taken on ``req``.
+The SRAM port goes, in order of priority, to a CLOSE write, a fill write, a
+replay, and then the request register or a probe. A LOOKUP never writes the
+SRAM, and a victim chosen by a LOOKUP only clears a valid flop until its fill
+returns, so the requests behind it see a miss without a stall. A LOOKUP hit
+without contention leaves on ``rsp`` three cycles after it is taken on ``req``.
 
-The port is decided one cycle ahead from registers, so that ``req_valid`` reaches
-the SRAM enables through one gate. Internal sources (writes, replays, probes and
-the flush walker) use only cycles in which ``req_ready`` is low. A waiting probe
-or walker takes at most every other cycle, and the probes of OPENs allocated in
+``req_ready`` is high when the request register is empty or is read in the next
+cycle. It is low from the cycle after a store's CLOSE is taken on ``req``
+through the cycle in which that CLOSE writes, because the new line waits in a
+single close data register. The request register's turn on the SRAM port is
+decided one cycle ahead from registers, so the SRAM address and enables and the
+decode of the set start at registers, and ``req`` reaches the request register
+through no logic. Internal sources (writes, replays, probes and the flush
+walker) use only cycles that are not the request register's turn. A waiting
+probe or walker takes at most every other cycle, and the probes of OPENs allocated in
 one cycle are served about four cycles apart. A LOOKUP hit that finds the response
 path full is replayed, which is safe because a hit changes no state, and no
 replay is read behind a LOOKUP in the compare stage, since two LOOKUP replays
@@ -415,6 +429,9 @@ stage and from a fill are registered and written to the 256 set banks in the
 next cycle, with a bypass on read. These three rules were added for timing after
 the model check and are argued, not model-checked (section 14.4). GO and FREE
 leave through a registered message stage one cycle after the tracker decides.
+The set-state read takes the SRAM address decoded by halves into one-hot
+selects, each registered in four copies, so that one select bit drives four of
+the 256 set banks.
 
 5.5 Flush and invalidate
 ------------------------
@@ -566,18 +583,23 @@ Edge   Register that captures                                      Level
 0      ``up_req`` link register (the LOOKUP transfer)              top
 1      read queue beside the arbiters                              top
 2      header request arbiter output (``req_``)                    top
-3      data and tag SRAM address                                   header
-4      response register after tag compare and way select          header
-5      ``dn_data`` link register                                   top
-6      channel ``dn_data`` input register                          channel
+3      request register beside the header's request pins           header
+4      data and tag SRAM address                                   header
+5      response register after tag compare and way select          header
+6      ``dn_data`` link register                                   top
+7      channel ``dn_data`` input register                          channel
 =====  ==========================================================  ==========
 
-The round trip is 6 cycles, which leaves 1 cycle for a further register. The
-register at edge 1 was added when placement of the top showed that the
-arbitration and the wire across the die did not fit one period. The critical
-stage ends at edge 4, where the SRAM access (240 ps with derate), the 27-bit tag
-compare of both ways and the 256-bit way select must fit in one period. Each
-channel counts the round trip of every LOOKUP and keeps the largest in HIT_MAX.
+The round trip is 7 cycles, the requirement's limit, so no further register
+can be added on this path. The register at edge 1 was added when placement of
+the top showed that the arbitration and the wire across the die did not fit
+one period. The register at edge 3 was added when placement of the header
+showed that the path from the request pins on its north edge to the address
+pins of the six SRAMs along its south edge did not fit the 283.8 ps that
+section 8.3 leaves inside the partition. The critical stage ends at edge 5,
+where the SRAM access (240 ps with derate), the 27-bit tag compare of both
+ways and the 256-bit way select must fit in one period. Each channel counts
+the round trip of every LOOKUP and keeps the largest in HIT_MAX.
 
 8.5 Throughput
 --------------
@@ -598,14 +620,14 @@ fill AR on the AXI port                                about 15
 fill R beat, line installed                            about 48
 LINE at the channel, first block READ                  about 60
 first block R beat                                     about 95
-512 block R beats on one R channel, 42 idle cycles     to about 605
-last load row on the link, CLOSE, FREE                 about 627
+512 block R beats on one R channel, 43 idle cycles     to about 606
+last load row on the link, CLOSE, FREE                 about 629
 limit                                                  640
 =====================================================  ============
 
 The R channel is the bottleneck. It carries 512 block beats and 4 header beats
 between the first fill beat and the end, so R may idle about 55 cycles in all
-within the limit, and 42 are used: the two serial L2 latencies of a cold load
+within the limit, and 43 are used: the two serial L2 latencies of a cold load
 account for most of them.
 This is why a load's OPEN starts its header fill, and why R beats pass to the
 channels with no idle cycle at a change of destination. Each channel has all 16
@@ -616,8 +638,8 @@ channel, and in the workload run the stores' last B arrives before cycle 610.
 Each channel's staging buffer sees 128 accesses from each of its four
 requesters, 512 in 640 cycles (80%).
 
-The fill's R beat comes at cycle 48, and 14 cycles pass from it to
-the channel's first block AR: one in the top's R capture, five in the header
+The fill's R beat comes at cycle 48, and 15 cycles pass from it to
+the channel's first block AR: two in the top's R capture and ID decode, five in the header
 (fill capture, write pick, SRAM write, answer, response register), one in the
 top's downlink stage, four in the channel (input register, LINE capture, block
 view, request register) and three in the top's request path to the AR port.
@@ -682,8 +704,8 @@ west part beside the AXI and register pins, where the clock enters. The south
 band has more area than the header and the top logic need, because the
 outline's ratio and the header's SRAM height fix its size. That room carries
 the east-west buses between the channels, the header and the arbiter. The strip
-holds about 930 link register bits for each channel (skid buffers on the
-uplink streams, single registers on the downlink and OPEN lane), about 340 um2
+holds about 1,010 link register bits for each channel (skid buffers on the
+uplink streams, single registers on the downlink and OPEN lane), about 370 um2
 of scan flops in 911 um2 of strip.
 
 9.3 Pins
@@ -931,10 +953,10 @@ flush walker, which reads like a LOOKUP and never writes the SRAMs, and holds
 one fill buffer for each way rather than four, since one set has at most two
 reserved ways.
 
-The pipeline model also predates the timing changes of section 5.4: the port
-decided a cycle ahead, the replay of a LOOKUP hit with a full response path, the
-rule against replays behind a LOOKUP, the registered set-state update with its
-bypass, and the extra GO and FREE stage. The testbench and the header's own
+The pipeline model also predates the timing changes of section 5.4: the request
+register, the port decided a cycle ahead, the replay of a LOOKUP hit with a full
+response path, the rule against replays behind a LOOKUP, the registered
+set-state update with its bypass, and the extra GO and FREE stage. The testbench and the header's own
 assertions cover them, and the model has not been run on them.
 
 15. Verification

@@ -174,12 +174,16 @@ module chert_zsa
   // Uplink stages under the channels
   logic [CHANNELS-1:0]                  link_read_valid;
   logic [CHANNELS-1:0]                  link_read_ready;
+  logic [CHANNELS-1:0][1:0]             link_read_kind;
+  logic [CHANNELS-1:0][ADDR_BITS-1:5]   link_read_addr;
+  logic [CHANNELS-1:0][2:0]             link_read_len;
+  logic [CHANNELS-1:0][ENTRY_BITS-1:0]  link_read_entry;
   logic [CHANNELS-1:0]                  link_write_valid;
   logic [CHANNELS-1:0]                  link_write_ready;
-  logic [CHANNELS-1:0][1:0]             link_request_kind;
-  logic [CHANNELS-1:0][ADDR_BITS-1:5]   link_request_addr;
-  logic [CHANNELS-1:0][2:0]             link_request_len;
-  logic [CHANNELS-1:0][ENTRY_BITS-1:0]  link_request_entry;
+  logic [CHANNELS-1:0]                  link_write_close;
+  logic [CHANNELS-1:0][ADDR_BITS-1:5]   link_write_addr;
+  logic [CHANNELS-1:0][2:0]             link_write_len;
+  logic [CHANNELS-1:0][ENTRY_BITS-1:0]  link_write_entry;
   logic [CHANNELS-1:0]                  link_data_valid;
   logic [CHANNELS-1:0]                  link_data_ready;
   logic [CHANNELS-1:0][DATA_BITS-1:0]   link_data_data;
@@ -587,12 +591,16 @@ module chert_zsa
       .up_data_last     (up_data_last[k]),
       .read_valid       (link_read_valid[k]),
       .read_ready       (link_read_ready[k]),
+      .read_kind        (link_read_kind[k]),
+      .read_addr        (link_read_addr[k]),
+      .read_len         (link_read_len[k]),
+      .read_entry       (link_read_entry[k]),
       .write_valid      (link_write_valid[k]),
       .write_ready      (link_write_ready[k]),
-      .request_kind     (link_request_kind[k]),
-      .request_addr     (link_request_addr[k]),
-      .request_len      (link_request_len[k]),
-      .request_entry    (link_request_entry[k]),
+      .write_close      (link_write_close[k]),
+      .write_addr       (link_write_addr[k]),
+      .write_len        (link_write_len[k]),
+      .write_entry      (link_write_entry[k]),
       .data_valid       (link_data_valid[k]),
       .data_ready       (link_data_ready[k]),
       .data_data        (link_data_data[k]),
@@ -629,11 +637,12 @@ module chert_zsa
 
   // One stage per channel beside the arbiters, so that the path across the
   // die runs between two registers and arbitration stays in the south band.
-  // Requests are split by kind. The read queue takes READ, LOOKUP and a
-  // load's CLOSE, the write queue takes the requests that own up_data (WRITE
-  // and a store's CLOSE) in their uplink order, so a READ never waits behind
-  // a WRITE that waits for AW. A channel storing raw blocks sends up to five
-  // WRITEs ahead of their data, and six entries keep the link stage moving.
+  // The read queue takes READ, LOOKUP and a load's CLOSE, the write queue
+  // takes the requests that own up_data (WRITE and a store's CLOSE) in their
+  // uplink order, so a READ never waits behind a WRITE that waits for AW. A
+  // channel storing raw blocks sends up to five WRITEs ahead of their data,
+  // and six entries keep the link stage moving. Every head leaves a register,
+  // so arbitration starts from flops.
   localparam int READ_HEAD_BITS    = 2 + (ADDR_BITS - 5) + 3 + ENTRY_BITS;
   localparam int WRITE_HEAD_BITS   = 1 + (ADDR_BITS - 5) + 3 + ENTRY_BITS;
   localparam int WRITE_QUEUE_DEPTH = 6;
@@ -643,23 +652,21 @@ module chert_zsa
   assign data_pop       = header_data_pop | memory_data_pop;
 
   for (genvar k = 0; k < CHANNELS; k++) begin : g_head
-    zsa_top_skid_buffer #(
+    zsa_top_port_stage #(
       .WIDTH (READ_HEAD_BITS)
     ) u_read_head (
-      .clk       (clk),
-      .rst_n     (request_rst_n),
-      .scan_en   (scan_en),
-      .in_enable (1'b1),
-      .in_valid  (link_read_valid[k]),
-      .in_ready  (link_read_ready[k]),
-      .in_data   ({link_request_kind[k], link_request_addr[k], link_request_len[k],
-                   link_request_entry[k]}),
-      .out_valid (read_head_valid[k]),
-      .out_ready (read_head_pop[k]),
-      .out_data  ({read_head_kind[k], read_head_addr[k], read_head_len[k], read_head_entry[k]})
+      .clk         (clk),
+      .rst_n       (request_rst_n),
+      .scan_en     (scan_en),
+      .port_enable (1'b1),
+      .in_valid    (link_read_valid[k]),
+      .in_ready    (link_read_ready[k]),
+      .in_data     ({link_read_kind[k], link_read_addr[k], link_read_len[k], link_read_entry[k]}),
+      .out_valid   (read_head_valid[k]),
+      .out_ready   (read_head_pop[k]),
+      .out_data    ({read_head_kind[k], read_head_addr[k], read_head_len[k], read_head_entry[k]})
     );
 
-    // Only WRITE and CLOSE reach this queue, so kind bit 1 marks the CLOSE
     zsa_top_queue #(
       .WIDTH (WRITE_HEAD_BITS),
       .DEPTH (WRITE_QUEUE_DEPTH)
@@ -669,27 +676,25 @@ module chert_zsa
       .scan_en   (scan_en),
       .in_valid  (link_write_valid[k]),
       .in_ready  (link_write_ready[k]),
-      .in_data   ({link_request_kind[k][1], link_request_addr[k], link_request_len[k],
-                   link_request_entry[k]}),
+      .in_data   ({link_write_close[k], link_write_addr[k], link_write_len[k], link_write_entry[k]}),
       .out_valid (write_head_valid[k]),
       .out_ready (write_head_pop[k]),
-      .out_data  ({write_head_close[k], write_head_addr[k], write_head_len[k],
-                   write_head_entry[k]})
+      .out_data  ({write_head_close[k], write_head_addr[k], write_head_len[k], write_head_entry[k]})
     );
 
-    zsa_top_skid_buffer #(
+    zsa_top_port_stage #(
       .WIDTH (DATA_BITS + 1)
     ) u_data_head (
-      .clk       (clk),
-      .rst_n     (request_rst_n),
-      .scan_en   (scan_en),
-      .in_enable (1'b1),
-      .in_valid  (link_data_valid[k]),
-      .in_ready  (link_data_ready[k]),
-      .in_data   ({link_data_data[k], link_data_last[k]}),
-      .out_valid (data_valid[k]),
-      .out_ready (data_pop[k]),
-      .out_data  ({data_data[k], data_last[k]})
+      .clk         (clk),
+      .rst_n       (request_rst_n),
+      .scan_en     (scan_en),
+      .port_enable (1'b1),
+      .in_valid    (link_data_valid[k]),
+      .in_ready    (link_data_ready[k]),
+      .in_data     ({link_data_data[k], link_data_last[k]}),
+      .out_valid   (data_valid[k]),
+      .out_ready   (data_pop[k]),
+      .out_data    ({data_data[k], data_last[k]})
     );
   end
 

@@ -60,6 +60,8 @@ module zsa_top_axi_arbiter
   localparam int ORDER_BITS   = $clog2(ORDER_DEPTH);
   localparam int REQUEST_BITS = AXI_ID_BITS + (ADDR_BITS - 5) + 3;
 
+  logic [CHANNELS-1:0]    read_taken;
+  logic [CHANNELS-1:0]    write_taken;
   logic [SOURCES-1:0]     read_request;
   logic [SOURCES-1:0]     read_grant;
   logic                   read_stage_ready;
@@ -100,8 +102,10 @@ module zsa_top_axi_arbiter
   // AR
   // ===========================================================================
 
+  // A channel's head taken in the previous cycle is popped only now, so it
+  // is not requested again until the next cycle
   for (genvar k = 0; k < CHANNELS; k++) begin : g_read_request
-    assign read_request[k] = read_head_valid[k] & (read_head_kind[k] == UP_READ);
+    assign read_request[k] = read_head_valid[k] & (read_head_kind[k] == UP_READ) & ~read_taken[k];
   end
   assign read_request[CHANNELS] = mem_ar_valid;
 
@@ -150,7 +154,7 @@ module zsa_top_axi_arbiter
   // ===========================================================================
 
   for (genvar k = 0; k < CHANNELS; k++) begin : g_write_request
-    assign write_request[k] = write_head_valid[k] & ~write_head_close[k];
+    assign write_request[k] = write_head_valid[k] & ~write_head_close[k] & ~write_taken[k];
   end
   assign write_request[CHANNELS] = mem_aw_valid;
 
@@ -198,8 +202,21 @@ module zsa_top_axi_arbiter
     .out_data    ({aw_id, aw_addr, aw_len})
   );
 
-  assign read_head_pop  = read_grant[CHANNELS-1:0] & {CHANNELS{read_stage_ready}};
-  assign write_head_pop = write_grant[CHANNELS-1:0] & {CHANNELS{write_accept}};
+  // The channels' heads lie on both sides of the header, so they are popped
+  // from registers in the cycle after the grant. The request arbiter takes
+  // only LOOKUP and CLOSE heads, so no head is taken twice meanwhile.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_taken  <= '0;
+      write_taken <= '0;
+    end else begin
+      read_taken  <= read_grant[CHANNELS-1:0] & {CHANNELS{read_stage_ready}};
+      write_taken <= write_grant[CHANNELS-1:0] & {CHANNELS{write_accept}};
+    end
+  end
+
+  assign read_head_pop  = read_taken;
+  assign write_head_pop = write_taken;
 
   // ===========================================================================
   // W order queue
@@ -297,6 +314,14 @@ module zsa_top_axi_arbiter
   // ===========================================================================
 
   for (genvar k = 0; k < CHANNELS; k++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !read_head_pop[k] || (read_head_valid[k] && (read_head_kind[k] == UP_READ)))
+      else $error("channel %0d READ left the read queue before its pop", k);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !write_head_pop[k] || (write_head_valid[k] && !write_head_close[k]))
+      else $error("channel %0d WRITE left the write queue before its pop", k);
+
     assert property (@(posedge clk) disable iff (!rst_n) !data_pop[k] || (data_last[k] == beat_last))
       else $error("channel %0d W beat last flag disagrees with its AW length", k);
   end

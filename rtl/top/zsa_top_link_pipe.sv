@@ -35,12 +35,16 @@ module zsa_top_link_pipe
   // Uplink toward the queues in the south band, requests split by kind
   output logic                  read_valid,
   input  logic                  read_ready,
+  output logic [1:0]            read_kind,
+  output logic [ADDR_BITS-1:5]  read_addr,
+  output logic [2:0]            read_len,
+  output logic [ENTRY_BITS-1:0] read_entry,
   output logic                  write_valid,
   input  logic                  write_ready,
-  output logic [1:0]            request_kind,
-  output logic [ADDR_BITS-1:5]  request_addr,
-  output logic [2:0]            request_len,
-  output logic [ENTRY_BITS-1:0] request_entry,
+  output logic                  write_close,
+  output logic [ADDR_BITS-1:5]  write_addr,
+  output logic [2:0]            write_len,
+  output logic [ENTRY_BITS-1:0] write_entry,
   output logic                  data_valid,
   input  logic                  data_ready,
   output logic [DATA_BITS-1:0]  data_data,
@@ -74,12 +78,12 @@ module zsa_top_link_pipe
   output logic [1:0]            dn_msg_resp
 );
 
-  localparam int REQUEST_BITS = 1 + 2 + (ADDR_BITS - 5) + 3 + ENTRY_BITS;
+  localparam int READ_BITS  = 2 + (ADDR_BITS - 5) + 3 + ENTRY_BITS;
+  localparam int WRITE_BITS = 1 + (ADDR_BITS - 5) + 3 + ENTRY_BITS;
 
   logic                 up_req_write;
-  logic                 request_valid;
-  logic                 request_ready;
-  logic                 request_write;
+  logic                 read_in_ready;
+  logic                 write_in_ready;
   logic                 downlink_load;
   logic                 downlink_clk;
 
@@ -107,29 +111,44 @@ module zsa_top_link_pipe
   // Uplink stages
   // ===========================================================================
 
-  // Requests that own up_data (WRITE and a store's CLOSE) are marked on entry,
-  // so that the split below is one stored bit.
+  // Requests that own up_data (WRITE and a store's CLOSE) take the write
+  // stage and the rest the read stage. Each stage then has one consumer, so
+  // the handshake across the die runs between registers at both ends. A
+  // request is taken only while both stages have room, so up_req_ready does
+  // not depend on the request's kind.
   assign up_req_write = (up_req_kind == UP_WRITE) | ((up_req_kind == UP_CLOSE) & up_req_store);
+  assign up_req_ready = read_in_ready & write_in_ready;
 
   zsa_top_skid_buffer #(
-    .WIDTH (REQUEST_BITS)
-  ) u_request_stage (
+    .WIDTH (READ_BITS)
+  ) u_read_stage (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_enable (1'b1),
-    .in_valid  (up_req_valid),
-    .in_ready  (up_req_ready),
-    .in_data   ({up_req_write, up_req_kind, up_req_addr, up_req_len, up_req_entry}),
-    .out_valid (request_valid),
-    .out_ready (request_ready),
-    .out_data  ({request_write, request_kind, request_addr, request_len, request_entry})
+    .in_valid  (up_req_valid & ~up_req_write & write_in_ready),
+    .in_ready  (read_in_ready),
+    .in_data   ({up_req_kind, up_req_addr, up_req_len, up_req_entry}),
+    .out_valid (read_valid),
+    .out_ready (read_ready),
+    .out_data  ({read_kind, read_addr, read_len, read_entry})
   );
 
-  // Split by kind
-  assign read_valid    = request_valid & ~request_write;
-  assign write_valid   = request_valid & request_write;
-  assign request_ready = request_write ? write_ready : read_ready;
+  // Only WRITE and CLOSE take this stage, so kind bit 1 marks the CLOSE
+  zsa_top_skid_buffer #(
+    .WIDTH (WRITE_BITS)
+  ) u_write_stage (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_enable (1'b1),
+    .in_valid  (up_req_valid & up_req_write & read_in_ready),
+    .in_ready  (write_in_ready),
+    .in_data   ({up_req_kind[1], up_req_addr, up_req_len, up_req_entry}),
+    .out_valid (write_valid),
+    .out_ready (write_ready),
+    .out_data  ({write_close, write_addr, write_len, write_entry})
+  );
 
   zsa_top_skid_buffer #(
     .WIDTH (DATA_BITS + 1)

@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// zsa_top_port_stage.sv : valid/ready stage driving a top port from registers
+// zsa_top_port_stage.sv : valid/ready stage with registered outputs
 // -----------------------------------------------------------------------------
 
 module zsa_top_port_stage #(

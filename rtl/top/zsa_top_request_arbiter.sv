@@ -48,6 +48,8 @@ module zsa_top_request_arbiter
   logic [CHANNELS-1:0][ENTRY_BITS-1:0] channel_entry;
   logic [CHANNELS-1:0] grant;
   logic [CHANNELS-1:0] taken;
+  logic [CHANNELS-1:0] read_taken;
+  logic [CHANNELS-1:0] store_taken;
   logic                stage_ready;
   logic                request_clk;
   logic [1:0]          grant_channel;
@@ -67,11 +69,13 @@ module zsa_top_request_arbiter
   // stage. LOOKUP and a load's CLOSE come from the read queue. When both heads
   // of one channel are eligible the store's CLOSE goes first. Neither can
   // starve the other, because every store's CLOSE needs a line of its own.
+  // A head taken in the previous cycle is popped only now, so it is not
+  // eligible again until the next cycle.
   for (genvar k = 0; k < CHANNELS; k++) begin : g_eligible
     assign read_lookup[k]    = read_head_kind[k] == UP_LOOKUP;
     assign read_close[k]     = read_head_kind[k] == UP_CLOSE;
-    assign read_eligible[k]  = read_head_valid[k] & (read_lookup[k] | read_close[k]);
-    assign store_close[k]    = write_head_valid[k] & write_head_close[k];
+    assign read_eligible[k]  = read_head_valid[k] & (read_lookup[k] | read_close[k]) & ~read_taken[k];
+    assign store_close[k]    = write_head_valid[k] & write_head_close[k] & ~store_taken[k];
     assign store_eligible[k] = store_close[k] & data_valid[k] & ~write_pending[k];
     assign header_request[k] = read_eligible[k] | store_close[k];
     assign eligible[k]       = read_eligible[k] | store_eligible[k];
@@ -93,10 +97,26 @@ module zsa_top_request_arbiter
     .grant   (grant)
   );
 
-  assign taken          = grant & {CHANNELS{stage_ready}};
-  assign write_head_pop = taken & store_eligible;
-  assign read_head_pop  = taken & ~store_eligible;
-  assign data_pop       = taken & store_eligible;
+  assign taken = grant & {CHANNELS{stage_ready}};
+
+  // The heads are popped from registers in the cycle after the grant, because
+  // the heads lie across the south band from the arbiter. No other unit pops
+  // a taken head meanwhile: the AXI arbiter takes only READ and WRITE heads,
+  // and it has no W burst of that channel left once a store's CLOSE is
+  // eligible.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_taken  <= '0;
+      store_taken <= '0;
+    end else begin
+      read_taken  <= taken & ~store_eligible;
+      store_taken <= taken & store_eligible;
+    end
+  end
+
+  assign read_head_pop  = read_taken;
+  assign write_head_pop = store_taken;
+  assign data_pop       = store_taken;
 
   // ===========================================================================
   // Payload select
@@ -158,8 +178,15 @@ module zsa_top_request_arbiter
   // ===========================================================================
 
   for (genvar k = 0; k < CHANNELS; k++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) !data_pop[k] || data_last[k])
+    assert property (@(posedge clk) disable iff (!rst_n) !data_pop[k] || (data_valid[k] && data_last[k]))
       else $error("channel %0d store CLOSE took a beat that is not a header line", k);
+
+    assert property (@(posedge clk) disable iff (!rst_n) !write_head_pop[k] || (write_head_valid[k] && write_head_close[k]))
+      else $error("channel %0d store CLOSE left the write queue before its pop", k);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !read_head_pop[k] || (read_head_valid[k] && (read_lookup[k] || read_close[k])))
+      else $error("channel %0d LOOKUP or CLOSE left the read queue before its pop", k);
 
     assert property (@(posedge clk) disable iff (!rst_n) !(read_head_pop[k] && write_head_pop[k]))
       else $error("channel %0d read and write heads both taken by the header", k);

@@ -53,7 +53,11 @@ module zsa_top_response_router
   output logic [1:0]                    channel_b_resp
 );
 
-  logic                   r_fire;
+  logic                   capture_valid;
+  logic [AXI_ID_BITS-1:0] capture_id;
+  logic [DATA_BITS-1:0]   capture_data;
+  logic [1:0]             capture_resp;
+  logic                   capture_last;
   logic [CHANNELS-1:0]    beat_to_channel;
   logic                   beat_to_header;
   logic [DATA_BITS-1:0]   beat_data;
@@ -73,6 +77,11 @@ module zsa_top_response_router
   logic                   line_blocked;
   logic                   hold_valid_next;
 
+  logic                   b_beat_valid;
+  logic [AXI_ID_BITS-1:0] b_beat_id;
+  logic [1:0]             b_beat_resp;
+  logic                   b_stage_ready;
+  logic [1:0]             b_held;
   logic                   write_valid;
   logic [AXI_ID_BITS-1:0] write_id;
   logic [1:0]             write_resp;
@@ -85,29 +94,34 @@ module zsa_top_response_router
 
   // Every destination takes R without back pressure (channels reserve staging
   // space before a read, the header reserves the way), so RREADY is high
-  // whenever the port is out of reset.
-  assign r_fire = r_valid & r_ready;
-
-  // The ID is decoded as the beat is captured, so each destination's valid
-  // leaves a register of its own.
+  // whenever the port is out of reset. The beat is captured as it arrives
+  // and its ID decoded into a second register, so that the port reaches
+  // nothing but flops and each destination's valid leaves a register of its
+  // own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r_ready         <= 1'b0;
+      capture_valid   <= 1'b0;
       beat_to_channel <= '0;
       beat_to_header  <= 1'b0;
     end else begin
-      r_ready <= port_alive;
+      r_ready       <= port_alive;
+      capture_valid <= r_valid & r_ready;
       for (int k = 0; k < CHANNELS; k++) begin
-        beat_to_channel[k] <= r_fire & (r_id == AXI_ID_BITS'(k));
+        beat_to_channel[k] <= capture_valid & (capture_id == AXI_ID_BITS'(k));
       end
-      beat_to_header <= r_fire & (r_id == AXI_ID_BITS'(AXI_HEADER_ID));
+      beat_to_header <= capture_valid & (capture_id == AXI_ID_BITS'(AXI_HEADER_ID));
     end
   end
 
   always_ff @(posedge clk) begin
-    beat_data <= r_data;
-    beat_resp <= r_resp;
-    beat_last <= r_last;
+    capture_id   <= r_id;
+    capture_data <= r_data;
+    capture_resp <= r_resp;
+    capture_last <= r_last;
+    beat_data    <= capture_data;
+    beat_resp    <= capture_resp;
+    beat_last    <= capture_last;
   end
 
   assign channel_r_valid = beat_to_channel;
@@ -180,16 +194,37 @@ module zsa_top_response_router
   // B
   // ===========================================================================
 
+  // The response is captured as it arrives and enters the stage a cycle
+  // later, so BREADY is raised only when the stage can take every response
+  // that may be on its way. held counts the stage's entries, and a response
+  // in the capture register or accepted in this cycle will need one more.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_ready      <= 1'b0;
+      b_beat_valid <= 1'b0;
+    end else begin
+      b_ready      <= port_alive & ((3'(b_held) + 3'(b_beat_valid) + 3'(b_ready)) <= 3'd1);
+      b_beat_valid <= b_valid & b_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_beat_id   <= b_id;
+    b_beat_resp <= b_resp;
+  end
+
+  assign b_held = {1'b0, write_valid} + {1'b0, ~b_stage_ready};
+
   zsa_top_skid_buffer #(
     .WIDTH (AXI_ID_BITS + 2)
   ) u_write_response_stage (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .in_enable (port_alive),
-    .in_valid  (b_valid),
-    .in_ready  (b_ready),
-    .in_data   ({b_id, b_resp}),
+    .in_enable (1'b1),
+    .in_valid  (b_beat_valid),
+    .in_ready  (b_stage_ready),
+    .in_data   ({b_beat_id, b_beat_resp}),
     .out_valid (write_valid),
     .out_ready (write_pop),
     .out_data  ({write_id, write_resp})
@@ -226,8 +261,11 @@ module zsa_top_response_router
   // Checks
   // ===========================================================================
 
-  assert property (@(posedge clk) disable iff (!rst_n) !r_fire || (r_id <= AXI_ID_BITS'(AXI_HEADER_ID)))
+  assert property (@(posedge clk) disable iff (!rst_n) !capture_valid || (capture_id <= AXI_ID_BITS'(AXI_HEADER_ID)))
     else $error("R beat with an ID that was never issued");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !b_beat_valid || b_stage_ready)
+    else $error("B response captured while its stage was full");
 
   assert property (@(posedge clk) disable iff (!rst_n) !write_valid || (write_id <= AXI_ID_BITS'(AXI_HEADER_ID)))
     else $error("B response with an ID that was never issued");
