@@ -72,9 +72,10 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Every port is registered inside the partition, which keeps 35% of the period
 # on a boundary path. The outside gets the other 65%: 0.65 x 888 = 577.2 ps.
-# Shift mode gives every port 40% of the 5 ns period.
+# Shift mode gives the outside 45% of the 5 ns period: the top keeps 40% outside
+# its own ports, and the rest covers its buffers between port and partition pin.
 set outside [at_mean_arrival clk]
-set budget [expr {$mode eq "shift" ? 0.40 * $clk_period : 0.65 * $clk_period}]
+set budget [expr {$mode eq "shift" ? 0.45 * $clk_period : 0.65 * $clk_period}]
 
 # North edge: OPEN lanes, request and response ports
 set north_in  [get_ports -filter "direction == input" {open* req_* rsp_*}]

@@ -545,9 +545,10 @@ abutting channel edge is short.
 --------------------------
 
 Every partition path that crosses a boundary gets 35% of the period inside the
-partition and 65% outside in mode ``func``. In mode ``shift`` the partitions
-take the top's rule of 40% outside, so that a scan path from a top pin through
-a partition pin sees one budget. The delays that each partition's constraints
+partition and 65% outside in mode ``func``. In mode ``shift`` the outside gets
+45%: the top keeps its own rule of 40% outside its pins, and the other 5%
+(250 ps) covers the top's buffers and wire between a top pin and the partition
+pin that it feeds, as on the scan and core link paths. The delays that each partition's constraints
 use follow below and apply to every port of ``zsa_channel`` and ``zsa_header``
 except ``clk``.
 
@@ -555,9 +556,9 @@ except ``clk``.
 Quantity                            ``func``         ``shift``
 ==================================  ===============  ===============
 Period                              888 ps           5,000 ps
-Inside the partition                310.8 ps (35%)   3,000 ps (60%)
-Input delay, maximum                577.2 ps (65%)   2,000 ps (40%)
-Output delay, maximum               577.2 ps (65%)   2,000 ps (40%)
+Inside the partition                310.8 ps (35%)   2,750 ps (55%)
+Input delay, maximum                577.2 ps (65%)   2,250 ps (45%)
+Output delay, maximum               577.2 ps (65%)   2,250 ps (45%)
 Input and output delay, minimum     0 ps             0 ps
 ==================================  ===============  ===============
 

@@ -28,8 +28,8 @@ output_ns = [0.0, 0.5772]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
 
 [[timing.port]]
 name = ["*"]
