@@ -160,8 +160,25 @@ FLOW_STAGES := synth floorplan place cts grt route final
 $(foreach stage,$(FLOW_STAGES) views,$(eval .PHONY: channel-$(stage) header-$(stage)))
 $(foreach stage,$(FLOW_STAGES) views,$(eval channel-$(stage): $(FLOW_BUILD)/zsa_channel/$(stage).done))
 $(foreach stage,$(FLOW_STAGES) views,$(eval header-$(stage): $(FLOW_BUILD)/zsa_header/$(stage).done))
-$(foreach stage,$(FLOW_STAGES),$(eval .PHONY: top-$(stage)))
-$(foreach stage,$(FLOW_STAGES),$(eval top-$(stage): $(FLOW_BUILD)/chert_zsa/$(stage).done))
+$(foreach stage,$(FLOW_STAGES) views,$(eval .PHONY: top-$(stage)))
+$(foreach stage,$(FLOW_STAGES) views,$(eval top-$(stage): $(FLOW_BUILD)/chert_zsa/$(stage).done))
+
+# Hand-off views of every level: GDS, abstract LEF, Liberty by corner, the
+# final netlist and its parasitics, and the level's constraints
+FLOW_HANDOFF ?= $(FLOW_ROOT)/build/handoff
+
+.PHONY: handoff
+handoff: channel-views header-views top-views
+	rm -rf $(FLOW_HANDOFF)
+	for level in $(FLOW_LEVELS); do \
+	  mkdir -p $(FLOW_HANDOFF)/$$level && \
+	  cp $(FLOW_BUILD)/$$level/results/asap7/$$level/base/6_final.gds \
+	     $(FLOW_BUILD)/$$level/results/asap7/$$level/base/6_final.v \
+	     $(FLOW_BUILD)/$$level/results/asap7/$$level/base/6_final.spef \
+	     $(FLOW_BUILD)/$$level/views/$$level.lef $(FLOW_BUILD)/$$level/views/$${level}_*.lib \
+	     $(FLOW_ROOT)/constraints/$$level.sdc $(FLOW_HANDOFF)/$$level/ || exit 1; \
+	done
+	cd $(FLOW_HANDOFF) && sha256sum */* > SHA256SUMS
 
 .PHONY: place-all
 place-all: channel-place header-place top-place

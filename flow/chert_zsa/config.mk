@@ -42,17 +42,19 @@ export ADDITIONAL_LIBS = $(foreach p,$(ZSA_PARTITIONS),$(ZSA_VIEWS)/$(p)/views/$
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach p,$(ZSA_PARTITIONS),$(ZSA_VIEWS)/$(p)/views/$(p)_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach p,$(ZSA_PARTITIONS),$(ZSA_VIEWS)/$(p)/views/$(p)_fast.lib)
+export ZSA_TYPICAL_LIBS = $(foreach p,$(ZSA_PARTITIONS),$(ZSA_VIEWS)/$(p)/views/$(p)_typical.lib)
 
 # =============================================================================
 # Floorplan
 # =============================================================================
 
 # Four channels of 95.904 um abreast with 4.32 um between them and 2.16 um to
-# the die edge give 400.896 um. The height is 2.16 + 146.88 (channels) + 10.8
-# (link register strip) + the header's 90.72 + 2.16 = 252.72 um, so 1.59:1.
-# layout.tcl derives the same outline from the abstracts and stops on a mismatch.
-export DIE_AREA  = 0 0 400.896 252.72
-export CORE_AREA = 1.08 1.08 399.816 251.64
+# the die edge give 400.896 um. The height is 2.16 + 2.16 (link port buffer
+# rows) + 146.88 (channels) + 10.8 (link register strip) + the header's 90.72
+# + 2.16 = 254.88 um, so 1.57:1. layout.tcl derives the same outline from the
+# abstracts and stops on a mismatch.
+export DIE_AREA  = 0 0 400.896 254.88
+export CORE_AREA = 1.08 1.08 399.816 253.8
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -70,7 +72,7 @@ export PDN_TCL             = $(ZSA_LEVEL)/pdn.tcl
 # =============================================================================
 
 export PLACE_DENSITY         = 0.62
-export POST_GLOBAL_PLACE_TCL = $(ZSA_COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(ZSA_LEVEL)/place_global.tcl
 export POST_DETAIL_PLACE_TCL = $(ZSA_COMMON)/supplies.tcl
 export ZSA_SCAN_CHAINS       = {scan_in[20] scan_out[20] clk} {scan_in[21] scan_out[21] clk} \
                                {scan_in[22] scan_out[22] clk} {scan_in[23] scan_out[23] reg_clk}

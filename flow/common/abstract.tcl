@@ -8,10 +8,15 @@
 
 set corner $::env(ZSA_VIEW_CORNER)
 set design $::env(DESIGN_NAME)
+# A top reads its partitions' typical views in place of the slow ones
+set typical_extra $::env(ADDITIONAL_LIBS)
+if {[info exists ::env(ZSA_TYPICAL_LIBS)]} {
+  set typical_extra $::env(ZSA_TYPICAL_LIBS)
+}
 set libraries [dict get [dict create \
   slow $::env(SLOW_LIB_FILES) \
   fast $::env(FAST_LIB_FILES) \
-  typical [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]] $corner]
+  typical [concat $::env(TC_NLDM_LIB_FILES) $typical_extra]] $corner]
 
 foreach library $libraries {
   read_liberty $library

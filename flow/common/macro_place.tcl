@@ -67,3 +67,20 @@ proc place_macro_at {inst x y orient} {
   $inst setPlacementStatus FIRM
   utl::report "Placed [$inst getName] ([[$inst getMaster] getName]) $orient at $x $y"
 }
+
+# Keeps the placer's logic out of a band in front of a macro's pin edge, past
+# its halo, so that the router can reach the dense M4 pins. The blockage is
+# soft: repair and hold buffers may still go there.
+proc pin_edge_blockage {inst halo width} {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x1 [expr {[$box xMax] + [dbu $halo]}]
+    set x2 [expr {$x1 + [dbu $width]}]
+  } else {
+    set x2 [expr {[$box xMin] - [dbu $halo]}]
+    set x1 [expr {$x2 - [dbu $width]}]
+  }
+  set blockage [odb::dbBlockage_create [ord::get_db_block] $x1 [$box yMin] $x2 [$box yMax]]
+  $blockage setSoft
+  utl::report "Soft blockage of [format %.2f $width] um before the pins of [$inst getName]"
+}

@@ -21,3 +21,9 @@ place_macro_at [lindex $srams 0] $core_left $bottom MY
 place_macro_at [lindex $srams 1] $core_left $top MY
 place_macro_at [lindex $srams 2] $east $bottom R0
 place_macro_at [lindex $srams 3] $east $top R0
+
+# Detailed routing found no path to pins of an east SRAM with logic at 67%
+# density in front of them
+foreach sram $srams {
+  pin_edge_blockage $sram 2.16 2.16
+}
