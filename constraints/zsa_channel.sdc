@@ -76,10 +76,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set outside [at_mean_arrival clk]
 set budget [expr {$mode eq "shift" ? 0.45 * $clk_period : 0.65 * $clk_period}]
 
-# North edge: tile-buffer link
+# North edge: tile-buffer link. Its inputs come straight from the top's core
+# ports, whose outside budget is 355 ps, and load the queue heads through a
+# 257-bit select, so they get 500 ps outside: 145 ps for the top's wire.
 set link_in  [get_ports -filter "direction == input" link_*]
 set link_out [get_ports -filter "direction == output" link_*]
-set_input_delay {*}$outside -max $budget $link_in
+set link_budget [expr {$mode eq "shift" ? $budget : 500.0}]
+set_input_delay {*}$outside -max $link_budget $link_in
 set_input_delay {*}$outside -min 0 $link_in
 set_output_delay {*}$outside -max $budget $link_out
 set_output_delay {*}$outside -min 0 $link_out
@@ -91,6 +94,11 @@ set_input_delay {*}$outside -max $budget $south_in
 set_input_delay {*}$outside -min 0 $south_in
 set_output_delay {*}$outside -max $budget $south_out
 set_output_delay {*}$outside -min 0 $south_out
+
+# The uplink readies leave top registers a short wire away and select the
+# uplink heads, so they get 55% outside (488.4 ps) and 45% inside
+set ready_budget [expr {$mode eq "shift" ? $budget : 0.55 * $clk_period}]
+set_input_delay {*}$outside -max $ready_budget [get_ports {up_req_ready up_data_ready}]
 
 # Reset, already synchronized by the top
 set_input_delay {*}$outside -max $budget [get_ports rst_n]

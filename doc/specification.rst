@@ -562,6 +562,15 @@ Output delay, maximum               577.2 ps (65%)   2,250 ps (45%)
 Input and output delay, minimum     0 ps             0 ps
 ==================================  ===============  ===============
 
+Two groups of channel inputs are split differently in mode ``func``, because
+they select a 257-bit queue head inside the channel and need more than one
+register's worth of the period. The link inputs (``link_*``) come straight from
+the top's core ports, whose outside budget is 355 ps, so they get 500 ps outside
+and 388 ps inside, which leaves the top 145 ps for the wire from its pin to the
+channel pin. The uplink readies (``up_req_ready``, ``up_data_ready``) leave top
+registers beside the channel's south edge, so they get 488.4 ps outside (55%)
+and 399.6 ps inside.
+
 The inside share holds clock-to-output and the wire to the pin for an output,
 and the pin to the register with setup for an input. After the 27 ps setup
 uncertainty 283.8 ps remain in mode ``func``, which suits one register with at

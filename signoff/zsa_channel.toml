@@ -19,6 +19,19 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_256x32"
 
+# Inputs straight from the top's core ports, and the uplink readies from top
+# registers: the specification's partition budgets, section 8.3
+[[timing.port]]
+name = ["link_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5772]
+
+[[timing.port]]
+name = ["up_req_ready", "up_data_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.4884]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

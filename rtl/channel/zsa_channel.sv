@@ -229,6 +229,10 @@ module zsa_channel
   logic [2*24-1:0]         slot_block_base;
   logic [2*8-1:0]          slot_block_stencil;
 
+  logic                    slot_active;
+  logic                    load_active;
+  logic                    store_active;
+
   logic [1:0]              read_done;
   logic [1:0]              write_done;
   logic [1:0]              unpack_want;
@@ -290,6 +294,12 @@ module zsa_channel
     );
   end
 
+  // Registered supersets of every uplink request, R beat and packer job,
+  // which open the clock gates of the queues that they fill
+  assign slot_active  = slot_busy != 2'b00;
+  assign load_active  = (slot_busy[0] && !slot_store[0]) || (slot_busy[1] && !slot_store[1]);
+  assign store_active = (slot_busy[0] && slot_store[0]) || (slot_busy[1] && slot_store[1]);
+
   // ===========================================================================
   // Compressor
   // ===========================================================================
@@ -348,6 +358,7 @@ module zsa_channel
     .clk                (clk),
     .rst_n              (reset_n),
     .scan_en            (scan_en),
+    .slot_active        (slot_active),
     .older              (older),
     .lookup_req         (lookup_req),
     .close_req          (close_req),
@@ -417,6 +428,8 @@ module zsa_channel
     .dn_msg_kind    (dn_msg_kind),
     .dn_msg_entry   (dn_msg_entry),
     .dn_msg_resp    (dn_msg_resp),
+    .load_active    (load_active),
+    .store_active   (store_active),
     .slot_claim     (claim),
     .slot_tile_base (slot_tile_base),
     .read_issue     (read_issue),
@@ -489,6 +502,7 @@ module zsa_channel
     .clk           (clk),
     .rst_n         (reset_n),
     .scan_en       (scan_en),
+    .store_active  (store_active),
     .job_push      (job_push),
     .job_line      (job_line),
     .job_slot      (issue_slot),

@@ -58,14 +58,15 @@ module zsa_compressor
     .WIDTH (257),
     .DEPTH (2)
   ) u_input (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (take),
-    .push_data ({link_st_last, link_st_data}),
-    .pop       (st_grant),
-    .head      (buffer_head),
-    .valid     (buffer_valid)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .push_allowed (link_st_ready),
+    .push         (take),
+    .push_data    ({link_st_last, link_st_data}),
+    .pop          (st_grant),
+    .head         (buffer_head),
+    .valid        (buffer_valid)
   );
 
   // Each claimed store allows 128 beats, so the link is held off until a slot
@@ -169,12 +170,14 @@ module zsa_compressor
     end
   end
 
+  // The row register is read only under row_valid, so it loads whenever the
+  // buffer head is valid. That keeps the staging grant off its clock gate.
   zsa_channel_register_bank #(
     .WIDTH (1 + 7 + 4*24 + 4*24 + 1 + 1 + 8)
   ) u_row (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (st_grant),
+    .enable  (buffer_valid[0]),
     .d       ({target, beat, pair_min, pair_max, &pixel_clear, &pixel_stencil_match,
                buffer_head[31:24]}),
     .q       ({row_slot, row_beat, row_pair_min, row_pair_max, row_clear, row_stencil_const,

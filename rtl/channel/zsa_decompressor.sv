@@ -228,12 +228,14 @@ module zsa_decompressor
     end
   end
 
+  // The tag is read only under read_valid, so it loads in every active cycle.
+  // That keeps the read decision and the staging grant off its clock gate.
   zsa_channel_register_bank #(
     .WIDTH (TAG_BITS)
   ) u_read_tag (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (advance),
+    .enable  (active),
     .d       ({phase, row, needs_read, emit, slot_end, slot, wide,
                stencil_raw}),
     .q       (read_tag)
@@ -398,19 +400,23 @@ module zsa_decompressor
 
   logic [ROW_DEPTH-1:0] row_valid;
   logic [256:0]         row_head;
+  logic                 row_push;
+
+  assign row_push = expand_valid && expand_emit;
 
   zsa_channel_fifo #(
     .WIDTH (257),
     .DEPTH (ROW_DEPTH)
   ) u_rows (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (expand_valid && expand_emit),
-    .push_data ({expand_last, row_data}),
-    .pop       (row_pop),
-    .head      (row_head),
-    .valid     (row_valid)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .push_allowed (row_push),
+    .push         (row_push),
+    .push_data    ({expand_last, row_data}),
+    .pop          (row_pop),
+    .head         (row_head),
+    .valid        (row_valid)
   );
 
   assign link_ld_valid = row_valid[0];

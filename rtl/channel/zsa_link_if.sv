@@ -22,6 +22,8 @@ module zsa_link_if
   input  logic [1:0]               dn_msg_resp,
 
   // Slots
+  input  logic                     load_active,
+  input  logic                     store_active,
   input  logic [1:0]               slot_claim,
   input  logic [2*28-1:0]          slot_tile_base,
 
@@ -101,15 +103,23 @@ module zsa_link_if
   end
 
   // The top tracks bursts by count, so the R last flag is not used here.
+  //
+  // R beats and LINE answer a load's requests, so the beat register is
+  // clocked in every cycle with a load in a slot and is read only under
+  // data_valid. That keeps dn_data_valid off its clock gate.
   zsa_channel_register_bank #(
     .WIDTH (1 + ENTRY_BITS + 256 + 2)
   ) u_data (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (dn_data_valid),
+    .enable  (load_active),
     .d       ({dn_data_line, dn_data_entry, dn_data_data, dn_data_resp}),
     .q       ({data_line, data_entry, data_beat, data_resp})
   );
+
+  // A downlink beat without a load in a slot would be lost behind the gate
+  assert property (@(posedge clk) disable iff (!rst_n) !dn_data_valid || load_active)
+    else $error("zsa_link_if: downlink beat with no load in a slot");
 
   always_ff @(posedge clk) begin
     if (dn_msg_valid) begin
@@ -136,14 +146,15 @@ module zsa_link_if
     .WIDTH (8),
     .DEPTH (READ_DEPTH)
   ) u_read_fifo (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (read_issue),
-    .push_data ({read_slot, read_block, read_len}),
-    .pop       (burst_end),
-    .head      (read_head),
-    .valid     (read_fifo_valid)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .push_allowed (load_active),
+    .push         (read_issue),
+    .push_data    ({read_slot, read_block, read_len}),
+    .pop          (burst_end),
+    .head         (read_head),
+    .valid        (read_fifo_valid)
   );
 
   assign {head_slot, head_block, head_len} = read_head;
@@ -201,14 +212,15 @@ module zsa_link_if
     .WIDTH (5),
     .DEPTH (WRITE_DEPTH)
   ) u_write_fifo (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (write_issue),
-    .push_data ({write_slot, write_block}),
-    .pop       (b_response),
-    .head      (write_head),
-    .valid     (write_fifo_valid)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .push_allowed (store_active),
+    .push         (write_issue),
+    .push_data    ({write_slot, write_block}),
+    .pop          (b_response),
+    .head         (write_head),
+    .valid        (write_fifo_valid)
   );
 
   assign write_space = !write_fifo_valid[WRITE_DEPTH-1];

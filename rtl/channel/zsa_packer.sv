@@ -10,6 +10,7 @@ module zsa_packer
   input  logic             scan_en,
 
   // Jobs, in the order of their uplink requests
+  input  logic             store_active,
   input  logic             job_push,
   input  logic             job_line,
   input  logic             job_slot,
@@ -64,14 +65,15 @@ module zsa_packer
     .WIDTH (JOB_BITS),
     .DEPTH (JOB_DEPTH)
   ) u_jobs (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (job_push),
-    .push_data ({job_line, job_slot, job_block, job_header[3:0], job_base, job_stencil}),
-    .pop       (start),
-    .head      (job_head),
-    .valid     (job_valid)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .push_allowed (store_active),
+    .push         (job_push),
+    .push_data    ({job_line, job_slot, job_block, job_header[3:0], job_base, job_stencil}),
+    .pop          (start),
+    .head         (job_head),
+    .valid        (job_valid)
   );
 
   assign job_space = !job_valid[JOB_DEPTH-1];
@@ -222,12 +224,14 @@ module zsa_packer
     end
   end
 
+  // The tag is read only under read_valid, so it loads in every cycle of a
+  // job. That keeps the staging grant off its clock gate.
   zsa_channel_register_bank #(
     .WIDTH (TAG_BITS)
   ) u_read_tag (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (advance),
+    .enable  (current_valid),
     .d       ({phase, row, emit, step_last, current_slot, current_wide,
                current_base, current_stencil_raw ? 8'd0 : current_stencil}),
     .q       (read_tag)
@@ -352,19 +356,23 @@ module zsa_packer
 
   logic [DATA_DEPTH-1:0] data_valid;
   logic [256:0]          data_head;
+  logic                  data_push;
+
+  assign data_push = pack_valid && pack_emit;
 
   zsa_channel_fifo #(
     .WIDTH (257),
     .DEPTH (DATA_DEPTH)
   ) u_data (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (pack_valid && pack_emit),
-    .push_data ({pack_last, merged}),
-    .pop       (data_pop),
-    .head      (data_head),
-    .valid     (data_valid)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .push_allowed (data_push),
+    .push         (data_push),
+    .push_data    ({pack_last, merged}),
+    .pop          (data_pop),
+    .head         (data_head),
+    .valid        (data_valid)
   );
 
   assign up_data_valid = data_valid[0];

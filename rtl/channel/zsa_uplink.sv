@@ -10,6 +10,7 @@ module zsa_uplink
   input  logic                    scan_en,
 
   // Slot requests, the older slot first
+  input  logic                    slot_active,
   input  logic                    older,
   input  logic [1:0]              lookup_req,
   input  logic [1:0]              close_req,
@@ -178,15 +179,16 @@ module zsa_uplink
     .WIDTH (REQUEST_BITS + TAG_BITS),
     .DEPTH (2)
   ) u_request (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (push),
-    .push_data ({kind, addr, len, slot_entry[ENTRY_BITS*chosen_slot +: ENTRY_BITS], close_store,
-                 chosen_lookup, chosen_close, owns_data, chosen_slot}),
-    .pop       (pop),
-    .head      (request_head),
-    .valid     (request_valid)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .push_allowed (slot_active),
+    .push         (push),
+    .push_data    ({kind, addr, len, slot_entry[ENTRY_BITS*chosen_slot +: ENTRY_BITS], close_store,
+                    chosen_lookup, chosen_close, owns_data, chosen_slot}),
+    .pop          (pop),
+    .head         (request_head),
+    .valid        (request_valid)
   );
 
   assign can_push     = !request_valid[1];
