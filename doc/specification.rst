@@ -694,6 +694,26 @@ header band (88.0 um). Each channel stands centred in its quarter of the north
 edge (82.8 um), in core order, which leaves 5.5 um between channels and 2.75 um
 at the die edges. Every gap between partitions is therefore within 12 um.
 
+The flow builds the die from the measured outlines of the placed partitions,
+as listed below.
+
+=====================================  ==========================
+Quantity                               Value
+=====================================  ==========================
+Channel outline                        95.904 x 146.88 um
+Header outline                         177.12 x 90.72 um
+Gap between channels                   4.32 um
+Link register strip                    10.8 um
+Row band above the channels            2.16 um
+Margin to the die edge                 2.16 um
+Die                                    400.896 x 254.88 um (1.57)
+=====================================  ==========================
+
+The row band above the channels holds the buffers of the core link ports. A
+channel's 2.16 um halo and the core edge leave no row there otherwise, and a
+port buffer placed in the strip makes a core link run down past the channel and
+back up to its pin.
+
 9.2 Placement
 -------------
 
@@ -709,9 +729,19 @@ The two tag SRAMs stand back to back with the way 1 low-half SRAM and face the
 central region, which holds the compare, the tracker and the request logic near
 the north pins. The L2 port logic lies toward the west edge.
 
-The header stands near the middle of the south band, and the top logic in its
-west part beside the AXI and register pins, where the clock enters. The south
-band has more area than the header and the top logic need, because the
+The header stands near the middle of the south band, with its west edge at 40%
+of the die width (160.4 um), and the top logic in its west part beside the AXI
+and register pins, where the clock enters. The whole L2 and register pin row
+lies west of the header, so that every AXI output register can stand beside its
+pin. The request heads, the header request arbiter and the AXI arbiter are
+fenced into the west part (12.96 to 156.06 um in x, 12.96 to 92.88 um in y)
+during global placement, so that a channel's heads never land east of the header
+while the arbiters stay west of it, which would cross the header twice in one
+cycle on the header round trip. The 10.8 um band along the south edge stays
+outside the fence for the port buffers and the R, B and register-port capture
+flops. The fence is released after global placement, because repair and clock
+buffers join no group and detailed placement would push them out of it. The
+south band has more area than the header and the top logic need, because the
 outline's ratio and the header's SRAM height fix its size. That room carries
 the east-west buses between the channels, the header and the arbiter. The strip
 holds about 1,010 link register bits for each channel (skid buffers on the
@@ -736,7 +766,7 @@ Level            Edge            Pins    Contents
 \                west            688     ``mem_`` 604, ``cfg_`` 74, ``rst_n`` and scan 10
 ``chert_zsa``    north           2,156   539 in each quarter, core order
 \                south, west     814     ``axi_`` 682, ``reg_`` 81, ``clk``, ``rst_n`` and
-                 half                    scan 51
+                 of the header           scan 51
 ===============  ==============  ======  ====================================================
 
 Each further bit of ``ENTRY_BITS`` adds 4 pins to a channel's south edge and 6
@@ -784,6 +814,20 @@ Margin to 100 ps                             13 ps
 Branch points are placed as late as the layout allows, because the derates
 widen only the unshared part of each path. ``reg_clk`` reaches only the
 register port's own registers in the top logic.
+
+A clock gate is clocked about 160 ps ahead of the registers that it gates, the
+delay of the gate and its subtree, and its setup time is 80 to 90 ps at a slow
+enable. An enable therefore has about 250 ps less than a path between
+registers. In the top logic every gate on ``clk`` opens on a condition taken
+from registers through two or three cells, never from a port or through a
+valid and ready handshake. A bank opens when its input may hold a beat and its
+entry is free, and stays closed while its input is idle. An extra load then
+leaves an entry that no valid bit marks. Where ``out_ready`` comes from a port
+or through the AXI arbiter (the AXI output stages and the data heads), the gate
+opens on the coarse condition and the exact load selects the data input. The
+register port's held request is the one exception, because its gate takes
+``reg_req`` on the 5.0 ns ``reg_clk``, whose 2.2 ns budget leaves more than
+2 ns to the gate.
 
 11. Power Grid
 ==============

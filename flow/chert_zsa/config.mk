@@ -72,6 +72,12 @@ export PDN_TCL             = $(ZSA_LEVEL)/pdn.tcl
 # =============================================================================
 
 export PLACE_DENSITY         = 0.62
+
+# The fence's region converges far behind the rest of the core, and with
+# routability inflation or the stock step the placer then stops on its
+# divergence check (GPL-0307)
+export GPL_ROUTABILITY_DRIVEN = 0
+export MAX_PLACE_STEP_COEF    = 1.0
 export POST_GLOBAL_PLACE_TCL = $(ZSA_LEVEL)/place_global.tcl
 export POST_DETAIL_PLACE_TCL = $(ZSA_COMMON)/supplies.tcl
 export ZSA_SCAN_CHAINS       = {scan_in[20] scan_out[20] clk} {scan_in[21] scan_out[21] clk} \

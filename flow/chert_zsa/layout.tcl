@@ -5,11 +5,17 @@
 # ORFS sources hooks inside procedures, so the layout lives in ::layout.
 source $::env(ZSA_COMMON)/macro_place.tcl
 
-# Channels abreast along the north edge in core order, the header centred in
-# the south band below the link register strip
+# Channels abreast along the north edge in core order, with a band of rows
+# above them for the link port buffers, and the header in the south band
+# below the link register strip
 set ::layout(margin) 2.16
 set ::layout(gap) 4.32
 set ::layout(strip) 10.8
+
+# Four rows above the channels, clear of the core edge and the channel halo.
+# Without them the buffer of a link port lands in the strip, and a core link
+# runs down past the channel and back up to its pin.
+set ::layout(buffer_band) 2.16
 
 set ::layout(channel_width) [master_width zsa_channel]
 set ::layout(channel_height) [master_height zsa_channel]
@@ -20,14 +26,26 @@ set die [[ord::get_db_block] getDieArea]
 set ::layout(die_width) [um [$die dx]]
 set ::layout(die_height) [um [$die dy]]
 set width [expr {4 * $::layout(channel_width) + 3 * $::layout(gap) + 2 * $::layout(margin)}]
-set height [expr {2 * $::layout(margin) + $::layout(channel_height) + $::layout(strip) + $::layout(header_height)}]
+set height [expr {2 * $::layout(margin) + $::layout(buffer_band) + $::layout(channel_height) \
+  + $::layout(strip) + $::layout(header_height)}]
 if {abs($width - $::layout(die_width)) > 0.001 || abs($height - $::layout(die_height)) > 0.001} {
   utl::error FLW 940 "the partitions need a die of $width x $height um, DIE_AREA gives $::layout(die_width) x $::layout(die_height)"
 }
 
-set ::layout(channel_y) [expr {$::layout(die_height) - $::layout(margin) - $::layout(channel_height)}]
-set ::layout(header_x) [on_site [expr {($::layout(die_width) - $::layout(header_width)) / 2.0}]]
+set ::layout(channel_y) [expr {$::layout(die_height) - $::layout(margin) - $::layout(buffer_band) \
+  - $::layout(channel_height)}]
 set ::layout(header_y) $::layout(margin)
+
+# The header's west edge stands at 40% of the die width, so that the L2 and
+# register pins and the top logic that serves them all lie west of it
+set ::layout(header_x) [on_site [expr {0.4 * $::layout(die_width)}]]
+
+# Top logic fence: the request heads and both arbiters, in the west part of
+# the south band. A band along the south edge stays outside it for the port
+# buffers and the R, B and register capture flops beside the pins.
+set ::layout(fence_units) {g_head* u_request_arbiter.* u_axi_arbiter.*}
+set ::layout(fence_box) [list [expr {$::layout(margin) + 10.8}] [expr {$::layout(margin) + 10.8}] \
+  [expr {$::layout(header_x) - 2 * $::layout(margin)}] [expr {$::layout(header_y) + $::layout(header_height)}]]
 
 proc channel_x {index} {
   return [expr {$::layout(margin) + $index * ($::layout(channel_width) + $::layout(gap))}]

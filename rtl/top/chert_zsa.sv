@@ -653,12 +653,14 @@ module chert_zsa
 
   for (genvar k = 0; k < CHANNELS; k++) begin : g_head
     zsa_top_port_stage #(
-      .WIDTH (READ_HEAD_BITS)
+      .WIDTH       (READ_HEAD_BITS),
+      .READY_FLOPS (1'b1)
     ) u_read_head (
       .clk         (clk),
       .rst_n       (request_rst_n),
       .scan_en     (scan_en),
       .port_enable (1'b1),
+      .in_present  (link_read_valid[k]),
       .in_valid    (link_read_valid[k]),
       .in_ready    (link_read_ready[k]),
       .in_data     ({link_read_kind[k], link_read_addr[k], link_read_len[k], link_read_entry[k]}),
@@ -689,6 +691,7 @@ module chert_zsa
       .rst_n       (request_rst_n),
       .scan_en     (scan_en),
       .port_enable (1'b1),
+      .in_present  (link_data_valid[k]),
       .in_valid    (link_data_valid[k]),
       .in_ready    (link_data_ready[k]),
       .in_data     ({link_data_data[k], link_data_last[k]}),

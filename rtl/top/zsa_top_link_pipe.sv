@@ -122,47 +122,50 @@ module zsa_top_link_pipe
   zsa_top_skid_buffer #(
     .WIDTH (READ_BITS)
   ) u_read_stage (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_enable (1'b1),
-    .in_valid  (up_req_valid & ~up_req_write & write_in_ready),
-    .in_ready  (read_in_ready),
-    .in_data   ({up_req_kind, up_req_addr, up_req_len, up_req_entry}),
-    .out_valid (read_valid),
-    .out_ready (read_ready),
-    .out_data  ({read_kind, read_addr, read_len, read_entry})
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .in_enable  (1'b1),
+    .in_present (up_req_valid),
+    .in_valid   (up_req_valid & ~up_req_write & write_in_ready),
+    .in_ready   (read_in_ready),
+    .in_data    ({up_req_kind, up_req_addr, up_req_len, up_req_entry}),
+    .out_valid  (read_valid),
+    .out_ready  (read_ready),
+    .out_data   ({read_kind, read_addr, read_len, read_entry})
   );
 
   // Only WRITE and CLOSE take this stage, so kind bit 1 marks the CLOSE
   zsa_top_skid_buffer #(
     .WIDTH (WRITE_BITS)
   ) u_write_stage (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_enable (1'b1),
-    .in_valid  (up_req_valid & up_req_write & read_in_ready),
-    .in_ready  (write_in_ready),
-    .in_data   ({up_req_kind[1], up_req_addr, up_req_len, up_req_entry}),
-    .out_valid (write_valid),
-    .out_ready (write_ready),
-    .out_data  ({write_close, write_addr, write_len, write_entry})
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .in_enable  (1'b1),
+    .in_present (up_req_valid),
+    .in_valid   (up_req_valid & up_req_write & read_in_ready),
+    .in_ready   (write_in_ready),
+    .in_data    ({up_req_kind[1], up_req_addr, up_req_len, up_req_entry}),
+    .out_valid  (write_valid),
+    .out_ready  (write_ready),
+    .out_data   ({write_close, write_addr, write_len, write_entry})
   );
 
   zsa_top_skid_buffer #(
     .WIDTH (DATA_BITS + 1)
   ) u_data_stage (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_enable (1'b1),
-    .in_valid  (up_data_valid),
-    .in_ready  (up_data_ready),
-    .in_data   ({up_data_data, up_data_last}),
-    .out_valid (data_valid),
-    .out_ready (data_ready),
-    .out_data  ({data_data, data_last})
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .in_enable  (1'b1),
+    .in_present (up_data_valid),
+    .in_valid   (up_data_valid),
+    .in_ready   (up_data_ready),
+    .in_data    ({up_data_data, up_data_last}),
+    .out_valid  (data_valid),
+    .out_ready  (data_ready),
+    .out_data   ({data_data, data_last})
   );
 
   // ===========================================================================

@@ -3,13 +3,15 @@
 // -----------------------------------------------------------------------------
 
 module zsa_top_port_stage #(
-  parameter int WIDTH = 1
+  parameter int WIDTH       = 1,
+  parameter bit READY_FLOPS = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             port_enable,
 
+  input  logic             in_present,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -27,6 +29,8 @@ module zsa_top_port_stage #(
   logic             spare_load;
   logic             out_valid_next;
   logic             spare_valid_next;
+  logic             out_open;
+  logic             spare_open;
   logic             out_clk;
   logic             spare_clk;
 
@@ -70,26 +74,54 @@ module zsa_top_port_stage #(
   // Data registers
   // ===========================================================================
 
-  zsa_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_load),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
+  // A gate is clocked well ahead of its flops, so both gates open on
+  // registers alone. in_present is a register that is high whenever in_valid
+  // may be. The spare register is free whenever in_ready is high, and an
+  // extra load of either register leaves a beat that no valid marks.
+  assign spare_open = in_present & in_ready & out_valid;
 
   zsa_clock_gate u_spare_gate (
     .clk         (clk),
-    .enable      (spare_load),
+    .enable      (spare_open),
     .test_enable (scan_en),
     .gated_clk   (spare_clk)
   );
 
-  always_ff @(posedge out_clk) begin
-    out_data <= spare_valid ? spare_data : in_data;
-  end
-
   always_ff @(posedge spare_clk) begin
     spare_data <= in_data;
   end
+
+  // With out_ready from flops (READY_FLOPS) the gate also waits for a free
+  // output register. Otherwise out_ready may come from a port or through
+  // other logic, and the exact load selects the data input instead.
+  if (READY_FLOPS) begin : g_ready_flops
+    assign out_open = out_free & (spare_valid | in_present);
+
+    always_ff @(posedge out_clk) begin
+      out_data <= spare_valid ? spare_data : in_data;
+    end
+  end else begin : g_ready_logic
+    assign out_open = spare_valid | in_present;
+
+    always_ff @(posedge out_clk) begin
+      if (out_load) begin
+        out_data <= spare_valid ? spare_data : in_data;
+      end
+    end
+  end
+
+  zsa_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_open),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+
+  assert property (@(posedge clk) disable iff (!rst_n) !in_valid || in_present)
+    else $error("in_valid without in_present");
 
 endmodule

@@ -37,6 +37,7 @@ module zsa_top_queue #(
   logic                    head_load;
   logic                    out_valid_next;
   logic                    head_clk;
+  logic                    head_open;
 
   // ===========================================================================
   // Occupancy
@@ -89,15 +90,19 @@ module zsa_top_queue #(
   // Ring entries
   // ===========================================================================
 
+  // The gates open on registers alone: out_ready comes from the arbiters'
+  // taken flops. The ring entry at the write pointer is free whenever
+  // in_ready is high, and the head register whenever head_free is, so an
+  // extra load leaves an entry that no valid marks.
   for (genvar i = 0; i < RING_DEPTH; i++) begin : g_entry
+    logic [WIDTH-1:0] data;
+
     zsa_clock_gate u_gate (
       .clk         (clk),
-      .enable      (ring_push & (write_pointer == POINTER_BITS'(i))),
+      .enable      (push & (write_pointer == POINTER_BITS'(i))),
       .test_enable (scan_en),
       .gated_clk   (ring_clk[i])
     );
-
-    logic [WIDTH-1:0] data;
 
     always_ff @(posedge ring_clk[i]) begin
       data <= in_data;
@@ -110,9 +115,11 @@ module zsa_top_queue #(
   // Head register
   // ===========================================================================
 
+  assign head_open = head_free & (~ring_empty | in_valid);
+
   zsa_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (head_open),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );

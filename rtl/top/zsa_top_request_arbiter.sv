@@ -51,6 +51,7 @@ module zsa_top_request_arbiter
   logic [CHANNELS-1:0] read_taken;
   logic [CHANNELS-1:0] store_taken;
   logic                stage_ready;
+  logic                request_open;
   logic                request_clk;
   logic [1:0]          grant_channel;
   logic                grant_close;
@@ -155,11 +156,14 @@ module zsa_top_request_arbiter
     end
   end
 
-  // The payload loads whenever a head holds a LOOKUP or CLOSE, eligible or
-  // not, so that the eligibility logic stays off the gate's enable.
+  // The payload loads whenever the register is free and any head is valid,
+  // so that the gate opens on registers alone and the eligibility logic
+  // stays off it. req_valid alone marks a request.
+  assign request_open = stage_ready & ((|read_head_valid) | (|write_head_valid));
+
   zsa_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (stage_ready & (|header_request)),
+    .enable      (request_open),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );

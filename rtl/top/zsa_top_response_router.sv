@@ -218,16 +218,17 @@ module zsa_top_response_router
   zsa_top_skid_buffer #(
     .WIDTH (AXI_ID_BITS + 2)
   ) u_write_response_stage (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_enable (1'b1),
-    .in_valid  (b_beat_valid),
-    .in_ready  (b_stage_ready),
-    .in_data   ({b_beat_id, b_beat_resp}),
-    .out_valid (write_valid),
-    .out_ready (write_pop),
-    .out_data  ({write_id, write_resp})
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .in_enable  (1'b1),
+    .in_present (b_beat_valid),
+    .in_valid   (b_beat_valid),
+    .in_ready   (b_stage_ready),
+    .in_data    ({b_beat_id, b_beat_resp}),
+    .out_valid  (write_valid),
+    .out_ready  (write_pop),
+    .out_data   ({write_id, write_resp})
   );
 
   // GO and FREE take the channel's message register first, so a B waits

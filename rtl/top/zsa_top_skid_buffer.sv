@@ -10,6 +10,7 @@ module zsa_top_skid_buffer #(
   input  logic             scan_en,
   input  logic             in_enable,
 
+  input  logic             in_present,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -71,16 +72,19 @@ module zsa_top_skid_buffer #(
   // Data entries
   // ===========================================================================
 
+  // Each gate opens on registers alone, since in_present is high whenever
+  // in_valid may be. The entry at the write pointer is free whenever in_ready
+  // is high, so an extra load leaves a beat that no valid marks.
   zsa_clock_gate u_gate0 (
     .clk         (clk),
-    .enable      (push & ~write_pointer),
+    .enable      (in_present & in_ready & ~write_pointer),
     .test_enable (scan_en),
     .gated_clk   (entry_clk[0])
   );
 
   zsa_clock_gate u_gate1 (
     .clk         (clk),
-    .enable      (push & write_pointer),
+    .enable      (in_present & in_ready & write_pointer),
     .test_enable (scan_en),
     .gated_clk   (entry_clk[1])
   );
@@ -94,5 +98,12 @@ module zsa_top_skid_buffer #(
   end
 
   assign out_data = read_pointer ? entry1_data : entry0_data;
+
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+
+  assert property (@(posedge clk) disable iff (!rst_n) !in_valid || in_present)
+    else $error("in_valid without in_present");
 
 endmodule
