@@ -38,6 +38,7 @@ module zsa_fill
   output logic                  write_wait_next,
 
   output logic                  line_valid,
+  output logic                  line_offer,
   input  logic                  line_ready,
   output logic [1:0]            line_channel,
   output logic [ENTRY_BITS-1:0] line_entry,
@@ -67,6 +68,7 @@ module zsa_fill
   logic [FILLS-1:0]                 returned;
   logic [FILLS-1:0]                 written;
   logic [DATA_BITS-1:0]             data [FILLS];
+  logic [FILLS-1:0]                 data_enable;
   logic [FILLS-1:0]                 data_clk;
   logic [FILLS-1:0]                 waited;
   logic [FILLS-1:0]                 release_now;
@@ -201,9 +203,15 @@ module zsa_fill
       end
     end
 
+    // A buffer with a read outstanding is clocked in every cycle up to its R
+    // beat, so that mem_r_valid stays off the gate's enable. What it takes
+    // from the R bus before the beat is never read, because the data is used
+    // only once the buffer has returned.
+    assign data_enable[f] = requested[f] & !returned[f] & !(return_valid & (return_buffer == 2'(f)));
+
     zsa_clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (mem_r_valid & (return_index == 2'(f))),
+      .enable      (data_enable[f]),
       .test_enable (scan_en),
       .gated_clk   (data_clk[f])
     );
@@ -440,8 +448,10 @@ module zsa_fill
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       answer_buffer <= '0;
+      line_offer    <= 1'b0;
     end else begin
       answer_buffer <= answered & ~(answered << 1) & ~(answered << 2) & ~(answered << 3);
+      line_offer    <= |answered;
     end
   end
 
@@ -490,5 +500,9 @@ module zsa_fill
     else $error("registered fill write choice differs from the returned buffers");
   assert property (@(posedge clk) disable iff (!rst_n) !(alloc_valid & busy[free_index]))
     else $error("fill allocated into a busy fill buffer");
+  assert property (@(posedge clk) disable iff (!rst_n) !(mem_r_valid & !data_enable[return_index]))
+    else $error("header read data for a fill buffer whose clock gate is shut");
+  assert property (@(posedge clk) disable iff (!rst_n) !(line_valid & !line_offer))
+    else $error("LINE offered from a fill buffer without its registered offer");
 
 endmodule

@@ -111,6 +111,7 @@ module zsa_header
   logic [1:0]                message_kind;
   logic [1:0]                message_channel;
   logic [ENTRY_BITS-1:0]     message_entry;
+  logic                      store_open;
 
   // Flush
   logic                      flush_start;
@@ -150,6 +151,7 @@ module zsa_header
   logic                      fill_write_take;
   logic                      fill_wait_next;
   logic                      fill_line_valid;
+  logic                      fill_line_offer;
   logic                      fill_line_ready;
   logic [1:0]                fill_line_channel;
   logic [ENTRY_BITS-1:0]     fill_line_entry;
@@ -206,6 +208,7 @@ module zsa_header
     .req_data              (req_data),
     .port_open             (port_open),
     .close_write           (close_write),
+    .store_open            (store_open),
     .read_open             (read_open),
     .read_take             (read_take),
     .read_take_close_store (read_take_close_store),
@@ -247,7 +250,8 @@ module zsa_header
     .message_entry   (message_entry),
     .message_ready   (message_ready),
     .flush_mark      (flush_mark),
-    .flush_wait      (flush_wait)
+    .flush_wait      (flush_wait),
+    .store_open      (store_open)
   );
 
   // ===========================================================================
@@ -376,6 +380,7 @@ module zsa_header
     .write_take      (fill_write_take),
     .write_wait_next (fill_wait_next),
     .line_valid      (fill_line_valid),
+    .line_offer      (fill_line_offer),
     .line_ready      (fill_line_ready),
     .line_channel    (fill_line_channel),
     .line_entry      (fill_line_entry),
@@ -446,6 +451,7 @@ module zsa_header
     .line_slot       (line_slot),
     .send_ok         (send_ok),
     .fill_valid      (fill_line_valid),
+    .fill_offer      (fill_line_offer),
     .fill_ready      (fill_line_ready),
     .fill_channel    (fill_line_channel),
     .fill_entry      (fill_line_entry),

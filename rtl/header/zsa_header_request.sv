@@ -20,6 +20,7 @@ module zsa_header_request
 
   input  logic                  port_open,
   input  logic                  close_write,
+  input  logic                  store_open,
   output logic                  read_open,
   output logic                  read_take,
   output logic                  read_take_close_store,
@@ -38,6 +39,12 @@ module zsa_header_request
   logic request_next;
   logic close_held;
   logic close_held_next;
+  logic close_kept;
+  (* keep *)
+  logic ready_taken;
+  (* keep *)
+  logic ready_idle;
+  logic ready_next;
   logic request_clk;
   logic data_clk;
 
@@ -62,7 +69,15 @@ module zsa_header_request
   // The close data register holds one store CLOSE from the port to its write,
   // so the port stays closed in between. A later store CLOSE would overwrite
   // the data, and ready cannot depend on the kind of request offered.
-  assign close_held_next = take_close_store | (close_held & !close_write);
+  assign close_kept      = close_held & !close_write;
+  assign close_held_next = take_close_store | close_kept;
+
+  // Synthesis treats the request pins as early inputs, so the next ready for
+  // a cycle with and without a transfer is kept as a net, and the pins meet
+  // them in the last gates before the flop
+  assign ready_taken = read_open_next & !close_kept;
+  assign ready_idle  = (!(request_valid & !read_open) | read_open_next) & !close_kept;
+  assign ready_next  = take ? ready_taken & !(req_close & req_store) : ready_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -74,7 +89,7 @@ module zsa_header_request
       read_open     <= read_open_next;
       request_valid <= request_next;
       close_held    <= close_held_next;
-      req_ready     <= (!request_next | read_open_next) & !close_held_next;
+      req_ready     <= ready_next;
     end
   end
 
@@ -103,9 +118,12 @@ module zsa_header_request
   // Close data
   // ===========================================================================
 
+  // Loads in every open cycle while a store entry is allocated, so that the
+  // request pins stay off the gate's enable. The port stays closed from a
+  // store CLOSE to its write, so the line taken with the CLOSE is written.
   zsa_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (take_close_store),
+    .enable      (req_ready & store_open),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
@@ -122,5 +140,9 @@ module zsa_header_request
     else $error("header request register overwritten before it was read");
   assert property (@(posedge clk) disable iff (!rst_n) !(take_close_store & close_held))
     else $error("store CLOSE taken while another holds the close data");
+  assert property (@(posedge clk) disable iff (!rst_n) ready_next == ((!request_next | read_open_next) & !close_held_next))
+    else $error("header request ready differs from its definition");
+  assert property (@(posedge clk) disable iff (!rst_n) !(take_close_store & !store_open))
+    else $error("store CLOSE taken while the close data gate is shut");
 
 endmodule

@@ -17,6 +17,7 @@ module zsa_header_response
   output logic                  send_ok,
 
   input  logic                  fill_valid,
+  input  logic                  fill_offer,
   output logic                  fill_ready,
   input  logic [1:0]            fill_channel,
   input  logic [ENTRY_BITS-1:0] fill_entry,
@@ -38,6 +39,12 @@ module zsa_header_response
 
   logic                  push;
   logic                  out_load;
+  logic                  out_pending;
+  (* keep *)
+  logic                  take_ready;
+  (* keep *)
+  logic                  take_stall;
+  logic                  out_take;
   logic [1:0]            next_channel;
   logic [1:0]            next_kind;
   logic [ENTRY_BITS-1:0] next_entry;
@@ -98,9 +105,13 @@ module zsa_header_response
     end
   end
 
+  // The enables take the fill's registered offer in place of fill_valid,
+  // which is decoded from the waiting entries too late for a clock gate. The
+  // skid register may then load in a cycle that pushes nothing, and is read
+  // only after a push.
   zsa_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (send_ok & (line_slot | fill_valid | message_valid)),
+    .enable      (send_ok & (line_slot | fill_offer | message_valid)),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
@@ -116,7 +127,7 @@ module zsa_header_response
   // Output register
   // ===========================================================================
 
-  // rsp_ready reaches the valid flop and the clock gate enable only
+  // rsp_ready reaches the valid flop and the output register's load select only
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
@@ -125,9 +136,19 @@ module zsa_header_response
     end
   end
 
+  // The gate opens on anything to send, from registers, and the output
+  // register loads only with out_load, so it holds through a stall.
+  // Synthesis treats rsp_ready as an early input, so the load conditions for
+  // either value of it are kept as nets, and rsp_ready picks one of them in
+  // the last gate before the select tree.
+  assign out_pending = skid_valid | line_slot | fill_valid | message_valid;
+  assign take_ready  = !rst_n | out_pending;
+  assign take_stall  = !rst_n | !rsp_valid & out_pending;
+  assign out_take    = rsp_ready ? take_ready : take_stall;
+
   zsa_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (!rst_n | out_load & (skid_valid | line_slot | fill_valid | message_valid)),
+    .enable      (!rst_n | skid_valid | line_slot | fill_offer | message_valid),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
@@ -137,22 +158,26 @@ module zsa_header_response
       rsp_channel <= '0;
       rsp_kind    <= '0;
       rsp_entry   <= '0;
-    end else if (skid_valid) begin
-      rsp_channel <= skid_channel;
-      rsp_kind    <= skid_kind;
-      rsp_entry   <= skid_entry;
-    end else begin
-      rsp_channel <= next_channel;
-      rsp_kind    <= next_kind;
-      rsp_entry   <= next_entry;
+    end else if (out_take) begin
+      if (skid_valid) begin
+        rsp_channel <= skid_channel;
+        rsp_kind    <= skid_kind;
+        rsp_entry   <= skid_entry;
+      end else begin
+        rsp_channel <= next_channel;
+        rsp_kind    <= next_kind;
+        rsp_entry   <= next_entry;
+      end
     end
   end
 
   always_ff @(posedge data_clk) begin
-    if (skid_valid) begin
-      rsp_data <= skid_data;
-    end else begin
-      rsp_data <= next_data;
+    if (out_take) begin
+      if (skid_valid) begin
+        rsp_data <= skid_data;
+      end else begin
+        rsp_data <= next_data;
+      end
     end
   end
 
@@ -162,5 +187,7 @@ module zsa_header_response
 
   assert property (@(posedge clk) disable iff (!rst_n) !(push & skid_valid))
     else $error("header response sent while the skid register is full");
+  assert property (@(posedge clk) disable iff (!rst_n) !(fill_valid & !fill_offer))
+    else $error("fill LINE offered without the fill's registered offer");
 
 endmodule

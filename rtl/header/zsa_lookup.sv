@@ -109,6 +109,8 @@ module zsa_lookup
 
   // Compare stage
   logic                         cmp_valid;
+  logic                         cmp_lookup;
+  logic                         cmp_offer;
   kind_e                        cmp_kind;
   logic [1:0]                   cmp_channel;
   logic [ENTRY_BITS-1:0]        cmp_entry;
@@ -192,6 +194,8 @@ module zsa_lookup
   logic                         next_replace;
   logic                         update_valid;
   logic [7:0]                   update_set;
+  logic [15:0]                  update_low;
+  logic [15:0]                  update_high;
   set_state_t                   update_state;
 
   // ===========================================================================
@@ -272,11 +276,17 @@ module zsa_lookup
   // Compare stage register
   // ===========================================================================
 
+  // The kinds that drive clock gate enables are also kept as flags of
+  // their own, so that those enables start at a register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cmp_valid <= 1'b0;
+      cmp_valid  <= 1'b0;
+      cmp_lookup <= 1'b0;
+      cmp_offer  <= 1'b0;
     end else begin
-      cmp_valid <= read_take | alt_read;
+      cmp_valid  <= read_take | alt_read;
+      cmp_lookup <= (read_take & !request_close) | (replay_take & !replay_store[replay_head]);
+      cmp_offer  <= (read_take & (!request_close | request_store)) | alt_read;
     end
   end
 
@@ -356,7 +366,7 @@ module zsa_lookup
   assign query_lookup = is_lookup;
   assign query_line   = cmp_line;
 
-  assign is_lookup      = cmp_valid & (cmp_kind == KIND_LOOKUP);
+  assign is_lookup      = cmp_lookup;
   assign is_probe       = cmp_valid & (cmp_kind == KIND_PROBE);
   assign is_close_load  = cmp_valid & (cmp_kind == KIND_CLOSE_LOAD);
   assign is_close_store = cmp_valid & (cmp_kind == KIND_CLOSE_STORE);
@@ -412,7 +422,7 @@ module zsa_lookup
   // unless that is reserved: the data select needs the replacement bit alone.
   assign capture_way      = is_walk ? cmp_way : way_replace ^ query_reserved[way_replace];
   assign wb_capture       = (evict & victim_dirty) | walk_capture;
-  assign wb_capture_offer = is_lookup | is_probe | is_close_store | is_walk;
+  assign wb_capture_offer = cmp_offer;
   assign wb_capture_line = {array_read_tag[capture_way], cmp_set};
   assign wb_capture_data = array_read_data[capture_way];
 
@@ -592,6 +602,20 @@ module zsa_lookup
     update_state <= state_next;
   end
 
+  // The bank enables take the updated set predecoded by halves, one-hot and
+  // registered, so that each clock gate enable is one AND of two flops
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_low <= '0;
+    end else begin
+      update_low <= {16{cmp_valid | fill_update}} & (16'd1 << state_set[3:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_high <= 16'd1 << state_set[7:4];
+  end
+
   for (genvar set = 0; set < SETS; set++) begin : g_set
     set_state_t state;
 
@@ -599,7 +623,7 @@ module zsa_lookup
 
     zsa_clock_gate u_set_gate (
       .clk         (clk),
-      .enable      (!rst_n | update_valid & (update_set == 8'(set))),
+      .enable      (!rst_n | update_low[set % 16] & update_high[set / 16]),
       .test_enable (scan_en),
       .gated_clk   (set_clk[set])
     );
@@ -641,6 +665,14 @@ module zsa_lookup
     else $error("two tracker entries freed in one cycle");
   assert property (@(posedge clk) disable iff (!rst_n) !(cmp_valid & (state_set != cmp_set)))
     else $error("line state read of another set than the compare stage's");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (cmp_lookup == (cmp_valid & (cmp_kind == KIND_LOOKUP)))
+                   & (cmp_offer == (cmp_valid & (cmp_kind != KIND_CLOSE_LOAD))))
+    else $error("compare stage flags differ from its kind");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (update_low == (update_valid ? 16'd1 << update_set[3:0] : 16'd0))
+                   & !(update_valid & (update_high != 16'd1 << update_set[7:4])))
+    else $error("set bank enables differ from the registered update");
   assert property (@(posedge clk) disable iff (!rst_n) ((set_select & (set_select - 1'b1)) == '0) & !(cmp_valid & !set_select[cmp_set]))
     else $error("set select does not pick the compare stage's set");
 

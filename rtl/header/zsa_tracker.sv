@@ -35,7 +35,9 @@ module zsa_tracker
   input  logic                                 message_ready,
 
   input  logic                                 flush_mark,
-  output logic                                 flush_wait
+  output logic                                 flush_wait,
+
+  output logic                                 store_open
 );
 
   localparam int N = TRACKER_ENTRIES;
@@ -221,6 +223,17 @@ module zsa_tracker
   end
 
   assign flush_wait = |mark;
+
+  // A store entry allocated in the last cycle, for the close data gate. A
+  // store's CLOSE comes many cycles after its OPEN and before its entry is
+  // freed, so the registered flag is always set when the CLOSE is taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_open <= 1'b0;
+    end else begin
+      store_open <= |(allocated & store);
+    end
+  end
 
   // ===========================================================================
   // OPEN fill requests
