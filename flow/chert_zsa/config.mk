@@ -50,11 +50,11 @@ export ZSA_TYPICAL_LIBS = $(foreach p,$(ZSA_PARTITIONS),$(ZSA_VIEWS)/$(p)/views/
 
 # Four channels of 95.904 um abreast with 4.32 um between them and 2.16 um to
 # the die edge give 400.896 um. The height is 2.16 + 2.16 (link port buffer
-# rows) + 146.88 (channels) + 10.8 (link register strip) + the header's 90.72
-# + 2.16 = 254.88 um, so 1.57:1. layout.tcl derives the same outline from the
+# rows) + 146.88 (channels) + 10.8 (link register strip) + the header's 101.52
+# + 2.16 = 265.68 um, so 1.51:1. layout.tcl derives the same outline from the
 # abstracts and stops on a mismatch.
-export DIE_AREA  = 0 0 400.896 254.88
-export CORE_AREA = 1.08 1.08 399.816 253.8
+export DIE_AREA  = 0 0 400.896 265.68
+export CORE_AREA = 1.08 1.08 399.816 264.6
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
