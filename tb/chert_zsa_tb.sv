@@ -418,6 +418,9 @@ module chert_zsa_tb;
       if (spacing > 0)
         repeat ($urandom_range(spacing, 0)) @(posedge clk);
     end
+    // without the CLEAR write the staged clear value is the old one
+    if (!activate)
+      descriptor.clear = sb.staged[surface].clear;
     sb.staged[surface] = descriptor;
     if (activate)
       activate_descriptor(surface);
@@ -497,6 +500,13 @@ module chert_zsa_tb;
     @(negedge clk);
     while (!(u_links.idle() && sb.outstanding_bursts() == 0 && !u_l2.busy()))
       @(negedge clk);
+  endtask
+
+  // A store's CLOSE leaves after its last B, so the header sees it a few cycles
+  // after the links and L2 are idle
+  task automatic wait_closed();
+    wait_idle();
+    wait_cycles(30);
   endtask
 
   // ===========================================================================
@@ -979,7 +989,41 @@ module chert_zsa_tb;
         report_error($sformatf("%s and %s were offered together to idle channels but accepted in different cycles",
                                tied[index].name(), tied[index - index % 4].name()));
 
-    // random traffic on few tiles, including addresses that wrap past 2^40
+    // same-cycle pairs on one tile for every pair of cores, with the older
+    // command on each entry index in turn: slow cold loads on that core hold its
+    // lower indexes first. Stores go first in even rounds and second in odd ones.
+    u_l2.header_read_extra = 200;
+    for (int index = 0; index < slice_entries; index++) begin
+      for (int pairing = 0; pairing < 3; pairing++) begin
+        int         older [2];
+        int         younger [2];
+        zsa_command pair [2][2];
+        older[0]   = 0;
+        younger[0] = pairing + 1;
+        older[1]   = (pairing == 0) ? 2 : 1;
+        younger[1] = (pairing == 2) ? 2 : 3;
+        for (int side = 0; side < 2; side++) begin
+          preload_tile(0, 3 * index + pairing, 20 + side, STYLE_MIXED);
+          for (int blocker = 0; blocker < index; blocker++)
+            void'(issue(older[side], 1'b0, 0, 16 * side + 4 * pairing + blocker, 30 + index));
+        end
+        wait_cycles(20);
+        for (int side = 0; side < 2; side++) begin
+          pair[side][0] = issue(older[side], 1'(index % 2 == 0), 0, 3 * index + pairing, 20 + side, STYLE_SMALL);
+          pair[side][1] = issue(younger[side], 1'(index % 2 != 0), 0, 3 * index + pairing, 20 + side, STYLE_SMALL);
+        end
+        wait_closed();
+        foreach (pair[side])
+          if (pair[side][0].accept_cycle != pair[side][1].accept_cycle)
+            report_error($sformatf("%s and %s were offered together but accepted in different cycles",
+                                   pair[side][0].name(), pair[side][1].name()));
+      end
+    end
+    u_l2.header_read_extra = 0;
+
+    // random traffic on few tiles, including addresses that wrap past 2^40,
+    // with ARREADY and WREADY backpressure
+    u_l2.arready_gap_pct = 30;
     u_l2.interleave     = 1;
     u_l2.wready_gap_pct = 30;
     u_links.cmd_gap_pct = 40;
@@ -994,9 +1038,10 @@ module chert_zsa_tb;
       end
     end
     wait_idle();
-    u_links.cmd_gap_pct = 0;
-    u_links.ld_gap_pct  = 0;
-    u_links.st_gap_pct  = 0;
+    u_links.cmd_gap_pct  = 0;
+    u_links.ld_gap_pct   = 0;
+    u_links.st_gap_pct   = 0;
+    u_l2.arready_gap_pct = 0;
 
     $display("order: %0d commands accepted", sb.accepted_count);
   endtask
@@ -1042,6 +1087,23 @@ module chert_zsa_tb;
                                  loads[index].name()));
       $display("slots: %s done %0d cycles after acceptance, first load done %0d cycles after the store's acceptance",
                store.name(), store.done_cycle - store.accept_cycle, loads[0].done_cycle - store.accept_cycle);
+    end
+
+    // a slow fill answers loads of one line on cores 0 and 1 while core 0's
+    // other load takes R beats back to back. R has priority on the downlink, so
+    // a LINE for core 0 waits and the header response port holds the next one.
+    // The fill delays put the answers early, midway and late in the burst.
+    u_l2.header_read_extra = 0;
+    preload_tile(0, 50, 1, STYLE_RAW);
+    void'(issue(0, 1'b0, 0, 50, 1));
+    wait_idle();
+    for (int round = 0; round < 3; round++) begin
+      preload_tile(0, 51 + round, 1, STYLE_MIXED);
+      u_l2.header_read_extra = 20 + 40 * round;
+      void'(issue(0, 1'b0, 0, 50, 1));
+      void'(issue(0, 1'b0, 0, 51 + round, 1));
+      void'(issue(1, 1'b0, 0, 51 + round, 1));
+      wait_idle();
     end
 
     u_l2.header_read_extra = 0;
@@ -1103,16 +1165,74 @@ module chert_zsa_tb;
       end
     end
 
-    // two slow fills reserve both ways while a store's CLOSE needs a third line of the set
+    // two slow fills reserve both ways while a store's CLOSE needs a third line
+    // of the set. The set holds tiles y 0 and 1 now, so the fills are for two
+    // more tiles, and the CLOSE comes once both fills have their ways.
+    preload_tile(3, 9, 3, STYLE_MIXED);
+    preload_tile(3, 9, 4, STYLE_MIXED);
     u_l2.header_read_extra = 300;
-    void'(issue(2, 1'b0, 3, 9, tile_y[0]));
-    void'(issue(3, 1'b0, 3, 9, tile_y[1]));
+    void'(issue(2, 1'b0, 3, 9, 3));
+    void'(issue(3, 1'b0, 3, 9, 4));
+    wait_cycles(30);
     void'(issue(0, 1'b1, 3, 9, tile_y[2], STYLE_CLEARED));
     wait_idle();
     u_l2.header_read_extra = 0;
     for (int tile = 0; tile < 3; tile++)
       void'(issue(2 + tile % 2, 1'b0, 3, 9, tile_y[tile]));
     wait_idle();
+
+    // a dirty victim's write-back held by AWREADY while a load of its line
+    // refills it into the clean way: the fill must read the written-back line
+    preload_tile(3, 20, 11, STYLE_MIXED);
+    preload_tile(3, 20, 12, STYLE_MIXED);
+    void'(issue(0, 1'b1, 3, 20, 10, STYLE_SMALL));
+    wait_closed();
+    void'(issue(1, 1'b0, 3, 20, 11));
+    wait_closed();
+    u_l2.hold_awready(cycle + 2, 300);
+    void'(issue(2, 1'b0, 3, 20, 12));
+    wait_cycles(30);
+    void'(issue(3, 1'b0, 3, 20, 10));
+
+    // while that fill waits, two more cold lines are filled back to back, one
+    // with four waiting loads, so that both answer their waiters together
+    wait_cycles(40);
+    preload_tile(3, 22, 10, STYLE_MIXED);
+    preload_tile(3, 23, 10, STYLE_MIXED);
+    for (int index = 0; index < 2; index++) begin
+      void'(issue(0, 1'b0, 3, 22, 10));
+      void'(issue(1, 1'b0, 3, 22, 10));
+    end
+    void'(issue(2, 1'b0, 3, 23, 10));
+    wait_idle();
+
+    // a store's CLOSE while the way named by the replacement bit is reserved by
+    // a slow fill: the line must go to the other way, or the fill overwrites it
+    begin
+      zsa_command slow;
+      zsa_command middle;
+      zsa_command last;
+      preload_tile(3, 21, 11, STYLE_MIXED);
+      void'(issue(0, 1'b1, 3, 21, 10, STYLE_SPARSE));
+      wait_closed();
+      u_l2.header_read_extra = 600;
+      slow = issue(1, 1'b0, 3, 21, 11);
+      wait_cycles(40);
+      middle = issue(2, 1'b1, 3, 21, 12, STYLE_SPARSE);
+      while (!middle.done)
+        @(negedge clk);
+      wait_cycles(60);
+      last = issue(3, 1'b1, 3, 21, 13, STYLE_SPARSE);
+      while (!last.done)
+        @(negedge clk);
+      if (slow.done)
+        report_error($sformatf("bench: %s finished before %s, so its fill held no way", slow.name(), last.name()));
+      wait_idle();
+      u_l2.header_read_extra = 0;
+      for (int tile = 10; tile < 14; tile++)
+        void'(issue(tile % 4, 1'b0, 3, 21, tile));
+      wait_idle();
+    end
 
     // every set: a store, then a load that must hit its dirty line
     for (int tile_x = 0; tile_x < 256; tile_x++) begin
@@ -1141,6 +1261,35 @@ module chert_zsa_tb;
                     (index % 3 == 0) ? STYLE_RAW : (index % 3 == 1) ? STYLE_SMALL : STYLE_MIXED));
     wait_idle();
     u_links.st_early = 0;
+
+    // a load behind a raw store on every core while AWREADY is held low: the
+    // reads must not wait behind the store's writes, so every block read of
+    // each load is on AR before AWREADY rises
+    begin
+      zsa_command loads [4];
+      longint     reopened;
+      for (int core = 0; core < 4; core++)
+        preload_tile(0, 30 + core, 14, STYLE_RAW);
+      reopened = cycle + 502;
+      u_l2.hold_awready(cycle + 2, 500);
+      for (int core = 0; core < 4; core++) begin
+        void'(issue(core, 1'b1, 0, 20 + core, 14, STYLE_RAW));
+        loads[core] = issue(core, 1'b0, 0, 30 + core, 14);
+      end
+      while (cycle < reopened - 1)
+        @(negedge clk);
+      foreach (loads[core]) begin
+        int waiting;
+        waiting = 0;
+        foreach (sb.reads[core][index])
+          if (sb.reads[core][index].command == loads[core])
+            waiting++;
+        if (!loads[core].accepted || waiting != 0)
+          report_error($sformatf("%s has %0d block reads waiting when AWREADY rises, behind the writes of its core",
+                                 loads[core].name(), waiting));
+      end
+      wait_idle();
+    end
 
     // full slices on every channel while AWREADY is held low
     for (int core = 0; core < 4; core++)
@@ -1410,6 +1559,8 @@ module chert_zsa_tb;
     versions[2] = make_descriptor(40'h21_0040_0000, 40'h61_0000_0400, 9'd40, 32'h3333_3333);
     versions[3] = make_descriptor(40'h35_0180_0000, 40'h75_0002_0000, 9'd41, 32'h2222_2222);
     write_descriptor(2, versions[0]);
+    write_descriptor(3, surface_d);
+    write_descriptor(0, surface_a, 0);
 
     // stores carry blocks equal to every version's clear value
     u_links.cmd_gap_pct = 85;
@@ -1425,7 +1576,8 @@ module chert_zsa_tb;
       end
     end
 
-    u_l2.interleave = 1;
+    u_l2.interleave       = 1;
+    u_l2.arready_gap_pct  = 20;
     for (int round = 1; round < 7; round++) begin
       wait_cycles($urandom_range(200, 20));
       write_descriptor(2, versions[round % 4], 1, 40);
@@ -1446,7 +1598,14 @@ module chert_zsa_tb;
     reg_expect(surface_register(2, 7), '0, '1, "surface 2 word 7");
     reg_expect(header_register(HD_CONTROL), '0, '1, "header CONTROL read");
     wait_idle();
-    u_links.cmd_gap_pct = 0;
+    u_links.cmd_gap_pct  = 0;
+    u_l2.arready_gap_pct = 0;
+
+    // the other surfaces keep their staged words through the traffic, surface 0
+    // staged and never activated
+    for (int surface = 0; surface < 4; surface++)
+      if (surface != 2)
+        check_staged(surface);
   endtask
 
   task automatic run_flush();

@@ -51,6 +51,7 @@ module zsa_tb_l2 (
   int header_read_extra = 0;
   bit interleave        = 0;
   int wready_gap_pct    = 0;
+  int arready_gap_pct   = 0;
 
   longint hold_start [$];
   longint hold_end [$];
@@ -344,7 +345,7 @@ module zsa_tb_l2 (
         bvalid <= 1'b0;
       end
 
-      arready <= 1'b1;
+      arready <= !(arready_gap_pct > 0 && $urandom_range(99, 0) < arready_gap_pct);
       wready  <= !(wready_gap_pct > 0 && $urandom_range(99, 0) < wready_gap_pct);
       awready <= !aw_held(cycle + 1);
     end

@@ -38,6 +38,7 @@ package zsa_tb_scoreboard_pkg;
     bit            unknown [word_address_t];
     bit            failing_reads [logic [39:0]];
     line_record    lines [word_address_t];
+    int            open_loads [word_address_t];
 
     burst_expect   reads [4][$];
     burst_expect   writes [4][$];
@@ -128,6 +129,9 @@ package zsa_tb_scoreboard_pkg;
       end else begin
         if (unknown.exists(line))
           report_error($sformatf("bench: %s reads a tile left undefined by a reset", command.name()));
+        if (!open_loads.exists(line))
+          open_loads[line] = 0;
+        open_loads[line]++;
         command.header_line = image_word(line);
         for (int block = 0; block < BLOCKS; block++) begin
           logic [15:0] header;
@@ -161,6 +165,8 @@ package zsa_tb_scoreboard_pkg;
       command.done       = 1;
       command.done_cycle = when;
       done_count++;
+      if (!command.store)
+        open_loads[command.line[39:5]]--;
       if (when > last_completion)
         last_completion = when;
     endfunction
@@ -174,6 +180,9 @@ package zsa_tb_scoreboard_pkg;
         header_reads++;
         if (length != 1 || address[4:0] != 5'd0)
           report_error($sformatf("header read at %h with %0d beats", address, length));
+        // only loads fill, and a load needs its LINE before it can finish
+        if (!open_loads.exists(address[39:5]) || open_loads[address[39:5]] == 0)
+          report_error($sformatf("header read of line %h with no load of that line open", address));
         return;
       end
       if (id > 3) begin
@@ -310,6 +319,7 @@ package zsa_tb_scoreboard_pkg;
         end
       end
       since_checkpoint.delete();
+      open_loads.delete();
       for (int id = 0; id < 4; id++) begin
         reads[id].delete();
         writes[id].delete();
