@@ -63,8 +63,9 @@ lane_function() {
   step lock signoff lock
   step reference_model make -s model-test
   step xcheck make -s xcheck
+  step checks_bad make -s checks-bad
   for level in zsa_channel zsa_header chert_zsa; do
-    step "function_$level" signoff_step "signoff/$level.toml" --only lock,design,bench,mutants --out "build/signoff-ci/$level"
+    step "function_$level" signoff_step "signoff/$level.toml" --only lock,design,bench,mutants,coverage --out "build/signoff-ci/$level"
   done
 }
 
