@@ -151,6 +151,18 @@ $(FLOW_BUILD)/%/views.done: $(FLOW_BUILD)/%/final.done $(FLOW_BUILD)/%/stamps/vi
 	touch $@
 
 
+# Views of a partition from its clock-tree database, so that the top can be
+# placed before the partition is routed. The routed views replace them.
+.PHONY: views-early-%
+views-early-%: $(FLOW_BUILD)/%/cts.done
+	mkdir -p $(FLOW_BUILD)/$*/views
+	for corner in slow fast typical; do \
+	  $(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=views_early_$$corner ZSA_VIEW_CORNER=$$corner ZSA_VIEW_STAGE=cts \
+	    ZSA_VIEW_DIR=$(FLOW_BUILD)/$*/views || exit 1; \
+	done
+	touch $(FLOW_BUILD)/$*/views.done
+
 # =============================================================================
 # Targets
 # =============================================================================

@@ -21,13 +21,27 @@ set libraries [dict get [dict create \
 foreach library $libraries {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# A view from the clock-tree database lets the top start before the partition
+# is routed; its wires are then estimated from placement
+set stage final
+if {[info exists ::env(ZSA_VIEW_STAGE)]} {
+  set stage $::env(ZSA_VIEW_STAGE)
+}
+if {$stage eq "final"} {
+  read_db $::env(RESULTS_DIR)/6_final.odb
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  read_db $::env(RESULTS_DIR)/4_cts.odb
+}
 
 set ::env(ZSA_TIMING_VIEW) 1
 set ::clock_tree_built 1
 read_sdc $::env(ZSA_SDC)
 set_propagated_clock [all_clocks]
+if {$stage ne "final"} {
+  source $::env(SET_RC_TCL)
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $::env(ZSA_VIEW_DIR)/${design}_$corner.lib
