@@ -77,10 +77,15 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set outside [at_mean_arrival clk]
 set budget [expr {$mode eq "shift" ? 0.45 * $clk_period : 0.65 * $clk_period}]
 
+# Functional inputs leave top registers beside the header, and several select
+# wide registers here (rsp_ready a 263-bit output hold), so they get 55%
+# outside (488.4 ps) and 45% inside
+set input_budget [expr {$mode eq "shift" ? $budget : 0.55 * $clk_period}]
+
 # North edge: OPEN lanes, request and response ports
 set north_in  [get_ports -filter "direction == input" {open* req_* rsp_*}]
 set north_out [get_ports -filter "direction == output" {req_* rsp_*}]
-set_input_delay {*}$outside -max $budget $north_in
+set_input_delay {*}$outside -max $input_budget $north_in
 set_input_delay {*}$outside -min 0 $north_in
 set_output_delay {*}$outside -max $budget $north_out
 set_output_delay {*}$outside -min 0 $north_out
@@ -88,7 +93,7 @@ set_output_delay {*}$outside -min 0 $north_out
 # West edge: L2 port and register bus
 set west_in  [get_ports -filter "direction == input" {mem_* cfg_*}]
 set west_out [get_ports -filter "direction == output" {mem_* cfg_*}]
-set_input_delay {*}$outside -max $budget $west_in
+set_input_delay {*}$outside -max $input_budget $west_in
 set_input_delay {*}$outside -min 0 $west_in
 set_output_delay {*}$outside -max $budget $west_out
 set_output_delay {*}$outside -min 0 $west_out

@@ -569,7 +569,10 @@ the top's core ports, whose outside budget is 355 ps, so they get 500 ps outside
 and 388 ps inside, which leaves the top 145 ps for the wire from its pin to the
 channel pin. The uplink readies (``up_req_ready``, ``up_data_ready``) leave top
 registers beside the channel's south edge, so they get 488.4 ps outside (55%)
-and 399.6 ps inside.
+and 399.6 ps inside. Every functional input of the header (``open*``,
+``req_*``, ``rsp_*``, ``mem_*``, ``cfg_*``) leaves a top register beside the
+header, and ``rsp_ready`` holds the 263-bit response register, so these inputs
+get the same 488.4 ps outside and 399.6 ps inside.
 
 The inside share holds clock-to-output and the wire to the pin for an output,
 and the pin to the register with setup for an input. After the 27 ps setup

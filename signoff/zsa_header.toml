@@ -19,10 +19,17 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_256x32"
 
+# Functional inputs from top registers get 55% outside, reset and scan 65%:
+# the specification's partition budgets, section 8.3
+[[timing.port]]
+name = ["rst_n", "scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5772]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.5772]
+input_ns = [0.0, 0.4884]
 output_ns = [0.0, 0.5772]
 
 [[timing.port]]

@@ -40,15 +40,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # =============================================================================
 
-# Outline from the synthesis of the revised RTL (about 3,490 um2): placement
-# makes that about 4,130 um2, which at 52% needs 7,950 um2 of free core. The
-# data SRAMs' 84 um and their halo once left a strip of only 2.4 um along the
-# north edge, and global routing overflowed over the SRAMs, where only M6 runs
-# east-west. A strip of 13.2 um now carries that traffic and the tracker:
-# 101.52 um (47 x 2.16). With the SRAMs and halos at 7,840 um2, the core needs
-# 158.9 um of width: 161.136 um (373 x 0.432).
-export DIE_AREA  = 0 0 161.136 101.52
-export CORE_AREA = 1.08 1.08 160.056 100.44
+# The data SRAMs are 84 um tall. With a strip of only 2.4 um above them,
+# global routing overflowed over the SRAMs, where only M6 runs east-west, and
+# at 161.136 um wide (52% utilization) the compare channel between the tags
+# overflowed vertically. A north strip of 13.2 um carries the east-west
+# traffic and the tracker: 101.52 um (47 x 2.16). The width stays at
+# 177.12 um (410 x 0.432), which puts utilization near 45%.
+export DIE_AREA  = 0 0 177.12 101.52
+export CORE_AREA = 1.08 1.08 176.04 100.44
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
