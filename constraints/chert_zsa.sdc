@@ -46,6 +46,13 @@ if {$mode eq "flow"} {
   set_multicycle_path -hold 4 -from [get_ports scan_en]
 }
 
+# scan_en is timed on clk, and its paths to the reg_clk chain would otherwise
+# take the one-period bound of the clock crossing. That chain shifts on reg_clk
+# with scan_en held, which the shift mode times, so the flow drops them.
+if {$mode eq "flow"} {
+  set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
+}
+
 # =============================================================================
 # Port electrical
 # =============================================================================
