@@ -65,9 +65,10 @@ export PDN_TCL             = $(ZSA_LEVEL)/pdn.tcl
 # =============================================================================
 
 # Global placement diverged (GPL-0305) at a target density of 0.62 once the
-# request register and the set-select copies were added, so the target follows
-# the tool's advice and is lowered
-export PLACE_DENSITY        = 0.60
+# request register and the set-select copies were added. At 0.60 on the taller
+# outline the logic packed beside the SRAMs and global routing overflowed above
+# them, so the target is near the utilization and the cells spread.
+export PLACE_DENSITY        = 0.52
 export POST_GLOBAL_PLACE_TCL = $(ZSA_COMMON)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(ZSA_COMMON)/supplies.tcl
 export ZSA_SCAN_CHAINS      = {scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] clk} \
@@ -90,3 +91,4 @@ export SETUP_SLACK_MARGIN     = 10
 # =============================================================================
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export FASTROUTE_TCL                = $(ZSA_COMMON)/fastroute.tcl
