@@ -38,7 +38,7 @@ set ::layout(header_y) $::layout(margin)
 
 # The header's west edge stands at 40% of the die width, so that the L2 and
 # register pins and the top logic that serves them all lie west of it
-set ::layout(header_x) [on_site [expr {0.4 * $::layout(die_width)}]]
+set ::layout(header_x) [on_macro_grid_below [expr {0.4 * $::layout(die_width)}]]
 
 # Top logic fence: the request heads and both arbiters, in the west part of
 # the south band. A band along the south edge stays outside it for the port

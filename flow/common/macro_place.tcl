@@ -58,8 +58,28 @@ proc on_site_below {x} {
   return [expr {floor($x / 0.054 + 1e-6) * 0.054}]
 }
 
-# Places a macro with its outline's lower-left corner at (x, y) in um, fixed
+# Places a macro with its outline's lower-left corner at (x, y) in um, fixed.
+# The corner moves to the nearest multiple of 0.432 um in x and 2.16 um in y,
+# where the site and row grids meet the 0.048 um M4 and M5 tracks: macro pins
+# sit on that pitch, and a macro off it by half a track has pins that the
+# router cannot reach (DRT-0255 at a staging SRAM 31.32 um up).
 proc place_macro_at {inst x y orient} {
+  set master [$inst getMaster]
+  lassign [core_box] core_left core_bottom core_right core_top
+  set x [expr {round($x / 0.432) * 0.432}]
+  if {$x + [um [$master getWidth]] > $core_right + 1e-6} {
+    set x [expr {$x - 0.432}]
+  }
+  if {$x < $core_left - 1e-6} {
+    set x [expr {$x + 0.432}]
+  }
+  set y [expr {round($y / 2.16) * 2.16}]
+  if {$y + [um [$master getHeight]] > $core_top + 1e-6} {
+    set y [expr {$y - 2.16}]
+  }
+  if {$y < $core_bottom - 1e-6} {
+    set y [expr {$y + 2.16}]
+  }
   $inst setOrient $orient
   $inst setLocation [dbu $x] [dbu $y]
   set box [$inst getBBox]
@@ -83,4 +103,13 @@ proc pin_edge_blockage {inst halo width} {
   set blockage [odb::dbBlockage_create [ord::get_db_block] $x1 [$box yMin] $x2 [$box yMax]]
   $blockage setSoft
   utl::report "Soft blockage of [format %.2f $width] um before the pins of [$inst getName]"
+}
+
+# Macro grid of place_macro_at, rounding up or down
+proc on_macro_grid_above {x} {
+  return [expr {ceil($x / 0.432 - 1e-6) * 0.432}]
+}
+
+proc on_macro_grid_below {x} {
+  return [expr {floor($x / 0.432 + 1e-6) * 0.432}]
 }

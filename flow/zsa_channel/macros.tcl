@@ -13,8 +13,8 @@ set srams [macros_of fakeram_256x64 4]
 set sram_width [master_width fakeram_256x64]
 set sram_height [master_height fakeram_256x64]
 lassign [core_box] core_left core_bottom core_right core_top
-set bottom [on_row [expr {($core_bottom + $core_top) / 2.0 - $sram_height}]]
-set top [on_row_above [expr {$bottom + $sram_height}]]
+set bottom [expr {floor((($core_bottom + $core_top) / 2.0 - $sram_height) / 2.16) * 2.16}]
+set top [expr {ceil(($bottom + $sram_height) / 2.16 - 1e-6) * 2.16}]
 set east [on_site_below [expr {$core_right - $sram_width}]]
 
 place_macro_at [lindex $srams 0] $core_left $bottom MY

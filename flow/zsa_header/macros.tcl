@@ -34,16 +34,16 @@ set west_channel [expr {0.15 * $free}]
 set way_channel [expr {0.25 * $free}]
 set compare_channel [expr {$free - $west_channel - 2 * $way_channel}]
 
-set x [on_site [expr {$core_left + $west_channel + $halo}]]
+set x [on_macro_grid_above [expr {$core_left + $west_channel + $halo}]]
 place_macro_at $west_left $x $core_bottom MY
-set x [on_site [expr {$x + $data_width + $way_channel + 2 * $halo}]]
+set x [on_macro_grid_above [expr {$x + $data_width + $way_channel + 2 * $halo}]]
 place_macro_at $west_right $x $core_bottom R0
-set x [on_site [expr {$x + $data_width}]]
+set x [on_macro_grid_above [expr {$x + $data_width}]]
 set tag_bottom [on_row [expr {$core_bottom + $tag_height / 2.0}]]
 place_macro_at [lindex $tags 0] $x $tag_bottom MY
-set x [on_site [expr {$x + $tag_width + $compare_channel + 2 * $halo}]]
+set x [on_macro_grid_above [expr {$x + $tag_width + $compare_channel + 2 * $halo}]]
 place_macro_at [lindex $tags 1] $x $tag_bottom R0
-set x [on_site [expr {$x + $tag_width}]]
+set x [on_macro_grid_above [expr {$x + $tag_width}]]
 place_macro_at $east_left $x $core_bottom MY
-set x [on_site_below [expr {$core_right - $data_width}]]
+set x [on_macro_grid_below [expr {$core_right - $data_width}]]
 place_macro_at $east_right $x $core_bottom R0
