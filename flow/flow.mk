@@ -19,10 +19,11 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_LEVELS := zsa_channel zsa_header chert_zsa
 
 # ORFS for one level: $(call flow_orfs,LEVEL[,WORK_HOME])
+# The kit's SRAMs have no GDS, so the merge leaves them as empty cells
 flow_orfs = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_ORFS)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(if $(2),$(2),$(FLOW_BUILD)/$(1)) \
   NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" VERILOG_FILES="$(FLOW_RTL_$(1))" \
-  ZSA_VIEWS=$(FLOW_BUILD)
+  ZSA_VIEWS=$(FLOW_BUILD) GDS_ALLOW_EMPTY="fakeram.*"
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 

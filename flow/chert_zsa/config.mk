@@ -37,6 +37,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 888
 ZSA_PARTITIONS = zsa_channel zsa_header
 ZSA_SRAM_LIBS  = $(foreach m,fakeram_256x64 fakeram_256x128 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export ADDITIONAL_LEFS = $(foreach p,$(ZSA_PARTITIONS),$(ZSA_VIEWS)/$(p)/views/$(p).lef)
+export ADDITIONAL_GDS  = $(foreach p,$(ZSA_PARTITIONS),$(ZSA_VIEWS)/$(p)/results/asap7/$(p)/base/6_final.gds)
 export ADDITIONAL_LIBS = $(foreach p,$(ZSA_PARTITIONS),$(ZSA_VIEWS)/$(p)/views/$(p)_slow.lib) $(ZSA_SRAM_LIBS)
 
 export CORNERS        = slow fast
