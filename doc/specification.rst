@@ -704,18 +704,32 @@ as listed below.
 Quantity                               Value
 =====================================  ==========================
 Channel outline                        95.904 x 146.88 um
-Header outline                         177.12 x 90.72 um
+Header outline                         177.12 x 101.52 um
 Gap between channels                   4.32 um
 Link register strip                    10.8 um
 Row band above the channels            2.16 um
 Margin to the die edge                 2.16 um
-Die                                    400.896 x 254.88 um (1.57)
+Die                                    400.896 x 265.68 um (1.51)
 =====================================  ==========================
 
 The row band above the channels holds the buffers of the core link ports. A
 channel's 2.16 um halo and the core edge leave no row there otherwise, and a
 port buffer placed in the strip makes a core link run down past the channel and
 back up to its pin.
+
+The header is 13.2 um taller than its SRAMs and halo need. With a strip of
+2.4 um above the data SRAMs, every east-west net between the way-select
+channels, the compare channel and the L2 port crossed an SRAM, where only M6
+runs east-west, and global routing overflowed (run record "zsa_header global
+route 1"). A header narrowed to 161.1 um to keep 52% utilization then
+overflowed vertically between the tag SRAMs. The header therefore keeps its
+177.12 um width and runs near 45% utilization, under the requirement's 52%,
+and the die is 1.51 times as wide as it is tall, against the plan's 1.6.
+
+Every macro's corner lies on a multiple of 0.432 um in x and 2.16 um in y,
+where the site, row and 0.048 um M4 and M5 track grids meet. SRAM pins sit on
+that pitch from the macro's origin, and an SRAM half a track off it could not
+be routed (run record "zsa_channel route 1 and 2").
 
 9.2 Placement
 -------------
@@ -732,8 +746,8 @@ The two tag SRAMs stand back to back with the way 1 low-half SRAM and face the
 central region, which holds the compare, the tracker and the request logic near
 the north pins. The L2 port logic lies toward the west edge.
 
-The header stands near the middle of the south band, with its west edge at 40%
-of the die width (160.4 um), and the top logic in its west part beside the AXI
+The header stands near the middle of the south band, with its west edge near
+40% of the die width (160.272 um), and the top logic in its west part beside the AXI
 and register pins, where the clock enters. The whole L2 and register pin row
 lies west of the header, so that every AXI output register can stand beside its
 pin. The request heads, the header request arbiter and the AXI arbiter are
