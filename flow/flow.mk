@@ -19,11 +19,15 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_LEVELS := zsa_channel zsa_header chert_zsa
 
 # ORFS for one level: $(call flow_orfs,LEVEL[,WORK_HOME])
+# The header's global route keeps about 900 horizontal track overflows beside
+# its west SRAMs after 30 iterations, so it hands them to detailed routing
+FLOW_ARGS_zsa_header := GLOBAL_ROUTE_ARGS="-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose"
+
 # The kit's SRAMs have no GDS, so the merge leaves them as empty cells
 flow_orfs = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_ORFS)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(if $(2),$(2),$(FLOW_BUILD)/$(1)) \
   NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" VERILOG_FILES="$(FLOW_RTL_$(1))" \
-  ZSA_VIEWS=$(FLOW_BUILD) GDS_ALLOW_EMPTY="fakeram.*"
+  ZSA_VIEWS=$(FLOW_BUILD) GDS_ALLOW_EMPTY="fakeram.*" $(FLOW_ARGS_$(1))
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 
