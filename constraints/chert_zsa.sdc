@@ -46,6 +46,16 @@ if {$mode eq "flow"} {
   set_multicycle_path -hold 4 -from [get_ports scan_en]
 }
 
+# The scan ports carry data only in shift, also under the 5 ns clock, and in
+# functional operation scan_en blocks every scan input, so the flow gives their
+# paths five core periods as well. Sign-off times them in the shift mode.
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 5 -from [get_ports scan_in*]
+  set_multicycle_path -hold 4 -from [get_ports scan_in*]
+  set_multicycle_path -setup 5 -to [get_ports scan_out*]
+  set_multicycle_path -hold 4 -to [get_ports scan_out*]
+}
+
 # scan_en is timed on clk, and its paths to the reg_clk chain would otherwise
 # take the one-period bound of the clock crossing. That chain shifts on reg_clk
 # with scan_en held, which the shift mode times, so the flow drops them.

@@ -95,6 +95,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN     = 10
 
+# The top's registers are balanced to the partitions' insertion delay through
+# long delay chains, and scan paths between its gated and ungated branches
+# need more hold buffers than the tool's default cap of 20% of the cells
+export ZSA_REPAIR_ARGS        = -max_buffer_percent 40
+
 # =============================================================================
 # Routing and reports
 # =============================================================================

@@ -74,7 +74,12 @@ set ::clock_tree_built 1
 read_sdc $::env(ZSA_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+# A level may allow hold repair more buffers than the tool's 20% (ZSA_REPAIR_ARGS)
+set repair_args {}
+if {[info exists ::env(ZSA_REPAIR_ARGS)]} {
+  set repair_args $::env(ZSA_REPAIR_ARGS)
+}
+repair_timing_helper {*}$repair_args
 detailed_placement
 check_placement -verbose
 report_worst_slack -max
