@@ -12,3 +12,4 @@ Chert-ZSA
    specification
    interface
    design_review
+   integration

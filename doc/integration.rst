@@ -98,4 +98,8 @@ every partition port in mode ``shift``               2,250 ps  2,750 ps
 5. RTL Freeze
 =============
 
-FREEZE
+The RTL is frozen at commit ``91c0614``. The pins above and the budgets in
+section 4 are fixed from that commit on. A later change to the RTL needs a
+reason from a report, a review finding or a failing test, and a change that
+moves a pin or a budget is announced to the shader-core and L2 teams with a
+new version of this document.

@@ -36,6 +36,11 @@ replaced by measured figures after the first synthesis. The sizing parameter
 4. Each channel owns ``SLICE_ENTRIES = TRACKER_ENTRIES / 4`` entries (4), addressed
 by an index of ``ENTRY_BITS = clog2(SLICE_ENTRIES)`` bits (2).
 
+RTL freeze is declared at commit ``91c0614``. The RTL changes after it only for
+a reason from a report, a review finding or a failing test, which the commit
+message names. The outlines of section 9.1 and the pin orders and budgets of
+the Chert-ZSA integration notes are fixed from that commit on.
+
 2. Data Formats
 ===============
 

@@ -7,11 +7,13 @@ Chert-ZSA Run Table
 =====================
 
 Every run that decided something is listed below, failed ones too, with its
-record beside this file. Timing is setup at the slow corner (SS) from placement
-parasitics with ideal clocks and the SRAMs' typical view, so it is an estimate.
-No run has reached the clock tree yet, so hold, global-route overflow and DRC
-counts have not been measured (shown as "-"). Area is the placed standard-cell
-area without fill.
+record beside this file. Timing is setup at the slow corner (SS) with the
+SRAMs' typical view, so it is an estimate: from placement parasitics with ideal
+clocks up to placement, and with the built tree after it. Hold is the worst
+hold slack left after repair, including the repair margin, and overflow counts
+global-route track overflows. "stop" marks a detailed route that ended in an
+error. A dash means not measured. Area is the placed standard-cell area
+without fill.
 
 =========================  ==========  =========  ==========  ====  ========  ====  ===========  ===========================
 Run                        Stage       WNS (ps)   TNS (ns)    Hold  Overflow  DRC   Area (um2)   Outcome
@@ -27,6 +29,14 @@ zsa_header-place-3b        placement   -64.5      -3.0        -     -         - 
 zsa_header-place-4         placement   -82.7      -8.2        -     -         -     -            trial, not adopted
 chert_zsa-place-1          placement   -449.4     -43.4       -     -         -     -            arbiters across the die
 chert_zsa-place-3          placement   -163.4     -2.2        -     -         -     5,336        write-queue head decision
+zsa_header-place-5         placement   +25.1      0           -     -         -     3,971        request register at pins
+chert_zsa-place-4          placement   -255.9     -4.8        -     -         -     5,712        W pins under the header
+chert_zsa-place-5          placement   +10.7      0           -     -         -     -            fence west of the header
+zsa_channel-cts-1          clock tree  -97.1      -1.05       +5.0  0         -     -            clock-gate enables late
+zsa_channel-route-1        route       -92.4      -0.61       +5.0  0         stop  -            SRAM pins off the track grid
+zsa_channel-route-2        route       +10.2      -           +5.0  0         stop  -            same SRAM, gates fixed
+zsa_header-grt-1           global rt   -143.3     -28.1       +5.0  20,145    -     -            overflow over the SRAMs
+chert_zsa-cts-1            clock tree  -169.3     -1.05       -116  -         -     -            hold repair out of buffers
 =========================  ==========  =========  ==========  ====  ========  ====  ===========  ===========================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header

@@ -9,43 +9,44 @@ and an ordering tracker keeps the loads and stores of one tile in order. The blo
 is built in ASAP7 at 1.125 GHz as four channel partitions (`zsa_channel`), one
 header partition (`zsa_header`) and top logic (`chert_zsa`), with 22 SRAMs.
 
-![chert_zsa placed](runs/chert_zsa-place.png)
+![chert_zsa layout](runs/chert_zsa-place.png)
 
-The picture is the top level placed on the partitions' abstracts (run
-`chert_zsa-place-3`): the four channels along the north edge in core order, the
-header in the south band, the top logic in the south-west beside the AXI and
-register pins.
+The picture is the top level on the partitions' abstracts (run named in
+`runs/runs.rst` beside the picture): the four channels along the north edge in
+core order, the header in the south band, the top logic west of the header
+beside the AXI and register pins.
 
-**Status: not signed off.** This is the trial netlist: every level is
-synthesized and placed at full size, and no level has a clock tree, routing or a
-full `signoff run` yet. Open items are listed in `signoff/pending`.
+**Status: not signed off.** Every level has been taken through its clock tree,
+and the first full pass through routing and `signoff run` is in progress; the
+figures below say which stage each comes from. Open items are listed in
+`signoff/pending`. RTL freeze is declared at commit `91c0614` (see below).
 
 ## Targets and results
 
-Results come from the RTL of commit `b78818b`, which every run named here used. Timing figures are from placement with
-ideal clocks and placement parasitics, with SRAMs on their typical view, so they
-are estimates.
-
-The table below compares the requirements' targets with what has been measured.
-A dash means not measured yet.
+Results come from the RTL of commit `91c0614` unless a row says otherwise.
+Timing figures from a stage before sign-off use the SRAMs' typical view and are
+estimates. A dash means not measured yet.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS, placed (trial aim -44 ps) | 0 ps at sign-off | channel +29.7 ps, header -64.5 ps, top -163.4 ps | `runs/zsa_channel-place-3`, `zsa_header-place-3`, `chert_zsa-place-3` |
-| Bin store and load, four channels | 640 cycles | 627 cycles (42 idle R cycles) | bench `+test=workload` |
-| Header hit to the farthest channel | 7 cycles | 6 cycles | bench `+test=header_hit` |
-| Utilization, channel / header | 54% / 52% | 53.5% / 51.0% | `make check-floorplan` |
-| Channels between partitions | 12 um | 4.32 and 10.8 um | `runs/chert_zsa-place-3` |
-| SLVT share | 35% | channel 10.7%, header 21.0%, top 8.0% (synthesis) | `build/flow/*/synth_cells.txt` |
-| Cells, channel / header / top (est. 21,000 / 19,000 / 12,000) | locked 42,000 / 38,000 / 24,000 | 33,902 / 21,718 / 25,019 (synthesis) | `runs/` records |
-| `TRACKER_ENTRIES` | 16 to 48 | 16 | `rtl/zsa_pkg.sv` |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 27, 19; header 25, 17; top 24, 18 | `signoff --only mutants` |
-| Clock insertion / skew through both levels | 595 ps / 100 ps | - (no clock tree yet) | |
-| Hold at FF, static IR drop, DRC, LVS | 0 / 3% / 0 / 0 | - (not routed yet) | |
+| Setup at SS after the clock tree | 0 ps at sign-off | channel +10.1 ps, header -22.6 ps, top: see `chert_zsa-cts-1` | flow clock-tree logs, `runs/` |
+| Bin store and load, four channels | 640 cycles | 629 cycles | bench `+test=workload` |
+| Header hit to the farthest channel | 7 cycles | 7 cycles | bench `+test=header_hit` |
+| Utilization, channel / header | 54% / 52% | channel 53.5% (placement 3); header near 45% after the outline change | `make check-floorplan`, `runs/zsa_header-grt-1` |
+| Channels between partitions | 12 um | 4.32 and 10.8 um | `make check-floorplan` |
+| Outline ratio | near 1.6:1 | 1.51:1 (400.896 x 265.68 um) | `flow/chert_zsa/config.mk` |
+| SLVT share | 35% | channel 6.8%, header 13.8%, top 3.7% (placed, earlier RTL) | `make slvt-share` |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 29, 18; header 27, 18; top 28, 19 | `signoff --only mutants` |
+| Coverage, lines and branches | 90% | 99.6% or more at every level | `signoff --only coverage` |
+| Clock insertion / skew through both levels | 595 ps / 100 ps | about 740 ps insertion at the top's first tree (over) | `runs/chert_zsa-cts-1` |
+| Hold at FF, static IR drop, DRC, LVS | 0 / 3% / 0 / 0 | - (full sign-off runs in progress) | |
 
-The header and top mutant scores are under their bars and stand in
-`signoff/pending`. Coverage was 99.2% of lines and branches on an earlier
-revision of the RTL and is not yet part of CI.
+## RTL freeze
+
+The RTL is frozen at commit `91c0614`. A later change to `rtl/` needs a reason
+from a report, a review finding or a failing test, named in its commit
+message. The pin orders and the partition port budgets handed to integration
+are in `doc/integration.rst`.
 
 ## Tools
 
@@ -54,8 +55,10 @@ The project needs these installed tools, and copies none of their files:
 | Tool | Used for |
 |---|---|
 | `signoff` | the project's sign-off (only SIGNOFF PASS is signed off) |
-| OpenROAD-flow-scripts, OpenROAD, Yosys with read_slang | synthesis, floorplan, placement, views |
-| Verilator | the testbench (through `signoff`) |
+| OpenROAD-flow-scripts, OpenROAD, Yosys with read_slang | synthesis, floorplan, placement, clock tree, routing, views |
+| OpenSTA (`sta`) | flat timing and the clock-tree check |
+| KLayout | GDS merge |
+| Verilator | the testbench (through `signoff`) and the scan-shift simulation |
 | Icarus Verilog | the four-state check after reset |
 | rumur | the Murphi models (`make model`, outside CI) |
 | Python 3 with pytest | the reference model's tests |
@@ -64,16 +67,21 @@ The project needs these installed tools, and copies none of their files:
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks (also run by `.ci/run`): lock, reference model, four-state check, bench and mutants at each level, the channel through global placement, early sign-off of every level, the floorplan rules |
+| `make test` | the CI checks (also run by `.ci/run`): lock, reference model, four-state check, the project checks' bad inputs, bench, mutants and coverage at each level, the channel through global placement, early sign-off of every level, the floorplan rules |
+| `make signoff` | every level from RTL to GDS, a full `signoff run --record` of each, then the project checks; outside CI |
+| `make handoff` | the hand-off views of every level in `build/handoff/` |
+| `make channel-route`, `header-final`, `top-final`, ... | one level through one stage (synth, floorplan, place, cts, grt, route, final, views) |
 | `make model` | the Murphi models of the header protocol and lookup pipeline |
-| `make place-all` | synthesis, floorplan and placement of the three levels, the top on the partitions' views |
 | `make check-floorplan` | utilization, pin sides, macro orientation, chains and channel widths of the placed levels |
+| `make project-checks` | scan shift, clock tree, SLVT share and flat timing on sign-off's output |
+| `make checks-bad` | each project check on its bad input, which must fail |
 | `make xcheck` | the four-state Icarus run after reset |
 
 ## Project checks
 
-The project's own checks cover what `signoff` does not measure. Each was run once
-on a bad input and seen to fail, as listed below.
+The project's own checks cover what `signoff` does not measure. Each was run on
+a bad input and seen to fail, as listed below (`make checks-bad` repeats the
+last four in CI).
 
 | Check | Measures | Seen to fail on |
 |---|---|---|
@@ -81,10 +89,14 @@ on a bad input and seen to fail, as listed below.
 | `scripts/check_floorplan.py` | utilization, macro orientation and halos, pin sides, routing and supply layers, scan chains, channel widths | the channel's database checked as the header |
 | `flow/common/ci_check.tcl` | unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies after global placement | a misspelled port in the SDC |
 | `tests/test_zsa_ref.py` | the reference model's forms, layouts, addresses and order | a mirrored delta column order |
+| `scripts/scan_shift.py` | every scan chain shifts a random pattern with scan_en high, out after its traced length and QN inversions (Verilator, two-state; the top with its partitions' netlists) | `tests/checks/scan_enable_tied.v` (one SE tied low) |
+| `scripts/clock_tree.tcl` | clk insertion delay (late, SS, derates) at every flop and SRAM clock pin, and skew with common-path credit; each partition and the top flat through both levels | `tests/checks/clock_skewed.v` (one flop behind delay cells) |
+| `scripts/slvt_share.py` | SLVT share of standard cells, by count, per level | `tests/checks/slvt_heavy.v` (40% SLVT) |
+| `scripts/flat_timing.tcl` | flat setup and hold of the top with the partitions' netlists and SPEF for each partition instance, each mode and corner, and each partition instance's port arrivals against its budget | `tests/checks/flat_budget.v` (a late channel input) |
 
-Not written yet: the scan shift simulation through every chain, flat timing
-across both levels, and insertion delay and skew through both levels, which need
-the clock tree and routing.
+The scan-shift simulation is two-state and zero-delay, so it shows no hold
+races or unknown sources. The clock-tree check searches skew across the 32
+latest and 32 earliest sinks.
 
 ## Layout
 
@@ -94,8 +106,9 @@ the clock tree and routing.
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model and the Murphi models |
 | `constraints/` | SDC by level, for the func and shift modes and the flow |
-| `flow/` | ORFS configurations and the project's hooks, by level |
-| `signoff/` | sign-off configurations, the specification's limits and the open items |
-| `doc/` | specification, interface, design review |
+| `flow/` | ORFS configurations and the project's hooks, by level, and the project checks' make rules |
+| `scripts/` | CI steps and the project's checks |
+| `signoff/` | sign-off configurations, the specification's limits, bump positions and the open items |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and the record of each run that decided something |
-| `tests/` | the reference model's tests, generated vectors and the four-state bench |
+| `tests/` | the reference model's tests, generated vectors, the four-state and scan benches, bad inputs of the checks |
