@@ -137,8 +137,9 @@ $(FLOW_BUILD)/%/grt.done: $(FLOW_BUILD)/%/cts.done $(FLOW_BUILD)/%/stamps/grt.sh
 	$(call flow_orfs,$*) do-grt
 	touch $@
 
+# Detailed routing is most of a level's run time, so it takes eight threads
 $(FLOW_BUILD)/%/route.done: $(FLOW_BUILD)/%/grt.done $(FLOW_BUILD)/%/stamps/route.sha
-	$(call flow_orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow_orfs,$*) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(FLOW_BUILD)/%/final.done: $(FLOW_BUILD)/%/route.done $(FLOW_BUILD)/%/stamps/final.sha
