@@ -137,9 +137,16 @@ $(FLOW_BUILD)/%/grt.done: $(FLOW_BUILD)/%/cts.done $(FLOW_BUILD)/%/stamps/grt.sh
 	$(call flow_orfs,$*) do-grt
 	touch $@
 
-# Detailed routing is most of a level's run time, so it takes eight threads
+# Detailed routing is most of a level's run time. It takes more threads, and
+# stops after eight iterations: the channel still held 14,000 violations in
+# its second iteration after an hour, and what is left goes to the DRC record.
+FLOW_ROUTE_CORES := 8
+FLOW_ROUTE_CORES_zsa_channel := 12
+FLOW_ROUTE_ITERATIONS := 8
 $(FLOW_BUILD)/%/route.done: $(FLOW_BUILD)/%/grt.done $(FLOW_BUILD)/%/stamps/route.sha
-	$(call flow_orfs,$*) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow_orfs,$*) NUM_CORES=$(or $(FLOW_ROUTE_CORES_$*),$(FLOW_ROUTE_CORES)) \
+	  DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_ITERATIONS) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(FLOW_BUILD)/%/final.done: $(FLOW_BUILD)/%/route.done $(FLOW_BUILD)/%/stamps/final.sha
