@@ -20,8 +20,11 @@ FLOW_LEVELS := zsa_channel zsa_header chert_zsa
 
 # ORFS for one level: $(call flow_orfs,LEVEL[,WORK_HOME])
 # The header's global route keeps about 900 horizontal track overflows beside
-# its west SRAMs after 30 iterations, so it hands them to detailed routing
-FLOW_ARGS_zsa_header := GLOBAL_ROUTE_ARGS="-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose"
+# its west SRAMs through every round of iterations, each reroute of its repairs
+# starting another, so it routes once with five iterations, skips the repairs
+# at global route and hands the overflow to detailed routing
+FLOW_ARGS_zsa_header := GLOBAL_ROUTE_ARGS="-congestion_iterations 5 -allow_congestion -verbose" \
+  SKIP_INCREMENTAL_REPAIR=1
 
 # The kit's SRAMs have no GDS, so the merge leaves them as empty cells
 flow_orfs = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_ORFS)/Makefile \
