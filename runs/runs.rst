@@ -37,6 +37,7 @@ zsa_channel-route-1        route       -92.4      -0.61       +5.0  0         st
 zsa_channel-route-2        route       +10.2      -           +5.0  0         stop  -            same SRAM, gates fixed
 zsa_header-grt-1           global rt   -143.3     -28.1       +5.0  20,145    -     -            overflow over the SRAMs
 chert_zsa-cts-1            clock tree  -169.3     -1.05       -116  -         -     -            hold repair out of buffers
+chert_zsa-grt-1            global rt   -2.0       -           +10   58,443    -     -            strip and header congested
 =========================  ==========  =========  ==========  ====  ========  ====  ===========  ===========================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header
