@@ -60,10 +60,12 @@ Case  Failing case                                    Severity  Fix, or reason f
       cycles.
 8     An 80 ps sink window with 5% derates on about   high      A 60 ps window before derates, 87 ps after,     skew at SS with
       270 ps of unshared path each side gave 107 ps             with branch points as late as the layout        derates after the tree
-      of skew, over the 100 ps limit.                           allows.                                         (open)
+      of skew, over the 100 ps limit.                           allows.                                         (fails,
+                                                                                                                chert_zsa-cts-1)
 9     In a 44 x 186 um channel with one SRAM column,  medium    A die 1.6 times as wide as tall, with 77 x 108  zsa_channel global-
       the 256-bit paths took about 45% of the                   um channels, SRAM columns on both side edges    route congestion
-      vertical tracks of a 25 um logic column before            and a central region about 40 um wide.          (open)
+      vertical tracks of a 25 um logic column before            and a central region about 40 um wide.          (passes,
+                                                                                                                zsa_channel-route-1)
       the cells' own wiring.
 10    A 40-bit base takes two register writes, and a  medium    Descriptor words are staged, the CLEAR write    +test=descriptor
       command accepted between them used a torn                 makes the whole descriptor active, and each
@@ -77,11 +79,13 @@ Case  Failing case                                    Severity  Fix, or reason f
       live in the channels, which had no path back              well as writes.                                 +test=errors
       to the register port.
 13    A 186 um tall channel needed about 260 ps of    low       The 108 um tall channel of case 9 keeps about   zsa_channel clock
-      clock insertion inside, not the 220 ps                    220 ps inside and 250 ps of trunk.              latency (open)
+      clock insertion inside, not the 220 ps                    220 ps inside and 250 ps of trunk.              latency (fails,
+                                                                                                                zsa_channel views)
       planned.
 14    At 0.13 um2 a cell, the estimated outlines      low       Outlines are derived from the cell areas,       floorplan check
-      gave 51% utilization in the channel and 48% in            fixed at RTL freeze from measured areas, and    utilization (open)
-      the header.                                               the floorplan check reports utilization.
+      gave 51% utilization in the channel and 48% in            fixed at RTL freeze from measured areas, and    utilization
+      the header.                                               the floorplan check reports utilization.        (channel passes,
+                                                                                                                header fails)
 15    No message returned a tracker credit. A         high      FREE returns each index, and a channel reuses   +test=uplink, make
       channel reused an index when it sent CLOSE, so            an index only after its FREE.                   model
       its next OPEN could reach the tracker before
@@ -112,15 +116,32 @@ is also a testbench case.
 3. Status
 =========
 
-All twelve testbench runs pass on the RTL, and ``make model`` passes at the
-sizes that section 14 of the specification gives. The workload of case 7 measures
-627 cycles against the limit of 640, after the top was changed so that a
-channel's reads no longer wait behind its queued writes (676 cycles before).
-Case 14 has been run: the floorplan check reads 53.5% in the channel and 51.4%
-in the header on the placed netlists. The flow runs of cases 8, 9, 11 and 13 need
-the clock tree or routing, which have not been run, so they stay open.
+All twelve testbench runs pass on the RTL of the freeze commit ``91c0614``, and
+``make model`` passes at the sizes that section 14 of the specification gives.
+The workload of case 7 measures 629 cycles against the limit of 640, and the
+header round trip 7 cycles against its limit of 7.
 
-Two later changes of the pipeline were made for timing after placement and were
-not put through a second review: the header round trip grew from 5 to 6 cycles
-by a register beside the top's arbiters, and the header's port is decided a
-cycle ahead with replays of LOOKUP hits. The testbench covers both.
+The flow runs of this pass settle four cases and leave one open:
+
+- Case 9: the channel's global route has no overflow, with M3 the fullest layer
+  at 64% of its tracks (runs ``zsa_channel-route-1`` and after).
+- Case 13: the channel's views give 355 to 393 ps of insertion delay from its
+  clock pin at SS, against the 220 ps planned, so the case fails. The clock
+  gates' subtrees and the delay buffers that balance them account for most of
+  it.
+- Case 8: the top's first tree balanced its registers to the partitions through
+  chains of delay buffers, and the gated and ungated branches ended about 120 ps
+  apart at FF, with 773 ps of insertion at SS (``chert_zsa-cts-1``, ``chert_zsa-grt-1``).
+  Skew and insertion through both levels fail, by the flow's own figures.
+- Case 14: the floorplan check reads 54.7% in the channel, within its 54%
+  target, and 43.9% in the header, whose outline grew to route (run
+  ``zsa_header-grt-1``). The header misses its 52%.
+- Case 11 needs hold at FF in mode ``shift`` on a routed level from a full
+  sign-off run, which is recorded in ``runs/signoff.csv`` where it exists.
+
+Three later changes of the pipeline were made for timing and were not put
+through a second review: the header round trip grew from 5 to 7 cycles (a
+register beside the top's arbiters and one at the header's request pins), the
+header's port is decided a cycle ahead with replays of LOOKUP hits, and the
+top captures AXI R and B at the port. The testbench covers all three, and the
+lookup model does not include the request register.
