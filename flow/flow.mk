@@ -21,11 +21,11 @@ FLOW_LEVELS := zsa_channel zsa_header chert_zsa
 # ORFS for one level: $(call flow_orfs,LEVEL[,WORK_HOME])
 # The header's global route keeps about 900 horizontal track overflows beside
 # its west SRAMs through every round of iterations, each reroute of its repairs
-# starting another, so it routes once with five iterations, skips the repairs
-# at global route and hands the overflow to detailed routing. The flow stops on
-# a congested route (GRT-0116) unless told to keep its result.
+# starting another, so it routes once with five iterations and skips the
+# repairs. The flow's closing incremental reroute still stops on the 682 that
+# are left (GRT-0116), since -allow_congestion reaches only the first route.
 FLOW_ARGS_zsa_header := GLOBAL_ROUTE_ARGS="-congestion_iterations 5 -allow_congestion -verbose" \
-  SKIP_INCREMENTAL_REPAIR=1 GENERATE_ARTIFACTS_ON_FAILURE=1
+  SKIP_INCREMENTAL_REPAIR=1
 
 # The kit's SRAMs have no GDS, so the merge leaves them as empty cells
 flow_orfs = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_ORFS)/Makefile \

@@ -26,9 +26,20 @@ density of 0.52 (near its 43.9% utilization) and layer adjustments of 0.30 on
 M2, 0.20 on M3 and 0.10 above left 925 overflows after 25 iterations, all
 horizontal, where the way-select channel of the high half meets the SRAM pair
 beside it. Each repair's reroute then began another round of 30 iterations,
-seven rounds in the first call, and the run was stopped. The header now routes
-once with five iterations (682 overflows left) and no repair at global route,
-and detailed routing takes the overflow.
+seven rounds in the first call, and the run was stopped. The header then
+routed once with five iterations and no repair at global route. The first
+route ended with 682 overflows and a warning, but the flow's closing
+incremental reroute, which -allow_congestion does not reach, stopped on them::
+
+    Total          1804714        779910           43.22%             8 /  2 / 682
+    [WARNING GRT-0115] Global routing finished with congestion.
+    global_route -end_incremental ...
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The header is therefore not routed in this pass. The overflow lies where the
+high half's way-select channel meets its SRAM pair, so the next change is
+there: a wider way-select channel taken from the compare channel, or its
+output register moved into the north strip.
 
 Setup after the clock tree on this outline was -22.6 ps (72 endpoints, led by
 ``u_response.rsp_data``) with 4,516 hold buffers and hold met at +5.0 ps.
