@@ -11,15 +11,18 @@ header partition (`zsa_header`) and top logic (`chert_zsa`), with 22 SRAMs.
 
 ![chert_zsa layout](runs/chert_zsa-place.png)
 
-The picture is the top level on the partitions' abstracts (run named in
-`runs/runs.rst` beside the picture): the four channels along the north edge in
-core order, the header in the south band, the top logic west of the header
+The picture is the top level after its clock tree (run `chert_zsa-grt-1`),
+on the partitions' abstracts: the four channels along the north edge in core
+order, the header in the south band, and the top logic west of the header
 beside the AXI and register pins.
 
-**Status: not signed off.** Every level has been taken through its clock tree,
-and the first full pass through routing and `signoff run` is in progress; the
-figures below say which stage each comes from. Open items are listed in
-`signoff/pending`. RTL freeze is declared at commit `91c0614` (see below).
+**Status: not signed off.** RTL freeze is declared at commit `91c0614`. In
+this first pass through the back end, the channel partition was routed, the
+header stopped in global routing (682 track overflows beside its west SRAMs,
+run `zsa_header-grt-2`) and the top stopped in global routing (58,443 overflows
+over the header and the strip above it, run `chert_zsa-grt-1`). Clock insertion
+through both levels is about 770 ps, over the 595 ps limit. Open items are
+listed in `signoff/pending`, and `runs/runs.rst` lists every run.
 
 ## Targets and results
 
@@ -29,7 +32,8 @@ estimates. A dash means not measured yet.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS after the clock tree | 0 ps at sign-off | channel +10.1 ps, header -22.6 ps, top: see `chert_zsa-cts-1` | flow clock-tree logs, `runs/` |
+| Setup at SS after the clock tree | 0 ps at sign-off | channel +10.1 ps, header -22.6 ps, top -2.0 ps (hold met at each) | flow clock-tree logs, `runs/` |
+| Setup at SS, placed (trial aim -44 ps) | 0 ps at sign-off | channel -8.5 ps, header -86.4 ps, top -16.0 ps | flow placement reports |
 | Bin store and load, four channels | 640 cycles | 629 cycles | bench `+test=workload` |
 | Header hit to the farthest channel | 7 cycles | 7 cycles | bench `+test=header_hit` |
 | Utilization, channel / header | 54% / 52% | channel 53.5% (placement 3); header 43.9% on its taller outline (miss) | `make check-floorplan`, `runs/zsa_header-grt-1` |
@@ -38,7 +42,7 @@ estimates. A dash means not measured yet.
 | SLVT share | 35% | channel 6.8%, header 13.8%, top 3.7% (placed, earlier RTL) | `make slvt-share` |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 29, 18; header 27, 18; top 28, 19 | `signoff --only mutants` |
 | Coverage, lines and branches | 90% | 99.6% or more at every level | `signoff --only coverage` |
-| Clock insertion / skew through both levels | 595 ps / 100 ps | about 740 ps insertion at the top's first tree (over) | `runs/chert_zsa-cts-1` |
+| Clock insertion / skew through both levels | 595 ps / 100 ps | 773 ps to the top's registers; 355 to 393 ps inside a channel alone (over) | `runs/chert_zsa-grt-1` |
 | Hold at FF, static IR drop, DRC, LVS | 0 / 3% / 0 / 0 | - (full sign-off runs in progress) | |
 
 ## RTL freeze
