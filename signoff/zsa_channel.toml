@@ -1,6 +1,10 @@
 include = "signoff/zsa_channel.limits.toml"
 design = "designs/zsa_channel.json"
 
+# The database judged: the routed one, or an earlier stage's with -D stage=NAME
+[vars]
+stage = "6_final"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zsa_channel.sdc"]
@@ -49,6 +53,17 @@ name = ["*"]
 driver = "BUFx4f_ASAP7_75t_R"
 load_ff = 4.0
 
+# Structure found by the first full run
+[[allow]]
+what = "constant_output"
+names = ["up_req_addr[0]", "up_req_addr[1]", "up_req_addr[2]", "up_req_addr[3]", "up_req_addr[4]"]
+reason = "every uplink request addresses a 32-byte aligned block or line, so its low five address bits are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["dn_data_last"]
+reason = "the channel counts the beats of each downlink transfer itself; the flag stays in the interface's port list"
+
 # Scan is stitched after synthesis; functional mode holds its enable low
 [[inserted]]
 hold = { scan_en = 0 }
@@ -58,5 +73,5 @@ reason = "scan chains are stitched by location after global placement"
 
 [files]
 synth = "build/flow/zsa_channel/results/asap7/zsa_channel/base/1_2_yosys.v"
-odb = "build/flow/zsa_channel/results/asap7/zsa_channel/base/6_final.odb"
+odb = "build/flow/zsa_channel/results/asap7/zsa_channel/base/$stage.odb"
 gds = "build/flow/zsa_channel/results/asap7/zsa_channel/base/6_final.gds"
