@@ -35,6 +35,7 @@ chert_zsa-place-5          placement   +10.7      0           -     -         - 
 zsa_channel-cts-1          clock tree  -97.1      -1.05       +5.0  0         -     -            clock-gate enables late
 zsa_channel-route-1        route       -92.4      -0.61       +5.0  0         stop  -            SRAM pins off the track grid
 zsa_channel-route-2        route       +10.2      -           +5.0  0         stop  -            same SRAM, gates fixed
+zsa_channel-route-3        final       -17.6      -0.18       +5.0  0         5     -            routed, GDS written
 zsa_header-grt-1           global rt   -143.3     -28.1       +5.0  20,145    -     -            overflow over the SRAMs
 zsa_header-grt-2           global rt   -22.6      -           +5.0  682       -     -            taller outline, 0.52 density
 chert_zsa-cts-1            clock tree  -169.3     -1.05       -116  -         -     -            hold repair out of buffers
