@@ -72,7 +72,7 @@ Case  Failing case                                    Severity  Fix, or reason f
       descriptor.                                               command's addresses are computed at
                                                                 acceptance.
 11    With ``scan_en`` held by case analysis in the   medium    The flow's constraints leave ``scan_en`` free,  shift hold at FF after
-      flow, the timer passes no clock through a                 and only the sign-off modes hold it.            routing (open)
+      flow, the timer passes no clock through a                 and only the sign-off modes hold it.            routing (channel run)
       clock gate whose test enable is 1, so shift
       paths behind gates got no hold repair.
 12    The round-trip counter and error addresses      medium    The ``cfg_`` bus of every partition reads as    +test=header_hit,
@@ -136,8 +136,10 @@ The flow runs of this pass settle four cases and leave one open:
 - Case 14: the floorplan check reads 54.7% in the channel, within its 54%
   target, and 43.9% in the header, whose outline grew to route (run
   ``zsa_header-grt-1``). The header misses its 52%.
-- Case 11 needs hold at FF in mode ``shift`` on a routed level from a full
-  sign-off run, which is recorded in ``runs/signoff.csv`` where it exists.
+- Case 11: the routed channel's full sign-off run reads hold -0.16 ps at FF in
+  mode ``shift``, on one SRAM write-data pin that misses by the same amount in
+  mode ``func``, and every shift path behind a clock gate meets hold (run
+  ``zsa_channel-signoff-2``). The header and the top are not routed yet.
 
 Three later changes of the pipeline were made for timing and were not put
 through a second review: the header round trip grew from 5 to 7 cycles (a

@@ -4,5 +4,12 @@ zsa_channel,bench_header_hit_cycles,7
 zsa_channel,cell_area_um2,6422.69
 zsa_channel,core_area_um2,13566.6
 zsa_channel,die_area_um2,14086.4
+zsa_channel,excepted_endpoints,0
+zsa_channel,exceptions,2
+zsa_channel,hold_slack_ns,-0.000158
+zsa_channel,period_ns,0.888
+zsa_channel,power_mw,26.5501
+zsa_channel,setup_slack_ns,-0.020244
 zsa_channel,synth_cells,33831
-zsa_channel,wire_length_um,0
+zsa_channel,timed_endpoints,35998
+zsa_channel,wire_length_um,318760

@@ -43,7 +43,9 @@ estimates. A dash means not measured yet.
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 29, 18; header 27, 18; top 28, 19 | `signoff --only mutants` |
 | Coverage, lines and branches | 90% | 99.6% or more at every level | `signoff --only coverage` |
 | Clock insertion / skew through both levels | 595 ps / 100 ps | 773 ps to the top's registers; 355 to 393 ps inside a channel alone (over) | `runs/chert_zsa-grt-1` |
-| Hold at FF, static IR drop, DRC, LVS | 0 / 3% / 0 / 0 | - (full sign-off runs in progress) | |
+| Setup / hold at sign-off (channel, routed) | 0 / 0 | -20.2 ps at SS / -0.16 ps at FF | `runs/zsa_channel-signoff-2` |
+| Static IR drop, DRC, LVS (channel) | 1% / 0 / 0 | 0.24% / 0 beyond stock markers / one M4 short | `runs/zsa_channel-signoff-2` |
+| Header and top: routing, DRC, LVS, IR | | not routed in this pass | `runs/zsa_header-grt-2`, `chert_zsa-grt-1` |
 
 ## RTL freeze
 
