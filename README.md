@@ -36,7 +36,7 @@ estimates. A dash means not measured yet.
 | Setup at SS, placed (trial aim -44 ps) | 0 ps at sign-off | channel -8.5 ps, header -86.4 ps, top -16.0 ps | flow placement reports |
 | Bin store and load, four channels | 640 cycles | 629 cycles | bench `+test=workload` |
 | Header hit to the farthest channel | 7 cycles | 7 cycles | bench `+test=header_hit` |
-| Utilization, channel / header | 54% / 52% | channel 53.5% (placement 3); header 43.9% on its taller outline (miss) | `make check-floorplan`, `runs/zsa_header-grt-1` |
+| Utilization, channel / header | 54% / 52% | channel 54.7%; header 43.9% on its taller outline (miss) | `make check-floorplan`, `runs/zsa_header-grt-1` |
 | Channels between partitions | 12 um | 4.32 and 10.8 um | `make check-floorplan` |
 | Outline ratio | near 1.6:1 | 1.51:1 (400.896 x 265.68 um) | `flow/chert_zsa/config.mk` |
 | SLVT share | 35% | channel 6.8%, header 13.8%, top 3.7% (placed, earlier RTL) | `make slvt-share` |
