@@ -18,7 +18,7 @@ listed below.
 ================================  ==============================================
 File                              Contents
 ================================  ==============================================
-``6_final.gds``                   layout, with the partitions and SRAMs merged
+``6_final.gds``                   layout with the partitions merged (SRAMs empty)
 ``LEVEL.lef``                     abstract: outline, pins, obstructions by layer
 ``LEVEL_slow.lib``                timing model at SS, 0.63 V
 ``LEVEL_typical.lib``             timing model at TT
