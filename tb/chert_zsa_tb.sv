@@ -655,9 +655,16 @@ module chert_zsa_tb;
   // ===========================================================================
 
   task automatic power_on_reset();
+    // Assertions stay off until the third clk edge has passed. Before it, the
+    // top's reset stages and each partition's re-timing register still hold
+    // their power-on value, so the checks would judge unreset state.
+    $assertoff;
     rst_n     = 1'b0;
     reg_rst_n = 1'b0;
-    wait_cycles(20);
+    sb.reset_descriptors();
+    wait_cycles(4);
+    $asserton;
+    wait_cycles(16);
     #0.31;
     reg_rst_n = 1'b1;
     wait_cycles(3);

@@ -302,6 +302,14 @@ package zsa_tb_scoreboard_pkg;
     // Core-domain reset: traffic since the last checkpoint becomes undefined
     // -------------------------------------------------------------------------
 
+    // Every descriptor word resets to zero, staged and active alike
+    function void reset_descriptors();
+      for (int surface = 0; surface < 4; surface++) begin
+        active[surface] = '0;
+        staged[surface] = '0;
+      end
+    endfunction
+
     function void checkpoint();
       since_checkpoint.delete();
     endfunction
@@ -325,10 +333,7 @@ package zsa_tb_scoreboard_pkg;
         writes[id].delete();
         awaiting_b[id].delete();
       end
-      for (int surface = 0; surface < 4; surface++) begin
-        active[surface] = '0;
-        staged[surface] = '0;
-      end
+      reset_descriptors();
       accepted_count = 0;
       done_count     = 0;
     endfunction
