@@ -37,6 +37,7 @@ zsa_channel-route-1        route       -92.4      -0.61       +5.0  0         st
 zsa_channel-route-2        route       +10.2      -           +5.0  0         stop  -            same SRAM, gates fixed
 zsa_channel-route-3        final       -17.6      -0.18       +5.0  0         5     -            routed, GDS written
 zsa_channel-signoff-2      sign-off    -20.2      -0.23       -0.2  0         5     6,423        routed channel, full run
+zsa_channel-gatesim-1      gate sim    -          -           -     -         -     -            bench waits for reset stages
 zsa_header-grt-1           global rt   -143.3     -28.1       +5.0  20,145    -     -            overflow over the SRAMs
 zsa_header-grt-2           global rt   -22.6      -           +5.0  682       -     -            taller outline, 0.52 density
 chert_zsa-cts-1            clock tree  -169.3     -1.05       -116  -         -     -            hold repair out of buffers
