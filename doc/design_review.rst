@@ -12,14 +12,17 @@ Chert-ZSA Design Review
 The architecture was reviewed before any design work, from the requirements
 and the plan alone, by reviewers who had no part in the plan. They worked
 concrete cases through it and reported only faults that they could show. A
-second review then worked the header protocol through its corner cases. The
+second review then worked the header protocol through its corner cases. A
+third review worked the move of the header to the east end of the south band
+through its cases, from the requirements and the specification alone. The
 plan was fixed after each, and the Chert-ZSA specification holds the result.
 
 2. Findings
 ===========
 
-Cases 1 to 14 come from the review of the plan and cases 15 to 20 from the
-review of the protocol. The covering tests are the testbench runs
+Cases 1 to 14 come from the review of the plan, cases 15 to 20 from the
+review of the protocol and cases 21 to 25 from the review of the floorplan
+change. The covering tests are the testbench runs
 (``+test=NAME``), the model check (``make model``) and the flow runs named in the
 table, which are marked open until they have run.
 
@@ -107,6 +110,25 @@ Case  Failing case                                    Severity  Fix, or reason f
       completed stores while memory keeps their                 reset or a drain, as in case 6. The
       blocks, so those tiles read back wrong.                   specification states the loss, and a planned
                                                                 reset follows a completed flush.
+21    Over the header, the strip between halos        medium    None in the floorplan: the strip is at the      ``chert_zsa`` global
+      (6.48 x 179 um, 1,162 um2) already holds 764              12 um channel limit on the 2.16 um macro grid.  route (open)
+      um2 of link registers, 66%, and about 650 long            The strip's cells after repair are read at
+      nets (uplink of channel 3, R data, OPEN lanes)            global route.
+      can take repeaters only there.
+22    Channel 0's OPEN lane runs 213 to 331 um to     low       None in this pass. Swapping the north edge's    flat timing of the
+      the header's OPEN pins, the header's longest              halves (OPEN west, ``rsp_`` east) would cut it  routed top (open)
+      input, about 350 ps of its 488.4 ps.                      to 125 to 243 um. The budget in section 8.3
+                                                                names it.
+23    The header's M6 straps moved from 5.4 to 10.8   low       The specification, section 11, gives the        ``zsa_header`` sign-off
+      um without the drop being derived again                   pitch and its reason. The drop is read at       IR drop
+      (about 1.6 mV over the SRAMs, estimated).                 sign-off.
+24    With ``rsp_`` on the north edge's west half,    low       None: the stage keeps its full period.          ``zsa_header`` sign-off
+      the farthest way-select output is 158 um from                                                             setup
+      the response row (145 before), about 8 ps
+      more on the stage ending at edge 5.
+25    Section 9.3 counted M7 tracks for north pins    low       Corrected to 1,044 and 999 alternate M5         none needed
+      that lie on M5, and an edge of the estimated              tracks.
+      outline.
 ====  ==============================================  ========  ==============================================  ======================
 
 The testbench runs are listed in the Chert-ZSA specification, section 15, and

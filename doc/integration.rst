@@ -50,8 +50,8 @@ Every pin of ``chert_zsa`` is listed below by bus, with its edge, layer and the
 span that its bits occupy along the edge, measured from the edge's west or
 south end. Bits rise in the direction given under Order. The shader cores'
 links sit on the north edge, each above its own channel. The L2 (AXI4) and
-register ports, the clocks, resets and scan sit on the south edge, west of
-the header partition.
+register ports, the clocks, resets and scan sit in the west half of the
+south edge.
 
 .. include:: pins_chert_zsa.rst
 
@@ -103,3 +103,10 @@ section 4 are fixed from that commit on. A later change to the RTL needs a
 reason from a report, a review finding or a failing test, and a change that
 moves a pin or a budget is announced to the shader-core and L2 teams with a
 new version of this document.
+
+One such change has been made. Global routing of the top overflowed with the
+header near the middle of the south band, so the header moved to the band's
+east end, and the south pin row was spread over the west half of the edge
+instead of ending at the header's old west edge. The order of the south pins
+is unchanged, and their positions are those of the table in section 3. The
+north pins did not move.

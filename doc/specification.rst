@@ -575,9 +575,11 @@ and 388 ps inside, which leaves the top 145 ps for the wire from its pin to the
 channel pin. The uplink readies (``up_req_ready``, ``up_data_ready``) leave top
 registers beside the channel's south edge, so they get 488.4 ps outside (55%)
 and 399.6 ps inside. Every functional input of the header (``open*``,
-``req_*``, ``rsp_*``, ``mem_*``, ``cfg_*``) leaves a top register beside the
-header, and ``rsp_ready`` holds the 263-bit response register, so these inputs
-get the same 488.4 ps outside and 399.6 ps inside.
+``req_*``, ``rsp_*``, ``mem_*``, ``cfg_*``) leaves a top register, and
+``rsp_ready`` holds the 263-bit response register, so these inputs get the
+same 488.4 ps outside and 399.6 ps inside. The longest of them is the OPEN
+lane of channel 0, whose link register stands 213 to 331 um from the header's
+OPEN pins.
 
 The inside share holds clock-to-output and the wire to the pin for an output,
 and the pin to the register with setup for an input. After the 27 ps setup
@@ -612,9 +614,9 @@ The round trip is 7 cycles, the requirement's limit, so no further register
 can be added on this path. The register at edge 1 was added when placement of
 the top showed that the arbitration and the wire across the die did not fit
 one period. The register at edge 3 was added when placement of the header
-showed that the path from the request pins on its north edge to the address
-pins of the six SRAMs along its south edge did not fit the 283.8 ps that
-section 8.3 leaves inside the partition. The critical stage ends at edge 5,
+showed that the path from the request pins (then on its north edge) to the
+address pins of the six SRAMs along its south edge did not fit the 283.8 ps
+that section 8.3 leaves inside the partition. The critical stage ends at edge 5,
 where the SRAM access (240 ps with derate), the 27-bit tag compare of both
 ways and the 256-bit way select must fit in one period. Each channel counts
 the round trip of every LOOKUP and keeps the largest in HIT_MAX.
@@ -748,27 +750,36 @@ compressor and staging buffer to the south uplink, and back.
 In the header, each pair of data SRAMs that holds one half of the line for the
 two ways faces the other across its way-select logic, one in MY and one in R0.
 The two tag SRAMs stand back to back with the way 1 low-half SRAM and face the
-central region, which holds the compare, the tracker and the request logic near
-the north pins. The L2 port logic lies toward the west edge.
+central region, which holds the compare and the tracker. The request and L2
+ports enter on the west edge, toward the arbiters, and the responses leave
+from the west half of the north edge.
 
-The header stands near the middle of the south band, with its west edge near
-40% of the die width (160.272 um), and the top logic in its west part beside the AXI
-and register pins, where the clock enters. The whole L2 and register pin row
-lies west of the header, so that every AXI output register can stand beside its
-pin. The request heads, the header request arbiter and the AXI arbiter are
-fenced into the west part (12.96 to 156.06 um in x, 12.96 to 92.88 um in y)
-during global placement, so that a channel's heads never land east of the header
-while the arbiters stay west of it, which would cross the header twice in one
-cycle on the header round trip. The 10.8 um band along the south edge stays
-outside the fence for the port buffers and the R, B and register-port capture
-flops. The fence is released after global placement, because repair and clock
-buffers join no group and detailed placement would push them out of it. The
-south band has more area than the header and the top logic need, because the
-outline's ratio and the header's SRAM height fix its size. That room carries
-the east-west buses between the channels, the header and the arbiter. The strip
-holds about 1,010 link register bits for each channel (skid buffers on the
-uplink streams, single registers on the downlink and OPEN lane), about 370 um2
-of scan flops in 911 um2 of strip.
+The header stands at the east end of the south band, its east edge in line
+with the fourth channel's (221.616 to 398.736 um in x), and the top logic
+fills the west part beside the AXI and register pins, where the clock enters.
+Only M7 crosses the header, so every bus between a channel and the arbiters
+west of it passes either in the strip or on M6 over the channel band, about
+2,300 tracks in all after the top's straps. With the header's west edge at
+160.272 um, 2,451 placed nets had to pass that edge, three channels' uplinks
+among them, and global routing kept 58,443 overflows (run record "chert_zsa
+clock tree 2 and global route 1"). At the east end, 1,127 placed nets pass
+x = 225 um below the channel band, the uplinks of the two eastern channels and
+the responses and OPEN lanes of the western ones. The whole L2 and
+register pin row lies in the west half of the south edge, and the header's L2
+and request pins face it on the header's west edge. The request heads, the
+header request arbiter and the AXI arbiter are fenced into the west part
+(12.96 to 217.296 um in x, 12.96 to 103.68 um in y) during global placement,
+so that a channel's heads never land east of the header while the arbiters
+stay west of it. The 10.8 um band along the south edge stays outside the
+fence for the port buffers and the R, B and register-port capture flops. The
+strip holds about 1,010 link register bits for each channel (skid buffers on
+the uplink streams, single registers on the downlink and OPEN lane), about
+420 um2 of cells, and each channel's link registers are fenced into the strip
+below it. Left free, the eastern channels' link registers followed their
+heads west past the header. Between the header's and the channels' halos the
+strip keeps 6.48 um of rows, 621 um2 below each channel. The fences are
+released after global placement, because repair and clock buffers join no
+group and detailed placement would push them out.
 
 9.3 Pins
 --------
@@ -783,19 +794,21 @@ Level            Edge            Pins    Contents
 \                south           703     ``open_`` 39, ``up_req_`` 50, ``up_data_`` 259,
                                          ``dn_data_`` 263, ``dn_msg_`` 7, ``cfg_`` 74,
                                          ``clk``, ``rst_n`` and scan 11
-``zsa_header``   north           720     four ``open`` lanes 156, ``req_`` 299, ``rsp_`` 264,
-                                         ``clk``
-\                west            688     ``mem_`` 604, ``cfg_`` 74, ``rst_n`` and scan 10
+``zsa_header``   north           431     ``rsp_`` 264, four ``open`` lanes 156, ``clk``,
+                                         ``rst_n`` and scan 10
+\                west            977     ``mem_`` 604 on M4, ``req_`` 299 and ``cfg_`` 74
+                                         on M6
 ``chert_zsa``    north           2,156   539 in each quarter, core order
 \                south, west     814     ``axi_`` 682, ``reg_`` 81, ``clk``, ``rst_n`` and
-                 of the header           scan 51
+                 half                    scan 51
 ===============  ==============  ======  ====================================================
 
-Each further bit of ``ENTRY_BITS`` adds 4 pins to a channel's south edge and 6
-to the header's north edge. A channel edge of 77.3 um offers 805 tracks on
-alternate M5 tracks, enough for the 703 south pins. The header's west edge
-offers 916 alternate M4 tracks for 688 pins. Each quarter of the top's north
-edge offers 646 alternate M7 tracks for 539 pins.
+Each further bit of ``ENTRY_BITS`` adds 4 pins to a channel's south edge, 5
+to the header's north edge and 1 to its west edge. A channel edge of 95.904 um offers 999 alternate M5
+tracks, enough for the 703 south pins. The header's west edge
+offers 1,036 alternate M4 tracks for the 604 L2 pins, and 777 alternate M6
+tracks for the 373 request and register pins. Each quarter of the top's north
+edge offers 1,044 alternate M5 tracks for 539 pins.
 
 9.4 Routing layers
 ------------------
@@ -857,7 +870,10 @@ register port's held request is the one exception, because its gate takes
 The top has an M8 and M9 mesh fed from bump positions about 40 um apart, with
 straps on M7 and M6 down to the partition supply pins. The channel's grid ends
 on M5 and the header's on M6, with their supply pins on those layers. SRAM
-supplies are strapped from the partition grid with M5 over the macros.
+supplies are strapped from the partition grid with M5 over the macros. The
+header's M6 straps stand 10.8 um apart, twice the channel's and the top's
+pitch, because M6 is the only east-west layer over its SRAMs and the L2 data
+of the far SRAM pair crosses there. Its drop is read at sign-off.
 
 The static IR drop limit of 3% per rail is shared between the levels, because
 their drops add. The split and the SRAM powers assumed are listed below, at SS

@@ -19,13 +19,10 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_LEVELS := zsa_channel zsa_header chert_zsa
 
 # ORFS for one level: $(call flow_orfs,LEVEL[,WORK_HOME])
-# The header's global route keeps about 900 horizontal track overflows beside
-# its west SRAMs through every round of iterations, each reroute of its repairs
-# starting another, so it routes once with five iterations and skips the
-# repairs. The flow's closing incremental reroute still stops on the 682 that
-# are left (GRT-0116), since -allow_congestion reaches only the first route.
-FLOW_ARGS_zsa_header := GLOBAL_ROUTE_ARGS="-congestion_iterations 5 -allow_congestion -verbose" \
-  SKIP_INCREMENTAL_REPAIR=1
+# The flow's global route stops on any overflow. The header's first route is
+# allowed congestion, so that its report and database can be read, and its
+# later incremental reroutes still stop on an overflow.
+FLOW_ARGS_zsa_header := GLOBAL_ROUTE_ARGS="-congestion_iterations 30 -allow_congestion -verbose"
 
 # The kit's SRAMs have no GDS, so the merge leaves them as empty cells
 flow_orfs = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_ORFS)/Makefile \
@@ -219,6 +216,12 @@ check-floorplan: place-all
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level zsa_header --results $(call flow_results,zsa_header)
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level chert_zsa --results $(call flow_results,chert_zsa)
 
+# Top pin table of the integration notes, from the placed top
+.PHONY: pin-table
+pin-table: $(FLOW_BUILD)/chert_zsa/place.done
+	ZSA_PIN_ODB=$(call flow_results,chert_zsa)/3_place.odb ZSA_PIN_TABLE=$(FLOW_ROOT)/doc/pins_chert_zsa.rst \
+	  openroad -no_init -exit $(FLOW_ROOT)/flow/common/pin_table.tcl
+
 # Pictures of the placed levels for runs/
 .PHONY: pictures
 pictures: place-all
@@ -271,3 +274,41 @@ top-synth-early:
 
 ci-early-chert_zsa: top-synth-early
 	signoff run signoff/chert_zsa.toml -j $(FLOW_CORES) --out $(FLOW_EARLY_OUT)/chert_zsa --early $(FLOW_TOP_EARLY)/results/asap7/chert_zsa/base/1_2_yosys.v
+
+# =============================================================================
+# ECO
+# =============================================================================
+
+# An ECO round repairs a level's routed database in a variant of its own, so
+# that the base variant stays as the flow built it. flow/common/eco.tcl writes
+# the variant's 6_1_fill.odb, and ORFS's final report and GDS follow from it.
+# The round re-routes what the routed stage left with a violation, as listed
+# in its router report.
+FLOW_ECO_VARIANT     := eco
+FLOW_ECO_CLOCK_SLEW  := 50
+FLOW_ECO_INPUTS = $(call FLOW_FINAL_INPUTS,$(1)) $(wildcard $(FLOW_ROOT)/flow/common/eco*.tcl)
+
+flow_eco_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FLOW_ECO_VARIANT)
+
+.PRECIOUS: $(FLOW_BUILD)/%/stamps/eco.sha $(FLOW_BUILD)/%/eco.done
+
+$(FLOW_BUILD)/%/stamps/eco.sha: flow-always
+	$(call flow_stamp,$*,$(call FLOW_ECO_INPUTS,$*))
+
+# The clock-slew target is the specification's 60 ps at the typical corner,
+# less 10 ps for the estimated wires of the split clock nets
+$(FLOW_BUILD)/%/eco.done: $(FLOW_BUILD)/%/final.done $(FLOW_BUILD)/%/stamps/eco.sha
+	rm -rf $(call flow_eco_results,$*)
+	$(call flow_orfs,$*) FLOW_VARIANT=$(FLOW_ECO_VARIANT) \
+	  DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_ITERATIONS) \
+	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ZSA_ECO_BASE=$(call flow_results,$*) ZSA_ECO_CLOCK_SLEW=$(FLOW_ECO_CLOCK_SLEW) \
+	  ZSA_ECO_DRC_REPORT=$(FLOW_BUILD)/$*/reports/asap7/$*/base/5_route_drc.rpt
+	test -f $(call flow_eco_results,$*)/6_1_fill.odb
+	$(call flow_orfs,$*) FLOW_VARIANT=$(FLOW_ECO_VARIANT) do-6_report do-gds
+	touch $@
+
+$(foreach level,channel header top,$(eval .PHONY: $(level)-eco))
+channel-eco: $(FLOW_BUILD)/zsa_channel/eco.done
+header-eco: $(FLOW_BUILD)/zsa_header/eco.done
+top-eco: $(FLOW_BUILD)/chert_zsa/eco.done

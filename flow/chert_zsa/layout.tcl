@@ -36,17 +36,36 @@ set ::layout(channel_y) [expr {$::layout(die_height) - $::layout(margin) - $::la
   - $::layout(channel_height)}]
 set ::layout(header_y) $::layout(margin)
 
-# The header's west edge stands at 40% of the die width, so that the L2 and
-# register pins and the top logic that serves them all lie west of it
-set ::layout(header_x) [on_macro_grid_below [expr {0.4 * $::layout(die_width)}]]
-
-# Top logic fence: the request heads and both arbiters, in the west part of
-# the south band. A band along the south edge stays outside it for the port
-# buffers and the R, B and register capture flops beside the pins.
-set ::layout(fence_units) {g_head* u_request_arbiter.* u_axi_arbiter.*}
-set ::layout(fence_box) [list [expr {$::layout(margin) + 10.8}] [expr {$::layout(margin) + 10.8}] \
-  [expr {$::layout(header_x) - 2 * $::layout(margin)}] [expr {$::layout(header_y) + $::layout(header_height)}]]
+# The header stands at the east end of the south band. Only M7 crosses it, so
+# every bus between the channels and the arbiters west of it must pass in the
+# strip or on M6 over the channels. Placed at 40% of the die width, it left
+# three channels' uplinks on that path, and global routing overflowed there
+# (58,443). At the east end only the two eastern channels cross it, and the
+# top logic, the L2 and register pins and the header's request and L2 pins
+# all lie west of it.
+set ::layout(header_x) [on_macro_grid_below [expr {$::layout(die_width) - $::layout(margin) \
+  - $::layout(header_width)}]]
 
 proc channel_x {index} {
   return [expr {$::layout(margin) + $index * ($::layout(channel_width) + $::layout(gap))}]
+}
+
+# Fences for global placement: name, instance patterns, box (um)
+set ::layout(fences) {}
+
+# Top logic: the request heads and both arbiters, in the west part of the
+# south band. A band along the south edge stays outside it for the port
+# buffers and the R, B and register capture flops beside the pins.
+set strip_bottom [expr {$::layout(header_y) + $::layout(header_height)}]
+lappend ::layout(fences) [list top_logic {g_head* u_request_arbiter.* u_axi_arbiter.*} \
+  [list [expr {$::layout(margin) + 10.8}] [expr {$::layout(margin) + 10.8}] \
+  [expr {$::layout(header_x) - 2 * $::layout(margin)}] $strip_bottom]]
+
+# Link registers: each channel's in the strip below it. Left free, the
+# eastern channels' link registers followed their heads west past the header,
+# and their uplinks ran along the strip twice.
+for {set core 0} {$core < 4} {incr core} {
+  lappend ::layout(fences) [list link$core [list [format {g_link?\[%d?\]*} $core]] \
+    [list [channel_x $core] $strip_bottom [expr {[channel_x $core] + $::layout(channel_width)}] \
+    $::layout(channel_y)]]
 }

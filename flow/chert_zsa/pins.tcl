@@ -28,11 +28,10 @@ for {set core 0} {$core < 4} {incr core} {
 set west_end [place_pin_row [concat clk rst_n scan_en [ordered_ports scan_in*] [ordered_ports scan_out*]] \
   south 1.0 12.0 M5]
 
-# South edge, west of the header: register port, then the AXI4 port, so
-# that the top logic's port registers stand beside their pins and not under
-# the header
+# South edge, west half: register port, then the AXI4 port, so that the
+# top logic's port registers stand beside their pins and not under the header
 set register_end [place_pin_row [concat reg_clk reg_rst_n [ordered_ports {reg_req reg_ack reg_we reg_addr* reg_wdata* reg_rdata*}]] \
   south [expr {$west_end + 0.5}] [expr {$west_end + 20.0}] M5]
+set west_half [expr {min($::layout(header_x) - 2 * $::layout(margin), $::layout(die_width) / 2.0)}]
 place_pin_row [concat [ordered_ports axi_ar*] [ordered_ports axi_r*] [ordered_ports axi_aw*] \
-  [ordered_ports axi_w*] [ordered_ports axi_b*]] south [expr {$register_end + 0.5}] \
-  [expr {$::layout(header_x) - 2 * $::layout(margin)}] M5
+  [ordered_ports axi_w*] [ordered_ports axi_b*]] south [expr {$register_end + 0.5}] $west_half M5

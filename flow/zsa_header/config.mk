@@ -91,4 +91,4 @@ export SETUP_SLACK_MARGIN     = 10
 # =============================================================================
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export FASTROUTE_TCL                = $(ZSA_COMMON)/fastroute.tcl
+export FASTROUTE_TCL                = $(ZSA_LEVEL)/fastroute.tcl
