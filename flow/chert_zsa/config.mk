@@ -83,7 +83,7 @@ export POST_GLOBAL_PLACE_TCL = $(ZSA_LEVEL)/place_global.tcl
 export POST_DETAIL_PLACE_TCL = $(ZSA_COMMON)/supplies.tcl
 export ZSA_SCAN_CHAINS       = {scan_in[20] scan_out[20] clk} {scan_in[21] scan_out[21] clk} \
                                {scan_in[22] scan_out[22] clk} {scan_in[23] scan_out[23] reg_clk}
-export HOLD_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN     = 0
 
 # =============================================================================
 # Clock tree
@@ -95,16 +95,25 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN     = 10
 
-# The top's registers are balanced to the partitions' insertion delay through
-# long delay chains, and scan paths between its gated and ungated branches
-# need more hold buffers than the tool's default cap of 20% of the cells
-export ZSA_REPAIR_ARGS        = -max_buffer_percent 40
+# The tree builder balances the top's clock gates against the partitions'
+# insertion delay, and the top's registers spread from 370 to 850 ps. Hold
+# repair of the partition-to-top paths took 16,391 buffers, which the link
+# register strip could not hold (DPL-0036), and capped at 10% of the cells it
+# stopped on RSZ-0060. The top's tree repairs setup only, and global route no
+# timing, so that the top can be routed. The hold misses stand until the
+# top's tree is rebuilt.
+export ZSA_REPAIR_ARGS         = -setup
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # =============================================================================
 # Routing and reports
 # =============================================================================
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# The floorplan keeps the platform's 25% on every layer, which placement
+# reads. Global routing takes the top's own adjustments.
+export PRE_GLOBAL_ROUTE_TCL         = $(ZSA_LEVEL)/fastroute.tcl
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis
 export PRE_FINAL_REPORT_TCL = $(ZSA_LEVEL)/final_rc.tcl
