@@ -153,8 +153,11 @@ The flow runs of this pass settle four cases and leave one open:
   it.
 - Case 8: the top's first tree balanced its registers to the partitions through
   chains of delay buffers, and the gated and ungated branches ended about 120 ps
-  apart at FF, with 773 ps of insertion at SS (``chert_zsa-cts-1``, ``chert_zsa-grt-1``).
-  Skew and insertion through both levels fail, by the flow's own figures.
+  apart at FF, with 773 ps of insertion at SS (``chert_zsa-cts-1``). On the
+  floorplan with the header at the east end, the tree builder put the top's
+  clock gates on the partitions' macro tree, and the top's registers spread
+  from 370 to 850 ps at SS (``chert_zsa-place-6``). Skew and insertion through
+  both levels fail, by the flow's own figures.
 - Case 14: the floorplan check reads 54.7% in the channel, within its 54%
   target, and 43.9% in the header, whose outline grew to route (run
   ``zsa_header-grt-1``). The header misses its 52%.
@@ -162,6 +165,10 @@ The flow runs of this pass settle four cases and leave one open:
   mode ``shift``, on one SRAM write-data pin that misses by the same amount in
   mode ``func``, and every shift path behind a clock gate meets hold (run
   ``zsa_channel-signoff-2``). The header and the top are not routed yet.
+
+Case 21 was confirmed by the top's global route on the new floorplan, which
+kept 62,877 overflows over the header, the strip and the channels' south edge
+(run ``chert_zsa-place-6``). Cases 22 to 24 wait for the routed levels.
 
 Three later changes of the pipeline were made for timing and were not put
 through a second review: the header round trip grew from 5 to 7 cycles (a
