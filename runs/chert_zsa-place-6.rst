@@ -89,4 +89,31 @@ Hold after the tree         +10 ps (12,733      -152.3 ps (not
                             buffers)            repaired)
 ==========================  ==================  ==================
 
+A trial with the strip 21.6 um tall (die 400.896 x 276.48 um, outside the
+plan's 12 um strip and the frozen outline, in a copy of the flow that was not
+adopted) placed and built its tree the same way and kept 40,972 overflows
+after five iterations, still over the header and the strip east of x = 200
+um. The nets in the overflowing gcells there are, by their pins:
+
+==============================================  =====
+Nets, by the cells and pins they connect        Count
+==============================================  =====
+repair buffers only                             1,439
+uplink data stage of a link register            439
+header responses (``rsp_data``)                 201
+downlink registers (``dn_data_data``)           188
+downlink registers and uplink data stage        65
+read and write stages of a link register        65
+channel 2's downlink pins                       52
+write stage of a link register                  45
+read stage of a link register                   41
+==============================================  =====
+
+A taller strip alone therefore does not route the top. The buses that end on
+the eastern link registers, the downlinks to them from the response router in
+the west and the header's responses all cross the same region, so the next
+floorplan must shorten those buses themselves, for example with the response
+router and the downlink registers beside the header's north-west corner and
+the eastern channels' uplinks registered once more before they turn west.
+
 Not run on this database: detailed routing, GDS and sign-off.
