@@ -80,6 +80,8 @@ The project needs these installed tools, and copies none of their files:
 | `make signoff` | every level from RTL to GDS, a full `signoff run --record` of each, then the project checks; outside CI |
 | `make handoff` | the hand-off views of every level in `build/handoff/` |
 | `make channel-route`, `header-final`, `top-final`, ... | one level through one stage (synth, floorplan, place, cts, grt, route, final, views) |
+| `make channel-eco`, `header-eco`, `top-eco` | the ECO round on a routed level, in a variant of its own (the channel's first round stopped in detailed routing, run `zsa_channel-eco-1`) |
+| `make pin-table` | the top's pin table of the integration notes, from the placed top |
 | `make model` | the Murphi models of the header protocol and lookup pipeline |
 | `make check-floorplan` | utilization, pin sides, macro orientation, chains and channel widths of the placed levels |
 | `make project-checks` | scan shift, clock tree, SLVT share and flat timing on sign-off's output |
