@@ -50,3 +50,9 @@ chert_zsa-place-6          clock tree  -66.6      -0.07       -152  62,877    - 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header
 (-46.6 ps) and run 2 of the top (-344.4 ps) were made on intermediate RTL and
 are summarised in the records of the runs that followed them.
+
+The layout pictures beside this file show each level's latest database:
+``zsa_channel-place.png`` the routed channel of run ``zsa_channel-route-3``,
+``zsa_header-place.png`` the header after global route in run
+``zsa_header-grt-3``, and ``chert_zsa-place.png`` the top after its clock tree
+in run ``chert_zsa-place-6``.
