@@ -712,6 +712,7 @@ Quantity                               Value
 =====================================  ==========================
 Channel outline                        95.904 x 146.88 um
 Header outline                         177.12 x 101.52 um
+Header position                        east end, x 221.616 um
 Gap between channels                   4.32 um
 Link register strip                    10.8 um
 Row band above the channels            2.16 um
