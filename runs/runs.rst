@@ -42,7 +42,7 @@ zsa_header-grt-1           global rt   -143.3     -28.1       +5.0  20,145    - 
 zsa_header-grt-2           global rt   -22.6      -           +5.0  682       -     -            taller outline, 0.52 density
 chert_zsa-cts-1            clock tree  -169.3     -1.05       -116  -         -     -            hold repair out of buffers
 chert_zsa-grt-1            global rt   -2.0       -           +10   58,443    -     -            strip and header congested
-zsa_header-grt-3           global rt   -14.1      -           -2.1  0         -     -            requests west, M6 straps 10.8 um
+zsa_header-grt-3           global rt   -14.1      -           -2.1  0         3075  -            requests west; route not ended
 zsa_channel-eco-1          ECO         +9.7 est   0 est       +5.0  -         stop  -            DRT-1231 in the ECO's route
 chert_zsa-place-6          clock tree  -66.6      -0.07       -152  62,877    -     -            header east; hold not repaired
 =========================  ==========  =========  ==========  ====  ========  ====  ===========  ===========================

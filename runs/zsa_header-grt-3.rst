@@ -45,7 +45,7 @@ Global-route overflow       682           0
 Utilization (floorplan)     43.9%         43.9%
 ==========================  ============  ============
 
-Detailed routing followed on eight threads: 21,052 violations after the first
-iteration and 8,007 after the second, each iteration taking 15 to 45
-minutes. The routed result is recorded with the header's sign-off run, if the
-route ends.
+Detailed routing followed on eight threads. Its violation count after each
+iteration fell from 21,052 to 8,007, 6,783 and 3,075, each iteration taking
+15 to 45 minutes, and the fifth had not ended when the pass closed. The header
+therefore has no routed database, GDS or sign-off run yet.
