@@ -18,8 +18,8 @@ of the header beside the AXI and register pins.
 
 **Status: not signed off.** RTL freeze is declared at commit `91c0614`. The
 channel partition is routed, with a full sign-off run on record. The header
-now routes globally without overflow (run `zsa_header-grt-3`), and its
-detailed routing is the next step. The top still overflows in global routing
+now routes globally without overflow (run `zsa_header-grt-3`); its detailed
+routing was at 3,075 violations after four iterations and had not ended. The top still overflows in global routing
 (62,877 after five iterations, run `chert_zsa-place-6`): the link register
 strip east of the top logic cannot carry the buses that end on it. Its clock
 tree spreads the top's registers from 370 to 850 ps of insertion, so hold is
