@@ -772,15 +772,27 @@ header request arbiter and the AXI arbiter are fenced into the west part
 (12.96 to 217.296 um in x, 12.96 to 103.68 um in y) during global placement,
 so that a channel's heads never land east of the header while the arbiters
 stay west of it. The 10.8 um band along the south edge stays outside the
-fence for the port buffers and the R, B and register-port capture flops. The
-strip holds about 1,010 link register bits for each channel (skid buffers on
-the uplink streams, single registers on the downlink and OPEN lane), about
-420 um2 of cells, and each channel's link registers are fenced into the strip
-below it. Left free, the eastern channels' link registers followed their
-heads west past the header. Between the header's and the channels' halos the
-strip keeps 6.48 um of rows, 621 um2 below each channel. The fences are
-released after global placement, because repair and clock buffers join no
-group and detailed placement would push them out.
+fence for the port buffers and the R, B and register-port capture flops. The strip holds about 1,010 link register bits for each channel (skid buffers
+on the uplink streams, single registers on the downlink and OPEN lane), and
+each channel's link registers are fenced into the strip below it. Left free,
+the eastern channels' link registers followed their heads west past the
+header. A fence takes its registers and clock gates by name, then the gates
+that only its registers and the partition pins drive, four levels deep, and
+then every gate whose loads all lie inside it. The forward step keeps each
+skid buffer's output multiplexer beside its two entries. Pulled toward its
+loads, it drew both entries of every uplink bit of the eastern channels west
+across the header's corner, 517 placed nets in all. The response router's line
+register and its multiplexer are fenced with the third channel's link
+registers, above the header's response pins, so that the header line crosses
+the header's north-west corner once on its way to the four downlinks. With
+these, each strip holds about 2,900 cells and 510 um2 (610 um2 below the third
+channel). The partitions keep a halo of 2.16 um on their east and west sides
+and 1.08 um on their north and south sides, so the strip keeps 8.64 um of
+rows, 828 um2 below each channel. The fences are released after global
+placement, because repair and clock buffers join no group and detailed
+placement would push them out. Repair buffers along a long wire can land over
+the header, beyond the legalizer's reach, so every cell over a partition or
+its halo is moved to the partition's nearest edge before detailed placement.
 
 9.3 Pins
 --------
@@ -821,13 +833,25 @@ band, and only M7 crosses the header. M8 and M9 carry power only.
 10. Clocking
 ============
 
-The core clock enters at the south-west corner. A top trunk on M7 runs to a
-point in the strip below the middle of the channel band and splits twice, as
-an H, to the four channel clock pins at the middle of each channel's south
-edge. The header's clock pin is on its north edge and is fed from the same
-point. The top's own registers hang from the end of the trunk, not from the
-corner, so they arrive with the partitions' registers. SRAM clock pins are
-taken off the macro tree and hung on the register tree.
+The core clock enters at the south-west corner. The partitions' clock pins
+are held off the tree builder, which otherwise puts them and the top's clock
+gates on one macro tree and balances both against the partitions' own
+insertion delay. The top's registers and clock gates get a tree of their own
+from the clock pin. A trunk of five BUFx12 buffers, about 120 um apart, then
+runs north along the west edge to the link register strip and east along it
+under the channels' clock pins (the middle of each channel's south edge) to the
+header's clock pin on its north edge. Each partition pin hangs from the
+nearest trunk buffer. Its branch and the root of the top's tree are delayed by
+BUFx2 chains until every group of registers arrives together: a partition's
+registers at its pin's arrival plus its own insertion delay (280 ps in the
+channel and 368 ps in the header at SS, the means of their clock-tree runs),
+the top's at the median of its registers. SRAM clock pins are taken off the
+macro tree and hung on the register tree inside each partition.
+
+The header's pin is the last on the trunk, 430 ps from the clock pin at SS,
+and its registers sit 368 ps further in, so all registers arrive at about
+795 ps. That misses the plan below, which assumed 250 ps of trunk and 220 ps
+inside each partition.
 
 The insertion delay must stay within 595 ps and the skew within 100 ps at SS
 with 5% derates, to every flop and SRAM through both levels. The budget is
@@ -847,9 +871,9 @@ Skew with derates, 60 + 0.05 x 540           87 ps
 Margin to 100 ps                             13 ps
 ===========================================  ==========
 
-Branch points are placed as late as the layout allows, because the derates
-widen only the unshared part of each path. ``reg_clk`` reaches only the
-register port's own registers in the top logic.
+The derates widen only the unshared part of each path, which here runs from
+the clock pin. ``reg_clk`` reaches only the register port's own registers in
+the top logic.
 
 A clock gate is clocked about 160 ps ahead of the registers that it gates, the
 delay of the gate and its subtree, and its setup time is 80 to 90 ps at a slow

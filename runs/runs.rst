@@ -45,6 +45,7 @@ chert_zsa-grt-1            global rt   -2.0       -           +10   58,443    - 
 zsa_header-grt-3           global rt   -14.1      -           -2.1  0         3075  -            requests west; route not ended
 zsa_channel-eco-1          ECO         +9.7 est   0 est       +5.0  -         stop  -            DRT-1231 in the ECO's route
 chert_zsa-place-6          clock tree  -66.6      -0.07       -152  62,877    -     -            header east; hold not repaired
+chert_zsa-grt-2            global rt   -222.4     -117.05     0.0   76,965    -     -            own clock trunk; M7 full over strip
 =========================  ==========  =========  ==========  ====  ========  ====  ===========  ===========================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header
@@ -55,4 +56,4 @@ The layout pictures beside this file show each level's latest database:
 ``zsa_channel-place.png`` the routed channel of run ``zsa_channel-route-3``,
 ``zsa_header-place.png`` the header after global route in run
 ``zsa_header-grt-3``, and ``chert_zsa-place.png`` the top after its clock tree
-in run ``chert_zsa-place-6``.
+in run ``chert_zsa-grt-2``.

@@ -63,9 +63,13 @@ export MAX_ROUTING_LAYER = M7
 export FOOTPRINT_TCL       = $(ZSA_LEVEL)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(ZSA_COMMON)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ZSA_LEVEL)/macros.tcl
-export MACRO_PLACE_HALO    = 2.16 2.16
+# The halo is one row pair above and below each partition, so that the link
+# register strip keeps 8.64 um of rows. With 2.16 um it kept 6.48 um, and the
+# link registers and their multiplexers filled it.
+export MACRO_PLACE_HALO    = 2.16 1.08
 export MACRO_ROWS_HALO_X   = 2.16
-export MACRO_ROWS_HALO_Y   = 2.16
+export MACRO_ROWS_HALO_Y   = 1.08
+export ZSA_PARTITION_HALO  = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 export PDN_TCL             = $(ZSA_LEVEL)/pdn.tcl
 
 # =============================================================================
@@ -80,6 +84,7 @@ export PLACE_DENSITY         = 0.62
 export GPL_ROUTABILITY_DRIVEN = 0
 export MAX_PLACE_STEP_COEF    = 1.0
 export POST_GLOBAL_PLACE_TCL = $(ZSA_LEVEL)/place_global.tcl
+export PRE_DETAIL_PLACE_TCL  = $(ZSA_LEVEL)/place_detail.tcl
 export POST_DETAIL_PLACE_TCL = $(ZSA_COMMON)/supplies.tcl
 export ZSA_SCAN_CHAINS       = {scan_in[20] scan_out[20] clk} {scan_in[21] scan_out[21] clk} \
                                {scan_in[22] scan_out[22] clk} {scan_in[23] scan_out[23] reg_clk}
@@ -89,20 +94,18 @@ export HOLD_SLACK_MARGIN     = 0
 # Clock tree
 # =============================================================================
 
-export PRE_CTS_TCL            = $(ZSA_COMMON)/cts_pre.tcl
-export POST_CTS_TCL           = $(ZSA_COMMON)/cts_post.tcl
+export PRE_CTS_TCL            = $(ZSA_LEVEL)/cts_pre.tcl
+export POST_CTS_TCL           = $(ZSA_LEVEL)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN     = 10
 
-# The tree builder balances the top's clock gates against the partitions'
-# insertion delay, and the top's registers spread from 370 to 850 ps. Hold
-# repair of the partition-to-top paths took 16,391 buffers, which the link
-# register strip could not hold (DPL-0036), and capped at 10% of the cells it
-# stopped on RSZ-0060. The top's tree repairs setup only, and global route no
-# timing, so that the top can be routed. The hold misses stand until the
-# top's tree is rebuilt.
-export ZSA_REPAIR_ARGS         = -setup
+# The partitions are fed from a trunk of their own, delayed so that their
+# registers arrive with the top's. Their insertion delay from pin to
+# registers at SS, mean of each partition's clock-tree run, in ps.
+export ZSA_PARTITION_INSERTION = zsa_channel 280 zsa_header 368
+
+# Global route repairs no timing, so that its run time stays with routing
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # =============================================================================

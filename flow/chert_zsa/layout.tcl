@@ -64,8 +64,16 @@ lappend ::layout(fences) [list top_logic {g_head* u_request_arbiter.* u_axi_arbi
 # Link registers: each channel's in the strip below it. Left free, the
 # eastern channels' link registers followed their heads west past the header,
 # and their uplinks ran along the strip twice.
+# The response router's line register and multiplexer join channel 2's
+# strip, above the header's response pins. Left with the router, the line
+# crossed the header's north-west corner twice, to the router and back to
+# the eastern link registers.
 for {set core 0} {$core < 4} {incr core} {
-  lappend ::layout(fences) [list link$core [list [format {g_link?\[%d?\]*} $core]] \
+  set patterns [list [format {g_link?\[%d?\]*} $core]]
+  if {$core == 2} {
+    lappend patterns u_response_router.hold_* u_response_router.u_hold_gate*
+  }
+  lappend ::layout(fences) [list link$core $patterns \
     [list [channel_x $core] $strip_bottom [expr {[channel_x $core] + $::layout(channel_width)}] \
     $::layout(channel_y)]]
 }

@@ -15,15 +15,16 @@ place_macro_at [lindex [macros_of zsa_header 1] 0] $::layout(header_x) $::layout
 # =============================================================================
 
 # The flat netlist names only registers and clock gates by their unit, so a
-# fence takes those, then every gate whose loads all lie inside it, back to
-# the registers and ports that feed them. Each region is exclusive, so that
-# other cells stay clear of it. Global placement alone sees the fences: the
-# placement hook dissolves them again, because repair and clock buffers join
-# no group.
-proc fence {name patterns box} {
-  set block [ord::get_db_block]
+# fence takes those, then the gates that they alone drive, then every gate
+# whose loads all lie inside it, back to the registers and ports that feed
+# them. The forward step keeps a register pair's output multiplexer beside
+# its registers: pulled toward its loads, it drew both entries of each link
+# stage across the die. Each region is exclusive, so that other cells stay
+# clear of it. Global placement alone sees the fences: the placement hook
+# dissolves them again, because repair and clock buffers join no group.
+proc fence_seeds {name patterns} {
   set members {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
@@ -32,11 +33,53 @@ proc fence {name patterns box} {
       }
     }
   }
-  set registers [dict size $members]
-  if {!$registers} {
+  if {![dict size $members]} {
     utl::error FLW 942 "fence $name: no instance matches $patterns"
   }
+  return $members
+}
 
+proc fence_gate {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![$master isSequential]}]
+}
+
+# Gates driven by members and partition pins only, four levels deep, so that
+# a register's buffered select and the gates that it feeds come along
+proc fence_forward {members owner} {
+  for {set level 0} {$level < 4} {incr level} {
+    set added {}
+    foreach inst [dict keys $members] {
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+          set gate [$load getInst]
+          if {[dict exists $members $gate] || [dict exists $owner $gate] || ![fence_gate $gate]} continue
+          set inside 1
+          foreach input [$gate getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            set driver [[$input getNet] getFirstOutput]
+            if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} continue
+            if {$driver eq "NULL" || ![dict exists $members [$driver getInst]]} {
+              set inside 0
+              break
+            }
+          }
+          if {$inside} {
+            lappend added $gate
+          }
+        }
+      }
+    }
+    foreach gate $added {
+      dict set members $gate 1
+    }
+  }
+  return $members
+}
+
+# Gates whose loads all lie inside, back to registers and ports
+proc fence_backward {members owner} {
   set pending [dict keys $members]
   while {[llength $pending]} {
     set inst [lindex $pending end]
@@ -48,9 +91,7 @@ proc fence {name patterns box} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} continue
       set source [$driver getInst]
-      if {[dict exists $members $source]} continue
-      set master [$source getMaster]
-      if {[$master isBlock] || [$master isSequential]} continue
+      if {[dict exists $members $source] || [dict exists $owner $source] || ![fence_gate $source]} continue
       set inside 1
       foreach output [$source getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
@@ -69,7 +110,11 @@ proc fence {name patterns box} {
       }
     }
   }
+  return $members
+}
 
+proc fence_create {name box members registers} {
+  set block [ord::get_db_block]
   lassign $box x0 y0 x1 y1
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
@@ -84,6 +129,33 @@ proc fence {name patterns box} {
     $name $x0 $y0 $x1 $y1 $registers [dict size $members] $area [expr {($x1 - $x0) * ($y1 - $y0)}]]
 }
 
+# Seeds of every fence first, so that no fence grows into another's registers
+set owner {}
+set seeds {}
 foreach entry $::layout(fences) {
-  fence {*}$entry
+  lassign $entry name patterns box
+  set members [fence_seeds $name $patterns]
+  foreach inst [dict keys $members] {
+    dict set owner $inst $name
+  }
+  dict set seeds $name $members
+}
+
+set grown {}
+foreach entry $::layout(fences) {
+  lassign $entry name patterns box
+  set members [fence_forward [dict get $seeds $name] $owner]
+  foreach inst [dict keys $members] {
+    dict set owner $inst $name
+  }
+  dict set grown $name $members
+}
+
+foreach entry $::layout(fences) {
+  lassign $entry name patterns box
+  set members [fence_backward [dict get $grown $name] $owner]
+  foreach inst [dict keys $members] {
+    dict set owner $inst $name
+  }
+  fence_create $name $box $members [dict size [dict get $seeds $name]]
 }

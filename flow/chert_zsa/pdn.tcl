@@ -28,9 +28,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Channels: their M5 supply pins join the M6 straps that cross them
-define_pdn_grid -name channels -voltage_domains CORE -macro -cells zsa_channel -halo {2.16 2.16 2.16 2.16}
+define_pdn_grid -name channels -voltage_domains CORE -macro -cells zsa_channel -halo {2.16 1.08 2.16 1.08}
 add_pdn_connect -grid channels -layers {M5 M6}
 
 # Header: its M6 supply pins join the M7 straps that cross it
-define_pdn_grid -name header -voltage_domains CORE -macro -cells zsa_header -halo {2.16 2.16 2.16 2.16}
+define_pdn_grid -name header -voltage_domains CORE -macro -cells zsa_header -halo {2.16 1.08 2.16 1.08}
 add_pdn_connect -grid header -layers {M6 M7} -cut_pitch 0.078
