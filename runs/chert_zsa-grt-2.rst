@@ -112,6 +112,40 @@ header's west edge, where the top logic meets the header's 977 west pins::
 Both routers overflow by more than an order of magnitude beyond what detailed
 routing can clear, so the top was not routed in this pass.
 
+Trial: long nets kept whole
+---------------------------
+
+The CUGR guides also show what climbs through M7 above the strip between
+x = 220 and 370 um: 1,929 nets, 522 of them driven by repair's long-wire
+buffers and 277 by its placement buffers. Repair buffers a long net along its
+straight estimate, which runs over the header, and those buffers are then
+moved to the strip, so each segment climbs to M6 and down again. In a trial
+the 922 nets with a pin in the strip above the header (or on the header's
+north edge) and a pin more than 20 um west of the header were marked
+don't-touch after global placement, so that repair left their wires whole:
+
+==================================  ==================  ==================
+Figure                              this run            trial
+==================================  ==================  ==================
+CUGR wire overflow                  139,481             77,312
+CUGR nets with overflow             22,269              17,878
+FastRoute, five iterations (listed) 76,965              67,650
+setup after tree (SS, estimate)     -222.4 ps           -1,269.5 ps
+hold after tree                     0.0 ps              -32.9 ps
+==================================  ==================  ==================
+
+With the climbs relieved, the full tiles move into the strip itself: 1,594
+nets run east-west on M4 or M6 across x = 250 um between y = 103.7 and 120 um,
+where those layers offer about 480 tracks. Their drivers are gates of the link
+and line logic (404), hold buffers (299), channel 2's link registers (285),
+long-wire buffers (229), channel pins (122) and header pins (91). The hold
+buffers come from balancing the clock at SS only: the delay chains are cells
+and the trunk is mostly wire, so at FF the chains shrink more than the trunk,
+and the top's registers run ahead of the header's and the eastern channels'.
+The trial's wires stay unrepaired under the placement estimate, so its setup
+figure is not a fair reading, but its drivers were left small as well. The
+trial was not kept.
+
 Figures
 -------
 
