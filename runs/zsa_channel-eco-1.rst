@@ -31,11 +31,12 @@ iteration, after 15 minutes, on a pin that the round did not touch::
 
     [ERROR DRT-1231] Pin u_decompressor.u_stencil_high.q\[91\]$_DFF_P_/SE does not have access point
 
-The pin is a scan enable on the ``scan_en`` net, which ``repair_design``
-split. The same error stopped an earlier attempt that removed only the
-changed nets' wires. The cause was not found in this pass, so no routed ECO
-database exists, and the figures above are estimates from the round's own
-timing, not sign-off's.
+The pin is a scan enable on the ``scan_en`` tree. The same error stopped an
+earlier attempt that removed only the changed nets' wires. No routed ECO
+database exists from this pass, and the figures above are estimates from the
+round's own timing, not sign-off's. Run record ``zsa_channel-eco-2`` found the
+cause: the pin's own net was unchanged, and a kept wire ended on a gcell
+boundary inside the pin.
 
 =====================================  ==============  =====================
 Figure                                 Routed (base)   ECO, before routing

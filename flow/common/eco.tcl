@@ -147,8 +147,10 @@ if {[info exists ::env(ZSA_REPAIR_ARGS)]} {
   set repair_args $::env(ZSA_REPAIR_ARGS)
 }
 # Buffer removal merges nets that the incremental global router does not
-# hold (GRT-0013 on the channel), and it would change the frozen netlist
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
+# hold (GRT-0013 on the channel), and it would change the frozen netlist.
+# The routed round lost 14 ps against this estimate on the channel, so the
+# round aims higher than the flow's own margin.
+repair_timing -setup -setup_margin $::env(ZSA_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_args -verbose
 
 ::eco_report repaired $corners typical $clock_limit
@@ -206,45 +208,69 @@ foreach net [$block getNets] {
   }
 }
 
-# A pin beside a new or resized cell can be left without an access point by
-# the wires kept around it, and the router then stops (DRT-1231, seen on a
-# scan enable pin of the channel). The nets of every cell that touches a
-# changed cell lose their wires too.
-set bin_size [expr {4 * [$block getDbUnitsPerMicron]}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set bin_x [expr {[$box xMin] / $bin_size}]} {$bin_x <= [$box xMax] / $bin_size} {incr bin_x} {
-    for {set bin_y [expr {[$box yMin] / $bin_size}]} {$bin_y <= [$box yMax] / $bin_size} {incr bin_y} {
-      dict lappend bins $bin_x,$bin_y $inst
+# A kept wire that ends on a gcell boundary inside a pin of its own net
+# stops the router (DRT-1231, seen on a scan enable pin of the channel).
+# The first rounds of an incremental route run every worker, and the worker
+# on that side of the boundary takes the pin as a terminal without finding
+# one of its access points inside. The routed stage left such ends where its
+# workers split a wire, so these nets are routed afresh.
+proc ::eco_boundary_pin {net decoder x_lines y_lines} {
+  set shapes {}
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set via [expr {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA}]
+    if {!$via && $opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} {
+      continue
     }
-  }
-}
-set neighbours [dict create]
-foreach name [dict keys $changed_cells] {
-  set box [[$block findInst $name] getBBox]
-  set x_min [expr {[$box xMin] - 1}]
-  set x_max [expr {[$box xMax] + 1}]
-  set y_min [expr {[$box yMin] - 1}]
-  set y_max [expr {[$box yMax] + 1}]
-  for {set bin_x [expr {$x_min / $bin_size}]} {$bin_x <= $x_max / $bin_size} {incr bin_x} {
-    for {set bin_y [expr {$y_min / $bin_size}]} {$bin_y <= $y_max / $bin_size} {incr bin_y} {
-      if {![dict exists $bins $bin_x,$bin_y]} continue
-      foreach other [dict get $bins $bin_x,$bin_y] {
-        set other_box [$other getBBox]
-        if {[$other_box xMin] <= $x_max && [$other_box xMax] >= $x_min &&
-            [$other_box yMin] <= $y_max && [$other_box yMax] >= $y_min} {
-          dict set neighbours [$other getName] 1
+    lassign [$decoder getPoint] x y
+    if {![dict exists $x_lines $x] && ![dict exists $y_lines $y]} continue
+    if {$shapes eq {}} {
+      foreach iterm [$net getITerms] {
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        foreach pair [$iterm getGeometries] {
+          lassign $pair layer box
+          lappend shapes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $pin]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+          foreach box [$bpin getBoxes] {
+            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bterm getName]]
+          }
         }
       }
     }
+    set layer [[$decoder getLayer] getName]
+    foreach shape $shapes {
+      lassign $shape shape_layer x_min y_min x_max y_max pin
+      if {(!$via && $shape_layer ne $layer) || $x < $x_min || $x > $x_max || $y < $y_min || $y > $y_max} {
+        continue
+      }
+      return $pin
+    }
   }
+  return {}
 }
-foreach name [dict keys $neighbours] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+
+set grid [$block getGCellGrid]
+set x_lines [dict create]
+foreach x [$grid getGridX] {
+  dict set x_lines $x 1
+}
+set y_lines [dict create]
+foreach y [$grid getGridY] {
+  dict set y_lines $y 1
+}
+set decoder [odb::dbWireDecoder]
+set boundary_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  if {[dict exists $reroute [$net getName]]} continue
+  set pin [::eco_boundary_pin $net $decoder $x_lines $y_lines]
+  if {$pin ne {}} {
+    puts "eco: [$net getName] ends a wire on a gcell boundary inside $pin"
     dict set reroute [$net getName] 1
+    incr boundary_nets
   }
 }
 
@@ -273,8 +299,8 @@ foreach name [dict keys $reroute] {
     incr destroyed
   }
 }
-puts "eco: [dict size $changed_cells] cells added, resized or moved, [dict size $neighbours] cells beside them"
-puts "eco: wires of $destroyed nets removed, $drc_nets of them for the routed stage's violations"
+puts "eco: [dict size $changed_cells] cells added, resized or moved"
+puts "eco: wires of $destroyed nets removed, $boundary_nets of them for ends on a gcell boundary and $drc_nets for the routed stage's violations"
 
 # =============================================================================
 # Routing
