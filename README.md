@@ -11,20 +11,23 @@ header partition (`zsa_header`) and top logic (`chert_zsa`), with 22 SRAMs.
 
 ![chert_zsa layout](runs/chert_zsa-place.png)
 
-The picture is the top level after its clock tree (run `chert_zsa-place-6`),
+The picture is the top level after its clock tree (run `chert_zsa-grt-2`),
 on the partitions' abstracts: the four channels along the north edge in core
 order, the header at the east end of the south band, and the top logic west
 of the header beside the AXI and register pins.
 
 **Status: not signed off.** RTL freeze is declared at commit `91c0614`. The
-channel partition is routed, with a full sign-off run on record. The header
-now routes globally without overflow (run `zsa_header-grt-3`); its detailed
-routing was at 3,075 violations after four iterations and had not ended. The top still overflows in global routing
-(62,877 after five iterations, run `chert_zsa-place-6`): the link register
-strip east of the top logic cannot carry the buses that end on it. Its clock
-tree spreads the top's registers from 370 to 850 ps of insertion, so hold is
-not repaired at the top. Open items are listed in `signoff/pending`, and
-`runs/runs.rst` lists every run.
+channel partition is routed, with a full sign-off run on record, and an ECO
+round on its routed database now routes to the end (setup -4.5 ps and hold
+-0.46 ps at sign-off, one short at an SRAM pin edge; run `zsa_channel-eco-2`).
+The header routes globally without overflow (run `zsa_header-grt-3`); its
+detailed routing is rerun from the start in this pass. The top still overflows
+in global routing (76,965 after five iterations, run `chert_zsa-grt-2`): the
+buses between the link register strip above the header and the top logic fill
+M7 above the strip and M4 and M6 in it. Its clock tree now comes from a trunk
+of its own, with every level's registers at about 795 ps of insertion (over
+the 595 ps limit), and hold is repaired. Open items are listed in
+`signoff/pending`, and `runs/runs.rst` lists every run.
 
 ## Targets and results
 
@@ -34,7 +37,7 @@ estimates. A dash means not measured yet.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS after the clock tree | 0 ps at sign-off | channel +10.1 ps, header -6.3 ps (hold met), top -66.6 ps (hold -152.3 ps, not repaired) | `runs/zsa_header-grt-3`, `chert_zsa-place-6` |
+| Setup at SS after the clock tree | 0 ps at sign-off | channel +10.1 ps, header -6.3 ps (hold met), top -222.4 ps (hold 0.0 ps, 6,442 buffers) | `runs/zsa_header-grt-3`, `chert_zsa-grt-2` |
 | Setup at SS, placed (trial aim -44 ps) | 0 ps at sign-off | channel -8.5 ps, header -33.6 ps, top -212.8 ps (one endpoint) | `runs/zsa_header-grt-3`, `chert_zsa-place-6` |
 | Bin store and load, four channels | 640 cycles | 629 cycles | bench `+test=workload` |
 | Header hit to the farthest channel | 7 cycles | 7 cycles | bench `+test=header_hit` |
@@ -44,10 +47,10 @@ estimates. A dash means not measured yet.
 | SLVT share | 35% | channel 6.8%, header 13.8%, top 3.7% (placed, earlier RTL) | `make slvt-share` |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 29, 18; header 27, 18; top 28, 19 | `signoff --only mutants` |
 | Coverage, lines and branches | 90% | 99.6% or more at every level | `signoff --only coverage` |
-| Clock insertion / skew through both levels | 595 ps / 100 ps | top registers 370 to 850 ps; a channel's registers 280 ps mean inside it, behind 234 to 362 ps at its pin (over) | `runs/chert_zsa-place-6` |
-| Setup / hold at sign-off (channel, routed) | 0 / 0 | -20.2 ps at SS / -0.16 ps at FF | `runs/zsa_channel-signoff-2` |
+| Clock insertion / skew through both levels | 595 ps / 100 ps | every level's registers at about 795 ps (over); top registers 750 to 850 ps; partitions aimed by their mean insertion, not measured flat | `runs/chert_zsa-grt-2` |
+| Setup / hold at sign-off (channel, routed) | 0 / 0 | -20.2 ps at SS / -0.16 ps at FF; after the ECO round -4.5 ps / -0.46 ps (drc not finished) | `runs/zsa_channel-signoff-2`, `zsa_channel-eco-2` |
 | Static IR drop, DRC, LVS (channel) | 1% / 0 / 0 | 0.24% / 0 beyond stock markers / one M4 short | `runs/zsa_channel-signoff-2` |
-| Global-route overflow, header / top | 0 | 0 / 62,877 after five iterations | `runs/zsa_header-grt-3`, `chert_zsa-place-6` |
+| Global-route overflow, header / top | 0 | 0 / 76,965 after five iterations | `runs/zsa_header-grt-3`, `chert_zsa-grt-2` |
 | Header and top: detailed routing, DRC, LVS, IR | | not routed in this pass | |
 
 ## RTL freeze
