@@ -143,8 +143,9 @@ buffers come from balancing the clock at SS only: the delay chains are cells
 and the trunk is mostly wire, so at FF the chains shrink more than the trunk,
 and the top's registers run ahead of the header's and the eastern channels'.
 The trial's wires stay unrepaired under the placement estimate, so its setup
-figure is not a fair reading, but its drivers were left small as well. The
-trial was not kept.
+figure is not a fair reading, but its drivers were left small as well. With the trial's 6,666 hold buffers taken out as well,
+CUGR still left 56,393 wire overflow on 14,563 nets, so even ideal clocks
+would not make this floorplan routable. The trial was not kept.
 
 Figures
 -------
