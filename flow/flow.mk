@@ -286,11 +286,6 @@ ci-early-chert_zsa: top-synth-early
 # in its router report.
 FLOW_ECO_VARIANT     := eco
 FLOW_ECO_CLOCK_SLEW  := 50
-FLOW_ECO_SETUP_MARGIN := 30
-
-# The round's route starts from a nearly clean layout, so later iterations
-# are short: it takes up to 20 of them rather than the stage's eight
-FLOW_ECO_ROUTE_ITERATIONS := 20
 FLOW_ECO_INPUTS = $(call FLOW_FINAL_INPUTS,$(1)) $(wildcard $(FLOW_ROOT)/flow/common/eco*.tcl)
 
 flow_eco_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FLOW_ECO_VARIANT)
@@ -305,10 +300,9 @@ $(FLOW_BUILD)/%/stamps/eco.sha: flow-always
 $(FLOW_BUILD)/%/eco.done: $(FLOW_BUILD)/%/final.done $(FLOW_BUILD)/%/stamps/eco.sha
 	rm -rf $(call flow_eco_results,$*)
 	$(call flow_orfs,$*) FLOW_VARIANT=$(FLOW_ECO_VARIANT) \
-	  DETAILED_ROUTE_END_ITERATION=$(FLOW_ECO_ROUTE_ITERATIONS) \
+	  DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_ITERATIONS) \
 	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ZSA_ECO_BASE=$(call flow_results,$*) ZSA_ECO_CLOCK_SLEW=$(FLOW_ECO_CLOCK_SLEW) \
-	  ZSA_ECO_SETUP_MARGIN=$(FLOW_ECO_SETUP_MARGIN) \
 	  ZSA_ECO_DRC_REPORT=$(FLOW_BUILD)/$*/reports/asap7/$*/base/5_route_drc.rpt
 	test -f $(call flow_eco_results,$*)/6_1_fill.odb
 	$(call flow_orfs,$*) FLOW_VARIANT=$(FLOW_ECO_VARIANT) do-6_report do-gds

@@ -77,7 +77,13 @@ Hold WNS, FF                -0.16 ps        +5.00 ps      -3.74 ps       -0.46 p
 Router markers / shorts     5 / 1           -             5              1 short
 ==========================  ==============  ============  =============  ==========
 
-Routing lost about 14 ps of setup against the round's estimate, so the next
-round repairs setup to a 30 ps margin and lets the router take up to 20
-iterations. Not checked: how many of the 110 removed wires would have
+Routing lost about 14 ps of setup against the round's estimate. A second
+round that repaired setup to a 30 ps margin changed 606 cells (259 in the
+first), and its incremental global route then stopped on congestion::
+
+    eco: wires of 111 nets removed, 109 of them for ends on a gcell boundary and 2 for the routed stage's violations
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The round keeps the flow's 10 ps margin, and the first round's database is
+the one on record. Not checked: how many of the 110 removed wires would have
 stopped the router, since the test also takes via stacks on a gcell line.

@@ -147,10 +147,8 @@ if {[info exists ::env(ZSA_REPAIR_ARGS)]} {
   set repair_args $::env(ZSA_REPAIR_ARGS)
 }
 # Buffer removal merges nets that the incremental global router does not
-# hold (GRT-0013 on the channel), and it would change the frozen netlist.
-# The routed round lost 14 ps against this estimate on the channel, so the
-# round aims higher than the flow's own margin.
-repair_timing -setup -setup_margin $::env(ZSA_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+# hold (GRT-0013 on the channel), and it would change the frozen netlist
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_args -verbose
 
 ::eco_report repaired $corners typical $clock_limit
