@@ -110,10 +110,10 @@ Case  Failing case                                    Severity  Fix, or reason f
       completed stores while memory keeps their                 reset or a drain, as in case 6. The
       blocks, so those tiles read back wrong.                   specification states the loss, and a planned
                                                                 reset follows a completed flush.
-21    Over the header, the strip between halos        medium    None in the floorplan: the strip is at the      ``chert_zsa`` global
-      (6.48 x 179 um, 1,162 um2) already holds 764              12 um channel limit on the 2.16 um macro grid.  route (open)
-      um2 of link registers, 66%, and about 650 long            The strip's cells after repair are read at
-      nets (uplink of channel 3, R data, OPEN lanes)            global route.
+21    Over the header, the strip between halos        medium    The halo is 1.08 um north and south, so the     ``chert_zsa`` global
+      (6.48 x 179 um, 1,162 um2) already holds 764              strip keeps 8.64 um of rows. Global route       route (open)
+      um2 of link registers, 66%, and about 650 long            still overflows there (run chert_zsa-grt-2).
+      nets (uplink of channel 3, R data, OPEN lanes)
       can take repeaters only there.
 22    Channel 0's OPEN lane runs 213 to 331 um to     low       None in this pass. Swapping the north edge's    flat timing of the
       the header's OPEN pins, the header's longest              halves (OPEN west, ``rsp_`` east) would cut it  routed top (open)
