@@ -124,15 +124,15 @@ the 922 nets with a pin in the strip above the header (or on the header's
 north edge) and a pin more than 20 um west of the header were marked
 don't-touch after global placement, so that repair left their wires whole:
 
-==================================  ==================  ==================
-Figure                              this run            trial
-==================================  ==================  ==================
-CUGR wire overflow                  139,481             77,312
-CUGR nets with overflow             22,269              17,878
-FastRoute, five iterations (listed) 76,965              67,650
-setup after tree (SS, estimate)     -222.4 ps           -1,269.5 ps
-hold after tree                     0.0 ps              -32.9 ps
-==================================  ==================  ==================
+=====================================  ==================  ==================
+Figure                                 this run            trial
+=====================================  ==================  ==================
+CUGR wire overflow                     139,481             77,312
+CUGR nets with overflow                22,269              17,878
+FastRoute, five iterations (listed)    76,965              67,650
+setup after tree (SS, estimate)        -222.4 ps           -1,269.5 ps
+hold after tree                        0.0 ps              -32.9 ps
+=====================================  ==================  ==================
 
 With the climbs relieved, the full tiles move into the strip itself: 1,594
 nets run east-west on M4 or M6 across x = 250 um between y = 103.7 and 120 um,
