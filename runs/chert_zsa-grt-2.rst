@@ -147,6 +147,12 @@ figure is not a fair reading, but its drivers were left small as well. With the 
 CUGR still left 56,393 wire overflow on 14,563 nets, so even ideal clocks
 would not make this floorplan routable. The trial was not kept.
 
+A last trial measured room above the header. On the global placement alone
+(no repair or clock buffers) CUGR left 45,754 wire overflow with this run's
+10.8 um strip, and 29,463 with a 21.6 um strip on a die 10.8 um taller (a
+copy outside the flow, not adopted). Doubling the strip removes about a third
+of the overflow, so room alone does not clear it either.
+
 Figures
 -------
 
