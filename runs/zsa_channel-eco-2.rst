@@ -54,18 +54,19 @@ same SRAM, which the round cleared, so the fault moved rather than went.
 Sign-off
 --------
 
-``signoff run signoff/zsa_channel_eco.toml`` read the routed round. Its drc
-item and the items after it had not ended when the run was stopped, so there
-is no verdict line::
+``signoff run signoff/zsa_channel_eco.toml --record`` read the routed round
+(34 minutes on three cores)::
 
-    FAIL  lvs     shorts: 1 shorts: net13637 to net7077
-    FAIL  slack   setup/func/SS: -0.004544 ns, link_st_valid to u_compressor.u_input.u_head.q[235]/D, 14 of 17362 endpoints
-                  output_setup/func/SS: -0.008365 ns, link_cmd_ready
+    SIGNOFF FAIL zsa_channel_eco (not signed off): 24 passed; failed: routing, lvs, slack, clocks; not applicable: antenna, rebuilt, levels, goals, faults, record
+    FAIL  slack   setup/func/SS: -0.004544 ns, link_st_valid to u_compressor.u_input.u_head.q[235]/D, 14 of 17362 endpoints miss, by 0.02624 ns in all
+                  output_setup/func/SS: -0.008365 ns, u_cmd_queue.link_cmd_ready to link_cmd_ready
                   hold/func/FF and hold/shift/FF: -0.000458 ns, u_link_if.u_data.q[240]/QN to u_staging.g_sram[3] wd_in[46]
+    FAIL  clocks  port_skew/func/SS/clk: 0.062313 ns (at most 0.0444), u_cmd_queue.accepted_op at 0.3429, mean 0.2805; 5 of 1513 port registers over
+    FAIL  lvs     shorts: 1 shorts: net13637 to net7077
+    PASS  drc     3 of 3 items passed (20737 markers in 11 rules that stock blocks break too, not judged)
 
-Lock, placement, grid, size, structure, design, frozen, equiv, crossings,
-electrical, parasitics, corners, power, rtl, bench, ir, macros and coverage
-passed.
+DRC, IR drop, the gate-level simulation (24 of 24), electrical rules,
+equivalence and the frozen-layout comparison with the base passed.
 
 ==========================  ==============  ============  =============  ==========
 Figure                      Routed (base)   ECO estimate  ECO, 6_report  Sign-off

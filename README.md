@@ -18,8 +18,9 @@ of the header beside the AXI and register pins.
 
 **Status: not signed off.** RTL freeze is declared at commit `91c0614`. The
 channel partition is routed, with a full sign-off run on record, and an ECO
-round on its routed database now routes to the end (setup -4.5 ps and hold
--0.46 ps at sign-off, one short at an SRAM pin edge; run `zsa_channel-eco-2`).
+round on its routed database now routes to the end and has a full sign-off
+run (setup -4.5 ps, hold -0.46 ps, one short at an SRAM pin edge and five port
+registers over the port-skew limit; run `zsa_channel-eco-2`).
 The header routes globally without overflow (run `zsa_header-grt-3`); its
 detailed routing is rerun from the start in this pass. The top still overflows
 in global routing (76,965 after five iterations, run `chert_zsa-grt-2`): the
@@ -48,8 +49,8 @@ estimates. A dash means not measured yet.
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 29, 18; header 27, 18; top 28, 19 | `signoff --only mutants` |
 | Coverage, lines and branches | 90% | 99.6% or more at every level | `signoff --only coverage` |
 | Clock insertion / skew through both levels | 595 ps / 100 ps | every level's registers at about 795 ps (over); top registers 750 to 850 ps; partitions aimed by their mean insertion, not measured flat | `runs/chert_zsa-grt-2` |
-| Setup / hold at sign-off (channel, routed) | 0 / 0 | -20.2 ps at SS / -0.16 ps at FF; after the ECO round -4.5 ps / -0.46 ps (drc not finished) | `runs/zsa_channel-signoff-2`, `zsa_channel-eco-2` |
-| Static IR drop, DRC, LVS (channel) | 1% / 0 / 0 | 0.24% / 0 beyond stock markers / one M4 short | `runs/zsa_channel-signoff-2` |
+| Setup / hold at sign-off (channel, routed) | 0 / 0 | -20.2 ps at SS / -0.16 ps at FF; after the ECO round -4.5 ps / -0.46 ps | `runs/zsa_channel-signoff-2`, `zsa_channel-eco-2` |
+| Static IR drop, DRC, LVS (channel) | 1% / 0 / 0 | 0.24% / 0 beyond stock markers / one M4 short (the ECO round: IR and DRC pass, one M4 short at another SRAM pin) | `runs/zsa_channel-signoff-2`, `zsa_channel-eco-2` |
 | Global-route overflow, header / top | 0 | 0 / 76,965 after five iterations | `runs/zsa_header-grt-3`, `chert_zsa-grt-2` |
 | Header and top: detailed routing, DRC, LVS, IR | | not routed in this pass | |
 
