@@ -21,8 +21,10 @@ channel partition is routed, with a full sign-off run on record, and an ECO
 round on its routed database now routes to the end and has a full sign-off
 run (setup -4.5 ps, hold -0.46 ps, one short at an SRAM pin edge and five port
 registers over the port-skew limit; run `zsa_channel-eco-2`).
-The header routes globally without overflow (run `zsa_header-grt-3`); its
-detailed routing is rerun from the start in this pass. The top still overflows
+The header routes globally without overflow (run `zsa_header-grt-3`), but
+its detailed routing takes 30 to 60 minutes an iteration and did not end
+within the session (3,075 violations after four iterations, run
+`zsa_header-route-1`). The top still overflows
 in global routing (76,965 after five iterations, run `chert_zsa-grt-2`): the
 buses between the link register strip above the header and the top logic fill
 M7 above the strip and M4 and M6 in it. Its clock tree now comes from a trunk
@@ -84,7 +86,7 @@ The project needs these installed tools, and copies none of their files:
 | `make signoff` | every level from RTL to GDS, a full `signoff run --record` of each, then the project checks; outside CI |
 | `make handoff` | the hand-off views of every level in `build/handoff/` |
 | `make channel-route`, `header-final`, `top-final`, ... | one level through one stage (synth, floorplan, place, cts, grt, route, final, views) |
-| `make channel-eco`, `header-eco`, `top-eco` | the ECO round on a routed level, in a variant of its own (the channel's first round stopped in detailed routing, run `zsa_channel-eco-1`) |
+| `make channel-eco`, `header-eco`, `top-eco` | the ECO round on a routed level, in a variant of its own (run `zsa_channel-eco-2` on the channel) |
 | `make pin-table` | the top's pin table of the integration notes, from the placed top |
 | `make model` | the Murphi models of the header protocol and lookup pipeline |
 | `make check-floorplan` | utilization, pin sides, macro orientation, chains and channel widths of the placed levels |
