@@ -54,7 +54,8 @@ FLOW_PLACE_INPUTS = $(call FLOW_FLOORPLAN_INPUTS,$(1)) $(FLOW_ROOT)/flow/common/
 FLOW_CTS_INPUTS = $(call FLOW_PLACE_INPUTS,$(1)) $(FLOW_ROOT)/flow/common/cts_pre.tcl \
   $(FLOW_ROOT)/flow/common/cts_post.tcl
 FLOW_GRT_INPUTS = $(call FLOW_CTS_INPUTS,$(1)) $(wildcard $(FLOW_ROOT)/flow/common/grt_*.tcl)
-FLOW_ROUTE_INPUTS = $(call FLOW_GRT_INPUTS,$(1)) $(wildcard $(FLOW_ROOT)/flow/common/route_*.tcl)
+FLOW_ROUTE_INPUTS = $(call FLOW_GRT_INPUTS,$(1)) $(wildcard $(FLOW_ROOT)/flow/common/route_*.tcl) \
+  $(if $(FLOW_ROUTE_PARTS_$(1)),$(FLOW_ROUTE_CONTINUE))
 FLOW_FINAL_INPUTS = $(call FLOW_ROUTE_INPUTS,$(1)) $(wildcard $(FLOW_ROOT)/flow/common/final_*.tcl)
 FLOW_VIEW_INPUTS = $(call FLOW_FINAL_INPUTS,$(1)) $(FLOW_ROOT)/flow/common/abstract.tcl
 
@@ -139,8 +140,9 @@ $(FLOW_BUILD)/%/grt.done: $(FLOW_BUILD)/%/cts.done $(FLOW_BUILD)/%/stamps/grt.sh
 	touch $@
 
 # Detailed routing is most of a level's run time. It takes more threads, and
-# stops after eight iterations: the channel still held 14,000 violations in
-# its second iteration after an hour, and what is left goes to the DRC record.
+# stops after iteration 8, the ninth: the channel still held 14,000 violations
+# in its second iteration after an hour, and what is left goes to the DRC
+# record.
 FLOW_ROUTE_CORES := 8
 FLOW_ROUTE_CORES_zsa_channel := 12
 FLOW_ROUTE_ITERATIONS := 8
@@ -148,6 +150,39 @@ $(FLOW_BUILD)/%/route.done: $(FLOW_BUILD)/%/grt.done $(FLOW_BUILD)/%/stamps/rout
 	$(call flow_orfs,$*) NUM_CORES=$(or $(FLOW_ROUTE_CORES_$*),$(FLOW_ROUTE_CORES)) \
 	  DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_ITERATIONS) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# The header's eight iterations take four to six hours, more than a session
+# leaves (run zsa_header-route-1), so its route runs in four parts of two
+# iterations, each written as 5_2_route.odb. A later part continues on the
+# saved route, where the router keeps every net without a violation. The
+# router's last iteration is given by index: at 2 it ran a third. The parts
+# after the first have not been run yet.
+FLOW_ROUTE_CONTINUE := $(FLOW_ROOT)/flow/common/continue_route.tcl
+FLOW_ROUTE_PART_ITERATIONS := 1
+FLOW_ROUTE_PARTS_zsa_header := 2 3 4
+
+.PRECIOUS: $(FLOW_BUILD)/zsa_header/route_part1.done $(FLOW_BUILD)/zsa_header/route_part2.done \
+  $(FLOW_BUILD)/zsa_header/route_part3.done $(FLOW_BUILD)/zsa_header/route_part4.done
+
+$(FLOW_BUILD)/zsa_header/route_part1.done: $(FLOW_BUILD)/zsa_header/grt.done $(FLOW_BUILD)/zsa_header/stamps/route.sha
+	$(call flow_orfs,zsa_header) NUM_CORES=$(FLOW_ROUTE_CORES) \
+	  DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_PART_ITERATIONS) do-5_2_route
+	touch $@
+
+define flow_route_part
+$(FLOW_BUILD)/zsa_header/route_part$(2).done: $(FLOW_BUILD)/zsa_header/route_part$(1).done
+	$$(call flow_orfs,zsa_header) NUM_CORES=$(FLOW_ROUTE_CORES) \
+	  DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_PART_ITERATIONS) \
+	  run RUN_SCRIPT=$(FLOW_ROUTE_CONTINUE) RUN_LOG_NAME_STEM=5_2_route_part$(2)
+	touch $$@
+endef
+$(eval $(call flow_route_part,1,2))
+$(eval $(call flow_route_part,2,3))
+$(eval $(call flow_route_part,3,4))
+
+$(FLOW_BUILD)/zsa_header/route.done: $(FLOW_BUILD)/zsa_header/route_part4.done
+	$(call flow_orfs,zsa_header) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(FLOW_BUILD)/%/final.done: $(FLOW_BUILD)/%/route.done $(FLOW_BUILD)/%/stamps/final.sha

@@ -38,7 +38,17 @@ Iteration           Violations  Elapsed
 ==================  ==========  =================
 
 The route stage must save its work between iterations, or run on more
-threads, before the header can be routed within one session: a route in
-parts of a few iterations each, every part written as a database that the
-next one continues, bounds what a stop can lose. Not done: the header's
-final stage, GDS, views and sign-off.
+threads, before the header can be routed within one session. A second start
+on eleven threads, meant to save the first two iterations as a database,
+gave the same counts (21,052 and 8,007) in 25 and 48 minutes, but the
+router's last iteration is given by index, so at 2 it went on to a third
+and was stopped with the session::
+
+    [INFO DRT-0199]   Number of violations = 8007.
+    [INFO DRT-0195] Start 2nd optimization iteration.
+
+The header's route now runs in four parts of two iterations (last index 1),
+each written as ``5_2_route.odb``, and the parts after the first continue on
+the saved route through ``flow/common/continue_route.tcl``. None of the
+parts has run yet. Not done: the header's final stage, GDS, views and
+sign-off.
