@@ -24,7 +24,8 @@ registers over the port-skew limit; run `zsa_channel-eco-2`).
 The header routes globally without overflow (run `zsa_header-grt-3`), but
 its detailed routing takes 30 to 60 minutes an iteration and did not end
 within the session (3,075 violations after four iterations, run
-`zsa_header-route-1`). The top still overflows
+`zsa_header-route-1`). It now runs in parts of two iterations that each save
+a database, not yet run. The top still overflows
 in global routing (76,965 after five iterations, run `chert_zsa-grt-2`): the
 buses between the link register strip above the header and the top logic fill
 M7 above the strip and M4 and M6 in it. Its clock tree now comes from a trunk
