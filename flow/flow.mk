@@ -145,6 +145,7 @@ $(FLOW_BUILD)/%/grt.done: $(FLOW_BUILD)/%/cts.done $(FLOW_BUILD)/%/stamps/grt.sh
 # record.
 FLOW_ROUTE_CORES := 8
 FLOW_ROUTE_CORES_zsa_channel := 12
+FLOW_ROUTE_CORES_zsa_header  := 11
 FLOW_ROUTE_ITERATIONS := 8
 $(FLOW_BUILD)/%/route.done: $(FLOW_BUILD)/%/grt.done $(FLOW_BUILD)/%/stamps/route.sha
 	$(call flow_orfs,$*) NUM_CORES=$(or $(FLOW_ROUTE_CORES_$*),$(FLOW_ROUTE_CORES)) \
@@ -153,35 +154,37 @@ $(FLOW_BUILD)/%/route.done: $(FLOW_BUILD)/%/grt.done $(FLOW_BUILD)/%/stamps/rout
 	touch $@
 
 # The header's eight iterations take four to six hours, more than a session
-# leaves (run zsa_header-route-1), so its route runs in four parts of two
-# iterations, each written as 5_2_route.odb. A later part continues on the
-# saved route, where the router keeps every net without a violation. The
-# router's last iteration is given by index: at 2 it ran a third. The parts
-# after the first have not been run yet.
+# leaves (run zsa_header-route-1), so its route runs in parts, each written as
+# 5_2_route.odb. The first part is the router's first two passes from the
+# global route. A plain detailed_route on a routed database skips every net
+# that has wires in its first three passes, and a pass near markers finds none
+# on a database just read, so a later part steps the router's own passes from
+# one that reroutes every net: passes 2 to 5, then 17 to 24.
 FLOW_ROUTE_CONTINUE := $(FLOW_ROOT)/flow/common/continue_route.tcl
 FLOW_ROUTE_PART_ITERATIONS := 1
-FLOW_ROUTE_PARTS_zsa_header := 2 3 4
+FLOW_ROUTE_PASSES_2 := 2 5
+FLOW_ROUTE_PASSES_3 := 17 24
+FLOW_ROUTE_PARTS_zsa_header := 2 3
 
 .PRECIOUS: $(FLOW_BUILD)/zsa_header/route_part1.done $(FLOW_BUILD)/zsa_header/route_part2.done \
-  $(FLOW_BUILD)/zsa_header/route_part3.done $(FLOW_BUILD)/zsa_header/route_part4.done
+  $(FLOW_BUILD)/zsa_header/route_part3.done
 
 $(FLOW_BUILD)/zsa_header/route_part1.done: $(FLOW_BUILD)/zsa_header/grt.done $(FLOW_BUILD)/zsa_header/stamps/route.sha
-	$(call flow_orfs,zsa_header) NUM_CORES=$(FLOW_ROUTE_CORES) \
+	$(call flow_orfs,zsa_header) NUM_CORES=$(FLOW_ROUTE_CORES_zsa_header) \
 	  DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_PART_ITERATIONS) do-5_2_route
 	touch $@
 
 define flow_route_part
 $(FLOW_BUILD)/zsa_header/route_part$(2).done: $(FLOW_BUILD)/zsa_header/route_part$(1).done
-	$$(call flow_orfs,zsa_header) NUM_CORES=$(FLOW_ROUTE_CORES) \
-	  DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_PART_ITERATIONS) \
+	$$(call flow_orfs,zsa_header) NUM_CORES=$(FLOW_ROUTE_CORES_zsa_header) \
+	  ZSA_ROUTE_PASSES="$(FLOW_ROUTE_PASSES_$(2))" \
 	  run RUN_SCRIPT=$(FLOW_ROUTE_CONTINUE) RUN_LOG_NAME_STEM=5_2_route_part$(2)
 	touch $$@
 endef
 $(eval $(call flow_route_part,1,2))
 $(eval $(call flow_route_part,2,3))
-$(eval $(call flow_route_part,3,4))
 
-$(FLOW_BUILD)/zsa_header/route.done: $(FLOW_BUILD)/zsa_header/route_part4.done
+$(FLOW_BUILD)/zsa_header/route.done: $(FLOW_BUILD)/zsa_header/route_part3.done
 	$(call flow_orfs,zsa_header) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
