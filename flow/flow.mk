@@ -159,12 +159,14 @@ $(FLOW_BUILD)/%/route.done: $(FLOW_BUILD)/%/grt.done $(FLOW_BUILD)/%/stamps/rout
 # global route. A plain detailed_route on a routed database skips every net
 # that has wires in its first three passes, and a pass near markers finds none
 # on a database just read, so a later part steps the router's own passes from
-# one that reroutes every net: passes 2 to 5, then 17 to 24.
+# one that reroutes every net: passes 2 to 4, then 17 to 24. The route ends
+# after part FLOW_ROUTE_LAST_PART (2 stops after pass 4).
 FLOW_ROUTE_CONTINUE := $(FLOW_ROOT)/flow/common/continue_route.tcl
 FLOW_ROUTE_PART_ITERATIONS := 1
-FLOW_ROUTE_PASSES_2 := 2 5
+FLOW_ROUTE_PASSES_2 := 2 4
 FLOW_ROUTE_PASSES_3 := 17 24
 FLOW_ROUTE_PARTS_zsa_header := 2 3
+FLOW_ROUTE_LAST_PART ?= 3
 
 .PRECIOUS: $(FLOW_BUILD)/zsa_header/route_part1.done $(FLOW_BUILD)/zsa_header/route_part2.done \
   $(FLOW_BUILD)/zsa_header/route_part3.done
@@ -184,7 +186,7 @@ endef
 $(eval $(call flow_route_part,1,2))
 $(eval $(call flow_route_part,2,3))
 
-$(FLOW_BUILD)/zsa_header/route.done: $(FLOW_BUILD)/zsa_header/route_part3.done
+$(FLOW_BUILD)/zsa_header/route.done: $(FLOW_BUILD)/zsa_header/route_part$(FLOW_ROUTE_LAST_PART).done
 	$(call flow_orfs,zsa_header) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
