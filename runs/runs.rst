@@ -11,7 +11,7 @@ record beside this file. Timing is setup at the slow corner (SS) with the
 SRAMs' typical view, so it is an estimate: from placement parasitics with ideal
 clocks up to placement, and with the built tree after it. Hold is the worst
 hold slack left after repair, including the repair margin, and overflow counts
-global-route track overflows. "stop" marks a detailed route that ended in an
+global-route track overflows (CUGR wire overflow for chert_zsa-grt-3). "stop" marks a detailed route that ended in an
 error. A dash means not measured. Area is the placed standard-cell area
 without fill.
 
@@ -48,6 +48,7 @@ zsa_channel-eco-2          sign-off    -4.5       -0.03       -0.5  -         5 
 zsa_header-route-1         route       -          -           -     0         stop  -            3,075 after four iterations
 chert_zsa-place-6          clock tree  -66.6      -0.07       -152  62,877    -     -            header east; hold not repaired
 chert_zsa-grt-2            global rt   -222.4     -117.05     0.0   76,965    -     -            own clock trunk; M7 full over strip
+chert_zsa-grt-3            global rt   -          -           -     45,754    -     -            CUGR trials; strip over capacity
 =========================  ==========  =========  ==========  ====  ========  ====  ===========  ===========================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header

@@ -43,6 +43,13 @@ detailed_route -single_step_dr -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log
 
+# The first step counts as the router's initial pass, which reads boundary
+# pins that only a full run prepares, and it aborted there on the header. A
+# step near markers, of which a database just read has none, takes that place
+# and changes nothing.
+drt::step_dr 7 0 8 8 32 16 0.95 0 0
+puts "continue_route: opening step left [detailed_route_num_drvs] violations"
+
 foreach {index pass} $passes {
   if {$index < $first_pass || $index > $last_pass} {
     continue
