@@ -68,6 +68,9 @@ Trial                                           CUGR wire overflow
 as placed                                       45,754
 M7 supply straps removed over the channel band  43,039
 the 1,553 crossing nets left out                5,257
+the 11,072 nets with pins only in the strip     33,332
+(its cells and the channels' south pins) left
+out
 each crossing net given an M6 waypoint over     50,308
 the band, west of the shadow
 the same, waypoint above its easternmost pin    54,266
@@ -77,9 +80,10 @@ Without the crossing nets the rest routes nearly clean (FastRoute 15,603
 after two iterations, at the header's north-west corner and above its
 response pins). The waypoints did move the crossing nets onto M6 over the
 band, as their guides show, but the strip above the header stayed full on M4
-and M6: the link registers of channels 2 and 3 and the response router's line
-register use 50 to 70% of those layers there for their own wiring, and every
-crossing net leaves a cell in that strip.
+and M6 between x = 190 and 370 um. The broadcast nets (R data and the header
+line to the downlink registers of both eastern channels) still run along the
+strip between the two eastern link register groups, and every crossing net
+leaves a cell in the strip.
 
 A wider die
 -----------
@@ -98,18 +102,18 @@ well as above the header::
      100  .14455679###8889999######9888877777666543
 
 Each link register group is about 2,900 cells and 510 um2 in 96 x 8.64 um of
-rows, and a channel's thousand south pins land along the same 96 um, so the
-strip fills with the groups' own wiring wherever they sit.
+rows, and a channel's thousand south pins land along the same 96 um.
 
 Outcome
 -------
 
-The top does not lack tracks across the shadow, and neither the band's supply
-straps, nor waypoints over the band, nor a wider die clears the strip. The
-link register groups are too large for a strip of at most 12 um: with their
-own wiring and the escape of 1,553 crossing nets, M4 and M6 there are over
-capacity. The next step is to make the groups smaller in the strip (for
-example one register per direction beside the channel pins, with the skid
-buffer's second entry in the top logic), which is an RTL change with this run
-as its reason, together with a bus plan for the crossing nets over the
-channel band. Not done: any flow change, detailed routing, GDS, sign-off.
+The nets across the header's shadow are what overflows: without them the rest
+routes nearly clean, while the strip's own wiring accounts for about a quarter
+of the overflow. The band has the tracks, but neither router takes the
+crossing nets there, and waypoints, fewer supply straps or a wider die with
+the eastern link registers in the gaps do not clear the strip. 1,074 of the
+1,553 nets are three buses: the header's line data west to channels 0 and 1,
+R data east to channels 2 and 3, and the uplink data of channels 2 and 3. The next step is to carry fewer bits across the shadow (an
+RTL change to the link and response paths, with this run as its reason)
+together with a bus plan over the channel band for what remains. Not done:
+any flow change, detailed routing, GDS, sign-off.
