@@ -112,9 +112,9 @@ Case  Failing case                                    Severity  Fix, or reason f
                                                                 reset follows a completed flush.
 21    Over the header, the strip between halos        medium    The halo is 1.08 um north and south, so the     ``chert_zsa`` global
       (6.48 x 179 um, 1,162 um2) already holds 764              strip keeps 8.64 um of rows. Global route       route (open)
-      um2 of link registers, 66%, and about 650 long            still overflows there (run chert_zsa-grt-2).
-      nets (uplink of channel 3, R data, OPEN lanes)
-      can take repeaters only there.
+      um2 of link registers, 66%, and about 650 long            still overflows there (runs chert_zsa-grt-2
+      nets (uplink of channel 3, R data, OPEN lanes)            and -3, where 1,553 nets cross
+      can take repeaters only there.                            the header's shadow).
 22    Channel 0's OPEN lane runs 213 to 331 um to     low       None in this pass. Swapping the north edge's    flat timing of the
       the header's OPEN pins, the header's longest              halves (OPEN west, ``rsp_`` east) would cut it  routed top (open)
       input, about 350 ps of its 488.4 ps.                      to 125 to 243 um. The budget in section 8.3
