@@ -160,13 +160,14 @@ $(FLOW_BUILD)/%/route.done: $(FLOW_BUILD)/%/grt.done $(FLOW_BUILD)/%/stamps/rout
 # that has wires in its first three passes, and a pass near markers finds none
 # on a database just read, so a later part steps the router's own passes from
 # one that reroutes every net: passes 2 to 4, then 17 to 24. The route ends
-# after part FLOW_ROUTE_LAST_PART (2 stops after pass 4).
+# after part FLOW_ROUTE_LAST_PART: part 2 left 116 violations (run
+# zsa_header-route-2), and part 3 is run with FLOW_ROUTE_LAST_PART=3.
 FLOW_ROUTE_CONTINUE := $(FLOW_ROOT)/flow/common/continue_route.tcl
 FLOW_ROUTE_PART_ITERATIONS := 1
 FLOW_ROUTE_PASSES_2 := 2 4
 FLOW_ROUTE_PASSES_3 := 17 24
 FLOW_ROUTE_PARTS_zsa_header := 2 3
-FLOW_ROUTE_LAST_PART ?= 3
+FLOW_ROUTE_LAST_PART ?= 2
 
 .PRECIOUS: $(FLOW_BUILD)/zsa_header/route_part1.done $(FLOW_BUILD)/zsa_header/route_part2.done \
   $(FLOW_BUILD)/zsa_header/route_part3.done
