@@ -160,8 +160,9 @@ $(FLOW_BUILD)/%/route.done: $(FLOW_BUILD)/%/grt.done $(FLOW_BUILD)/%/stamps/rout
 # that has wires in its first three passes, and a pass near markers finds none
 # on a database just read, so a later part steps the router's own passes from
 # one that reroutes every net: passes 2 to 4, then 17 to 24. The route ends
-# after part FLOW_ROUTE_LAST_PART: part 2 left 116 violations (run
-# zsa_header-route-2), and part 3 is run with FLOW_ROUTE_LAST_PART=3.
+# after part FLOW_ROUTE_LAST_PART. Part 2 reported 116 violations, but
+# sign-off found 6,014 and part 2 had not changed the route where they lie
+# (run zsa_header-route-2), so the stepped parts do not yet repair a route.
 FLOW_ROUTE_CONTINUE := $(FLOW_ROOT)/flow/common/continue_route.tcl
 FLOW_ROUTE_PART_ITERATIONS := 1
 FLOW_ROUTE_PASSES_2 := 2 4

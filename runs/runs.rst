@@ -46,6 +46,8 @@ zsa_header-grt-3           global rt   -14.1      -           -2.1  0         30
 zsa_channel-eco-1          ECO         +9.7 est   0 est       +5.0  -         stop  -            DRT-1231 in the ECO's route
 zsa_channel-eco-2          sign-off    -4.5       -0.03       -0.5  -         5     6,443        routed ECO, full run
 zsa_header-route-1         route       -          -           -     0         stop  -            3,075 after four iterations
+zsa_header-route-2         route       -          -           -     0         6014  -            stepped parts left it as it was
+zsa_header-signoff-1       sign-off    -63.3      -14.30      -8.6  0         6014  4,835        first full run, on that route
 chert_zsa-place-6          clock tree  -66.6      -0.07       -152  62,877    -     -            header east; hold not repaired
 chert_zsa-grt-2            global rt   -222.4     -117.05     0.0   76,965    -     -            own clock trunk; M7 full over strip
 chert_zsa-grt-3            global rt   -          -           -     45,754    -     -            CUGR trials; strip over capacity

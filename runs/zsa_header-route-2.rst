@@ -2,13 +2,15 @@
 .. zsa_header-route-2.rst : header detailed route in two saved parts
 .. ----------------------------------------------------------------------------
 
-zsa_header detailed route 2: two parts, 116 violations left
-===========================================================
+zsa_header detailed route 2: the second part did not repair the route
+=====================================================================
 
 The header's detailed route starts from the global route of run
 ``zsa_header-grt-3`` (no overflow) and now runs in parts that each write
 ``5_2_route.odb`` (``flow/flow.mk``, ``flow/common/continue_route.tcl``), so
 that a stop loses one part and not the route. Both parts ran on 11 threads.
+The route then went through the final stage to GDS and to a full sign-off
+run (``zsa_header-signoff-1``).
 
 Continuing on a saved route
 ---------------------------
@@ -16,8 +18,7 @@ Continuing on a saved route
 A plain ``detailed_route`` on a routed database runs its first three passes in
 incremental rip-up mode, which skips every net that already has wires. The
 continuation therefore steps the router's own default passes one by one
-(``detailed_route -single_step_dr``, then ``drt::step_dr`` for each). Two
-problems showed on the way:
+(``detailed_route -single_step_dr``, then ``drt::step_dr`` for each):
 
 * A pass near markers finds none on a database just read. A trial on the
   routed channel's ECO database, which holds 5 markers, reported 0 after
@@ -26,44 +27,49 @@ problems showed on the way:
 * The first stepped pass counts as the router's initial pass and aborted in
   ``drt::FlexDR::initDR_mergeBoundaryPin`` (``Assertion '__n <
   this->size()' failed``), since only a full run prepares the boundary pins
-  it reads. A step near markers, which finds none and changes nothing, now
-  takes the initial pass's place.
+  it reads. A step near markers, which finds none, now takes its place.
 
 Passes
 ------
 
 The first part repeated the first two passes of run ``zsa_header-route-1``
-exactly (21,052 and 8,007 violations). The second part then stepped passes 2
-to 4 on the saved route::
+exactly (21,052 and 8,007 violations, 28 and 49 minutes). The second part
+stepped passes 2 to 4 on the saved route, and the router reported::
 
     continue_route: opening step left 0 violations
     continue_route: pass 2 left 699 violations
     continue_route: pass 3 left 167 violations
     continue_route: pass 4 left 116 violations
 
-================  ==========  ==========  ===========================
-Part and pass     Violations  Elapsed     Run zsa_header-route-1
-================  ==========  ==========  ===========================
-1: pass 0         21,052      28 min      21,052 (32 min, 8 threads)
-1: pass 1         8,007       49 min      8,007 (62 min)
-2: pass 2         699         44 min      6,783 (50 min)
-2: pass 3         167         9 min       3,075 (60 min)
-2: pass 4         116         6 min       (stopped at 2,908)
-================  ==========  ==========  ===========================
+These counts were wrong. Sign-off's routing check found 6,014 router-rule
+violations in the final layout (1,206 shorts), and ``drt::check_drc`` over
+one 20 um box between the tag SRAMs (x = 100 to 120 um, y = 20 to 40 um)
+found 1,699 on the first part's database and 1,698 on the second's. The
+stepped passes left the violations where they were and counted only part of
+them. The cause inside the router was not traced.
 
-Stepped on the saved route, pass 2 left a tenth of the violations that the
-same pass left inside one run. The cause was not traced: the stepped pass
-runs as iteration 1 of its session, with the track assignment redone on the
-routed database.
+=============================  ==========================================
+Figure                         Value
+=============================  ==========================================
+part 1, router's count         8,007 (after pass 1)
+part 2, router's count         116 (after pass 4)
+check_drc, one box, part 1     1,699
+check_drc, one box, part 2     1,698
+sign-off, final layout         6,014 router-rule violations, 240 LVS shorts
+=============================  ==========================================
 
 After the first part the 8,007 markers lay mostly in two places: between the
 tag SRAMs (x = 80 to 111 um, y = 10 to 50 um, the compare logic) and between
-the low data pair (x = 137 to 159 um), about 2,300 and 2,500. Of the 116 left,
-17 are shorts (M6 6, M3 5, M2 4) and 63 metal spacing.
+the low data pair (x = 137 to 159 um), about 2,300 and 2,500. Sign-off's
+violations lie in the same places.
 
-The route ends after part 2 (``FLOW_ROUTE_LAST_PART``), since the later
-passes took 6 to 9 minutes but a third part must open with a pass that
-reroutes every net (44 minutes here) before the final stage, views and
-sign-off. A later part would do better to open with an incremental pass
-(rip-up mode 3), which keeps every routed net and finds the markers; that
-was not tried.
+Next
+----
+
+The stepped continuation is not a working route. A plain ``detailed_route``
+on the first part's database was started to see whether its incremental
+passes find the markers and its later passes, near markers, repair them, as
+they did in the channel's ECO round (3,190 violations down to 5); its outcome
+is in the record of the next run. The header's route, final stage and
+sign-off in this run are therefore the first part's route with its
+violations, not a finished route.
