@@ -18,20 +18,24 @@ of the header beside the AXI and register pins.
 
 **Status: not signed off.** RTL freeze is declared at commit `91c0614`. The
 channel partition is routed, with a full sign-off run on record, and an ECO
-round on its routed database now routes to the end and has a full sign-off
-run (setup -4.5 ps, hold -0.46 ps, one short at an SRAM pin edge and five port
+round on its routed database routes to the end and has a full sign-off run
+(setup -4.5 ps, hold -0.46 ps, one short at an SRAM pin edge and five port
 registers over the port-skew limit; run `zsa_channel-eco-2`).
-The header routes globally without overflow (run `zsa_header-grt-3`), but
-its detailed routing takes 30 to 60 minutes an iteration and did not end
-within the session (3,075 violations after four iterations, run
-`zsa_header-route-1`). It now runs in parts of two iterations that each save
-a database, not yet run. The top still overflows
-in global routing (76,965 after five iterations, run `chert_zsa-grt-2`): the
-buses between the link register strip above the header and the top logic fill
-M7 above the strip and M4 and M6 in it. Its clock tree now comes from a trunk
-of its own, with every level's registers at about 795 ps of insertion (over
-the 595 ps limit), and hold is repaired. Open items are listed in
-`signoff/pending`, and `runs/runs.rst` lists every run.
+The header has a first full sign-off run (run `zsa_header-signoff-1`) on a
+route that is not finished: its detailed route runs in saved parts, but the
+second part, which steps the router's passes on the saved route, left the
+first part's violations in place (the router counted 116, sign-off found
+6,014 and 240 LVS shorts between the tag SRAMs and the low data pair; run
+`zsa_header-route-2`). Setup there reads -63.3 ps at SS and hold -8.6 ps at
+FF, and IR drop 0.94%. The top still overflows in global routing (76,965
+after five iterations, run `chert_zsa-grt-2`). Trials outside the flow show
+why: 1,553 nets cross the header's shadow, and without them the rest routes
+nearly clean (CUGR 5,257 against 45,754), but neither router takes them onto
+M6 over the channel band, and waypoints, fewer supply straps or a wider die
+did not clear the strip above the header (run `chert_zsa-grt-3`). Its clock
+tree comes from a trunk of its own, with every level's registers at about
+795 ps of insertion (over the 595 ps limit), and hold is repaired. Open items
+are listed in `signoff/pending`, and `runs/runs.rst` lists every run.
 
 ## Targets and results
 
@@ -54,8 +58,9 @@ estimates. A dash means not measured yet.
 | Clock insertion / skew through both levels | 595 ps / 100 ps | every level's registers at about 795 ps (over); top registers 750 to 850 ps; partitions aimed by their mean insertion, not measured flat | `runs/chert_zsa-grt-2` |
 | Setup / hold at sign-off (channel, routed) | 0 / 0 | -20.2 ps at SS / -0.16 ps at FF; after the ECO round -4.5 ps / -0.46 ps | `runs/zsa_channel-signoff-2`, `zsa_channel-eco-2` |
 | Static IR drop, DRC, LVS (channel) | 1% / 0 / 0 | 0.24% / 0 beyond stock markers / one M4 short (the ECO round: IR and DRC pass, one M4 short at another SRAM pin) | `runs/zsa_channel-signoff-2`, `zsa_channel-eco-2` |
+| Setup / hold, IR, DRC, LVS at sign-off (header, route unfinished) | 0 / 0, 1%, 0, 0 | -63.3 ps at SS / -8.6 ps at FF, 0.94%, 255 beyond stock markers, 240 shorts | `runs/zsa_header-signoff-1` |
 | Global-route overflow, header / top | 0 | 0 / 76,965 after five iterations | `runs/zsa_header-grt-3`, `chert_zsa-grt-2` |
-| Header and top: detailed routing, DRC, LVS, IR | | not routed in this pass | |
+| Top: detailed routing, DRC, LVS, IR | | not routed | |
 
 ## RTL freeze
 
