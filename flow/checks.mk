@@ -22,9 +22,11 @@ checks_db = $(CHECKS_FLOW)/$(1)/results/asap7/$(1)/base/$(CHECKS_STAGE).odb
 checks_netlist = $(if $(CHECKS_SIGNOFF),$(CHECKS_SIGNOFF)/$(1)/layout/final.v,$(CHECKS_BUILD)/netlists/$(1).v)
 checks_copy_level = $(if $(filter u_header,$(1)),zsa_header,zsa_channel)
 
-# Flat parasitics of one corner: the top's own, then each partition copy's
-checks_spef = $(if $(CHECKS_SIGNOFF),$(CHECKS_SIGNOFF)/chert_zsa/parasitics/$(1).spef \
-  $(foreach copy,$(CHECKS_COPIES),$(copy)=$(CHECKS_SIGNOFF)/$(call checks_copy_level,$(copy))/parasitics/$(1).spef))
+# Flat parasitics of one corner: the top's own, then each partition copy's.
+# Sign-off names its parasitics by corner (SS, TT, FF).
+checks_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+checks_spef = $(if $(CHECKS_SIGNOFF),$(CHECKS_SIGNOFF)/chert_zsa/parasitics/$(call checks_corner,$(1)).spef \
+  $(foreach copy,$(CHECKS_COPIES),$(copy)=$(CHECKS_SIGNOFF)/$(call checks_copy_level,$(copy))/parasitics/$(call checks_corner,$(1)).spef))
 CHECKS_FLAT_NETLISTS = $(foreach level,chert_zsa zsa_channel zsa_header,$(call checks_netlist,$(level)))
 
 # A placed database has no clock tree, so its clocks are timed ideal
@@ -86,7 +88,7 @@ clock-tree: checks-netlists
 	status=0; \
 	for level in zsa_channel zsa_header; do \
 	  ZSA_TOP=$$level ZSA_NETLISTS=$(call checks_netlist,$$level) \
-	  ZSA_SPEF="$(if $(CHECKS_SIGNOFF),$(CHECKS_SIGNOFF)/$$level/parasitics/slow.spef)" \
+	  ZSA_SPEF="$(if $(CHECKS_SIGNOFF),$(CHECKS_SIGNOFF)/$$level/parasitics/SS.spef)" \
 	    $(CHECKS_STA) $(CHECKS_ROOT)/scripts/clock_tree.tcl >$(CHECKS_BUILD)/clock_tree/$$level.log 2>&1 || status=1; \
 	  grep -v '^Warning' $(CHECKS_BUILD)/clock_tree/$$level.log; \
 	done; \
