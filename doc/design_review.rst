@@ -164,11 +164,17 @@ The flow runs of this pass settle four cases and leave one open:
 - Case 11: the routed channel's full sign-off run reads hold -0.16 ps at FF in
   mode ``shift``, on one SRAM write-data pin that misses by the same amount in
   mode ``func``, and every shift path behind a clock gate meets hold (run
-  ``zsa_channel-signoff-2``). The header and the top are not routed yet.
+  ``zsa_channel-signoff-2``). The header's first sign-off run, on a route
+  that still holds thousands of router violations, reads -8.6 ps at FF in
+  both modes on scan paths inside ``u_lookup`` (run ``zsa_header-signoff-1``).
+  The top is not routed yet.
 
 Case 21 was confirmed by the top's global route on the new floorplan, which
 kept 62,877 overflows over the header, the strip and the channels' south edge
-(run ``chert_zsa-place-6``). Cases 22 to 24 wait for the routed levels.
+(run ``chert_zsa-place-6``), and the trials of run ``chert_zsa-grt-3`` traced
+it to the 1,553 nets that cross the header's shadow. Case 23 is read at the
+header's first sign-off run: 0.94% of drop against its 1% share. Cases 22 and
+24 wait for the routed levels.
 
 Three later changes of the pipeline were made for timing and were not put
 through a second review: the header round trip grew from 5 to 7 cycles (a
