@@ -156,17 +156,14 @@ $(FLOW_BUILD)/%/route.done: $(FLOW_BUILD)/%/grt.done $(FLOW_BUILD)/%/stamps/rout
 # The header's eight iterations take four to six hours, more than a session
 # leaves (run zsa_header-route-1), so its route runs in parts, each written as
 # 5_2_route.odb. The first part is the router's first two passes from the
-# global route. A plain detailed_route on a routed database skips every net
-# that has wires in its first three passes, and a pass near markers finds none
-# on a database just read, so a later part steps the router's own passes from
-# one that reroutes every net: passes 2 to 4, then 17 to 24. The route ends
-# after part FLOW_ROUTE_LAST_PART. Part 2 reported 116 violations, but
-# sign-off found 6,014 and part 2 had not changed the route where they lie
-# (run zsa_header-route-2), so the stepped parts do not yet repair a route.
+# global route. A later part runs the router again on the saved route: its
+# first three passes keep every routed net and find the markers, and passes 3
+# to 8 repair near them, as in the channel's ECO round. Stepping the passes
+# one by one reported 116 violations where sign-off found 6,014 (run
+# zsa_header-route-2). The route ends after part FLOW_ROUTE_LAST_PART.
 FLOW_ROUTE_CONTINUE := $(FLOW_ROOT)/flow/common/continue_route.tcl
 FLOW_ROUTE_PART_ITERATIONS := 1
-FLOW_ROUTE_PASSES_2 := 2 4
-FLOW_ROUTE_PASSES_3 := 17 24
+FLOW_ROUTE_CONTINUE_ITERATIONS := 8
 FLOW_ROUTE_PARTS_zsa_header := 2 3
 FLOW_ROUTE_LAST_PART ?= 2
 
@@ -181,7 +178,7 @@ $(FLOW_BUILD)/zsa_header/route_part1.done: $(FLOW_BUILD)/zsa_header/grt.done $(F
 define flow_route_part
 $(FLOW_BUILD)/zsa_header/route_part$(2).done: $(FLOW_BUILD)/zsa_header/route_part$(1).done
 	$$(call flow_orfs,zsa_header) NUM_CORES=$(FLOW_ROUTE_CORES_zsa_header) \
-	  ZSA_ROUTE_PASSES="$(FLOW_ROUTE_PASSES_$(2))" \
+	  DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_CONTINUE_ITERATIONS) \
 	  run RUN_SCRIPT=$(FLOW_ROUTE_CONTINUE) RUN_LOG_NAME_STEM=5_2_route_part$(2)
 	touch $$@
 endef
