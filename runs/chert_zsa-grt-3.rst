@@ -71,6 +71,9 @@ the 1,553 crossing nets left out                5,257
 the 11,072 nets with pins only in the strip     33,332
 (its cells and the channels' south pins) left
 out
+every other net of the three largest buses      24,723
+below (542) left out
+all 1,084 nets of those three buses left out    12,830
 each crossing net given an M6 waypoint over     50,308
 the band, west of the shadow
 the same, waypoint above its easternmost pin    54,266
@@ -113,7 +116,10 @@ of the overflow. The band has the tracks, but neither router takes the
 crossing nets there, and waypoints, fewer supply straps or a wider die with
 the eastern link registers in the gaps do not clear the strip. 1,074 of the
 1,553 nets are three buses: the header's line data west to channels 0 and 1,
-R data east to channels 2 and 3, and the uplink data of channels 2 and 3. The next step is to carry fewer bits across the shadow (an
-RTL change to the link and response paths, with this run as its reason)
-together with a bus plan over the channel band for what remains. Not done:
+R data east to channels 2 and 3, and the uplink data of channels 2 and 3. Halving those three buses, as merging them in the RTL would,
+leaves 24,723, and removing them whole 12,830, so fewer bits alone do not make
+the top routable. The next step needs both: fewer bits across the shadow (an
+RTL change to the link and response paths, with this run as its reason) and a
+bus plan that takes the rest over the channel band, or a floorplan that does
+not put the header under two channels. Not done:
 any flow change, detailed routing, GDS, sign-off.
