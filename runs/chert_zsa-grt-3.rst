@@ -73,7 +73,8 @@ the 11,072 nets with pins only in the strip     33,332
 out
 every other net of the three largest buses      24,723
 below (542) left out
-all 1,084 nets of those three buses left out    12,830
+all 1,084 nets of those buses and their         12,830
+valid bits left out
 each crossing net given an M6 waypoint over     50,308
 the band, west of the shadow
 the same, waypoint above its easternmost pin    54,266
