@@ -20,7 +20,10 @@ of the header beside the AXI and register pins.
 channel partition is routed, with a full sign-off run on record, and an ECO
 round on its routed database routes to the end and has a full sign-off run
 (setup -4.5 ps, hold -0.46 ps, one short at an SRAM pin edge and five port
-registers over the port-skew limit; run `zsa_channel-eco-2`).
+registers over the port-skew limit; run `zsa_channel-eco-2`). A third round
+met port skew and removed the SRAM short, but its hold buffers crowded the
+south pin edge (821 router markers, 68 shorts), so it was not adopted (run
+`zsa_channel-eco-3`).
 The header has a first full sign-off run (run `zsa_header-signoff-1`) on a
 route that is not finished: its detailed route runs in saved parts, but the
 second part, which steps the router's passes on the saved route, left the
