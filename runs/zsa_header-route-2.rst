@@ -66,10 +66,18 @@ violations lie in the same places.
 Next
 ----
 
-The stepped continuation is not a working route. A plain ``detailed_route``
-on the first part's database was started to see whether its incremental
-passes find the markers and its later passes, near markers, repair them, as
-they did in the channel's ECO round (3,190 violations down to 5); its outcome
-is in the record of the next run. The header's route, final stage and
+The stepped continuation is not a working route, and the flow's later parts
+now run ``detailed_route`` again on the saved route instead. A trial of that
+on the first part's database, outside the flow on 10 threads, showed the
+incremental passes finding the markers and the first pass near markers
+repairing them::
+
+    [INFO DRT-0199]   Number of violations = 9447.    (pass 0, 22 min)
+    [INFO DRT-0199]   Number of violations = 9447.    (pass 1, 25 min)
+    [INFO DRT-0199]   Number of violations = 9447.    (pass 2, 20 min)
+        Completing 90% with 5618 violations.           (pass 3, 45 min so far)
+
+The trial was stopped there with the session. The three incremental passes
+cost about 70 minutes on each later part. The header's route, final stage and
 sign-off in this run are therefore the first part's route with its
 violations, not a finished route.
