@@ -75,9 +75,9 @@ repairing them::
     [INFO DRT-0199]   Number of violations = 9447.    (pass 0, 22 min)
     [INFO DRT-0199]   Number of violations = 9447.    (pass 1, 25 min)
     [INFO DRT-0199]   Number of violations = 9447.    (pass 2, 20 min)
-        Completing 90% with 5618 violations.           (pass 3, 45 min so far)
+    [INFO DRT-0199]   Number of violations = 4220.    (pass 3, 54 min)
 
-The trial was stopped there with the session. The three incremental passes
+The trial was stopped in pass 4 with the session. The three incremental passes
 cost about 70 minutes on each later part. The header's route, final stage and
 sign-off in this run are therefore the first part's route with its
 violations, not a finished route.

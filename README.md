@@ -31,8 +31,8 @@ first part's violations in place (the router counted 116, sign-off found
 6,014 and 240 LVS shorts between the tag SRAMs and the low data pair; run
 `zsa_header-route-2`). Setup there reads -63.3 ps at SS and hold -8.6 ps at
 FF, and IR drop 0.94%. The later parts now run the router again on the saved
-route, whose first pass near markers took a trial from 9,447 to 5,618
-violations by 90% before the session ended. The top still overflows in global routing (76,965
+route, whose first pass near markers took a trial from 9,447 to 4,220
+violations in 54 minutes before the session ended. The top still overflows in global routing (76,965
 after five iterations, run `chert_zsa-grt-2`). Trials outside the flow show
 why: 1,553 nets cross the header's shadow, and without them the rest routes
 nearly clean (CUGR 5,257 against 45,754), but neither router takes them onto
