@@ -160,10 +160,14 @@ $(FLOW_BUILD)/%/route.done: $(FLOW_BUILD)/%/grt.done $(FLOW_BUILD)/%/stamps/rout
 # first three passes keep every routed net and find the markers, and passes 3
 # to 8 repair near them, as in the channel's ECO round. Stepping the passes
 # one by one reported 116 violations where sign-off found 6,014 (run
-# zsa_header-route-2). The route ends after part FLOW_ROUTE_LAST_PART.
+# zsa_header-route-2). The route ends after part FLOW_ROUTE_LAST_PART. A
+# later part stops after pass 6, so that its three marker-finding passes
+# (about 70 minutes) and four repair passes leave a session room for the
+# final stage, views and sign-off. It runs on ten threads, beside other runs.
 FLOW_ROUTE_CONTINUE := $(FLOW_ROOT)/flow/common/continue_route.tcl
 FLOW_ROUTE_PART_ITERATIONS := 1
-FLOW_ROUTE_CONTINUE_ITERATIONS := 8
+FLOW_ROUTE_CONTINUE_ITERATIONS := 6
+FLOW_ROUTE_CONTINUE_CORES := 10
 FLOW_ROUTE_PARTS_zsa_header := 2 3
 FLOW_ROUTE_LAST_PART ?= 2
 
@@ -177,7 +181,7 @@ $(FLOW_BUILD)/zsa_header/route_part1.done: $(FLOW_BUILD)/zsa_header/grt.done $(F
 
 define flow_route_part
 $(FLOW_BUILD)/zsa_header/route_part$(2).done: $(FLOW_BUILD)/zsa_header/route_part$(1).done
-	$$(call flow_orfs,zsa_header) NUM_CORES=$(FLOW_ROUTE_CORES_zsa_header) \
+	$$(call flow_orfs,zsa_header) NUM_CORES=$(FLOW_ROUTE_CONTINUE_CORES) \
 	  DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_CONTINUE_ITERATIONS) \
 	  run RUN_SCRIPT=$(FLOW_ROUTE_CONTINUE) RUN_LOG_NAME_STEM=5_2_route_part$(2)
 	touch $$@

@@ -54,8 +54,11 @@ export ZSA_TYPICAL_LIBS = $(foreach p,$(ZSA_PARTITIONS),$(ZSA_VIEWS)/$(p)/views/
 # rows) + 146.88 (channels) + 10.8 (link register strip) + the header's 101.52
 # + 2.16 = 265.68 um, so 1.51:1. layout.tcl derives the same outline from the
 # abstracts and stops on a mismatch.
-export DIE_AREA  = 0 0 400.896 265.68
-export CORE_AREA = 1.08 1.08 399.816 264.6
+export ZSA_STRIP ?= 10.8
+ZSA_DIE_HEIGHT   := $(shell awk "BEGIN { print 254.88 + $(ZSA_STRIP) }")
+ZSA_CORE_TOP     := $(shell awk "BEGIN { print 253.8 + $(ZSA_STRIP) }")
+export DIE_AREA  = 0 0 400.896 $(ZSA_DIE_HEIGHT)
+export CORE_AREA = 1.08 1.08 399.816 $(ZSA_CORE_TOP)
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

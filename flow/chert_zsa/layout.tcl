@@ -10,7 +10,7 @@ source $::env(ZSA_COMMON)/macro_place.tcl
 # below the link register strip
 set ::layout(margin) 2.16
 set ::layout(gap) 4.32
-set ::layout(strip) 10.8
+set ::layout(strip) $::env(ZSA_STRIP)
 
 # Four rows above the channels, clear of the core edge and the channel halo.
 # Without them the buffer of a link port lands in the strip, and a core link
