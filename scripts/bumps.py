@@ -10,7 +10,7 @@ import sys
 # Mesh of flow/chert_zsa/pdn.tcl, in um
 CORE_X = 1.08
 CORE_Y = 1.08
-DIE_TOP = 265.68
+DIE_TOP = 319.68
 DIE_RIGHT = 400.896
 OFFSET = 10.0
 WIDTH = 1.6

@@ -66,8 +66,9 @@ def dump(path):
     def box(rect):
         return [rect.xMin() / unit, rect.yMin() / unit, rect.xMax() / unit, rect.yMax() / unit]
 
+    # The top's clock passes its trunk and a branch's delay buffers as well
     def clock_source(net):
-        for _ in range(32):
+        for _ in range(256):
             if net is None:
                 return ""
             for bterm in net.getBTerms():
@@ -111,10 +112,11 @@ def dump(path):
                      "direction": bterm.getIoType(), "layers": sorted(layers), "boxes": boxes})
 
     # Scan chains from each scan_in port, through the buffers that repair put
-    # on any net of the chain, from SI to QN to the next SI
+    # on any net of the chain, from SI to QN to the next SI. Hold repair at the
+    # top puts up to a dozen buffers in series on one hop.
     def next_stage(net):
         frontier = [net]
-        for _ in range(6):
+        for _ in range(64):
             following = []
             for current in frontier:
                 for out in current.getBTerms():

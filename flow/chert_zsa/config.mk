@@ -51,10 +51,18 @@ export ZSA_TYPICAL_LIBS = $(foreach p,$(ZSA_PARTITIONS),$(ZSA_VIEWS)/$(p)/views/
 
 # Four channels of 95.904 um abreast with 4.32 um between them and 2.16 um to
 # the die edge give 400.896 um. The height is 2.16 + 2.16 (link port buffer
-# rows) + 146.88 (channels) + 10.8 (link register strip) + the header's 101.52
-# + 2.16 = 265.68 um, so 1.51:1. layout.tcl derives the same outline from the
-# abstracts and stops on a mismatch.
-export ZSA_STRIP ?= 10.8
+# rows) + 146.88 (channels) + the link register strip + the header's 101.52 +
+# 2.16 um. layout.tcl derives the same outline from the abstracts and stops on
+# a mismatch.
+#
+# The plan's strip of at most 12 um overflowed global routing (runs
+# chert_zsa-grt-2 and -3): about 1,500 nets pass between the header's
+# north-west corner and channel 2, and only the strip's rows carry them. On
+# the global placement CUGR left 45,754, 20,127, 10,116, 3,592 and 376 wire
+# overflow with strips of 10.8, 32.4, 43.2, 54 and 64.8 um (run
+# chert_zsa-grt-4). The strip is 64.8 um, which makes the die 319.68 um tall
+# (1.25:1) and misses the plan's ratio and strip width.
+export ZSA_STRIP ?= 64.8
 ZSA_DIE_HEIGHT   := $(shell awk "BEGIN { print 254.88 + $(ZSA_STRIP) }")
 ZSA_CORE_TOP     := $(shell awk "BEGIN { print 253.8 + $(ZSA_STRIP) }")
 export DIE_AREA  = 0 0 400.896 $(ZSA_DIE_HEIGHT)
