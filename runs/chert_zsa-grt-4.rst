@@ -20,15 +20,15 @@ height follows it. Each trial ran the flow from this run's synthesized
 netlist through global placement in a work folder of its own, then CUGR
 (``global_route -use_cugr``) on two threads with the flow's layer settings:
 
-==============  ============  ==================  ==================
-Strip (um)      Die (um)      CUGR wire overflow  Nets with overflow
-==============  ============  ==================  ==================
-10.8 (plan)     400.9 x 265.7 45,754              -
-32.4            400.9 x 287.3 20,127              8,668
-43.2            400.9 x 298.1 10,116              6,912
-54.0            400.9 x 308.9 3,592               5,393
-64.8            400.9 x 319.7 376                 3,529
-==============  ============  ==================  ==================
+==============  ===============  ==================  ==================
+Strip (um)      Die (um)         CUGR wire overflow  Nets with overflow
+==============  ===============  ==================  ==================
+10.8 (plan)     400.9 x 265.7    45,754              -
+32.4            400.9 x 287.3    20,127              8,668
+43.2            400.9 x 298.1    10,116              6,912
+54.0            400.9 x 308.9    3,592               5,393
+64.8            400.9 x 319.7    376                 3,529
+==============  ===============  ==================  ==================
 
 At 43.2 um the guides still filled M4 and M6 between x = 190 and 230 um,
 the neck between the header's corner and channel 2, and the channel band's
