@@ -110,11 +110,11 @@ Case  Failing case                                    Severity  Fix, or reason f
       completed stores while memory keeps their                 reset or a drain, as in case 6. The
       blocks, so those tiles read back wrong.                   specification states the loss, and a planned
                                                                 reset follows a completed flush.
-21    Over the header, the strip between halos        medium    The halo is 1.08 um north and south, so the     ``chert_zsa`` global
-      (6.48 x 179 um, 1,162 um2) already holds 764              strip keeps 8.64 um of rows. Global route       route (open)
-      um2 of link registers, 66%, and about 650 long            still overflows there (runs chert_zsa-grt-2
-      nets (uplink of channel 3, R data, OPEN lanes)            and -3, where 1,553 nets cross
-      can take repeaters only there.                            the header's shadow).
+21    Over the header, the strip between halos        medium    Global route overflowed with the plan's strip   ``chert_zsa`` global
+      (6.48 x 179 um, 1,162 um2) already holds 764              (runs chert_zsa-grt-2 and -3, where 1,553 nets  route (run
+      um2 of link registers, 66%, and about 650 long            cross the header's shadow). The strip is now    chert_zsa-grt-4)
+      nets (uplink of channel 3, R data, OPEN lanes)            64.8 um and routes without overflow, which
+      can take repeaters only there.                            misses the 12 um strip and the 1.6:1 outline.
 22    Channel 0's OPEN lane runs 213 to 331 um to     low       None in this pass. Swapping the north edge's    flat timing of the
       the header's OPEN pins, the header's longest              halves (OPEN west, ``rsp_`` east) would cut it  routed top (open)
       input, about 350 ps of its 488.4 ps.                      to 125 to 243 um. The budget in section 8.3

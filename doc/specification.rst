@@ -714,10 +714,10 @@ Channel outline                        95.904 x 146.88 um
 Header outline                         177.12 x 101.52 um
 Header position                        east end, x 221.616 um
 Gap between channels                   4.32 um
-Link register strip                    10.8 um
+Link register strip                    64.8 um
 Row band above the channels            2.16 um
 Margin to the die edge                 2.16 um
-Die                                    400.896 x 265.68 um (1.51)
+Die                                    400.896 x 319.68 um (1.25)
 =====================================  ==========================
 
 The row band above the channels holds the buffers of the core link ports. A
@@ -731,8 +731,18 @@ channels, the compare channel and the L2 port crossed an SRAM, where only M6
 runs east-west, and global routing overflowed (run record "zsa_header global
 route 1"). A header narrowed to 161.1 um to keep 52% utilization then
 overflowed vertically between the tag SRAMs. The header therefore keeps its
-177.12 um width and runs near 45% utilization, under the requirement's 52%,
-and the die is 1.51 times as wide as it is tall, against the plan's 1.6.
+177.12 um width and runs near 45% utilization, under the requirement's 52%.
+
+The link register strip is 64.8 um tall, not the plan's 12 um, so the die is
+1.25 times as wide as it is tall, against the plan's 1.6. About 1,500 nets
+pass between the header's north-west corner and the third channel, and only
+the strip's rows carry them, since only M7 crosses the header and neither
+global router takes them onto M6 over the channel band. On the global
+placement, CUGR left 45,754 wire overflow with a 10.8 um strip and 376 with a
+64.8 um strip, and the flow's global route converged on the taller one (run
+record "chert_zsa global route 4"). The strip and the ratio are open misses
+of the specification's floorplan targets. Meeting them needs the crossing
+buses on M6 over the channel band.
 
 Every macro's corner lies on a multiple of 0.432 um in x and 2.16 um in y,
 where the site, row and 0.048 um M4 and M5 track grids meet. SRAM pins sit on
@@ -787,8 +797,8 @@ registers, above the header's response pins, so that the header line crosses
 the header's north-west corner once on its way to the four downlinks. With
 these, each strip holds about 2,900 cells and 510 um2 (610 um2 below the third
 channel). The partitions keep a halo of 2.16 um on their east and west sides
-and 1.08 um on their north and south sides, so the strip keeps 8.64 um of
-rows, 828 um2 below each channel. The fences are released after global
+and 1.08 um on their north and south sides, so the strip keeps 62.64 um of
+rows, about 6,000 um2 below each channel. The fences are released after global
 placement, because repair and clock buffers join no group and detailed
 placement would push them out. Repair buffers along a long wire can land over
 the header, beyond the legalizer's reach, so every cell over a partition or

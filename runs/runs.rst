@@ -15,44 +15,45 @@ global-route track overflows (CUGR wire overflow for chert_zsa-grt-3). "stop" ma
 error. A dash means not measured. Area is the placed standard-cell area
 without fill.
 
-=========================  ==========  =========  ==========  ====  ========  ====  ===========  ===========================
-Run                        Stage       WNS (ps)   TNS (ns)    Hold  Overflow  DRC   Area (um2)   Outcome
-=========================  ==========  =========  ==========  ====  ========  ====  ===========  ===========================
-zsa_channel-synth-1        synthesis   -          -           -     -         -     4,938        flat synthesis adopted
-zsa_channel-floorplan-1    floorplan   -          -           -     -         -     -            SRAM supply straps joined
-zsa_channel-place-1        placement   -98.8      -67.8       -     -         -     (52.5%)      port handshakes too deep
-zsa_channel-place-2        placement   -86.0      -0.41       -     -         -     (52.4%)      command-link ready path
-zsa_channel-place-3        placement   +29.7      0           -     -         -     5,472        meets the placed target
-zsa_header-place-1         placement   -330.6     -430.5      -     -         -     4,248        ports and set state deep
-zsa_header-place-3         placement   -89.1      -19.6       -     -         -     3,933        set-select fan-out
-zsa_header-place-3b        placement   -64.5      -3.0        -     -         -     3,900        request port to SRAM
-zsa_header-place-4         placement   -82.7      -8.2        -     -         -     -            trial, not adopted
-chert_zsa-place-1          placement   -449.4     -43.4       -     -         -     -            arbiters across the die
-chert_zsa-place-3          placement   -163.4     -2.2        -     -         -     5,336        write-queue head decision
-zsa_header-place-5         placement   +25.1      0           -     -         -     3,971        request register at pins
-chert_zsa-place-4          placement   -255.9     -4.8        -     -         -     5,712        W pins under the header
-chert_zsa-place-5          placement   +10.7      0           -     -         -     -            fence west of the header
-zsa_channel-cts-1          clock tree  -97.1      -1.05       +5.0  0         -     -            clock-gate enables late
-zsa_channel-route-1        route       -92.4      -0.61       +5.0  0         stop  -            SRAM pins off the track grid
-zsa_channel-route-2        route       +10.2      -           +5.0  0         stop  -            same SRAM, gates fixed
-zsa_channel-route-3        final       -17.6      -0.18       +5.0  0         5     -            routed, GDS written
-zsa_channel-signoff-2      sign-off    -20.2      -0.23       -0.2  0         5     6,423        routed channel, full run
-zsa_channel-gatesim-1      gate sim    -          -           -     -         -     -            bench waits for reset stages
-zsa_header-grt-1           global rt   -143.3     -28.1       +5.0  20,145    -     -            overflow over the SRAMs
-zsa_header-grt-2           global rt   -22.6      -           +5.0  682       -     -            taller outline, 0.52 density
-chert_zsa-cts-1            clock tree  -169.3     -1.05       -116  -         -     -            hold repair out of buffers
-chert_zsa-grt-1            global rt   -2.0       -           +10   58,443    -     -            strip and header congested
-zsa_header-grt-3           global rt   -14.1      -           -2.1  0         3075  -            requests west; route not ended
-zsa_channel-eco-1          ECO         +9.7 est   0 est       +5.0  -         stop  -            DRT-1231 in the ECO's route
-zsa_channel-eco-2          sign-off    -4.5       -0.03       -0.5  -         5     6,443        routed ECO, full run
-zsa_channel-eco-3          sign-off    -8.4       -0.04       -7.5  -         821   6,462        port skew met; south edge broken
-zsa_header-route-1         route       -          -           -     0         stop  -            3,075 after four iterations
-zsa_header-route-2         route       -          -           -     0         6014  -            stepped parts left it as it was
-zsa_header-signoff-1       sign-off    -63.3      -14.30      -8.6  0         6014  4,835        first full run, on that route
-chert_zsa-place-6          clock tree  -66.6      -0.07       -152  62,877    -     -            header east; hold not repaired
-chert_zsa-grt-2            global rt   -222.4     -117.05     0.0   76,965    -     -            own clock trunk; M7 full over strip
-chert_zsa-grt-3            global rt   -          -           -     45,754    -     -            CUGR trials; strip over capacity
-=========================  ==========  =========  ==========  ====  ========  ====  ===========  ===========================
+=========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
+Run                        Stage       WNS (ps)   TNS (ns)    Hold   Overflow  DRC   Area (um2)   Outcome
+=========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
+zsa_channel-synth-1        synthesis   -          -           -      -         -     4,938        flat synthesis adopted
+zsa_channel-floorplan-1    floorplan   -          -           -      -         -     -            SRAM supply straps joined
+zsa_channel-place-1        placement   -98.8      -67.8       -      -         -     (52.5%)      port handshakes too deep
+zsa_channel-place-2        placement   -86.0      -0.41       -      -         -     (52.4%)      command-link ready path
+zsa_channel-place-3        placement   +29.7      0           -      -         -     5,472        meets the placed target
+zsa_header-place-1         placement   -330.6     -430.5      -      -         -     4,248        ports and set state deep
+zsa_header-place-3         placement   -89.1      -19.6       -      -         -     3,933        set-select fan-out
+zsa_header-place-3b        placement   -64.5      -3.0        -      -         -     3,900        request port to SRAM
+zsa_header-place-4         placement   -82.7      -8.2        -      -         -     -            trial, not adopted
+chert_zsa-place-1          placement   -449.4     -43.4       -      -         -     -            arbiters across the die
+chert_zsa-place-3          placement   -163.4     -2.2        -      -         -     5,336        write-queue head decision
+zsa_header-place-5         placement   +25.1      0           -      -         -     3,971        request register at pins
+chert_zsa-place-4          placement   -255.9     -4.8        -      -         -     5,712        W pins under the header
+chert_zsa-place-5          placement   +10.7      0           -      -         -     -            fence west of the header
+zsa_channel-cts-1          clock tree  -97.1      -1.05       +5.0   0         -     -            clock-gate enables late
+zsa_channel-route-1        route       -92.4      -0.61       +5.0   0         stop  -            SRAM pins off the track grid
+zsa_channel-route-2        route       +10.2      -           +5.0   0         stop  -            same SRAM, gates fixed
+zsa_channel-route-3        final       -17.6      -0.18       +5.0   0         5     -            routed, GDS written
+zsa_channel-signoff-2      sign-off    -20.2      -0.23       -0.2   0         5     6,423        routed channel, full run
+zsa_channel-gatesim-1      gate sim    -          -           -      -         -     -            bench waits for reset stages
+zsa_header-grt-1           global rt   -143.3     -28.1       +5.0   20,145    -     -            overflow over the SRAMs
+zsa_header-grt-2           global rt   -22.6      -           +5.0   682       -     -            taller outline, 0.52 density
+chert_zsa-cts-1            clock tree  -169.3     -1.05       -116   -         -     -            hold repair out of buffers
+chert_zsa-grt-1            global rt   -2.0       -           +10    58,443    -     -            strip and header congested
+zsa_header-grt-3           global rt   -14.1      -           -2.1   0         3075  -            requests west; route not ended
+zsa_channel-eco-1          ECO         +9.7 est   0 est       +5.0   -         stop  -            DRT-1231 in the ECO's route
+zsa_channel-eco-2          sign-off    -4.5       -0.03       -0.5   -         5     6,443        routed ECO, full run
+zsa_channel-eco-3          sign-off    -8.4       -0.04       -7.5   -         821   6,462        port skew met; south edge broken
+zsa_header-route-1         route       -          -           -      0         stop  -            3,075 after four iterations
+zsa_header-route-2         route       -          -           -      0         6014  -            stepped parts left it as it was
+zsa_header-signoff-1       sign-off    -63.3      -14.30      -8.6   0         6014  4,835        first full run, on that route
+chert_zsa-place-6          clock tree  -66.6      -0.07       -152   62,877    -     -            header east; hold not repaired
+chert_zsa-grt-2            global rt   -222.4     -117.05     0.0    76,965    -     -            own clock trunk; M7 full over strip
+chert_zsa-grt-3            global rt   -          -           -      45,754    -     -            CUGR trials; strip over capacity
+chert_zsa-grt-4            global rt   -78.1      -17.05      -10.9  0         -     -            64.8 um strip; routes clean
+=========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header
 (-46.6 ps) and run 2 of the top (-344.4 ps) were made on intermediate RTL and
