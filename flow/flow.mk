@@ -146,7 +146,7 @@ $(FLOW_BUILD)/%/grt.done: $(FLOW_BUILD)/%/cts.done $(FLOW_BUILD)/%/stamps/grt.sh
 FLOW_ROUTE_CORES := 8
 FLOW_ROUTE_CORES_zsa_channel := 12
 FLOW_ROUTE_CORES_zsa_header  := 11
-FLOW_ROUTE_CORES_chert_zsa   := 5
+FLOW_ROUTE_CORES_chert_zsa   := 6
 FLOW_ROUTE_ITERATIONS := 8
 $(FLOW_BUILD)/%/route.done: $(FLOW_BUILD)/%/grt.done $(FLOW_BUILD)/%/stamps/route.sha
 	$(call flow_orfs,$*) NUM_CORES=$(or $(FLOW_ROUTE_CORES_$*),$(FLOW_ROUTE_CORES)) \

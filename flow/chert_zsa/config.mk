@@ -125,6 +125,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
+# The router keeps off M7 over the partitions' M6 pins (run chert_zsa-route-1)
+export PRE_DETAIL_ROUTE_TCL  = $(ZSA_LEVEL)/route_keepout.tcl
+export POST_DETAIL_ROUTE_TCL = $(ZSA_LEVEL)/route_release.tcl
+
 # The floorplan keeps the platform's 25% on every layer, which placement
 # reads. Global routing takes the top's own adjustments.
 export PRE_GLOBAL_ROUTE_TCL         = $(ZSA_LEVEL)/fastroute.tcl

@@ -38,6 +38,7 @@ proc ::eco_read_parasitics {spef corners} {
     read_spef -corner $corner $spef
   }
 }
+
 set spef $base_results/6_final.spef
 ::eco_read_parasitics $spef $corners
 
@@ -57,7 +58,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set start_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set start_cells [$inst getName] [list [$inst getMaster] [$inst getOrient] {*}[$inst getLocation]]
 }
 
 proc ::eco_net_pins {net} {
@@ -83,18 +84,10 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# Nets that the resizer changes are estimated from their global routes, and
-# every other net keeps its extracted parasitics
-estimate_parasitics -global_routing
-::eco_read_parasitics $spef $corners
-
 # =============================================================================
-# Clock slew
+# Clock tree
 # =============================================================================
 
-# A leaf net whose far registers see a slow clock edge is split: the slow
-# registers move to a new tree buffer at their centroid. Upsizing the leaf
-# driver gained only 4 ps on the channel, since the slew comes from the wire.
 # The resizer legalizes an inserted buffer through the detailed placer, which
 # crashes (SIGFPE in pointOffMacro) until it has run once in the session. It
 # runs here with every placed cell locked, so nothing moves.
@@ -111,9 +104,202 @@ foreach inst $placed {
 }
 
 set clock_buffer [lindex $::env(CTS_BUF_LIST) 0]
+set microns      [$block getDbUnitsPerMicron]
+
+# Port registers
+# Sign-off holds every register on a port path within 5% of the period of
+# the mean clock arrival, at each corner. A port register outside a window
+# 5 ps narrower moves its clock pin to the nearest net of its own tree whose
+# loads arrive well inside it. The late ones hang at the far end of long
+# leaf wires (u_cmd_queue.accepted_op had 77 ps of slew), so an x12 leaf
+# driver upsized gains little. A net that drives no register, or one more
+# than 10 um away, feeds a new tree buffer at the moved registers' centroid,
+# and its delay is allowed for. Hung straight on the trunk net above their
+# leaf, the decompressor's credit registers moved 84 ps earlier, and the
+# scan path into their neighbours on the old leaf missed hold by 34 ps.
+set clock       [lindex [all_clocks] 0]
+set skew_window [expr {0.05 * [get_property $clock period] - 5.0}]
+set skew_reach  40.0
+set hang_reach  10.0
+set hang_delay  20.0
+set ::eco_port_registers [::eco_port_registers]
+
+proc ::eco_tree_driver {net} {
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+  if {$driver eq {} || ![[[$driver instance] liberty_cell] is_buffer]} { return {} }
+  return $driver
+}
+
+proc ::eco_tree_root {net} {
+  while {[set driver [::eco_tree_driver $net]] ne {}} {
+    set net [get_nets -of_objects [get_pins -of_objects [$driver instance] -filter "direction==input"]]
+  }
+  return [get_full_name $net]
+}
+
+proc ::eco_pin_place {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list $x $y]
+}
+
+proc ::eco_drives_register {net clock_pins} {
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    if {[dict exists $clock_pins $load]} { return 1 }
+  }
+  return 0
+}
+
+proc ::eco_worst_offset {row} {
+  set worst 0.0
+  foreach {corner offset} $row {
+    set worst [expr {max($worst, abs($offset))}]
+  }
+  return $worst
+}
+
+# Tree nets above the registers
+lassign [::clock_arrival::measure $clock] clock_name clock_pins clock_means
+set tree_nets [dict create]
+dict for {pin times} $clock_pins {
+  set net [get_nets -of_objects $pin]
+  while {![dict exists $tree_nets [get_full_name $net]]} {
+    dict set tree_nets [get_full_name $net] 1
+    set driver [::eco_tree_driver $net]
+    if {$driver eq {}} break
+    set net [get_nets -of_objects [get_pins -of_objects [$driver instance] -filter "direction==input"]]
+  }
+}
+
+# Each buffered tree net with its root, the places its wire joins and the
+# mean offset of its loads from the mean register arrival
+set tree_offsets [dict create]
+foreach net_name [dict keys $tree_nets] {
+  set net [get_nets $net_name]
+  set driver [::eco_tree_driver $net]
+  if {$driver eq {}} continue
+  set places [list [::eco_pin_place $driver]]
+  set sums [dict create]
+  set count 0
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    set times {}
+    if {[dict exists $clock_pins $load]} {
+      set times [dict get $clock_pins $load]
+    } else {
+      set found [::clock_arrival::at_vertex [lindex [$load vertices] 0] rise]
+      if {[dict exists $found $clock_name]} {
+        set times [dict get $found $clock_name]
+      }
+    }
+    if {$times eq {}} continue
+    dict for {corner time} $times {
+      set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
+      dict set sums $corner [expr {$sum + $time}]
+    }
+    incr count
+    lappend places [::eco_pin_place $load]
+  }
+  if {!$count} continue
+  set offsets {}
+  dict for {corner sum} $sums {
+    lappend offsets $corner [expr {($sum / $count - [dict get $clock_means $corner]) * 1e12}]
+  }
+  set leaf [::eco_drives_register $net $clock_pins]
+  dict set tree_offsets $net_name [list [::eco_tree_root $net] $places $offsets $leaf]
+}
+
+set hung 0
+set groups [dict create]
+dict for {pin row} [::eco_port_offsets $clock $::eco_port_registers] {
+  if {[::eco_worst_offset $row] <= $skew_window} continue
+  set name [get_full_name $pin]
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  set root [::eco_tree_root [get_nets $net_name]]
+  lassign [::eco_pin_place $pin] pin_x pin_y
+  set best {}
+  dict for {candidate entry} $tree_offsets {
+    lassign $entry candidate_root places offsets leaf
+    if {$candidate eq $net_name || $candidate_root ne $root} continue
+    set distance 1e9
+    foreach place $places {
+      lassign $place x y
+      set distance [expr {min($distance, (abs($x - $pin_x) + abs($y - $pin_y)) / double($microns))}]
+    }
+    if {$distance > $skew_reach} continue
+    set buffered [expr {!$leaf || $distance > $hang_reach}]
+    set expected {}
+    foreach {corner offset} $offsets {
+      lappend expected $corner [expr {$buffered ? $offset + $hang_delay : $offset}]
+    }
+    set offset [::eco_worst_offset $expected]
+    set rank [expr {$offset <= $skew_window - 10.0 ? $distance : 1e6 + $offset}]
+    if {$best eq {} || $rank < [lindex $best 0]} {
+      set best [list $rank $candidate $distance $offset $buffered]
+    }
+  }
+  if {$best eq {}} {
+    puts "eco: no tree net within $skew_reach um of $name"
+    continue
+  }
+  lassign $best rank candidate distance offset buffered
+  disconnect_pin $net_name $pin
+  connect_pin $candidate $pin
+  set target $candidate
+  if {$buffered} {
+    dict lappend groups $candidate $pin
+    set target "a new buffer on $candidate"
+  }
+  puts [format "eco: %s moved from %s (%.1f ps) to %s (%.1f ps expected, %.1f um)" \
+    $name $net_name [::eco_worst_offset $row] $target $offset $distance]
+  incr hung
+}
+puts "eco: $hung port registers moved to another tree net"
+
+# Nets that the resizer changes are estimated from their global routes, and
+# every other net keeps its extracted parasitics. The pins above move before
+# the estimate, since the resizer refuses to start while a net edited after
+# it waits for new parasitics (EST-0104). A moved pin is missing from its
+# net's extracted network and reads that net's driver arrival until routed.
+estimate_parasitics -global_routing
+::eco_read_parasitics $spef $corners
+
+set count 0
+dict for {candidate pins} $groups {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [::eco_pin_place $pin] pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set x [expr {$x / [llength $pins] / $microns}]
+  set y [expr {$y / [llength $pins] / $microns}]
+  insert_buffer -buffer_cell $clock_buffer -net [get_nets $candidate] -load_pins $pins \
+    -location [list $x $y] -buffer_name eco_port_buffer_$count -net_name eco_port_net_$count
+  puts "eco: [llength $pins] port registers on $candidate moved to eco_port_buffer_$count at [format {%.1f %.1f} $x $y] um"
+  incr count
+}
+
+# Clock slew
+# A leaf net whose far registers see a slow clock edge is split: the slow
+# registers move to a new tree buffer at their centroid. Upsizing the leaf
+# driver gained only 4 ps on the channel, since the slew comes from the wire.
+# Port registers stay off the split, since the buffer delays them. An SRAM
+# clock pin stays on its leaf while its slew is within the specification's
+# 60 ps less 2 ps, since its extracted wire is kept. Split behind
+# eco_clock_buffer_7 in the last round, u_staging.g_sram[1] was clocked
+# 25 ps later, and its inputs missed hold by 7.5 ps at sign-off against an
+# estimate of +6 ps.
+set macro_clock_limit [expr {$clock_limit + 8.0}]
 set slow_by_net [dict create]
 foreach entry [::eco_slow_clock_pins typical $clock_limit] {
-  set pin [get_pins [lindex $entry 0]]
+  lassign $entry name slew
+  set pin [get_pins $name]
+  if {[dict exists $::eco_port_registers [get_full_name [$pin instance]]]} continue
+  set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+  if {[$master isBlock] && $slew <= $macro_clock_limit} {
+    puts [format "eco: %s kept on its leaf at %.1f ps" $name $slew]
+    continue
+  }
   dict lappend slow_by_net [get_full_name [get_nets -of_objects $pin]] $pin
 }
 set split 0
@@ -126,7 +312,6 @@ dict for {net_name pins} $slow_by_net {
     set x [expr {$x + $pin_x}]
     set y [expr {$y + $pin_y}]
   }
-  set microns [$block getDbUnitsPerMicron]
   set x [expr {$x / [llength $pins] / $microns}]
   set y [expr {$y / [llength $pins] / $microns}]
   insert_buffer -buffer_cell $clock_buffer -net [get_nets $net_name] -load_pins $pins \
@@ -134,7 +319,7 @@ dict for {net_name pins} $slow_by_net {
   puts "eco: [llength $pins] clock pins of $net_name moved to eco_clock_buffer_$split at [format {%.1f %.1f} $x $y] um"
   incr split
 }
-::eco_report "clock split" $corners typical $clock_limit
+::eco_report "clock tree" $corners typical $clock_limit
 
 # =============================================================================
 # Design rules and timing
@@ -146,10 +331,42 @@ set repair_args {}
 if {[info exists ::env(ZSA_REPAIR_ARGS)]} {
   set repair_args $::env(ZSA_REPAIR_ARGS)
 }
-# Buffer removal merges nets that the incremental global router does not
-# hold (GRT-0013 on the channel), and it would change the frozen netlist
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_args -verbose
+
+# Margins
+# Threshold swaps and sizing go first, to a 25 ps margin, since a swap keeps
+# the cell's footprint and wires. Buffering then repairs to 15 ps, because
+# the extracted setup slack of run zsa_channel-eco-2 came out 14.3 ps below
+# its estimate. A buffering pass to 30 ps changed 606 cells and overflowed
+# the incremental global route (GRT-0116). Hold there lost 5.5 ps against
+# its estimate, so hold repairs to 6 ps. A margin of 9 ps found 1,976
+# endpoints against 188 at 5 ps. Buffer removal merges nets that the
+# incremental global router does not hold (GRT-0013 on the channel), and it
+# would change the frozen netlist.
+puts "eco: routed design for the resizer: [design_is_routed]"
+set sizing_margin 25.0
+set setup_margin  15.0
+set hold_margin   6.0
+repair_timing -setup -setup_margin $sizing_margin -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -skip_buffer_removal -skip_last_gasp -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+
+# Hold repair only adds buffers, and the resizer legalizes them with the
+# detailed placer, which also shifts the cells around them. Their nets then
+# lose their wires, wherever the cells are put back later. The last round
+# shifted 1,342 unchanged cells so, 685 of them along the south pin edge,
+# and routing them again left 821 markers there. Every placed cell is
+# locked through hold repair, so only the new buffers move.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+repair_timing -hold -hold_margin $hold_margin {*}$repair_args -verbose
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 ::eco_report repaired $corners typical $clock_limit
 
@@ -157,14 +374,85 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_args -verb
 # Legalization
 # =============================================================================
 
-# Only new and resized cells may move: every unchanged placed cell is locked
-# around the legalizer and released after it
-proc ::eco_unchanged {start_cells inst} {
+# A threshold swap in place keeps the outline and every pin shape, so it
+# counts as unchanged
+proc ::eco_pin_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        lappend shapes [list [$mterm getName] [expr {$layer eq "NULL" ? "" : [$layer getName]}] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+proc ::eco_same_cell {start_cells inst} {
   set name [$inst getName]
   if {![dict exists $start_cells $name]} { return 0 }
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  return [expr {$now eq [dict get $start_cells $name]}]
+  set master [lindex [dict get $start_cells $name] 0]
+  set now [$inst getMaster]
+  if {$now eq $master} { return 1 }
+  return [expr {[::eco_pin_shapes $now] eq [::eco_pin_shapes $master]}]
 }
+
+proc ::eco_unchanged {start_cells inst} {
+  if {![::eco_same_cell $start_cells $inst]} { return 0 }
+  lassign [dict get $start_cells [$inst getName]] master orient x y
+  return [expr {[$inst getOrient] eq $orient && [$inst getLocation] eq [list $x $y]}]
+}
+
+# Routed places
+# Any unchanged cell that the resizer moved all the same goes back to its
+# routed place
+set restored 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![::eco_same_cell $start_cells $inst]} continue
+  lassign [dict get $start_cells [$inst getName]] master orient x y
+  if {[$inst getOrient] ne $orient || [$inst getLocation] ne [list $x $y]} {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr restored
+  }
+}
+
+# Hold buffers off the pin edges
+# A hold buffer goes midway between driver and load, so one on an input port
+# path lands among the port buffers along the pin edge. Those within 5.4 um
+# of the north or south edge move to their loads, and at least that far in.
+set die       [$block getDieArea]
+set pin_band  [expr {round(5.4 * $microns)}]
+set edge_low  [expr {[$die yMin] + $pin_band}]
+set edge_high [expr {[$die yMax] - $pin_band}]
+set relocated 0
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] || ![string match hold* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  if {$y >= $edge_low && $y <= $edge_high} continue
+  set output [$inst getFirstOutput]
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm eq $output} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr sum_x $pin_x
+    incr sum_y $pin_y
+    incr loads
+  }
+  if {!$loads} continue
+  set target_y [expr {min(max($sum_y / $loads, $edge_low), $edge_high)}]
+  $inst setLocation [expr {$sum_x / $loads}] $target_y
+  incr relocated
+}
+puts "eco: $restored unchanged cells returned to their routed places, $relocated hold buffers moved off the pin edges"
+
+# Legalization
+# Only new and resized cells may move: every unchanged placed cell is locked
+# around the legalizer and released after it
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [::eco_unchanged $start_cells $inst]} {
@@ -177,6 +465,22 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+set moved 0
+set changed 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq "NULL" || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  if {[::eco_unchanged $start_cells $inst]} continue
+  if {[::eco_same_cell $start_cells $inst]} {
+    incr moved
+  } else {
+    incr changed
+  }
+}
+puts "eco: placement: $changed cells new or resized, $moved unchanged cells moved"
+if {$moved} {
+  error "eco: $moved unchanged cells moved in legalization"
+}
 
 # =============================================================================
 # Wires to reroute
@@ -287,6 +591,95 @@ foreach line [split [read $report] \n] {
 }
 close $report
 
+# SRAM pin edges
+# Every SRAM's M4 pins stand 0.288 um apart along one edge, and an M5 track
+# runs right over that column (x = 18.012 um on the west SRAMs, 77.772 um on
+# the east ones). Address and control nets shared by the two SRAMs of a
+# column take that track as a free vertical path and drop a via onto the pin
+# column next to another net's pin, which the router could not repair at
+# u_staging.g_sram[1] in either the routed stage or the last round (an M4
+# short and end-of-line markers). A keep-out on M5 over each pin column,
+# held only through this round's routing, leaves the pins their planar M4
+# access from the logic side. Nets with M5 wires under it are routed afresh.
+set tech [[ord::get_db] getTech]
+set keep_layer [$tech findLayer M5]
+set keep_side  36
+set keep_outs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    foreach pair [$iterm getGeometries] {
+      lassign $pair layer box
+      if {[$layer getName] ne "M4"} continue
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+  }
+  if {$xs eq {}} continue
+  set area [list [expr {[tcl::mathfunc::min {*}$xs] - $keep_side}] [expr {[tcl::mathfunc::min {*}$ys] - $keep_side}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $keep_side}] [expr {[tcl::mathfunc::max {*}$ys] + $keep_side}]]
+  lappend keep_outs [odb::dbObstruction_create $block $keep_layer {*}$area] $area
+  puts "eco: M5 keep-out over the pin column of [$inst getName] at [lmap value $area {format %.3f [expr {$value / double($microns)}]}] um"
+}
+
+# An M5 segment or a via to M5 that lies within 12 nm of a keep-out
+proc ::eco_under_keep_out {net decoder layer areas} {
+  $decoder begin [$net getWire]
+  set on_layer 0
+  set last {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION || $opcode == $odb::dbWireDecoder_SHORT} {
+      set on_layer [expr {[$decoder getLayer] eq $layer}]
+      set last {}
+      continue
+    }
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+      set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      set touches [expr {[$via getBottomLayer] eq $layer || [$via getTopLayer] eq $layer}]
+      if {$touches && $last ne {}} {
+        lassign $last x y
+        foreach {x0 y0 x1 y1} $areas {
+          if {$x >= $x0 - 12 && $x <= $x1 + 12 && $y >= $y0 - 12 && $y <= $y1 + 12} { return 1 }
+        }
+      }
+      set on_layer [expr {[$decoder getLayer] eq $layer}]
+      continue
+    }
+    if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} continue
+    set point [lrange [$decoder getPoint] 0 1]
+    if {$on_layer} {
+      lassign $point x y
+      lassign $point last_x last_y
+      if {$last ne {}} {
+        lassign $last last_x last_y
+      }
+      foreach {x0 y0 x1 y1} $areas {
+        if {max($x, $last_x) >= $x0 - 12 && min($x, $last_x) <= $x1 + 12 &&
+            max($y, $last_y) >= $y0 - 12 && min($y, $last_y) <= $y1 + 12} { return 1 }
+      }
+    }
+    set last $point
+  }
+  return 0
+}
+
+set areas {}
+foreach {keep_out area} $keep_outs {
+  lappend areas {*}$area
+}
+set keep_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  if {[dict exists $reroute [$net getName]]} continue
+  if {[::eco_under_keep_out $net $decoder $keep_layer $areas]} {
+    dict set reroute [$net getName] 1
+    incr keep_nets
+  }
+}
+
 set destroyed 0
 foreach name [dict keys $reroute] {
   set net [$block findNet $name]
@@ -297,8 +690,16 @@ foreach name [dict keys $reroute] {
     incr destroyed
   }
 }
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
 puts "eco: [dict size $changed_cells] cells added, resized or moved"
-puts "eco: wires of $destroyed nets removed, $boundary_nets of them for ends on a gcell boundary and $drc_nets for the routed stage's violations"
+puts "eco: $unrouted nets without wires go to the router"
+puts "eco: wires of $destroyed nets removed, $boundary_nets of them for ends on a gcell boundary, $drc_nets for the routed stage's violations and $keep_nets under the M5 keep-outs"
 
 # =============================================================================
 # Routing
@@ -310,6 +711,10 @@ global_route -end_incremental \
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+foreach {keep_out area} $keep_outs {
+  odb::dbObstruction_destroy $keep_out
+}
 
 # =============================================================================
 # Fill and output
