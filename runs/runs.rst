@@ -54,6 +54,8 @@ chert_zsa-place-6          clock tree  -66.6      -0.07       -152   62,877    -
 chert_zsa-grt-2            global rt   -222.4     -117.05     0.0    76,965    -     -            own clock trunk; M7 full over strip
 chert_zsa-grt-3            global rt   -          -           -      45,754    -     -            CUGR trials; strip over capacity
 chert_zsa-grt-4            global rt   -78.1      -17.05      -10.9  0         -     -            64.8 um strip; routes clean
+chert_zsa-route-1          final       -75.1      -13.03      -      0         2758  -            routed; header M6 pins off track
+chert_zsa-signoff-1        sign-off    -312.9     -17.15      -49.5  0         2243  -            first full top run; IR 9.3%
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header
@@ -63,5 +65,5 @@ are summarised in the records of the runs that followed them.
 The layout pictures beside this file show each level's latest database:
 ``zsa_channel-place.png`` the routed channel of run ``zsa_channel-route-3``,
 ``zsa_header-place.png`` the header after global route in run
-``zsa_header-grt-3``, and ``chert_zsa-place.png`` the top after its clock tree
-in run ``chert_zsa-grt-2``.
+``zsa_header-grt-3``, and ``chert_zsa-place.png`` the routed top of run
+``chert_zsa-route-1``.

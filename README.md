@@ -11,36 +11,35 @@ header partition (`zsa_header`) and top logic (`chert_zsa`), with 22 SRAMs.
 
 ![chert_zsa layout](runs/chert_zsa-place.png)
 
-The picture is the top level after its clock tree (run `chert_zsa-grt-2`),
-on the partitions' abstracts: the four channels along the north edge in core
-order, the header at the east end of the south band, and the top logic west
-of the header beside the AXI and register pins.
+The picture is the routed top level (run `chert_zsa-route-1`), on the
+partitions' abstracts: the four channels along the north edge in core order,
+the header at the east end of the south band, the top logic west of the
+header beside the AXI and register pins, and the 64.8 um link register strip
+between the bands.
 
-**Status: not signed off.** RTL freeze is declared at commit `91c0614`. The
-channel partition is routed, with a full sign-off run on record, and an ECO
-round on its routed database routes to the end and has a full sign-off run
-(setup -4.5 ps, hold -0.46 ps, one short at an SRAM pin edge and five port
-registers over the port-skew limit; run `zsa_channel-eco-2`). A third round
-met port skew and removed the SRAM short, but its hold buffers crowded the
-south pin edge (821 router markers, 68 shorts), so it was not adopted (run
-`zsa_channel-eco-3`).
-The header has a first full sign-off run (run `zsa_header-signoff-1`) on a
-route that is not finished: its detailed route runs in saved parts, but the
-second part, which steps the router's passes on the saved route, left the
-first part's violations in place (the router counted 116, sign-off found
-6,014 and 240 LVS shorts between the tag SRAMs and the low data pair; run
-`zsa_header-route-2`). Setup there reads -63.3 ps at SS and hold -8.6 ps at
-FF, and IR drop 0.94%. The later parts now run the router again on the saved
-route, whose first pass near markers took a trial from 9,447 to 4,220
-violations in 54 minutes before the session ended. The top still overflows in global routing (76,965
-after five iterations, run `chert_zsa-grt-2`). Trials outside the flow show
-why: 1,553 nets cross the header's shadow, and without them the rest routes
-nearly clean (CUGR 5,257 against 45,754), but neither router takes them onto
-M6 over the channel band, and waypoints, fewer supply straps or a wider die
-did not clear the strip above the header (run `chert_zsa-grt-3`). Its clock
-tree comes from a trunk of its own, with every level's registers at about
-795 ps of insertion (over the 595 ps limit), and hold is repaired. Open items
-are listed in `signoff/pending`, and `runs/runs.rst` lists every run.
+**Status: not signed off.** RTL freeze is declared at commit `91c0614`. All
+three levels are routed and have a full sign-off run on record, and every run
+fails:
+
+- The channel is routed, with a full sign-off run (run `zsa_channel-signoff-2`).
+  Its fourth ECO round routes clean (no router marker, no LVS short) and meets
+  port skew, but setup at SS reads -46.9 ps behind a rerouted 83-load net and
+  hold at FF -5.9 ps at one SRAM's inputs (run `zsa_channel-eco-4`).
+- The header's route is unfinished (6,014 router-rule violations and 240 LVS
+  shorts between the tag SRAMs and the low data pair, run
+  `zsa_header-signoff-1`). Its later route part was started again and stopped
+  after two passes to free memory for the top's route.
+- The top routes once its link register strip is 64.8 um tall, not the
+  plan's 12 um, so the die is 400.896 x 319.68 um (1.25:1), which misses the
+  floorplan targets (run `chert_zsa-grt-4`). Its route leaves 2,758 markers,
+  all at the header's west M6 pins, which stand 48 nm off the top's M6 tracks
+  (run `chert_zsa-route-1`). Its sign-off (run `chert_zsa-signoff-1`) reads
+  setup -312.9 ps and hold -49.5 ps at SS, static IR drop 9.3%, and the flat
+  clock check reads 936.1 ps of insertion and 309.3 ps of skew through both
+  levels, against 595 and 100 ps.
+
+Open items are listed in `signoff/pending`, and `runs/runs.rst` lists every
+run.
 
 ## Targets and results
 
@@ -50,22 +49,24 @@ estimates. A dash means not measured yet.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS after the clock tree | 0 ps at sign-off | channel +10.1 ps, header -6.3 ps (hold met), top -222.4 ps (hold 0.0 ps, 6,442 buffers) | `runs/zsa_header-grt-3`, `chert_zsa-grt-2` |
+| Setup at SS after the clock tree | 0 ps at sign-off | channel +10.1 ps, header -6.3 ps (hold met), top -54.9 ps (hold -10.9 ps, 4,869 buffers) | `runs/zsa_header-grt-3`, `chert_zsa-grt-4` |
 | Setup at SS, placed (trial aim -44 ps) | 0 ps at sign-off | channel -8.5 ps, header -33.6 ps, top -212.8 ps (one endpoint) | `runs/zsa_header-grt-3`, `chert_zsa-place-6` |
 | Bin store and load, four channels | 640 cycles | 629 cycles | bench `+test=workload` |
 | Header hit to the farthest channel | 7 cycles | 7 cycles | bench `+test=header_hit` |
 | Utilization, channel / header | 54% / 52% | channel 54.7%; header 43.9% on its taller outline (miss) | `make check-floorplan`, `runs/zsa_header-grt-1` |
-| Channels between partitions | 12 um | 4.32 and 10.8 um | `make check-floorplan` |
-| Outline ratio | near 1.6:1 | 1.51:1 (400.896 x 265.68 um) | `flow/chert_zsa/config.mk` |
-| SLVT share | 35% | channel 6.8%, header 13.8%, top 3.7% (placed, earlier RTL) | `make slvt-share` |
+| Channels between partitions | 12 um | 4.32 um between channels; 64.8 um strip above the header (miss) | `make check-floorplan`, `runs/chert_zsa-grt-4` |
+| Outline ratio | near 1.6:1 | 1.25:1 (400.896 x 319.68 um, miss) | `flow/chert_zsa/config.mk`, `runs/chert_zsa-grt-4` |
+| SLVT share | 35% | channel 7.3%, header 13.2%, top 12.8% (sign-off netlists) | `make slvt-share` |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 29, 18; header 27, 18; top 28, 19 | `signoff --only mutants` |
 | Coverage, lines and branches | 90% | 99.6% or more at every level | `signoff --only coverage` |
-| Clock insertion / skew through both levels | 595 ps / 100 ps | every level's registers at about 795 ps (over); top registers 750 to 850 ps; partitions aimed by their mean insertion, not measured flat | `runs/chert_zsa-grt-2` |
+| Clock insertion / skew through both levels | 595 ps / 100 ps | 936.1 ps / 309.3 ps flat at SS (miss); channel alone 355.9 / 121.1 ps, header alone 408.2 / 146.9 ps | `make clock-tree`, `runs/chert_zsa-signoff-1` |
 | Setup / hold at sign-off (channel, routed) | 0 / 0 | -20.2 ps at SS / -0.16 ps at FF; after the ECO round -4.5 ps / -0.46 ps | `runs/zsa_channel-signoff-2`, `zsa_channel-eco-2` |
 | Static IR drop, DRC, LVS (channel) | 1% / 0 / 0 | 0.24% / 0 beyond stock markers / one M4 short (the ECO round: IR and DRC pass, one M4 short at another SRAM pin) | `runs/zsa_channel-signoff-2`, `zsa_channel-eco-2` |
 | Setup / hold, IR, DRC, LVS at sign-off (header, route unfinished) | 0 / 0, 1%, 0, 0 | -63.3 ps at SS / -8.6 ps at FF, 0.94%, 255 beyond stock markers, 240 shorts | `runs/zsa_header-signoff-1` |
-| Global-route overflow, header / top | 0 | 0 / 76,965 after five iterations | `runs/zsa_header-grt-3`, `chert_zsa-grt-2` |
-| Top: detailed routing, DRC, LVS, IR | | not routed | |
+| Global-route overflow, header / top | 0 | 0 / 0 (top on the 64.8 um strip) | `runs/zsa_header-grt-3`, `chert_zsa-grt-4` |
+| Top: setup / hold at sign-off, SS | 0 / 0 | -312.9 ps (scan_in to channel 3) / -49.5 ps; 513 and 1,418 endpoints | `runs/chert_zsa-signoff-1` |
+| Top: router markers, LVS, IR drop | 0, 0, 2% | 2,243 at the header's west M6 pins; one VDD to VSS short; 9.3% | `runs/chert_zsa-signoff-1` |
+| Flat timing with extracted parasitics (func, SS) | 0 / 0 | setup -519.5 ps, hold -63.7 ps; link ports of every channel outside their budget | `make flat-timing` |
 
 ## RTL freeze
 
