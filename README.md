@@ -50,7 +50,7 @@ estimates. A dash means not measured yet.
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Setup at SS after the clock tree | 0 ps at sign-off | channel +10.1 ps, header -6.3 ps (hold met), top -54.9 ps (hold -10.9 ps, 4,869 buffers) | `runs/zsa_header-grt-3`, `chert_zsa-grt-4` |
-| Setup at SS, placed (trial aim -44 ps) | 0 ps at sign-off | channel -8.5 ps, header -33.6 ps, top -212.8 ps (one endpoint) | `runs/zsa_header-grt-3`, `chert_zsa-place-6` |
+| Setup at SS, placed (trial aim -44 ps) | 0 ps at sign-off | channel -8.5 ps, header -33.6 ps, top +5.7 ps on the 64.8 um strip (-212.8 ps on the plan's strip) | `runs/zsa_header-grt-3`, `chert_zsa-grt-4`, `chert_zsa-place-6` |
 | Bin store and load, four channels | 640 cycles | 629 cycles | bench `+test=workload` |
 | Header hit to the farthest channel | 7 cycles | 7 cycles | bench `+test=header_hit` |
 | Utilization, channel / header | 54% / 52% | channel 54.7%; header 43.9% on its taller outline (miss) | `make check-floorplan`, `runs/zsa_header-grt-1` |
