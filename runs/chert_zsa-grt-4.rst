@@ -66,7 +66,7 @@ the trunk and the delay buffers.
 Figure                      chert_zsa-grt-2     this run
 ==========================  ==================  ==================
 Strip, die height           10.8, 265.68 um     64.8, 319.68 um
-Placed WNS (SS, ideal)      -212.8 ps           +5.7 ps
+Placed WNS (SS, ideal)      not read            +5.7 ps
 Setup after the tree (SS)   -222.4 ps           -54.9 ps
 Hold after repair           0.0 ps              -10.9 ps
 Hold buffers                6,442               4,869
