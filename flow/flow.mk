@@ -330,7 +330,8 @@ ci-early-chert_zsa: top-synth-early
 # in its router report.
 FLOW_ECO_VARIANT     := eco
 FLOW_ECO_CLOCK_SLEW  := 50
-FLOW_ECO_INPUTS = $(call FLOW_FINAL_INPUTS,$(1)) $(wildcard $(FLOW_ROOT)/flow/common/eco*.tcl)
+FLOW_ECO_INPUTS = $(call FLOW_FINAL_INPUTS,$(1)) $(FLOW_ROOT)/flow/common/eco.tcl \
+  $(FLOW_ROOT)/flow/common/eco_report.tcl
 
 flow_eco_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FLOW_ECO_VARIANT)
 
@@ -356,3 +357,38 @@ $(foreach level,channel header top,$(eval .PHONY: $(level)-eco))
 channel-eco: $(FLOW_BUILD)/zsa_channel/eco.done
 header-eco: $(FLOW_BUILD)/zsa_header/eco.done
 top-eco: $(FLOW_BUILD)/chert_zsa/eco.done
+
+# A fix round mends the few misses that sign-off still finds on the ECO
+# round. It reads sign-off's own extraction of that round, so its estimate
+# differs from sign-off only on the nets that it edits, and writes the
+# variant that the ECO sign-off reads.
+FLOW_ECO_FIX_VARIANT := eco_fix
+FLOW_ECO_FIX_INPUTS = $(call FLOW_ECO_INPUTS,$(1)) $(FLOW_ROOT)/flow/common/eco_fix.tcl
+
+flow_eco_parasitics = $(FLOW_BUILD)/$(1)/eco_signoff/parasitics
+
+.PRECIOUS: $(FLOW_BUILD)/%/stamps/eco_fix.sha $(FLOW_BUILD)/%/eco_fix.done \
+  $(FLOW_BUILD)/%/eco_parasitics.done
+
+$(FLOW_BUILD)/%/stamps/eco_fix.sha: flow-always
+	$(call flow_stamp,$*,$(call FLOW_ECO_FIX_INPUTS,$*))
+
+$(FLOW_BUILD)/%/eco_parasitics.done: $(FLOW_BUILD)/%/eco.done
+	cd $(FLOW_ROOT) && signoff run signoff/$*_eco.toml -D variant=$(FLOW_ECO_VARIANT) --only parasitics \
+	  -j $(FLOW_CORES) --out $(FLOW_BUILD)/$*/eco_signoff
+	for corner in SS TT FF; do test -s $(call flow_eco_parasitics,$*)/$$corner.spef || exit 1; done
+	touch $@
+
+$(FLOW_BUILD)/%/eco_fix.done: $(FLOW_BUILD)/%/eco_parasitics.done $(FLOW_BUILD)/%/stamps/eco_fix.sha
+	rm -rf $(FLOW_BUILD)/$*/results/asap7/$*/$(FLOW_ECO_FIX_VARIANT)
+	$(call flow_orfs,$*) FLOW_VARIANT=$(FLOW_ECO_FIX_VARIANT) \
+	  DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_ITERATIONS) \
+	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix \
+	  ZSA_ECO_BASE=$(call flow_eco_results,$*) ZSA_ECO_PARASITICS=$(call flow_eco_parasitics,$*) \
+	  ZSA_ECO_CLOCK_SLEW=$(FLOW_ECO_CLOCK_SLEW)
+	test -f $(FLOW_BUILD)/$*/results/asap7/$*/$(FLOW_ECO_FIX_VARIANT)/6_1_fill.odb
+	$(call flow_orfs,$*) FLOW_VARIANT=$(FLOW_ECO_FIX_VARIANT) do-6_report do-gds
+	touch $@
+
+.PHONY: channel-eco-fix
+channel-eco-fix: $(FLOW_BUILD)/zsa_channel/eco_fix.done
