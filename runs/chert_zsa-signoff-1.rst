@@ -27,6 +27,12 @@ The run fails. Its failures, by check::
     fail port_skew/func/SS/clk: 0.044477 ns (at most 0.0444), 2 of 625 port registers over
     fail slew/func/SS: 710 pins over; worst _42276_/Y 0.5423 ns (at most 0.32)
 
+DRC ran on 263 of the die's 1,312 windows and found 654 markers beyond the
+stock blocks' rules: 584 of M6.AUX.3 (M6 may not bend) at the header's west
+M6 pins, where the router jogged onto the off-track pins, and 70 more (V5,
+M4, M6, M5 and V4 spacing) at x = 332 to 349 um, inside the header's own
+unfinished layout.
+
 The top's constant AXI outputs and its register-port crossings had no
 entries in this run. They are listed now, and structure and crossings pass
 on the same database (``--only structure,crossings``). Lock, design, bench
@@ -72,7 +78,7 @@ Figure (SS unless named)        This run
 Setup WNS, TNS (sign-off)       -312.9 ps, -17.15 ns
 Hold WNS SS / FF (sign-off)     -49.5 ps / -33.2 ps
 Router-rule violations          2,243
-DRC beyond stock rules          see below
+DRC beyond stock rules          654 (263 windows)
 LVS                             1 short
 IR drop VDD / VSS               9.31% / 9.67%
 Insertion, skew (flat)          936.1 ps, 309.3 ps
