@@ -157,7 +157,9 @@ The flow runs of this pass settle four cases and leave one open:
   floorplan with the header at the east end, the tree builder put the top's
   clock gates on the partitions' macro tree, and the top's registers spread
   from 370 to 850 ps at SS (``chert_zsa-place-6``). Skew and insertion through
-  both levels fail, by the flow's own figures.
+  both levels fail, by the flow's own figures. Measured flat on the routed
+  top with sign-off's parasitics, insertion is 936.1 ps and skew 309.3 ps at
+  SS (run ``chert_zsa-signoff-1``).
 - Case 14: the floorplan check reads 54.7% in the channel, within its 54%
   target, and 43.9% in the header, whose outline grew to route (run
   ``zsa_header-grt-1``). The header misses its 52%.
@@ -167,12 +169,15 @@ The flow runs of this pass settle four cases and leave one open:
   ``zsa_channel-signoff-2``). The header's first sign-off run, on a route
   that still holds thousands of router violations, reads -8.6 ps at FF in
   both modes on scan paths inside ``u_lookup`` (run ``zsa_header-signoff-1``).
-  The top is not routed yet.
+  The channel's ECO fix round meets hold at FF in both modes, +2.09 ps (run
+  ``zsa_channel-eco-5``). The routed top reads -33.2 ps at FF in both modes at
+  its link stages (run ``chert_zsa-signoff-1``).
 
 Case 21 was confirmed by the top's global route on the new floorplan, which
 kept 62,877 overflows over the header, the strip and the channels' south edge
 (run ``chert_zsa-place-6``), and the trials of run ``chert_zsa-grt-3`` traced
-it to the 1,553 nets that cross the header's shadow. Case 23 is read at the
+it to the 1,553 nets that cross the header's shadow. With a 64.8 um strip
+the top routes (runs ``chert_zsa-grt-4`` and ``chert_zsa-route-1``). Case 23 is read at the
 header's first sign-off run: 0.94% of drop against its 1% share. Cases 22 and
 24 wait for the routed levels.
 

@@ -47,6 +47,7 @@ zsa_channel-eco-1          ECO         +9.7 est   0 est       +5.0   -         s
 zsa_channel-eco-2          sign-off    -4.5       -0.03       -0.5   -         5     6,443        routed ECO, full run
 zsa_channel-eco-3          sign-off    -8.4       -0.04       -7.5   -         821   6,462        port skew met; south edge broken
 zsa_channel-eco-4          sign-off    -46.9      -0.98       -5.9   -         0     -            pin edge clean; cfg_valid net slow
+zsa_channel-eco-5          sign-off    +4.05      0           +2.1   -         0     -            SIGNOFF PASS
 zsa_header-route-1         route       -          -           -      0         stop  -            3,075 after four iterations
 zsa_header-route-2         route       -          -           -      0         6014  -            stepped parts left it as it was
 zsa_header-signoff-1       sign-off    -63.3      -14.30      -8.6   0         6014  4,835        first full run, on that route

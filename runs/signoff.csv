@@ -30,18 +30,18 @@ zsa_channel,timed_endpoints,35998
 zsa_channel,wire_length_um,318760
 zsa_channel_eco,bench_bin_cycles,629
 zsa_channel_eco,bench_header_hit_cycles,7
-zsa_channel_eco,cell_area_um2,6442.45
+zsa_channel_eco,cell_area_um2,6462.73
 zsa_channel_eco,core_area_um2,13566.6
 zsa_channel_eco,die_area_um2,14086.4
 zsa_channel_eco,excepted_endpoints,0
 zsa_channel_eco,exceptions,2
-zsa_channel_eco,hold_slack_ns,-0.000458
+zsa_channel_eco,hold_slack_ns,0.002088
 zsa_channel_eco,period_ns,0.888
-zsa_channel_eco,power_mw,26.5619
-zsa_channel_eco,setup_slack_ns,-0.008365
+zsa_channel_eco,power_mw,26.6074
+zsa_channel_eco,setup_slack_ns,0.004053
 zsa_channel_eco,synth_cells,33831
 zsa_channel_eco,timed_endpoints,35998
-zsa_channel_eco,wire_length_um,319190
+zsa_channel_eco,wire_length_um,319499
 zsa_header,bench_bin_cycles,629
 zsa_header,bench_header_hit_cycles,7
 zsa_header,cell_area_um2,4835.17

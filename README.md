@@ -18,13 +18,16 @@ header beside the AXI and register pins, and the 64.8 um link register strip
 between the bands.
 
 **Status: not signed off.** RTL freeze is declared at commit `91c0614`. All
-three levels are routed and have a full sign-off run on record, and every run
-fails:
+three levels are routed and have a full sign-off run on record:
 
 - The channel is routed, with a full sign-off run (run `zsa_channel-signoff-2`).
   Its fourth ECO round routes clean (no router marker, no LVS short) and meets
-  port skew, but setup at SS reads -46.9 ps behind a rerouted 83-load net and
-  hold at FF -5.9 ps at one SRAM's inputs (run `zsa_channel-eco-4`).
+  port skew, but setup at SS read -46.9 ps behind a rerouted 83-load net and
+  hold at FF -5.9 ps at one SRAM's inputs (run `zsa_channel-eco-4`). A fix
+  round on that routed database splits the net and buffers the hold
+  endpoints: setup +4.05 ps at SS, hold +2.09 ps at FF, routing and LVS
+  clean (run `zsa_channel-eco-5`), and its sign-off gives SIGNOFF PASS. The top still uses the
+  channel's routed stage, not its ECO rounds.
 - The header's route is unfinished (6,014 router-rule violations and 240 LVS
   shorts between the tag SRAMs and the low data pair, run
   `zsa_header-signoff-1`). Its later route part was started again and stopped
@@ -60,8 +63,8 @@ estimates. A dash means not measured yet.
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 29, 18; header 27, 18; top 28, 19 | `signoff --only mutants` |
 | Coverage, lines and branches | 90% | 99.6% or more at every level | `signoff --only coverage` |
 | Clock insertion / skew through both levels | 595 ps / 100 ps | 936.1 ps / 309.3 ps flat at SS (miss); channel alone 355.9 / 121.1 ps, header alone 408.2 / 146.9 ps | `make clock-tree`, `runs/chert_zsa-signoff-1` |
-| Setup / hold at sign-off (channel, routed) | 0 / 0 | -20.2 ps at SS / -0.16 ps at FF; after the ECO round -4.5 ps / -0.46 ps | `runs/zsa_channel-signoff-2`, `zsa_channel-eco-2` |
-| Static IR drop, DRC, LVS (channel) | 1% / 0 / 0 | 0.24% / 0 beyond stock markers / one M4 short (the ECO round: IR and DRC pass, one M4 short at another SRAM pin) | `runs/zsa_channel-signoff-2`, `zsa_channel-eco-2` |
+| Setup / hold at sign-off (channel, routed) | 0 / 0 | -20.2 ps at SS / -0.16 ps at FF; after the ECO and fix rounds +4.05 ps / +2.09 ps | `runs/zsa_channel-signoff-2`, `zsa_channel-eco-5` |
+| Static IR drop, DRC, LVS (channel) | 1% / 0 / 0 | 0.24% / 0 beyond stock markers / one M4 short; after the ECO and fix rounds 0.25% / 0 / 0 | `runs/zsa_channel-signoff-2`, `zsa_channel-eco-5` |
 | Setup / hold, IR, DRC, LVS at sign-off (header, route unfinished) | 0 / 0, 1%, 0, 0 | -63.3 ps at SS / -8.6 ps at FF, 0.94%, 255 beyond stock markers, 240 shorts | `runs/zsa_header-signoff-1` |
 | Global-route overflow, header / top | 0 | 0 / 0 (top on the 64.8 um strip) | `runs/zsa_header-grt-3`, `chert_zsa-grt-4` |
 | Top: setup / hold at sign-off, SS | 0 / 0 | -312.9 ps (scan_in to channel 3) / -49.5 ps; 513 and 1,418 endpoints | `runs/chert_zsa-signoff-1` |
