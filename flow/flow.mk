@@ -162,9 +162,10 @@ $(FLOW_BUILD)/%/route.done: $(FLOW_BUILD)/%/grt.done $(FLOW_BUILD)/%/stamps/rout
 # to 8 repair near them, as in the channel's ECO round. Stepping the passes
 # one by one reported 116 violations where sign-off found 6,014 (run
 # zsa_header-route-2). The route ends after part FLOW_ROUTE_LAST_PART. A
-# later part stops after pass 6, so that its three marker-finding passes
-# (about 70 minutes) and four repair passes leave a session room for the
-# final stage, views and sign-off. It runs on ten threads, beside other runs.
+# later part stops after pass 6: its three marker-finding passes take about
+# 70 minutes, and four repair passes then leave time for the final stage,
+# views and sign-off in the same working day. It runs on ten threads, beside
+# other runs.
 FLOW_ROUTE_CONTINUE := $(FLOW_ROOT)/flow/common/continue_route.tcl
 FLOW_ROUTE_PART_ITERATIONS := 1
 FLOW_ROUTE_CONTINUE_ITERATIONS := 6
