@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# checks.mk : scan, clock tree, SLVT and flat timing checks
+# checks.mk : scan, clock, SLVT, timing checks and unit sizes
 # -----------------------------------------------------------------------------
 
 # The checks read each level's database from the flow (CHECKS_STAGE, placed by
@@ -189,6 +189,9 @@ checks-bad:
 	grep 'flop2/SE is driven by flop0/QN' $(CHECKS_BUILD)/bad/scan_exception.log
 	grep 'scan_out\[2\] is driven by chain2_out/Y' $(CHECKS_BUILD)/bad/scan_exception.log
 	grep 'follow scan_en inverted' $(CHECKS_BUILD)/bad/scan_exception.log
+	! $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/unit_cells.py $(foreach lib,$(CHECKS_SCAN_LIBERTY),--liberty $(lib)) \
+	  --final zsa_channel=$(CHECKS_ROOT)/tests/checks/unit_cells_bad.v >$(CHECKS_BUILD)/bad/unit_cells.log 2>&1
+	grep 'unit_cells: FAIL: .*unit_cells_bad.v:16: positional connection' $(CHECKS_BUILD)/bad/unit_cells.log
 	cd $(CHECKS_ROOT) && $(CHECKS_PYTEST) -m pytest -q tests/test_ir_partitions.py -k 'not scaled_header'
 
 # The IR check's bad input needs the routed top, so it runs with make signoff
@@ -196,3 +199,52 @@ checks-bad:
 .PHONY: ir-partitions-bad
 ir-partitions-bad:
 	cd $(CHECKS_ROOT) && $(CHECKS_PYTEST) -m pytest -q tests/test_ir_partitions.py -k scaled_header
+
+# =============================================================================
+# Cells by unit
+# =============================================================================
+
+# A synthesis of each level with the flow's own settings and its units kept as
+# modules, then each level's cells by unit from that synthesis, from the flow's
+# flat synthesis and from the final netlist of the layout that it hands off.
+# The rule that places each cell in a unit is given in the script's help.
+UNITS_BUILD    ?= $(CHECKS_ROOT)/build/units
+UNITS_TABLE    ?= $(CHECKS_ROOT)/doc/cells_by_unit.rst
+# The channel's address generator sits inside its command queue
+UNITS_PATHS_zsa_channel := u_cmd_queue.u_addr_gen
+UNITS_LAYOUT    = $(if $(filter zsa_channel,$(1)),eco_fix,$(if $(filter zsa_header,$(1)),eco_swap,base))
+UNITS_RESULTS   = $(CHECKS_FLOW)/$(1)/results/asap7/$(1)/$(call UNITS_LAYOUT,$(1))
+UNITS_FINAL     = $(or $(wildcard $(call UNITS_RESULTS,$(1))/6_final.v),$(UNITS_BUILD)/final/$(1).v)
+UNITS_KEPT      = $(UNITS_BUILD)/synth/$(1)/results/asap7/$(1)/base/1_2_yosys.v
+UNITS_STAT      = $(UNITS_BUILD)/synth/$(1)/reports/asap7/$(1)/base/synth_stat.txt
+UNITS_LIBERTY   = $(CHECKS_SCAN_LIBERTY) $(foreach level,zsa_channel zsa_header,$(CHECKS_FLOW)/$(level)/views/$(level)_slow.lib)
+UNITS_SOURCES  := each level's synthesis with its units kept as modules (make unit-synth-LEVEL), \
+  its flow synthesis (1_2_yosys.v) and the final netlist of its handed-off layout \
+  (zsa_channel eco_fix, zsa_header eco_swap, chert_zsa base)
+
+.PHONY: unit-cells $(addprefix unit-synth-,$(CHECKS_LEVELS)) $(addprefix unit-netlist-,$(CHECKS_LEVELS))
+
+$(addprefix unit-synth-,$(CHECKS_LEVELS)): unit-synth-%:
+	$(call flow_orfs,$*,$(UNITS_BUILD)/synth/$*) FLOW_BUILD=$(CHECKS_FLOW) ZSA_VIEWS=$(CHECKS_FLOW) \
+	  SYNTH_CANONICALIZE_TCL=$(CHECKS_ROOT)/flow/common/unit_hierarchy.tcl ZSA_UNIT_PATHS="$(UNITS_PATHS_$*)" \
+	  clean_synth do-yosys-canonicalize do-yosys
+
+# A layout without its own netlist has one written from its database, without
+# fill and tap cells
+$(addprefix unit-netlist-,$(CHECKS_LEVELS)): unit-netlist-%:
+	if [ ! -f $(call UNITS_RESULTS,$*)/6_final.v ]; then \
+	  mkdir -p $(UNITS_BUILD)/final && \
+	  openroad -no_init -no_splash -exit -threads 2 <(printf '%s\n' \
+	    "read_db $(call UNITS_RESULTS,$*)/6_final.odb" \
+	    "write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $(UNITS_BUILD)/final/$*.v") \
+	    >$(UNITS_BUILD)/final/$*.log 2>&1 || { tail $(UNITS_BUILD)/final/$*.log; exit 1; }; \
+	fi
+
+unit-cells: $(addprefix unit-synth-,$(CHECKS_LEVELS)) $(addprefix unit-netlist-,$(CHECKS_LEVELS))
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/unit_cells.py \
+	  $(foreach lib,$(UNITS_LIBERTY),--liberty $(lib)) \
+	  $(foreach level,$(CHECKS_LEVELS),--kept $(level)=$(call UNITS_KEPT,$(level)) \
+	    --stat $(level)=$(call UNITS_STAT,$(level)) \
+	    --synthesis $(level)=$(CHECKS_FLOW)/$(level)/results/asap7/$(level)/base/1_2_yosys.v \
+	    --final $(level)=$(call UNITS_FINAL,$(level))) \
+	  --json $(UNITS_BUILD)/cells_by_unit.json --table $(UNITS_TABLE) --sources "$(UNITS_SOURCES)"
