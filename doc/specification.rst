@@ -20,20 +20,21 @@ has three clusters, each with its own Chert-ZSA.
 The block is built in ASAP7 at 1.125 GHz as four channel partitions, one header
 partition and the top logic, with the levels and instances that follow.
 
-================  ===========================  =====================  ==============
-Level             Instances                    Cells (est.)           SRAMs
-================  ===========================  =====================  ==============
-``chert_zsa``     top logic                    12,000                 none
-``zsa_channel``   ``u_channel0``..``3``        21,000 each            4 x 256x64
-``zsa_header``    ``u_header``                 19,000                 4 x 256x128,
-                                                                      2 x 256x32
-Total                                          115,000                22
-================  ===========================  =====================  ==============
+================  ===========================  ============  ===========  ===========  ==============
+Level             Instances                    Cells (est.)  Synthesis    Final        SRAMs
+================  ===========================  ============  ===========  ===========  ==============
+``chert_zsa``     top logic                    12,000        30,984       46,768       none
+``zsa_channel``   ``u_channel0``..``3``        21,000 each   33,831 each  44,042 each  4 x 256x64
+``zsa_header``    ``u_header``                 19,000        22,635       32,400       4 x 256x128,
+                                                                                       2 x 256x32
+Total                                          115,000       188,943      255,336      22
+================  ===========================  ============  ===========  ===========  ==============
 
-Figures marked (est.) rest on a mean placed cell area of 0.13 um2 and are
-replaced by measured figures after the first synthesis. The sizing parameter
-``TRACKER_ENTRIES`` in ``zsa_pkg`` is 16 and may be set from 16 to 48 in steps of
-4. Each channel owns ``SLICE_ENTRIES = TRACKER_ENTRIES / 4`` entries (4), addressed
+Figures marked (est.) rest on a mean placed cell area of 0.13 um2. The
+measured cells are those of the flow's synthesis and of the final netlist that
+each level hands off. They exceed the estimates, as section 3.5 records. The
+sizing parameter ``TRACKER_ENTRIES`` in ``zsa_pkg`` is 16 and may be set from 16
+to 48 in steps of 4. Each channel owns ``SLICE_ENTRIES = TRACKER_ENTRIES / 4`` entries (4), addressed
 by an index of ``ENTRY_BITS = clog2(SLICE_ENTRIES)`` bits (2).
 
 RTL freeze is declared at commit ``91c0614``. The RTL changes after it only for
@@ -245,6 +246,121 @@ the command has arrived.
 The staging buffer serves four requesters, one access per cycle, with priority
 to the downlink write, then the write prefetch read, then the load link read,
 then the store link write.
+
+3.5 Sizes
+---------
+
+Every level is larger than its estimate. The flow's synthesis gives 188,943
+cells in all (33,831 in each channel, 22,635 in the header and 30,984 in the top
+logic) and the final netlists 255,336, against the requirements' 115,000. This
+is a deviation from the requirements' sizes. No function was cut to meet the
+estimates and no cell was added to reach a size, so the measured sizes stand as
+the planned sizes, and the outlines of section 9.1 are derived from them.
+
+Each unit of section 3.1 is made up of the instances listed below. Cells of a
+level outside every unit (reset stages, the top's reset synchronizer
+``u_reset_sync`` and glue between units) are counted as its level logic.
+
+================  ======================  ==========================================================
+Level             Unit                    Instances
+================  ======================  ==========================================================
+``zsa_channel``   command queue           ``u_cmd_queue`` except its address generator, and the slot
+                                          sequencers ``g_slot[0..1].u_sequencer``
+\                 address generator       ``u_cmd_queue.u_addr_gen``
+\                 compressor              ``u_compressor``, ``u_packer``
+\                 decompressor            ``u_decompressor``
+\                 staging buffer          ``u_staging``
+\                 link interface          ``u_link_if``, ``u_uplink``, ``u_cfg_regs``
+``zsa_header``    lookup pipeline         ``u_lookup``, ``u_array``
+\                 ordering tracker        ``u_tracker``
+\                 miss and write-back     ``u_fill``, ``u_writeback``, ``u_flush``, ``u_cfg``
+\                 request and response    ``u_request``, ``u_response``
+``chert_zsa``     link pipeline           ``g_link[0..3].u_link_pipe``, and the uplink heads
+                                          ``g_head[0..3].u_read_head``, ``u_write_head``, ``u_data_head``
+\                 AXI arbiter and router  ``u_axi_arbiter``, ``u_response_router``
+\                 header request arbiter  ``u_request_arbiter``
+\                 registers               ``u_reg_port``, ``u_cfg_master``
+================  ======================  ==========================================================
+
+Three netlists of each level are counted:
+
+- Kept units: a synthesis with the flow's own sources, Liberty, settings and ABC
+  script, in which each unit instance is kept as a module and everything below
+  it is flattened into it. Cells are counted per module, and their sum is
+  checked against the Yosys ``stat`` report of that run.
+- Synthesis: the flow's own flat synthesis, the netlist that is placed.
+- Final: the netlist of the layout that the level hands off, which is the
+  channel's ``eco_fix`` round, the header's ``eco_swap`` round and the top's
+  routed database.
+
+In the flat netlists, registers, clock gates and SRAMs belong to the unit of
+their instance path. The clock-tree, hold, port and repair buffers that the
+flow adds after synthesis are rows of their own, found by the names that the
+flow and the ECO scripts give them. Every other cell belongs to the unit of the
+registers, clock gates or SRAMs that its output reaches through logic and
+buffers, the nearest first. A cell at equal depth from two units goes to the
+unit with more loads at that depth. A cell whose output reaches only ports or
+partition pins belongs to the unit of the registers that feed it. SRAMs,
+partition instances and fill, tap and decap cells are not counted as cells.
+
+The breakdown follows. It is generated by ``scripts/unit_cells.py`` (``make
+unit-cells``). Flip-flops are those of the flow's synthesis, and the ratio is
+the synthesis over the estimate.
+
+.. include:: cells_by_unit.rst
+
+The kept-unit synthesis is 9.4%, 6.2% and 9.8% larger than the flat one in the
+channel, header and top, because no logic is shared or simplified across a kept
+boundary. Its split between units is the one that a module count gives, and
+the flat split is the one that the placed design has. The command queue
+differs most (6,955 against 4,182 cells). The logic that reads the slot
+sequencers' state for other units counts in the sequencers when they are kept,
+and under the flat rule in the units whose registers it feeds, such as the
+compressor (12,354 against 13,351).
+
+From synthesis to the final netlist each channel grows by 10,211 cells (30%),
+the header by 9,765 (43%) and the top by 15,784 (51%). Hold buffers are most
+of the growth (7,486, 5,163 and 7,771), followed by repair, port and clock-tree
+buffers. The units' own cells fall slightly, because global placement removes
+the synthesis buffers (2,554 in the channel) before the flow repairs the design.
+
+The units more than 1.5 times their estimate are explained below from what the
+netlists hold.
+
+- Top link pipeline, 22,108 cells (5.5 times). It holds 7,458 flip-flops. Each
+  channel has 1,003 in its link stage, where section 3.3 puts a two-entry skid
+  buffer on ``up_req`` (read and write stages, 90 and 88) and ``up_data`` (518),
+  a 256-bit ``dn_data`` register and the OPEN stage, and 861 in its uplink heads
+  beside the arbiters (a two-entry data head of 515, a six-entry write queue of
+  259 and a read head of 87). The plan's estimate assumed one register stage on
+  each link, and every two-entry stage adds a 2:1 multiplexer on each bit.
+- Channel compressor, 13,351 cells (2.2 times). With the packer it holds 2,555
+  flip-flops: a two-entry input queue of 516 on the store link, the packer's
+  four-entry queue of packed beats (1,036), its 256-bit accumulator and its job
+  queue (176). Its logic takes each column's delta from the block's base and
+  places the 8-bit or 16-bit rows and the raw stencils into the packed beat.
+- Channel command queue, 4,182 cells (2.1 times). It includes the two slot
+  sequencers, 795 flip-flops each. Each keeps the 8-bit header and the 24-bit
+  base with the 8-bit stencil of all 16 blocks of its slot (640), and the line,
+  tile base and clear value of its command (98). The plan's table gave that
+  state to no unit.
+- Channel decompressor, 8,935 cells (2.0 times). It holds 1,854 flip-flops: a
+  four-entry queue of expanded rows (1,036), the 64-byte stencil register (512)
+  and the delta beat (192). Its logic is the row expansion, which adds each
+  row's deltas to the base and selects the row's stencils.
+- Header lookup pipeline, 6,258 cells (1.6 times). Its 1,639 flip-flops include
+  the line state of every set (replacement way, and valid and dirty per way, 5
+  bits for each of 256 sets, 1,280 in all), which is kept in flip-flops with a
+  clock gate per set, not in the tag SRAMs, and is read through a one-hot
+  select over the 256 sets.
+- Header request arbiter, 2,281 cells (1.5 times). It holds 310 flip-flops, and
+  its logic selects one of four channel streams onto the header request.
+
+Two units are well under their estimates. The staging buffer (989 cells) is
+mostly its SRAMs, which are not counted as cells, and the top's registers (608
+cells) hold no descriptors, since every channel keeps its own copy of the
+surface descriptors in ``u_cfg_regs`` (832 flip-flops), which the channel's
+link interface counts.
 
 4. Protocol
 ===========
