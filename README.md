@@ -69,6 +69,7 @@ estimates. A dash means not measured yet.
 | Channels between partitions | 12 um | 4.32 um between channels; 64.8 um strip above the header (miss) | `make check-floorplan`, `runs/chert_zsa-grt-4` |
 | Outline ratio | near 1.6:1 | 1.23:1 (400.896 x 326.16 um, miss) | `flow/chert_zsa/config.mk`, `runs/chert_zsa-route-2` |
 | SLVT share | 35% | channel 8.0% (ECO fix round), header 13.3% (swap round), top 12.2% (sign-off netlists) | `make slvt-share` |
+| Cells, all levels | about 115,000 | 188,943 at synthesis, 255,336 in the final netlists; top logic 30,984 against 12,000 (deviation, broken down by unit in the specification, section 3.5) | `make unit-cells`, `runs/chert_zsa-sizes-1` |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 29, 18; header 27, 18; top 28, 19 | `signoff --only mutants` |
 | Coverage, lines and branches | 90% | 99.6% or more at every level | `signoff --only coverage` |
 | Clock insertion / skew through both levels | 595 ps / 100 ps | 894.8 ps / 272.6 ps flat at SS (miss); channel alone 364.4 / 123.8 ps, header alone 507.1 / 176.5 ps | `make clock-tree`, `runs/chert_zsa-signoff-3` |
@@ -126,6 +127,7 @@ The project needs these installed tools, and copies none of their files:
 |---|---|
 | `make test` | the CI checks (also run by `.ci/run`): lock, reference model, four-state check, the project checks' bad inputs, bench, mutants and coverage at each level, the channel through global placement, early sign-off of every level, the floorplan rules |
 | `make signoff` | every level from RTL to GDS, a full `signoff run --record` of each, then the project checks; outside CI |
+| `make unit-cells` | each level's cells by unit from a synthesis with its units kept, the flow's synthesis and the final netlist, into `doc/cells_by_unit.rst`; outside CI |
 | `make handoff` | the hand-off views of every level in `build/handoff/` |
 | `make channel-route`, `header-final`, `top-final`, ... | one level through one stage (synth, floorplan, place, cts, grt, route, final, views) |
 | `make channel-eco`, `header-eco`, `top-eco` | the ECO round on a routed level, in a variant of its own (run `zsa_channel-eco-2` on the channel) |
@@ -142,7 +144,7 @@ The project needs these installed tools, and copies none of their files:
 
 The project's own checks cover what `signoff` does not measure. Each was run on
 a bad input and seen to fail, as listed below (`make checks-bad` repeats the
-last six in CI, and `make signoff` the drop check's).
+last seven in CI, and `make signoff` the drop check's).
 
 | Check | Measures | Seen to fail on |
 |---|---|---|
@@ -155,6 +157,7 @@ last six in CI, and `make signoff` the drop check's).
 | `scripts/slvt_share.py` | SLVT share of standard cells, by count, per level | `tests/checks/slvt_heavy.v` (40% SLVT) |
 | `scripts/flat_timing.tcl` | flat setup and hold of the top with the partitions' netlists and SPEF for each partition instance, each mode and corner, and each partition instance's port arrivals against its budget | `tests/checks/flat_budget.v` (a late channel input) |
 | `scripts/scan_exception_proof.py` | the proof behind the top's functional-mode cut of its scan ports: every scan_in port reaches only SI pins, every SE pin follows scan_en with even polarity, SDFHx1 ignores SI while SE is 0, every scan_out is driven by a scan flop, across partition ports | `tests/checks/scan_exception_bad.v` (four faults) |
+| `scripts/unit_cells.py` | each level's cells by unit of the specification's unit table, from a synthesis with the units kept as modules, from the flow's synthesis and from the handed-off layout's netlist (`make unit-cells`, which writes `doc/cells_by_unit.rst`) | `tests/checks/unit_cells_bad.v` (a positional connection) |
 | `scripts/ir_partitions.py` | the top's static drop with each partition's current spread over the vias under its supply pins (sign-off's solver draws it from one node), against the top's 2% and both levels' 3% | missing inputs, and the header at 1 W (`tests/test_ir_partitions.py`) |
 
 Sign-off's drop solver draws a hardened partition's whole power from one
