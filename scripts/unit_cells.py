@@ -376,6 +376,33 @@ def flatten(modules, top, path):
     return flat
 
 
+def spread(start, neighbours, logic, added, added_owner):
+    """Breadth-first from the placed cells through logic and added cells.
+
+    A cell reached at one depth from several units goes to the unit with the
+    most edges into it at that depth, then by name. Added cells are passed
+    through, and added_owner records the first unit that reaches each."""
+    owner = {}
+    passed = set()
+    frontier = dict(start)
+    while frontier:
+        votes = defaultdict(Counter)
+        for index, unit in frontier.items():
+            for neighbour in neighbours[index]:
+                if (neighbour in logic and neighbour not in owner) or (neighbour in added and neighbour not in passed):
+                    votes[neighbour][unit] += 1
+        frontier = {}
+        for neighbour, counts in votes.items():
+            best = min(counts.items(), key=lambda item: (-item[1], item[0]))[0]
+            if neighbour in added:
+                passed.add(neighbour)
+                added_owner.setdefault(neighbour, best)
+            else:
+                owner[neighbour] = best
+            frontier[neighbour] = best
+    return owner
+
+
 def ruled_counts(level, path, directions):
     """Cells by unit from a flat netlist, by the rule described in --help."""
     modules = Parser(path).parse()
@@ -393,15 +420,18 @@ def ruled_counts(level, path, directions):
         if left is not None and right is not None and find(left) != find(right):
             alias[find(left)] = find(right)
 
+    # Fill, tap and decap cells are left out before their views are needed
     cells = []
     drivers = {}
     loads = defaultdict(list)
     excluded = 0
-    for index, (kind, name, pins) in enumerate(module.cells):
+    for kind, name, pins in module.cells:
         if EXCLUDED.match(kind):
             excluded += 1
+            continue
         if kind not in directions:
             raise NetlistError(f"{path}: cell {name} of type {kind} has no Liberty view")
+        index = len(cells)
         cells.append((kind, name))
         for pin, nets in pins.items():
             direction = directions[kind].get(pin)
@@ -415,52 +445,23 @@ def ruled_counts(level, path, directions):
                     drivers[net] = index
                 else:
                     loads[net].append(index)
-    if excluded:
-        raise NetlistError(f"{path}: {excluded} fill, tap or decap cells, which the counts leave out")
 
-    # Fixed places: registers, clock gates and SRAMs by their path, the cells
-    # that the flow adds by their name
+    # Registers, clock gates and SRAMs by their path, added cells by name
     place = {}
-    row = {}
-    logic = []
+    added = {}
+    logic = set()
     for index, (kind, name) in enumerate(cells):
         if kind in PARTITIONS:
             continue
-        added = next((label for label, pattern in ADDED if pattern.match(name)), None)
-        if added:
-            row[index] = added
+        label = next((label for label, pattern in ADDED if pattern.match(name)), None)
+        if label:
+            added[index] = label
         elif MACRO.match(kind) or kind.startswith("ICG") or (REGISTER.match(kind) and not name.startswith("_")):
             place[index] = path_unit(level, name)
         elif re.search(r"[./]", name) and path_unit(level, name) != OWN:
             place[index] = path_unit(level, name)
         else:
-            logic.append(index)
-
-    # Each logic cell joins the unit of the placed cells that its output
-    # reaches through logic and added cells, nearest first; a tie goes to the
-    # unit with more loads at that depth. Logic that reaches only ports and
-    # partitions joins the unit of the placed cells that feed it.
-    def spread(start, step):
-        owner = {}
-        frontier = dict(start)
-        while frontier:
-            votes = defaultdict(Counter)
-            for index, unit in frontier.items():
-                for neighbour in step(index):
-                    if neighbour in logic_set and neighbour not in owner:
-                        votes[neighbour][unit] += 1
-                    elif neighbour in row and neighbour not in passed:
-                        votes[neighbour][unit] += 1
-            frontier = {}
-            for neighbour, counts in votes.items():
-                best = sorted(counts.items(), key=lambda item: (-item[1], item[0]))[0][0]
-                if neighbour in row:
-                    passed.add(neighbour)
-                    added_owner.setdefault(neighbour, best)
-                else:
-                    owner[neighbour] = best
-                frontier[neighbour] = best
-        return owner
+            logic.add(index)
 
     inputs_of = defaultdict(list)
     outputs_of = defaultdict(list)
@@ -469,20 +470,18 @@ def ruled_counts(level, path, directions):
             inputs_of[load].append(index)
             outputs_of[index].append(load)
 
-    logic_set = set(logic)
+    # Logic goes to the unit that its output reaches, or failing that to the
+    # unit that feeds it
     added_owner = {}
-    passed = set()
-    backward = spread(place, lambda index: inputs_of[index])
-    passed = set()
-    forward = spread({index: unit for index, unit in place.items() if index not in backward},
-                     lambda index: outputs_of[index])
+    backward = spread(place, inputs_of, logic, added, added_owner)
+    forward = spread(place, outputs_of, logic, added, {})
 
     owners = dict(place)
     for index in logic:
         owners[index] = backward.get(index) or forward.get(index) or OWN
-    owners.update(row)
+    owners.update(added)
     counts = Counter(owners.values())
-    hold_by_unit = Counter(added_owner.get(index, OWN) for index, label in row.items() if label == "hold buffers")
+    hold_by_unit = Counter(added_owner.get(index, OWN) for index, label in added.items() if label == "hold buffers")
     total = sum(1 for kind, _ in cells if kind not in PARTITIONS and not MACRO.match(kind))
     macros = Counter(place[index] for index, (kind, _) in enumerate(cells) if MACRO.match(kind))
     for unit, count in macros.items():
@@ -490,7 +489,7 @@ def ruled_counts(level, path, directions):
     if sum(counts.values()) != total:
         raise NetlistError(f"{path}: {sum(counts.values())} cells counted against {total}")
     registers = Counter(owners[index] for index, (kind, _) in enumerate(cells) if REGISTER.match(kind))
-    return counts, hold_by_unit, registers, macros
+    return counts, hold_by_unit, registers, macros, excluded
 
 
 # =============================================================================
@@ -579,12 +578,13 @@ def main():
                 result["kept"] = dict(by_unit)
                 result["kept_instances"] = dict(by_instance)
             if level in synthesis:
-                counts, _, registers, macros = ruled_counts(level, synthesis[level], directions)
+                counts, _, registers, macros, excluded = ruled_counts(level, synthesis[level], directions)
                 result["synthesis"] = dict(counts)
                 result["registers"] = dict(registers)
                 result["macros"] = dict(macros)
             if level in final:
-                counts, hold, registers, macros = ruled_counts(level, final[level], directions)
+                counts, hold, registers, macros, excluded = ruled_counts(level, final[level], directions)
+                result["final_excluded"] = excluded
                 result["final"] = dict(counts)
                 result["final_registers"] = dict(registers)
                 result["hold_by_unit"] = dict(hold)
