@@ -335,18 +335,18 @@ netlists hold.
   259 and a read head of 87). The plan's estimate assumed one register stage on
   each link, and every two-entry stage adds a 2:1 multiplexer on each bit.
 - Channel compressor, 13,351 cells (2.2 times). With the packer it holds 2,555
-  flip-flops: a two-entry input queue of 516 on the store link, the packer's
-  four-entry queue of packed beats (1,036), its 256-bit accumulator and its job
-  queue (176). Its logic takes each column's delta from the block's base and
+  flip-flops, among them a two-entry input queue of 516 on the store link, the
+  packer's four-entry queue of packed beats (1,036), its 256-bit accumulator and
+  its job queue (176). Its logic takes each column's delta from the block's base and
   places the 8-bit or 16-bit rows and the raw stencils into the packed beat.
 - Channel command queue, 4,182 cells (2.1 times). It includes the two slot
   sequencers, 795 flip-flops each. Each keeps the 8-bit header and the 24-bit
   base with the 8-bit stencil of all 16 blocks of its slot (640), and the line,
   tile base and clear value of its command (98). The plan's table gave that
   state to no unit.
-- Channel decompressor, 8,935 cells (2.0 times). It holds 1,854 flip-flops: a
-  four-entry queue of expanded rows (1,036), the 64-byte stencil register (512)
-  and the delta beat (192). Its logic is the row expansion, which adds each
+- Channel decompressor, 8,935 cells (2.0 times). It holds 1,854 flip-flops,
+  among them a four-entry queue of expanded rows (1,036), the 64-byte stencil
+  register (512) and the unused rows of a delta beat (192). Its logic is the row expansion, which adds each
   row's deltas to the base and selects the row's stencils.
 - Header lookup pipeline, 6,258 cells (1.6 times). Its 1,639 flip-flops include
   the line state of every set (replacement way, and valid and dirty per way, 5
@@ -358,9 +358,9 @@ netlists hold.
 
 Two units are well under their estimates. The staging buffer (989 cells) is
 mostly its SRAMs, which are not counted as cells, and the top's registers (608
-cells) hold no descriptors, since every channel keeps its own copy of the
-surface descriptors in ``u_cfg_regs`` (832 flip-flops), which the channel's
-link interface counts.
+cells) hold no descriptors, since every channel keeps its own written and
+active copies of the four surface descriptors in ``u_cfg_regs`` (832
+flip-flops), which the channel's link interface counts.
 
 4. Protocol
 ===========
