@@ -22,7 +22,8 @@ hook (``flow/common/unit_hierarchy.tcl``) keeps every unit instance as a module,
 so that ``synth -flatten`` flattens everything below a unit into it and Yosys
 ``stat`` reports each unit. ``unit-netlist-LEVEL`` takes each layout's
 ``6_final.v``, or writes one from its database when it is missing.
-``scripts/unit_cells.py`` then counts the three netlists of each level and
+``scripts/unit_cells.py`` then counts the three netlists of each level, reads
+each unit's estimate from the specification's unit table (section 3.1) and
 writes ``doc/cells_by_unit.rst``, which the specification's section 3.5
 includes.
 
@@ -110,16 +111,18 @@ that they feed they fall as follows::
 Checks
 ------
 
-The counter was run on ``tests/checks/unit_cells_bad.v``, a channel netlist
-whose flip-flop has positional connections, and failed as ``make checks-bad``
-expects::
+The two lines that ``make checks-bad`` adds were run as make expands them. The
+counter, given ``tests/checks/unit_cells_bad.v``, a channel netlist whose
+flip-flop has positional connections, failed as they expect::
 
     unit_cells: FAIL: tests/checks/unit_cells_bad.v:16: positional connection on u_cmd_queue.count[0]$_DFF_P_
 
 Before the top's reset synchronizer was listed as level logic, the counter
 stopped on it (``chert_zsa: instance u_reset_sync of u_reset_sync.cell belongs
 to no unit``), so an instance that no unit names cannot pass unseen. A missing
-netlist also fails (``unit_cells: FAIL: missing netlist``).
+netlist also fails (``unit_cells: FAIL: missing netlist``), and so does a unit
+that the specification's table lacks (``unit 'registers' of chert_zsa is not
+in the table of section 3.1``, on a copy with that row renamed).
 
 The netlist path from a database was run once by hand on the channel's
 ``eco_fix`` database (``write_verilog -remove_cells`` as in ``unit-netlist``),
