@@ -212,7 +212,7 @@ UNITS_BUILD    ?= $(CHECKS_ROOT)/build/units
 UNITS_TABLE    ?= $(CHECKS_ROOT)/doc/cells_by_unit.rst
 # The channel's address generator sits inside its command queue
 UNITS_PATHS_zsa_channel := u_cmd_queue.u_addr_gen
-UNITS_LAYOUT    = $(if $(filter zsa_channel,$(1)),eco_fix,$(if $(filter zsa_header,$(1)),eco_swap,base))
+UNITS_LAYOUT    = $(or $(FLOW_LAYOUT_$(1)),base)
 UNITS_RESULTS   = $(CHECKS_FLOW)/$(1)/results/asap7/$(1)/$(call UNITS_LAYOUT,$(1))
 UNITS_FINAL     = $(or $(wildcard $(call UNITS_RESULTS,$(1))/6_final.v),$(UNITS_BUILD)/final/$(1).v)
 UNITS_KEPT      = $(UNITS_BUILD)/synth/$(1)/results/asap7/$(1)/base/1_2_yosys.v
