@@ -207,9 +207,15 @@ registers that need no reset have none.
 3.3 Top pipeline
 ----------------
 
-The top adds exactly one register stage on each OPEN lane and one full-rate skid
-buffer on every channel's ``up_req``, ``up_data``, ``dn_data`` and ``dn_msg``
-link, in the strip below the channel band. The ``up_req`` buffer is split by
+The top adds exactly one register stage on each OPEN lane and on every
+channel's downlink, and one full-rate skid buffer on every channel's ``up_req``
+and ``up_data`` link. The OPEN, uplink and ``dn_msg`` stages stand in the strip
+below the channel band. Each channel's ``dn_data`` register belongs to the
+response router and takes either the R beat or the LINE for that channel, so
+that R data and the header line reach a channel as one 263-bit bus and nothing
+but wire follows the register. An R beat wins, and a LINE that meets an R beat
+for its channel waits one or more cycles in the router's hold register while
+the header's response port is stopped. The ``up_req`` buffer is split by
 kind into a read stage (READ, LOOKUP and a load's CLOSE) and a write stage
 (WRITE and a store's CLOSE) of two entries each, and ``up_req_ready`` is high
 while both have room. A second stage beside the arbiters in the south band
@@ -606,12 +612,40 @@ Edge   Register that captures                                      Level
 3      request register beside the header's request pins           header
 4      data and tag SRAM address                                   header
 5      response register after tag compare and way select          header
-6      ``dn_data`` link register                                   top
+6      downlink register of the channel in the response router     top
 7      channel ``dn_data`` input register                          channel
 =====  ==========================================================  ==========
 
 The round trip is 7 cycles, the requirement's limit, so no further register
-can be added on this path. The register at edge 1 was added when placement of
+can be added on this path. Edges 0 to 5 and 7 were the same before the downlink
+data of each channel became one bus. The two versions of the path from the
+header's response register to channel 3 are compared below.
+
+======  ========================================  ========================================
+Edge    Before                                    After
+======  ========================================  ========================================
+5       header response register, LINE on         header response register, LINE on
+        ``rsp_data``                              ``rsp_data``
+5 to 6  the router's hold multiplexer drives      the router's hold multiplexer and the R
+        the LINE to all four link stages, and     beat register meet at a multiplexer in
+        the R beat register drives its own        front of each channel's downlink
+        256-bit bus to them as well               register
+6       ``dn_data`` register in channel 3's       channel 3's downlink register in the
+        link stage, below the channel, which      response router, which selects R or
+        selects R or LINE                         LINE
+6 to 7  short wire to the channel's south pins    one 263-bit bus to the channel's south
+                                                  pins
+7       channel ``dn_data`` input register        channel ``dn_data`` input register
+======  ========================================  ========================================
+
+Channel 3 therefore receives 263 downlink data bits instead of the 520 of the
+two source buses with their side signals, and the R beat and the LINE take the
+same number of cycles as before. A round trip of 6 cycles would leave no top
+register between the header's response register and the channel's input
+register, so the R beat and the LINE would meet in a multiplexer on a path
+from one partition's register to another's. The budgets of section 8.3 give
+every boundary path a top register at one end, so 7 cycles is the shortest
+round trip that they allow. The register at edge 1 was added when placement of
 the top showed that the arbitration and the wire across the die did not fit
 one period. The register at edge 3 was added when placement of the header
 showed that the path from the request pins (then on its north edge) to the
@@ -661,7 +695,7 @@ requesters, 512 in 640 cycles (80%).
 The fill's R beat comes at cycle 48, and 15 cycles pass from it to
 the channel's first block AR: two in the top's R capture and ID decode, five in the header
 (fill capture, write pick, SRAM write, answer, response register), one in the
-top's downlink stage, four in the channel (input register, LINE capture, block
+router's downlink register, four in the channel (input register, LINE capture, block
 view, request register) and three in the top's request path to the AR port.
 
 9. Floorplan
@@ -786,9 +820,11 @@ header request arbiter and the AXI arbiter are fenced into the west part
 (12.96 to 217.296 um in x, 12.96 to 103.68 um in y) during global placement,
 so that a channel's heads never land east of the header while the arbiters
 stay west of it. The 10.8 um band along the south edge stays outside the
-fence for the port buffers and the R, B and register-port capture flops. The strip holds about 1,010 link register bits for each channel (skid buffers
-on the uplink streams, single registers on the downlink and OPEN lane), and
-each channel's link registers are fenced into the strip below it. Left free,
+fence for the port buffers and the R, B and register-port capture flops. The strip holds about 750 link register bits for each channel (skid buffers
+on the uplink streams, single registers on ``dn_msg`` and the OPEN lane), and
+each channel's link registers are fenced into the strip below it. The four
+263-bit downlink registers belong to the response router
+(``u_response_router.g_downlink``) and are not fenced. Left free,
 the eastern channels' link registers followed their heads west past the
 header. A fence takes its registers and clock gates by name, then the gates
 that only its registers and the partition pins drive, four levels deep, and

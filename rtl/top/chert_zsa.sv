@@ -214,15 +214,7 @@ module chert_zsa
   logic [CHANNELS-1:0]                  memory_data_pop;
   logic [CHANNELS-1:0]                  write_pending;
 
-  // Downlink sources
-  logic                                 route_response_present;
-  logic [CHANNELS-1:0]                  route_r_valid;
-  logic [DATA_BITS-1:0]                 route_r_data;
-  logic [1:0]                           route_r_resp;
-  logic                                 route_r_last;
-  logic [CHANNELS-1:0]                  route_line_valid;
-  logic [ENTRY_BITS-1:0]                route_line_entry;
-  logic [DATA_BITS-1:0]                 route_line_data;
+  // Downlink message sources
   logic [CHANNELS-1:0]                  route_message_valid;
   logic [1:0]                           route_message_kind;
   logic [ENTRY_BITS-1:0]                route_message_entry;
@@ -605,25 +597,11 @@ module chert_zsa
       .data_ready       (link_data_ready[k]),
       .data_data        (link_data_data[k]),
       .data_last        (link_data_last[k]),
-      .response_present (route_response_present),
-      .r_valid          (route_r_valid[k]),
-      .r_data           (route_r_data),
-      .r_resp           (route_r_resp),
-      .r_last           (route_r_last),
-      .line_valid       (route_line_valid[k]),
-      .line_entry       (route_line_entry),
-      .line_data        (route_line_data),
       .message_valid    (route_message_valid[k]),
       .message_kind     (route_message_kind),
       .message_entry    (route_message_entry),
       .b_valid          (route_b_valid[k]),
       .b_resp           (route_b_resp),
-      .dn_data_valid    (dn_data_valid[k]),
-      .dn_data_line     (dn_data_line[k]),
-      .dn_data_entry    (dn_data_entry[k]),
-      .dn_data_data     (dn_data_data[k]),
-      .dn_data_resp     (dn_data_resp[k]),
-      .dn_data_last     (dn_data_last[k]),
       .dn_msg_valid     (dn_msg_valid[k]),
       .dn_msg_kind      (dn_msg_kind[k]),
       .dn_msg_entry     (dn_msg_entry[k]),
@@ -884,14 +862,12 @@ module chert_zsa
     .mem_r_resp            (mem_r_resp),
     .mem_b_valid           (mem_b_valid),
     .mem_b_resp            (mem_b_resp),
-    .response_present      (route_response_present),
-    .channel_r_valid       (route_r_valid),
-    .channel_r_data        (route_r_data),
-    .channel_r_resp        (route_r_resp),
-    .channel_r_last        (route_r_last),
-    .channel_line_valid    (route_line_valid),
-    .channel_line_entry    (route_line_entry),
-    .channel_line_data     (route_line_data),
+    .downlink_valid        (dn_data_valid),
+    .downlink_line         (dn_data_line),
+    .downlink_entry        (dn_data_entry),
+    .downlink_data         (dn_data_data),
+    .downlink_resp         (dn_data_resp),
+    .downlink_last         (dn_data_last),
     .channel_message_valid (route_message_valid),
     .channel_message_kind  (route_message_kind),
     .channel_message_entry (route_message_entry),

@@ -50,28 +50,14 @@ module zsa_top_link_pipe
   output logic [DATA_BITS-1:0]  data_data,
   output logic                  data_last,
 
-  // Downlink sources, already routed to this channel
-  input  logic                  response_present,
-  input  logic                  r_valid,
-  input  logic [DATA_BITS-1:0]  r_data,
-  input  logic [1:0]            r_resp,
-  input  logic                  r_last,
-  input  logic                  line_valid,
-  input  logic [ENTRY_BITS-1:0] line_entry,
-  input  logic [DATA_BITS-1:0]  line_data,
+  // Downlink message sources, already routed to this channel
   input  logic                  message_valid,
   input  logic [1:0]            message_kind,
   input  logic [ENTRY_BITS-1:0] message_entry,
   input  logic                  b_valid,
   input  logic [1:0]            b_resp,
 
-  // Downlink to the channel
-  output logic                  dn_data_valid,
-  output logic                  dn_data_line,
-  output logic [ENTRY_BITS-1:0] dn_data_entry,
-  output logic [DATA_BITS-1:0]  dn_data_data,
-  output logic [1:0]            dn_data_resp,
-  output logic                  dn_data_last,
+  // Downlink messages to the channel
   output logic                  dn_msg_valid,
   output logic [1:0]            dn_msg_kind,
   output logic [ENTRY_BITS-1:0] dn_msg_entry,
@@ -84,8 +70,6 @@ module zsa_top_link_pipe
   logic                 up_req_write;
   logic                 read_in_ready;
   logic                 write_in_ready;
-  logic                 downlink_load;
-  logic                 downlink_clk;
 
   // ===========================================================================
   // OPEN lane
@@ -169,39 +153,6 @@ module zsa_top_link_pipe
   );
 
   // ===========================================================================
-  // Downlink data
-  // ===========================================================================
-
-  // An R beat wins over LINE; the router holds a LINE that loses.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dn_data_valid <= 1'b0;
-    end else begin
-      dn_data_valid <= r_valid | line_valid;
-    end
-  end
-
-  // The bank also loads while any header response is at the router, whatever
-  // its channel, so that the enable is an OR of registers that crosses the
-  // die in time. dn_data_valid alone marks a beat for this channel.
-  assign downlink_load = r_valid | response_present;
-
-  zsa_clock_gate u_downlink_gate (
-    .clk         (clk),
-    .enable      (downlink_load),
-    .test_enable (scan_en),
-    .gated_clk   (downlink_clk)
-  );
-
-  always_ff @(posedge downlink_clk) begin
-    dn_data_line  <= ~r_valid;
-    dn_data_entry <= line_entry;
-    dn_data_data  <= r_valid ? r_data : line_data;
-    dn_data_resp  <= r_valid ? r_resp : RESP_OKAY;
-    dn_data_last  <= r_valid ? r_last : 1'b1;
-  end
-
-  // ===========================================================================
   // Downlink messages
   // ===========================================================================
 
@@ -226,8 +177,5 @@ module zsa_top_link_pipe
 
   assert property (@(posedge clk) disable iff (!rst_n) !(message_valid && b_valid))
     else $error("GO or FREE and B routed to one channel in one cycle");
-
-  assert property (@(posedge clk) disable iff (!rst_n) !(r_valid && line_valid))
-    else $error("R beat and LINE routed to one channel in one cycle");
 
 endmodule

@@ -37,15 +37,15 @@ module zsa_top_response_router
   output logic                          mem_b_valid,
   output logic [1:0]                    mem_b_resp,
 
-  // Channel downlink sources
-  output logic                          response_present,
-  output logic [CHANNELS-1:0]           channel_r_valid,
-  output logic [DATA_BITS-1:0]          channel_r_data,
-  output logic [1:0]                    channel_r_resp,
-  output logic                          channel_r_last,
-  output logic [CHANNELS-1:0]           channel_line_valid,
-  output logic [ENTRY_BITS-1:0]         channel_line_entry,
-  output logic [DATA_BITS-1:0]          channel_line_data,
+  // Channel downlinks, one registered data bus each
+  output logic [CHANNELS-1:0]                  downlink_valid,
+  output logic [CHANNELS-1:0]                  downlink_line,
+  output logic [CHANNELS-1:0][ENTRY_BITS-1:0]  downlink_entry,
+  output logic [CHANNELS-1:0][DATA_BITS-1:0]   downlink_data,
+  output logic [CHANNELS-1:0][1:0]             downlink_resp,
+  output logic [CHANNELS-1:0]                  downlink_last,
+
+  // Channel message sources
   output logic [CHANNELS-1:0]           channel_message_valid,
   output logic [1:0]                    channel_message_kind,
   output logic [ENTRY_BITS-1:0]         channel_message_entry,
@@ -76,6 +76,10 @@ module zsa_top_response_router
   logic [1:0]             line_channel;
   logic                   line_blocked;
   logic                   hold_valid_next;
+  logic                   response_present;
+  logic [CHANNELS-1:0]    line_valid;
+  logic [ENTRY_BITS-1:0]  line_entry;
+  logic [DATA_BITS-1:0]   line_data;
 
   logic                   b_beat_valid;
   logic [AXI_ID_BITS-1:0] b_beat_id;
@@ -124,11 +128,6 @@ module zsa_top_response_router
     beat_last    <= capture_last;
   end
 
-  assign channel_r_valid = beat_to_channel;
-  assign channel_r_data  = beat_data;
-  assign channel_r_resp  = beat_resp;
-  assign channel_r_last  = beat_last;
-
   assign mem_r_valid = beat_to_header;
   assign mem_r_data  = beat_data;
   assign mem_r_resp  = beat_resp;
@@ -173,15 +172,12 @@ module zsa_top_response_router
     hold_data    <= rsp_data;
   end
 
-  // Downlink bank enable, shared by the four channels
-  assign response_present = rsp_valid | hold_valid;
-
   for (genvar k = 0; k < CHANNELS; k++) begin : g_line_route
-    assign channel_line_valid[k] = line_pending & ~line_blocked & (line_channel == 2'(k));
+    assign line_valid[k] = line_pending & ~line_blocked & (line_channel == 2'(k));
   end
 
-  assign channel_line_entry = hold_valid ? hold_entry : rsp_entry;
-  assign channel_line_data  = hold_valid ? hold_data : rsp_data;
+  assign line_entry = hold_valid ? hold_entry : rsp_entry;
+  assign line_data  = hold_valid ? hold_data : rsp_data;
 
   for (genvar k = 0; k < CHANNELS; k++) begin : g_message_route
     assign channel_message_valid[k] = message_arrives & (rsp_channel == 2'(k));
@@ -189,6 +185,58 @@ module zsa_top_response_router
 
   assign channel_message_kind  = rsp_kind;
   assign channel_message_entry = rsp_entry;
+
+  // ===========================================================================
+  // Downlink registers
+  // ===========================================================================
+
+  // One register per channel takes the R beat or the LINE, and only wire
+  // follows it to the channel's dn_data pins.
+  assign response_present = rsp_valid | hold_valid;
+
+  for (genvar k = 0; k < CHANNELS; k++) begin : g_downlink
+    logic                  bank_clk;
+    logic                  valid;
+    logic                  line;
+    logic [ENTRY_BITS-1:0] entry;
+    logic [DATA_BITS-1:0]  data;
+    logic [1:0]            resp;
+    logic                  last;
+
+    // An R beat wins over LINE, and the hold register keeps a LINE that loses
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= beat_to_channel[k] | line_valid[k];
+      end
+    end
+
+    // The bank also loads while any header response is at the router,
+    // whatever its channel, so that the enable is an OR of registers and
+    // leaves the header's pins with no decode. valid alone marks a beat.
+    zsa_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (beat_to_channel[k] | response_present),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      line  <= ~beat_to_channel[k];
+      entry <= line_entry;
+      data  <= beat_to_channel[k] ? beat_data : line_data;
+      resp  <= beat_to_channel[k] ? beat_resp : RESP_OKAY;
+      last  <= beat_to_channel[k] ? beat_last : 1'b1;
+    end
+
+    assign downlink_valid[k] = valid;
+    assign downlink_line[k]  = line;
+    assign downlink_entry[k] = entry;
+    assign downlink_data[k]  = data;
+    assign downlink_resp[k]  = resp;
+    assign downlink_last[k]  = last;
+  end
 
   // ===========================================================================
   // B
@@ -270,5 +318,8 @@ module zsa_top_response_router
 
   assert property (@(posedge clk) disable iff (!rst_n) !write_valid || (write_id <= AXI_ID_BITS'(AXI_HEADER_ID)))
     else $error("B response with an ID that was never issued");
+
+  assert property (@(posedge clk) disable iff (!rst_n) (beat_to_channel & line_valid) == '0)
+    else $error("R beat and LINE routed to one channel in one cycle");
 
 endmodule
