@@ -210,12 +210,15 @@ registers that need no reset have none.
 The top adds exactly one register stage on each OPEN lane and on every
 channel's downlink, and one full-rate skid buffer on every channel's ``up_req``
 and ``up_data`` link. The OPEN, uplink and ``dn_msg`` stages stand in the strip
-below the channel band. Each channel's ``dn_data`` register belongs to the
-response router and takes either the R beat or the LINE for that channel, so
-that R data and the header line reach a channel as one 263-bit bus and nothing
-but wire follows the register. An R beat wins, and a LINE that meets an R beat
-for its channel waits one or more cycles in the router's hold register while
-the header's response port is stopped. The ``up_req`` buffer is split by
+below the channel band. The ``dn_data`` registers belong to the response
+router, which keeps one 262-bit bank for channel 0, one for channel 1 and one
+that channels 2 and 3 share, with a valid bit for each channel. A bank takes
+either an R beat or a LINE for one of its channels, so that R data and the
+header line reach a channel as one bus, and nothing but wire follows the bank.
+Channels 2 and 3 stand over the header, so only one downlink bus crosses its
+shadow. An R beat wins, and a LINE that meets an R beat for the same bank waits
+in the router's hold register while the header's response port is stopped. The
+``up_req`` buffer is split by
 kind into a read stage (READ, LOOKUP and a load's CLOSE) and a write stage
 (WRITE and a store's CLOSE) of two entries each, and ``up_req_ready`` is high
 while both have room. A second stage beside the arbiters in the south band
@@ -321,7 +324,9 @@ in the same order, so no beat waits behind a request that is queued after it.
 The downlink has no ready. A channel reserves staging space before each READ
 and one line buffer for each LOOKUP, so it never refuses a beat. R beats of one
 channel arrive in the order of its READs and B responses in the order of its
-WRITEs. On ``dn_data`` an R beat has priority over LINE. On ``dn_msg`` GO and
+WRITEs. On ``dn_data`` an R beat has priority over LINE, and channels 2 and 3
+count as one destination here, so a LINE for either waits behind an R beat for
+either. On ``dn_msg`` GO and
 FREE have priority over B, and the top may hold BREADY low meanwhile.
 
 5. Header Cache
@@ -612,7 +617,7 @@ Edge   Register that captures                                      Level
 3      request register beside the header's request pins           header
 4      data and tag SRAM address                                   header
 5      response register after tag compare and way select          header
-6      downlink register of the channel in the response router     top
+6      downlink bank in the response router                        top
 7      channel ``dn_data`` input register                          channel
 =====  ==========================================================  ==========
 
@@ -628,19 +633,20 @@ Edge    Before                                    After
         ``rsp_data``                              ``rsp_data``
 5 to 6  the router's hold multiplexer drives      the router's hold multiplexer and the R
         the LINE to all four link stages, and     beat register meet at a multiplexer in
-        the R beat register drives its own        front of each channel's downlink
-        256-bit bus to them as well               register
-6       ``dn_data`` register in channel 3's       channel 3's downlink register in the
-        link stage, below the channel, which      response router, which selects R or
-        selects R or LINE                         LINE
-6 to 7  short wire to the channel's south pins    one 263-bit bus to the channel's south
-                                                  pins
+        the R beat register drives its own        front of each downlink bank
+        256-bit bus to them as well
+6       ``dn_data`` register in channel 3's       the east bank in the response router,
+        link stage, below the channel, which      which selects R or LINE for channel 2
+        selects R or LINE                         or 3
+6 to 7  short wire to the channel's south pins    one 262-bit bus to the south pins of
+                                                  channels 2 and 3, with a valid bit for
+                                                  each
 7       channel ``dn_data`` input register        channel ``dn_data`` input register
 ======  ========================================  ========================================
 
-Channel 3 therefore receives 263 downlink data bits instead of the 520 of the
-two source buses with their side signals, and the R beat and the LINE take the
-same number of cycles as before. A round trip of 6 cycles would leave no top
+Channels 2 and 3 together therefore receive 264 downlink data bits instead of
+the 522 of the two source buses with their side signals, and the R beat and the
+LINE take the same number of cycles as before. A round trip of 6 cycles would leave no top
 register between the header's response register and the channel's input
 register, so the R beat and the LINE would meet in a multiplexer on a path
 from one partition's register to another's. The budgets of section 8.3 give
@@ -822,9 +828,9 @@ so that a channel's heads never land east of the header while the arbiters
 stay west of it. The 10.8 um band along the south edge stays outside the
 fence for the port buffers and the R, B and register-port capture flops. The strip holds about 750 link register bits for each channel (skid buffers
 on the uplink streams, single registers on ``dn_msg`` and the OPEN lane), and
-each channel's link registers are fenced into the strip below it. The four
-263-bit downlink registers belong to the response router
-(``u_response_router.g_downlink``) and are not fenced. Left free,
+each channel's link registers are fenced into the strip below it. The three
+262-bit downlink banks belong to the response router
+(``u_response_router.g_bank``) and are not fenced. Left free,
 the eastern channels' link registers followed their heads west past the
 header. A fence takes its registers and clock gates by name, then the gates
 that only its registers and the partition pins drive, four levels deep, and

@@ -53,6 +53,10 @@ module zsa_top_response_router
   output logic [1:0]                    channel_b_resp
 );
 
+  // Channels 2 and 3 share the east bank
+  localparam int BANKS     = 3;
+  localparam int EAST_BANK = 2;
+
   logic                   capture_valid;
   logic [AXI_ID_BITS-1:0] capture_id;
   logic [DATA_BITS-1:0]   capture_data;
@@ -76,10 +80,17 @@ module zsa_top_response_router
   logic [1:0]             line_channel;
   logic                   line_blocked;
   logic                   hold_valid_next;
-  logic                   response_present;
   logic [CHANNELS-1:0]    line_valid;
   logic [ENTRY_BITS-1:0]  line_entry;
   logic [DATA_BITS-1:0]   line_data;
+
+  logic                              response_present;
+  logic [BANKS-1:0]                  bank_beat;
+  logic [BANKS-1:0]                  bank_line;
+  logic [BANKS-1:0][ENTRY_BITS-1:0]  bank_entry;
+  logic [BANKS-1:0][DATA_BITS-1:0]   bank_data;
+  logic [BANKS-1:0][1:0]             bank_resp;
+  logic [BANKS-1:0]                  bank_last;
 
   logic                   b_beat_valid;
   logic [AXI_ID_BITS-1:0] b_beat_id;
@@ -140,11 +151,11 @@ module zsa_top_response_router
   assign line_arrives    = rsp_fire & (rsp_kind == MSG_LINE);
   assign message_arrives = rsp_fire & ((rsp_kind == MSG_GO) | (rsp_kind == MSG_FREE));
 
-  // A LINE that meets an R beat for its channel waits in the hold register,
-  // and the response port stops until it has gone.
+  // A LINE that meets an R beat for its downlink bank waits in the hold
+  // register, and the response port stops until it has gone.
   assign line_pending    = hold_valid | line_arrives;
   assign line_channel    = hold_valid ? hold_channel : rsp_channel;
-  assign line_blocked    = beat_to_channel[line_channel];
+  assign line_blocked    = line_channel[1] ? bank_beat[EAST_BANK] : bank_beat[line_channel[0]];
   assign hold_valid_next = line_pending & line_blocked;
 
   always_ff @(posedge clk) begin
@@ -190,52 +201,64 @@ module zsa_top_response_router
   // Downlink registers
   // ===========================================================================
 
-  // One register per channel takes the R beat or the LINE, and only wire
-  // follows it to the channel's dn_data pins.
+  // One bank per downlink bus takes the R beat or the LINE, and only wire
+  // follows it to the dn_data pins. Channels 2 and 3 stand over the header
+  // and share the east bank, so that one bus crosses its shadow. A LINE for
+  // either of them therefore waits behind an R beat for either.
   assign response_present = rsp_valid | hold_valid;
+  assign bank_beat        = {beat_to_channel[2] | beat_to_channel[3], beat_to_channel[1:0]};
 
-  for (genvar k = 0; k < CHANNELS; k++) begin : g_downlink
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      downlink_valid <= '0;
+    end else begin
+      downlink_valid <= beat_to_channel | line_valid;
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic                  bank_clk;
-    logic                  valid;
     logic                  line;
     logic [ENTRY_BITS-1:0] entry;
     logic [DATA_BITS-1:0]  data;
     logic [1:0]            resp;
     logic                  last;
 
-    // An R beat wins over LINE, and the hold register keeps a LINE that loses
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        valid <= 1'b0;
-      end else begin
-        valid <= beat_to_channel[k] | line_valid[k];
-      end
-    end
-
     // The bank also loads while any header response is at the router,
     // whatever its channel, so that the enable is an OR of registers and
-    // leaves the header's pins with no decode. valid alone marks a beat.
+    // leaves the header's pins with no decode. downlink_valid alone marks
+    // a beat.
     zsa_clock_gate u_bank_gate (
       .clk         (clk),
-      .enable      (beat_to_channel[k] | response_present),
+      .enable      (bank_beat[b] | response_present),
       .test_enable (scan_en),
       .gated_clk   (bank_clk)
     );
 
+    // An R beat wins over LINE
     always_ff @(posedge bank_clk) begin
-      line  <= ~beat_to_channel[k];
+      line  <= ~bank_beat[b];
       entry <= line_entry;
-      data  <= beat_to_channel[k] ? beat_data : line_data;
-      resp  <= beat_to_channel[k] ? beat_resp : RESP_OKAY;
-      last  <= beat_to_channel[k] ? beat_last : 1'b1;
+      data  <= bank_beat[b] ? beat_data : line_data;
+      resp  <= bank_beat[b] ? beat_resp : RESP_OKAY;
+      last  <= bank_beat[b] ? beat_last : 1'b1;
     end
 
-    assign downlink_valid[k] = valid;
-    assign downlink_line[k]  = line;
-    assign downlink_entry[k] = entry;
-    assign downlink_data[k]  = data;
-    assign downlink_resp[k]  = resp;
-    assign downlink_last[k]  = last;
+    assign bank_line[b]  = line;
+    assign bank_entry[b] = entry;
+    assign bank_data[b]  = data;
+    assign bank_resp[b]  = resp;
+    assign bank_last[b]  = last;
+  end
+
+  for (genvar k = 0; k < CHANNELS; k++) begin : g_downlink
+    localparam int BANK = (k < EAST_BANK) ? k : EAST_BANK;
+
+    assign downlink_line[k]  = bank_line[BANK];
+    assign downlink_entry[k] = bank_entry[BANK];
+    assign downlink_data[k]  = bank_data[BANK];
+    assign downlink_resp[k]  = bank_resp[BANK];
+    assign downlink_last[k]  = bank_last[BANK];
   end
 
   // ===========================================================================
@@ -321,5 +344,8 @@ module zsa_top_response_router
 
   assert property (@(posedge clk) disable iff (!rst_n) (beat_to_channel & line_valid) == '0)
     else $error("R beat and LINE routed to one channel in one cycle");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(downlink_valid[2] && downlink_valid[3]))
+    else $error("channels 2 and 3 given a beat in one cycle on the east bank");
 
 endmodule
