@@ -215,7 +215,7 @@ router, which keeps one 262-bit bank for channel 0, one for channel 1 and one
 that channels 2 and 3 share, with a valid bit for each channel. A bank takes
 either an R beat or a LINE for one of its channels, so that R data and the
 header line reach a channel as one bus, and nothing but wire follows the bank.
-Channels 2 and 3 stand over the header, so only one downlink bus crosses its
+Channels 2 and 3 stand above the header, so only one downlink bus crosses its
 shadow. An R beat wins, and a LINE that meets an R beat for the same bank waits
 in the router's hold register while the header's response port is stopped. The
 ``up_req`` buffer is split by
@@ -646,10 +646,10 @@ Edge    Before                                    After
 
 Channels 2 and 3 together therefore receive 264 downlink data bits instead of
 the 522 of the two source buses with their side signals, and the R beat and the
-LINE take the same number of cycles as before. A round trip of 6 cycles would leave no top
-register between the header's response register and the channel's input
-register, so the R beat and the LINE would meet in a multiplexer on a path
-from one partition's register to another's. The budgets of section 8.3 give
+LINE take the same number of cycles as before. A round trip of 6 cycles would
+leave no top register between the header's response register and the channel's
+input register, so the R beat and the LINE would meet in a multiplexer on a
+path from one partition's register to another's. The budgets of section 8.3 give
 every boundary path a top register at one end, so 7 cycles is the shortest
 round trip that they allow. The register at edge 1 was added when placement of
 the top showed that the arbitration and the wire across the die did not fit
@@ -701,7 +701,7 @@ requesters, 512 in 640 cycles (80%).
 The fill's R beat comes at cycle 48, and 15 cycles pass from it to
 the channel's first block AR: two in the top's R capture and ID decode, five in the header
 (fill capture, write pick, SRAM write, answer, response register), one in the
-router's downlink register, four in the channel (input register, LINE capture, block
+router's downlink bank, four in the channel (input register, LINE capture, block
 view, request register) and three in the top's request path to the AR port.
 
 9. Floorplan

@@ -202,7 +202,7 @@ module zsa_top_response_router
   // ===========================================================================
 
   // One bank per downlink bus takes the R beat or the LINE, and only wire
-  // follows it to the dn_data pins. Channels 2 and 3 stand over the header
+  // follows it to the dn_data pins. Channels 2 and 3 stand above the header
   // and share the east bank, so that one bus crosses its shadow. A LINE for
   // either of them therefore waits behind an R beat for either.
   assign response_present = rsp_valid | hold_valid;
