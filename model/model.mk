@@ -10,19 +10,25 @@ MODEL_TIMEOUT := 300
 
 # Runs as model:run name:constant settings. The message model is cut down
 # from the plan's size, which takes longer than five minutes: without flush
-# the second channel has one credit, with flush each channel has one.
+# the second channel has one credit, with flush each channel has one. The
+# pipeline model is cut down too: three requests with a response port that
+# never stalls, no fill probes and no progress pass, and two requests with
+# everything.
 MODEL_RUNS := \
   zsa_messages:protocol:FLUSH=0,LAST_CREDITS=1 \
   zsa_messages:flush:SLICE=1 \
-  zsa_lookup:pipeline:
+  zsa_lookup:pipeline:STALLS=0,PROBES=0,PROGRESS=0 \
+  zsa_lookup:response:CLIENTS=2
 
 # Failing variants as model:run name:constant settings:error it must report
 MODEL_VARIANTS := \
   zsa_messages:no_free:VARIANT=1,FLUSH=0,LAST_CREDITS=1:slice.overflow \
   zsa_messages:open_fill:VARIANT=2,FLUSH=0,LAST_CREDITS=1:stale.header.line \
   zsa_messages:flush_no_wait:VARIANT=3,SLICE=1:flush.DONE.before \
-  zsa_lookup:no_close_bubble:VARIANT=1:tag.read.before.its.write \
-  zsa_lookup:fill_write_busy:VARIANT=2:LOOKUP.joined.a.fill
+  zsa_lookup:no_close_bubble:VARIANT=1,STALLS=0,PROBES=0:stale.header.line \
+  zsa_lookup:release_on_join:VARIANT=2,PROBES=0:request.neither.lost.nor.doubled \
+  zsa_lookup:hit_dropped:VARIANT=3,CLIENTS=2:request.neither.lost.nor.doubled \
+  zsa_lookup:open_before_push:VARIANT=4,STALLS=0,PROBES=0:replay.buffer.overrun
 
 # model_build(model, run, settings): copy the model with its constants set,
 # then generate and compile its verifier
