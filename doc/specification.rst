@@ -404,8 +404,9 @@ set that meet in the pipeline are resolved by stalls alone, with no bypass:
    CLOSE or LOOKUP of that evicted line would hit.
 2. Returned fill data is written only in a cycle in which the compare stage is
    empty and no CLOSE write is due. While any fill buffer holds returned data, no
-   new request is read. Otherwise a LOOKUP could join the fill buffer in the cycle
-   it is released and never receive LINE.
+   new request is read. A written buffer answers its waiters from its own copy
+   and is released only when it has none left and no LOOKUP of its line is in
+   the compare stage, so a LOOKUP that joins it always receives LINE.
 3. A LOOKUP or store's CLOSE that finds no victim enters a two-entry replay
    buffer. No new request is read while it holds one, and replays read the
    SRAM again whenever the port is free. Two entries hold the failing request and
@@ -431,8 +432,9 @@ path full is replayed, which is safe because a hit changes no state, and no
 replay is read behind a LOOKUP in the compare stage, since two LOOKUP replays
 could otherwise starve the LINE of a fill. Set-state updates from the compare
 stage and from a fill are registered and written to the 256 set banks in the
-next cycle, with a bypass on read. These three rules were added for timing after
-the model check and are argued, not model-checked (section 14.4). GO and FREE
+next cycle, with a bypass on read. These rules were added for timing after the
+first model check. The pipeline model of section 14 now holds all of them but
+the registered set-state update (section 14.4). GO and FREE
 leave through a registered message stage one cycle after the tracker decides.
 The set-state read takes the SRAM address decoded by halves into one-hot
 selects, each registered in four copies, so that one select bit drives four of
@@ -970,11 +972,12 @@ section 7.8, gives what a request in flight sees at each reset.
 ==================
 
 The header protocol and the lookup pipeline were model-checked in Murphi before
-their RTL was written. ``make model`` translates each model with rumur,
-compiles it with ``-O2 -mcx16`` and runs it on one thread, and fails on an
-error, a deadlock, a missed cover or a run over five minutes. ``make
-model-variants`` runs the faulty variants of section 14.3, each of which must
-fail with its own error.
+their RTL was written. After the timing changes of sections 3.3 and 5.4 the
+pipeline model was rebuilt to the RTL as it stands and checked again.
+``make model`` translates each model with rumur, compiles it with ``-O2
+-mcx16`` and runs it on one thread, and fails on an error, a deadlock, a missed
+cover or a run over five minutes. ``make model-variants`` runs the faulty
+variants of section 14.3, each of which must fail with its own error.
 
 14.1 Models
 -----------
@@ -983,27 +986,53 @@ The message model (``zsa_messages``) holds the command flow with credits, the
 OPEN lane, slots in command order, GO, LOOKUP, LINE, CLOSE and FREE, the
 tracker, the cache with victims, fills and one write-back buffer, flush,
 invalidate, and the headers and blocks in memory. It treats every message that
-a state does not expect as an error. The pipeline model (``zsa_lookup``) holds
-the lookup pipeline cycle by cycle, with tags, valid, dirty, reserved,
-replacement, the fill, write-back and replay buffers, probes and both kinds of
-CLOSE. A header version stands for the contents of a line, and the models track
-only whether a copy is current or stale. The runs of ``make model`` are listed
-below, each on one thread with 3 tiles on one set of 2 ways.
+a state does not expect as an error.
+
+The pipeline model (``zsa_lookup``) holds the lookup pipeline cycle by cycle
+as built, with every register that can hold a request. A request granted by
+the header request arbiter waits in the top's request register, passes the
+header's request register and is read in a cycle in which the port is the
+request register's. ``req_ready``, ``read_open`` and the close data flag are
+registers, set from the state of the cycle before by the rules of section 5.4.
+The model holds the compare and write stages, the two-entry replay buffer,
+probes with their alternate cycles, tags, valid, dirty and replacement of one
+set, two fill buffers that stay busy after their write until every waiter has
+its LINE, the write-back buffer, both kinds of CLOSE, and the response path:
+the header's skid and output registers and the top's hold register, which
+keeps a LINE that meets an R beat of its channel and stops the header's port.
+GO and FREE of other entries appear as traffic on the response port in any
+cycle in which the tracker could send one. A header version stands for the
+contents of a line, and the models track only whether a copy is current or
+stale. The runs of ``make model`` are listed below, each on one thread with 3
+tiles on one set of 2 ways.
 
 ====================  ==============================================  ==========  =======  =====================
 Run                   Size                                            States      Time     Result
 ====================  ==============================================  ==========  =======  =====================
-messages, protocol    2 channels with 2 and 1 entries, 2 slots each,  450,033     55 s     no error, covers hit
+messages, protocol    2 channels with 2 and 1 entries, 2 slots each,  450,033     47 s     no error, covers hit
                       no flush
-messages, flush       2 channels with 1 entry each, flush and         1,005,657   53 s     no error, covers hit
+messages, flush       2 channels with 1 entry each, flush and         1,005,657   44 s     no error, covers hit
                       invalidate
-lookup pipeline       3 operations in flight                          1,899,117   155 s    no error, covers hit
+lookup pipeline       3 requests in flight, response port never       1,762,927   101 s    no error, covers hit
+                      stalls, no probes, no progress pass
+lookup response       2 requests in flight, probes, stalling          154,123     19 s     no error, covers hit
+                      response port
 ====================  ==============================================  ==========  =======  =====================
 
 The plan's size of two entries on each channel exceeds five minutes, so it
 runs outside ``make model``. Without flush it finished with 6,952,815 states in
 800 s and no error. With flush it was stopped by its time limit after 27.85
 million states without an error, so that size has not been checked to the end.
+
+The pipeline model with three requests, probes and a stalling response port
+also exceeds five minutes, so ``make model`` splits it into the two runs above.
+The first checks three requests colliding in the pipeline while the response
+port takes every LINE at once, and the second the stalls of the response port
+with two requests, since GO and FREE traffic can fill the port without a third.
+The whole model at that size was searched outside ``make model`` on one
+thread: 7,975,403 states in 978 s with no error and every cover hit. Its proof
+that every operation can finish was stopped after two minutes with most states
+unproven, so progress at that size is not checked.
 
 The models check the properties below:
 
@@ -1013,12 +1042,21 @@ The models check the properties below:
   load.
 - Flush. At DONE every store allocated before the request has closed, and
   memory holds the current line of every tile that no later store has written.
+- Requests. Every request in flight in the pipeline model is held in exactly
+  one register, stage, replay entry, waiter list or response register, so none
+  is lost or doubled.
 - Progress. No deadlock is reached, and every command or operation can finish.
+  The lookup pipeline run checks deadlock alone, because its proof that every
+  operation can finish takes longer than the search.
 
 The runs must hit their covers. Both models reach a write-back of a line that
 is pending while a fill of the same line waits for it. The message model also
-reaches a flush that completes with a store allocated after its request, and
-the pipeline model a store's CLOSE writing beside a waiting fill.
+reaches a flush that completes with a store allocated after its request. The
+pipeline model also reaches a store's CLOSE writing beside a returned fill,
+both replay entries held, a request held in the header's request register with
+the next one in the top's, a LOOKUP compared while a written fill still answers
+its waiters, and (with a stalling port) a LOOKUP hit replayed for a full
+response port.
 
 14.2 Decisions
 --------------
@@ -1034,11 +1072,24 @@ the RTL follows:
 - The victim rule, and a dirty victim only when the write-back buffer is empty.
 - The hazard rules of section 5.4, stalls alone with a two-entry replay buffer,
   and the port priority.
-- FREE and the GO wake-up leave from the compare stage of a store's CLOSE.
-  Rule 1 of section 5.4 makes that safe for a LOOKUP in the very next cycle.
 - An invalidate is one walk that writes back and then clears each way. A
   flush followed by a clearing pass, as first planned, would drop a line that a
   store dirtied between the passes.
+
+Rebuilding the pipeline model on the RTL fixed how it stands for the parts that
+the RTL leaves to its surroundings:
+
+- The arbiter may grant any waiting head. Heads reach the top at any time
+  between cycles, so the fixed delays of the link and head stages of section
+  3.3 and the round robin order are covered by that free choice.
+- A marked probe is offered in every cycle until it is served, which leaves
+  the alternate cycles of section 5.4 in play in every run with probes.
+- The hold register of the top and the GO and FREE traffic are the only causes
+  of a full response port, and an R beat for the held LINE's channel may come
+  in any cycle.
+- A load's CLOSE frees its entry in its compare cycle and a store's CLOSE in its
+  write cycle, one cycle after the compare stage decides, as the RTL does. The
+  first model freed a store's entry in the decide cycle.
 
 14.3 Counterexamples
 --------------------
@@ -1056,11 +1107,38 @@ fill at a load's OPEN behind an older store     the fill returns the line from b
                                                 the store over the store's own line
 flush that does not wait for older entries      DONE while an accepted store has not   ``flush``
                                                 closed
-a read in a store CLOSE's decide cycle          a request compares against the         ``evict``
-                                                evicted line's tag and hits it
-fill written beside a busy compare stage        a LOOKUP joins the fill buffer being   ``evict``, ``slots``
-                                                released and never gets LINE
+a read in a store CLOSE's decide cycle          a LOOKUP read in that cycle compares   ``evict``
+                                                in the write cycle, takes the store's
+                                                way as its victim and writes back the
+                                                line from before the store, so a
+                                                later load of that tile gets a stale
+                                                line
+written fill buffer released while a LOOKUP     the LOOKUP joins the released buffer   none yet
+of its line compares                            and never gets LINE
+LOOKUP hit dropped when the response port is    the load never gets LINE               none yet
+full
+port opened from the replay count before this   a third request is read behind two     none yet
+cycle's replay                                  that replay, and the replay buffer
+                                                overflows
 ==============================================  =====================================  ==================
+
+The last three rows are the checks of the timing changes. Their testbench runs
+are still to be written, so they are open.
+
+The first pipeline model also failed when a fill was written beside a busy
+compare stage, because a LOOKUP could join the buffer in the cycle it was
+released. That variant no longer fails: the RTL keeps a written buffer until
+every waiter has its LINE and while a LOOKUP of its line compares, and the
+second pipeline variant above checks that rule instead. The write still waits
+for an empty compare stage (rule 2 of section 5.4). The model does not show
+whether that is still needed, because it does not hold the set-state registers.
+
+A variant that reads a replay behind a LOOKUP in the compare stage finds no
+error either, with two requests and a stalling port or with three requests and
+a free port, the progress pass included. The starvation of a fill's LINE that
+section 5.4 gives as the reason for that rule is therefore not shown. The
+progress property asks only that every operation can finish, not that it must
+under every order of inputs, so the models cannot show starvation.
 
 14.4 What the models leave out
 ------------------------------
@@ -1081,14 +1159,25 @@ written and read only past GO. Also left out are more than one set, error
 responses, descriptors and clear values, resets, the wait for the load link to
 drain, and cycle counts between partitions. The pipeline model leaves out the
 flush walker, which reads like a LOOKUP and never writes the SRAMs, and holds
-one fill buffer for each way rather than four, since one set has at most two
-reserved ways.
+two fill buffers rather than four.
 
-The pipeline model also predates the timing changes of section 5.4: the request
-register, the port decided a cycle ahead, the replay of a LOOKUP hit with a full
-response path, the rule against replays behind a LOOKUP, the registered
-set-state update with its bypass, and the extra GO and FREE stage. The testbench and the header's own
-assertions cover them, and the model has not been run on them.
+The pipeline model stands for each channel by one operation with one request at
+a time, so the split of the top's queues into reads and writes and the pop of a
+head one cycle after its grant are not exercised. It also leaves out the
+registered set-state update and its bypass, which give the compare stage the
+state of every earlier decision exactly as the model's flops do, the
+registered GO and FREE stage, whose messages are free traffic in the model, and
+the registered choices of the fill buffers. A LINE from a written buffer can
+leave one cycle after the write in the model and two in the RTL, and a join
+marks its waiter at once rather than a cycle later. These move a fill's LINE
+and the release of its buffer a cycle earlier than the RTL, so a state that
+needs the RTL's exact cycle there can be missed. R returns in any order rather
+than in AR order, which allows more orders than the RTL has. The probe is
+marked at GO rather than at OPEN.
+
+The runs of ``make model`` leave out a collision of three requests with probes
+or with a stalling response port. The search at that size outside ``make
+model`` (section 14.1) covers them for every property but progress.
 
 15. Verification
 ================
