@@ -185,12 +185,12 @@ that releases the buffer while a LOOKUP of its line compares.
 ========================================  ===========================================  ==========  ======
 Variant                                   Error                                        States      Time
 ========================================  ===========================================  ==========  ======
-read in a store CLOSE's decide cycle      stale header line                            1,034,833   54 s
-written fill buffer released while a      request neither lost nor doubled             767,796     44 s
+read in a store CLOSE's decide cycle      stale header line                            1,034,833   53 s
+written fill buffer released while a      request neither lost nor doubled             767,796     43 s
 LOOKUP of its line compares
 LOOKUP hit dropped for a full response    request neither lost nor doubled             1,964       0 s
 port
-port opened from the replay count         replay buffer overrun                        558,131     25 s
+port opened from the replay count         replay buffer overrun                        558,131     24 s
 before this cycle's replay
 ========================================  ===========================================  ==========  ======
 
