@@ -7,7 +7,7 @@ LEVELS  := zsa_channel zsa_header chert_zsa
 PYTHON  ?= /usr/bin/python3
 JOBS    ?= 4
 
-.PHONY: all test ci model-test bench lock early signoff clean xcheck cases
+.PHONY: all test ci model-test bench bench-32 lock early signoff clean xcheck cases
 
 all: test
 
@@ -35,6 +35,23 @@ bench:
 
 lock:
 	signoff lock
+
+# =============================================================================
+# Bench at 32 tracker entries, outside CI
+# =============================================================================
+
+# The requirement's throughput condition is 32 entries and the design is built
+# at 16. The rule runs the whole bench on a copy of the package at 32, which
+# the ID register reports to the bench. rtl/ is never edited.
+BENCH_32 := build/bench-32
+
+bench-32:
+	mkdir -p $(BENCH_32)
+	sed 's/^\( *localparam int TRACKER_ENTRIES *= *\)16;/\132;/' rtl/zsa_pkg.sv >$(BENCH_32)/zsa_pkg.sv
+	grep -q 'TRACKER_ENTRIES = 32;' $(BENCH_32)/zsa_pkg.sv
+	$(PYTHON) scripts/bench_variant.py design.json rtl/zsa_pkg.sv $(BENCH_32)/zsa_pkg.sv >$(BENCH_32)/design.json
+	sed 's|^design = .*|design = "$(BENCH_32)/design.json"|' signoff/chert_zsa.toml >$(BENCH_32)/chert_zsa_32.toml
+	signoff run $(BENCH_32)/chert_zsa_32.toml -j $(JOBS) --only design,bench --out $(BENCH_32)/signoff
 
 # Every level from RTL to GDS, the partitions' ECO and fix rounds, then a full
 # sign-off run of each, partitions first, since the top reads their reports.

@@ -1794,7 +1794,8 @@ module chert_zsa_tb;
   initial begin
     wait (started);
     if (test_name == "order") begin
-      cycle_cap = 30000;
+      // the same-cycle pairs take a round for every entry index of a channel
+      cycle_cap = 7500 * slice_entries;
       run_order();
       finished = 1;
     end
