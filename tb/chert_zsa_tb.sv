@@ -1403,10 +1403,122 @@ module chert_zsa_tb;
     for (int core = 0; core < 4; core++)
       void'(issue((core + 3) % 4, 1'b0, core % 2, 40 + core, 4));
 
+    // two more resets in mid-traffic: one with a register write pending across
+    // it, one with a write raised in the first reg_clk cycle after it
+    wait_idle();
+    for (int variant = 0; variant < 2; variant++)
+      core_reset_pulse(variant);
+
     // dirty lines spread over the sets for the final flush to find
     write_descriptor(3, surface_d);
     for (int tile_x = 3; tile_x < 256; tile_x += 16)
       void'(issue(tile_x % 4, 1'b1, 3, tile_x, 6, STYLE_SPARSE));
+  endtask
+
+  // Core reset with stores and loads streaming. Cores 0 and 1 offer commands
+  // during the reset, core 0 one for every entry, and cores 2 and 3 raise
+  // theirs in the first clk cycle after it, so all four are taken in the one
+  // cycle in which the core domain leaves reset, and core 0's follow back to back.
+  task automatic core_reset_pulse(int variant);
+    zsa_command  offered [$];
+    zsa_command  first [$];
+    reg_request  written;
+    reg_request  acknowledged;
+    logic [31:0] value;
+    int          beats;
+    longint      released;
+    longint      taken;
+
+    write_descriptor(0, surface_a);
+    write_descriptor(1, surface_b);
+    flush();
+    sb.checkpoint();
+
+    beats = u_links.ld_beats;
+    for (int core = 0; core < 2; core++)
+      void'(issue(core, 1'b1, core, 50 + core, 4, STYLE_RAW));
+    for (int core = 2; core < 4; core++)
+      void'(issue(core, 1'b0, core % 2, 40 + core, 4));
+    while (u_links.ld_beats - beats < 24)
+      @(negedge clk);
+    if (sb.writes[0].size() + sb.awaiting_b[0].size() + sb.writes[1].size() + sb.awaiting_b[1].size() == 0)
+      report_error("bench: no store write in flight when rst_n is asserted");
+    $display("core_reset: reset %0d with %0d reads and %0d writes outstanding at L2, %0d load beats taken",
+             variant + 2, u_l2.outstanding_reads, u_l2.outstanding_writes, u_links.ld_beats - beats);
+
+    // a descriptor write waits for reg_ack as the reset comes, or a read has
+    // reg_ack high with reg_req held, and reg_ack must fall at the first edge
+    if (variant == 0) begin
+      written = post(1'b1, surface_register(2, 1), 32'h5C);
+      while (!reg_req)
+        @(posedge reg_clk);
+      #1.13;
+    end else begin
+      u_reg.ack_hold = 3;
+      acknowledged = post(1'b0, REG_ID, '0);
+      while (!reg_ack)
+        @(posedge reg_clk);
+      #0.29;
+    end
+    rst_n = 1'b0;
+    u_links.abandon();
+    sb.core_reset();
+
+    wait_cycles(RESET_GRACE + 2);
+    for (int index = 0; index < slice_entries; index++)
+      offered.push_back(issue(0, 1'b0, 0, 1 + index, 0));
+    offered.push_back(issue(1, 1'b0, 1, 1, 0));
+    wait_cycles(10);
+    #0.37;
+    rst_n = 1'b1;
+    released = cycle;
+    first.push_back(issue(2, 1'b1, 0, 20, 0, STYLE_SMALL));
+    first.push_back(issue(3, 1'b0, 1, 2, 0));
+    if (variant == 1) begin
+      u_reg.ack_hold = 0;
+      written = post(1'b1, surface_register(2, 1), 32'h5D);
+    end
+
+    wait_cycles(RELEASE_LIMIT + slice_entries + 2);
+    taken = offered[0].accept_cycle;
+    foreach (offered[index])
+      if (!offered[index].accepted)
+        report_error($sformatf("%s, offered during the core reset, not taken by %0d cycles after the release",
+                               offered[index].name(), RELEASE_LIMIT + slice_entries + 2));
+    foreach (first[index]) begin
+      if (first[index].offer_cycle != released)
+        report_error($sformatf("bench: %s offered in cycle %0d, not in the first cycle after the release",
+                               first[index].name(), first[index].offer_cycle - released));
+      if (!first[index].accepted)
+        report_error($sformatf("%s, offered in the first cycle after the core reset, not taken", first[index].name()));
+    end
+    $display("core_reset: reset %0d, commands taken %0d cycles after rst_n rose", variant + 2, taken - released);
+    if (taken - released > RELEASE_LIMIT)
+      report_error($sformatf("first command taken %0d cycles after rst_n rose, limit %0d", taken - released,
+                             RELEASE_LIMIT));
+    for (int index = 0; index < slice_entries; index++)
+      if (offered[index].accept_cycle != taken + index)
+        report_error($sformatf("%s taken %0d cycles after the first, expected %0d with every entry free",
+                               offered[index].name(), offered[index].accept_cycle - taken, index));
+    foreach (first[index])
+      if (offered[slice_entries].accept_cycle != taken || first[index].accept_cycle != taken)
+        report_error($sformatf("%s and %s taken %0d and %0d cycles after the first of core 0, expected together",
+                               offered[slice_entries].name(), first[index].name(),
+                               offered[slice_entries].accept_cycle - taken, first[index].accept_cycle - taken));
+
+    if (variant == 1 && (!acknowledged.done || acknowledged.aborted || acknowledged.read_data != identity))
+      report_error($sformatf("ID read acknowledged as the core reset came returned %h", acknowledged.read_data));
+
+    // the write is applied once the core domain runs, on top of reset values
+    while (!written.done)
+      @(posedge reg_clk);
+    if (written.aborted)
+      report_error($sformatf("descriptor write %s the core reset aborted", variant == 0 ? "across" : "after"));
+    sb.staged[2].depth_base[39:32] = written.data[7:0];
+    reg_expect(surface_register(2, 1), written.data, '1,
+               $sformatf("surface 2 depth base high, written %s the core reset", variant == 0 ? "across" : "after"));
+    reg_expect(surface_register(2, 0), '0, '1, "surface 2 depth base low after the core reset");
+    wait_idle();
   endtask
 
   task automatic run_reg_reset();
@@ -1415,19 +1527,31 @@ module chert_zsa_tb;
     logic [31:0] written;
     reg_request  interrupted;
     reg_request  first;
+    zsa_command  link_first;
+    zsa_command  link_previous;
+    longint      released;
     real         delays [6] = '{0.7, 14.1, 29.3, 32.9, 35.7, 44.3};
 
     write_descriptor(0, surface_a);
     write_descriptor(3, surface_d, 0);
+    flush();
     u_links.cmd_gap_pct = 60;
     u_links.ld_gap_pct  = 20;
-    for (int core = 0; core < 4; core++)
-      for (int index = 0; index < 4; index++)
-        void'(issue(core, 1'(index % 2 == 0), 0, 60 + core, 9, STYLE_SMALL));
 
     for (int round = 0; round < 6; round++) begin
       previous = descriptor_word(sb.staged[3], 0);
       written  = {20'(32'hA5A5A + 32'(round)), 12'd0};
+
+      // traffic on cores 0 to 2 in flight through the reset; core 3 is kept
+      // idle for a command in the first cycle after it
+      for (int core = 0; core < 3; core++)
+        void'(issue(core, 1'(round % 2 == 0), 0, 60 + core, 9, STYLE_SMALL));
+      while (u_links.stores[0].size() + u_links.loads[0].size() + u_links.stores[1].size() + u_links.loads[1].size() +
+             u_links.stores[2].size() + u_links.loads[2].size() == 0)
+        @(negedge clk);
+      if (link_previous != null)
+        while (!link_previous.done)
+          @(negedge clk);
 
       // interrupt a write (even rounds) or a read (odd rounds) at a different phase each time
       if (round % 2 == 0)
@@ -1438,6 +1562,8 @@ module chert_zsa_tb;
         @(posedge reg_clk);
       #(delays[round]);
       reg_rst_n = 1'b0;
+      if (u_links.idle())
+        report_error("bench: no core traffic in flight when reg_rst_n was asserted");
       #(5.0 * (2 + round % 3) + 0.41);
       if (!interrupted.done)
         report_error("an access interrupted by reg_rst_n did not end");
@@ -1446,25 +1572,59 @@ module chert_zsa_tb;
                interrupted.acknowledged ? (interrupted.aborted ? "acknowledged, cut off before reg_ack fell" : "completed")
                                         : "cut off before reg_ack");
 
-      // the next access starts on the first reg_clk edge after the release
-      first = post(1'b0, REG_ID, '0);
+      // a write raised and dropped during the reset is ignored
+      if (round % 2 == 1) begin
+        u_reg.request_in_reset(1'b1, surface_register(3, 4), 32'h1A5, 1 + round / 2);
+        @(posedge reg_clk);
+      end
+
+      // the next access starts on the first reg_clk edge after the release, a
+      // read of ID or a descriptor write in turn, and core 3 offers a command
+      // in the first clk cycle
+      if (round % 2 == 0)
+        first = post(1'b0, REG_ID, '0);
+      else
+        first = post(1'b1, surface_register(3, 1), 32'(8'h40 + 8'(round)));
       #0.77;
       reg_rst_n = 1'b1;
+      released  = cycle;
+      u_links.cmd_gap_pct = 0;
+      link_first = issue(3, 1'(round % 2 == 1), 0, 63, 9, STYLE_SMALL);
+      wait_cycles(3);
+      u_links.cmd_gap_pct = 60;
+      if (link_first.offer_cycle > released + 1)
+        report_error($sformatf("bench: %s offered %0d cycles after the release", link_first.name(),
+                               link_first.offer_cycle - released));
+      if (!link_first.accepted || link_first.accept_cycle != link_first.offer_cycle + 1)
+        report_error($sformatf("%s, offered in the first clk cycle after reg_rst_n with its entries free, %s", link_first.name(),
+                               link_first.accepted ? $sformatf("waited %0d cycles", link_first.accept_cycle - link_first.offer_cycle - 1)
+                                                   : "not taken"));
+      link_previous = link_first;
       while (!first.done)
         @(posedge reg_clk);
-      if (first.aborted || first.read_data != identity)
+      if (first.aborted)
+        report_error($sformatf("%s in the first cycle after reg_rst_n aborted", first.write ? "write" : "read"));
+      else if (!first.write && first.read_data != identity)
         report_error($sformatf("ID read in the first cycle after reg_rst_n returned %h", first.read_data));
+      if (first.write)
+        sb.staged[3].depth_base[39:32] = first.data[7:0];
 
-      // descriptors and status are kept
+      // descriptors and status are kept, and an acknowledged write has taken effect
       reg_read(surface_register(3, 0), value);
-      if (value != previous && !(round % 2 == 0 && value == written))
+      if (interrupted.write && interrupted.acknowledged) begin
+        if (value != written)
+          report_error($sformatf("surface 3 depth base reads %h after reg_rst_n, expected %h, whose write was acknowledged",
+                                 value, written));
+      end else if (value != previous && !(interrupted.write && value == written)) begin
         report_error($sformatf("surface 3 depth base reads %h after reg_rst_n, expected %h%s", value, previous,
-                               (round % 2 == 0) ? $sformatf(" or %h", written) : ""));
+                               interrupted.write ? $sformatf(" or %h", written) : ""));
+      end
       sb.staged[3].depth_base[31:12] = value[31:12];
       for (int word = 1; word < 5; word++)
         reg_expect(surface_register(3, word), descriptor_word(sb.staged[3], word), '1,
                    $sformatf("surface 3 word %0d after reg_rst_n", word));
       reg_expect(surface_register(0, 5), surface_a.clear, '1, "surface 0 clear after reg_rst_n");
+      reg_expect(header_register(HD_STATUS), 32'h1, 32'h7, "header status (done) after reg_rst_n");
     end
     wait_idle();
     u_links.cmd_gap_pct = 0;

@@ -185,8 +185,11 @@ module zsa_tb_l2 (
     else
       release_cycles = 0;
 
-    if (reset_checks && reset_cycles > RESET_GRACE && (arvalid || awvalid || wvalid))
-      report_error($sformatf("AXI valid during reset: ar %0b aw %0b w %0b", arvalid, awvalid, wvalid));
+    // The handshake outputs leave registers, so they are low from the first
+    // edge of a core reset on, and this process sees that from the second
+    if (reset_checks && reset_cycles > 1 && (arvalid || awvalid || wvalid || rready || bready))
+      report_error($sformatf("AXI handshake output high in reset: arvalid %0b awvalid %0b wvalid %0b rready %0b bready %0b",
+                             arvalid, awvalid, wvalid, rready, bready));
     if (reset_checks && release_cycles > RELEASE_LIMIT && !rready)
       report_error("RREADY low with the core domain out of reset");
 

@@ -140,6 +140,7 @@ module zsa_tb_links (
       if (current[core] == null && issue[core].size() != 0 && !sb.hold_commands &&
           (rst_n || reset_cycles > RESET_GRACE) && !gap(cmd_gap_pct)) begin
         current[core] = issue[core].pop_front();
+        current[core].offer_cycle = cycle;
         if (first_command_cycle < 0)
           first_command_cycle = cycle;
       end

@@ -320,6 +320,7 @@ package zsa_tb_pkg;
     logic [7:0]  tile_y;
     block_t      pixels [BLOCKS];
 
+    longint      offer_cycle;
     longint      accept_cycle;
     descriptor_t descriptor;
     logic [39:0] line;

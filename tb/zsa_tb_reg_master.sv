@@ -17,12 +17,14 @@ module zsa_tb_reg_master (
   import zsa_tb_pkg::*;
 
   int  ack_timeout = 4000;
+  int  ack_hold;
   int  accesses;
   int  reg_reset_cycles;
   int  core_reset_cycles;
   int  core_release_cycles;
   bit  req_seen;
   bit  ack_seen;
+  bit  stray_request;
 
   initial begin
     reg_req   = 1'b0;
@@ -69,6 +71,8 @@ module zsa_tb_reg_master (
       end else begin
         request.read_data    = reg_rdata;
         request.acknowledged = 1;
+        repeat (ack_hold)
+          @(posedge reg_clk);
         reg_req <= 1'b0;
         progress();
         accesses++;
@@ -83,13 +87,32 @@ module zsa_tb_reg_master (
   end
 
   // ===========================================================================
+  // A request raised and dropped while reg_rst_n is low, which the port ignores
+  // ===========================================================================
+
+  task automatic request_in_reset(bit write, logic [11:0] address, logic [31:0] data, int cycles);
+    if (reg_rst_n || reg_req)
+      report_error("bench: a request in reset needs reg_rst_n low and the port idle");
+    stray_request = 1;
+    reg_we    <= write;
+    reg_addr  <= address;
+    reg_wdata <= data;
+    reg_req   <= 1'b1;
+    repeat (cycles) @(posedge reg_clk);
+    reg_req <= 1'b0;
+    @(posedge reg_clk);
+    stray_request = 0;
+  endtask
+
+  // ===========================================================================
   // Handshake checks
   // ===========================================================================
 
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       reg_reset_cycles++;
-      reg_req <= 1'b0;
+      if (!stray_request)
+        reg_req <= 1'b0;
     end else begin
       reg_reset_cycles = 0;
     end
@@ -103,7 +126,7 @@ module zsa_tb_reg_master (
 
     if (reset_checks && reg_reset_cycles >= 2 && reg_ack)
       report_error("reg_ack high while reg_rst_n is asserted");
-    if (reset_checks && core_reset_cycles >= 3 && reg_ack)
+    if (reset_checks && core_reset_cycles >= 2 && reg_ack)
       report_error("reg_ack high while the core domain is in reset");
     if (reset_checks && reg_rst_n) begin
       if (reg_ack && !ack_seen && !req_seen)
