@@ -68,6 +68,7 @@ chert_zsa-cts-2            cts         -24.4      -0.20       -38.1  -         -
 chert_zsa-cts-2b           cts         -50.5      -           0.0    -         -     -            hold margin 0: 4,055 buffers
 chert_zsa-route-3          final       -43.7      -7.67       -      0         0     -            GRT repair; record in signoff-3
 chert_zsa-signoff-3        sign-off    -58.3      -11.40      -15.5  0         0     6,903        DRC, LVS clean; beat-stage clock
+chert_zsa-bench-1          bench       -          -           -      -         -     -            629 cycles at 32 and 16 entries
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header
