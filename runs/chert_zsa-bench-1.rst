@@ -81,12 +81,12 @@ Item                                                   Before                   
 =====================================================  ===========================  ===========================
 ``rst_n`` alone, mid-traffic                           one reset                    three, two of them with
                                                                                     stores and loads streaming
-AXI handshake outputs low in a core reset              valids, from the fourth      valids, RREADY and BREADY,
-                                                       edge                         from the first edge
-``reg_ack`` low in a core reset                        from the third reg_clk edge  from the first, also with
-                                                                                    ``reg_ack`` high at the reset
+AXI handshake outputs low in a core reset              valids, from the third edge  valids, RREADY and BREADY,
+                                                                                    from the first edge
+``reg_ack`` low in a core reset                        from the second reg_clk      from the first, also with
+                                                       edge                         ``reg_ack`` high at the reset
 Commands at the core links after ``rst_n``             offered in reset, taken      offered in reset or raised
-                                                       within 8 cycles              in the first cycle, taken
+                                                       within 10 cycles             in the first cycle, taken
                                                                                     together within 8 cycles,
                                                                                     one per entry back to back
 Register access after ``rst_n``                        read pending across it       also a write across it and a
@@ -114,8 +114,32 @@ in reset; with RREADY held high, the L2 model reported it in every reset
 cycle. Every run passed on the RTL, and seeds 2 to 6 of ``core_reset`` and
 ``reg_reset`` passed as well. No reset test fails.
 
+Coverage and mutants
+--------------------
+
+Coverage and mutants were run again on the new bench, with the results
+below. They are the same as before this run, with the same survivors. The
+top's survivor in ``zsa_flush`` (``walk_way`` not reset) was looked at for a reset
+test: the walk sets ``walk_way`` to 0 before every walk, and the output is read
+only while the walk runs, so no test was found for it, although no proof was
+made either.
+
+==========================================  ========================  ========================
+Check                                       Before (last recorded)    This run
+==========================================  ========================  ========================
+``chert_zsa`` coverage, lines / branches    99.871% / 99.854%         99.871% / 99.854%
+``chert_zsa`` mutants, all / control        28 of 30, 19 of 20        28 of 30, 19 of 20
+``zsa_header`` mutants, all / control       27 of 30, 18 of 20        27 of 30, 18 of 20
+``zsa_channel`` mutants, all / control      29 of 30, 18 of 20        29 of 30, 18 of 20
+==========================================  ========================  ========================
+
+The commands were ``signoff run signoff/chert_zsa.toml -j 3 --only
+mutants,coverage`` and ``signoff run signoff/LEVEL.toml -j 3 --only mutants``
+for the partitions.
+
 Not run
 -------
 
 No netlist was built at 32 entries, so the 32-entry figures are RTL only.
-Power and coverage were not run again for the longer ``core_reset`` run.
+Power was not run again for the longer ``core_reset`` run. The lock check
+found no lock folder beside this checkout and was not applicable.
