@@ -16,6 +16,8 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 UTILIZATION_TOLERANCE_PCT = 3.0
+# Two partition halos of 1.08 um and one row pair for escapes and repeaters
+CHANNEL_MIN_UM = 4.32
 CHANNEL_LIMIT_UM = 12.0
 DETAILED_STAGES = ("3_5_", "3_place", "4_", "5_", "6_")
 
@@ -37,6 +39,7 @@ LEVELS = {
     },
     "chert_zsa": {
         "utilization_pct": None,
+        "ratio": (1.55, 1.65),
         "top_layer": "M7",
         "supply_layer": "M9",
         "chains": {"scan_in[20]": "clk", "scan_in[21]": "clk", "scan_in[22]": "clk",
@@ -248,6 +251,11 @@ def check(level, data, odb_name, report):
     print("Outline")
     report.measure("die (um)", f"{die[2] - die[0]:.3f} x {die[3] - die[1]:.3f}")
     report.measure("core (um)", f"{core[2] - core[0]:.3f} x {core[3] - core[1]:.3f}")
+    if rules.get("ratio"):
+        low, high = rules["ratio"]
+        ratio = (die[2] - die[0]) / (die[3] - die[1])
+        report.measure("aspect ratio", f"{ratio:.3f}")
+        report.require(low <= ratio <= high, f"aspect ratio {ratio:.3f} is outside {low} to {high}")
     halo_x = float(config.get("MACRO_ROWS_HALO_X", "0"))
     halo_y = float(config.get("MACRO_ROWS_HALO_Y", "0"))
     macros = [i for i in insts if i["block"]]
@@ -383,6 +391,8 @@ def check(level, data, odb_name, report):
                     continue
                 report.measure(f"{first['name']} to {second['name']} (um)", f"{gap:.2f}")
                 report.require(gap <= CHANNEL_LIMIT_UM, f"channel of {gap:.2f} um between {first['name']} and {second['name']}")
+                report.require(gap >= CHANNEL_MIN_UM - 1e-6,
+                               f"channel of {gap:.2f} um between {first['name']} and {second['name']} is below {CHANNEL_MIN_UM} um")
 
 
 def main():

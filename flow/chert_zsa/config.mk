@@ -53,28 +53,17 @@ export ZSA_TYPICAL_LIBS = $(foreach p,$(ZSA_PARTITIONS),$(ZSA_VIEWS)/$(p)/views/
 # =============================================================================
 
 # Four channels of 95.904 um abreast with 4.32 um between them and 2.16 um to
-# the die edge give 400.896 um. The height is 2.16 + 2.16 (link port buffer
-# rows) + 146.88 (channels) + the link register strip + the header's 101.52 +
-# 8.64 um. layout.tcl derives the same outline from the abstracts and stops on
-# a mismatch.
+# the die edge give 400.896 um, fixed at RTL freeze. The height of 257.04 um
+# (119 row pairs) gives 1.56:1 and 103,046 um2. Under the channels and their
+# link port buffer rows it leaves a south band of 105.84 um, which holds the
+# header at its east end and the top logic west of it. layout.tcl checks the
+# row width and the channel left above the header.
 #
-# The plan's strip of at most 12 um overflowed global routing (runs
-# chert_zsa-grt-2 and -3): about 1,500 nets pass between the header's
-# north-west corner and channel 2, and only the strip's rows carry them. On
-# the global placement CUGR left 45,754, 20,127, 10,116, 3,592 and 376 wire
-# overflow with strips of 10.8, 32.4, 43.2, 54 and 64.8 um (run
-# chert_zsa-grt-4). The strip is 64.8 um, which makes the die 326.16 um tall
-# (1.23:1) with the header raised below, and misses the plan's ratio and strip
-# width.
-#
-# The header stands 8.64 um above the die's south edge, the lowest height on
-# both the row pair grid (2.16 um) and the M6 track pitch (0.064 um), so that
-# its M6 pins lie on the top's M6 tracks. At 2.16 um they lay 48 nm off, and
-# every one of the first route's 1,588 markers was at them (run
-# chert_zsa-route-1).
-export ZSA_STRIP ?= 64.8
-ZSA_DIE_HEIGHT   := $(shell awk "BEGIN { print 261.36 + $(ZSA_STRIP) }")
-ZSA_CORE_TOP     := $(shell awk "BEGIN { print 260.28 + $(ZSA_STRIP) }")
+# The first outline put the link registers of every channel in a strip
+# between the bands, and at 64.8 um tall (326.16 um die, 1.23:1) it was the
+# narrowest strip that global routing cleared (run chert_zsa-grt-4).
+export ZSA_DIE_HEIGHT ?= 257.04
+ZSA_CORE_TOP := $(shell awk "BEGIN { print $(ZSA_DIE_HEIGHT) - 1.08 }")
 export DIE_AREA  = 0 0 400.896 $(ZSA_DIE_HEIGHT)
 export CORE_AREA = 1.08 1.08 399.816 $(ZSA_CORE_TOP)
 
@@ -84,9 +73,8 @@ export MAX_ROUTING_LAYER = M7
 export FOOTPRINT_TCL       = $(ZSA_LEVEL)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(ZSA_COMMON)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ZSA_LEVEL)/macros.tcl
-# The halo is one row pair above and below each partition, so that the link
-# register strip keeps 8.64 um of rows. With 2.16 um it kept 6.48 um, and the
-# link registers and their multiplexers filled it.
+# The halo is half a row pair above and below each partition, so that the
+# channel above the header keeps a row pair
 export MACRO_PLACE_HALO    = 2.16 1.08
 export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 1.08
@@ -123,10 +111,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN     = 10
 
-# The partitions are fed from a trunk of their own, delayed so that their
-# registers arrive with the top's. Their insertion delay from pin to
-# registers at SS, mean of each partition's clock-tree run, in ps.
-export ZSA_PARTITION_INSERTION = zsa_channel 280 zsa_header 368
 
 # Global route repairs slew, setup and hold on its own parasitics. Skipped,
 # it left 1,036 pins over the slew limit at sign-off (run chert_zsa-signoff-2).

@@ -1,21 +1,17 @@
 # -----------------------------------------------------------------------------
-# layout.tcl : partition positions of the top level
+# layout.tcl : partition positions and fences of the top level
 # -----------------------------------------------------------------------------
 
 # ORFS sources hooks inside procedures, so the layout lives in ::layout.
 source $::env(ZSA_COMMON)/macro_place.tcl
 
 # Channels abreast along the north edge in core order, with a band of rows
-# above them for the link port buffers, and the header in the south band
-# below the link register strip
+# above them for the link port buffers. The south band below them holds the
+# header at its east end and the top logic west of it.
 set ::layout(margin) 2.16
 set ::layout(gap) 4.32
-set ::layout(strip) $::env(ZSA_STRIP)
-
-# Four rows above the channels, clear of the core edge and the channel halo.
-# Without them the buffer of a link port lands in the strip, and a core link
-# runs down past the channel and back up to its pin.
 set ::layout(buffer_band) 2.16
+set ::layout(halo_y) 1.08
 
 set ::layout(channel_width) [master_width zsa_channel]
 set ::layout(channel_height) [master_height zsa_channel]
@@ -26,57 +22,74 @@ set die [[ord::get_db_block] getDieArea]
 set ::layout(die_width) [um [$die dx]]
 set ::layout(die_height) [um [$die dy]]
 set width [expr {4 * $::layout(channel_width) + 3 * $::layout(gap) + 2 * $::layout(margin)}]
-# The header's south edge: the lowest height above the margin on both the row
-# pair grid (2.16 um) and the M6 track pitch (0.064 um), which its west-edge
-# M6 pins need to meet the top's tracks
-set ::layout(header_y) 8.64
-set height [expr {$::layout(margin) + $::layout(buffer_band) + $::layout(channel_height) \
-  + $::layout(strip) + $::layout(header_height) + $::layout(header_y)}]
-if {abs($width - $::layout(die_width)) > 0.001 || abs($height - $::layout(die_height)) > 0.001} {
-  utl::error FLW 940 "the partitions need a die of $width x $height um, DIE_AREA gives $::layout(die_width) x $::layout(die_height)"
+if {abs($width - $::layout(die_width)) > 0.001} {
+  utl::error FLW 940 "the channel row needs a die $width um wide, DIE_AREA gives $::layout(die_width) um"
 }
 
 set ::layout(channel_y) [expr {$::layout(die_height) - $::layout(margin) - $::layout(buffer_band) \
   - $::layout(channel_height)}]
 
-# The header stands at the east end of the south band. Only M7 crosses it, so
-# every bus between the channels and the arbiters west of it must pass in the
-# strip or on M6 over the channels. Placed at 40% of the die width, it left
-# three channels' uplinks on that path, and global routing overflowed there
-# (58,443). At the east end only the two eastern channels cross it, and the
-# top logic, the L2 and register pins and the header's request and L2 pins
-# all lie west of it.
+# The header's south edge: the lowest height above the margin on both the row
+# pair grid (2.16 um) and the M6 track pitch (0.064 um), which its west-edge
+# M6 pins need to meet the top's tracks
+set ::layout(header_y) 8.64
+
+# The header stands at the east end of the south band, so that the top logic,
+# the L2 and register pins and the header's west-edge ports all lie west of
+# it. Only M7 crosses it, and the row above it is a plain channel: each
+# partition keeps its 1.08 um halo, and one row pair between them takes the
+# pin escapes and repeaters of the eastern channels' buses.
 set ::layout(header_x) [on_macro_grid_below [expr {$::layout(die_width) - $::layout(margin) \
   - $::layout(header_width)}]]
+set ::layout(header_top) [expr {$::layout(header_y) + $::layout(header_height)}]
+set ::layout(header_gap) [expr {$::layout(channel_y) - $::layout(header_top)}]
+set ::layout(header_gap_min) [expr {2 * $::layout(halo_y) + 2.16}]
+set ::layout(header_gap_max) 12.0
+if {$::layout(header_gap) < $::layout(header_gap_min) - 0.001 || $::layout(header_gap) > $::layout(header_gap_max) + 0.001} {
+  utl::error FLW 943 [format "the channel above the header is %.2f um, outside %.2f to %.2f um" \
+    $::layout(header_gap) $::layout(header_gap_min) $::layout(header_gap_max)]
+}
 
 proc channel_x {index} {
   return [expr {$::layout(margin) + $index * ($::layout(channel_width) + $::layout(gap))}]
 }
 
+# =============================================================================
 # Fences for global placement: name, instance patterns, box (um)
+# =============================================================================
+
 set ::layout(fences) {}
+set west_end [expr {$::layout(header_x) - 2 * $::layout(margin)}]
+set band_top [expr {$::layout(channel_y) - $::layout(halo_y)}]
+set link_bottom [expr {$band_top - 46.44}]
 
-# Top logic: the request heads and both arbiters, in the west part of the
-# south band. A band along the south edge stays outside it for the port
-# buffers and the R, B and register capture flops beside the pins.
-set strip_bottom [expr {$::layout(header_y) + $::layout(header_height)}]
-lappend ::layout(fences) [list top_logic {g_head* u_request_arbiter.* u_axi_arbiter.*} \
-  [list [expr {$::layout(margin) + 10.8}] [expr {$::layout(margin) + 10.8}] \
-  [expr {$::layout(header_x) - 2 * $::layout(margin)}] $strip_bottom]]
-
-# Link registers: each channel's in the strip below it. Left free, the
-# eastern channels' link registers followed their heads west past the header,
-# and their uplinks ran along the strip twice.
-# The response router's line register and multiplexer join channel 2's
-# strip, above the header's response pins. Left with the router, the line
-# crossed the header's north-west corner twice, to the router and back to
-# the eastern link registers.
+# Link registers above the top logic, under the channels' south pins.
+# Channels 0 and 1 keep the columns below them. Channel 2's pins lie mostly
+# and channel 3's wholly over the header, so their link registers stand
+# west of the header's shadow, one above the other, and their buses cross
+# the shadow on M6 over the channels. The response router's downlink banks,
+# where an R beat and a header line meet, join the link registers that they
+# feed: banks 0 and 1 those of channels 0 and 1, and the east bank, shared by
+# channels 2 and 3, those of channel 2.
+set column_east [expr {$west_end - 58.32}]
+set link_middle [expr {($link_bottom + $band_top) / 2.0}]
+set link_boxes [list \
+  [list $::layout(margin) $link_bottom [expr {[channel_x 1] - $::layout(gap) / 2.0}] $band_top] \
+  [list [expr {[channel_x 1] - $::layout(gap) / 2.0}] $link_bottom $column_east $band_top] \
+  [list $column_east $link_middle $west_end $band_top] \
+  [list $column_east $link_bottom $west_end $link_middle]]
 for {set core 0} {$core < 4} {incr core} {
   set patterns [list [format {g_link?\[%d?\]*} $core]]
-  if {$core == 2} {
-    lappend patterns u_response_router.hold_* u_response_router.u_hold_gate*
+  if {$core < 3} {
+    lappend patterns [format {u_response_router.g_bank?\[%d?\]*} $core]
   }
-  lappend ::layout(fences) [list link$core $patterns \
-    [list [channel_x $core] $strip_bottom [expr {[channel_x $core] + $::layout(channel_width)}] \
-    $::layout(channel_y)]]
+  lappend ::layout(fences) [list link$core $patterns [lindex $link_boxes $core]]
 }
+
+# Top logic: every other register of the top, the request heads, both
+# arbiters, the response router, the register port and the resets, along
+# the south edge west of the header. Left free, a register that drives a
+# pin of channel 2 was placed above the header. A band along the south
+# edge stays outside the fence for the port buffers.
+lappend ::layout(fences) [list top_logic {*} \
+  [list [expr {$::layout(margin) + 10.8}] [expr {$::layout(margin) + 10.8}] $west_end $link_bottom]]

@@ -22,10 +22,12 @@ place_macro_at [lindex [macros_of zsa_header 1] 0] $::layout(header_x) $::layout
 # stage across the die. Each region is exclusive, so that other cells stay
 # clear of it. Global placement alone sees the fences: the placement hook
 # dissolves them again, because repair and clock buffers join no group.
-proc fence_seeds {name patterns} {
+# Fences are seeded in order, and a register that an earlier fence took is
+# left out of a later one.
+proc fence_seeds {name patterns owner} {
   set members {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential] || [dict exists $owner $inst]} continue
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         dict set members $inst 1
@@ -134,7 +136,7 @@ set owner {}
 set seeds {}
 foreach entry $::layout(fences) {
   lassign $entry name patterns box
-  set members [fence_seeds $name $patterns]
+  set members [fence_seeds $name $patterns $owner]
   foreach inst [dict keys $members] {
     dict set owner $inst $name
   }
