@@ -216,9 +216,13 @@ router, which keeps one 262-bit bank for channel 0, one for channel 1 and one
 that channels 2 and 3 share, with a valid bit for each channel. A bank takes
 either an R beat or a LINE for one of its channels, so that R data and the
 header line reach a channel as one bus, and nothing but wire follows the bank.
-Channels 2 and 3 stand above the header, so only one downlink bus crosses its
-shadow. An R beat wins, and a LINE that meets an R beat for the same bank waits
-in the router's hold register while the header's response port is stopped. The
+Channels 2 and 3 stand above the header, so only one ``dn_data`` bus crosses
+its shadow (the ``dn_msg`` buses of channels 2 and 3 cross it as well). An R
+beat wins, and a LINE that meets an R beat for the same bank waits in the
+router's hold register while the header's response port is stopped. LINEs
+for every channel then wait behind it, and for channels 2 and 3 that includes
+R beats for the other eastern channel. The wait is bounded by the eastern
+channels' outstanding reads, at most 512 beats from their staging buffers. The
 ``up_req`` buffer is split by
 kind into a read stage (READ, LOOKUP and a load's CLOSE) and a write stage
 (WRITE and a store's CLOSE) of two entries each, and ``up_req_ready`` is high
@@ -530,8 +534,8 @@ set that meet in the pipeline are resolved by stalls alone, with no bypass:
    decide cycle would see the flops valid beside the evicted line's tag, and a
    CLOSE or LOOKUP of that evicted line would hit.
 2. Returned fill data is written only in a cycle in which the compare stage is
-   empty and no CLOSE write is due. While any fill buffer holds returned data, no
-   new request is read. A written buffer answers its waiters from its own copy
+   empty and no CLOSE write is due. While any fill buffer holds returned data
+   that is not yet written, no new request is read. A written buffer answers its waiters from its own copy
    and is released only when it has none left and no LOOKUP of its line is in
    the compare stage, so a LOOKUP that joins it always receives LINE.
 3. A LOOKUP or store's CLOSE that finds no victim enters a two-entry replay
@@ -560,8 +564,8 @@ replay is read behind a LOOKUP in the compare stage, since two LOOKUP replays
 could otherwise starve the LINE of a fill. Set-state updates from the compare
 stage and from a fill are registered and written to the 256 set banks in the
 next cycle, with a bypass on read. These rules were added for timing after the
-first model check. The pipeline model of section 14 now holds all of them but
-the registered set-state update (section 14.4). GO and FREE
+first model check. The pipeline model of section 14 holds them except those
+that section 14.4 lists. GO and FREE
 leave through a registered message stage one cycle after the tracker decides.
 The set-state read takes the SRAM address decoded by halves into one-hot
 selects, each registered in four copies, so that one select bit drives four of
@@ -1146,8 +1150,8 @@ tracker, the cache with victims, fills and one write-back buffer, flush,
 invalidate, and the headers and blocks in memory. It treats every message that
 a state does not expect as an error.
 
-The pipeline model (``zsa_lookup``) holds the lookup pipeline cycle by cycle
-as built, with every register that can hold a request. A request granted by
+The pipeline model (``zsa_lookup``) holds the lookup pipeline cycle by cycle,
+with the registers that hold a request except those that section 14.4 lists. A request granted by
 the header request arbiter waits in the top's request register, passes the
 header's request register and is read in a cycle in which the port is the
 request register's. ``req_ready``, ``read_open`` and the close data flag are

@@ -108,7 +108,11 @@ export HOLD_SLACK_MARGIN     = 0
 export PRE_CTS_TCL            = $(ZSA_LEVEL)/cts_pre.tcl
 export POST_CTS_TCL           = $(ZSA_LEVEL)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# SLVT clock buffers, trunk and arms included: with the LVT buffer the trunk
+# reached its end at 220 ps and the channel pins at 339 ps, against the
+# specification's 300 ps; with SLVT at 189 and 292 ps, and the top's registers
+# 80 ps earlier. They are about 1% of the top's cells.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
 export SETUP_SLACK_MARGIN     = 10
 
 
