@@ -11,11 +11,15 @@
 # 32 earliest sinks, pair by pair, as late arrival less early arrival less the
 # late-early spread on their common clock path. Pairs outside those sets are
 # not searched, and the window without that credit is printed as a bound.
+# The nominal spread of all sinks and the unshared latency of the searched
+# pairs are then read without derates.
 # Without ZSA_SPEF the wires carry no parasitics and the figures are estimates.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set insertion_limit 595.0
 set skew_limit 100.0
+set spread_limit 50.0
+set unshared_limit 450.0
 set searched 32
 
 foreach name {ZSA_TOP ZSA_NETLISTS} {
@@ -186,6 +190,46 @@ foreach launch [lrange $late 0 [expr {$searched - 1}]] {
 lassign $skew_pair launch_pin capture_pin common credit
 
 # =============================================================================
+# Nominal spread and unshared latency
+# =============================================================================
+
+# Without derates, the window is the spread of every sink's arrival, and each
+# searched pair's unshared latency is the longer of its two paths past their
+# last common pin. The derates add about a tenth of it to the window.
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -net_delay
+set nominal {}
+foreach pin $sinks {
+  lappend nominal [get_property $pin arrival_max_rise]
+}
+set nominal [lsort -real $nominal]
+set spread [expr {[lindex $nominal end] - [lindex $nominal 0]}]
+
+set unshared 0.0
+foreach launch [lrange $late 0 [expr {$searched - 1}]] {
+  lassign $launch launch_time launch_name launch_pin_object
+  set launch_path [dict get $paths late,$launch_name]
+  foreach capture [lrange $early 0 [expr {$searched - 1}]] {
+    lassign $capture capture_time capture_name capture_pin_object
+    if {$launch_name eq $capture_name} continue
+    set capture_path [dict get $paths early,$capture_name]
+    set shared ""
+    foreach a $launch_path b $capture_path {
+      if {$a ne $b} break
+      set shared $a
+    }
+    set base [expr {$shared eq "" || [$shared is_top_level_port] ? 0.0 : [get_property $shared arrival_max_rise]}]
+    set longer [expr {max([get_property $launch_pin_object arrival_max_rise], [get_property $capture_pin_object arrival_max_rise]) - $base}]
+    if {$longer > $unshared} {
+      set unshared $longer
+      set unshared_pair [list $launch_name $capture_name]
+    }
+  }
+}
+
+# =============================================================================
 # Result
 # =============================================================================
 
@@ -194,6 +238,9 @@ puts [format "earliest arrival (early)     %8.1f ps at %s" $first_arrival $first
 puts [format "window without credit        %8.1f ps" [expr {$insertion - $first_arrival}]]
 puts [format "skew                         %8.1f ps, %s late against %s early, %.1f ps credit from %s (limit %.0f)" \
         $skew $launch_pin $capture_pin $credit $common $skew_limit]
+puts [format "nominal spread               %8.1f ps, %d sinks (limit %.0f)" $spread [llength $sinks] $spread_limit]
+puts [format "unshared latency             %8.1f ps, %s against %s, over the searched pairs (limit %.0f)" \
+        $unshared {*}$unshared_pair $unshared_limit]
 
 set failed 0
 if {$insertion > $insertion_limit} {
@@ -202,6 +249,14 @@ if {$insertion > $insertion_limit} {
 }
 if {$skew > $skew_limit} {
   puts [format "clock_tree: FAIL: skew %.1f ps over %.0f ps" $skew $skew_limit]
+  incr failed
+}
+if {$spread > $spread_limit} {
+  puts [format "clock_tree: FAIL: nominal spread %.1f ps over %.0f ps" $spread $spread_limit]
+  incr failed
+}
+if {$unshared > $unshared_limit} {
+  puts [format "clock_tree: FAIL: unshared latency %.1f ps over %.0f ps" $unshared $unshared_limit]
   incr failed
 }
 if {$failed} {
