@@ -37,10 +37,10 @@ UNMATCHED_LIMIT = 0.01
 
 DEFAULT_PARTITIONS = [
     "u_header=build/signoff/zsa_header_eco",
-    "u_channel0=build/signoff/zsa_channel_eco",
-    "u_channel1=build/signoff/zsa_channel_eco",
-    "u_channel2=build/signoff/zsa_channel_eco",
-    "u_channel3=build/signoff/zsa_channel_eco",
+    "u_channel0=build/signoff/zsa_channel",
+    "u_channel1=build/signoff/zsa_channel",
+    "u_channel2=build/signoff/zsa_channel",
+    "u_channel3=build/signoff/zsa_channel",
 ]
 
 DROP_LINE = re.compile(r"^Worstcase IR drop\s*:\s*(\S+)\s*V")
