@@ -57,7 +57,7 @@ bench-32:
 # sign-off run of each, partitions first, since the top reads their reports.
 # A failing level stops nothing, and the target fails at the end. The runs
 # renew runs/signoff.csv.
-SIGNOFF_CONFIGS := zsa_channel zsa_channel_eco zsa_header zsa_header_eco chert_zsa
+SIGNOFF_CONFIGS := zsa_channel zsa_header chert_zsa
 
 signoff:
 	$(MAKE) channel-views header-views top-final

@@ -321,6 +321,10 @@ ci-early-chert_zsa: top-synth-early
 FLOW_ECO_VARIANT     := eco
 FLOW_ECO_CLOCK_SLEW  := 50
 FLOW_ECO_ARGS_zsa_header := ZSA_ECO_ALLOW_CONGESTION=1 ZSA_ECO_FIX_SPLIT="slew ports"
+# Sign-off configuration that reads a level's repair rounds: the level's own
+# judges its last round and reads the earlier ones by variant
+flow_eco_signoff = signoff/$(1).toml
+
 FLOW_ECO_INPUTS = $(call FLOW_FINAL_INPUTS,$(1)) $(FLOW_ROOT)/flow/common/eco.tcl \
   $(FLOW_ROOT)/flow/common/eco_report.tcl
 
@@ -358,11 +362,6 @@ FLOW_ECO_FIX_INPUTS = $(call FLOW_ECO_INPUTS,$(1)) $(FLOW_ROOT)/flow/common/eco_
 
 flow_eco_parasitics = $(FLOW_BUILD)/$(1)/eco_signoff/parasitics
 
-# The sign-off configuration that reads a level's repair rounds. The channel's
-# own configuration judges its handed-off layout; the header keeps an ECO
-# configuration of its own.
-flow_eco_config = $(if $(filter zsa_channel,$(1)),$(1),$(1)_eco)
-
 .PRECIOUS: $(FLOW_BUILD)/%/stamps/eco_fix.sha $(FLOW_BUILD)/%/eco_fix.done \
   $(FLOW_BUILD)/%/eco_parasitics.done
 
@@ -370,7 +369,7 @@ $(FLOW_BUILD)/%/stamps/eco_fix.sha: flow-always
 	$(call flow_stamp,$*,$(call FLOW_ECO_FIX_INPUTS,$*))
 
 $(FLOW_BUILD)/%/eco_parasitics.done: $(FLOW_BUILD)/%/eco.done
-	cd $(FLOW_ROOT) && signoff run signoff/$(call flow_eco_config,$*).toml -D variant=$(FLOW_ECO_VARIANT) --only parasitics \
+	cd $(FLOW_ROOT) && signoff run $(call flow_eco_signoff,$*) -D variant=$(FLOW_ECO_VARIANT) --only parasitics \
 	  -j $(FLOW_CORES) --out $(FLOW_BUILD)/$*/eco_signoff
 	for corner in SS TT FF; do test -s $(call flow_eco_parasitics,$*)/$$corner.spef || exit 1; done
 	touch $@
@@ -406,7 +405,7 @@ $(FLOW_BUILD)/%/stamps/eco_swap.sha: flow-always
 	$(call flow_stamp,$*,$(call FLOW_ECO_SWAP_INPUTS,$*))
 
 $(FLOW_BUILD)/%/eco_fix_parasitics.done: $(FLOW_BUILD)/%/eco_fix.done
-	cd $(FLOW_ROOT) && signoff run signoff/$(call flow_eco_config,$*).toml -D variant=$(FLOW_ECO_FIX_VARIANT) --only parasitics \
+	cd $(FLOW_ROOT) && signoff run $(call flow_eco_signoff,$*) -D variant=$(FLOW_ECO_FIX_VARIANT) --only parasitics \
 	  -j $(FLOW_CORES) --out $(FLOW_BUILD)/$*/eco_fix_signoff
 	for corner in SS TT FF; do test -s $(call flow_fix_parasitics,$*)/$$corner.spef || exit 1; done
 	touch $@
