@@ -92,6 +92,7 @@ export PLACE_DENSITY         = 0.62
 # divergence check (GPL-0307)
 export GPL_ROUTABILITY_DRIVEN = 0
 export MAX_PLACE_STEP_COEF    = 1.0
+export PRE_GLOBAL_PLACE_TCL  = $(ZSA_LEVEL)/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(ZSA_LEVEL)/place_global.tcl
 export PRE_DETAIL_PLACE_TCL  = $(ZSA_LEVEL)/place_detail.tcl
 export POST_DETAIL_PLACE_TCL = $(ZSA_COMMON)/supplies.tcl

@@ -29,10 +29,13 @@ if {abs($width - $::layout(die_width)) > 0.001} {
 set ::layout(channel_y) [expr {$::layout(die_height) - $::layout(margin) - $::layout(buffer_band) \
   - $::layout(channel_height)}]
 
-# The header's south edge: the lowest height above the margin on both the row
-# pair grid (2.16 um) and the M6 track pitch (0.064 um), which its west-edge
-# M6 pins need to meet the top's tracks
-set ::layout(header_y) 8.64
+# The header's south edge lies on the die's. Its height must be on both the
+# row pair grid (2.16 um) and the M6 track pitch (0.064 um), which its
+# west-edge M6 pins need to meet the top's tracks, so 0 or 8.64 um. At
+# 8.64 um its 95.04 um left 2.16 um below the channels, the two halos and no
+# row. The header has no pin on its south edge, and the top none there east
+# of the west half.
+set ::layout(header_y) 0.0
 
 # The header stands at the east end of the south band, so that the top logic,
 # the L2 and register pins and the header's west-edge ports all lie west of

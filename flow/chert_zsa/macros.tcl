@@ -8,7 +8,14 @@ set channels [macros_of zsa_channel 4]
 for {set core 0} {$core < 4} {incr core} {
   place_macro_at [lindex $channels $core] [channel_x $core] $::layout(channel_y) R0
 }
-place_macro_at [lindex [macros_of zsa_header 1] 0] $::layout(header_x) $::layout(header_y) R0
+
+# The header stands on the die's south edge, below the core, where the common
+# placement would lift it into the core by a row pair
+set header [lindex [macros_of zsa_header 1] 0]
+$header setOrient R0
+$header setLocation [dbu [on_macro_grid_below $::layout(header_x)]] [dbu $::layout(header_y)]
+$header setPlacementStatus FIRM
+utl::report "Placed [$header getName] (zsa_header) R0 at [um [[$header getBBox] xMin]] [um [[$header getBBox] yMin]]"
 
 # =============================================================================
 # Fences

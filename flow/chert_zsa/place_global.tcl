@@ -4,6 +4,9 @@
 
 source $::env(ZSA_COMMON)/scan_stitch.tcl
 
+# The scan enable's fanout net is free for the resize stage's tree again
+unset_dont_touch [get_nets scan_en_fanout]
+
 # The fence has put the top logic in place. Detailed placement would push
 # the repair and clock buffers that later join its paths out of it, so it
 # is dissolved here and the cells stay where global placement left them.
