@@ -66,14 +66,14 @@ registers, with the budgets below outside the block and the rest of the
 888 ps period inside. Every input is driven by a ``BUFx4f_ASAP7_75t_R`` and
 every output sees 4 fF.
 
-=============  ==========  ================  ==================
-Ports          Clock       Outside, max      Outside, min
-=============  ==========  ================  ==================
-``core*``      ``clk``     355 ps            0 ps
-``axi_*``      ``clk``     445 ps            0 ps
-``reg_*``      ``reg_clk`` 2.2 ns            0 ps
-``scan_*``     ``clk``     40% of the period 0 ps
-=============  ==========  ================  ==================
+=============  ===========  ==================  ==================
+Ports          Clock        Outside, max        Outside, min
+=============  ===========  ==================  ==================
+``core*``      ``clk``      355 ps              0 ps
+``axi_*``      ``clk``      445 ps              0 ps
+``reg_*``      ``reg_clk``  2.2 ns              0 ps
+``scan_*``     ``clk``      40% of the period   0 ps
+=============  ===========  ==================  ==================
 
 In mode ``shift`` every port has 40% of the 5 ns shift period outside.
 
@@ -110,3 +110,27 @@ east end, and the south pin row was spread over the west half of the edge
 instead of ending at the header's old west edge. The order of the south pins
 is unchanged, and their positions are those of the table in section 3. The
 north pins did not move.
+
+A second change followed the first full pass. The top's global route
+overflowed where about 1,550 nets crossed the header's shadow (run record
+"chert_zsa global route 3"), and the die had grown to 400.896 x 326.16 um to
+clear it. The response router now keeps the downlink registers itself, in
+three banks, channels 2 and 3 sharing one, so that 264 nets reach the eastern
+channels instead of 532, and the die is 400.896 x 257.04 um (1.56:1). The
+changes to the ports are listed below.
+
+=====================================  ==========================================
+Item                                   Change since freeze
+=====================================  ==========================================
+Top pins (section 3)                   none: the table written from the placed
+                                       top on the new outline is identical
+Top port budgets (section 4.1)         none
+Channel pins                           none
+Header pins                            none
+Partition budgets (section 4.2)        none yet: to be derived again from the
+                                       new outline's routed wires
+=====================================  ==========================================
+
+A header with every port on its west edge, facing the top logic, was built
+and routed as a trial (run record "zsa_header placement 6") and not adopted,
+so the header's pin order issued at freeze stands.

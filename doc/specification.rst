@@ -484,9 +484,10 @@ The header handles its requests as follows:
   chooses a victim and writes the line there, valid and dirty at once, with no
   fill. A store's CLOSE never finds a fill of its own line outstanding, because
   of the probe test and of GO, and the RTL asserts this.
-- A load's CLOSE frees its entry at once. A store's CLOSE frees it in the cycle
-  in which the compare stage decides the cache write. FREE goes to the channel
-  then, and the freeing wakes the younger entries that were waiting (GO).
+- A load's CLOSE frees its entry at once. A store's CLOSE frees it in its write
+  cycle, one cycle after the compare stage decides the cache write. FREE goes
+  to the channel then, and the freeing wakes the younger entries that were
+  waiting (GO).
 
 5.3 Victims, fills and write-back
 ---------------------------------
@@ -788,10 +789,17 @@ the round trip of every LOOKUP and keeps the largest in HIT_MAX.
 
 Four channels that each store one raw bin and then load the next must finish
 within 640 cycles at 32 entries. The workload holds two entries a channel, so
-the budget is the same at 16. The budget below assumes the bench's L2
-model (first R beat 32 cycles after AR, W taken every cycle, B 8 cycles after
-the last W) and a cold header cache. The cycles are those that the testbench's
-workload run measures on the current RTL.
+the budget is the same at 16. The testbench's workload run measures 629 cycles
+at both settings, with every command accepted and finished in the same cycle,
+on the RTL at 32 (``make bench-32``, on a copy of the package with
+``TRACKER_ENTRIES = 32``) and at 16 on the RTL and on the synthesized and
+final netlists of every level. Because no channel holds more than two
+entries, the run does not exercise the capacity that 32 entries add. The
+budget below assumes the bench's L2 model (first R beat 32 cycles after AR, W
+taken every cycle, B 8 cycles after the last W) and a cold header cache. Of
+the 629 cycles, 113 carry no R beat: 47 before the first fill beat, 43
+between the first and last R beat, and 23 while the last load drains to its
+link.
 
 =====================================================  ============
 Step                                                   Cycle
@@ -866,20 +874,32 @@ header band (88.0 um). Each channel stands centred in its quarter of the north
 edge (82.8 um), in core order, which leaves 5.5 um between channels and 2.75 um
 at the die edges. Every gap between partitions is therefore within 12 um.
 
-The flow builds the die from the measured outlines of the placed partitions,
-as listed below.
+The die is 400.896 um wide, the channel row fixed at RTL freeze: four
+channels of 95.904 um, 4.32 um between them and 2.16 um to each die edge. The
+outline goal allows at most 104,000 um2 and a ratio between 1.55 and 1.65, so
+the height lies between 243.0 and 258.6 um. The channels stand on the 2.16 um
+row-pair grid below 2.16 um of port buffer rows and a 2.16 um margin, so the
+height is 151.2 um plus the south band, on the same grid. The only such height
+in range is 257.04 um, which gives 1.560:1, 103,046 um2 and a south band of
+105.84 um. The header stands at the east end of the south band with its south
+edge on the die's, since its height must lie on both the row-pair grid and the
+0.064 um pitch of its west-edge M6 pins (0 or 8.64 um). The channel above it
+holds both partitions' 1.08 um halos and at least one row pair for pin escapes
+and repeaters, so it is at least 4.32 um and at most 12 um. The flow places
+the partitions by the rule below, and ``flow/chert_zsa/layout.tcl`` stops on
+a die of another width or a channel above the header outside that range.
 
 =====================================  ==========================
 Quantity                               Value
 =====================================  ==========================
 Channel outline                        95.904 x 146.88 um
 Header outline                         177.12 x 101.52 um
-Header position                        east end, x 221.616 um, y 8.64 um
+Header position                        east end, x 221.616 um, y 0
+Channel above the header               4.32 um (at least 4.32, at most 12)
 Gap between channels                   4.32 um
-Link register strip                    64.8 um
 Row band above the channels            2.16 um
-Margin to the die edge                 2.16 um
-Die                                    400.896 x 326.16 um (1.23)
+Margin to the die edge                 2.16 um, none under the header
+Die                                    400.896 x 257.04 um (1.560)
 =====================================  ==========================
 
 The row band above the channels holds the buffers of the core link ports. A
@@ -895,25 +915,22 @@ route 1"). A header narrowed to 161.1 um to keep 52% utilization then
 overflowed vertically between the tag SRAMs. The header therefore keeps its
 177.12 um width and runs near 45% utilization, under the requirement's 52%.
 
-The link register strip is 64.8 um tall, not the plan's 12 um, so the die is
-1.23 times as wide as it is tall, against the plan's 1.6. About 1,500 nets
-pass between the header's north-west corner and the third channel, and only
-the strip's rows carry them, since only M7 crosses the header and neither
-global router takes them onto M6 over the channel band. On the global
-placement, CUGR left 45,754 wire overflow with a 10.8 um strip and 376 with a
-64.8 um strip, and the flow's global route converged on the taller one (run
-record "chert_zsa global route 4"). The strip and the ratio are open misses
-of the specification's floorplan targets. Meeting them needs the crossing
-buses on M6 over the channel band.
+The first pass put every channel's link registers in a strip between the
+bands, and about 1,550 nets crossed the header's shadow there, since only M7
+crosses the header. The strip had to grow to 64.8 um before global routing
+cleared it (run record "chert_zsa global route 4"), which made the die
+400.896 x 326.16 um (1.23:1). The present outline keeps no register above the
+header (section 9.2).
 
 Every macro's corner lies on a multiple of 0.432 um in x and 2.16 um in y,
 where the site, row and 0.048 um M4 and M5 track grids meet. SRAM pins sit on
 that pitch from the macro's origin, and an SRAM half a track off it could not
 be routed (run record "zsa_channel route 1 and 2").
 The header's west-edge pins are on M6, whose tracks repeat every 0.064 um, so
-the header stands at 8.64 um, the lowest height on both that pitch and the
-row-pair grid. At 2.16 um its pins lay 48 nm off the top's tracks, and every
-marker of the top's first route was at them (run record "chert_zsa route 1").
+the header's height in the die is a multiple of 8.64 um, the step common to
+that pitch and the row-pair grid. At 2.16 um its pins lay 48 nm off the top's
+tracks, and every marker of the top's first route was at them (run record
+"chert_zsa route 1").
 
 9.2 Placement
 -------------
@@ -932,45 +949,45 @@ ports enter on the west edge, toward the arbiters, and the responses leave
 from the west half of the north edge.
 
 The header stands at the east end of the south band, its east edge in line
-with the fourth channel's (221.616 to 398.736 um in x), and the top logic
-fills the west part beside the AXI and register pins, where the clock enters.
-Only M7 crosses the header, so every bus between a channel and the arbiters
-west of it passes either in the strip or on M6 over the channel band, about
-2,300 tracks in all after the top's straps. With the header's west edge at
-160.272 um, 2,451 placed nets had to pass that edge, three channels' uplinks
-among them, and global routing kept 58,443 overflows (run record "chert_zsa
-clock tree 2 and global route 1"). At the east end, 1,127 placed nets pass
-x = 225 um below the channel band, the uplinks of the two eastern channels and
-the responses and OPEN lanes of the western ones. The whole L2 and
-register pin row lies in the west half of the south edge, and the header's L2
-and request pins face it on the header's west edge. The request heads, the
-header request arbiter and the AXI arbiter are fenced into the west part
-(12.96 to 217.296 um in x, 12.96 to 103.68 um in y) during global placement,
-so that a channel's heads never land east of the header while the arbiters
-stay west of it. The 10.8 um band along the south edge stays outside the
-fence for the port buffers and the R, B and register-port capture flops. The strip holds about 750 link register bits for each channel (skid buffers
-on the uplink streams, single registers on ``dn_msg`` and the OPEN lane), and
-each channel's link registers are fenced into the strip below it. The three
-262-bit downlink banks belong to the response router
-(``u_response_router.g_bank``) and are not fenced. Left free,
-the eastern channels' link registers followed their heads west past the
-header. A fence takes its registers and clock gates by name, then the gates
-that only its registers and the partition pins drive, four levels deep, and
-then every gate whose loads all lie inside it. The forward step keeps each
-skid buffer's output multiplexer beside its two entries. Pulled toward its
-loads, it drew both entries of every uplink bit of the eastern channels west
-across the header's corner, 517 placed nets in all. The response router's line
-register and its multiplexer are fenced with the third channel's link
-registers, above the header's response pins, so that the header line crosses
-the header's north-west corner once on its way to the four downlinks. With
-these, each strip holds about 2,900 cells and 510 um2 (610 um2 below the third
-channel). The partitions keep a halo of 2.16 um on their east and west sides
-and 1.08 um on their north and south sides, so the strip keeps 62.64 um of
-rows, about 6,000 um2 below each channel. The fences are released after global
-placement, because repair and clock buffers join no group and detailed
-placement would push them out. Repair buffers along a long wire can land over
-the header, beyond the legalizer's reach, so every cell over a partition or
-its halo is moved to the partition's nearest edge before detailed placement.
+with the fourth channel's, and the top logic fills the south band west of it,
+beside the AXI and register pins, where the clock enters. No top register
+stands above the header. Each fence of global placement takes its registers
+and clock gates by name, then the gates that only its registers and the
+partition pins drive, four levels deep, and then every gate whose loads all lie
+inside it, so that a skid buffer's output multiplexer stays beside its two
+entries. Each region is exclusive, and the fences are listed below, west to
+east and south to north (``flow/chert_zsa/layout.tcl``).
+
+=============  ==========================================  ==============================
+Fence          Registers                                   Region (um)
+=============  ==========================================  ==============================
+``top_logic``  every other top register: heads, arbiters,  12.96 to 217.3 in x, 12.96 to
+               response router, register port, resets      58.32 in y
+``link0``      ``g_link*[0]``, downlink bank 0              2.16 to 100.2, 58.32 to 104.76
+``link1``      ``g_link*[1]``, downlink bank 1              100.2 to 159.0, 58.32 to 104.76
+``link2``      ``g_link*[2]``, the east downlink bank       159.0 to 217.3, 81.54 to 104.76
+``link3``      ``g_link*[3]``                               159.0 to 217.3, 58.32 to 81.54
+=============  ==========================================  ==============================
+
+The link registers of channels 0 and 1 stand below their channels. Channel 2's
+south pins lie mostly over the header's shadow and channel 3's wholly, so their
+link registers and the east bank, which the two channels share, stand west of
+the shadow, and their buses cross it once. Only M7 crosses the header, so those
+buses rise on M7 at the channels' pins, run west on M6 over the channel band,
+where the channels route only to M5, and fall on M7 to their registers. At
+x = 225 um the channel band holds 146.88 um of M6, 2,295 tracks at 0.064 um,
+of which the top's strap pairs take about 14%, leaving about 1,950. On the
+trial placement of run ``chert_zsa-grt-5``, 927 nets cross the header's west
+edge with a pin above the header: 210 to channel 2 alone, 245 to channel 3
+alone, 263 to both (the east bank's bus), 44 to every channel (the register
+bus), 27 to the header's clock and scan pins and 138 to repeaters in the
+channel above the header, 48% of the free M6 tracks. The longest of them spans
+456 um of half perimeter (the clock), and a bus bit from channel 3's east end
+to its link registers rises, runs 240 um west and falls, about 520 um in all.
+The fences are released after global placement, because repair and clock
+buffers join no group. Repair buffers along a long wire can land over a
+partition, beyond the legalizer's reach, so every cell over a partition or
+its halo is moved to its nearest edge before detailed placement.
 
 9.3 Pins
 --------
@@ -1011,47 +1028,50 @@ band, and only M7 crosses the header. M8 and M9 carry power only.
 10. Clocking
 ============
 
-The core clock enters at the south-west corner. The partitions' clock pins
-are held off the tree builder, which otherwise puts them and the top's clock
-gates on one macro tree and balances both against the partitions' own
-insertion delay. The top's registers and clock gates get a tree of their own
-from the clock pin. A trunk of five BUFx12 buffers, about 120 um apart, then
-runs north along the west edge to the link register strip and east along it
-under the channels' clock pins (the middle of each channel's south edge) to the
-header's clock pin on its north edge. Each partition pin hangs from the
-nearest trunk buffer. Its branch and the root of the top's tree are delayed by
-BUFx2 chains until every group of registers arrives together: a partition's
-registers at its pin's arrival plus its own insertion delay (280 ps in the
-channel and 368 ps in the header at SS, the means of their clock-tree runs),
-the top's at the median of its registers. SRAM clock pins are taken off the
-macro tree and hung on the register tree inside each partition.
-
-The header's pin is the last on the trunk, 430 ps from the clock pin at SS,
-and its registers sit 368 ps further in, so all registers arrive at about
-795 ps. That misses the plan below, which assumed 250 ps of trunk and 220 ps
-inside each partition.
-
-The insertion delay must stay within 595 ps and the skew within 100 ps at SS
-with 5% derates, to every flop and SRAM through both levels. The budget is
+The core clock enters at the south-west corner, and every flop and SRAM must
+see it within 595 ps at SS with 5% derates, with a skew within 100 ps. The
+derates widen each sink's path past its last common point with another sink
+by 5% late on one side and 5% early on the other, so the window is the
+nominal spread plus about a tenth of the unshared latency. The budget is
 shown below.
 
-===========================================  ==========
-Quantity                                     Value
-===========================================  ==========
-Trunk to each partition clock pin            250 ps
-Inside each partition                        220 ps
-Insertion delay before derates               470 ps
-Insertion delay, late derate (x 1.05)        494 ps
-Margin to 595 ps                             101 ps
-Sink window before derates                   60 ps
-Unshared path on each side (branch, inside)  270 ps
-Skew with derates, 60 + 0.05 x 540           87 ps
-Margin to 100 ps                             13 ps
-===========================================  ==========
+===========================================================  ====================
+Part                                                         Insertion at SS
+===========================================================  ====================
+Top, clock pin to each partition pin and the top's trees     at most 300 ps
+Channel, clock pin to every flop and SRAM                    at most 260 ps
+Header, clock pin to every flop and SRAM                     at most 260 ps, within
+                                                             20 ps of the channel
+Nominal spread of all sinks through both levels              at most 50 ps
+Unshared latency of any two sinks                            at most 450 ps
+Window with derates, 50 + 0.1 x 450                          95 ps
+===========================================================  ====================
 
-The derates widen only the unshared part of each path, which here runs from
-the clock pin. ``reg_clk`` reaches only the register port's own registers in
-the top logic.
+No delay chain stands on a path that every sink shares. The top's trunk
+(``flow/chert_zsa/cts_pre.tcl``) runs from the clock pin north along the west
+edge and east under the channels to the middle of the channel row, with SLVT
+BUFx12 buffers every 100 um. The top's registers and clock gates hang on the
+trunk's end, and the tree builder makes their tree from there. After the tree
+(``cts_post.tcl``), an H of arms leaves the trunk's end for the four channel
+clock pins, 100 um along the row and 50 um to each pin, so that all four are
+at equal length, and one arm runs down the west edge of the header's shadow
+to the header's clock pin. The top reads each partition's insertion delay
+from its abstract, as the mean of its clock pin's min and max clock tree
+paths, and reports every group's arrival. ``reg_clk`` reaches only the
+register port's own registers in the top logic.
+
+On a trial placement of the new outline, the clock-tree stage estimates the
+trunk's end at 190 ps and the channel pins at 292 ps, but the top's registers
+at 466 to 642 ps and the channels' registers at 564 ps with the first pass's
+channel abstract (run ``chert_zsa-cts-3``). The tree builder's latency
+balancer puts about 60 delay buffers into the top's tree to meet its deepest
+clock-gate subtrees, and no option of the tree builder removed them. The top's
+tree needs 250 ps or less from the trunk's end, and the nominal spread is
+about 100 ps against 50 ps, so the budget is not met yet. The first pass
+delayed every group to the latest, the header's registers at about 795 ps
+behind its trunk and 16 delay cells at the root, and measured 894.8 ps of
+insertion and 272.6 ps of skew flat through both levels (run
+``chert_zsa-signoff-3``).
 
 A clock gate is clocked about 160 ps ahead of the registers that it gates, the
 delay of the gate and its subtree, and its setup time is 80 to 90 ps at a slow
@@ -1066,6 +1086,38 @@ opens on the coarse condition and the exact load selects the data input. The
 register port's held request is the one exception, because its gate takes
 ``reg_req`` on the 5.0 ns ``reg_clk``, whose 2.2 ns budget leaves more than
 2 ns to the gate.
+
+10.1 Clock figures
+------------------
+
+The project's clock check (``make clock-tree``, ``scripts/clock_tree.tcl``)
+and sign-off's clocks check read the same database with the same SS
+parasitics, propagated clocks, no source latency and the SDC's BUFx4f driver
+on the ``clk`` port. They measure different things, as listed below.
+
+==================  ==========================================  ==========================================
+Item                Project's clock check                       Sign-off's clocks figures
+==================  ==========================================  ==========================================
+Sinks               every register and SRAM clock pin on clk    registers only, SRAMs left out
+Arrival             rising edge, late arrival with 5% derates   midpoint of the late and early arrivals
+Insertion delay     the latest sink                             ``clock_latency``: mean over the registers
+Skew                late less early arrival of a pair, less     ``clock_skew``: range of the midpoints
+                    the derate spread on their common path,
+                    over the 32 latest and 32 earliest sinks
+==================  ==========================================  ==========================================
+
+On the channel's routed fix round of the first full pass the check read
+364.4 ps and 123.8 ps, and sign-off 280.8 ps and 83.9 ps. The insertion
+delays differ by 83.6 ps. The latest register's midpoint (338.7 ps) lies
+57.9 ps above the mean, and its late arrival (364.4 ps) lies 25.7 ps above
+its midpoint, half of its 51.4 ps spread between late and early arrival.
+The check's skew pair is an SRAM clock pin, late at 358.9 ps, against the
+earliest register, early at 235.1 ps. Their midpoints are 81.1 ps apart,
+and the two half spreads add 42.7 ps. The paths share only the port, so no
+common-path credit is taken. Sign-off's 83.9 ps is the range of the
+register midpoints alone, without derates or SRAMs. The budget above is a
+latest late arrival, so the project's check is the one that judges it, and
+sign-off's mean is the reference that port budgets count from (section 8.3).
 
 11. Power Grid
 ==============
