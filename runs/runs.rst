@@ -70,6 +70,16 @@ chert_zsa-route-3          final       -43.7      -7.67       -      0         0
 chert_zsa-signoff-3        sign-off    -58.3      -11.40      -15.5  0         0     6,903        DRC, LVS clean; beat-stage clock
 chert_zsa-sizes-1          cell count  -          -           -      -         -     -            188,943 synth, 255,336 final cells
 chert_zsa-bench-1          bench       -          -           -      -         -     -            629 cycles at 32 and 16 entries
+zsa_channel-cts-2          clock tree  +10.0      0           +5.0   -         -     -            own tree: 256.6 ps, not adopted
+zsa_channel-route-4        final       -6.1       -0.09       -29.3  0         0     6,164        270.4 ps, slew at TT; not adopted
+zsa_header-place-6         placement   -65.9      -9.38       -      -         -     4,063        52.1%, ports west; not adopted
+zsa_header-cts-1           clock tree  +3.4       0           +5.0   -         -     -            no root delay chain; not adopted
+zsa_header-grt-4           global rt   -          -           -      47        -     -            GRT-0232 over the west SRAM
+zsa_header-grt-5           global rt   -4.2       -           +5.0   0         -     4,070        L2 data pins interleaved
+zsa_header-route-4         sign-off    -52.9      -1.82       -8.2   0         17    -            ECO round DPL-0036; not adopted
+chert_zsa-cts-3            clock tree  -          -           -      -         -     -            trunk to the row middle, SLVT
+chert_zsa-grt-5            global rt   GRTWNS     -           -      GRTOVF    -     -            GRTOUT
+chert_zsa-ir-2             IR drop     -          -           -      -         -     -            channel M6 pairs: 2.05 to 1.24%
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header

@@ -16,18 +16,18 @@ chert_zsa,timed_endpoints,47558
 chert_zsa,wire_length_um,857720
 zsa_channel,bench_bin_cycles,629
 zsa_channel,bench_header_hit_cycles,7
-zsa_channel,cell_area_um2,6422.69
+zsa_channel,cell_area_um2,6462.73
 zsa_channel,core_area_um2,13566.6
 zsa_channel,die_area_um2,14086.4
 zsa_channel,excepted_endpoints,0
 zsa_channel,exceptions,2
-zsa_channel,hold_slack_ns,-0.000158
+zsa_channel,hold_slack_ns,0.002088
 zsa_channel,period_ns,0.888
-zsa_channel,power_mw,26.5501
-zsa_channel,setup_slack_ns,-0.020244
+zsa_channel,power_mw,26.6074
+zsa_channel,setup_slack_ns,0.004053
 zsa_channel,synth_cells,33831
 zsa_channel,timed_endpoints,35998
-zsa_channel,wire_length_um,318760
+zsa_channel,wire_length_um,319499
 zsa_channel_eco,bench_bin_cycles,629
 zsa_channel_eco,bench_header_hit_cycles,7
 zsa_channel_eco,cell_area_um2,6462.73
@@ -44,18 +44,18 @@ zsa_channel_eco,timed_endpoints,35998
 zsa_channel_eco,wire_length_um,319499
 zsa_header,bench_bin_cycles,629
 zsa_header,bench_header_hit_cycles,7
-zsa_header,cell_area_um2,4883.66
+zsa_header,cell_area_um2,4904.38
 zsa_header,core_area_um2,17384
 zsa_header,die_area_um2,17981.2
 zsa_header,excepted_endpoints,0
 zsa_header,exceptions,2
-zsa_header,hold_slack_ns,-0.008371
+zsa_header,hold_slack_ns,0.003056
 zsa_header,period_ns,0.888
-zsa_header,power_mw,44.4081
-zsa_header,setup_slack_ns,-0.036744
+zsa_header,power_mw,44.4545
+zsa_header,setup_slack_ns,0.000203
 zsa_header,synth_cells,22635
 zsa_header,timed_endpoints,24420
-zsa_header,wire_length_um,393584
+zsa_header,wire_length_um,394029
 zsa_header_eco,bench_bin_cycles,629
 zsa_header_eco,bench_header_hit_cycles,7
 zsa_header_eco,cell_area_um2,4904.38
