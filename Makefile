@@ -7,7 +7,7 @@ LEVELS  := zsa_channel zsa_header chert_zsa
 PYTHON  ?= /usr/bin/python3
 JOBS    ?= 4
 
-.PHONY: all test ci model-test bench bench-32 lock early signoff clean xcheck cases
+.PHONY: all test ci model-test bench bench-32 bench-probes lock early signoff clean xcheck cases
 
 all: test
 
@@ -52,6 +52,37 @@ bench-32:
 	$(PYTHON) scripts/bench_variant.py design.json rtl/zsa_pkg.sv $(BENCH_32)/zsa_pkg.sv >$(BENCH_32)/design.json
 	sed 's|^design = .*|design = "$(BENCH_32)/design.json"|' signoff/chert_zsa.toml >$(BENCH_32)/chert_zsa_32.toml
 	signoff run $(BENCH_32)/chert_zsa_32.toml -j $(JOBS) --only design,bench --out $(BENCH_32)/signoff
+
+# =============================================================================
+# Bench with internal covers, outside CI
+# =============================================================================
+
+# Sign-off's bench may not reach inside the design, so the covers and the
+# request count of tb/zsa_tb_probes.sv are bound in a build of their own. The
+# SRAM models are run-time copies of the kit's without their specify blocks,
+# and a write stores the new word instead of its OR with the old one.
+PROBES      := build/bench-probes
+PROBE_TESTS ?= hazards downlink write_queue evict slots order
+PROBE_SRAMS := fakeram_256x64 fakeram_256x128 fakeram7_256x32
+
+bench-probes:
+	mkdir -p $(PROBES)
+	for model in $(PROBE_SRAMS); do \
+	  sed -e '/^\s*specify/,/^\s*endspecify/d' -e 's/(wd_in) | (mem\[addr_in\])/(wd_in)/' \
+	    $(FLOW_HOME)/platforms/asap7/verilog/$$model.v >$(PROBES)/$$model.v; \
+	  grep -q 'mem\[addr_in\] <= (wd_in);' $(PROBES)/$$model.v; \
+	done
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -j $(JOBS) --Mdir $(PROBES)/obj -o bench --top-module chert_zsa_tb \
+	  $(PROBES)/*.v tb/zsa_tb_cell_models.sv rtl/zsa_pkg.sv rtl/lib/*.sv rtl/channel/*.sv rtl/header/*.sv \
+	  rtl/top/*.sv tb/zsa_tb_pkg.sv tb/zsa_tb_scoreboard_pkg.sv tb/zsa_tb_l2.sv tb/zsa_tb_axi_monitor.sv \
+	  tb/zsa_tb_links.sv tb/zsa_tb_reg_master.sv tb/chert_zsa_tb.sv tb/zsa_tb_probes.sv >$(PROBES)/build.log 2>&1
+	status=0; for test in $(PROBE_TESTS); do \
+	  $(PROBES)/obj/bench +test=$$test +period_ns=0.888 >$(PROBES)/$$test.log 2>&1; \
+	  grep -q '^BENCH PASS' $(PROBES)/$$test.log || status=1; \
+	  echo "== $$test: $$(grep -E '^BENCH (PASS|FAIL)' $(PROBES)/$$test.log)"; \
+	  grep '^PROBE' $(PROBES)/$$test.log; \
+	done; exit $$status
 
 # Every level from RTL to GDS, the partitions' ECO and fix rounds, then a full
 # sign-off run of each, partitions first, since the top reads their reports.

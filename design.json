@@ -54,9 +54,9 @@
       "+test=header_hit",
       "+test=forms",
       "+test=order",
-      "+test=slots",
-      "+test=evict",
-      "+test=uplink",
+      "+test=downlink,slots",
+      "+test=evict,hazards",
+      "+test=uplink,write_queue",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=errors",

@@ -1881,17 +1881,396 @@ module chert_zsa_tb;
   endtask
 
   // ===========================================================================
+  // R beats and reads by ID at the port
+  // ===========================================================================
+
+  int     r_beats [5];
+  longint r_first [5]   = '{default: -1};
+  longint r_last [5]    = '{default: -1};
+  int     r_run [5];
+  int     r_longest [5];
+  longint ar_first [5]  = '{default: -1};
+
+  function automatic void clear_port_marks();
+    for (int id = 0; id < 5; id++) begin
+      r_beats[id]   = 0;
+      r_first[id]   = -1;
+      r_last[id]    = -1;
+      r_run[id]     = 0;
+      r_longest[id] = 0;
+      ar_first[id]  = -1;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && axi_rvalid && axi_rready && axi_rid <= 4'(HEADER_ID)) begin
+      int id;
+      id = int'(axi_rid);
+      r_run[id] = (r_last[id] == cycle - 1) ? r_run[id] + 1 : 1;
+      if (r_run[id] > r_longest[id])
+        r_longest[id] = r_run[id];
+      if (r_first[id] < 0)
+        r_first[id] = cycle;
+      r_last[id] = cycle;
+      r_beats[id]++;
+    end
+    if (rst_n && axi_arvalid && axi_arready && axi_arid <= 4'(HEADER_ID) && ar_first[axi_arid] < 0)
+      ar_first[axi_arid] = cycle;
+  end
+
+  task automatic wait_r_beats(int id, int count);
+    while (r_beats[id] < count)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_done(zsa_command command);
+    while (!command.done)
+      @(negedge clk);
+  endtask
+
+  // ===========================================================================
+  // Lookup pipeline hazards
+  // ===========================================================================
+
+  // Surface 3 has a pitch of 256 tiles and a header base on a 256-line
+  // boundary, so tile x is the header set and tiles of one x share a set.
+
+  // A fill buffer is kept while a LOOKUP of its line compares, so a LOOKUP
+  // that meets a buffer just after its last LINE left still gets LINE. The
+  // second load's offset moves its LOOKUP across the cycle of that LINE.
+  task automatic hazard_release(int offset);
+    zsa_command first;
+    zsa_command second;
+    preload_tile(3, offset, 0, STYLE_MIXED);
+    first = issue(0, 1'b0, 3, offset, 0);
+    wait_cycles(offset);
+    second = issue(1, 1'b0, 3, offset, 0);
+    wait_idle();
+    $display("hazards: release offset %0d, loads done %0d and %0d cycles after the first acceptance", offset,
+             first.done_cycle - first.accept_cycle, second.done_cycle - first.accept_cycle);
+  endtask
+
+  // A filled line whose LINE waits behind a stopped response port loses its
+  // way to a store's CLOSE, and a later LOOKUP of it must join the buffer.
+  // Way 0 of set x is reserved by a slow fill, so the store can take only the
+  // fill's way 1. Channel 0's R beats hold a LINE for channel 0 in the top,
+  // and GO messages fill the header's output and skid registers behind it.
+  task automatic hazard_join(int set, int awready_low);
+    zsa_command slow;
+    zsa_command waiter;
+    zsa_command store;
+    zsa_command joiner;
+    zsa_command stream;
+    longint     start;
+
+    preload_tile(3, set, 0, STYLE_MIXED);
+    preload_tile(3, set, 1, STYLE_MIXED);
+    preload_tile(3, set + 2, 0, STYLE_RAW);
+    void'(issue(0, 1'b1, 3, set + 1, 0, STYLE_SPARSE));
+    wait_closed();
+
+    u_l2.header_read_extra = 400;
+    slow = issue(3, 1'b0, 3, set, 0);
+    while (fill_delay(slow) < 0)
+      @(negedge clk);
+    u_l2.header_read_extra = 60;
+    start = cycle;
+
+    waiter = issue(1, 1'b0, 3, set, 1);
+    wait_cycles(2);
+    u_l2.hold_awready(cycle + 1, awready_low);
+    store = issue(2, 1'b1, 3, set, 2, STYLE_SPARSE);
+    void'(issue(2, 1'b1, 3, set + 4, 0, STYLE_SPARSE));
+    joiner = issue(2, 1'b0, 3, set, 1);
+    stream = issue(0, 1'b0, 3, set + 2, 0);
+    while (fill_delay(waiter) < 0)
+      @(negedge clk);
+    u_l2.header_read_extra = 0;
+
+    clear_port_marks();
+    wait_r_beats(0, 4);
+    void'(issue(0, 1'b0, 3, set + 1, 0));
+    wait_cycles(3);
+    void'(issue(3, 1'b1, 3, set + 3, 0, STYLE_CLEARED));
+    void'(issue(3, 1'b1, 3, set + 3, 1, STYLE_CLEARED));
+    wait_idle();
+    $display("hazards: join set %0d AWREADY low %0d, waiter done %0d, store done %0d, joiner done %0d, stream %0d to %0d",
+             set, awready_low, waiter.done_cycle - start, store.done_cycle - start, joiner.done_cycle - start,
+             r_first[0] - start, r_last[0] - start);
+  endtask
+
+  // A LOOKUP hit that finds the header's output and skid registers full is
+  // replayed. Channel 0's LINE is held in the top behind its own R beats, the
+  // LINEs of channels 2 and 3 fill the two registers, and channel 1 comes last.
+  task automatic hazard_hit_replay(int spacing);
+    zsa_command stream;
+    zsa_command loads [4];
+    clear_port_marks();
+    stream = issue(0, 1'b0, 3, 241, 0);
+    wait_r_beats(0, 8);
+    loads[0] = issue(0, 1'b0, 3, 240, 1);
+    wait_cycles(spacing);
+    loads[2] = issue(2, 1'b0, 3, 240, 1);
+    wait_cycles(spacing);
+    loads[3] = issue(3, 1'b0, 3, 240, 1);
+    wait_cycles(spacing);
+    loads[1] = issue(1, 1'b0, 3, 240, 1);
+    wait_idle();
+    foreach (loads[core])
+      if (loads[core].done_cycle < r_last[0])
+        $display("hazards: note, %s done before channel 0's R beats ended", loads[core].name());
+  endtask
+
+  // Three LOOKUPs of one tile whose victim is dirty while the write-back
+  // buffer waits for AWREADY: two replay, the third waits in the request
+  // register, and all three finish after the write-back's B.
+  task automatic hazard_replay_overrun();
+    zsa_command evicting;
+    zsa_command loads [3];
+    longint     reopened;
+
+    void'(issue(0, 1'b1, 3, 245, 0, STYLE_CLEARED));
+    void'(issue(1, 1'b1, 3, 245, 1, STYLE_CLEARED));
+    wait_closed();
+    preload_tile(3, 245, 2, STYLE_MIXED);
+    preload_tile(3, 245, 3, STYLE_MIXED);
+    reopened = cycle + 402;
+    u_l2.hold_awready(cycle + 2, 400);
+    evicting = issue(3, 1'b0, 3, 245, 2);
+    wait_done(evicting);
+    for (int core = 0; core < 3; core++)
+      loads[core] = issue(core, 1'b0, 3, 245, 3);
+    wait_idle();
+    foreach (loads[core]) begin
+      $display("hazards: %s done %0d cycles after AWREADY rose", loads[core].name(), loads[core].done_cycle - reopened);
+      if (loads[core].done_cycle < reopened)
+        report_error($sformatf("%s finished while the write-back of its dirty victim waited for AWREADY",
+                               loads[core].name()));
+    end
+  endtask
+
+  // Both ways reserved by fills for two loads, and two LOOKUPs of a third
+  // tile of the set hold both replay entries while the fills return
+  task automatic hazard_no_victim(int set, int latency);
+    zsa_command loads [4];
+    for (int tile = 0; tile < 3; tile++)
+      preload_tile(3, set, tile, STYLE_SMALL);
+    u_l2.header_read_extra = latency;
+    loads[0] = issue(0, 1'b0, 3, set, 0);
+    loads[1] = issue(1, 1'b0, 3, set, 1);
+    wait_cycles(24);
+    u_l2.header_read_extra = 0;
+    loads[2] = issue(2, 1'b0, 3, set, 2);
+    loads[3] = issue(3, 1'b0, 3, set, 2);
+    wait_idle();
+  endtask
+
+  // A store's CLOSE of the line in way 1 while way 0 is reserved by a slow
+  // fill, and a probe or a LOOKUP replay of a third tile of the set waiting
+  // to read in the CLOSE's decide cycle. The third tile's load is offered a
+  // number of cycles (lead) before the store's last link beat, so that its
+  // OPEN and LOOKUP move across the CLOSE. With hold set the write-back
+  // buffer is kept busy by a dirty line of another set, so the LOOKUP
+  // replays on its dirty victim. A later load of the stored tile must get
+  // the CLOSE's line, from the cache or from the write-back.
+  task automatic hazard_decide(int set, int lead, bit hold);
+    zsa_command store;
+    preload_tile(3, set, 0, STYLE_MIXED);
+    preload_tile(3, set, 3, STYLE_MIXED);
+    if (hold) begin
+      void'(issue(0, 1'b1, 3, set + 1, 0, STYLE_CLEARED));
+      void'(issue(1, 1'b1, 3, set + 1, 1, STYLE_CLEARED));
+      wait_closed();
+      preload_tile(3, set + 1, 2, STYLE_MIXED);
+    end
+    u_l2.header_read_extra = 300;
+    void'(issue(0, 1'b0, 3, set, 0));
+    wait_cycles(20);
+    u_l2.header_read_extra = 0;
+    void'(issue(1, 1'b1, 3, set, 1, STYLE_CLEARED));
+    wait_cycles(30);
+    if (hold) begin
+      u_l2.hold_awready(cycle + 2, 400);
+      void'(issue(1, 1'b0, 3, set + 1, 2));
+    end
+    store = issue(2, 1'b1, 3, set, 1, STYLE_CLEARED);
+    while (!(store.accepted && (u_links.stores[2].size() == 0 || u_links.store_beat[2] >= TILE_BEATS - lead)))
+      @(negedge clk);
+    void'(issue(3, 1'b0, 3, set, 3));
+    wait_done(store);
+    void'(issue(1, 1'b0, 3, set, 1));
+    wait_idle();
+  endtask
+
+  // Loads of cached tiles on every channel at once, so that the header's
+  // request register is taken and refilled in consecutive cycles
+  task automatic hazard_back_to_back();
+    for (int core = 0; core < 4; core++)
+      void'(issue(core, 1'b1, 3, 60 + core, 2, STYLE_SPARSE));
+    wait_closed();
+    for (int round = 0; round < 4; round++)
+      for (int core = 0; core < 4; core++)
+        void'(issue(core, 1'b0, 3, 60 + (core + round) % 4, 2));
+    wait_idle();
+  endtask
+
+  task automatic run_hazards();
+    write_descriptor(3, surface_d);
+
+    for (int offset = 24; offset <= 48; offset++)
+      hazard_release(offset);
+
+    for (int round = 0; round < 13; round++)
+      hazard_join(70 + 5 * round, 130 + 10 * round);
+
+    void'(issue(1, 1'b1, 3, 240, 1, STYLE_SMALL));
+    preload_tile(3, 241, 0, STYLE_RAW);
+    wait_closed();
+    for (int spacing = 0; spacing < 3; spacing++)
+      hazard_hit_replay(spacing);
+
+    hazard_replay_overrun();
+
+    hazard_no_victim(250, 60);
+    hazard_no_victim(251, 120);
+
+    for (int lead = 0; lead < 16; lead++) begin
+      hazard_decide(140 + lead, lead, 0);
+      hazard_decide(160 + 2 * lead, lead, 1);
+    end
+
+    hazard_back_to_back();
+  endtask
+
+  // ===========================================================================
+  // Downlink banks
+  // ===========================================================================
+
+  // Channel 2's raw tile takes the east bank on 128 consecutive cycles. A hit
+  // for channel 3 meets it and waits in the top's hold register, which stops
+  // the header's response port, so channel 0's hit waits behind it. Each
+  // channel's HIT_MAX then holds the round trip of its one LOOKUP.
+  task automatic run_downlink();
+    zsa_command  stream;
+    zsa_command  east;
+    zsa_command  west;
+    logic [31:0] east_trip;
+    logic [31:0] west_trip;
+
+    if (tests[0] != "downlink")
+      report_error("downlink must be the first test of its run, since HIT_MAX counts from reset");
+    write_descriptor(3, surface_d);
+    preload_tile(3, 100, 0, STYLE_RAW);
+    void'(issue(3, 1'b1, 3, 101, 0, STYLE_MIXED));
+    void'(issue(0, 1'b1, 3, 102, 0, STYLE_MIXED));
+    wait_closed();
+
+    clear_port_marks();
+    stream = issue(2, 1'b0, 3, 100, 0);
+    wait_r_beats(2, 8);
+    east = issue(3, 1'b0, 3, 101, 0);
+    wait_cycles(2);
+    west = issue(0, 1'b0, 3, 102, 0);
+    wait_idle();
+    reg_read(channel_register(3, CH_HIT_MAX), east_trip);
+    reg_read(channel_register(0, CH_HIT_MAX), west_trip);
+
+    $display("downlink: channel 2 R beats %0d, longest back-to-back run %0d, cycles %0d to %0d", r_beats[2],
+             r_longest[2], r_first[2], r_last[2]);
+    $display("downlink: channel 3 load accepted at %0d, first block AR at %0d, round trip %0d cycles",
+             east.accept_cycle, ar_first[3], east_trip[15:0]);
+    $display("downlink: channel 0 load accepted at %0d, first block AR at %0d, round trip %0d cycles",
+             west.accept_cycle, ar_first[0], west_trip[15:0]);
+    if (r_beats[2] != TILE_BEATS || r_longest[2] != TILE_BEATS)
+      report_error($sformatf("bench: channel 2's R beats ran %0d back to back of %0d, expected all %0d",
+                             r_longest[2], r_beats[2], TILE_BEATS));
+    if (east.accept_cycle > r_first[2] + 16)
+      report_error("bench: channel 3's load came too late to meet channel 2's R beats");
+    if (ar_first[3] <= r_last[2] || ar_first[0] <= r_last[2])
+      report_error($sformatf("block reads of channels 3 and 0 at %0d and %0d, before channel 2's last R beat at %0d",
+                             ar_first[3], ar_first[0], r_last[2]));
+    if (ar_first[3] > ar_first[0])
+      report_error($sformatf("channel 0's first block read at %0d came before channel 3's at %0d, whose LINE was older",
+                             ar_first[0], ar_first[3]));
+  endtask
+
+  // ===========================================================================
+  // Write stage full while a read request waits
+  // ===========================================================================
+
+  // A store of 6 to 9 compressed blocks with AWREADY held low fills channel
+  // 1's write queue and write stage, and the load behind it then offers its
+  // LOOKUP or READs while the write stage has no room. Neither may be lost or
+  // sent twice, and every block read must be on AR before AWREADY rises.
+  task automatic run_write_queue();
+    write_descriptor(3, surface_d);
+    for (int round = 0; round < 8; round++) begin
+      zsa_command store;
+      zsa_command load;
+      int         blocks;
+      int         waiting;
+      longint     reopened;
+      blocks = 6 + round % 4;
+      preload_tile(3, 180 + round, 1, (round < 4) ? STYLE_MIXED : STYLE_RAW);
+      store = make_command(1, 1'b1, 3, 180 + round, 0, STYLE_CLEARED);
+      for (int block = 0; block < blocks; block++)
+        store.pixels[block] = make_block(KIND_C8_CONST, sb.active[3].clear);
+      reopened = cycle + 302;
+      u_l2.hold_awready(cycle + 2, 300);
+      u_links.issue[1].push_back(store);
+      load = issue(1, 1'b0, 3, 180 + round, 1);
+      while (cycle < reopened - 1)
+        @(negedge clk);
+      waiting = 0;
+      foreach (sb.reads[1][index])
+        if (sb.reads[1][index].command == load)
+          waiting++;
+      if (!load.accepted || waiting != 0)
+        report_error($sformatf("%s has %0d block reads waiting when AWREADY rises, behind %0d writes of its channel",
+                               load.name(), waiting, blocks));
+      wait_idle();
+      $display("write_queue: %0d-block store done %0d and load done %0d cycles after the store's acceptance", blocks,
+               store.done_cycle - store.accept_cycle, load.done_cycle - store.accept_cycle);
+    end
+  endtask
+
+  // ===========================================================================
   // Main sequence
   // ===========================================================================
 
-  // Each run has its own process, which keeps the generated simulation code small
-  bit started;
-  bit finished;
+  // Each test has its own process, which keeps the generated simulation code
+  // small. A run names one test or several, separated by commas, which then
+  // follow each other in the order given on one reset.
+  string known_tests [15] = '{"workload", "header_hit", "forms", "order", "slots", "evict", "uplink", "core_reset",
+                               "reg_reset", "errors", "descriptor", "flush", "hazards", "downlink", "write_queue"};
+  string tests [$];
+  int    current_test = -1;
+  int    completed;
+
+  function automatic int test_number(string name);
+    foreach (known_tests[index])
+      if (known_tests[index] == name)
+        return index;
+    return -1;
+  endfunction
+
+  function automatic void split_tests(string names);
+    int from;
+    from = 0;
+    for (int index = 0; index <= names.len(); index++) begin
+      if (index == names.len() || names[index] == ",") begin
+        tests.push_back(names.substr(from, index - 1));
+        from = index + 1;
+      end
+    end
+  endfunction
 
   initial begin
     logic [31:0] identity_at_end;
+    bit          checked_errors;
 
     void'($value$plusargs("test=%s", test_name));
+    split_tests(test_name);
     sb = new;
     power_on_reset();
     last_progress = cycle;
@@ -1899,16 +2278,25 @@ module chert_zsa_tb;
     if (identity[31:16] != 16'h5A5A || identity[15:0] < 16 || identity[15:0] > 48 || identity[1:0] != 0)
       report_error($sformatf("ID register reads %h", identity));
     slice_entries = int'(identity[15:0]) / 4;
-    started = 1;
-    if (!(test_name inside {"workload", "header_hit", "forms", "order", "slots", "evict", "uplink", "core_reset",
-                            "reg_reset", "errors", "descriptor", "flush"})) begin
-      report_error($sformatf("unknown test %s", test_name));
-      finished = 1;
+    checked_errors = 0;
+    foreach (tests[index]) begin
+      if (test_number(tests[index]) < 0) begin
+        report_error($sformatf("unknown test %s", tests[index]));
+        tests.delete();
+        break;
+      end
+      if (tests[index] == "errors")
+        checked_errors = 1;
     end
-    while (!finished)
-      @(negedge clk);
+    foreach (tests[index]) begin
+      current_test = test_number(tests[index]);
+      while (completed == index)
+        @(negedge clk);
+      wait_idle();
+    end
+    current_test = -1;
 
-    finish_run(test_name != "errors");
+    finish_run(!checked_errors);
     reg_read(REG_ID, identity_at_end);
     if (identity_at_end != identity)
       report_error($sformatf("ID register reads %h at the end of the run, %h at the start", identity_at_end, identity));
@@ -1924,113 +2312,111 @@ module chert_zsa_tb;
     $finish;
   end
 
+  // Each cap counts from the start of its test
   initial begin
-    wait (started);
-    if (test_name == "workload") begin
-      cycle_cap = 12000;
-      run_workload();
-      finished = 1;
-    end
+    wait (current_test == 0);
+    cycle_cap = cycle + 12000;
+    run_workload();
+    completed++;
   end
 
   initial begin
-    wait (started);
-    if (test_name == "header_hit") begin
-      cycle_cap = 20000;
-      run_header_hit();
-      finished = 1;
-    end
+    wait (current_test == 1);
+    cycle_cap = cycle + 20000;
+    run_header_hit();
+    completed++;
   end
 
   initial begin
-    wait (started);
-    if (test_name == "forms") begin
-      cycle_cap = 30000;
-      run_forms();
-      finished = 1;
-    end
+    wait (current_test == 2);
+    cycle_cap = cycle + 30000;
+    run_forms();
+    completed++;
   end
 
   initial begin
-    wait (started);
-    if (test_name == "order") begin
-      // the same-cycle pairs take a round for every entry index of a channel
-      cycle_cap = 7500 * slice_entries;
-      run_order();
-      finished = 1;
-    end
+    wait (current_test == 3);
+    // the same-cycle pairs take a round for every entry index of a channel
+    cycle_cap = cycle + 7500 * slice_entries;
+    run_order();
+    completed++;
   end
 
   initial begin
-    wait (started);
-    if (test_name == "slots") begin
-      cycle_cap = 20000;
-      run_slots();
-      finished = 1;
-    end
+    wait (current_test == 4);
+    cycle_cap = cycle + 20000;
+    run_slots();
+    completed++;
   end
 
   initial begin
-    wait (started);
-    if (test_name == "evict") begin
-      cycle_cap = 60000;
-      run_evict();
-      finished = 1;
-    end
+    wait (current_test == 5);
+    cycle_cap = cycle + 60000;
+    run_evict();
+    completed++;
   end
 
   initial begin
-    wait (started);
-    if (test_name == "uplink") begin
-      cycle_cap = 30000;
-      run_uplink();
-      finished = 1;
-    end
+    wait (current_test == 6);
+    cycle_cap = cycle + 30000;
+    run_uplink();
+    completed++;
   end
 
   initial begin
-    wait (started);
-    if (test_name == "core_reset") begin
-      cycle_cap = 30000;
-      run_core_reset();
-      finished = 1;
-    end
+    wait (current_test == 7);
+    cycle_cap = cycle + 30000;
+    run_core_reset();
+    completed++;
   end
 
   initial begin
-    wait (started);
-    if (test_name == "reg_reset") begin
-      cycle_cap = 30000;
-      run_reg_reset();
-      finished = 1;
-    end
+    wait (current_test == 8);
+    cycle_cap = cycle + 30000;
+    run_reg_reset();
+    completed++;
   end
 
   initial begin
-    wait (started);
-    if (test_name == "errors") begin
-      cycle_cap = 30000;
-      run_errors();
-      finished = 1;
-    end
+    wait (current_test == 9);
+    cycle_cap = cycle + 30000;
+    run_errors();
+    completed++;
   end
 
   initial begin
-    wait (started);
-    if (test_name == "descriptor") begin
-      cycle_cap = 30000;
-      run_descriptor();
-      finished = 1;
-    end
+    wait (current_test == 10);
+    cycle_cap = cycle + 30000;
+    run_descriptor();
+    completed++;
   end
 
   initial begin
-    wait (started);
-    if (test_name == "flush") begin
-      cycle_cap = 30000;
-      run_flush();
-      finished = 1;
-    end
+    wait (current_test == 11);
+    cycle_cap = cycle + 30000;
+    run_flush();
+    completed++;
+  end
+
+  initial begin
+    wait (current_test == 12);
+    cycle_cap = cycle + 120000;
+    run_hazards();
+    completed++;
+  end
+
+  initial begin
+    wait (current_test == 13);
+    cycle_cap = cycle + 10000;
+    run_downlink();
+    completed++;
+  end
+
+  initial begin
+    wait (current_test == 14);
+    cycle_cap = cycle + 10000;
+    run_write_queue();
+    completed++;
   end
 
 endmodule
