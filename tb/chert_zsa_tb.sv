@@ -1951,52 +1951,61 @@ module chert_zsa_tb;
   endtask
 
   // A filled line whose LINE waits behind a stopped response port loses its
-  // way to a store's CLOSE, and a later LOOKUP of it must join the buffer.
-  // Way 0 of set x is reserved by a slow fill, so the store can take only the
-  // fill's way 1. Channel 0's R beats hold a LINE for channel 0 in the top,
-  // and GO messages fill the header's output and skid registers behind it.
-  task automatic hazard_join(int set, int awready_low);
-    zsa_command slow;
+  // way to a store's CLOSE, and a later LOOKUP of it must join its buffer.
+  // Channel 1's load of tile 0 fills way 0 late, and channel 3's load of
+  // tile 1 then reserves way 1 with a slower fill, so channel 3's store of tile 2 can
+  // take only way 0. Channel 3's second load of tile 0 waits for the store's
+  // slot, so its LOOKUP follows the CLOSE. Channel 0's R beats hold a LINE for
+  // channel 0 in the top, and two GO messages fill the header's output and
+  // skid registers behind it. The lead of channel 0's stream moves the end
+  // of that stall across the joining LOOKUP.
+  task automatic hazard_join(int round, int lead);
     zsa_command waiter;
+    zsa_command slow;
     zsa_command store;
     zsa_command joiner;
-    zsa_command stream;
+    int         set;
     longint     start;
 
+    set = 64 + round;
     preload_tile(3, set, 0, STYLE_MIXED);
     preload_tile(3, set, 1, STYLE_MIXED);
-    preload_tile(3, set + 2, 0, STYLE_RAW);
-    void'(issue(0, 1'b1, 3, set + 1, 0, STYLE_SPARSE));
+    void'(issue(0, 1'b1, 3, 95, round, STYLE_RAW));
+    void'(issue(0, 1'b1, 3, 96, round, STYLE_SPARSE));
     wait_closed();
+    clear_port_marks();
 
-    u_l2.header_read_extra = 400;
-    slow = issue(3, 1'b0, 3, set, 0);
-    while (fill_delay(slow) < 0)
-      @(negedge clk);
+    fork
+      begin
+        if (lead < 0)
+          wait_cycles(-lead);
+        void'(issue(0, 1'b0, 3, 95, round));
+        wait_r_beats(0, 2);
+        void'(issue(0, 1'b0, 3, 96, round));
+        wait_cycles(12);
+        void'(issue(2, 1'b1, 3, 97, 2 * round, STYLE_CLEARED));
+        void'(issue(2, 1'b1, 3, 97, 2 * round + 1, STYLE_CLEARED));
+      end
+    join_none
+    if (lead > 0)
+      wait_cycles(lead);
+
+    start  = cycle;
     u_l2.header_read_extra = 60;
-    start = cycle;
-
-    waiter = issue(1, 1'b0, 3, set, 1);
-    wait_cycles(2);
-    u_l2.hold_awready(cycle + 1, awready_low);
-    store = issue(2, 1'b1, 3, set, 2, STYLE_SPARSE);
-    void'(issue(2, 1'b1, 3, set + 4, 0, STYLE_SPARSE));
-    joiner = issue(2, 1'b0, 3, set, 1);
-    stream = issue(0, 1'b0, 3, set + 2, 0);
+    waiter = issue(1, 1'b0, 3, set, 0);
     while (fill_delay(waiter) < 0)
       @(negedge clk);
+    u_l2.header_read_extra = 300;
+    slow = issue(3, 1'b0, 3, set, 1);
+    while (fill_delay(slow) < 0)
+      @(negedge clk);
     u_l2.header_read_extra = 0;
-
-    clear_port_marks();
-    wait_r_beats(0, 4);
-    void'(issue(0, 1'b0, 3, set + 1, 0));
-    wait_cycles(3);
-    void'(issue(3, 1'b1, 3, set + 3, 0, STYLE_CLEARED));
-    void'(issue(3, 1'b1, 3, set + 3, 1, STYLE_CLEARED));
+    store  = issue(3, 1'b1, 3, set, 2, STYLE_CLEARED);
+    joiner = issue(3, 1'b0, 3, set, 0);
     wait_idle();
-    $display("hazards: join set %0d AWREADY low %0d, waiter done %0d, store done %0d, joiner done %0d, stream %0d to %0d",
-             set, awready_low, waiter.done_cycle - start, store.done_cycle - start, joiner.done_cycle - start,
-             r_first[0] - start, r_last[0] - start);
+    $display("hazards: join lead %0d, stream %0d to %0d, waiter done %0d, store done %0d, joiner done %0d", lead,
+             r_first[0] - start, r_last[0] - start, waiter.done_cycle - start, store.done_cycle - start,
+             joiner.done_cycle - start);
   endtask
 
   // A LOOKUP hit that finds the header's output and skid registers full is
@@ -2120,8 +2129,8 @@ module chert_zsa_tb;
     for (int offset = 24; offset <= 48; offset++)
       hazard_release(offset);
 
-    for (int round = 0; round < 13; round++)
-      hazard_join(70 + 5 * round, 130 + 10 * round);
+    for (int round = 0; round < 15; round++)
+      hazard_join(round, 10 - 4 * round);
 
     void'(issue(1, 1'b1, 3, 240, 1, STYLE_SMALL));
     preload_tile(3, 241, 0, STYLE_RAW);
@@ -2134,10 +2143,10 @@ module chert_zsa_tb;
     hazard_no_victim(250, 60);
     hazard_no_victim(251, 120);
 
-    for (int lead = 0; lead < 16; lead++) begin
-      hazard_decide(140 + lead, lead, 0);
+    for (int lead = 0; lead < 24; lead++)
+      hazard_decide(100 + lead, lead, 0);
+    for (int lead = 0; lead < 16; lead++)
       hazard_decide(160 + 2 * lead, lead, 1);
-    end
 
     hazard_back_to_back();
   endtask

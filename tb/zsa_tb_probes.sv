@@ -12,6 +12,10 @@ module zsa_tb_probes
 
   // lookup pipeline
   input logic                        cmp_valid,
+  input logic [2:0]                  cmp_kind,
+  input logic [1:0]                  cmp_channel,
+  input logic [LINE_BITS-1:0]        cmp_line,
+  input logic                        fill_write_take,
   input logic                        is_lookup,
   input logic                        hit,
   input logic                        send_ok,
@@ -56,6 +60,11 @@ module zsa_tb_probes
   input logic [1:0]                  req_channel,
   input logic [CHANNELS-1:0]         read_head_pop,
   input logic [CHANNELS-1:0]         write_head_pop,
+  input logic [CHANNELS-1:0][1:0]    read_head_kind,
+  input logic [CHANNELS-1:0][ENTRY_BITS-1:0] read_head_entry,
+  input logic [CHANNELS-1:0][ENTRY_BITS-1:0] write_head_entry,
+  input logic [ENTRY_BITS-1:0]       req_entry,
+  input logic                        req_close,
 
   // uplink stages
   input logic [CHANNELS-1:0]         up_req_valid,
@@ -93,11 +102,34 @@ module zsa_tb_probes
   int     counts [COVERS];
   longint firsts [COVERS];
 
+  bit trace;
+
+  initial
+    trace = $test$plusargs("probe_trace");
+
   function automatic void hit_cover(int index);
     if (counts[index] == 0)
       firsts[index] = cycle;
     counts[index]++;
+    if (trace)
+      $display("PROBE at cycle %0d: %s", cycle, names[index]);
   endfunction
+
+  // Compare stage and fill writes, with +probe_trace
+  always @(posedge clk) begin
+    if (rst_n && trace) begin
+      if (cmp_valid)
+        $display("TRACE %0d compare kind %0d channel %0d set %0d tag %h hit %0b match %0b buffer %0d written %0b waited %0b replays %0d",
+                 cycle, cmp_kind, cmp_channel, cmp_line[7:0], cmp_line[LINE_BITS-1:8], hit, query_match, query_index,
+                 written[query_index], waited[query_index], replay_count);
+      if (fill_write_take)
+        $display("TRACE %0d fill write", cycle);
+      if (hold_valid)
+        $display("TRACE %0d LINE for channel %0d held", cycle, hold_channel);
+      if (rsp_valid & !rsp_ready)
+        $display("TRACE %0d response port stopped, channel %0d kind %0d", cycle, rsp_channel, rsp_kind);
+    end
+  end
 
   final begin
     for (int index = 0; index < COVERS; index++)
@@ -182,27 +214,42 @@ module zsa_tb_probes
   // Checks
   // ===========================================================================
 
-  // Every head popped for the header must reach it exactly once: a head is
-  // popped in the cycle after its grant, and the header takes it from the
-  // request register at that cycle or later.
-  int popped [CHANNELS];
-  int delivered [CHANNELS];
+  // Every head popped for the header must reach it exactly once and in
+  // order: a head is popped in the cycle after its grant, while it still
+  // stands at the head, and the header takes it from the request register
+  // in that cycle or later. A head granted twice pops the next one instead.
+  typedef struct {
+    logic                  close;
+    logic [ENTRY_BITS-1:0] entry;
+  } head_t;
+
+  head_t popped [CHANNELS][$];
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 0; k < CHANNELS; k++) begin
-        popped[k]    = 0;
-        delivered[k] = 0;
-      end
+      for (int k = 0; k < CHANNELS; k++)
+        popped[k].delete();
     end else begin
       for (int k = 0; k < CHANNELS; k++) begin
-        if (read_head_pop[k] | write_head_pop[k])
-          popped[k]++;
-        if (req_valid & req_ready & (req_channel == 2'(k)))
-          delivered[k]++;
-        if (delivered[k] > popped[k] || popped[k] - delivered[k] > 1)
-          report_error($sformatf("probe: channel %0d has %0d heads popped for the header and %0d taken by it",
-                                 k, popped[k], delivered[k]));
+        if (read_head_pop[k])
+          popped[k].push_back('{close: read_head_kind[k] == UP_CLOSE, entry: read_head_entry[k]});
+        if (write_head_pop[k])
+          popped[k].push_back('{close: 1'b1, entry: write_head_entry[k]});
+        if (req_valid & req_ready & (req_channel == 2'(k))) begin
+          if (popped[k].size() == 0) begin
+            report_error($sformatf("probe: header took a request of channel %0d that no head pop gave", k));
+          end else begin
+            head_t head;
+            head = popped[k].pop_front();
+            if (head.close != req_close || head.entry != req_entry)
+              report_error($sformatf("probe: header took %s of channel %0d entry %0d, the popped head was %s of entry %0d",
+                                     req_close ? "CLOSE" : "LOOKUP", k, req_entry, head.close ? "CLOSE" : "LOOKUP",
+                                     head.entry));
+          end
+        end
+        if (popped[k].size() > 1)
+          report_error($sformatf("probe: channel %0d has %0d popped heads that the header has not taken", k,
+                                 popped[k].size()));
       end
     end
   end
@@ -213,6 +260,10 @@ bind chert_zsa zsa_tb_probes u_probes (
   .clk              (clk),
   .rst_n            (u_header.rst_n),
   .cmp_valid        (u_header.u_lookup.cmp_valid),
+  .cmp_kind         (u_header.u_lookup.cmp_kind),
+  .cmp_channel      (u_header.u_lookup.cmp_channel),
+  .cmp_line         (u_header.u_lookup.cmp_line),
+  .fill_write_take  (u_header.u_lookup.fill_write_take),
   .is_lookup        (u_header.u_lookup.is_lookup),
   .hit              (u_header.u_lookup.hit),
   .send_ok          (u_header.u_lookup.send_ok),
@@ -251,6 +302,11 @@ bind chert_zsa zsa_tb_probes u_probes (
   .req_channel      (u_request_arbiter.req_channel),
   .read_head_pop    (u_request_arbiter.read_head_pop),
   .write_head_pop   (u_request_arbiter.write_head_pop),
+  .read_head_kind   (u_request_arbiter.read_head_kind),
+  .read_head_entry  (u_request_arbiter.read_head_entry),
+  .write_head_entry (u_request_arbiter.write_head_entry),
+  .req_entry        (u_request_arbiter.req_entry),
+  .req_close        (u_request_arbiter.req_close),
   .up_req_valid     ({g_link[3].u_link_pipe.up_req_valid, g_link[2].u_link_pipe.up_req_valid,
                       g_link[1].u_link_pipe.up_req_valid, g_link[0].u_link_pipe.up_req_valid}),
   .up_req_write     ({g_link[3].u_link_pipe.up_req_write, g_link[2].u_link_pipe.up_req_write,
