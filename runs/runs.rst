@@ -70,6 +70,7 @@ chert_zsa-route-3          final       -43.7      -7.67       -      0         0
 chert_zsa-signoff-3        sign-off    -58.3      -11.40      -15.5  0         0     6,903        DRC, LVS clean; beat-stage clock
 chert_zsa-sizes-1          cell count  -          -           -      -         -     -            188,943 synth, 255,336 final cells
 chert_zsa-bench-1          bench       -          -           -      -         -     -            629 cycles at 32 and 16 entries
+chert_zsa-bench-2          bench       -          -           -      -         -     -            pipeline cases; 2 of 10 unreached
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header
