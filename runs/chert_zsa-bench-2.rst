@@ -72,6 +72,6 @@ count hangs ``hazards``.
 Mutants
 -------
 
-``signoff run signoff/chert_zsa.toml -j 3 --only mutants`` on the first commit
-of the new tests gave the same draw as before: 28 of 30 and 19 of 20 caught,
+``signoff run signoff/chert_zsa.toml -j 3 --only mutants`` on the first and
+on the last commit of the new tests gave the same draw as before: 28 of 30 and 19 of 20 caught,
 with survivors 5, 11 and 90.
