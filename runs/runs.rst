@@ -80,6 +80,7 @@ zsa_header-route-4         sign-off    -52.9      -1.82       -8.2   0         1
 chert_zsa-cts-3            clock tree  -          -           -      -         -     -            trunk to the row middle, SLVT
 chert_zsa-grt-5            global rt   GRTWNS     -           -      GRTOVF    -     -            GRTOUT
 chert_zsa-ir-2             IR drop     -          -           -      -         -     -            channel M6 pairs: 2.05 to 1.24%
+chert_zsa-bench-2          bench       -          -           -      -         -     -            pipeline cases; 2 of 10 unreached
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header
