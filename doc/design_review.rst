@@ -133,7 +133,8 @@ Case  Failing case                                    Severity  Fix, or reason f
 
 The testbench runs are listed in the Chert-ZSA specification, section 15, and
 the model check in section 14. Each counterexample that the model check found
-is also a testbench case.
+is also a testbench case, and one of them is not reached from the ports
+(section 14.3 of the specification).
 
 3. Status
 =========
@@ -185,9 +186,95 @@ the top routes (runs ``chert_zsa-grt-4`` and ``chert_zsa-route-1``). Case 23 is 
 header's first sign-off run: 0.94% of drop against its 1% share. Cases 22 and
 24 wait for the routed levels.
 
-Three later changes of the pipeline were made for timing and were not put
-through a second review: the header round trip grew from 5 to 7 cycles (a
-register beside the top's arbiters and one at the header's request pins), the
-header's port is decided a cycle ahead with replays of LOOKUP hits, and the
-top captures AXI R and B at the port. The testbench covers all three, and the
-lookup model does not include the request register.
+Three later changes of the pipeline were made for timing: the header round
+trip grew from 5 to 7 cycles (a register beside the top's arbiters and one at
+the header's request pins), the header's port is decided a cycle ahead with
+replays of LOOKUP hits, and the top captures AXI R and B at the port. The
+lookup model now holds the first two, and they were reviewed as cases 38 to
+44.
+
+4. Revision After the First Full Pass
+=====================================
+
+The revision of the outline, the bus plan across the header's shadow and the
+clock budget was reviewed from the requirements and the revised plan alone,
+and gave cases 26 to 32. The downlink banks that the revision added to the top
+were then broken by a reviewer who had no part in them, given only the
+requirements and the specification's change (cases 33 to 37), and so were the
+top request register and the header port decided a cycle ahead (cases 38 to
+44). Covering runs marked open have not run or did not settle the case.
+
+====  ==============================================  ========  ==============================================  ==================================
+Case  Failing case                                    Severity  Fix, or reason for none                         Covering test or run
+====  ==============================================  ========  ==============================================  ==================================
+26    With the header's request, response and OPEN    high      The downlink banks merge R data and the header  GRT5
+      ports on its north edge, about 700 of its nets            line west of the header, so 264 nets reach
+      join the 1,400 of channels 2 and 3 at the cut             channels 2 and 3 instead of 532. A header with
+      x = 225 um, 2,100 nets against about 1,950                every port on its west edge was routed as a
+      free M6 tracks.                                           trial and not adopted (run zsa_header-
+                                                                route-4). Section 9.2 counts the cut.
+27    Throughput is required at 32 tracker entries    high      None in hardware: 16 is the accepted setting    +test=workload and
+      and the design is built at 16.                            nearest the header's estimate. The workload     +test=header_hit at 32 (make
+                                                                runs at both.                                   bench-32) and at 16 on RTL and
+                                                                                                                netlists, 629 and 7 cycles (run
+                                                                                                                chert_zsa-bench-1)
+28    The 70 ps window did not survive the derates    high      The window is budgeted as a nominal spread of   make clock-tree reports both; the
+      on unshared latency.                                      at most 50 ps plus a tenth of an unshared       header alone reads 130.6 and 417.4
+                                                                latency of at most 450 ps (section 10).         ps (open for the top, run
+                                                                                                                chert_zsa-cts-3)
+29    The channel's tree budget had no means: 364 ps  high      The channel's own tree of four SLVT stages      clock tree of zsa_channel alone
+      measured, and nothing removed 84 ps.                      reads 256.6 ps at the clock-tree stage and      (runs zsa_channel-cts-2 and
+                                                                270.4 ps routed, but misses clock slew and      zsa_channel-route-4), open
+                                                                hold, and is not adopted. Section 10.1
+                                                                explains 364.4 against sign-off's 280.8 ps.
+30    The measured cells replaced the requirement's   high      Section 3.5 records the deviation by unit and   make unit-cells (run chert_zsa-
+      counts with no breakdown.                                 explains each unit over 1.5 times its           sizes-1)
+                                                                estimate.
+31    The channel above the header must be a plain    low       The header stands on the die's south edge,      flow/chert_zsa/layout.tcl stops
+      channel between a derived minimum and 12 um.              which leaves 4.32 um above the present header   outside the range, and make check-
+                                                                and 10.8 um above the 95.04 um trial outline,   floorplan measures it
+                                                                against the derived 4.32 um.
+32    The external pin orders were to be issued       low       The top's pins keep their edges and order.      the top's pin table written from
+      again for no reason.                                                                                      the placed top on the new outline
+                                                                                                                is identical to the one issued
+                                                                                                                (run chert_zsa-grt-5)
+33    A LINE held behind an R beat for the other      medium    None in the RTL: a LINE behind its own          +test=downlink: round trips of 109
+      eastern channel stops the header's response               channel's R beats stopped the port before, the  cycles (channel 3) and 108
+      port, so LINEs for every channel wait, up to              wait is bounded, the 7-cycle round trip is      (channel 0) behind 128 back-to-
+      the eastern channels' 512 outstanding beats.              without contention and the workload measures    back R beats (run chert_zsa-
+                                                                629 cycles. Section 3.3 states the wait and     bench-2)
+                                                                its bound.
+34    The change does not show that the overflow is   medium    The cut is counted in section 9.2 and the top   GRT5
+      fixed.                                                    taken to global route on the outline goal.
+35    An unfenced east bank can be pulled east, and   low       Each bank is fenced with the link registers     fence report of the top's
+      both of its input buses then cross the shadow             that it feeds.                                  floorplan (run chert_zsa-grt-5)
+      again.
+36    Section 3.3 said that only one downlink bus     low       Section 3.3 now says one dn_data bus.           none needed
+      crosses the shadow, but the dn_msg buses of
+      channels 2 and 3 cross it too.
+37    The bank-to-pin path of each bank has no        low       Open: the partition budgets are to be derived   flat timing of the routed top
+      length or budget in section 8.3.                          again from the routed new outline.              (open)
+38    A written fill buffer could be released while   high      None found in the RTL. From the ports the       +test=hazards, release and join
+      a LOOKUP that has just joined it is not yet               fill's own R beat reopens the response port     sweeps (run chert_zsa-bench-2);
+      marked as a waiter.                                       within a cycle, so the LINE leaves before a     the late join mark was not
+                                                                later LOOKUP can join. The model holds the      reached, open
+                                                                release rule (section 14.3).
+39    A replay or a probe could read in a store       high      None needed: the RTL closes the port to every   +test=hazards, a probe and a
+      CLOSE's decide cycle and evict the store's way            read in the decide cycle, and its assertion     replay waiting in a decide cycle
+      with the old line.                                        fired on a copy that allowed one.               (run chert_zsa-bench-2)
+40    The model sizes cannot reach the four-request   medium    A four-request testbench case. A reduced model  +test=hazards, two LOOKUP replays
+      livelock that the rule of no replay behind a              run at four requests is open.                   with both ways reserved, all four
+      LOOKUP prevents.                                                                                          loads complete (run chert_zsa-
+                                                                                                                bench-2)
+41    Rule 2 of section 5.4 forbade reads while a     low       Rule 2 now names returned data not yet          none needed
+      written fill buffer still answers its waiters.            written.
+42    Sections 5.4 and 14 disagreed about what the    low       Both now refer to the list of section 14.4.     none needed
+      pipeline model holds.
+43    The 7-cycle round trip was not derived again    medium    None needed: section 8.4 counts the edges       +test=header_hit, 7 cycles to
+      after the two added registers.                            (header response register at 5, bank at 6,      every channel
+                                                                channel input register at 7).
+44    A head popped one cycle after its grant could   medium    None needed: the arbiter masks a head for the   +test=hazards, back to back (35
+      be granted twice.                                         cycle after its grant. An RTL assertion and     times, no doubled request), and
+                                                                the probe build's request check watch it.       make bench-probes (run chert_zsa-
+                                                                                                                bench-2)
+====  ==============================================  ========  ==============================================  ==================================

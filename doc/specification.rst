@@ -1321,23 +1321,28 @@ fill at a load's OPEN behind an older store     the fill returns the line from b
                                                 the store over the store's own line
 flush that does not wait for older entries      DONE while an accepted store has not   ``flush``
                                                 closed
-a read in a store CLOSE's decide cycle          a LOOKUP read in that cycle compares   ``evict``
+a read in a store CLOSE's decide cycle          a LOOKUP read in that cycle compares   ``hazards``
                                                 in the write cycle, takes the store's
                                                 way as its victim and writes back the
                                                 line from before the store, so a
                                                 later load of that tile gets a stale
                                                 line
-written fill buffer released while a LOOKUP     the LOOKUP joins the released buffer   none yet
+written fill buffer released while a LOOKUP     the LOOKUP joins the released buffer   ``hazards``
 of its line compares                            and never gets LINE
-LOOKUP hit dropped when the response port is    the load never gets LINE               none yet
+LOOKUP hit dropped when the response port is    the load never gets LINE               ``hazards``
 full
-port opened from the replay count before this   a third request is read behind two     none yet
+port opened from the replay count before this   a third request is read behind two     ``hazards``
 cycle's replay                                  that replay, and the replay buffer
                                                 overflows
 ==============================================  =====================================  ==================
 
-The last three rows are the checks of the timing changes. Their testbench runs
-are still to be written, so they are open.
+The last three rows are the checks of the timing changes. The testbench's
+``hazards`` run drives each sequence from the ports and, in a build of its own
+(``make bench-probes``), covers the cycle that each needs. The replay in a
+store CLOSE's decide cycle is reached there, and the ``evict`` run never
+reached it. A LOOKUP that joins a written fill buffer in the cycle after its
+last LINE leaves is not reached from the ports, so the fourth row rests on the
+model alone (run record "chert_zsa bench 2").
 
 The first pipeline model also failed when a fill was written beside a busy
 compare stage, because a LOOKUP could join the buffer in the cycle it was
