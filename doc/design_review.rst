@@ -207,11 +207,11 @@ top request register and the header port decided a cycle ahead (cases 38 to
 ====  ==============================================  ========  ==============================================  ==================================
 Case  Failing case                                    Severity  Fix, or reason for none                         Covering test or run
 ====  ==============================================  ========  ==============================================  ==================================
-26    With the header's request, response and OPEN    high      The downlink banks merge R data and the header  GRT5
-      ports on its north edge, about 700 of its nets            line west of the header, so 264 nets reach
-      join the 1,400 of channels 2 and 3 at the cut             channels 2 and 3 instead of 532. A header with
-      x = 225 um, 2,100 nets against about 1,950                every port on its west edge was routed as a
-      free M6 tracks.                                           trial and not adopted (run zsa_header-
+26    With the header's request, response and OPEN    high      The downlink banks merge R data and the header  global route of the top on the
+      ports on its north edge, about 700 of its nets            line west of the header, so 264 nets reach      outline goal: 20 overflows left on
+      join the 1,400 of channels 2 and 3 at the cut             channels 2 and 3 instead of 532. A header with  the header trial's abstract, 3,253
+      x = 225 um, 2,100 nets against about 1,950                every port on its west edge was routed as a     with M6 pairs over the channels
+      free M6 tracks.                                           trial and not adopted (run zsa_header-          (run chert_zsa-grt-5), open
                                                                 route-4). Section 9.2 counts the cut.
 27    Throughput is required at 32 tracker entries    high      None in hardware: 16 is the accepted setting    +test=workload and
       and the design is built at 16.                            nearest the header's estimate. The workload     +test=header_hit at 32 (make
@@ -244,8 +244,11 @@ Case  Failing case                                    Severity  Fix, or reason f
       the eastern channels' 512 outstanding beats.              without contention and the workload measures    back R beats (run chert_zsa-
                                                                 629 cycles. Section 3.3 states the wait and     bench-2)
                                                                 its bound.
-34    The change does not show that the overflow is   medium    The cut is counted in section 9.2 and the top   GRT5
-      fixed.                                                    taken to global route on the outline goal.
+34    The change does not show that the overflow is   medium    The cut is counted in section 9.2 and the top   global route of the top on the
+      fixed.                                                    taken to global route on the outline goal.      outline goal: 20 overflows left on
+                                                                                                                the header trial's abstract, 3,253
+                                                                                                                with M6 pairs over the channels
+                                                                                                                (run chert_zsa-grt-5), open
 35    An unfenced east bank can be pulled east, and   low       Each bank is fenced with the link registers     fence report of the top's
       both of its input buses then cross the shadow             that it feeds.                                  floorplan (run chert_zsa-grt-5)
       again.

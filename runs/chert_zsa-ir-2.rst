@@ -64,9 +64,10 @@ Setting one layer's resistance near zero at a time, M5 alone took the drop to
 along the channel's 0.12 um M5 pin for up to 2.7 um to the next crossing of
 the top's M6 pairs, which come every 5.4 um.
 
-The channel grid of ``pdn.tcl`` now draws its own M6: the core's 0.288 um pair
-in phase with the core grid, found from the channels' height, and a 0.16 um
-pair midway, with M6 to M7 vias. On a rebuilt copy of the routed grid:
+A channel grid in ``pdn.tcl`` that draws its own M6, the core's 0.288 um pair
+in phase with the core grid (found from the channels' height) and a 0.16 um
+pair midway, with M6 to M7 vias, was tried on a rebuilt copy of the routed
+grid:
 
 =========================================  =============  ===============  ======
 Grid                                       Worst channel  Header VDD/VSS   Result
@@ -78,7 +79,10 @@ With 0.288 um pairs every 2.7 um           1.14%          1.26 / 1.27%     PASS
 
 Sign-off's grid check passed 7 of 7 on the patched copy. The extra pair takes
 about 216 of the 2,295 M6 tracks across a channel from the buses that cross
-the header's shadow (section 9.2 of the specification).
+the header's shadow (section 9.2 of the specification). It went into the flow,
+and on the 1.56:1 outline global route then left 2,346 overflows on M6 over
+the channel band (run ``chert_zsa-grt-5``), so it was taken out again, and
+the 2.05% stays open.
 
 Not checked
 -----------

@@ -78,7 +78,7 @@ zsa_header-grt-4           global rt   -          -           -      47        -
 zsa_header-grt-5           global rt   -4.2       -           +5.0   0         -     4,070        L2 data pins interleaved
 zsa_header-route-4         sign-off    -52.9      -1.82       -8.2   0         17    -            ECO round DPL-0036; not adopted
 chert_zsa-cts-3            clock tree  -          -           -      -         -     -            trunk to the row middle, SLVT
-chert_zsa-grt-5            global rt   GRTWNS     -           -      GRTOVF    -     -            GRTOUT
+chert_zsa-grt-5            global rt   +11.4      -           0      20        -     -            1.56:1 outline; 3,253 with M6 pairs
 chert_zsa-ir-2             IR drop     -          -           -      -         -     -            channel M6 pairs: 2.05 to 1.24%
 chert_zsa-bench-2          bench       -          -           -      -         -     -            pipeline cases; 2 of 10 unreached
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
@@ -90,4 +90,5 @@ are summarised in the records of the runs that followed them.
 The layout pictures beside this file show each level's latest database:
 ``zsa_channel-place.png`` the routed channel of run ``zsa_channel-route-3``,
 ``zsa_header-place.png`` the header's ECO fix round of run ``zsa_header-eco-1``, and ``chert_zsa-place.png`` the routed top of run
-``chert_zsa-route-3``.
+``chert_zsa-route-3``. ``chert_zsa-grt-5.png`` is the placed top on the 1.56:1
+outline of run ``chert_zsa-grt-5``.

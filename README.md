@@ -11,44 +11,46 @@ header partition (`zsa_header`) and top logic (`chert_zsa`), with 22 SRAMs.
 
 ![chert_zsa layout](runs/chert_zsa-place.png)
 
-The picture is the routed top level (run `chert_zsa-route-2`), on the
-partitions' abstracts: the four channels along the north edge in core order,
+The picture is the routed top level of the first outline (run
+`chert_zsa-route-3`), on the partitions' abstracts: the four channels along the north edge in core order,
 the header at the east end of the south band, the top logic west of the
 header beside the AXI and register pins, and the 64.8 um link register strip
 between the bands.
 
-**Status: not signed off.** RTL freeze is declared at commit `91c0614`. All
-three levels have a full sign-off run on record:
+**Status: not signed off.** RTL freeze is declared at commit `91c0614`, and
+one RTL change has followed it for the top's global route (the downlink banks,
+below). Both partitions give SIGNOFF PASS on their handed-off rounds, and the
+top fails.
 
-- The channel is routed (run `zsa_channel-signoff-2`), and a fix round on its
-  fourth ECO round gives its ECO sign-off SIGNOFF PASS: setup +4.05 ps at SS,
-  hold +2.09 ps at FF, routing and LVS clean (run `zsa_channel-eco-5`). A
-  rebuild from a clean checkout gave the same router counts at every stage
-  and SIGNOFF PASS again with the same slack. The top reads its views and
-  GDS from that round.
-- The header routes with no marker once its clock tree is built without the
-  tree builder's spacing rule (run `zsa_header-route-3`). An ECO round and a
-  fix round of its own meet hold, slew and the port buffers, but leave setup
-  at -26.7 ps at SS on 9 endpoints (run `zsa_header-eco-1`). A swap round
-  then gives 15 cells on those paths their SLVT twins, with no wire changed,
-  and its ECO sign-off gives SIGNOFF PASS: setup +0.2 ps at SS, hold +3.1 ps
-  at FF (run `zsa_header-eco-2`). The top reads its views and GDS from the
-  swap round.
-- The top is rebuilt on both partitions' signed-off layouts, with repair at
-  global route, and routes with no marker (run `chert_zsa-signoff-3`). Its
-  sign-off finds no DRC marker beyond the stock rules and a clean LVS, and
-  reads setup -58.3 ps at SS, hold -15.5 ps at FF and 192 pins over the slew
-  limit. Most setup misses run from `axi_wready` into the AXI beat stage,
-  whose gated clock branch comes about 130 ps early, and the same branch is
-  outside the port-skew window. Its link register strip is 64.8 um tall, not
-  the plan's 12 um, so the die is 400.896 x 326.16 um (1.23:1), which misses
-  the floorplan targets (run `chert_zsa-grt-4`). The flat clock check reads
-  894.8 ps of insertion and 272.6 ps of skew through both levels, against the
-  595 and 100 ps allowed.
-- Sign-off's drop solver draws each partition's power from one node, which
-  reads 4.22% over the header. With the partitions' current spread over their
-  pins (`make ir-partitions`), the top's grid drops at most 2.05%, against its
-  2% share (run `chert_zsa-ir-1`). That item stays open as a tool limitation.
+- The channel's fix round gives SIGNOFF PASS: setup +4.05 ps at SS, hold
+  +2.09 ps at FF (run `zsa_channel-eco-5`). Its configuration now judges that
+  round itself, with the routed stage as its frozen start.
+- The header's swap round gives SIGNOFF PASS: setup +0.2 ps at SS, hold
+  +3.1 ps at FF (run `zsa_header-eco-2`), and its configuration judges that
+  round too.
+- The top's figures in the table come from its first outline, 400.896 x
+  326.16 um (1.23:1), routed on both partitions' signed-off layouts (run
+  `chert_zsa-signoff-3`): setup -58.3 ps at SS, hold -15.5 ps at FF, 192 pins
+  over the slew limit, 894.8 ps of insertion and 272.6 ps of skew through both
+  levels.
+- The top's flow now builds the 1.56:1 outline that the outline goal asks for, 400.896 x
+  257.04 um: no link register strip, the link registers of channels 2 and 3
+  and the downlink banks west of the header's shadow, the header on the die's
+  south edge, a clock trunk from the south-west corner to the middle of the
+  channel row with an H of arms to the channel pins and no delay cell.
+  It is taken to global route only: with the present grid the first trial ended at 20 overflows, and a second with M6 pairs added over the channels at 3,253, so those pairs were taken out again (run `chert_zsa-grt-5`). The new outline has not been routed in detail or signed off.
+- Trials of a 52% header with every port on its west edge (run
+  `zsa_header-route-4`) and of a channel tree of four SLVT stages (run
+  `zsa_channel-route-4`) were routed and not adopted, because their repair
+  rounds did not run and they miss timing.
+- Sign-off's drop solver draws each partition's power from one node at the
+  centre of its supply pins, which reads 4.22% over the header. With the
+  partitions' current spread over their pins (`make ir-partitions`), the
+  routed top drops 2.05% over channel 3, against its 2% share, and 1.24% on a
+  copy of that grid with a narrow M6 pair added over the channels, which took
+  too much of M6 on the new outline and is not in the flow (run
+  `chert_zsa-ir-2`). The solver's
+  item stays open as a tool limitation, and the project's check stands in.
 
 Open items are listed in `signoff/pending`, and `runs/runs.rst` lists every
 run.
@@ -63,23 +65,23 @@ estimates. A dash means not measured yet.
 |---|---|---|---|
 | Setup at SS after the clock tree | 0 ps at sign-off | channel +10.1 ps, header -6.3 ps (hold met), top -54.9 ps (hold -10.9 ps, 4,869 buffers) | `runs/zsa_header-grt-3`, `chert_zsa-grt-4` |
 | Setup at SS, placed (trial aim -44 ps) | 0 ps at sign-off | channel -8.5 ps, header -33.6 ps, top +5.7 ps on the 64.8 um strip (-212.8 ps on the plan's strip) | `runs/zsa_header-grt-3`, `chert_zsa-grt-4`, `chert_zsa-place-6` |
-| Bin store and load, four channels | 640 cycles | 629 cycles | bench `+test=workload` |
-| Header hit to the farthest channel | 7 cycles | 7 cycles | bench `+test=header_hit` |
-| Utilization, channel / header | 54% / 52% | channel 54.7%; header 43.9% on its taller outline (miss) | `make check-floorplan`, `runs/zsa_header-grt-1` |
-| Channels between partitions | 12 um | 4.32 um between channels; 64.8 um strip above the header (miss) | `make check-floorplan`, `runs/chert_zsa-grt-4` |
-| Outline ratio | near 1.6:1 | 1.23:1 (400.896 x 326.16 um, miss) | `flow/chert_zsa/config.mk`, `runs/chert_zsa-route-2` |
+| Bin store and load, four channels, at 32 tracker entries | 640 cycles | 629 cycles at 32 on RTL; 629 at 16 on RTL and on the synthesized and final netlists of every level; 43 idle R cycles between the first and last R beat | `make bench-32`, bench `+test=workload`, `runs/chert_zsa-bench-1` |
+| Header hit to the farthest channel | 7 cycles | 7 cycles at 32 and 16, on RTL and netlists, and after the downlink banks | bench `+test=header_hit`, `runs/chert_zsa-bench-1` |
+| Utilization, channel / header | 54% / 52% | channel 54.7%; header 43.9% on its taller outline (miss); 52.2% on a trial outline with every port west, not adopted | `make check-floorplan`, `runs/zsa_header-grt-1`, `zsa_header-place-6` |
+| Channels between partitions | 12 um | 4.32 um between channels and above the header in the flow, which has not been routed; 64.8 um strip above the header in the routed top (miss) | `make check-floorplan`, `runs/chert_zsa-grt-5`, `chert_zsa-grt-4` |
+| Outline ratio and die area | near 1.6:1, 104,000 um2 | 1.56:1 and 103,046 um2 in the flow (400.896 x 257.04 um, global route only); the routed top 1.23:1 and 130,756 um2 (miss) | `flow/chert_zsa/config.mk`, `runs/chert_zsa-grt-5`, `chert_zsa-signoff-3` |
 | SLVT share | 35% | channel 8.0% (ECO fix round), header 13.3% (swap round), top 12.2% (sign-off netlists) | `make slvt-share` |
 | Cells, all levels | about 115,000 | 188,943 at synthesis, 255,336 in the final netlists; top logic 30,984 against 12,000 (deviation, broken down by unit in the specification, section 3.5) | `make unit-cells`, `runs/chert_zsa-sizes-1` |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 29, 18; header 27, 18; top 28, 19 | `signoff --only mutants` |
 | Coverage, lines and branches | 90% | 99.6% or more at every level | `signoff --only coverage` |
-| Clock insertion / skew through both levels | 595 ps / 100 ps | 894.8 ps / 272.6 ps flat at SS (miss); channel alone 364.4 / 123.8 ps, header alone 507.1 / 176.5 ps | `make clock-tree`, `runs/chert_zsa-signoff-3` |
+| Clock insertion / skew through both levels | 595 ps / 100 ps | 894.8 ps / 272.6 ps flat at SS on the routed top (miss); channel alone 364.4 / 123.8 ps, header alone 507.1 / 176.5 ps with a nominal spread of 130.6 ps (limit 50); at the clock-tree stage of the new outline the channel pins at 292 ps and all sinks at 466 to 642 ps (estimates) | `make clock-tree`, `runs/chert_zsa-signoff-3`, `chert_zsa-cts-3` |
 | Setup / hold at sign-off (channel, routed) | 0 / 0 | -20.2 ps at SS / -0.16 ps at FF; after the ECO and fix rounds +4.05 ps / +2.09 ps | `runs/zsa_channel-signoff-2`, `zsa_channel-eco-5` |
 | Static IR drop, DRC, LVS (channel) | 1% / 0 / 0 | 0.24% / 0 beyond stock markers / one M4 short; after the ECO and fix rounds 0.25% / 0 / 0 | `runs/zsa_channel-signoff-2`, `zsa_channel-eco-5` |
 | Setup / hold, IR, DRC, LVS at sign-off (header) | 0 / 0, 1%, 0, 0 | -36.7 ps at SS / -8.4 ps at SS, 0.74%, 0, 0; after the ECO, fix and swap rounds +0.2 ps at SS / +3.1 ps at FF, 0.78%, 0, 0 (SIGNOFF PASS) | `runs/zsa_header-signoff-2`, `zsa_header-eco-2` |
-| Global-route overflow, header / top | 0 | 0 / 0 (top on the 64.8 um strip) | `runs/zsa_header-grt-3`, `chert_zsa-grt-4` |
+| Global-route overflow, header / top | 0 | 0 / 0 (top on the 64.8 um strip); top on the 1.56:1 outline 20 in its best trial (miss) | `runs/zsa_header-grt-3`, `chert_zsa-grt-4` |
 | Top: setup / hold at sign-off | 0 / 0 | -58.3 ps at SS (266 endpoints) / +4.4 ps at SS, -4.9 ps at TT, -15.5 ps at FF (463 endpoints) | `runs/chert_zsa-signoff-3` |
 | Top: router markers, DRC, LVS | 0, 0, 0 | 0, 0 beyond stock markers, 0 | `runs/chert_zsa-signoff-3` |
-| Top: static IR drop | 2% | 4.22% in sign-off's single-node partition model (tool limitation); 2.05% with the partitions' current spread (miss) | `make ir-partitions`, `runs/chert_zsa-ir-1`, `chert_zsa-signoff-3` |
+| Top: static IR drop | 2% | 4.22% in sign-off's single-node partition model (tool limitation); 2.05% with the partitions' current spread (miss), 1.24% on a rebuilt copy of the grid with a narrow M6 pair over the channels, not in the flow | `make ir-partitions`, `runs/chert_zsa-ir-1`, `chert_zsa-ir-2` |
 | Flat timing with extracted parasitics (func, SS) | 0 / 0 | setup -38.4 ps, hold -15.9 ps; link ports of every channel outside their budget | `make flat-timing`, `runs/chert_zsa-signoff-3` |
 
 ## Known weaknesses
@@ -95,6 +97,20 @@ estimates. A dash means not measured yet.
   stands because an edit to that script reruns both partitions' ECO rounds.
 - One threshold-swap trial of run `zsa_header-eco-1` read -1,127.8 ps of
   setup, which was not explained.
+- The top's tree builder puts about 60 delay buffers into the top's own
+  tree to meet its deepest clock-gate subtrees, and none of its options
+  removed them, so the top's registers arrive 60 to 100 ps after the
+  channels' on the new outline (run `chert_zsa-cts-3`).
+- On the new outline the resizer stopped inside timing-driven global
+  placement on the scan enable's net (RSZ-2008). The scan enable is buffered
+  at its port and held out of that step, and the resize stage builds its tree.
+- The top's new outline was placed and routed globally only on the 52%
+  header trial's abstract, whose ports are all on its west edge. With the
+  handed-off header, whose responses and OPEN lanes leave its north edge
+  into the 4.32 um channel below the channels, it has been placed (the
+  floorplan check passes) but not routed.
+- The workload holds at most two tracker entries a channel, so it cannot
+  tell 32 entries from 16 (run `chert_zsa-bench-1`).
 - The header's own insertion delay reads 507.1 ps on its swap round and
   505.6 ps on its routed base. An earlier session recorded 408.2 ps, which
   was not reproduced, and the difference has not been traced.
@@ -103,8 +119,13 @@ estimates. A dash means not measured yet.
 
 The RTL is frozen at commit `91c0614`. A later change to `rtl/` needs a reason
 from a report, a review finding or a failing test, named in its commit
-message. The pin orders and the partition port budgets handed to integration
-are in `doc/integration.rst`.
+message. One has followed: the top's global route overflowed where about 1,550
+nets crossed the header's shadow (run `chert_zsa-grt-3`), so the response
+router now keeps the downlink registers in three banks, channels 2 and 3
+sharing one, and 264 nets reach the eastern channels instead of 532. The
+bench still measures 629 and 7 cycles. The pin orders and the partition port
+budgets handed to integration are in `doc/integration.rst`, with what changed
+since freeze.
 
 ## Tools
 
