@@ -148,6 +148,8 @@ The project needs these installed tools, and copies none of their files:
 |---|---|
 | `make test` | the CI checks (also run by `.ci/run`): lock, reference model, four-state check, the project checks' bad inputs, bench, mutants and coverage at each level, the channel through global placement, early sign-off of every level, the floorplan rules |
 | `make signoff` | every level from RTL to GDS, a full `signoff run --record` of each, then the project checks; outside CI |
+| `make bench-32` | the whole bench at `TRACKER_ENTRIES = 32`, on a copy of the package in `build/bench-32` (sign-off's design and bench checks); outside CI |
+| `make bench-probes` | the bench with internal covers and a check on the header's requests bound in, in a build of its own; outside CI |
 | `make unit-cells` | each level's cells by unit from a synthesis with its units kept, the flow's synthesis and the final netlist, into `doc/cells_by_unit.rst`; outside CI |
 | `make handoff` | the hand-off views of every level in `build/handoff/` |
 | `make channel-route`, `header-final`, `top-final`, ... | one level through one stage (synth, floorplan, place, cts, grt, route, final, views) |
@@ -174,7 +176,7 @@ last seven in CI, and `make signoff` the drop check's).
 | `flow/common/ci_check.tcl` | unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies after global placement | a misspelled port in the SDC |
 | `tests/test_zsa_ref.py` | the reference model's forms, layouts, addresses and order | a mirrored delta column order |
 | `scripts/scan_shift.py` | every scan chain shifts a random pattern with scan_en high, out after its traced length and QN inversions (Verilator, two-state; the top with its partitions' netlists) | `tests/checks/scan_enable_tied.v` (one SE tied low) |
-| `scripts/clock_tree.tcl` | clk insertion delay (late, SS, derates) at every flop and SRAM clock pin, and skew with common-path credit; each partition and the top flat through both levels | `tests/checks/clock_skewed.v` (one flop behind delay cells) |
+| `scripts/clock_tree.tcl` | clk insertion delay (late, SS, derates) at every flop and SRAM clock pin, skew with common-path credit, and without derates the nominal spread of all sinks and the unshared latency of the searched pairs; each partition and the top flat through both levels | `tests/checks/clock_skewed.v` (one flop behind delay cells) |
 | `scripts/slvt_share.py` | SLVT share of standard cells, by count, per level | `tests/checks/slvt_heavy.v` (40% SLVT) |
 | `scripts/flat_timing.tcl` | flat setup and hold of the top with the partitions' netlists and SPEF for each partition instance, each mode and corner, and each partition instance's port arrivals against its budget | `tests/checks/flat_budget.v` (a late channel input) |
 | `scripts/scan_exception_proof.py` | the proof behind the top's functional-mode cut of its scan ports: every scan_in port reaches only SI pins, every SE pin follows scan_en with even polarity, SDFHx1 ignores SI while SE is 0, every scan_out is driven by a scan flop, across partition ports | `tests/checks/scan_exception_bad.v` (four faults) |
