@@ -220,25 +220,59 @@ $(foreach stage,$(FLOW_STAGES) views,$(eval header-$(stage): $(FLOW_BUILD)/zsa_h
 $(foreach stage,$(FLOW_STAGES) views,$(eval .PHONY: top-$(stage)))
 $(foreach stage,$(FLOW_STAGES) views,$(eval top-$(stage): $(FLOW_BUILD)/chert_zsa/$(stage).done))
 
-# Hand-off views of every level: GDS, abstract LEF, Liberty by corner, the
-# final netlist and its parasitics, and the level's constraints. A
-# partition's come from its last ECO round.
-FLOW_HANDOFF ?= $(FLOW_ROOT)/build/handoff
+# =============================================================================
+# Hand-off
+# =============================================================================
 
-.PHONY: handoff
-handoff: channel-views header-views top-views
-	rm -rf $(FLOW_HANDOFF)
-	for level in $(FLOW_LEVELS); do \
-	  variant=base; [ $$level = zsa_channel ] && variant=$(FLOW_LAYOUT_zsa_channel); \
-	  [ $$level = zsa_header ] && variant=$(FLOW_LAYOUT_zsa_header); \
-	  mkdir -p $(FLOW_HANDOFF)/$$level && \
-	  cp $(FLOW_BUILD)/$$level/results/asap7/$$level/$$variant/6_final.gds \
-	     $(FLOW_BUILD)/$$level/results/asap7/$$level/$$variant/6_final.v \
-	     $(FLOW_BUILD)/$$level/results/asap7/$$level/$$variant/6_final.spef \
-	     $(FLOW_BUILD)/$$level/views/$$level.lef $(FLOW_BUILD)/$$level/views/$${level}_*.lib \
-	     $(FLOW_ROOT)/constraints/$$level.sdc $(FLOW_HANDOFF)/$$level/ || exit 1; \
-	done
-	cd $(FLOW_HANDOFF) && sha256sum */* > SHA256SUMS
+# Every level hands off its GDS, abstract LEF, Liberty by corner, final
+# netlist, parasitics by corner and constraints by mode, as listed in the
+# integration notes. A partition's come from its last ECO round.
+FLOW_HANDOFF      ?= $(FLOW_ROOT)/build/handoff
+FLOW_HANDOFF_WORK ?= $(FLOW_ROOT)/build/handoff-work
+
+flow_layout         = $(or $(FLOW_LAYOUT_$(1)),base)
+flow_layout_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(call flow_layout,$(1))
+
+# The parasitics are sign-off's own extraction of the handed-off database, in
+# a run of its own. FLOW_HANDOFF_SIGNOFF_LEVEL can name another run's folder.
+flow_handoff_signoff = $(or $(FLOW_HANDOFF_SIGNOFF_$(1)),$(FLOW_BUILD)/$(1)/handoff_signoff)
+
+.PRECIOUS: $(FLOW_BUILD)/%/handoff_parasitics.done
+
+$(FLOW_BUILD)/%/handoff_parasitics.done: $(FLOW_BUILD)/%/views.done $(FLOW_ROOT)/constraints/%.sdc
+	cd $(FLOW_ROOT) && signoff run signoff/$*.toml --only parasitics -j $(FLOW_CORES) \
+	  --out $(FLOW_BUILD)/$*/handoff_signoff
+	for corner in SS TT FF; do test -s $(FLOW_BUILD)/$*/handoff_signoff/parasitics/$$corner.spef || exit 1; done
+	touch $@
+
+# Constraints of each mode on the final layout: $(call flow_handoff_sdc,LEVEL)
+FLOW_HANDOFF_ARGS_chert_zsa := ZSA_HANDOFF_LIBS='$$(ZSA_SRAM_LIBS)'
+flow_handoff_sdc = for mode in func shift; do \
+  $(call flow_orfs,$(1),$(FLOW_HANDOFF_WORK)/$(1)) FLOW_VARIANT=$(call flow_layout,$(1)) $(FLOW_HANDOFF_ARGS_$(1)) \
+    run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$mode \
+    ZSA_HANDOFF_MODE=$$mode ZSA_HANDOFF_ODB=$(call flow_layout_results,$(1))/6_final.odb \
+    ZSA_HANDOFF_PARASITICS=$(call flow_handoff_signoff,$(1))/parasitics \
+    ZSA_HANDOFF_SDC_OUT=$(FLOW_HANDOFF)/$(1)/$(1)_$$mode.sdc || exit 1; \
+  test -s $(FLOW_HANDOFF)/$(1)/$(1)_$$mode.sdc || exit 1; \
+  done
+
+.PHONY: handoff handoff-views
+handoff: channel-views header-views top-views \
+  $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/handoff_parasitics.done)
+	$(MAKE) --no-print-directory -C $(FLOW_ROOT) handoff-views
+
+# Copies and writes the views from what the stages above built, and builds
+# nothing itself, so that it can be run on another build's folders. It reads
+# FLOW_BUILD and the sign-off runs, and writes only FLOW_HANDOFF and
+# FLOW_HANDOFF_WORK.
+handoff-views:
+	rm -rf $(FLOW_HANDOFF) $(FLOW_HANDOFF_WORK)
+	mkdir -p $(foreach level,$(FLOW_LEVELS),$(FLOW_HANDOFF)/$(level))
+	$(call flow_handoff_sdc,zsa_channel)
+	$(call flow_handoff_sdc,zsa_header)
+	$(call flow_handoff_sdc,chert_zsa)
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/handoff.py --root $(FLOW_ROOT) --flow-build $(FLOW_BUILD) --out $(FLOW_HANDOFF) \
+	  $(foreach level,$(FLOW_LEVELS),--level $(level) $(call flow_layout,$(level)) $(call flow_handoff_signoff,$(level)))
 
 .PHONY: place-all
 place-all: channel-place header-place top-place
