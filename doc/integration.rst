@@ -10,28 +10,122 @@ Chert-ZSA Integration Notes
 ===========
 
 Chert-ZSA is delivered as one hardened block, ``chert_zsa``, which holds four
-``zsa_channel`` partitions and one ``zsa_header`` partition. ``make handoff``
-rebuilds every level and copies its views to ``build/handoff/LEVEL/``, with a
-``SHA256SUMS`` file over all of them. Each level's folder contains the views
-listed below.
+``zsa_channel`` partitions and one ``zsa_header`` partition. The top's GDS
+goes to chip assembly with the partitions' abstracts and budgets, so every
+level is handed off with the same set of views. ``make handoff`` rebuilds
+every level, has sign-off extract the parasitics of each handed-off database
+in a run of its own, and then runs ``make handoff-views``, which writes the
+views into ``build/handoff/LEVEL/``.
 
-================================  ==============================================
-File                              Contents
-================================  ==============================================
-``6_final.gds``                   layout with the partitions merged (SRAMs empty)
-``LEVEL.lef``                     abstract: outline, pins, obstructions by layer
-``LEVEL_slow.lib``                timing model at SS, 0.63 V
-``LEVEL_typical.lib``             timing model at TT
-``LEVEL_fast.lib``                timing model at FF
-``6_final.v``                     final netlist
-``6_final.spef``                  parasitics extracted from the final layout
-``LEVEL.sdc``                     constraints for the ``func`` and ``shift`` modes
-================================  ==============================================
+1.1 Views
+---------
+
+Each level's folder contains the files below, where ``LEVEL`` is the level's
+name. Times in the timing models and constraints are in ps and capacitances in
+fF.
+
+======================  ==============  =============================  =====================================
+File                    Corner or mode  Source                         Made by
+======================  ==============  =============================  =====================================
+``LEVEL.gds``           none            ``6_final.gds`` of the         ORFS ``do-gds``; the top has the
+                                        database                       partitions' GDS merged in, and the
+                                                                       SRAMs are empty cells
+``LEVEL.lef``           none            ``views/LEVEL.lef``            ``write_abstract_lef`` in
+                                                                       ``flow/common/abstract.tcl``, in the
+                                                                       slow session
+``LEVEL_slow.lib``      SS, 0.63 V      ``views/LEVEL_slow.lib``       ``write_timing_model`` in
+                                                                       ``flow/common/abstract.tcl``, one
+                                                                       session a corner
+``LEVEL_typical.lib``   TT              ``views/LEVEL_typical.lib``    as above
+``LEVEL_fast.lib``      FF              ``views/LEVEL_fast.lib``       as above
+``LEVEL.v``             none            ``6_final.v`` of the database  ORFS final netlist
+``LEVEL_slow.spef``     SS              ``parasitics/SS.spef`` of      ``signoff run signoff/LEVEL.toml
+                                        the sign-off run               --only parasitics``
+``LEVEL_typical.spef``  TT              ``parasitics/TT.spef``         as above
+``LEVEL_fast.spef``     FF              ``parasitics/FF.spef``         as above
+``LEVEL_func.sdc``      ``func``        ``constraints/LEVEL.sdc``      read with ``SIGNOFF_MODE=func`` on
+                                                                       the database and its extraction,
+                                                                       written by ``write_sdc`` in
+                                                                       ``flow/common/handoff_sdc.tcl``
+``LEVEL_shift.sdc``     ``shift``       ``constraints/LEVEL.sdc``      as above, with ``SIGNOFF_MODE=shift``
+======================  ==============  =============================  =====================================
+
+The database and the sign-off run of each level are listed below. A
+partition's views come from its last repair round, which is also the database
+that its own sign-off configuration judges and the GDS that the top merges.
+Paths are relative to ``build/flow/LEVEL/``.
+
+===============  =================================================  =========================  ===================
+Level            Database                                           Variant                    Sign-off run
+===============  =================================================  =========================  ===================
+``zsa_channel``  ``results/asap7/zsa_channel/eco_fix/6_final.odb``  fix round (``eco_fix``)    ``handoff_signoff``
+``zsa_header``   ``results/asap7/zsa_header/eco_swap/6_final.odb``  swap round (``eco_swap``)  ``handoff_signoff``
+``chert_zsa``    ``results/asap7/chert_zsa/base/6_final.odb``       routed flow (``base``)     ``handoff_signoff``
+===============  =================================================  =========================  ===================
 
 The timing models are written one corner a session, from constraints without
 a driving cell, and carry the clock insertion delay of the level in their
-``clk`` arcs. The SRAMs have only a typical view, so timing that passes through
-them is an estimate at SS and FF.
+``clk`` arcs. With several corners in one session, the fast model would get
+the slow corner's delays. The SRAMs have only a typical view, so timing that
+passes through them is an estimate at SS and FF.
+
+1.2 Parasitics
+--------------
+
+The parasitics are sign-off's own extraction of the handed-off database, the
+one that its timing checks read, in place of the flow's single
+``6_final.spef``. The ASAP7 kit has one extraction rule set, so the three
+files of a level have the same content and the same SHA-256. They are named by
+corner so that each pairs with its timing model. A SPEF file carries the date
+of its extraction, so its SHA-256 changes with every sign-off run.
+
+1.3 Constraints
+---------------
+
+The committed SDC of a level selects its mode from ``SIGNOFF_MODE`` and sets
+each port's delays against the mean clock arrival at the level's registers,
+through a reference pin that a sourced helper finds on the built tree. For
+hand-off it is read in an OpenROAD session holding the final database, its
+extraction and all three corners, with the clock tree marked as built, and
+written back by ``write_sdc``. The written file names its reference register
+and clocks directly, so it needs neither the variable nor the helper. Note
+the following:
+
+* One reference register serves all three corners, chosen nearest the mean
+  arrival at each. Sign-off reads the SDC in one session a corner, so the
+  register in its own timing runs can differ by corner from the one in the
+  hand-off file.
+* The top's session loads the SRAMs' typical views in every corner, as
+  sign-off does, so that the SRAM derates of the top's SDC are kept for a
+  flat read. A derate on an SRAM is written once for each corner's copy of
+  its library, and the repeated lines are identical.
+
+1.4 Manifest and checks
+-----------------------
+
+``MANIFEST.tsv`` lists every file with its view, corner or mode, source, the
+step that made it and its SHA-256, after a header line for each level that
+gives its database, the database's SHA-256 and its sign-off run.
+``SHA256SUMS`` holds the same sums in the form that ``sha256sum -c`` reads.
+Both are written last, so a folder without them is incomplete.
+
+``make handoff-views`` builds nothing and stops, leaving no manifest, when any
+of the following holds:
+
+* a view or its source is missing or empty;
+* a sign-off run's report does not list the level's database, or lists it
+  with another SHA-256 than the database has now;
+* a sign-off run's parasitics check did not pass;
+* a file that a sign-off run read (for example a partition's abstract or GDS
+  read by the top's run, or the level's SDC) has changed since that run;
+* the folder holds a file that the manifest does not list.
+
+It reads ``FLOW_BUILD`` (default ``build/flow``) and each level's sign-off run
+(default ``build/flow/LEVEL/handoff_signoff``, or the folder named by
+``FLOW_HANDOFF_SIGNOFF_LEVEL``). It writes only ``FLOW_HANDOFF`` (default
+``build/handoff``) and the scratch folder ``FLOW_HANDOFF_WORK`` (default
+``build/handoff-work``), which holds the ORFS logs of the constraint
+sessions.
 
 2. Clocks, Resets and Power
 ===========================
@@ -80,10 +174,10 @@ In mode ``shift`` every port has 40% of the 5 ns shift period outside.
 4.2 Partition ports
 -------------------
 
-The partitions are hardened inside ``chert_zsa`` and are not handed off on
-their own, but their budgets bound the top's wiring, and the flat timing check
-holds each partition's boundary paths to them. The figures are those of the
-Chert-ZSA specification, section 8.3.
+The partitions are hardened inside ``chert_zsa``. Their budgets, written into
+each partition's hand-off constraints (section 1.3), bound the top's wiring,
+and the flat timing check holds each partition's boundary paths to them. The
+figures are those of the Chert-ZSA specification, section 8.3.
 
 ===================================================  ========  ========
 Ports                                                Outside   Inside

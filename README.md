@@ -151,7 +151,7 @@ The project needs these installed tools, and copies none of their files:
 | `make bench-32` | the whole bench at `TRACKER_ENTRIES = 32`, on a copy of the package in `build/bench-32` (sign-off's design and bench checks); outside CI |
 | `make bench-probes` | the bench with internal covers and a check on the header's requests bound in, in a build of its own; outside CI |
 | `make unit-cells` | each level's cells by unit from a synthesis with its units kept, the flow's synthesis and the final netlist, into `doc/cells_by_unit.rst`; outside CI |
-| `make handoff` | the hand-off views of every level in `build/handoff/` |
+| `make handoff` | every level's hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty and sign-off's SPEF by corner, netlist and SDC by mode, with a manifest; the integration notes list them. `make handoff-views` writes them from what is already built, and builds nothing |
 | `make channel-route`, `header-final`, `top-final`, ... | one level through one stage (synth, floorplan, place, cts, grt, route, final, views) |
 | `make channel-eco`, `header-eco`, `top-eco` | the ECO round on a routed level, in a variant of its own (run `zsa_channel-eco-2` on the channel) |
 | `make channel-eco-fix`, `header-eco-fix` | a partition's fix round on sign-off's extraction of its ECO round, which the channel's views and GDS come from (runs `zsa_channel-eco-5`, `zsa_header-eco-1`) |
