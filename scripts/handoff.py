@@ -158,7 +158,7 @@ def main():
     # Nothing else may lie in the folder, so that the manifest lists it whole
     listed = {row[0] for row in manifest}
     found = {os.path.relpath(os.path.join(folder, name), out)
-             for folder, _, names in os.walk(out) for name in names}
+             for folder, _, names in os.walk(out) for name in names} - {"MANIFEST.tsv", "SHA256SUMS"}
     if found != listed:
         print(f"handoff: unlisted files in {out}: {sorted(found - listed)}", file=sys.stderr)
         return 1
