@@ -130,12 +130,109 @@ sessions.
 2. Clocks, Resets and Power
 ===========================
 
-``clk`` (888 ps) enters at the south-west corner and ``reg_clk`` (5.0 ns) beside
-it. Both resets are asynchronous at their pins and synchronized inside. The
-supply mesh is on M8 and M9 with straps 1.6 um wide at a pitch of 40 um, and a
-bump is expected where each net's M9 and M8 straps cross. The positions are
-those of ``signoff/chert_zsa.bumps.toml``, which ``scripts/bumps.py`` writes from
-the mesh. Signal routing of the block ends at M7.
+2.1 Clocks
+----------
+
+``clk`` (888 ps) enters at the south-west corner of the south edge and
+``reg_clk`` (5.0 ns) beside it. The top's trunk of SLVT buffers runs north
+along the west edge and east under the channels to the middle of the channel
+row. Arms of equal length leave its end for the four channel clock pins, and
+one arm runs down the west edge of the header's shadow to the header's clock
+pin. ``reg_clk`` reaches only the register port's own registers in the top
+logic.
+
+The top times each partition with the clock insertion delay of its timing
+model, which is the mean of the clock pin's minimum and maximum clock tree
+paths at SS. The latencies below are at SS. The partitions' figures are read
+from their handed-off models, and the top's at its clock-tree stage on the
+flow's outline, which has not been routed.
+
+================  ===========================  ==============================
+Partition         Top, clock pin to its pin    Inside, its pin to registers
+================  ===========================  ==============================
+``zsa_channel``   291.5 to 292.7 ps            271.3 ps
+``zsa_header``    276.1 ps                     381.2 ps
+================  ===========================  ==============================
+
+The header's registers therefore see the clock about 94 ps after the
+channels', and the port budgets of section 4 are counted from each side's own
+mean arrival. The clock budget of the Chert-ZSA specification, section 10, is
+not yet met (at most 300 ps in the top and 260 ps in each partition).
+
+2.2 Resets
+----------
+
+Both resets are active low and asynchronous at their pins, and each is
+synchronized in its own clock domain. The core domain leaves reset within 8
+``clk`` cycles after ``rst_n`` rises at the pin. The effect of each reset
+alone, in mid-traffic, is given in the Chert-ZSA interface, section 7.8.
+
+2.3 Supplies
+------------
+
+The supply mesh is on M8 and M9 with straps 1.6 um wide, a VDD and VSS pair
+every 10 um on M8 and every 20 um on M9, and a bump is expected every 40 um
+in each direction where a net's M9 and M8 straps cross. The positions are
+those of ``signoff/chert_zsa.bumps.toml``, which ``scripts/bumps.py`` writes
+from the mesh and the die height of ``flow/chert_zsa/config.mk``. Signal
+routing of the block ends at M7. The channel's supply pins are its M5 straps,
+a pair every 2.7 um, and the header's its M6 straps, a pair every 10.8 um.
+The top's M6 straps land on the channels' M5 pins and its M7 straps on the
+header's M6 pins.
+
+The static drop limit of 3% per rail is shared between the levels as listed
+below, with each level's current at 0.63 V from its power at SS (section 11.1
+of the specification) and the drop measured on its handed-off layout.
+
+===============  ============  =========  ===============  ==========================================
+Level            Power         Current    Share of drop    Measured
+===============  ============  =========  ===============  ==========================================
+``zsa_channel``  26.61 mW      42.2 mA    1%               0.25% (sign-off)
+``zsa_header``   44.45 mW      70.6 mA    1%               0.78% (sign-off)
+``chert_zsa``    157.84 mW     250.5 mA   2%               2.05% with the partitions' current spread
+                 in all                                    over their pins (miss); 4.22% in
+                                                           sign-off's solver, which draws each
+                                                           partition from one node
+===============  ============  =========  ===============  ==========================================
+
+The top's figures are those of the first outline (run ``chert_zsa-signoff-3``).
+The SRAM part of every figure is an estimate, as section 2.4 explains.
+
+2.4 SRAM views
+--------------
+
+The 22 SRAMs (16 ``fakeram_256x64`` in the channels, four ``fakeram_256x128``
+and two ``fakeram7_256x32`` in the header) are abstract models. Their Liberty
+has a typical corner only, so every path through an SRAM is timed with
+typical delays at SS and FF, with the derates of the constraints. Their GDS
+cells are empty, so DRC and LVS see only their pins and obstructions. Sign-off
+adds the SRAM power that the requirements assume (2.5, 4.0 and 1.5 mW per
+macro) to the model's own power, so the power and drop figures above count
+both. A real memory compiler's views replace them at chip assembly, and the
+SRAM timing, power and drop must then be checked again.
+
+2.5 Software rules
+------------------
+
+The driver must keep to the rules below. Each is stated in full in the
+Chert-ZSA interface, sections 5.3 and 7.
+
+- A flush or invalidate is started by a write to the header's ``CONTROL`` word
+  (bit 0 flush, bit 1 invalidate) and is complete when ``STATUS`` bit 0 (done)
+  reads 1. A ``CONTROL`` write while ``STATUS`` bit 1 (busy) is set is ignored,
+  so software waits for busy to clear before it starts another.
+- A flush covers every store accepted before ``reg_req`` rose for its
+  ``CONTROL`` write. When done reads 1, their tiles and headers are in memory.
+- Before it loads tiles whose header lines another agent wrote in memory,
+  software must issue an invalidate and wait for done, since a flush leaves
+  clean lines valid.
+- ``rst_n`` discards every accepted command and every dirty header line, so
+  software flushes before it resets the core domain if the stored tiles are
+  to be read back. Descriptors are zero after ``rst_n`` and must be written
+  again.
+- A register write whose ``reg_ack`` was lost to a reset may act twice, so a
+  write of 1 to a W1C bit or to ``CONTROL`` is repeated only after ``STATUS``
+  has been read.
 
 3. Top-Level Pins
 =================

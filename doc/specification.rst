@@ -1144,6 +1144,38 @@ Level            Share       Drop       SRAM power                           SRA
 
 The logic power comes from the bench's workload run.
 
+11.1 Power
+----------
+
+Each level's power is read by sign-off's power check on its final netlist and
+extracted parasitics, at SS in mode ``func``, from the activity of the bench's
+workload run (``+test=workload``, 3,243.9 ns at the 888 ps period). Every pin
+of each level is annotated. The activity comes from a simulation without cell
+delays, so glitch power is left out. The groups are sign-off's, in mW, from
+the handed-off databases (runs ``zsa_channel-eco-5``, ``zsa_header-eco-2`` and
+``chert_zsa-signoff-3``).
+
+===============  ==========  =============  =======  =======  =======  ==========
+Level            Sequential  Combinational  Clock    SRAMs    Leakage  Total
+===============  ==========  =============  =======  =======  =======  ==========
+``zsa_channel``  1.18        0.77           2.01     22.65    1.22     26.61
+``zsa_header``   1.93        1.05           3.32     38.16    1.56     44.45
+``chert_zsa``    2.13        1.94           2.89     150.88   1.01     157.84
+===============  ==========  =============  =======  =======  =======  ==========
+
+Leakage is part of the other groups and is listed on its own for reference.
+The top's SRAM column holds its partitions, each counted at the total of its
+own run (4 x 26.61 + 44.45 mW), since the top has no SRAM of its own.
+
+The SRAM figures are estimates. The SRAMs' views are models with a typical
+corner only, and sign-off adds the power that the requirements assume for
+each macro (2.5, 4.0 and 1.5 mW) to the internal and leakage power of the
+model, 3.16 mW for each 256x64 macro. The channel's 22.65 mW is therefore its
+12.65 mW by the model plus 10.0 mW assumed, and the header's 38.16 mW is
+19.16 mW plus 19.0 mW. Both parts are counted, so the SRAM power and the drop
+that follows from it are upper estimates. Without the SRAMs, a channel draws
+3.96 mW and the header 6.30 mW.
+
 12. Test
 ========
 
