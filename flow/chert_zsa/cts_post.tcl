@@ -128,4 +128,7 @@ foreach entry $::zsa_partition_clock_pins {
     $arrival [expr {$arrival + $pin}] $pin]
 }
 
+# Scan chains along the built tree, ahead of hold repair
+source $::env(ZSA_LEVEL)/scan_reorder.tcl
+
 source $::env(ZSA_COMMON)/cts_post.tcl
