@@ -115,8 +115,9 @@ def dump(path):
                      "direction": bterm.getIoType(), "layers": sorted(layers), "boxes": boxes})
 
     # Scan chains from each scan_in port, through the buffers that repair put
-    # on any net of the chain, from SI to QN to the next SI. Hold repair at the
-    # top puts up to a dozen buffers in series on one hop.
+    # on any net of the chain and the top's lockup latches, from SI to QN to
+    # the next SI. Hold repair at the top puts up to a dozen buffers in series
+    # on one hop.
     def next_stage(net):
         frontier = [net]
         for _ in range(64):
@@ -133,6 +134,8 @@ def dump(path):
                         return inst, ""
                     if master.startswith("BUF") and pin == "A":
                         following.append(inst.findITerm("Y").getNet())
+                    if master.startswith("DLL") and pin == "D":
+                        following.append(inst.findITerm("Q").getNet())
             frontier = [item for item in following if item is not None]
         return None, ""
 

@@ -228,6 +228,9 @@ class Tracer:
                         following.append((pins["Y"], inverted))
                     elif cell.startswith("INV") and pin == "A":
                         following.append((pins["Y"], 1 - inverted))
+                    elif cell.startswith("DLL") and pin == "D":
+                        # A lockup latch passes the bit within the same shift cycle
+                        following.append((pins["Q"], inverted))
             frontier = following
             if not frontier:
                 break
