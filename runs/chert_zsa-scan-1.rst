@@ -104,6 +104,30 @@ The chains are 56% longer, because a leaf's flops are spread among those
 of other leaves, so the walk goes back over ground that the stitch covered
 once.
 
+Global route
+------------
+
+Global route (``do-5_1_grt``) was run on both databases, and both stopped on
+congestion after the 30 extra iterations, before any repair, so neither
+gives hold on global-route parasitics. The placement of this session
+overflows with or without the reorder, and the reorder does not add to it.
+The final congestion reports:
+
+=============================================  ==================  ==================
+Figure                                         Stitched            Reordered
+=============================================  ==================  ==================
+total overflow (GRT-0096)                      18,079              17,359
+overflow on M2                                 3,873               3,713
+overflow on M3                                 3,287               3,057
+overflow on M6                                 9,103               8,917
+routed nets (GRT-0014)                         44,731              43,003
+total wire length (GRT-0018)                   1,310,644 um        1,318,070 um
+=============================================  ==================  ==================
+
+.. code-block:: text
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
 Checks
 ------
 
@@ -122,8 +146,9 @@ pin of chain 21 had been disconnected.
 Not checked
 -----------
 
-The trial stopped at the clock tree, so no figure here is on global-route
-or extracted parasitics, and the sign-off miss of 15.5 ps is not remeasured.
+Global route stopped on congestion in both runs, so no figure here is on
+global-route or extracted parasitics, and the sign-off miss of 15.5 ps is not
+remeasured.
 Sign-off was not run on the trial, so ``structure`` (with the new
 ``[[allow]]`` entry), ``equiv`` with the latches in the final netlist,
 ``crossings`` and the clock checks are not judged. The skew limit of 8 ps
