@@ -11,7 +11,8 @@ FLOW_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD    ?= $(FLOW_ROOT)/build/flow
 FLOW_ORFS     ?= /opt/orfs/flow
 FLOW_CORES    := 4
-FLOW_CORES_chert_zsa := 8
+# The top's routed database was built at four threads (run chert_zsa-grt-6)
+FLOW_CORES_chert_zsa := 4
 FLOW_PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line

@@ -155,3 +155,13 @@ Sign-off was not run on the trial, so ``structure`` (with the new
 was set from the hold slack of hops within one leaf at FF on placement
 parasitics, and no other limit was tried. Slow-corner figures are only the
 flow's setup WNS. The partitions' chains were not touched.
+
+Not adopted yet
+---------------
+
+The trials of run ``chert_zsa-grt-6`` found the cause of the congestion, and
+the top that is now routed was placed and globally routed without the
+reorder. The reorder stays in ``flow/chert_zsa/scan_reorder.tcl``, switched
+off by ``ZSA_SCAN_REORDER = 0`` in the top's configuration until it is taken
+through routing. Its ``[[allow]]`` entry for the lockup latches returns to
+``signoff/chert_zsa.toml`` with it.

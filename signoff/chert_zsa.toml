@@ -35,18 +35,12 @@ lib = { typical = "build/flow/zsa_header/views/zsa_header_typical.lib", slow = "
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after global placement and reordered along the clock tree after it is built"
+reason = "scan chains are stitched by location after global placement"
 
 [files]
 synth = "build/flow/chert_zsa/results/asap7/chert_zsa/base/1_2_yosys.v"
 odb = "build/flow/chert_zsa/results/asap7/chert_zsa/base/6_final.odb"
 gds = "build/flow/chert_zsa/results/asap7/chert_zsa/base/6_final.gds"
-
-# Lockup latches of flow/chert_zsa/scan_reorder.tcl
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain crosses between clock-tree branches whose skew breaks hold; they feed only scan inputs"
 
 # Structure found by the first full run
 [[allow]]

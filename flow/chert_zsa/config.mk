@@ -91,6 +91,10 @@ export PLACE_DENSITY         = 0.62
 # routability inflation or the stock step the placer then stops on its
 # divergence check (GPL-0307)
 export GPL_ROUTABILITY_DRIVEN = 0
+# Timing-driven, the placer pulled the link registers of channels 2 and 3
+# toward their far pins, and their buses overflowed at the header's west edge
+# (13,200 against 1,099 overflows after 10 iterations, run chert_zsa-grt-6)
+export GPL_TIMING_DRIVEN      = 0
 export MAX_PLACE_STEP_COEF    = 1.0
 export PRE_GLOBAL_PLACE_TCL  = $(ZSA_LEVEL)/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(ZSA_LEVEL)/place_global.tcl
@@ -109,6 +113,9 @@ export HOLD_SLACK_MARGIN     = 0
 export PRE_CTS_TCL            = $(ZSA_LEVEL)/cts_pre.tcl
 export POST_CTS_TCL           = $(ZSA_LEVEL)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The scan reorder along the tree (run chert_zsa-scan-1) has not been routed,
+# so the routed top keeps the chains of global placement
+export ZSA_SCAN_REORDER       ?= 0
 # SLVT clock buffers, trunk and arms included: with the LVT buffer the trunk
 # reached its end at 220 ps and the channel pins at 339 ps, against the
 # specification's 300 ps; with SLVT at 189 and 292 ps, and the top's registers
@@ -126,6 +133,8 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # =============================================================================
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# The last overflows over channel 2 clear after iteration 30 (run chert_zsa-grt-6)
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 
 # The floorplan keeps the platform's 25% on every layer, which placement
 # reads. Global routing takes the top's own adjustments.

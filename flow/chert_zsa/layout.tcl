@@ -74,11 +74,15 @@ set link_bottom [expr {$band_top - 46.44}]
 # where an R beat and a header line meet, join the link registers that they
 # feed: banks 0 and 1 those of channels 0 and 1, and the east bank, shared by
 # channels 2 and 3, those of channel 2.
-set column_east [expr {$west_end - 58.32}]
+# The columns of channels 2 and 3 are 92.3 um wide, and those of channels 0
+# and 1 give up the width, so that the eastern buses turn down over a wider
+# span (run chert_zsa-grt-6)
+set column_east [expr {$west_end - 92.34}]
+set link_split [expr {[channel_x 1] - 13.0}]
 set link_middle [expr {($link_bottom + $band_top) / 2.0}]
 set link_boxes [list \
-  [list $::layout(margin) $link_bottom [expr {[channel_x 1] - $::layout(gap) / 2.0}] $band_top] \
-  [list [expr {[channel_x 1] - $::layout(gap) / 2.0}] $link_bottom $column_east $band_top] \
+  [list $::layout(margin) $link_bottom $link_split $band_top] \
+  [list $link_split $link_bottom $column_east $band_top] \
   [list $column_east $link_middle $west_end $band_top] \
   [list $column_east $link_bottom $west_end $link_middle]]
 for {set core 0} {$core < 4} {incr core} {
