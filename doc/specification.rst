@@ -711,7 +711,7 @@ as listed below.
 Quantity                               Value
 =====================================  ==========================
 Channel outline                        95.904 x 146.88 um
-Header outline                         177.12 x 101.52 um
+Header outline                         171.936 x 95.04 um
 Header position                        east end, x 221.616 um, y 8.64 um
 Gap between channels                   4.32 um
 Link register strip                    64.8 um
@@ -725,13 +725,31 @@ channel's 2.16 um halo and the core edge leave no row there otherwise, and a
 port buffer placed in the strip makes a core link run down past the channel and
 back up to its pin.
 
-The header is 13.2 um taller than its SRAMs and halo need. With a strip of
-2.4 um above the data SRAMs, every east-west net between the way-select
-channels, the compare channel and the L2 port crossed an SRAM, where only M6
-runs east-west, and global routing overflowed (run record "zsa_header global
-route 1"). A header narrowed to 161.1 um to keep 52% utilization then
-overflowed vertically between the tag SRAMs. The header therefore keeps its
-177.12 um width and runs near 45% utilization, under the requirement's 52%.
+The header's outline is set by the top and by its utilization target. The
+top places the header 8.64 um above the die's south edge, and the plain
+channel above it is at most 12 um, so the header can be at most about 95 um
+tall. At 95.04 um (44 row pairs) the 84 um data SRAMs, placed 2.16 um above
+the south edge, and their halos leave a strip of 5.64 um of rows along the
+north edge. A height of 92.88 um would leave 3.48 um, near the 2.4 um strip
+over which global routing once overflowed (run record "zsa_header global
+route 1"), and would need a header about 4 um wider. The width then follows
+from the measured cell area at 52%, as derived below.
+
+=====================================  ==========================
+Quantity                               Value
+=====================================  ==========================
+Outline                                171.936 x 95.04 um
+Core                                   169.776 x 92.88 um, 15,768.8 um2
+SRAMs with halos, inside the core      7,977.1 um2
+Core less SRAMs and halos              7,791.7 um2
+Standard-cell area, placed             4,062.6 um2
+Utilization                            52.1%
+North strip above the SRAM halos       5.64 um
+=====================================  ==========================
+
+The width is 398 steps of the 0.432 um macro grid. The free area is 1.6
+times the plan's estimate above, because the placed netlist carries 24,550
+cells and 4,063 um2 against the estimated 19,000 cells and 2,470 um2.
 
 The link register strip is 64.8 um tall, not the plan's 12 um, so the die is
 1.23 times as wide as it is tall, against the plan's 1.6. About 1,500 nets
@@ -748,9 +766,9 @@ Every macro's corner lies on a multiple of 0.432 um in x and 2.16 um in y,
 where the site, row and 0.048 um M4 and M5 track grids meet. SRAM pins sit on
 that pitch from the macro's origin, and an SRAM half a track off it could not
 be routed (run record "zsa_channel route 1 and 2").
-The header's west-edge pins are on M6, whose tracks repeat every 0.064 um, so
-the header stands at 8.64 um, the lowest height on both that pitch and the
-row-pair grid. At 2.16 um its pins lay 48 nm off the top's tracks, and every
+The header's pins are on M4 and M6 along its west edge, whose tracks repeat
+every 0.048 um and 0.064 um, so the header stands at 8.64 um, the lowest
+height on both pitches and the row-pair grid. At 2.16 um its pins lay 48 nm off the top's tracks, and every
 marker of the top's first route was at them (run record "chert_zsa route 1").
 
 9.2 Placement
@@ -763,11 +781,24 @@ and 830 on M5 for the 256-bit paths, so data flows from the north link through
 compressor and staging buffer to the south uplink, and back.
 
 In the header, each pair of data SRAMs that holds one half of the line for the
-two ways faces the other across its way-select logic, one in MY and one in R0.
-The two tag SRAMs stand back to back with the way 1 low-half SRAM and face the
-central region, which holds the compare and the tracker. The request and L2
-ports enter on the west edge, toward the arbiters, and the responses leave
-from the west half of the north edge.
+two ways faces the other across its way-select logic, one in MY and one in R0,
+the high half in the west and the low half in the east. Each tag SRAM stands
+back to back with the inner SRAM of a pair and faces the compare channel
+between them, which holds the set state, the compare and the tracker. Every
+port enters on the west edge, so the channel there holds the port registers.
+The free width between the halos is shared as listed below.
+
+==============================  =========  ==========
+Channel, west to east           Width      Share
+==============================  =========  ==========
+Port registers                  16.6 um    23%
+High-half way select            11.4 um    15.5%
+Compare, tracker                33.1 um    46%
+Low-half way select             9.2 um     15.5%
+==============================  =========  ==========
+
+Each macro's corner is rounded up onto the 0.432 um grid from the west, so the
+last channel ends about 1.8 um narrower than its share.
 
 The header stands at the east end of the south band, its east edge in line
 with the fourth channel's (221.616 to 398.736 um in x), and the top logic
@@ -821,21 +852,55 @@ Level            Edge            Pins    Contents
 \                south           703     ``open_`` 39, ``up_req_`` 50, ``up_data_`` 259,
                                          ``dn_data_`` 263, ``dn_msg_`` 7, ``cfg_`` 74,
                                          ``clk``, ``rst_n`` and scan 11
-``zsa_header``   north           431     ``rsp_`` 264, four ``open`` lanes 156, ``clk``,
-                                         ``rst_n`` and scan 10
-\                west            977     ``mem_`` 604 on M4, ``req_`` 299 and ``cfg_`` 74
-                                         on M6
+``zsa_header``   west            1,408   ``mem_`` 604, ``cfg_`` 74, ``clk``, ``rst_n`` and
+                                         scan 11, ``req_`` 299, ``rsp_`` 264, four
+                                         ``open`` lanes 156; 810 on M4, 598 on M6
 ``chert_zsa``    north           2,156   539 in each quarter, core order
 \                south, west     814     ``axi_`` 682, ``reg_`` 81, ``clk``, ``rst_n`` and
                  half                    scan 51
 ===============  ==============  ======  ====================================================
 
-Each further bit of ``ENTRY_BITS`` adds 4 pins to a channel's south edge, 5
-to the header's north edge and 1 to its west edge. A channel edge of 95.904 um offers 999 alternate M5
-tracks, enough for the 703 south pins. The header's west edge
-offers 1,036 alternate M4 tracks for the 604 L2 pins, and 777 alternate M6
-tracks for the 373 request and register pins. Each quarter of the top's north
+Each further bit of ``ENTRY_BITS`` adds 4 pins to a channel's south edge and
+6 to the header's west edge. A channel edge of 95.904 um offers 999 alternate
+M5 tracks, enough for the 703 south pins. Each quarter of the top's north
 edge offers 1,044 alternate M5 tracks for 539 pins.
+
+The header's pins all stand on its west edge, facing the top logic and the
+arbiters, on the two horizontal layers that the top can reach beside its
+routes: M4 and M6. With 1 um clear at each corner, the edge offers 969
+alternate M4 tracks (0.096 um) and 726 alternate M6 tracks (0.128 um), 1,695
+in all for 1,408 pins (83%). Each bus is split between the layers in the
+ratio of their track pitches, three bits in seven on M6, so that both layers
+fill at the same rate and neighbouring bits lie within a few tracks. The pin
+pitch is every second track on both layers, 0.096 um on M4 and 0.128 um on
+M6. The groups follow from south to north in the order of where each bus
+goes in the top, each in a stretch in proportion to its pins, as listed below
+(heights above the header's south edge).
+
+=====================  ======  =====  =====  ===================
+Group                  Pins    M4     M6     Height (um)
+=====================  ======  =====  =====  ===================
+``mem_``               604     346    258    3.76 to 36.88
+``cfg_``               74      43     31     40.33 to 44.36
+``clk``, ``rst_n``,    11      7      4      45.13 to 45.71
+scan
+``req_``               299     171    128    47.58 to 63.90
+``rsp_``               264     151    113    66.88 to 81.28
+``open0_``             39      23     16     83.10 to 85.21
+``open1_``             39      23     16     85.98 to 88.09
+``open2_``             39      23     16     88.86 to 90.97
+``open3_``             39      23     16     91.74 to 93.85
+=====================  ======  =====  =====  ===================
+
+The L2 port is lowest, toward the AXI arbiter at the die's south-west. The
+register bus and requests follow, and the responses and OPEN lanes stand
+nearest the channels' link registers, north-west of the header, with channel
+3's lane northmost, since its link registers stand closest to the header's
+corner. The clock pin stands near the middle of the edge (45.13 um), not at
+its south end: the header's own trunk then runs about 86 um east to the
+middle of its logic instead of about 133 um from a corner, which keeps the
+header's insertion delay within its budget. The top reaches the pin across
+its own logic west of the header.
 
 9.4 Routing layers
 ------------------

@@ -68,6 +68,7 @@ chert_zsa-cts-2            cts         -24.4      -0.20       -38.1  -         -
 chert_zsa-cts-2b           cts         -50.5      -           0.0    -         -     -            hold margin 0: 4,055 buffers
 chert_zsa-route-3          final       -43.7      -7.67       -      0         0     -            GRT repair; record in signoff-3
 chert_zsa-signoff-3        sign-off    -58.3      -11.40      -15.5  0         0     6,903        DRC, LVS clean; beat-stage clock
+zsa_header-place-6         placement   -65.9      -9.38       -      -         -     4,063        52.1%; every port west
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header
@@ -76,5 +77,6 @@ are summarised in the records of the runs that followed them.
 
 The layout pictures beside this file show each level's latest database:
 ``zsa_channel-place.png`` the routed channel of run ``zsa_channel-route-3``,
-``zsa_header-place.png`` the header's ECO fix round of run ``zsa_header-eco-1``, and ``chert_zsa-place.png`` the routed top of run
+``zsa_header-place.png`` the placed header of run ``zsa_header-place-6``, and
+``chert_zsa-place.png`` the routed top of run
 ``chert_zsa-route-3``.

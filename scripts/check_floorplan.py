@@ -33,7 +33,7 @@ LEVELS = {
         "top_layer": "M6",
         "supply_layer": "M6",
         "chains": {f"scan_in[{k}]": "clk" for k in range(4)},
-        "sides": [("mem_*", "west"), ("cfg_*", "west"), ("req_*", "west"), ("*", "north")],
+        "sides": [("*", "west")],
     },
     "chert_zsa": {
         "utilization_pct": None,

@@ -40,14 +40,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # =============================================================================
 
-# The data SRAMs are 84 um tall. With a strip of only 2.4 um above them,
-# global routing overflowed over the SRAMs, where only M6 runs east-west, and
-# at 161.136 um wide (52% utilization) the compare channel between the tags
-# overflowed vertically. A north strip of 13.2 um carries the east-west
-# traffic and the tracker: 101.52 um (47 x 2.16). The width stays at
-# 177.12 um (410 x 0.432), which puts utilization near 45%.
-export DIE_AREA  = 0 0 177.12 101.52
-export CORE_AREA = 1.08 1.08 176.04 100.44
+# The top places the header 8.64 um above the die's south edge, under a
+# plain channel of at most 12 um, so the header is at most about 95 um tall.
+# At 95.04 um (44 row pairs) the data SRAMs and their halos leave a strip of
+# 6.72 um of rows along the north edge. The width then sets utilization: at
+# 171.936 um (398 x 0.432) the core less macros and halos is 7,792 um2, 52%
+# of the placed cell area of about 4,050 um2.
+export DIE_AREA  = 0 0 171.936 95.04
+export CORE_AREA = 1.08 1.08 170.856 93.96
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
@@ -64,11 +64,9 @@ export PDN_TCL             = $(ZSA_LEVEL)/pdn.tcl
 # Placement
 # =============================================================================
 
-# Global placement diverged (GPL-0305) at a target density of 0.62 once the
-# request register and the set-select copies were added. At 0.60 on the taller
-# outline the logic packed beside the SRAMs and global routing overflowed above
-# them, so the target is near the utilization and the cells spread.
-export PLACE_DENSITY        = 0.52
+# At 52% utilization the padded cells fill about 68% of the rows outside the
+# halos, which is the least target density that global placement accepts.
+export PLACE_DENSITY        = 0.70
 
 # Padding of one site on each side of every cell, in global placement and in
 # each legalization after it, including the clock-tree stage's: without it the

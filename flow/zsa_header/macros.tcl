@@ -24,18 +24,18 @@ set tag_width [master_width fakeram7_256x32]
 set tag_height [master_height fakeram7_256x32]
 lassign [core_box] core_left core_bottom core_right core_top
 
-# West to east: L2 port logic, one pair around its way select, the tags back
-# to back with the compare between them, the other pair around its way select.
-# Each macro's pin edge faces the logic channel beside it. The SRAMs sit on
-# the south edge, leaving a strip along the north edge.
+# West to east: port registers, one pair around its way select, the tags back
+# to back with the compare between them, the other pair around its way
+# select. Each macro's pin edge faces the logic channel beside it. The SRAMs
+# sit on the south edge, leaving a strip along the north edge.
 set halo 2.16
 set free [expr {$core_right - $core_left - 4 * $data_width - 2 * $tag_width - 7 * $halo}]
-# The compare channel holds the lookup's set registers and their clock
-# gates. At 35% of the free width its lower half reached 83% cell area after
-# the clock tree, with the way channels near 40%, and its global route did not
-# converge; it now takes 47%.
-set west_channel [expr {0.15 * $free}]
-set way_channel [expr {0.19 * $free}]
+# Every port enters on the west edge, so the west channel holds the
+# registers of about 1,400 ports and takes 23% of the free width. The compare
+# channel holds the lookup's set registers and their clock gates, and at 35%
+# its foot reached 83% cell area after the clock tree; it takes 46%.
+set west_channel [expr {0.23 * $free}]
+set way_channel [expr {0.155 * $free}]
 set compare_channel [expr {$free - $west_channel - 2 * $way_channel}]
 
 set x [on_macro_grid_above [expr {$core_left + $west_channel + $halo}]]
@@ -51,12 +51,3 @@ set x [on_macro_grid_above [expr {$x + $tag_width}]]
 place_macro_at $east_left $x $core_bottom MY
 set x [on_macro_grid_below [expr {$core_right - $data_width}]]
 place_macro_at $east_right $x $core_bottom R0
-
-# After the clock tree, the logic in front of the pin edges of the east tag
-# SRAM and the west low-data SRAM reached 72 to 81% of the area of 10 um bins
-# (registers, clock buffers and hold buffers), and detailed routing left 9,447
-# violations there, mostly on M2 and M3 (run zsa_header-route-2). As in the
-# channel, the placer keeps a band in front of each pin edge clear.
-foreach sram [concat [macros_of fakeram_256x128 4] $tags] {
-  pin_edge_blockage $sram $halo 2.16
-}

@@ -1,28 +1,63 @@
 # -----------------------------------------------------------------------------
-# pins.tcl : header pin rows, responses north, requests and L2 west
+# pins.tcl : header pin rows, every port on the west edge
 # -----------------------------------------------------------------------------
 
 source $::env(ZSA_COMMON)/pin_rows.tcl
 
 set block [ord::get_db_block]
-set width [expr {[[$block getDieArea] dx] / double([$block getDefUnits])}]
 set height [expr {[[$block getDieArea] dy] / double([$block getDefUnits])}]
-set middle [expr {$width / 2.0}]
 
-# North edge, middle: clock, reset and scan
-place_pin_row [concat clk rst_n scan_en [ordered_ports scan_in*] [ordered_ports scan_out*]] \
-  north [expr {$middle - 1.0}] [expr {$middle + 1.0}] M5
+# Spreads one bus over a stretch of the edge on both horizontal layers, three
+# bits in seven on M6 and the rest on M4, so that the two layers fill at the
+# same rate (alternate tracks: 0.096 um on M4, 0.128 um on M6). Neighbouring
+# bits stay within a few tracks of each other.
+proc place_pin_span {ports from to} {
+  set lower {}
+  set upper {}
+  set index 0
+  foreach port $ports {
+    if {($index + 1) * 3 / 7 > $index * 3 / 7} {
+      lappend upper $port
+    } else {
+      lappend lower $port
+    }
+    incr index
+  }
+  place_pin_row $lower west $from $to M4
+  if {[llength $upper]} {
+    place_pin_row $upper west $from $to M6
+  }
+}
 
-# North edge, west end: responses, nearest the response router and the link
-# registers of the cores to the west
-place_pin_row [ordered_ports rsp_*] north 1.0 [expr {$middle - 1.2}] M5
+# Groups from south to north, each given a stretch in proportion to its pins:
+# the L2 port toward the AXI arbiter, the register bus, then the requests,
+# and the responses and OPEN lanes nearest the channels' link registers
+# north-west of the header. Channel 3's lane is northmost, since its link
+# registers stand closest to the header's corner. The clock, reset and scan
+# stand near the middle of the edge, which keeps the header's own trunk to
+# the middle of its logic about 45 um shorter than from either corner.
+set groups [list \
+  [ordered_ports mem_*] \
+  [ordered_ports cfg_*] \
+  [concat clk rst_n scan_en [ordered_ports scan_in*] [ordered_ports scan_out*]] \
+  [ordered_ports req_*] \
+  [ordered_ports rsp_*] \
+  [ordered_ports open0_*] \
+  [ordered_ports open1_*] \
+  [ordered_ports open2_*] \
+  [ordered_ports open3_*]]
 
-# North edge, east half: OPEN lanes in channel order
-place_pin_row [ordered_ports open*] north [expr {$middle + 1.2}] [expr {$width - 1.0}] M5
+set total 0
+foreach group $groups {
+  incr total [llength $group]
+}
 
-# West edge: L2 port on M4; requests and the register bus on M6 above it.
-# The request arbiter lies west of the header, so its requests enter here
-# and not along the strip under the channels.
-place_pin_row [ordered_ports mem_*] west 1.0 [expr {$height - 1.0}] M4
-place_pin_row [ordered_ports req_*] west 1.0 [expr {$height - 12.0}] M6
-place_pin_row [ordered_ports cfg_*] west [expr {$height - 11.0}] [expr {$height - 1.0}] M6
+# Gaps of 0.4 um between groups; 1 um clear at each corner
+set gap 0.4
+set from 1.0
+set length [expr {$height - 2.0 - $gap * ([llength $groups] - 1)}]
+foreach group $groups {
+  set to [expr {$from + $length * [llength $group] / double($total)}]
+  place_pin_span $group $from $to
+  set from [expr {$to + $gap}]
+}
