@@ -47,13 +47,14 @@ FLOW_VIEWS := $(foreach level,zsa_channel zsa_header,$(FLOW_BUILD)/$(level)/view
 
 FLOW_SYNTH_INPUTS = $(FLOW_RTL_$(1)) $(FLOW_ROOT)/constraints/$(1).sdc $(FLOW_ROOT)/flow/$(1)/config.mk \
   $(if $(filter chert_zsa,$(1)),$(FLOW_VIEWS))
-FLOW_FLOORPLAN_INPUTS = $(call FLOW_SYNTH_INPUTS,$(1)) $(wildcard $(FLOW_ROOT)/flow/$(1)/*.tcl) \
+FLOW_FLOORPLAN_INPUTS = $(call FLOW_SYNTH_INPUTS,$(1)) \
+  $(filter-out %/cts_pre.tcl %/cts_post.tcl,$(wildcard $(FLOW_ROOT)/flow/$(1)/*.tcl)) \
   $(FLOW_ROOT)/flow/common/pin_rows.tcl $(FLOW_ROOT)/flow/common/macro_place.tcl \
   $(FLOW_ROOT)/flow/common/scan_swap.tcl
 FLOW_PLACE_INPUTS = $(call FLOW_FLOORPLAN_INPUTS,$(1)) $(FLOW_ROOT)/flow/common/scan_stitch.tcl \
   $(FLOW_ROOT)/flow/common/supplies.tcl
 FLOW_CTS_INPUTS = $(call FLOW_PLACE_INPUTS,$(1)) $(FLOW_ROOT)/flow/common/cts_pre.tcl \
-  $(FLOW_ROOT)/flow/common/cts_post.tcl
+  $(FLOW_ROOT)/flow/common/cts_post.tcl $(wildcard $(FLOW_ROOT)/flow/$(1)/cts_*.tcl)
 FLOW_GRT_INPUTS = $(call FLOW_CTS_INPUTS,$(1)) $(wildcard $(FLOW_ROOT)/flow/common/grt_*.tcl)
 FLOW_ROUTE_INPUTS = $(call FLOW_GRT_INPUTS,$(1)) $(wildcard $(FLOW_ROOT)/flow/common/route_*.tcl)
 FLOW_FINAL_INPUTS = $(call FLOW_ROUTE_INPUTS,$(1)) $(wildcard $(FLOW_ROOT)/flow/common/final_*.tcl)

@@ -69,6 +69,7 @@ chert_zsa-cts-2b           cts         -50.5      -           0.0    -         -
 chert_zsa-route-3          final       -43.7      -7.67       -      0         0     -            GRT repair; record in signoff-3
 chert_zsa-signoff-3        sign-off    -58.3      -11.40      -15.5  0         0     6,903        DRC, LVS clean; beat-stage clock
 zsa_header-place-6         placement   -65.9      -9.38       -      -         -     4,063        52.1%; every port west
+zsa_header-cts-1           clock tree  +3.4       0           +5.0   -         -     -            gates set on tree; no delay chain
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header

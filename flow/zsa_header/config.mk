@@ -68,12 +68,14 @@ export PDN_TCL             = $(ZSA_LEVEL)/pdn.tcl
 # halos, which is the least target density that global placement accepts.
 export PLACE_DENSITY        = 0.70
 
-# Padding of one site on each side of every cell, in global placement and in
-# each legalization after it, including the clock-tree stage's: without it the
-# clock tree and hold repair packed 10 um bins in front of the SRAM pins to
-# 81% (run zsa_header-route-2), where detailed routing failed.
+# Padding of one site on each side of every cell in global placement spreads
+# the logic. Legalization packs without it: with padding, the clock tree
+# stage's legalization left 71 port and hold buffers unplaced at the
+# north-west corner, where the 420 response and OPEN pins enter (run
+# zsa_header-cts-1). The padding had been set for a route whose markers were
+# later traced to the clock tree's spacing rule (run zsa_header-route-3).
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export POST_GLOBAL_PLACE_TCL = $(ZSA_COMMON)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(ZSA_COMMON)/supplies.tcl
 export ZSA_SCAN_CHAINS      = {scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] clk} \
@@ -86,16 +88,19 @@ export SKIP_REPORT_METRICS  = 0
 # =============================================================================
 
 export PRE_CTS_TCL            = $(ZSA_COMMON)/cts_pre.tcl
-export POST_CTS_TCL           = $(ZSA_COMMON)/cts_post.tcl
+export POST_CTS_TCL           = $(ZSA_LEVEL)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 
-# The tree builder doubles the spacing of each clock gate's output net and the
-# net after its first buffer. Of the first route's 9,447 markers, 3,130 were on
-# such nets, nearly all of M1's at the BUFx12 input pins of the 256 set gates'
-# small trees (run zsa_header-route-3). CTS_ARGS replaces the flow's own list,
-# so that list is repeated.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -apply_ndr none
+# SLVT buffers take about 15% off each stage at SS. The tree builder's own
+# balancing of clock gates (insertion delay) put 170 ps of delay buffers ahead
+# of the ungated registers, so it is off, and cts_post.tcl sets the gates on
+# the tree instead. The tree builder doubles the spacing of each clock gate's
+# output net and the net after its first buffer; of the first route's 9,447
+# markers, 3,130 were on such nets (run zsa_header-route-3), so no rule is
+# applied. CTS_ARGS replaces the flow's own list, so that list is repeated.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -apply_ndr none \
+                  -no_insertion_delay
 export SETUP_SLACK_MARGIN     = 10
 
 # =============================================================================

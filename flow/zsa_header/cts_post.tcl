@@ -1,0 +1,206 @@
+# -----------------------------------------------------------------------------
+# cts_post.tcl : header clock gates set on the register tree
+# -----------------------------------------------------------------------------
+
+# The tree is built with every clock gate as a plain sink among the
+# registers, so a gated register arrives late by its gate and subtree. The
+# gates are then set on the tree by their own delay: the set gates drive
+# their registers without a subtree, the gates of the wide data registers
+# hang on the root buffer's net, and the rest move up their path to the
+# ancestor that matches the ungated registers. No buffer is added, and a
+# buffer left with no load is removed. The SRAM clock pins then join the
+# nearest leaf of the ungated tree (flow/common/cts_post.tcl).
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc ::zsa_is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc ::zsa_is_clock_buffer {inst} {
+  return [expr {[string match clk* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}]
+}
+
+proc ::zsa_output_net {inst} {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL"} {
+    return NULL
+  }
+  return [$output getNet]
+}
+
+proc ::zsa_late {iterm} {
+  return [get_property [get_pins [$iterm getName]] arrival_max_rise]
+}
+
+proc ::zsa_mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Register clock pins and clock buffers below a net, through buffers only
+proc ::zsa_below {net} {
+  set registers {}
+  set buffers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [::zsa_is_clock_gate $inst]} continue
+      if {[::zsa_is_clock_buffer $inst]} {
+        lappend buffers $inst
+        set output [::zsa_output_net $inst]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      }
+    }
+  }
+  return [list $registers $buffers]
+}
+
+# =============================================================================
+# Small gates without a subtree
+# =============================================================================
+
+# The tree builder gives each set gate of the lookup (five registers) a root
+# buffer, a leaf buffer and a dummy load. The gate drives its registers
+# directly instead, which takes two buffer delays off its lead. An ICGx2 took
+# up to 80 ps to reach five registers spread over 40 um, so it is an SLVT
+# ICGx4.
+set small_gate_registers 8
+set collapsed 0
+foreach inst [$block getInsts] {
+  if {![::zsa_is_clock_gate $inst]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  lassign [::zsa_below $gated] registers buffers
+  if {![llength $buffers] || [llength $registers] > $small_gate_registers} continue
+  foreach register $registers {
+    $register disconnect
+    $register connect $gated
+  }
+  foreach buffer $buffers {
+    set output [::zsa_output_net $buffer]
+    foreach iterm [$output getITerms] {
+      set load [$iterm getInst]
+      if {$load ne $buffer && [string match clkload* [$load getName]]} {
+        odb::dbInst_destroy $load
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+  incr collapsed
+}
+utl::report "cts_post: $collapsed small clock gates drive their registers directly"
+estimate_parasitics -placement
+
+# =============================================================================
+# Gates moved up the tree
+# =============================================================================
+
+# Reference: the mean late arrival of the registers on no clock gate
+set clock_net [[$block findBTerm clk] getNet]
+set ungated [lmap iterm [lindex [::zsa_below $clock_net] 0] {::zsa_late $iterm}]
+set reference [::zsa_mean $ungated]
+utl::report [format "cts_post: %d ungated registers, mean late arrival %.1f ps" [llength $ungated] $reference]
+
+# A gate whose own subtree is about as deep as the register tree (the fill,
+# write-back, request and response data gates) joins the root buffer's net,
+# placed beside it and sized up to drive the wire to its subtree's root.
+# Any other gate with more than a few registers moves its clock pin up its
+# path to the ancestor net whose arrival best matches the ungated mean less
+# the gate's own delay.
+set root_buffer NULL
+foreach iterm [$clock_net getITerms] {
+  if {[::zsa_is_clock_buffer [$iterm getInst]]} {
+    set root_buffer [$iterm getInst]
+  }
+}
+set root_net [[$root_buffer getFirstOutput] getNet]
+set root_lead [expr {0.6 * $reference}]
+set rooted 0
+set moved 0
+foreach inst [$block getInsts] {
+  if {![::zsa_is_clock_gate $inst]} continue
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set registers [lindex [::zsa_below [[$inst findITerm GCLK] getNet]] 0]
+  if {[llength $registers] <= $small_gate_registers} continue
+  set arrival [::zsa_late $clock_pin]
+  set lead [expr {[::zsa_mean [lmap iterm $registers {::zsa_late $iterm}]] - $arrival}]
+  set wanted [expr {$reference - $lead}]
+  if {$lead > $root_lead} {
+    $clock_pin disconnect
+    $clock_pin connect $root_net
+    lassign [$root_buffer getLocation] x y
+    $inst setLocation $x $y
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+    incr rooted
+    continue
+  }
+  set best $net
+  set best_error [expr {abs($arrival - $wanted)}]
+  set current $net
+  while {1} {
+    set driver NULL
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![::zsa_is_clock_buffer $driver] || $driver eq $root_buffer} break
+    set input [$driver findITerm A]
+    set current [$input getNet]
+    set error [expr {abs([::zsa_late $input] - $wanted)}]
+    if {$error < $best_error} {
+      set best $current
+      set best_error $error
+    }
+  }
+  if {$best ne $net} {
+    $clock_pin disconnect
+    $clock_pin connect $best
+    incr moved
+  }
+}
+utl::report "cts_post: $rooted clock gates on the root buffer's net, $moved moved up the tree"
+
+# Buffers left with only dummy loads or none, and then their parents
+set removed 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {![::zsa_is_clock_buffer $inst]} continue
+    set output [::zsa_output_net $inst]
+    if {$output eq "NULL"} continue
+    set dummies {}
+    set loads [llength [$output getBTerms]]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        lappend dummies [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0} continue
+    foreach dummy $dummies {
+      odb::dbInst_destroy $dummy
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+    set changed 1
+  }
+}
+utl::report "cts_post: $removed clock buffers left without load removed"
+
+estimate_parasitics -placement
+source $::env(ZSA_COMMON)/cts_post.tcl
