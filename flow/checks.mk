@@ -22,11 +22,11 @@ CHECKS_LEVELS  := zsa_channel zsa_header chert_zsa
 CHECKS_COPIES  := u_channel0 u_channel1 u_channel2 u_channel3 u_header
 
 checks_db = $(CHECKS_FLOW)/$(1)/results/asap7/$(1)/base/$(CHECKS_STAGE).odb
-# The top holds each partition's last ECO round, whose sign-off output is
-# LEVEL_eco
-checks_output = $(if $(filter zsa_channel zsa_header,$(1)),$(1)_eco,$(1))
+# The top holds each partition's last repair round, whose sign-off output is
+# zsa_channel_eco for the channel and the level's own for the header
+checks_output = $(if $(filter zsa_channel,$(1)),$(1)_eco,$(1))
 checks_netlist = $(if $(CHECKS_SIGNOFF),$(CHECKS_SIGNOFF)/$(call checks_output,$(1))/layout/final.v,$(CHECKS_BUILD)/netlists/$(1).v)
-checks_copy_level = $(if $(filter u_header,$(1)),zsa_header_eco,zsa_channel_eco)
+checks_copy_level = $(if $(filter u_header,$(1)),zsa_header,zsa_channel_eco)
 
 # Flat parasitics of one corner: the top's own, then each partition copy's.
 # Sign-off names its parasitics by corner (SS, TT, FF).
@@ -93,7 +93,7 @@ clock-tree: checks-netlists
 	mkdir -p $(CHECKS_BUILD)/clock_tree
 	status=0; \
 	for level in zsa_channel zsa_header; do \
-	  output=$${level}_eco; \
+	  output=$$level; [ $$level = zsa_channel ] && output=zsa_channel_eco; \
 	  ZSA_TOP=$$level ZSA_NETLISTS=$(if $(CHECKS_SIGNOFF),$(CHECKS_SIGNOFF)/$$output/layout/final.v,$(CHECKS_BUILD)/netlists/$$level.v) \
 	  ZSA_SPEF="$(if $(CHECKS_SIGNOFF),$(CHECKS_SIGNOFF)/$$output/parasitics/SS.spef)" \
 	    $(CHECKS_STA) $(CHECKS_ROOT)/scripts/clock_tree.tcl >$(CHECKS_BUILD)/clock_tree/$$level.log 2>&1 || status=1; \
@@ -157,7 +157,7 @@ ir-partitions:
 	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/ir_partitions.py \
 	  --odb $(CHECKS_FLOW)/chert_zsa/results/asap7/chert_zsa/base/6_final.odb \
 	  --cell-power $(CHECKS_IR_SIGNOFF)/chert_zsa/power/instances.tsv \
-	  --partition u_header=$(CHECKS_IR_SIGNOFF)/zsa_header_eco \
+	  --partition u_header=$(CHECKS_IR_SIGNOFF)/zsa_header \
 	  $(foreach core,0 1 2 3,--partition u_channel$(core)=$(CHECKS_IR_SIGNOFF)/zsa_channel_eco) \
 	  --out $(CHECKS_BUILD)/ir_partitions
 

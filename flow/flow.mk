@@ -322,6 +322,11 @@ ci-early-chert_zsa: top-synth-early
 FLOW_ECO_VARIANT     := eco
 FLOW_ECO_CLOCK_SLEW  := 50
 FLOW_ECO_ARGS_zsa_header := ZSA_ECO_ALLOW_CONGESTION=1 ZSA_ECO_FIX_SPLIT="slew ports"
+# Sign-off configuration that reads a level's repair rounds: the header's own
+# judges its last round and reads the earlier ones by variant
+FLOW_ECO_SIGNOFF_zsa_header := zsa_header
+flow_eco_signoff = signoff/$(or $(FLOW_ECO_SIGNOFF_$(1)),$(1)_eco).toml
+
 FLOW_ECO_INPUTS = $(call FLOW_FINAL_INPUTS,$(1)) $(FLOW_ROOT)/flow/common/eco.tcl \
   $(FLOW_ROOT)/flow/common/eco_report.tcl
 
@@ -366,7 +371,7 @@ $(FLOW_BUILD)/%/stamps/eco_fix.sha: flow-always
 	$(call flow_stamp,$*,$(call FLOW_ECO_FIX_INPUTS,$*))
 
 $(FLOW_BUILD)/%/eco_parasitics.done: $(FLOW_BUILD)/%/eco.done
-	cd $(FLOW_ROOT) && signoff run signoff/$*_eco.toml -D variant=$(FLOW_ECO_VARIANT) --only parasitics \
+	cd $(FLOW_ROOT) && signoff run $(call flow_eco_signoff,$*) -D variant=$(FLOW_ECO_VARIANT) --only parasitics \
 	  -j $(FLOW_CORES) --out $(FLOW_BUILD)/$*/eco_signoff
 	for corner in SS TT FF; do test -s $(call flow_eco_parasitics,$*)/$$corner.spef || exit 1; done
 	touch $@
@@ -402,7 +407,7 @@ $(FLOW_BUILD)/%/stamps/eco_swap.sha: flow-always
 	$(call flow_stamp,$*,$(call FLOW_ECO_SWAP_INPUTS,$*))
 
 $(FLOW_BUILD)/%/eco_fix_parasitics.done: $(FLOW_BUILD)/%/eco_fix.done
-	cd $(FLOW_ROOT) && signoff run signoff/$*_eco.toml -D variant=$(FLOW_ECO_FIX_VARIANT) --only parasitics \
+	cd $(FLOW_ROOT) && signoff run $(call flow_eco_signoff,$*) -D variant=$(FLOW_ECO_FIX_VARIANT) --only parasitics \
 	  -j $(FLOW_CORES) --out $(FLOW_BUILD)/$*/eco_fix_signoff
 	for corner in SS TT FF; do test -s $(call flow_fix_parasitics,$*)/$$corner.spef || exit 1; done
 	touch $@

@@ -36,7 +36,7 @@ SOURCE_SIZE_UM = 1.6
 UNMATCHED_LIMIT = 0.01
 
 DEFAULT_PARTITIONS = [
-    "u_header=build/signoff/zsa_header_eco",
+    "u_header=build/signoff/zsa_header",
     "u_channel0=build/signoff/zsa_channel_eco",
     "u_channel1=build/signoff/zsa_channel_eco",
     "u_channel2=build/signoff/zsa_channel_eco",
