@@ -742,14 +742,14 @@ Outline                                171.936 x 95.04 um
 Core                                   169.776 x 92.88 um, 15,768.8 um2
 SRAMs with halos, inside the core      7,977.1 um2
 Core less SRAMs and halos              7,791.7 um2
-Standard-cell area, placed             4,062.6 um2
-Utilization                            52.1%
+Standard-cell area, placed             4,070.2 um2
+Utilization                            52.2%
 North strip above the SRAM halos       5.64 um
 =====================================  ==========================
 
 The width is 398 steps of the 0.432 um macro grid. The free area is 1.6
-times the plan's estimate above, because the placed netlist carries 24,550
-cells and 4,063 um2 against the estimated 19,000 cells and 2,470 um2.
+times the plan's estimate above, because the placed netlist carries 24,570
+cells and 4,070 um2 against the estimated 19,000 cells and 2,470 um2.
 
 The link register strip is 64.8 um tall, not the plan's 12 um, so the die is
 1.23 times as wide as it is tall, against the plan's 1.6. About 1,500 nets
@@ -875,7 +875,11 @@ fill at the same rate and neighbouring bits lie within a few tracks. The pin
 pitch is every second track on both layers, 0.096 um on M4 and 0.128 um on
 M6. The groups follow from south to north in the order of where each bus
 goes in the top, each in a stretch in proportion to its pins, as listed below
-(heights above the header's south edge).
+(heights above the header's south edge). Within the L2 stretch the address,
+response and handshake pins come first, then the read and write data
+alternate bit by bit: with the 259 read-data pins together, their nets,
+each fanning out to the four fill buffers, overflowed global routing over
+the west data SRAM (run record "zsa_header global route 4").
 
 =====================  ======  =====  =====  ===================
 Group                  Pins    M4     M6     Height (um)
@@ -967,6 +971,40 @@ opens on the coarse condition and the exact load selects the data input. The
 register port's held request is the one exception, because its gate takes
 ``reg_req`` on the 5.0 ns ``reg_clk``, whose 2.2 ns budget leaves more than
 2 ns to the gate.
+
+The header's own tree starts at its clock pin near the middle of its west
+edge. A trunk of about 80 um of wire runs east to the root buffer at the
+middle of the sink region, and an H-tree of SLVT BUFx12 then reaches the
+ungated registers in four more levels, so an ungated register sees five
+buffers. Its clock gates are set on this tree by their own delay, with no
+delay buffer on any path: each of the 256 set gates, an SLVT ICGx4, drives
+its five registers directly from a leaf; each of the eight data gates (fill,
+write-back, request and response data, 256 to 291 registers across the whole
+width) hangs on the root buffer's net and drives a subtree of two or three levels;
+the 16 tracker gates and the request gate hang one or two levels above the
+leaves. The SRAM clock pins join the nearest ungated leaf. The derivation at
+SS, late derate, from placement parasitics with M5 clock wires, is shown
+below for the path to a set gate's register through the ungated tree.
+
+=========================================  ============  =============
+Stage                                      Delay         Arrival
+=========================================  ============  =============
+Clock pin to root buffer, 80 um trunk      37 ps         37 ps
+Root buffer                                44 ps         81 ps
+Level 1, wire and buffer                   39 ps         120 ps
+Level 2, wire and buffer                   34 ps         154 ps
+Level 3, wire and buffer                   33 ps         187 ps
+Leaf, wire and buffer                      20 to 54 ps   207 to 241 ps
+Set gate (ICGx4) to its registers          35 to 50 ps   242 to 291 ps
+=========================================  ============  =============
+
+A data gate's registers arrive at 189 to 240 ps through the root buffer, the
+gate (30 ps) and two or three subtree levels, and the tracker's at 241 to
+259 ps. A leaf more than 40 um from its parent hangs from the nearest buffer
+of the same tree and level instead, which takes up to 60 ps of wire off the
+port registers along the west edge. The sinks then span 189 to 291 ps on
+this estimate, with means of 224 to 256 ps per group; the routed figures are
+in the header's sign-off record.
 
 11. Power Grid
 ==============

@@ -70,6 +70,8 @@ chert_zsa-route-3          final       -43.7      -7.67       -      0         0
 chert_zsa-signoff-3        sign-off    -58.3      -11.40      -15.5  0         0     6,903        DRC, LVS clean; beat-stage clock
 zsa_header-place-6         placement   -65.9      -9.38       -      -         -     4,063        52.1%; every port west
 zsa_header-cts-1           clock tree  +3.4       0           +5.0   -         -     -            gates set on tree; no delay chain
+zsa_header-grt-4           global rt   -          -           -      47        -     -            GRT-0232 over the west SRAM
+zsa_header-grt-5           global rt   -4.2       -           +5.0   0         -     4,070        L2 read, write pins interleaved
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header

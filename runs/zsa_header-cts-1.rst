@@ -122,3 +122,33 @@ of the routed tree.
 Setup after the stage's repair is +3.4 ps at SS and hold +5.0 ps, with
 3,406 hold buffers (4,289 in run ``zsa_header-route-3``). Not yet judged:
 the routed latency and skew, which sign-off measures on the swap round.
+
+Far leaves
+----------
+
+On the same tree, 41 leaves of the west edge's port registers hung from a
+level-4 buffer 40 to 127 um away, up to 63 ps of wire. The hook now moves a
+leaf that lies more than 40 um from its parent to the nearest buffer of the
+same tree and level (a first version that ignored the tree moved ungated
+leaves under clock gates, and was dropped). On that database the ungated
+registers' latest arrival fell from 295.3 to 276.2 ps and the spread from
+87.0 to 78.6 ps.
+
+The header was then rebuilt with the interleaved L2 pins of run
+``zsa_header-grt-5``, which moved 86 leaves. Its clock-tree database reads,
+by the same method:
+
+=================================  ======  ========  ========  ========
+Group                              Sinks   Min (ps)  Mean      Max
+=================================  ======  ========  ========  ========
+ungated registers                  1,345   205.3     236.3     266.6
+SRAMs                              6       222.0     255.5     275.9
+set gates (256)                    1,280   227.0     250.4     291.3
+tracker entry gates (16)           576     240.9     247.8     259.4
+fill data gates (4)                1,024   189.4     224.2     239.5
+write-back, request, response      1,112   207.3     226.0     239.7
+all                                5,343   189.4     -         291.3
+=================================  ======  ========  ========  ========
+
+The early end is a fill buffer's registers two subtree levels below their
+gate (189.4 ps), the late end the set gates with the most spread registers.

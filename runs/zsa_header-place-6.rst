@@ -63,6 +63,9 @@ within 20 um) to the middle of the compare channel, toward their data from
 the two way selects. The clock-tree stage's repair brought it to +3.4 ps
 (run ``zsa_header-cts-1``).
 
+The adopted outline was placed once more with the L2 read and write data
+pins interleaved (run ``zsa_header-grt-5``): 24,570 cells, 4,070.2 um2,
+52.2% utilization, WNS -76.8 ps and TNS -15.00 ns, again on ``rsp_ready``.
 Global placement reported 8% of its tiles overflowed at the first trial.
 ``scripts/check_floorplan.py`` passes: six SRAM columns alternating MY and
 R0, no row or cell in a halo, 1,408 signal pins all on the west edge, supply

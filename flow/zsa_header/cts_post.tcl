@@ -171,6 +171,78 @@ foreach inst [$block getInsts] {
 }
 utl::report "cts_post: $rooted clock gates on the root buffer's net, $moved moved up the tree"
 
+# =============================================================================
+# Leaves far from their parent
+# =============================================================================
+
+# Some leaves along the west edge (the port registers) hang from a buffer
+# of the level above up to 127 um away, about 60 ps of wire. Such a leaf
+# takes the nearest buffer of the same tree and level instead.
+proc ::zsa_parent {inst} {
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# A buffer's tree and level: the first driver up its path that is not a
+# clock buffer, and the number of buffers up to it
+proc ::zsa_tree_level {inst} {
+  set level 0
+  while {1} {
+    set parent [::zsa_parent $inst]
+    if {$parent eq "NULL"} {
+      return [list port $level]
+    }
+    if {![::zsa_is_clock_buffer $parent]} {
+      return [list [$parent getName] $level]
+    }
+    incr level
+    set inst $parent
+  }
+}
+
+proc ::zsa_distance {a b} {
+  set first [$a getBBox]
+  set second [$b getBBox]
+  return [expr {abs([$first xMin] - [$second xMin]) + abs([$first yMin] - [$second yMin])}]
+}
+
+set far_leaf [expr {40 * [$block getDefUnits]}]
+set leaves {}
+set parents {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf* [$inst getName]]} continue
+  set parent [::zsa_parent $inst]
+  if {$parent eq "NULL" || ![::zsa_is_clock_buffer $parent]} continue
+  set key [::zsa_tree_level $parent]
+  lappend leaves [list $inst $parent $key]
+  dict set parents $key [$parent getName] $parent
+}
+set rehung 0
+foreach entry $leaves {
+  lassign $entry leaf parent key
+  set best $parent
+  set best_distance [::zsa_distance $leaf $parent]
+  if {$best_distance < $far_leaf} continue
+  foreach candidate [dict values [dict get $parents $key]] {
+    set distance [::zsa_distance $leaf $candidate]
+    if {$distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best ne $parent} {
+    set input [$leaf findITerm A]
+    $input disconnect
+    $input connect [[$best getFirstOutput] getNet]
+    incr rehung
+  }
+}
+utl::report "cts_post: $rehung far leaves moved to a nearer buffer of their level"
+
 # Buffers left with only dummy loads or none, and then their parents
 set removed 0
 set changed 1

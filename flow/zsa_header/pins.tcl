@@ -29,6 +29,15 @@ proc place_pin_span {ports from to} {
   }
 }
 
+# Alternates two buses bit by bit
+proc interleaved {first second} {
+  set merged {}
+  foreach a $first b $second {
+    lappend merged {*}$a {*}$b
+  }
+  return $merged
+}
+
 # Groups from south to north, each given a stretch in proportion to its pins:
 # the L2 port toward the AXI arbiter, the register bus, then the requests,
 # and the responses and OPEN lanes nearest the channels' link registers
@@ -37,7 +46,7 @@ proc place_pin_span {ports from to} {
 # stand near the middle of the edge, which keeps the header's own trunk to
 # the middle of its logic about 45 um shorter than from either corner.
 set groups [list \
-  [ordered_ports mem_*] \
+  [concat [ordered_ports {mem_ar_* mem_aw_* mem_b_*}] [interleaved [ordered_ports mem_r_*] [ordered_ports mem_w_*]]] \
   [ordered_ports cfg_*] \
   [concat clk rst_n scan_en [ordered_ports scan_in*] [ordered_ports scan_out*]] \
   [ordered_ports req_*] \
