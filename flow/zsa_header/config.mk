@@ -43,9 +43,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The top places the header 8.64 um above the die's south edge, under a
 # plain channel of at most 12 um, so the header is at most about 95 um tall.
 # At 95.04 um (44 row pairs) the data SRAMs and their halos leave a strip of
-# 6.72 um of rows along the north edge. The width then sets utilization: at
+# 5.64 um of rows along the north edge. The width then sets utilization: at
 # 171.936 um (398 x 0.432) the core less macros and halos is 7,792 um2, 52%
-# of the placed cell area of about 4,050 um2.
+# of the placed cell area of about 4,070 um2.
 export DIE_AREA  = 0 0 171.936 95.04
 export CORE_AREA = 1.08 1.08 170.856 93.96
 
