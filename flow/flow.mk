@@ -321,7 +321,8 @@ ci-early-chert_zsa: top-synth-early
 # in its router report.
 FLOW_ECO_VARIANT     := eco
 FLOW_ECO_CLOCK_SLEW  := 50
-FLOW_ECO_ARGS_zsa_header := ZSA_ECO_ALLOW_CONGESTION=1 ZSA_ECO_FIX_SPLIT="slew ports"
+FLOW_ECO_ARGS_zsa_header := ZSA_ECO_ALLOW_CONGESTION=1 ZSA_ECO_FIX_SPLIT="slew ports" ZSA_ECO_PORT_GROUPS=leaf \
+  ZSA_ECO_PORT_OFFSET=nearest
 # Sign-off configuration that reads a level's repair rounds: the header's own
 # judges its last round and reads the earlier ones by variant
 FLOW_ECO_SIGNOFF_zsa_header := zsa_header

@@ -171,13 +171,25 @@ dict for {pin times} $clock_pins {
 }
 
 # Each buffered tree net with its root, the places its wire joins and the
-# mean offset of its loads from the mean register arrival
+# mean offset of its loads from the mean register arrival, then the offset
+# at each place
+proc ::eco_pin_offsets {pin clock_name clock_means} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found $clock_name]} { return {} }
+  set row {}
+  dict for {corner time} [dict get $found $clock_name] {
+    lappend row $corner [expr {($time - [dict get $clock_means $corner]) * 1e12}]
+  }
+  return $row
+}
+
 set tree_offsets [dict create]
 foreach net_name [dict keys $tree_nets] {
   set net [get_nets $net_name]
   set driver [::eco_tree_driver $net]
   if {$driver eq {}} continue
   set places [list [::eco_pin_place $driver]]
+  set place_offsets [list [::eco_pin_offsets $driver $clock_name $clock_means]]
   set sums [dict create]
   set count 0
   foreach load [get_pins -of_objects $net -filter "direction==input"] {
@@ -197,6 +209,11 @@ foreach net_name [dict keys $tree_nets] {
     }
     incr count
     lappend places [::eco_pin_place $load]
+    set row {}
+    dict for {corner time} $times {
+      lappend row $corner [expr {($time - [dict get $clock_means $corner]) * 1e12}]
+    }
+    lappend place_offsets $row
   }
   if {!$count} continue
   set offsets {}
@@ -204,7 +221,36 @@ foreach net_name [dict keys $tree_nets] {
     lappend offsets $corner [expr {($sum / $count - [dict get $clock_means $corner]) * 1e12}]
   }
   set leaf [::eco_drives_register $net $clock_pins]
-  dict set tree_offsets $net_name [list [::eco_tree_root $net] $places $offsets $leaf]
+  dict set tree_offsets $net_name [list [::eco_tree_root $net] $places $offsets $leaf $place_offsets]
+}
+
+# Expected arrival on a candidate net
+# By default a moved register is expected at the mean offset of the net's
+# loads. With ZSA_ECO_PORT_OFFSET = nearest it is expected at the offset of
+# the load or driver nearest to it, and a register with no candidate inside
+# the target stays on its leaf. The header's trunk clknet_4_7__leaf_clk runs
+# 75 um from its driver, its loads average +4 ps at FF and its far end,
+# beside the tracker registers, +22 ps. Twelve buffers hung there took that
+# end to +53 ps in the estimate, and the tracker registers from +50 to +80.
+set port_offset_model mean
+if {[info exists ::env(ZSA_ECO_PORT_OFFSET)]} {
+  set port_offset_model $::env(ZSA_ECO_PORT_OFFSET)
+}
+if {$port_offset_model ni {mean nearest}} {
+  error "eco: ZSA_ECO_PORT_OFFSET is $port_offset_model, not mean or nearest"
+}
+
+# New port buffers
+# Every register moved onto one tree net shares one new buffer by default.
+# With ZSA_ECO_PORT_GROUPS = leaf, the registers that come from each old
+# leaf get a buffer of their own. On the header, 149 tracker registers from
+# 12 leaves shared one buffer, whose clock pins then saw 273 ps of slew.
+set port_groups candidate
+if {[info exists ::env(ZSA_ECO_PORT_GROUPS)]} {
+  set port_groups $::env(ZSA_ECO_PORT_GROUPS)
+}
+if {$port_groups ni {candidate leaf}} {
+  error "eco: ZSA_ECO_PORT_GROUPS is $port_groups, not candidate or leaf"
 }
 
 set hung 0
@@ -217,14 +263,23 @@ dict for {pin row} [::eco_port_offsets $clock $::eco_port_registers] {
   lassign [::eco_pin_place $pin] pin_x pin_y
   set best {}
   dict for {candidate entry} $tree_offsets {
-    lassign $entry candidate_root places offsets leaf
+    lassign $entry candidate_root places offsets leaf place_offsets
     if {$candidate eq $net_name || $candidate_root ne $root} continue
     set distance 1e9
-    foreach place $places {
+    set nearest {}
+    foreach place $places place_row $place_offsets {
       lassign $place x y
-      set distance [expr {min($distance, (abs($x - $pin_x) + abs($y - $pin_y)) / double($microns))}]
+      set reach [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($microns)}]
+      if {$reach < $distance} {
+        set nearest $place_row
+      }
+      set distance [expr {min($distance, $reach)}]
     }
     if {$distance > $skew_reach} continue
+    if {$port_offset_model eq "nearest"} {
+      if {$nearest eq {}} continue
+      set offsets $nearest
+    }
     set buffered [expr {!$leaf || $distance > $hang_reach}]
     set expected {}
     foreach {corner offset} $offsets {
@@ -241,11 +296,20 @@ dict for {pin row} [::eco_port_offsets $clock $::eco_port_registers] {
     continue
   }
   lassign $best rank candidate distance offset buffered
+  if {$port_offset_model eq "nearest" && $rank >= 1e6} {
+    puts [format "eco: %s left on %s (%.1f ps), %s expected at %.1f ps" \
+      $name $net_name [::eco_worst_offset $row] $candidate $offset]
+    continue
+  }
   disconnect_pin $net_name $pin
   connect_pin $candidate $pin
   set target $candidate
   if {$buffered} {
-    dict lappend groups $candidate $pin
+    if {$port_groups eq "leaf"} {
+      dict lappend groups [list $candidate $net_name] $pin
+    } else {
+      dict lappend groups $candidate $pin
+    }
     set target "a new buffer on $candidate"
   }
   puts [format "eco: %s moved from %s (%.1f ps) to %s (%.1f ps expected, %.1f um)" \
@@ -263,7 +327,11 @@ estimate_parasitics -global_routing
 ::eco_read_parasitics $spef $corners
 
 set count 0
-dict for {candidate pins} $groups {
+dict for {group pins} $groups {
+  set candidate $group
+  if {$port_groups eq "leaf"} {
+    set candidate [lindex $group 0]
+  }
   set x 0.0
   set y 0.0
   foreach pin $pins {
