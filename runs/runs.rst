@@ -73,6 +73,7 @@ zsa_header-cts-1           clock tree  +3.4       0           +5.0   -         -
 zsa_header-grt-4           global rt   -          -           -      47        -     -            GRT-0232 over the west SRAM
 zsa_header-grt-5           global rt   -4.2       -           +5.0   0         -     4,070        L2 read, write pins interleaved
 zsa_header-route-4         sign-off    -52.9      -1.82       -8.2   0         17    -            base routed; ECO round DPL-0036
+zsa_header-eco-3           sign-off    -44.2      -3.70       -20.5  -         13    4,692        rounds run; port skew, hold open
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header

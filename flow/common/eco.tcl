@@ -232,6 +232,8 @@ foreach net_name [dict keys $tree_nets] {
 # 75 um from its driver, its loads average +4 ps at FF and its far end,
 # beside the tracker registers, +22 ps. Twelve buffers hung there took that
 # end to +53 ps in the estimate, and the tracker registers from +50 to +80.
+# Neither model counts the loads that a move adds: 17 response registers hung
+# on clknet_leaf_27_u_response.data_clk made it a 92 ps stage at FF.
 set port_offset_model mean
 if {[info exists ::env(ZSA_ECO_PORT_OFFSET)]} {
   set port_offset_model $::env(ZSA_ECO_PORT_OFFSET)
