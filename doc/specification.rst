@@ -893,9 +893,9 @@ a die of another width or a channel above the header outside that range.
 Quantity                               Value
 =====================================  ==========================
 Channel outline                        95.904 x 146.88 um
-Header outline                         177.12 x 101.52 um
-Header position                        east end, x 221.616 um, y 0
-Channel above the header               4.32 um (at least 4.32, at most 12)
+Header outline                         171.936 x 95.04 um
+Header position                        east end, x 226.8 um, y 0
+Channel above the header               10.8 um (at least 4.32, at most 12)
 Gap between channels                   4.32 um
 Row band above the channels            2.16 um
 Margin to the die edge                 2.16 um, none under the header
@@ -907,13 +907,31 @@ channel's 2.16 um halo and the core edge leave no row there otherwise, and a
 port buffer placed in the strip makes a core link run down past the channel and
 back up to its pin.
 
-The header is 13.2 um taller than its SRAMs and halo need. With a strip of
-2.4 um above the data SRAMs, every east-west net between the way-select
-channels, the compare channel and the L2 port crossed an SRAM, where only M6
-runs east-west, and global routing overflowed (run record "zsa_header global
-route 1"). A header narrowed to 161.1 um to keep 52% utilization then
-overflowed vertically between the tag SRAMs. The header therefore keeps its
-177.12 um width and runs near 45% utilization, under the requirement's 52%.
+The header's outline is set by the top and by its utilization target. The
+header stands on the die's south edge, under the channels at 105.84 um, and
+the plain channel above it is at most 12 um, so the header is at least
+93.84 um and at most 101.52 um tall on the row-pair grid. At 95.04 um (44 row pairs) the 84 um data SRAMs, placed 2.16 um above
+the south edge, and their halos leave a strip of 5.64 um of rows along the
+north edge. A height of 92.88 um would leave 3.48 um, near the 2.4 um strip
+over which global routing once overflowed (run record "zsa_header global
+route 1"), and would need a header about 4 um wider. The width then follows
+from the measured cell area at 52%, as derived below.
+
+=====================================  ==========================
+Quantity                               Value
+=====================================  ==========================
+Outline                                171.936 x 95.04 um
+Core                                   169.776 x 92.88 um, 15,768.8 um2
+SRAMs with halos, inside the core      7,977.1 um2
+Core less SRAMs and halos              7,791.7 um2
+Standard-cell area, placed             4,070.2 um2
+Utilization                            52.2%
+North strip above the SRAM halos       5.64 um
+=====================================  ==========================
+
+The width is 398 steps of the 0.432 um macro grid. The free area is 1.6
+times the plan's estimate above, because the placed netlist carries 24,570
+cells and 4,070 um2 against the estimated 19,000 cells and 2,470 um2.
 
 The first pass put every channel's link registers in a strip between the
 bands, and about 1,550 nets crossed the header's shadow there, since only M7
@@ -926,11 +944,11 @@ Every macro's corner lies on a multiple of 0.432 um in x and 2.16 um in y,
 where the site, row and 0.048 um M4 and M5 track grids meet. SRAM pins sit on
 that pitch from the macro's origin, and an SRAM half a track off it could not
 be routed (run record "zsa_channel route 1 and 2").
-The header's west-edge pins are on M6, whose tracks repeat every 0.064 um, so
-the header's height in the die is a multiple of 8.64 um, the step common to
-that pitch and the row-pair grid. At 2.16 um its pins lay 48 nm off the top's
-tracks, and every marker of the top's first route was at them (run record
-"chert_zsa route 1").
+The header's pins are on M4 and M6 along its west edge, whose tracks repeat
+every 0.048 um and 0.064 um, so the header's height in the die is a multiple
+of 8.64 um, the step common to those pitches and the row-pair grid. At
+2.16 um its pins lay 48 nm off the top's tracks, and every marker of the top's
+first route was at them (run record "chert_zsa route 1").
 
 9.2 Placement
 -------------
@@ -942,11 +960,24 @@ and 830 on M5 for the 256-bit paths, so data flows from the north link through
 compressor and staging buffer to the south uplink, and back.
 
 In the header, each pair of data SRAMs that holds one half of the line for the
-two ways faces the other across its way-select logic, one in MY and one in R0.
-The two tag SRAMs stand back to back with the way 1 low-half SRAM and face the
-central region, which holds the compare and the tracker. The request and L2
-ports enter on the west edge, toward the arbiters, and the responses leave
-from the west half of the north edge.
+two ways faces the other across its way-select logic, one in MY and one in R0,
+the high half in the west and the low half in the east. Each tag SRAM stands
+back to back with the inner SRAM of a pair and faces the compare channel
+between them, which holds the set state, the compare and the tracker. Every
+port enters on the west edge, so the channel there holds the port registers.
+The free width between the halos is shared as listed below.
+
+==============================  =========  ==========
+Channel, west to east           Width      Share
+==============================  =========  ==========
+Port registers                  16.6 um    23%
+High-half way select            11.4 um    15.5%
+Compare, tracker                33.1 um    46%
+Low-half way select             9.2 um     15.5%
+==============================  =========  ==========
+
+Each macro's corner is rounded up onto the 0.432 um grid from the west, so the
+last channel ends about 1.8 um narrower than its share.
 
 The header stands at the east end of the south band, its east edge in line
 with the fourth channel's, and the top logic fills the south band west of it,
@@ -1002,21 +1033,59 @@ Level            Edge            Pins    Contents
 \                south           703     ``open_`` 39, ``up_req_`` 50, ``up_data_`` 259,
                                          ``dn_data_`` 263, ``dn_msg_`` 7, ``cfg_`` 74,
                                          ``clk``, ``rst_n`` and scan 11
-``zsa_header``   north           431     ``rsp_`` 264, four ``open`` lanes 156, ``clk``,
-                                         ``rst_n`` and scan 10
-\                west            977     ``mem_`` 604 on M4, ``req_`` 299 and ``cfg_`` 74
-                                         on M6
+``zsa_header``   west            1,408   ``mem_`` 604, ``cfg_`` 74, ``clk``, ``rst_n`` and
+                                         scan 11, ``req_`` 299, ``rsp_`` 264, four
+                                         ``open`` lanes 156; 810 on M4, 598 on M6
 ``chert_zsa``    north           2,156   539 in each quarter, core order
 \                south, west     814     ``axi_`` 682, ``reg_`` 81, ``clk``, ``rst_n`` and
                  half                    scan 51
 ===============  ==============  ======  ====================================================
 
-Each further bit of ``ENTRY_BITS`` adds 4 pins to a channel's south edge, 5
-to the header's north edge and 1 to its west edge. A channel edge of 95.904 um offers 999 alternate M5
-tracks, enough for the 703 south pins. The header's west edge
-offers 1,036 alternate M4 tracks for the 604 L2 pins, and 777 alternate M6
-tracks for the 373 request and register pins. Each quarter of the top's north
+Each further bit of ``ENTRY_BITS`` adds 4 pins to a channel's south edge and
+6 to the header's west edge. A channel edge of 95.904 um offers 999 alternate
+M5 tracks, enough for the 703 south pins. Each quarter of the top's north
 edge offers 1,044 alternate M5 tracks for 539 pins.
+
+The header's pins all stand on its west edge, facing the top logic and the
+arbiters, on the two horizontal layers that the top can reach beside its
+routes: M4 and M6. With 1 um clear at each corner, the edge offers 969
+alternate M4 tracks (0.096 um) and 726 alternate M6 tracks (0.128 um), 1,695
+in all for 1,408 pins (83%). Each bus is split between the layers in the
+ratio of their track pitches, three bits in seven on M6, so that both layers
+fill at the same rate and neighbouring bits lie within a few tracks. The pin
+pitch is every second track on both layers, 0.096 um on M4 and 0.128 um on
+M6. The groups follow from south to north in the order of where each bus
+goes in the top, each in a stretch in proportion to its pins, as listed below
+(heights above the header's south edge). Within the L2 stretch the address,
+response and handshake pins come first, then the read and write data
+alternate bit by bit: with the 259 read-data pins together, their nets,
+each fanning out to the four fill buffers, overflowed global routing over
+the west data SRAM (run record "zsa_header global route 4").
+
+=====================  ======  =====  =====  ===================
+Group                  Pins    M4     M6     Height (um)
+=====================  ======  =====  =====  ===================
+``mem_``               604     346    258    3.76 to 36.88
+``cfg_``               74      43     31     40.33 to 44.36
+``clk``, ``rst_n``,    11      7      4      45.13 to 45.71
+scan
+``req_``               299     171    128    47.58 to 63.90
+``rsp_``               264     151    113    66.88 to 81.28
+``open0_``             39      23     16     83.10 to 85.21
+``open1_``             39      23     16     85.98 to 88.09
+``open2_``             39      23     16     88.86 to 90.97
+``open3_``             39      23     16     91.74 to 93.85
+=====================  ======  =====  =====  ===================
+
+The L2 port is lowest, toward the AXI arbiter at the die's south-west. The
+register bus and requests follow, and the responses and OPEN lanes stand
+nearest the channels' link registers, north-west of the header, with channel
+3's lane northmost, since its link registers stand closest to the header's
+corner. The clock pin stands near the middle of the edge (45.13 um), not at
+its south end: the header's own trunk then runs about 86 um east to the
+middle of its logic instead of about 133 um from a corner, which keeps the
+header's insertion delay within its budget. The top reaches the pin across
+its own logic west of the header.
 
 9.4 Routing layers
 ------------------
@@ -1118,6 +1187,43 @@ common-path credit is taken. Sign-off's 83.9 ps is the range of the
 register midpoints alone, without derates or SRAMs. The budget above is a
 latest late arrival, so the project's check is the one that judges it, and
 sign-off's mean is the reference that port budgets count from (section 8.3).
+
+10.2 Header clock tree
+----------------------
+
+The header's own tree starts at its clock pin near the middle of its west
+edge. A trunk of about 80 um of wire runs east to the root buffer at the
+middle of the sink region, and an H-tree of SLVT BUFx12 then reaches the
+ungated registers in four more levels, so an ungated register sees five
+buffers. Its clock gates are set on this tree by their own delay, with no
+delay buffer on any path: each of the 256 set gates, an SLVT ICGx4, drives
+its five registers directly from a leaf; each of the eight data gates (fill,
+write-back, request and response data, 256 to 291 registers across the whole
+width) hangs on the root buffer's net and drives a subtree of two or three levels;
+the 16 tracker gates and the request gate hang one or two levels above the
+leaves. The SRAM clock pins join the nearest ungated leaf. The derivation at
+SS, late derate, from placement parasitics with M5 clock wires, is shown
+below for the path to a set gate's register through the ungated tree.
+
+=========================================  ============  =============
+Stage                                      Delay         Arrival
+=========================================  ============  =============
+Clock pin to root buffer, 80 um trunk      37 ps         37 ps
+Root buffer                                44 ps         81 ps
+Level 1, wire and buffer                   39 ps         120 ps
+Level 2, wire and buffer                   34 ps         154 ps
+Level 3, wire and buffer                   33 ps         187 ps
+Leaf, wire and buffer                      20 to 54 ps   207 to 241 ps
+Set gate (ICGx4) to its registers          35 to 50 ps   242 to 291 ps
+=========================================  ============  =============
+
+A data gate's registers arrive at 189 to 240 ps through the root buffer, the
+gate (30 ps) and two or three subtree levels, and the tracker's at 241 to
+259 ps. A leaf more than 40 um from its parent hangs from the nearest buffer
+of the same tree and level instead, which takes up to 60 ps of wire off the
+port registers along the west edge. The sinks then span 189 to 291 ps on
+this estimate, with means of 224 to 256 ps per group; the routed figures are
+in the header's sign-off record.
 
 11. Power Grid
 ==============

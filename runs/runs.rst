@@ -77,6 +77,7 @@ zsa_header-cts-1           clock tree  +3.4       0           +5.0   -         -
 zsa_header-grt-4           global rt   -          -           -      47        -     -            GRT-0232 over the west SRAM
 zsa_header-grt-5           global rt   -4.2       -           +5.0   0         -     4,070        L2 data pins interleaved
 zsa_header-route-4         sign-off    -52.9      -1.82       -8.2   0         17    -            ECO round DPL-0036; not adopted
+zsa_header-eco-3           sign-off    -44.2      -3.70       -20.5  -         13    4,692        rounds run; port skew, hold open
 chert_zsa-cts-3            clock tree  -          -           -      -         -     -            trunk to the row middle, SLVT
 chert_zsa-grt-5            global rt   +11.4      -           0      20        -     -            1.56:1 outline; 3,253 with M6 pairs
 chert_zsa-ir-2             IR drop     -          -           -      -         -     -            channel M6 pairs: 2.05 to 1.24%

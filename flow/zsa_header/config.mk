@@ -40,14 +40,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # =============================================================================
 
-# The data SRAMs are 84 um tall. With a strip of only 2.4 um above them,
-# global routing overflowed over the SRAMs, where only M6 runs east-west, and
-# at 161.136 um wide (52% utilization) the compare channel between the tags
-# overflowed vertically. A north strip of 13.2 um carries the east-west
-# traffic and the tracker: 101.52 um (47 x 2.16). The width stays at
-# 177.12 um (410 x 0.432), which puts utilization near 45%.
-export DIE_AREA  = 0 0 177.12 101.52
-export CORE_AREA = 1.08 1.08 176.04 100.44
+# The top places the header 8.64 um above the die's south edge, under a
+# plain channel of at most 12 um, so the header is at most about 95 um tall.
+# At 95.04 um (44 row pairs) the data SRAMs and their halos leave a strip of
+# 5.64 um of rows along the north edge. The width then sets utilization: at
+# 171.936 um (398 x 0.432) the core less macros and halos is 7,792 um2, 52%
+# of the placed cell area of about 4,070 um2.
+export DIE_AREA  = 0 0 171.936 95.04
+export CORE_AREA = 1.08 1.08 170.856 93.96
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
@@ -64,18 +64,18 @@ export PDN_TCL             = $(ZSA_LEVEL)/pdn.tcl
 # Placement
 # =============================================================================
 
-# Global placement diverged (GPL-0305) at a target density of 0.62 once the
-# request register and the set-select copies were added. At 0.60 on the taller
-# outline the logic packed beside the SRAMs and global routing overflowed above
-# them, so the target is near the utilization and the cells spread.
-export PLACE_DENSITY        = 0.52
+# At 52% utilization the padded cells fill about 68% of the rows outside the
+# halos, which is the least target density that global placement accepts.
+export PLACE_DENSITY        = 0.70
 
-# Padding of one site on each side of every cell, in global placement and in
-# each legalization after it, including the clock-tree stage's: without it the
-# clock tree and hold repair packed 10 um bins in front of the SRAM pins to
-# 81% (run zsa_header-route-2), where detailed routing failed.
+# Padding of one site on each side of every cell in global placement spreads
+# the logic. Legalization packs without it: with padding, the clock tree
+# stage's legalization left 71 port and hold buffers unplaced at the
+# north-west corner, where the 420 response and OPEN pins enter (run
+# zsa_header-cts-1). The padding had been set for a route whose markers were
+# later traced to the clock tree's spacing rule (run zsa_header-route-3).
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export POST_GLOBAL_PLACE_TCL = $(ZSA_COMMON)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(ZSA_COMMON)/supplies.tcl
 export ZSA_SCAN_CHAINS      = {scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] clk} \
@@ -88,16 +88,19 @@ export SKIP_REPORT_METRICS  = 0
 # =============================================================================
 
 export PRE_CTS_TCL            = $(ZSA_COMMON)/cts_pre.tcl
-export POST_CTS_TCL           = $(ZSA_COMMON)/cts_post.tcl
+export POST_CTS_TCL           = $(ZSA_LEVEL)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 
-# The tree builder doubles the spacing of each clock gate's output net and the
-# net after its first buffer. Of the first route's 9,447 markers, 3,130 were on
-# such nets, nearly all of M1's at the BUFx12 input pins of the 256 set gates'
-# small trees (run zsa_header-route-3). CTS_ARGS replaces the flow's own list,
-# so that list is repeated.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -apply_ndr none
+# SLVT buffers take about 15% off each stage at SS. The tree builder's own
+# balancing of clock gates (insertion delay) put 170 ps of delay buffers ahead
+# of the ungated registers, so it is off, and cts_post.tcl sets the gates on
+# the tree instead. The tree builder doubles the spacing of each clock gate's
+# output net and the net after its first buffer; of the first route's 9,447
+# markers, 3,130 were on such nets (run zsa_header-route-3), so no rule is
+# applied. CTS_ARGS replaces the flow's own list, so that list is repeated.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -apply_ndr none \
+                  -no_insertion_delay
 export SETUP_SLACK_MARGIN     = 10
 
 # =============================================================================
