@@ -145,18 +145,19 @@ The top times each partition with the clock insertion delay of its timing
 model, which is the mean of the clock pin's minimum and maximum clock tree
 paths at SS. The latencies below are at SS. The partitions' figures are read
 from their handed-off models, and the top's at its clock-tree stage on the
-flow's outline, which has not been routed.
+flow's outline (run record "chert_zsa global route 6", trial T3).
 
 ================  ===========================  ==============================
 Partition         Top, clock pin to its pin    Inside, its pin to registers
 ================  ===========================  ==============================
-``zsa_channel``   291.5 to 292.7 ps            271.3 ps
-``zsa_header``    276.1 ps                     381.2 ps
+``zsa_channel``   291.2 to 292.3 ps            271.3 ps
+``zsa_header``    264.2 ps                     243.0 ps
 ================  ===========================  ==============================
 
-The header's registers therefore see the clock about 94 ps after the
-channels', and the port budgets of section 4 are counted from each side's own
-mean arrival. The clock budget of the Chert-ZSA specification, section 10, is
+The header's figure inside is that of its swap round, whose clock pin now
+stands at the middle of its west edge. The top's own registers arrive at 473
+to 536 ps at that stage, and the port budgets of section 4 are counted from
+each side's own mean arrival. The clock budget of the Chert-ZSA specification, section 10, is
 not yet met (at most 300 ps in the top and 260 ps in each partition).
 
 2.2 Resets
@@ -317,11 +318,24 @@ Top pins (section 3)                   none: the table written from the placed
                                        top on the new outline is identical
 Top port budgets (section 4.1)         none
 Channel pins                           none
-Header pins                            none
+Header pins                            every port moved to the west edge, on M4
+                                       and M6 in bus order: L2, register bus,
+                                       clock, reset and scan, requests,
+                                       responses, OPEN lanes from south to
+                                       north, with the L2 read and write data
+                                       bits alternating (run records
+                                       "zsa_header placement 6" and "zsa_header
+                                       global route 5"); the names and widths
+                                       are unchanged
+Header outline                         171.936 x 95.04 um, from 177.12 x
+                                       101.52 um, on the die's south edge
 Partition budgets (section 4.2)        none yet: to be derived again from the
                                        new outline's routed wires
 =====================================  ==========================================
 
-A header with every port on its west edge, facing the top logic, was built
-and routed as a trial (run record "zsa_header placement 6") and not adopted,
-so the header's pin order issued at freeze stands.
+The header's ports moved because its responses and OPEN lanes left its north
+edge into the 4.32 um channel under the channels, where the top's global route
+overflowed 18,079 times (run record "chert_zsa global route 6"). The header's
+pins face the top logic now, and the top's global route ends with no overflow
+on them. The header's pins are internal to ``chert_zsa``, so no team outside
+the block sees this change.

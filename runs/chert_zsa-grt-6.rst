@@ -74,3 +74,41 @@ above the header grew from 10.8 to 11.88 um, and were six times worse after 10
 iterations. The cause was not traced. They were stopped at iteration 10.
 T4 and T5 differ only in the scan reorder of run ``chert_zsa-scan-1``, which
 changed the overflow by 0.3%.
+
+T3b: no overflow
+----------------
+
+T3b ran FastRoute on T3's clock-tree database with 60 extra iterations
+instead of 30. It ended with no overflow after iteration 38, and the layers'
+use is low everywhere::
+
+    M4              932188        342787           36.77%             0 /  0 /  0
+    M6             1303442        233804           17.94%             0 /  0 /  0
+    M7             1853197        142539            7.69%             0 /  0 /  0
+    Total          6857985       1422633           20.74%             0 /  0 /  0
+
+The flow's repair on global-route parasitics then found what placement's
+estimate had hidden. Setup started at -878.8 ps on 179 endpoints, on the
+register bus to channels 2 and 3 (``u_channel2/cfg_addr[3]``), and ended at
+-135.4 ps on 12 endpoints, at the data stage of channel 3's link
+(``g_link[3].u_link_pipe.u_data_stage.entry1_data[174]``). Hold started at
+-81 ps on 685 endpoints, every worst one at channel 3's ``link_st_data``
+inputs. The link registers of channel 3 stand 80 to 270 um west of its pins,
+since no register may stand above the header, and that distance is what the
+timing of the outline has to carry.
+
+Adopted
+-------
+
+T3b's settings are the flow's now (``flow/chert_zsa/config.mk`` and
+``layout.tcl``): placement not timing-driven, the wider link columns and 60
+congestion iterations, with the 52% header as the handed-off header. The
+top's stages run at four threads, as these trials did, since a run repeats
+exactly only at a fixed count.
+
+Not run
+-------
+
+The trials read the header's routed base abstract, not its swap round, whose
+pins are the same. Detailed routing and sign-off of the new outline had not
+run when this record was written.

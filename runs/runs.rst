@@ -76,13 +76,14 @@ zsa_header-place-6         placement   -65.9      -9.38       -      -         -
 zsa_header-cts-1           clock tree  +3.4       0           +5.0   -         -     -            no root delay chain; not adopted
 zsa_header-grt-4           global rt   -          -           -      47        -     -            GRT-0232 over the west SRAM
 zsa_header-grt-5           global rt   -4.2       -           +5.0   0         -     4,070        L2 data pins interleaved
-zsa_header-route-4         sign-off    -52.9      -1.82       -8.2   0         17    -            ECO round DPL-0036; not adopted
+zsa_header-route-4         sign-off    -52.9      -1.82       -8.2   0         17    -            ECO round DPL-0036 (see eco-3)
 zsa_header-eco-3           sign-off    -44.2      -3.70       -20.5  -         13    4,692        rounds run; port skew, hold open
 chert_zsa-cts-3            clock tree  -          -           -      -         -     -            trunk to the row middle, SLVT
 chert_zsa-grt-5            global rt   +11.4      -           0      20        -     -            1.56:1 outline; 3,253 with M6 pairs
 chert_zsa-ir-2             IR drop     -          -           -      -         -     -            channel M6 pairs: 2.05 to 1.24%
 chert_zsa-bench-2          bench       -          -           -      -         -     -            pipeline cases; 2 of 10 unreached
 chert_zsa-scan-1           clock tree  +10.7      0           0.0    -         -     -            by tree: 81 latches, 2,642 holds
+chert_zsa-grt-6            global rt   -135.4     -0.78       -      0         -     -            no timing drive; 18,079 before
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header
@@ -93,4 +94,6 @@ The layout pictures beside this file show each level's latest database:
 ``zsa_channel-place.png`` the routed channel of run ``zsa_channel-route-3``,
 ``zsa_header-place.png`` the header's ECO fix round of run ``zsa_header-eco-1``, and ``chert_zsa-place.png`` the routed top of run
 ``chert_zsa-route-3``. ``chert_zsa-grt-5.png`` is the placed top on the 1.56:1
-outline of run ``chert_zsa-grt-5``.
+outline of run ``chert_zsa-grt-5``, and ``chert_zsa-grt-6.png`` the same
+outline placed without timing drive on the 52% header, trial T3 of run
+``chert_zsa-grt-6``.

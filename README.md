@@ -19,38 +19,43 @@ between the bands.
 
 **Status: not signed off.** RTL freeze is declared at commit `91c0614`, and
 one RTL change has followed it for the top's global route (the downlink banks,
-below). Both partitions give SIGNOFF PASS on their handed-off rounds, and the
-top fails.
+below). The channel gives SIGNOFF PASS on its handed-off round. The header and
+the top fail.
 
 - The channel's fix round gives SIGNOFF PASS: setup +4.05 ps at SS, hold
-  +2.09 ps at FF (run `zsa_channel-eco-5`). Its configuration now judges that
-  round itself, with the routed stage as its frozen start.
-- The header's swap round gives SIGNOFF PASS: setup +0.2 ps at SS, hold
-  +3.1 ps at FF (run `zsa_header-eco-2`), and its configuration judges that
-  round too.
-- The top's figures in the table come from its first outline, 400.896 x
-  326.16 um (1.23:1), routed on both partitions' signed-off layouts (run
+  +2.09 ps at FF (run `zsa_channel-eco-5`).
+- The header is now built on its 52% outline, 171.936 x 95.04 um, with every
+  port on its west edge and a clock tree without root delay buffers. Its ECO,
+  fix and swap rounds run through to GDS, and its sign-off fails: setup
+  -44.2 ps at SS, hold -20.5 ps at FF, port skew 61.3 ps, 13 router markers
+  and 5 LVS shorts in its crowded north-west corner (run `zsa_header-eco-3`).
+  The earlier header, 177.12 x 101.52 um, passed, but its north-edge ports
+  made the top's new outline overflow 18,079 times at global route.
+- The top's flow builds the 1.56:1 outline that the outline goal asks for,
+  400.896 x 257.04 um (103,046 um2): no link register strip, the link
+  registers of channels 2 and 3 and the downlink banks west of the header's
+  shadow, the header on the die's south edge, a clock trunk from the
+  south-west corner to the middle of the channel row with an H of arms to the
+  channel pins and no delay cell. Placed without timing drive, it ends global
+  route with no overflow. The repair on global-route wires leaves setup at
+  -135.4 ps at SS, at channel 3's link registers, which stand 80 to 270 um west
+  of its pins (run `chert_zsa-grt-6`). It has not been routed in detail or
+  signed off.
+- The top's figures in the table still come from its first outline, 400.896 x
+  326.16 um (1.23:1), routed on the earlier header (run
   `chert_zsa-signoff-3`): setup -58.3 ps at SS, hold -15.5 ps at FF, 192 pins
   over the slew limit, 894.8 ps of insertion and 272.6 ps of skew through both
   levels.
-- The top's flow now builds the 1.56:1 outline that the outline goal asks for, 400.896 x
-  257.04 um: no link register strip, the link registers of channels 2 and 3
-  and the downlink banks west of the header's shadow, the header on the die's
-  south edge, a clock trunk from the south-west corner to the middle of the
-  channel row with an H of arms to the channel pins and no delay cell.
-  It is taken to global route only: with the present grid the first trial ended at 20 overflows, and a second with M6 pairs added over the channels at 3,253, so those pairs were taken out again (run `chert_zsa-grt-5`). The new outline has not been routed in detail or signed off.
-- Trials of a 52% header with every port on its west edge (run
-  `zsa_header-route-4`) and of a channel tree of four SLVT stages (run
-  `zsa_channel-route-4`) were routed and not adopted, because their repair
-  rounds did not run and they miss timing.
+- The top's scan chains can be stitched again along the built clock tree
+  with lockup latches, which removes every scan-input hold miss at FF on one
+  placement and 1,795 hold buffers (run `chert_zsa-scan-1`). It is switched off
+  until it has been routed.
 - Sign-off's drop solver draws each partition's power from one node at the
-  centre of its supply pins, which reads 4.22% over the header. With the
-  partitions' current spread over their pins (`make ir-partitions`), the
-  routed top drops 2.05% over channel 3, against its 2% share, and 1.24% on a
-  copy of that grid with a narrow M6 pair added over the channels, which took
-  too much of M6 on the new outline and is not in the flow (run
-  `chert_zsa-ir-2`). The solver's
-  item stays open as a tool limitation, and the project's check stands in.
+  centre of its supply pins, which read 4.22% over the earlier header. With
+  the partitions' current spread over their pins (`make ir-partitions`), the
+  first outline drops 2.05% over channel 3, against its 2% share (run
+  `chert_zsa-ir-2`). The solver's item stays open as a tool limitation, and
+  the project's check stands in.
 
 Open items are listed in `signoff/pending`, and `runs/runs.rst` lists every
 run.
@@ -67,18 +72,18 @@ estimates. A dash means not measured yet.
 | Setup at SS, placed (trial aim -44 ps) | 0 ps at sign-off | channel -8.5 ps, header -33.6 ps, top +5.7 ps on the 64.8 um strip (-212.8 ps on the plan's strip) | `runs/zsa_header-grt-3`, `chert_zsa-grt-4`, `chert_zsa-place-6` |
 | Bin store and load, four channels, at 32 tracker entries | 640 cycles | 629 cycles at 32 on RTL; 629 at 16 on RTL and on the synthesized and final netlists of every level; 43 idle R cycles between the first and last R beat | `make bench-32`, bench `+test=workload`, `runs/chert_zsa-bench-1` |
 | Header hit to the farthest channel | 7 cycles | 7 cycles at 32 and 16, on RTL and netlists, and after the downlink banks | bench `+test=header_hit`, `runs/chert_zsa-bench-1` |
-| Utilization, channel / header | 54% / 52% | channel 54.7%; header 43.9% on its taller outline (miss); 52.2% on a trial outline with every port west, not adopted | `make check-floorplan`, `runs/zsa_header-grt-1`, `zsa_header-place-6` |
-| Channels between partitions | 12 um | 4.32 um between channels and above the header in the flow, which has not been routed; 64.8 um strip above the header in the routed top (miss) | `make check-floorplan`, `runs/chert_zsa-grt-5`, `chert_zsa-grt-4` |
+| Utilization, channel / header | 54% / 52% | channel 54.7%; header 52.2% on its 171.936 x 95.04 um outline (43.9% on the earlier header) | `make check-floorplan`, `runs/zsa_header-place-6` |
+| Channels between partitions | 12 um | 4.32 um between channels and 10.8 um above the header in the flow, taken to global route; 64.8 um strip above the header in the routed first outline (miss) | `make check-floorplan`, `runs/chert_zsa-grt-6`, `chert_zsa-grt-4` |
 | Outline ratio and die area | near 1.6:1, 104,000 um2 | 1.56:1 and 103,046 um2 in the flow (400.896 x 257.04 um, global route only); the routed top 1.23:1 and 130,756 um2 (miss) | `flow/chert_zsa/config.mk`, `runs/chert_zsa-grt-5`, `chert_zsa-signoff-3` |
-| SLVT share | 35% | channel 8.0% (ECO fix round), header 13.3% (swap round), top 12.2% (sign-off netlists) | `make slvt-share` |
+| SLVT share | 35% | channel 8.0% (ECO fix round), header 15.9% (swap round of the 52% outline), top 12.2% (first outline's sign-off netlists) | `make slvt-share` |
 | Cells, all levels | about 115,000 | 188,943 at synthesis, 255,336 in the final netlists; top logic 30,984 against 12,000 (deviation, broken down by unit in the specification, section 3.5) | `make unit-cells`, `runs/chert_zsa-sizes-1` |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 29, 18; header 27, 18; top 28, 19 | `signoff --only mutants` |
 | Coverage, lines and branches | 90% | 99.6% or more at every level | `signoff --only coverage` |
-| Clock insertion / skew through both levels | 595 ps / 100 ps | 894.8 ps / 272.6 ps flat at SS on the routed top (miss); channel alone 364.4 / 123.8 ps, header alone 507.1 / 176.5 ps with a nominal spread of 130.6 ps (limit 50); at the clock-tree stage of the new outline the channel pins at 292 ps and all sinks at 466 to 642 ps (estimates) | `make clock-tree`, `runs/chert_zsa-signoff-3`, `chert_zsa-cts-3` |
+| Clock insertion / skew through both levels | 595 ps / 100 ps | 894.8 ps / 272.6 ps flat at SS on the routed top (miss); channel alone 364.4 / 123.8 ps, earlier header alone 507.1 / 176.5 ps with a nominal spread of 130.6 ps (limit 50), the 52% header alone 359.7 / 122.5 ps; at the clock-tree stage of the new outline the channel pins at 292 ps and the top's registers at 473 to 536 ps (estimates) | `make clock-tree`, `runs/chert_zsa-signoff-3`, `zsa_header-eco-3`, `chert_zsa-grt-6` |
 | Setup / hold at sign-off (channel, routed) | 0 / 0 | -20.2 ps at SS / -0.16 ps at FF; after the ECO and fix rounds +4.05 ps / +2.09 ps | `runs/zsa_channel-signoff-2`, `zsa_channel-eco-5` |
 | Static IR drop, DRC, LVS (channel) | 1% / 0 / 0 | 0.24% / 0 beyond stock markers / one M4 short; after the ECO and fix rounds 0.25% / 0 / 0 | `runs/zsa_channel-signoff-2`, `zsa_channel-eco-5` |
-| Setup / hold, IR, DRC, LVS at sign-off (header) | 0 / 0, 1%, 0, 0 | -36.7 ps at SS / -8.4 ps at SS, 0.74%, 0, 0; after the ECO, fix and swap rounds +0.2 ps at SS / +3.1 ps at FF, 0.78%, 0, 0 (SIGNOFF PASS) | `runs/zsa_header-signoff-2`, `zsa_header-eco-2` |
-| Global-route overflow, header / top | 0 | 0 / 0 (top on the 64.8 um strip); top on the 1.56:1 outline 20 in its best trial (miss) | `runs/zsa_header-grt-3`, `chert_zsa-grt-4` |
+| Setup / hold, IR, DRC, LVS at sign-off (header) | 0 / 0, 1%, 0, 0 | 52% outline after its swap round: -44.2 ps at SS / -20.5 ps at FF, 0.81%, 2 beyond stock, 5 shorts, with port skew 61.3 ps (miss); the earlier header gave SIGNOFF PASS (+0.2 ps / +3.1 ps, 0.78%, 0, 0) | `runs/zsa_header-eco-3`, `zsa_header-eco-2` |
+| Global-route overflow, header / top | 0 | 0 / 0; the top on the 1.56:1 outline after 38 iterations, placed without timing drive (18,079 with the earlier header) | `runs/zsa_header-grt-5`, `chert_zsa-grt-6` |
 | Top: setup / hold at sign-off | 0 / 0 | -58.3 ps at SS (266 endpoints) / +4.4 ps at SS, -4.9 ps at TT, -15.5 ps at FF (463 endpoints) | `runs/chert_zsa-signoff-3` |
 | Top: router markers, DRC, LVS | 0, 0, 0 | 0, 0 beyond stock markers, 0 | `runs/chert_zsa-signoff-3` |
 | Top: static IR drop | 2% | 4.22% in sign-off's single-node partition model (tool limitation); 2.05% with the partitions' current spread (miss), 1.24% on a rebuilt copy of the grid with a narrow M6 pair over the channels, not in the flow | `make ir-partitions`, `runs/chert_zsa-ir-1`, `chert_zsa-ir-2` |
@@ -86,34 +91,37 @@ estimates. A dash means not measured yet.
 
 ## Known weaknesses
 
-- The header's setup at SS passes by 0.2 ps after its swap round, which
-  leaves no margin for any change of its layout.
+- The 52% header's north-west corner, beside its tracker, has rows 89 to 98%
+  full, and its router markers, shorts and DRC markers all lie there. Its
+  port registers on the response and tracker leaves arrive 47 to 61 ps late,
+  which the ECO round's port moves cannot mend (run `zsa_header-eco-3`).
+- The ECO round's port-register move does not count the loads that it adds
+  to a clock leaf, and its hold-buffer step assumes pins on the north and
+  south edges, while the 52% header has every pin on its west edge.
+- The ECO round's header settings were added to `flow/common/eco.tcl`. By
+  reading, the channel's default path does the same edits as before, but the
+  channel's rounds were not run again with the new script.
+- The top's new outline was taken through global route on the 52% header's
+  routed base abstract, not on its swap round, whose pins and outline are the
+  same and whose timing views differ.
 - The SRAMs have a typical view only, so every figure on an SRAM path is an
-  estimate.
-- Sign-off's DRC deck runs on a sample of windows: 40 of the header's 198 and
-  271 of the top's 1,353.
-- A comment in `flow/common/eco.tcl` says that the first repair pass keeps
-  each cell's footprint and wires, but that pass also resizes cells. It
-  stands because an edit to that script reruns both partitions' ECO rounds.
+  estimate, and sign-off counts both the SRAM model's power and the
+  requirements' assumed SRAM power (specification, section 11.1).
+- Sign-off's DRC deck runs on a sample of windows: 36 of the 52% header's 180
+  and 271 of the first outline's 1,353.
 - One threshold-swap trial of run `zsa_header-eco-1` read -1,127.8 ps of
   setup, which was not explained.
-- The top's tree builder puts about 60 delay buffers into the top's own
-  tree to meet its deepest clock-gate subtrees, and none of its options
-  removed them, so the top's registers arrive 60 to 100 ps after the
-  channels' on the new outline (run `chert_zsa-cts-3`).
-- On the new outline the resizer stopped inside timing-driven global
-  placement on the scan enable's net (RSZ-2008). The scan enable is buffered
-  at its port and held out of that step, and the resize stage builds its tree.
-- The top's new outline was placed and routed globally only on the 52%
-  header trial's abstract, whose ports are all on its west edge. With the
-  handed-off header, whose responses and OPEN lanes leave its north edge
-  into the 4.32 um channel below the channels, it has been placed (the
-  floorplan check passes) but not routed.
+- The top's tree builder puts delay buffers into the top's own tree to meet
+  its deepest clock-gate subtrees, and none of its options removed them (run
+  `chert_zsa-cts-3`).
+- Placed without timing drive, the new outline's repair on global-route wires
+  leaves -135.4 ps of setup at channel 3's link registers, 80 to 270 um west
+  of its pins (run `chert_zsa-grt-6`).
 - The workload holds at most two tracker entries a channel, so it cannot
   tell 32 entries from 16 (run `chert_zsa-bench-1`).
-- The header's own insertion delay reads 507.1 ps on its swap round and
-  505.6 ps on its routed base. An earlier session recorded 408.2 ps, which
-  was not reproduced, and the difference has not been traced.
+- The earlier header's own insertion delay read 507.1 ps on its swap round
+  and 505.6 ps on its routed base. An earlier session recorded 408.2 ps,
+  which was not reproduced, and the difference was not traced.
 
 ## RTL freeze
 
