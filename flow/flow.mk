@@ -11,7 +11,7 @@ FLOW_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD    ?= $(FLOW_ROOT)/build/flow
 FLOW_ORFS     ?= /opt/orfs/flow
 FLOW_CORES    := 4
-# The top's routed database was built at four threads (run chert_zsa-grt-6)
+# The top's global route of run chert_zsa-grt-6 was built at four threads
 FLOW_CORES_chert_zsa := 4
 FLOW_PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 

@@ -112,3 +112,17 @@ Not run
 The trials read the header's routed base abstract, not its swap round, whose
 pins are the same. Detailed routing and sign-off of the new outline had not
 run when this record was written.
+
+Checks
+------
+
+``scripts/check_floorplan.py --level chert_zsa`` on T3's placement passes::
+
+    die (um)                                     400.896 x 257.040
+    aspect ratio                                 1.560
+    u_channel2 to u_header (um)                  10.80
+    u_channel3 to u_header (um)                  10.80
+    check_floorplan: PASS
+
+and ``--level zsa_header`` on the header's placement reads 52.2% utilization
+and passes.

@@ -114,7 +114,7 @@ export PRE_CTS_TCL            = $(ZSA_LEVEL)/cts_pre.tcl
 export POST_CTS_TCL           = $(ZSA_LEVEL)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The scan reorder along the tree (run chert_zsa-scan-1) has not been routed,
-# so the routed top keeps the chains of global placement
+# so the top keeps the chains of global placement
 export ZSA_SCAN_REORDER       ?= 0
 # SLVT clock buffers, trunk and arms included: with the LVT buffer the trunk
 # reached its end at 220 ps and the channel pins at 339 ps, against the
