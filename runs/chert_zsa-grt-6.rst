@@ -93,7 +93,21 @@ register bus to channels 2 and 3 (``u_channel2/cfg_addr[3]``), and ended at
 -135.4 ps on 12 endpoints, at the data stage of channel 3's link
 (``g_link[3].u_link_pipe.u_data_stage.entry1_data[174]``). Hold started at
 -81 ps on 685 endpoints, every worst one at channel 3's ``link_st_data``
-inputs. The link registers of channel 3 stand 80 to 270 um west of its pins,
+inputs. The hold repair put in 3,418 buffers and
+stopped at -24.0 ps (-61.6 ps in all) at ``u_channel3/link_st_valid``.
+Legalizing them moved cells by up to 154.8 um and raised the placed wire
+length by 21%::
+
+    max displacement          154.8 u
+    original HPWL          683256.2 u
+    legalized HPWL         825436.2 u
+    delta HPWL                   21 %
+
+The incremental global route after that repair had not ended after 55
+minutes and was stopped, so the figures above are the last ones of this run.
+Detailed routing was not started, because setup and hold are far from met.
+
+The link registers of channel 3 stand 80 to 270 um west of its pins,
 since no register may stand above the header, and that distance is what the
 timing of the outline has to carry.
 
@@ -110,8 +124,18 @@ Not run
 -------
 
 The trials read the header's routed base abstract, not its swap round, whose
-pins are the same. Detailed routing and sign-off of the new outline had not
-run when this record was written.
+pins are the same. Detailed routing and sign-off of the new outline were not run.
+
+Next
+----
+
+- Bring channel 3's link data stage nearer its pins, or add a register
+  stage on its bus west of the shadow, and derive the budget of that path in
+  the specification before the next placement.
+- Skew the clock of channel 3's link registers toward the channel's, which
+  arrives about 60 ps after the top's registers, to take the hold misses at
+  its ``link_*`` inputs at the cause instead of with 3,418 buffers.
+- Route the reorder of run ``chert_zsa-scan-1`` with the next placement.
 
 Checks
 ------
