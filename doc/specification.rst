@@ -1119,28 +1119,43 @@ Window with derates, 50 + 0.1 x 450                          95 ps
 No delay chain stands on a path that every sink shares. The top's trunk
 (``flow/chert_zsa/cts_pre.tcl``) runs from the clock pin north along the west
 edge and east under the channels to the middle of the channel row, with SLVT
-BUFx12 buffers every 100 um. The top's registers and clock gates hang on the
-trunk's end, and the tree builder makes their tree from there. After the tree
-(``cts_post.tcl``), an H of arms leaves the trunk's end for the four channel
-clock pins, 100 um along the row and 50 um to each pin, so that all four are
-at equal length, and one arm runs down the west edge of the header's shadow
-to the header's clock pin. The top reads each partition's insertion delay
-from its abstract, as the mean of its clock pin's min and max clock tree
-paths, and reports every group's arrival. ``reg_clk`` reaches only the
-register port's own registers in the top logic.
+BUFx12 buffers every 100 um. An H of arms (``cts_post.tcl``) leaves the
+trunk's end for the four channel clock pins, 100 um along the row and 50 um to
+each pin, so that all four are at equal length. The top's registers and clock
+gates hang from a fifth arm, which follows the west arm to its branch point
+and then turns down to their centre, where the tree builder roots their tree.
+The header's tree is 28 ps shorter than a channel's, so its arm is longer by
+that difference, at 1.24 ps for each um of arm, and makes up the length by a
+detour east along the trunk's row before it turns down the west edge of the
+header's shadow. The top reads each partition's insertion delay from its
+abstract, as the mean of its clock pin's min and max clock tree paths, and
+reports every group's arrival. ``reg_clk`` reaches only the register port's
+own registers in the top logic.
 
-On a trial placement of the new outline, the clock-tree stage estimates the
-trunk's end at 190 ps and the channel pins at 292 ps, but the top's registers
-at 466 to 642 ps and the channels' registers at 564 ps with the first pass's
-channel abstract (run ``chert_zsa-cts-3``). The tree builder's latency
-balancer puts about 60 delay buffers into the top's tree to meet its deepest
-clock-gate subtrees, and no option of the tree builder removed them. The top's
-tree needs 250 ps or less from the trunk's end, and the nominal spread is
-about 100 ps against 50 ps, so the budget is not met yet. The first pass
-delayed every group to the latest, the header's registers at about 795 ps
-behind its trunk and 16 delay cells at the root, and measured 894.8 ps of
-insertion and 272.6 ps of skew flat through both levels (run
-``chert_zsa-signoff-3``).
+The clock-tree stage's estimates on the placement of run ``chert_zsa-grt-6``,
+with the channel's fix round and the 52% header's swap round as abstracts,
+are listed below (run ``chert_zsa-cts-4``).
+
+=====================================  ==================  ====================
+Point                                  Estimate at SS      Budget
+=====================================  ==================  ====================
+Trunk's end                            182 ps
+Channel clock pins                     281 to 282 ps       at most 300 ps
+Header clock pin                       307 ps              at most 300 ps
+Channels' registers                    552 to 553 ps
+Header's registers                     550 ps
+Top's registers (min, median, max)     528 / 557 / 589 ps
+Nominal spread of all groups           61 ps               at most 50 ps
+=====================================  ==================  ====================
+
+The groups now meet within 5 ps at their medians. The spread that is left
+lies inside the top's own tree, whose latency balancer puts about 60 delay
+buffers in to meet its deepest clock-gate subtrees. The header's pin is 7 ps
+over the top's share because its tree is shorter than the channel's, and
+the header's budget of 260 ps leaves that room. The first pass delayed every
+group to the latest, the header's registers at about 795 ps behind its trunk
+and 16 delay cells at the root, and measured 894.8 ps of insertion and
+272.6 ps of skew flat through both levels (run ``chert_zsa-signoff-3``).
 
 A clock gate is clocked about 160 ps ahead of the registers that it gates, the
 delay of the gate and its subtree, and its setup time is 80 to 90 ps at a slow

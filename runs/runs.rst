@@ -84,6 +84,7 @@ chert_zsa-ir-2             IR drop     -          -           -      -         -
 chert_zsa-bench-2          bench       -          -           -      -         -     -            pipeline cases; 2 of 10 unreached
 chert_zsa-scan-1           clock tree  +10.7      0           0.0    -         -     -            by tree: 81 latches, 2,642 holds
 chert_zsa-grt-6            global rt   -135.4     -0.78       -24.0  0         -     -            no timing drive; 18,079 before
+chert_zsa-cts-4            clock tree  -16.0      -           0.0    -         -     -            top and header arms; groups in 5 ps
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header

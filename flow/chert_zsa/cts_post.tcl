@@ -5,82 +5,10 @@
 source $::env(ZSA_LEVEL)/layout.tcl
 
 set block [ord::get_db_block]
-set arm_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
-set spacing 100.0
 
 set ::clock_tree_built 1
 read_sdc $::env(ZSA_SDC)
 set_propagated_clock [all_clocks]
-
-# =============================================================================
-# Arms
-# =============================================================================
-
-# A chain of buffers along a path of points from a net to a pin; the points
-# are the path's corners, and a buffer stands every spacing along it
-proc ::zsa_arm {name from path pin} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
-  set net $from
-  set index 0
-  set placed 0.0
-  set next 0.0
-  set previous [lindex $path 0]
-  foreach point [lrange $path 1 end] {
-    lassign $previous x0 y0
-    lassign $point x1 y1
-    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    while {$next <= $placed + $leg} {
-      set fraction [expr {$leg > 0 ? ($next - $placed) / $leg : 0.0}]
-      set x [expr {$x0 + $fraction * ($x1 - $x0)}]
-      set y [expr {$y0 + $fraction * ($y1 - $y0)}]
-      set inst [odb::dbInst_create $block $master clock_${name}_$index]
-      $inst setLocation [dbu $x] [dbu $y]
-      $inst setPlacementStatus PLACED
-      [$inst findITerm A] connect $net
-      set net [odb::dbNet_create $block clock_${name}_net_$index]
-      $net setSigType CLOCK
-      [$inst findITerm Y] connect $net
-      incr index
-      set next [expr {$next + $::zsa_arm_spacing}]
-    }
-    set placed [expr {$placed + $leg}]
-    set previous $point
-  }
-  $pin connect $net
-  return $index
-}
-set ::zsa_arm_spacing $spacing
-
-set centre [$block findNet clock_trunk_end]
-set centre_x $::layout(clock_x)
-set centre_y $::layout(clock_y)
-lassign $::layout(clock_arms) west_arm east_arm
-
-# Channels: an H from the trunk's end, two arms east and west along the
-# trunk's row, each splitting to two channel pins 50 um away
-foreach entry $::zsa_partition_clock_pins {
-  lassign $entry name master
-  set iterm [[$block findInst $name] findITerm clk]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set pin_x [um $pin_x]
-  set pin_y [um $pin_y]
-  if {$master eq "zsa_channel"} {
-    set arm [expr {$pin_x < $centre_x ? $west_arm : $east_arm}]
-    set path [list [list $centre_x $centre_y] [list $arm $centre_y] [list $pin_x $centre_y] [list $pin_x $pin_y]]
-  } else {
-    # Header: down the west edge of its shadow to its clock pin
-    set edge [expr {$::layout(header_x) - 1.08}]
-    set path [list [list $centre_x $centre_y] [list $edge $centre_y] [list $edge $pin_y] [list $pin_x $pin_y]]
-  }
-  set buffers [::zsa_arm [string map {u_ {}} $name] $centre $path $iterm]
-  puts [format "cts_post: %s clock pin at %.1f %.1f um, %d buffers" $name $pin_x $pin_y $buffers]
-}
-global_connect
-
-# =============================================================================
-# Balance report
-# =============================================================================
 
 # Each partition's own insertion delay is read from its abstract: the mean of
 # the clock pin's min and max clock tree paths, rise, at SS
@@ -101,6 +29,61 @@ proc ::zsa_abstract_latency {master} {
   }
   utl::error FLW 946 "no slow view of $master among SLOW_LIB_FILES"
 }
+
+# =============================================================================
+# Arms
+# =============================================================================
+
+set centre [$block findNet clock_trunk_end]
+set centre_x $::layout(clock_x)
+set centre_y $::layout(clock_y)
+lassign $::layout(clock_arms) west_arm east_arm
+
+# Channels: an H from the trunk's end, two arms east and west along the
+# trunk's row, each splitting to two channel pins 50 um away. The header's
+# tree is shorter than a channel's, so its arm is longer by the difference of
+# their abstracts' latencies. Past the channels' length, each um of arm added
+# 1.24 ps at SS (run chert_zsa-cts-4). The arm makes up its length by a
+# detour east along the trunk's row before it turns down the west edge of the
+# header's shadow.
+set channel_length 0.0
+foreach entry $::zsa_partition_clock_pins {
+  lassign $entry name master
+  if {$master ne "zsa_channel"} continue
+  lassign [[[$block findInst $name] findITerm clk] getAvgXY] found pin_x pin_y
+  set arm [expr {[um $pin_x] < $centre_x ? $west_arm : $east_arm}]
+  set channel_length [expr {max($channel_length, abs($arm - $centre_x) + abs([um $pin_x] - $arm) \
+    + abs([um $pin_y] - $centre_y))}]
+}
+set arm_rate 1.24
+foreach entry $::zsa_partition_clock_pins {
+  lassign $entry name master
+  set iterm [[$block findInst $name] findITerm clk]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set pin_x [um $pin_x]
+  set pin_y [um $pin_y]
+  if {$master eq "zsa_channel"} {
+    set arm [expr {$pin_x < $centre_x ? $west_arm : $east_arm}]
+    set path [list [list $centre_x $centre_y] [list $arm $centre_y] [list $pin_x $centre_y] [list $pin_x $pin_y]]
+  } else {
+    set edge [expr {$::layout(header_x) - 1.08}]
+    set length [expr {$channel_length + ([::zsa_abstract_latency zsa_channel] \
+      - [::zsa_abstract_latency $master]) / $arm_rate}]
+    set direct [expr {abs($edge - $centre_x) + abs($pin_y - $centre_y) + abs($pin_x - $edge)}]
+    set detour [expr {max($centre_x, $edge) + max(0.0, $length - $direct) / 2.0}]
+    set path [list [list $centre_x $centre_y] [list $detour $centre_y] [list $edge $centre_y] \
+      [list $edge $pin_y] [list $pin_x $pin_y]]
+    puts [format "cts_post: %s arm %.1f um against the channels' %.1f um, turning at %.1f um" \
+      $name $length $channel_length $detour]
+  }
+  $iterm connect [::zsa_arm [string map {u_ {}} $name] $centre $path]
+  puts [format "cts_post: %s clock pin at %.1f %.1f um" $name $pin_x $pin_y]
+}
+global_connect
+
+# =============================================================================
+# Balance report
+# =============================================================================
 
 estimate_parasitics -placement
 foreach node $::zsa_trunk_nodes {

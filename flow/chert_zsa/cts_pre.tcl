@@ -89,15 +89,66 @@ foreach point $points {
 $net rename clock_trunk_end
 lset ::zsa_trunk_nodes end 0 clock_trunk_end
 
-# Every other sink of the clock moves to the trunk's end. A branch of
-# buffers from there to the sinks' centre, where the tree builder roots
-# their tree, made the top's registers 45 ps later.
-set moved 0
+# Buffer chain along a path of corner points from a net to a new net, a
+# buffer every ::zsa_arm_spacing um; returns the last net
+set ::zsa_arm_spacing $spacing
+proc ::zsa_arm {name from path} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  set net $from
+  set index 0
+  set placed 0.0
+  set next 0.0
+  set previous [lindex $path 0]
+  foreach point [lrange $path 1 end] {
+    lassign $previous x0 y0
+    lassign $point x1 y1
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    while {$next <= $placed + $leg} {
+      set fraction [expr {$leg > 0 ? ($next - $placed) / $leg : 0.0}]
+      set x [expr {$x0 + $fraction * ($x1 - $x0)}]
+      set y [expr {$y0 + $fraction * ($y1 - $y0)}]
+      set inst [odb::dbInst_create $block $master clock_${name}_$index]
+      $inst setLocation [dbu $x] [dbu $y]
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net
+      set net [odb::dbNet_create $block clock_${name}_net_$index]
+      $net setSigType CLOCK
+      [$inst findITerm Y] connect $net
+      incr index
+      set next [expr {$next + $::zsa_arm_spacing}]
+    }
+    set placed [expr {$placed + $leg}]
+    set previous $point
+  }
+  return $net
+}
+
+# Top registers' arm
+# The top's registers hang from a fifth arm of the H, which follows the west
+# arm to its branch point and ends at their centre, where the tree builder
+# roots their tree. Their tree then ends within 5 ps of the channels'
+# registers (run chert_zsa-cts-4), where one rooted at the trunk's end was
+# 60 ps early and one by the east arm 100 ps late.
+set sinks {}
+set sum_x 0.0
+set sum_y 0.0
 foreach iterm [$root getITerms] {
   if {[$iterm getInst] eq $first || ![$iterm isInputSignal]} continue
-  $iterm disconnect
-  $iterm connect $net
-  incr moved
+  lappend sinks $iterm
+  lassign [[$iterm getInst] getLocation] x y
+  set sum_x [expr {$sum_x + [um $x]}]
+  set sum_y [expr {$sum_y + [um $y]}]
 }
-puts [format "cts_pre: trunk of %d buffers from %.1f um to %.1f %.1f um, %d sinks on its end" \
-  $index $port_x $::layout(clock_x) $::layout(clock_y) $moved]
+set sink_x [expr {$sum_x / [llength $sinks]}]
+set sink_y [expr {$sum_y / [llength $sinks]}]
+set arm_x [lindex $::layout(clock_arms) 0]
+set path [list [list $::layout(clock_x) $::layout(clock_y)] [list $arm_x $::layout(clock_y)] \
+  [list $sink_x $::layout(clock_y)] [list $sink_x $sink_y]]
+set top_root [::zsa_arm top $net $path]
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $top_root
+}
+puts [format "cts_pre: trunk of %d buffers from %.1f um to %.1f %.1f um, %d sinks at %.1f %.1f um" \
+  $index $port_x $::layout(clock_x) $::layout(clock_y) [llength $sinks] $sink_x $sink_y]
