@@ -84,6 +84,9 @@ chert_zsa-ir-2             IR drop     -          -           -      -         -
 chert_zsa-bench-2          bench       -          -           -      -         -     -            pipeline cases; 2 of 10 unreached
 chert_zsa-scan-1           clock tree  +10.7      0           0.0    -         -     -            by tree: 81 latches, 2,642 holds
 chert_zsa-grt-6            global rt   -135.4     -0.78       -24.0  0         -     -            no timing drive; 18,079 before
+zsa_header-cts-2           clock tree  -18.1      -           +5.0   -         -     -            wide nets split; not adopted
+zsa_header-route-5         final       -37.4      -1.35       -4.8   0         3     -            fill subtree +59 ps; not adopted
+zsa_header-eco-4           sign-off    -54.9      -1.19       -83.4  -         0     4,677        port skew 79.6 ps; not adopted
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header
@@ -96,4 +99,5 @@ The layout pictures beside this file show each level's latest database:
 ``chert_zsa-route-3``. ``chert_zsa-grt-5.png`` is the placed top on the 1.56:1
 outline of run ``chert_zsa-grt-5``, and ``chert_zsa-grt-6.png`` the same
 outline placed without timing drive on the 52% header, trial T3 of run
-``chert_zsa-grt-6``.
+``chert_zsa-grt-6``. ``zsa_header-eco-4.png`` is the header's swap round of
+run ``zsa_header-eco-4``, a trial that was not adopted.
