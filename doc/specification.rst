@@ -1223,7 +1223,10 @@ gate (30 ps) and two or three subtree levels, and the tracker's at 241 to
 of the same tree and level instead, which takes up to 60 ps of wire off the
 port registers along the west edge. The sinks then span 189 to 291 ps on
 this estimate, with means of 224 to 256 ps per group; the routed figures are
-in the header's sign-off record.
+in the header's sign-off record. The estimate does not hold on long tree
+wires. On the routed base the port registers of the response and fill data
+branches arrived 44 to 60 ps later than estimated, so the port registers
+cannot be balanced at this stage (run record "zsa_header clock tree 2").
 
 11. Power Grid
 ==============

@@ -29,6 +29,9 @@ the top fail.
   fix and swap rounds run through to GDS, and its sign-off fails: setup
   -44.2 ps at SS, hold -20.5 ps at FF, port skew 61.3 ps, 13 router markers
   and 5 LVS shorts in its crowded north-west corner (run `zsa_header-eco-3`).
+  A trial that split the tree's wide nets routed the corner clean but failed
+  sign-off further, on port skew 79.6 ps and hold -83.4 ps, and was taken out
+  (runs `zsa_header-cts-2`, `-route-5`, `-eco-4`).
   The earlier header, 177.12 x 101.52 um, passed, but its north-edge ports
   made the top's new outline overflow 18,079 times at global route.
 - The top's flow builds the 1.56:1 outline that the outline goal asks for,
@@ -95,6 +98,12 @@ estimates. A dash means not measured yet.
   full, and its router markers, shorts and DRC markers all lie there. Its
   port registers on the response and tracker leaves arrive 47 to 61 ps late,
   which the ECO round's port moves cannot mend (run `zsa_header-eco-3`).
+- The header's clock-tree stage reads long tree wires much faster than the
+  router builds them: on the routed base, registers of the gated data
+  branches arrived up to 60 ps later than that estimate, so the port
+  registers cannot be balanced there. Splitting the wide nets moved the long
+  wires to the branches' root nets, where one routed stage took 124.8 ps
+  (runs `zsa_header-cts-2` and `zsa_header-route-5`).
 - The ECO round's port-register move does not count the loads that it adds
   to a clock leaf, and its hold-buffer step assumes pins on the north and
   south edges, while the 52% header has every pin on its west edge.
