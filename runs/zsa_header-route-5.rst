@@ -60,5 +60,28 @@ routed parasitics, since neither the placement estimate nor the global
 routes read back from ``route.guide`` (deviation 24.7 ps) predicted this
 spread.
 
+The same comparison was made for every tree wire, as the arrival at a clock
+buffer's input less its driver's output, on the clock-tree database
+(placement estimate, M5 clock wires) and on the routed base, by the
+buffer's distance from its driver on the routed base.
+
+==============  =======  ==================  ==================  ===========
+Distance        Buffers  Estimate, mean      Routed, mean        Routed, max
+==============  =======  ==================  ==================  ===========
+below 10 um     354      1.5 ps              1.8 ps              10.0 ps
+10 to 20 um     153      3.2 ps              4.0 ps              20.0 ps
+20 to 30 um     26       8.0 ps              11.0 ps             35.9 ps
+30 to 40 um     27       6.2 ps              9.4 ps              20.6 ps
+40 to 60 um     32       12.4 ps             26.6 ps             76.7 ps
+over 60 um      21       19.4 ps             32.3 ps             79.5 ps
+==============  =======  ==================  ==================  ===========
+
+Up to 40 um the routed wire stays within about 1.5 times the estimate.
+Beyond it the routed wire is about twice the estimate, and the worst cases,
+the subtree buffers of ``u_fill.g_buffer[3]``'s data gate at 57 to 71 um,
+take 71 to 80 ps against 24 to 30 ps. A tree whose wires stay within 40 um
+is therefore much better predicted by the estimate, though single wires
+below 40 um still reached 36 ps.
+
 Not judged here: sign-off, which follows the repair rounds in run
 ``zsa_header-eco-4``.
