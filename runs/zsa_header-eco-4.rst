@@ -79,6 +79,16 @@ insertion / skew (clock_tree.tcl)  359.7 / 122.5 ps      336.9 / 143.9 ps
 cell area                          4,692 um2             4,677 um2
 =================================  ====================  ====================
 
+Flow after this run
+-------------------
+
+With the tree steps taken out and the scan port buffers kept, the clock-tree
+stage (``make header-cts``) was run once more on the same placement. It
+buffered all four scan inputs and ended at -22.44 ps setup and +5.00 ps hold
+with 3,292 hold buffers, against -22.4 ps and 3,295 in run
+``zsa_header-grt-5``. The later stages of that flow were not run again, so
+the adopted figures remain those of run ``zsa_header-eco-3``.
+
 Conclusion
 ----------
 
