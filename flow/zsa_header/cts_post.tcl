@@ -275,4 +275,34 @@ while {$changed} {
 utl::report "cts_post: $removed clock buffers left without load removed"
 
 estimate_parasitics -placement
+
+# =============================================================================
+# Scan port buffers
+# =============================================================================
+
+# Chains are stitched after the flow buffers its ports, so a scan input whose
+# first flop stands beside its pin meets the flop's SI pin directly. Sign-off
+# wants a buffer at every port that switches.
+set port_buffers 0
+foreach port [get_ports -quiet {scan_in*}] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {$buffered} continue
+  set box [$bterm getBBox]
+  set microns [expr {double([$block getDefUnits])}]
+  set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] -load_pins $loads \
+    -location [list [expr {[$box xMax] / $microns + 1.0}] [expr {[$box yMin] / $microns}]] \
+    -buffer_name port_buffer_[incr port_buffers]
+  utl::report "cts_post: [get_full_name $port] buffered"
+}
+
+estimate_parasitics -placement
 source $::env(ZSA_COMMON)/cts_post.tcl
