@@ -1016,9 +1016,15 @@ channel above the header, 48% of the free M6 tracks. The longest of them spans
 456 um of half perimeter (the clock), and a bus bit from channel 3's east end
 to its link registers rises, runs 240 um west and falls, about 520 um in all.
 The fences are released after global placement, because repair and clock
-buffers join no group. Repair buffers along a long wire can land over a
-partition, beyond the legalizer's reach, so every cell over a partition or
-its halo is moved to its nearest edge before detailed placement.
+buffers join no group. After placement's stock repair, which buffers only for
+slew and capacitance on its estimate, every wire longer than 150 um gets
+repeaters, the resizer's own longest wire for its buffers. Without them the
+register bus and the eastern link buses stayed single nets of up to 420 um,
+which global route put partly on M2 and M3 (run ``chert_zsa-grt-7``). Global
+route assigns layers by resistance for the same reason. Repair buffers along
+a long wire can land over a partition, beyond the legalizer's reach, so
+every cell over a partition or its halo is moved to its nearest edge before
+detailed placement.
 
 9.3 Pins
 --------
@@ -1121,7 +1127,9 @@ No delay chain stands on a path that every sink shares. The top's trunk
 edge and east under the channels to the middle of the channel row, with SLVT
 BUFx12 buffers every 100 um. An H of arms (``cts_post.tcl``) leaves the
 trunk's end for the four channel clock pins, 100 um along the row and 50 um to
-each pin, so that all four are at equal length. The top's registers and clock
+each pin, so that all four are at equal length. One buffer at the trunk's end
+drives each arm to its branch point, where each channel's own buffer takes it
+on. The top's registers and clock
 gates hang from a fifth arm, which follows the west arm to its branch point
 and then turns down to their centre, where the tree builder roots their tree.
 The header's tree is 28 ps shorter than a channel's, so its arm is longer by

@@ -139,6 +139,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 # The floorplan keeps the platform's 25% on every layer, which placement
 # reads. Global routing takes the top's own adjustments.
 export PRE_GLOBAL_ROUTE_TCL         = $(ZSA_LEVEL)/fastroute.tcl
+# Layer assignment by resistance, since the long buses took M2 and M3 for
+# parts of their length without it (run chert_zsa-grt-7)
+export ENABLE_RESISTANCE_AWARE      = 1
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis
 export PRE_FINAL_REPORT_TCL = $(ZSA_LEVEL)/final_rc.tcl

@@ -39,14 +39,28 @@ set centre_x $::layout(clock_x)
 set centre_y $::layout(clock_y)
 lassign $::layout(clock_arms) west_arm east_arm
 
-# Channels: an H from the trunk's end, two arms east and west along the
-# trunk's row, each splitting to two channel pins 50 um away. The header's
-# tree is shorter than a channel's, so its arm is longer by the difference of
-# their abstracts' latencies. Past the channels' length, each um of arm added
+# Channels: an H from the trunk's end. One buffer there drives each arm along
+# the trunk's row to its branch point, where each channel's own buffer takes
+# it on to the channel's pin 50 um away. A chain for each channel from the
+# trunk's end doubled the wires along the row, and global route sent the
+# eastern ones up to M7 at three times their length (run chert_zsa-grt-7).
+# The header's tree is shorter than a channel's, so its arm is longer by the
+# difference of their abstracts' latencies. Past the channels' length, each um of arm added
 # 1.24 ps at SS (run chert_zsa-cts-4). The arm makes up its length by a
 # detour east along the trunk's row before it turns down the west edge of the
 # header's shadow.
 set channel_length 0.0
+set arm_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+foreach side {west east} arm_x [list $west_arm $east_arm] {
+  set inst [odb::dbInst_create $block $arm_master clock_${side}_arm]
+  $inst setLocation [dbu $centre_x] [dbu $centre_y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $centre
+  set arm_net [odb::dbNet_create $block clock_${side}_arm_net]
+  $arm_net setSigType CLOCK
+  [$inst findITerm Y] connect $arm_net
+  set ::zsa_arm_nets($side) [list $arm_net $arm_x]
+}
 foreach entry $::zsa_partition_clock_pins {
   lassign $entry name master
   if {$master ne "zsa_channel"} continue
@@ -63,9 +77,10 @@ foreach entry $::zsa_partition_clock_pins {
   set pin_x [um $pin_x]
   set pin_y [um $pin_y]
   if {$master eq "zsa_channel"} {
-    set arm [expr {$pin_x < $centre_x ? $west_arm : $east_arm}]
-    set path [list [list $centre_x $centre_y] [list $arm $centre_y] [list $pin_x $centre_y] [list $pin_x $pin_y]]
+    lassign $::zsa_arm_nets([expr {$pin_x < $centre_x ? "west" : "east"}]) from arm
+    set path [list [list $arm $centre_y] [list $pin_x $centre_y] [list $pin_x $pin_y]]
   } else {
+    set from $centre
     set edge [expr {$::layout(header_x) - 1.08}]
     set length [expr {$channel_length + ([::zsa_abstract_latency zsa_channel] \
       - [::zsa_abstract_latency $master]) / $arm_rate}]
@@ -76,7 +91,7 @@ foreach entry $::zsa_partition_clock_pins {
     puts [format "cts_post: %s arm %.1f um against the channels' %.1f um, turning at %.1f um" \
       $name $length $channel_length $detour]
   }
-  $iterm connect [::zsa_arm [string map {u_ {}} $name] $centre $path]
+  $iterm connect [::zsa_arm [string map {u_ {}} $name] $from $path]
   puts [format "cts_post: %s clock pin at %.1f %.1f um" $name $pin_x $pin_y]
 }
 global_connect

@@ -1,13 +1,25 @@
 # -----------------------------------------------------------------------------
-# place_detail.tcl : cells off the partitions before legalization
+# place_detail.tcl : long-wire repeaters and cells off the partitions
 # -----------------------------------------------------------------------------
 
+source $::env(ZSA_COMMON)/macro_place.tcl
+
+# Long wires
+# The stock repair buffers only for slew and capacitance on placement's
+# estimate, which left the register bus to the partitions (420 um) and the
+# eastern channels' link buses unbuffered. Global route then put parts of them
+# on M2 and M3, and their first repair there began at -893 ps (run
+# chert_zsa-grt-7). 150 um is the resizer's own longest wire for its buffers.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design -max_wire_length 150 -verbose
+
+# Cells off the partitions
 # Repair buffers a long wire along its estimated route, which may cross the
 # header, and the legalizer moves a cell at most 100 rows. One such buffer, 32
 # um inside the header, stopped detailed placement (DPL-0036). Each cell over
 # a partition or its halo goes to the nearest edge outside it first.
-source $::env(ZSA_COMMON)/macro_place.tcl
-
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 lassign $::env(ZSA_PARTITION_HALO) halo_x halo_y
