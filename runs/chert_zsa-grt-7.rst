@@ -61,10 +61,12 @@ Final overflow                         0                0
 Global route time                      43 min           71 min
 Wire length                            912,468 um       908,631 um
 Slew violations at repair              465              188
-Setup at the start of repair           -652.9 ps        not reached
-Setup after repair                     -194.4 ps        not reached
-Hold endpoints at repair               1,089            not reached
-Hold after repair                      -23.4 ps         not reached
+Setup at the start of repair           -652.9 ps        -39.7 ps
+Setup after repair                     -194.4 ps        +11.6 ps
+Hold endpoints at repair               1,089            101
+Hold after repair                      -23.4 ps         +0.015 ps
+Hold buffers at global route           over 2,800       103
+Incremental pass after repair          did not end      5 s
 =====================================  ===============  ===============
 
 T6's repair worked down from -652.9 ps on the register bus
@@ -76,9 +78,13 @@ inputs, stopped at -23.4 ps with a displacement of 27.4 um and 3% more wire
 length, against 154.8 um and 21% in run ``chert_zsa-grt-6``, since the
 clock groups no longer sit 60 ps apart.
 
-In both trials the global router's incremental pass after the repair ran on
-one thread for more than 30 minutes without ending: T7's after its design
-repair, T6's after its timing repair. Neither left a repaired database.
+T7 needed little repair. Global route left 16 setup endpoints, the worst at
+-39.7 ps (``scan_en`` to ``u_channel3``), and 29 threshold swaps and one
+buffer took them to +11.6 ps. The 101 hold endpoints, nearly all SI pins of
+neighbouring registers, took 103 buffers. Its incremental pass after the
+design repair took 42 minutes on one thread, and the one after the timing
+repair 5 seconds. T6's incremental pass after its hold repair ran for
+over 30 minutes and was stopped.
 
 Adopted
 -------
@@ -88,17 +94,12 @@ T7's changes are the flow's now: repeaters on wires over 150 um in
 ``config.mk`` and one buffer for each arm of the H in ``cts_post.tcl``. They
 took global route from 43 to 71 minutes and slowed its convergence (63
 against 5 overflows after 30 iterations), and which of the three did so was
-not separated. Their effect on the repaired timing is not known.
+not separated. T7's database went on to detailed routing (run
+``chert_zsa-route-4``).
 
-Next
-----
+Not run
+-------
 
-- Read T7's global-route timing before repair (its database is being routed
-  again with the repair skipped), and find where channel 3's uplink data
-  loses its time after repeaters.
-- Skip the repair at global route, whose incremental pass does not end, and
-  repair on the routed database in the ECO round, which the partitions
-  already use.
-- Add a register stage on channel 3's uplink data west of the header's
-  shadow if the routed repeaters cannot carry 80 to 270 um in the budget, and
-  derive that budget in the specification first.
+T7's global-route timing before any repair was not read on its own. The
+"start of repair" figure is after the design repair's 254 buffers. The
+clock arms' routed lengths on T7 were not measured.

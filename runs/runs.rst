@@ -85,7 +85,7 @@ chert_zsa-bench-2          bench       -          -           -      -         -
 chert_zsa-scan-1           clock tree  +10.7      0           0.0    -         -     -            by tree: 81 latches, 2,642 holds
 chert_zsa-grt-6            global rt   -135.4     -0.78       -24.0  0         -     -            no timing drive; 18,079 before
 chert_zsa-cts-4            clock tree  -16.0      -           0.0    -         -     -            top and header arms; groups in 5 ps
-chert_zsa-grt-7            global rt   -194.4     -1.42       -23.4  0         -     -            repeaters; incremental pass unended
+chert_zsa-grt-7            global rt   +11.6      0           0.0    0         -     -            repeaters; T6 -194.4 ps without
 zsa_header-cts-2           clock tree  -18.1      -           +5.0   -         -     -            wide nets split; not adopted
 zsa_header-route-5         final       -37.4      -1.35       -4.8   0         3     -            fill subtree +59 ps; not adopted
 zsa_header-eco-4           sign-off    -54.9      -1.19       -83.4  -         0     4,677        port skew 79.6 ps; not adopted
