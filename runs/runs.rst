@@ -87,6 +87,7 @@ chert_zsa-grt-6            global rt   -135.4     -0.78       -24.0  0         -
 chert_zsa-cts-4            clock tree  -16.0      -           0.0    -         -     -            top and header arms; groups in 5 ps
 chert_zsa-grt-7            global rt   +11.6      0           0.0    0         -     -            repeaters; T6 -194.4 ps without
 chert_zsa-ir-3             IR drop     -          -           -      -         -     -            sign-off 1.6d: 4.22%, model unchanged
+chert_zsa-route-4          route       -          -           -      0         6015  -            stopped after iteration 4 of 8
 zsa_header-cts-2           clock tree  -18.1      -           +5.0   -         -     -            wide nets split; not adopted
 zsa_header-route-5         final       -37.4      -1.35       -4.8   0         3     -            fill subtree +59 ps; not adopted
 zsa_header-eco-4           sign-off    -54.9      -1.19       -83.4  -         0     4,677        port skew 79.6 ps; not adopted

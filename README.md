@@ -48,7 +48,11 @@ the top fail.
   at channel 3's link data stage. With repeaters on every wire over 150 um
   after placement and resistance-aware layer assignment, global route ends
   with no overflow and its repair with setup at +11.6 ps and hold met after
-  103 hold buffers (run `chert_zsa-grt-7`).
+  103 hold buffers (run `chert_zsa-grt-7`). Its detailed route still held
+  6,015 violations after five iterations in 90 minutes, against 0 after 54
+  minutes on the first outline, and was stopped unfinished (run
+  `chert_zsa-route-4`). The
+  new outline has not been signed off.
 - The top's figures in the table still come from its first outline, 400.896 x
   326.16 um (1.23:1), routed on the earlier header (run
   `chert_zsa-signoff-3`): setup -58.3 ps at SS, hold -15.5 ps at FF, 192 pins
@@ -59,7 +63,8 @@ the top fail.
   placement and 1,795 hold buffers (run `chert_zsa-scan-1`). It is switched off
   until it has been routed.
 - Sign-off's drop solver draws each partition's power from one node at the
-  centre of its supply pins, which read 4.22% over the earlier header. With
+  centre of its supply pins, which read 4.22% over the earlier header, on
+  sign-off 1.6d as before (run `chert_zsa-ir-3`). With
   the partitions' current spread over their pins (`make ir-partitions`), the
   first outline drops 2.05% over channel 3, against its 2% share (run
   `chert_zsa-ir-2`). The solver's item stays open as a tool limitation, and
@@ -133,6 +138,10 @@ estimates. A dash means not measured yet.
   `chert_zsa-grt-6`, `-grt-7`). With the clock groups balanced and the long
   wires buffered at placement, the repair is small and the pass ends in
   seconds, but the flow has no bound on it.
+- The new outline's detailed route converges slowly (32,734, 13,038, 12,362,
+  6,940 and 6,015 violations after its first five iterations), mostly end-of-line
+  keep-outs and shorts on M2 to M5, and where they lie has not been read (run
+  `chert_zsa-route-4`).
 - The workload holds at most two tracker entries a channel, so it cannot
   tell 32 entries from 16 (run `chert_zsa-bench-1`).
 - The earlier header's own insertion delay read 507.1 ps on its swap round
