@@ -38,8 +38,8 @@ and still held 6,015. Iteration 2 removed 5% of the violations, iteration 3
 44% and iteration 4 13%. Where the markers lie was not read, since the
 router writes its marker report only at iteration 5.
 
-The run was stopped at the start of iteration 5, because the session's time
-for runs had ended, so it left no routed database.
+The run was stopped at the start of iteration 5, before the router wrote its
+database, so it left no routed database.
 
 Not run
 -------
