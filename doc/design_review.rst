@@ -26,9 +26,9 @@ change. The covering tests are the testbench runs
 (``+test=NAME``), the model check (``make model``) and the flow runs named in the
 table, which are marked open until they have run.
 
-====  ==============================================  ========  ==============================================  ======================
+====  ==============================================  ========  ==============================================  ==================================
 Case  Failing case                                    Severity  Fix, or reason for none                         Covering test or run
-====  ==============================================  ========  ==============================================  ======================
+====  ==============================================  ========  ==============================================  ==================================
 1     OPEN shared the uplink with AW and AR. With     high      OPEN has its own lane of fixed latency, the     +test=order
       AWREADY low for 300 cycles, a store accepted              tracker allocates the OPENs of one cycle
       at cycle 0 reached the tracker after a load of            together, and age is the acceptance cycle with
@@ -61,34 +61,36 @@ Case  Failing case                                    Severity  Fix, or reason f
       two serial latencies, and one idle cycle at               destinations.
       each change of destination gave about 675
       cycles.
-8     An 80 ps sink window with 5% derates on about   high      A 60 ps window before derates, 87 ps after,     skew at SS with
-      270 ps of unshared path each side gave 107 ps             with branch points as late as the layout        derates after the tree
-      of skew, over the 100 ps limit.                           allows.                                         (fails,
-                                                                                                                chert_zsa-cts-1)
-9     In a 44 x 186 um channel with one SRAM column,  medium    A die 1.6 times as wide as tall, with 77 x 108  zsa_channel global-
-      the 256-bit paths took about 45% of the                   um channels, SRAM columns on both side edges    route congestion
-      vertical tracks of a 25 um logic column before            and a central region about 40 um wide.          (passes,
-                                                                                                                zsa_channel-route-1)
+8     An 80 ps sink window with 5% derates on about   high      A 60 ps window before derates, 87 ps after,     make clock-tree, flat at SS
+      270 ps of unshared path each side gave 107 ps             with branch points as late as the layout        (fails: 272.6 ps of skew, run
+      of skew, over the 100 ps limit.                           allows.                                         chert_zsa-signoff-3; first tree
+                                                                                                                in run chert_zsa-cts-1)
+9     In a 44 x 186 um channel with one SRAM column,  medium    A die 1.6 times as wide as tall, with 77 x 108  zsa_channel global-route
+      the 256-bit paths took about 45% of the                   um channels, SRAM columns on both side edges    congestion (passes, run
+      vertical tracks of a 25 um logic column before            and a central region about 40 um wide.          zsa_channel-route-1)
       the cells' own wiring.
 10    A 40-bit base takes two register writes, and a  medium    Descriptor words are staged, the CLEAR write    +test=descriptor
       command accepted between them used a torn                 makes the whole descriptor active, and each
       descriptor.                                               command's addresses are computed at
                                                                 acceptance.
-11    With ``scan_en`` held by case analysis in the   medium    The flow's constraints leave ``scan_en`` free,  shift hold at FF after
-      flow, the timer passes no clock through a                 and only the sign-off modes hold it.            routing (channel run)
-      clock gate whose test enable is 1, so shift
+11    With ``scan_en`` held by case analysis in the   medium    The flow's constraints leave ``scan_en`` free,  shift hold at FF after routing
+      flow, the timer passes no clock through a                 and only the sign-off modes hold it.            (passes, runs zsa_channel-eco-5
+      clock gate whose test enable is 1, so shift                                                               and zsa_header-eco-1)
       paths behind gates got no hold repair.
 12    The round-trip counter and error addresses      medium    The ``cfg_`` bus of every partition reads as    +test=header_hit,
       live in the channels, which had no path back              well as writes.                                 +test=errors
       to the register port.
-13    A 186 um tall channel needed about 260 ps of    low       The 108 um tall channel of case 9 keeps about   zsa_channel clock
-      clock insertion inside, not the 220 ps                    220 ps inside and 250 ps of trunk.              latency (fails,
-                                                                                                                zsa_channel views)
+13    A 186 um tall channel needed about 260 ps of    low       The 108 um tall channel of case 9 keeps about   make clock-tree on the channel
+      clock insertion inside, not the 220 ps                    220 ps inside and 250 ps of trunk.              (fails: 364.4 ps on the fix
+                                                                                                                round, run zsa_channel-cts-2)
       planned.
-14    At 0.13 um2 a cell, the estimated outlines      low       Outlines are derived from the cell areas,       floorplan check
-      gave 51% utilization in the channel and 48% in            fixed at RTL freeze from measured areas, and    utilization
-      the header.                                               the floorplan check reports utilization.        (channel passes,
-                                                                                                                header fails)
+14    At 0.13 um2 a cell, the estimated outlines      low       Outlines are derived from the cell areas,       make check-floorplan: the
+      gave 51% utilization in the channel and 48% in            fixed at RTL freeze from measured areas, and    channel passes at 53.5% (run
+      the header.                                               the floorplan check reports utilization.        zsa_channel-place-3), the header
+                                                                                                                fails at 43.9% (run
+                                                                                                                zsa_header-grt-3) and its 52%
+                                                                                                                trial reads 52.1% (run
+                                                                                                                zsa_header-place-6)
 15    No message returned a tracker credit. A         high      FREE returns each index, and a channel reuses   +test=uplink, make
       channel reused an index when it sent CLOSE, so            an index only after its FREE.                   model
       its next OPEN could reach the tracker before
@@ -115,21 +117,23 @@ Case  Failing case                                    Severity  Fix, or reason f
       um2 of link registers, 66%, and about 650 long            cross the header's shadow). The strip is now    chert_zsa-grt-4)
       nets (uplink of channel 3, R data, OPEN lanes)            64.8 um and routes without overflow, which
       can take repeaters only there.                            misses the 12 um strip and the 1.6:1 outline.
-22    Channel 0's OPEN lane runs 213 to 331 um to     low       None in this pass. Swapping the north edge's    flat timing of the
-      the header's OPEN pins, the header's longest              halves (OPEN west, ``rsp_`` east) would cut it  routed top (open)
-      input, about 350 ps of its 488.4 ps.                      to 125 to 243 um. The budget in section 8.3
-                                                                names it.
-23    The header's M6 straps moved from 5.4 to 10.8   low       The specification, section 11, gives the        ``zsa_header`` sign-off
-      um without the drop being derived again                   pitch and its reason. The drop is read at       IR drop
-      (about 1.6 mV over the SRAMs, estimated).                 sign-off.
-24    With ``rsp_`` on the north edge's west half,    low       None: the stage keeps its full period.          ``zsa_header`` sign-off
-      the farthest way-select output is 158 um from                                                             setup
-      the response row (145 before), about 8 ps
-      more on the stage ending at edge 5.
+22    Channel 0's OPEN lane runs 213 to 331 um to     low       None in this pass. Swapping the north edge's    make flat-timing on the routed
+      the header's OPEN pins, the header's longest              halves (OPEN west, ``rsp_`` east) would cut it  first outline: 1 to 7 header
+      input, about 350 ps of its 488.4 ps.                      to 125 to 243 um. The budget in section 8.3     ports outside their budgets, not
+                                                                names it.                                       named in the record (run
+                                                                                                                chert_zsa-signoff-3), open
+23    The header's M6 straps moved from 5.4 to 10.8   low       The specification, section 11, gives the        ``zsa_header`` sign-off IR drop
+      um without the drop being derived again                   pitch and its reason. The drop is read at       (passes: 0.94%, run
+      (about 1.6 mV over the SRAMs, estimated).                 sign-off.                                       zsa_header-signoff-1, and 0.78%,
+                                                                                                                run zsa_header-eco-2)
+24    With ``rsp_`` on the north edge's west half,    low       None: the stage keeps its full period.          ``zsa_header`` sign-off setup
+      the farthest way-select output is 158 um from                                                             (passes by 0.2 ps at SS on
+      the response row (145 before), about 8 ps                                                                 ``u_response.rsp_data[49]``, run
+      more on the stage ending at edge 5.                                                                       zsa_header-eco-2)
 25    Section 9.3 counted M7 tracks for north pins    low       Corrected to 1,044 and 999 alternate M5         none needed
       that lie on M5, and an edge of the estimated              tracks.
       outline.
-====  ==============================================  ========  ==============================================  ======================
+====  ==============================================  ========  ==============================================  ==================================
 
 The testbench runs are listed in the Chert-ZSA specification, section 15, and
 the model check in section 14. Each counterexample that the model check found
@@ -183,8 +187,9 @@ kept 62,877 overflows over the header, the strip and the channels' south edge
 (run ``chert_zsa-place-6``), and the trials of run ``chert_zsa-grt-3`` traced
 it to the 1,553 nets that cross the header's shadow. With a 64.8 um strip
 the top routes (runs ``chert_zsa-grt-4`` and ``chert_zsa-route-1``). Case 23 is read at the
-header's first sign-off run: 0.94% of drop against its 1% share. Cases 22 and
-24 wait for the routed levels.
+header's first sign-off run: 0.94% of drop against its 1% share. Case 24 is
+read at the header's swap round, whose setup at SS passes by 0.2 ps (run
+``zsa_header-eco-2``), and case 22 waits for the routed top.
 
 Three later changes of the pipeline were made for timing: the header round
 trip grew from 5 to 7 cycles (a register beside the top's arbiters and one at
@@ -218,10 +223,15 @@ Case  Failing case                                    Severity  Fix, or reason f
                                                                 runs at both.                                   bench-32) and at 16 on RTL and
                                                                                                                 netlists, 629 and 7 cycles (run
                                                                                                                 chert_zsa-bench-1)
-28    The 70 ps window did not survive the derates    high      The window is budgeted as a nominal spread of   make clock-tree reports both; the
-      on unshared latency.                                      at most 50 ps plus a tenth of an unshared       header alone reads 130.6 and 417.4
-                                                                latency of at most 450 ps (section 10).         ps (open for the top, run
-                                                                                                                chert_zsa-cts-3)
+28    The 70 ps window did not survive the derates    high      The window is budgeted as a nominal spread of   make clock-tree reports both. On
+      on unshared latency.                                      at most 50 ps plus a tenth of an unshared       the first pass the top reads
+                                                                latency of at most 450 ps (section 10).         174.7 and 852.2 ps against 50 and
+                                                                                                                450 ps, and the header alone
+                                                                                                                130.6 and 417.4 ps (run
+                                                                                                                chert_zsa-signoff-3). On the
+                                                                                                                1.56:1 outline the clock-tree
+                                                                                                                stage estimates a 61 ps spread
+                                                                                                                (run chert_zsa-cts-4), open
 29    The channel's tree budget had no means: 364 ps  high      The channel's own tree of four SLVT stages      clock tree of zsa_channel alone
       measured, and nothing removed 84 ps.                      reads 256.6 ps at the clock-tree stage and      (runs zsa_channel-cts-2 and
                                                                 270.4 ps routed, but misses clock slew and      zsa_channel-route-4), open
@@ -231,13 +241,14 @@ Case  Failing case                                    Severity  Fix, or reason f
       counts with no breakdown.                                 explains each unit over 1.5 times its           sizes-1)
                                                                 estimate.
 31    The channel above the header must be a plain    low       The header stands on the die's south edge,      flow/chert_zsa/layout.tcl stops
-      channel between a derived minimum and 12 um.              which leaves 4.32 um above the present header   outside the range, and make check-
-                                                                and 10.8 um above the 95.04 um trial outline,   floorplan measures it
-                                                                against the derived 4.32 um.
-32    The external pin orders were to be issued       low       The top's pins keep their edges and order.      the top's pin table written from
-      again for no reason.                                                                                      the placed top on the new outline
-                                                                                                                is identical to the one issued
-                                                                                                                (run chert_zsa-grt-5)
+      channel between a derived minimum and 12 um.              which leaves 4.32 um above the present header   outside the range, and make
+                                                                and 10.8 um above the 95.04 um trial outline,   check-floorplan measures it
+                                                                against the derived 4.32 um.                    (4.32 um, passes, run
+                                                                                                                chert_zsa-grt-5, trial C)
+32    The external pin orders were to be issued       low       The top's pins keep their edges and order.      make pin-table on the placed top;
+      again for no reason.                                                                                      no run records the comparison on
+                                                                                                                the new outline (run
+                                                                                                                chert_zsa-grt-5 does not), open
 33    A LINE held behind an R beat for the other      medium    None in the RTL: a LINE behind its own          +test=downlink: round trips of 109
       eastern channel stops the header's response               channel's R beats stopped the port before, the  cycles (channel 3) and 108
       port, so LINEs for every channel wait, up to              wait is bounded, the 7-cycle round trip is      (channel 0) behind 128 back-to-
@@ -249,14 +260,17 @@ Case  Failing case                                    Severity  Fix, or reason f
                                                                                                                 the header trial's abstract, 3,253
                                                                                                                 with M6 pairs over the channels
                                                                                                                 (run chert_zsa-grt-5), open
-35    An unfenced east bank can be pulled east, and   low       Each bank is fenced with the link registers     fence report of the top's
-      both of its input buses then cross the shadow             that it feeds.                                  floorplan (run chert_zsa-grt-5)
-      again.
+35    An unfenced east bank can be pulled east, and   low       Each bank is fenced with the link registers     the fence report of the top's
+      both of its input buses then cross the shadow             that it feeds.                                  floorplan; run chert_zsa-grt-5
+      again.                                                                                                    placed with the fences but
+                                                                                                                records no bank's position, open
 36    Section 3.3 said that only one downlink bus     low       Section 3.3 now says one dn_data bus.           none needed
       crosses the shadow, but the dn_msg buses of
       channels 2 and 3 cross it too.
-37    The bank-to-pin path of each bank has no        low       Open: the partition budgets are to be derived   flat timing of the routed top
-      length or budget in section 8.3.                          again from the routed new outline.              (open)
+37    The bank-to-pin path of each bank has no        low       Open: the partition budgets are to be derived   no run yet: the 1.56:1 outline
+      length or budget in section 8.3.                          again from the routed new outline.              has no routed database (run
+                                                                                                                chert_zsa-route-4 stopped), and
+                                                                                                                no routed top holds the banks
 38    A written fill buffer could be released while   high      None found in the RTL. From the ports the       +test=hazards, release and join
       a LOOKUP that has just joined it is not yet               fill's own R beat reopens the response port     sweeps (run chert_zsa-bench-2);
       marked as a waiter.                                       within a cycle, so the LINE leaves before a     the late join mark was not
@@ -274,8 +288,8 @@ Case  Failing case                                    Severity  Fix, or reason f
 42    Sections 5.4 and 14 disagreed about what the    low       Both now refer to the list of section 14.4.     none needed
       pipeline model holds.
 43    The 7-cycle round trip was not derived again    medium    None needed: section 8.4 counts the edges       +test=header_hit, 7 cycles to
-      after the two added registers.                            (header response register at 5, bank at 6,      every channel
-                                                                channel input register at 7).
+      after the two added registers.                            (header response register at 5, bank at 6,      every channel (run
+                                                                channel input register at 7).                   chert_zsa-bench-1)
 44    A head popped one cycle after its grant could   medium    None needed: the arbiter masks a head for the   +test=hazards, back to back (35
       be granted twice.                                         cycle after its grant. An RTL assertion and     times, no doubled request), and
                                                                 the probe build's request check watch it.       make bench-probes (run chert_zsa-

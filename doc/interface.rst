@@ -432,6 +432,11 @@ and only the timing differs.
   written. A LOOKUP or CLOSE that finds no victim, because both ways are reserved
   or the write-back buffer is busy with a dirty victim, is replayed until one is
   free.
+- A LOOKUP whose line is held by a fill buffer joins that fill, and a probe of
+  such a line is dropped, so a line has at most one fill outstanding and loads
+  of one line share its AR. A LOOKUP that misses while all four fill buffers
+  are busy is replayed until one is free, and a probe that misses then is
+  dropped.
 - A dirty victim goes to the write-back buffer and is written to memory as a
   one-beat burst. A fill of the same line address is issued only after that
   write-back's B response, so it reads the written-back line.
@@ -448,13 +453,19 @@ Each ID keeps its own order. R beats of channel K (ID K) return in the order of
 its AR bursts and its B responses in the order of its AW bursts. The header
 (ID 4) does the same for fills and write-backs. Between different IDs the order
 of responses is free, and R beats of different IDs may interleave at any beat.
-W beats follow the order of the AW grants and are never interleaved.
+W beats follow the order of the AW grants and are never interleaved. AR and AW
+are each granted round robin over the five sources (channels 0 to 3 and the
+header), so the order between bursts of different IDs is free on both.
 
 The block never has a write outstanding on an address while another
 transaction on that address is outstanding, so the L2 needs no ordering across
 IDs. The tracker orders the block slots of one tile, and a header fill waits
 for the write-back of its line. Reads of one block by two overlapping loads may
-be outstanding together.
+be outstanding together. The tracker compares header line addresses alone, so
+the block keeps this rule only while the depth areas of different surfaces do
+not overlap. Commands to two surfaces whose depth areas overlap and whose
+header areas differ are not ordered, and software must not have both open at
+once.
 
 7.4 Descriptor rewritten mid-traffic
 ------------------------------------
@@ -499,6 +510,11 @@ request reaches the header. Its outcomes are listed below.
   since a flush leaves clean lines valid. A line that a store writes after the walk has
   passed it stays valid and dirty, and a fill in flight completes and stays
   valid.
+- The walk shares the lookup pipeline and the write-back buffer with the
+  traffic. It reads a way only in a cycle that the request port leaves free, at
+  most every other cycle, and never while a replay or a probe waits. A dirty way
+  that finds the write-back buffer busy with a victim is read again. The time to
+  done therefore grows with the traffic.
 
 7.6 Credit exhaustion
 ---------------------
@@ -524,9 +540,17 @@ Case                                                    Outcome
 W1C of a status bit in the cycle a new error sets it    the bit stays set
 read and write error in one cycle, status clear         ``ERR_ADDR`` holds the read error's address
 read of ``HIT_MAX`` or ``CREDITS`` while it changes     the old or the new value
+read of ``STATUS`` in the cycle an event changes it     the old or the new value
+``ERR_ADDR_LO`` then ``ERR_ADDR_HI``, error bits clear  the halves may come from two errors
 read of a descriptor word during a commit               the staged value
 CONTROL write while the header is busy                  ignored
 ======================================================  ========================================
+
+A W1C that leaves bits 1:0 of a channel's ``STATUS`` clear, or bit 2 of the
+header's, in the cycle in which a new read, write, fill or write-back error
+arrives, leaves the new error's bit set and lets ``ERR_ADDR`` take that error's
+address, as if the bits had been clear. Software reads both halves of the error
+address while the error bit is set, and clears the bit afterwards.
 
 7.8 Resets
 ----------
@@ -574,3 +598,62 @@ undefined. A store whose B carries an error still writes its header line. A
 header fill that fails installs the data it got, and a failed write-back leaves
 the line clean. The first error of each channel and of the header is recorded
 as described in section 5.
+
+7.10 Uplink and header requests
+-------------------------------
+
+A channel offers its requests on ``up_req`` in a fixed priority: CLOSE, then
+LOOKUP, then READ, then WRITE, and the older command first within one kind.
+The top splits each channel's requests into reads (READ, LOOKUP and a load's
+CLOSE) and writes (WRITE and a store's CLOSE), and keeps each in order. A read
+may therefore pass an earlier write of its channel. A store's CLOSE waits in the
+write queue behind its channel's earlier WRITEs and goes to the header only
+after their W beats have gone to the AXI port.
+
+The LOOKUP and CLOSE requests of the four channels are granted round robin onto
+``req``, one a cycle. A channel whose store CLOSE and read request are both
+ready sends the store's CLOSE first. The order between channels on ``req`` is
+free. None of these orders changes the data, because the tracker never lets a
+block read and a block write of one tile be outstanding together (section 7.1).
+
+7.11 Header responses and downlinks
+-----------------------------------
+
+The header sends one response a cycle on ``rsp``, in the priority listed below.
+
+========  ===============================  =========================================
+Priority  Response                         Order among responses of one kind
+========  ===============================  =========================================
+1         LINE of a LOOKUP hit             from the compare stage, one a cycle
+2         LINE of a written fill buffer    lowest buffer first, then its waiters by
+                                           channel and entry index
+3         FREE                             by channel and entry index
+4         GO                               by channel and entry index
+========  ===============================  =========================================
+
+Every FREE that is due goes before any GO. GOs that are due together are not
+ordered by age, since their entries do not conflict.
+
+The top's response router has one downlink bank for channel 0, one for
+channel 1 and one that channels 2 and 3 share. An R beat is never delayed. A
+LINE that meets an R beat for its bank waits in the router's hold register,
+and ``rsp_ready`` stays low until the LINE has gone, so every response behind
+it waits as well, GO and FREE included. For channels 2 and 3 that covers R
+beats for the other channel too, so ``dn_data_valid`` is never high on both in
+one cycle. The wait is bounded by the R beats outstanding for the bank's
+channels.
+
+On ``dn_msg`` a GO or FREE goes ahead of a B for the same channel. B responses
+pass one at a time in the order in which the L2 returns them, whatever their
+ID, so a B held back for its channel's GO or FREE also holds the responses
+behind it, and BREADY stays low meanwhile (section 2.3).
+
+7.12 Staging buffer
+-------------------
+
+Each channel's staging buffer takes one access a cycle. The write of an R beat
+from ``dn_data`` goes first and is never refused, then the read of a store's
+packed beats ahead of its WRITEs, then the load link read, and the store link
+write last. An access that loses waits for the next free cycle, so
+``coreK_st_ready`` can fall and ``coreK_ld_valid`` can pause while R beats
+arrive or a store's WRITEs are read out.
