@@ -143,8 +143,8 @@ is also a testbench case, and one of them is not reached from the ports
 3. Status
 =========
 
-All twelve testbench runs pass on the RTL of the freeze commit ``91c0614``, and
-``make model`` passes at the sizes that section 14 of the specification gives.
+The twelve testbench runs that the bench held at the freeze commit ``91c0614``
+pass on its RTL, and ``make model`` passes at the sizes that section 14 of the specification gives.
 The workload of case 7 measures 629 cycles against the limit of 640, and the
 header round trip 7 cycles against its limit of 7.
 

@@ -1590,8 +1590,7 @@ Word     Contents
 9 to 16  the expected stored beats 0 to 7, zero past the block's length
 =======  =============================================================
 
-The testbench runs are listed below. Each has a watchdog, and all together run
-in under 40 seconds.
+The fifteen testbench runs are listed below. Each has a watchdog.
 
 ================  =========================================================================
 Run               Checks
@@ -1615,6 +1614,12 @@ Run               Checks
 ``descriptor``    descriptors rewritten at random cycles while all cores issue commands
 ``flush``         flush after the last store beat of stores still writing, and a load's fill
                   raced against an older store's CLOSE
+``hazards``       lookup-pipeline joins, hit replays, decisions a cycle ahead and releases
+                  swept over their critical cycles (section 14.3)
+``downlink``      channel 2's R beats hold the shared east bank 128 cycles while hits for
+                  channels 3 and 0 wait behind its LINE
+``write_queue``   a store of 6 to 9 blocks with AWREADY low, then a load on the same
+                  channel, with no request lost or doubled
 ================  =========================================================================
 
 ``python3 -m pytest -q tests/test_zsa_ref.py`` tests the reference model itself,
