@@ -232,7 +232,9 @@ that a read never waits behind a write that waits for the AW side, while a
 store's CLOSE still follows the W beats of its channel's earlier writes. Every
 queue head leaves a register. The AXI and header request arbiters pop a request
 head from a register in the cycle after its grant, so each arbiter takes at most
-one request from a channel every other cycle. Every AXI and register output of
+one request from each queue head every other cycle. A channel's read and write
+heads are masked apart, so a store's CLOSE can follow its channel's LOOKUP in
+the next cycle. Every AXI and register output of
 the top comes straight from a register, with the reset gate at that register's
 input. R and B are captured in a register at the port before their ID is
 decoded. The core links on the north edge
