@@ -725,6 +725,33 @@ path runs between a partition register and a top register, because the top
 registers every uplink, downlink, OPEN lane and ``cfg_`` bus. The top therefore
 has 577.2 - 27 = 550.2 ps for the wire and its own register on each such path.
 
+The budgets were derived again on the 1.56:1 outline, and the split stays as
+above. The longest top wires of each kind, from a partition pin to the top
+register at the other end of its net through repeaters, are listed below with
+the worst setup slack through that group of pins. The reach is the Manhattan
+distance on the placed top, and the slack is the flow's figure at SS on
+global-route parasitics with the partitions' clock-tree views, so both are
+estimates (run record "chert_zsa global route 8").
+
+========================================  =========  ===========
+Boundary group                            Reach      Setup slack
+========================================  =========  ===========
+channel 3 ``cfg_rdata`` to the register   433 um     25.6 ps
+master (read back)
+channel 3 ``dn_data_data`` from the east  236 um     26.5 ps
+downlink bank
+header ``rsp_kind`` to channel 0's        238 um     32.9 ps
+``dn_msg`` stage
+channel 3 ``cfg_wdata``                   433 um     128.2 ps
+channel 3 ``up_req`` and ``up_data``      210 um     285.3 ps
+header ``mem_r_data`` from the AXI port   179 um     244.0 ps
+========================================  =========  ===========
+
+The three tight paths cross most of the die's width, and each keeps at least
+25 ps at the slow corner before detailed routing. The link paths of channels 2
+and 3, which the first pass of the new outline missed, now stand west of the
+header's shadow with more than 280 ps to spare.
+
 8.4 Header round trip
 ---------------------
 

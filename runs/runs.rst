@@ -91,6 +91,7 @@ chert_zsa-route-4          route       -          -           -      0         6
 zsa_header-cts-2           clock tree  -18.1      -           +5.0   -         -     -            wide nets split; not adopted
 zsa_header-route-5         final       -37.4      -1.35       -4.8   0         3     -            fill subtree +59 ps; not adopted
 zsa_header-eco-4           sign-off    -54.9      -1.19       -83.4  -         0     4,677        port skew 79.6 ps; not adopted
+chert_zsa-grt-8            global rt   +11.0      0           +1.1   0         -     -            chains along the tree; 10 hold buffers
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header
@@ -104,4 +105,5 @@ The layout pictures beside this file show each level's latest database:
 outline of run ``chert_zsa-grt-5``, and ``chert_zsa-grt-6.png`` the same
 outline placed without timing drive on the 52% header, trial T3 of run
 ``chert_zsa-grt-6``. ``zsa_header-eco-4.png`` is the header's swap round of
-run ``zsa_header-eco-4``, a trial that was not adopted.
+run ``zsa_header-eco-4``, a trial that was not adopted. ``chert_zsa-grt-8.png`` is the
+global-route database of trial T8 of run ``chert_zsa-grt-8``.
