@@ -108,4 +108,10 @@ export SETUP_SLACK_MARGIN     = 10
 # =============================================================================
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# The stage's timing repair is skipped. On the rebuild from synthesis, the
+# reroute after its 834 hold buffers had not ended after 55 minutes, still in
+# the global router's maze pass, where the whole stage used to take ten. Setup
+# and hold are repaired on the routed database by the ECO rounds instead.
+export SKIP_INCREMENTAL_REPAIR      = 1
 export FASTROUTE_TCL                = $(ZSA_LEVEL)/fastroute.tcl
