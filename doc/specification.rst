@@ -1351,9 +1351,10 @@ its data. In the RTL the scan inputs are unused and the scan outputs are tied
 to 0.
 
 The chains are stitched by location after global placement. The top's flow
-can stitch its chains again once the clock tree is built
+stitches its chains again once the clock tree is built
 (``ZSA_SCAN_REORDER = 1``), leaf by leaf in the order of the tree, so that a
-hop seldom crosses a high branch point. The top's flow does not use it yet. A hop whose hold
+hop seldom crosses a high branch point. The partitions keep the chains of
+global placement. A hop whose hold
 skew at FF is still over 8 ps, after credit for the common clock path, gets a
 lockup latch (``DLLx1``, transparent while its clock is low) clocked from the
 launching flop's leaf. The latch passes its bit within the same shift cycle,

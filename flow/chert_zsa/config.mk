@@ -113,9 +113,10 @@ export HOLD_SLACK_MARGIN     = 0
 export PRE_CTS_TCL            = $(ZSA_LEVEL)/cts_pre.tcl
 export POST_CTS_TCL           = $(ZSA_LEVEL)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The scan reorder along the tree (run chert_zsa-scan-1) has not been routed,
-# so the top keeps the chains of global placement
-export ZSA_SCAN_REORDER       ?= 0
+# Chains stitched again along the built tree, with lockup latches where a
+# hop crosses branches: global route then left 10 hold endpoints instead of
+# 101 (run chert_zsa-grt-8). Not yet routed to the end.
+export ZSA_SCAN_REORDER       ?= 1
 # SLVT clock buffers, trunk and arms included: with the LVT buffer the trunk
 # reached its end at 220 ps and the channel pins at 339 ps, against the
 # specification's 300 ps; with SLVT at 189 and 292 ps, and the top's registers
