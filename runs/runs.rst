@@ -93,6 +93,7 @@ zsa_header-route-5         final       -37.4      -1.35       -4.8   0         3
 zsa_header-eco-4           sign-off    -54.9      -1.19       -83.4  -         0     4,677        port skew 79.6 ps; not adopted
 chert_zsa-grt-8            global rt   +11.0      0           +1.1   0         -     -            chains along the tree; 10 hold buffers
 chert_zsa-route-5          route       -          -           -      0         -     -            11,876 after iteration 2; stopped
+chert_zsa-grt-9            global rt   -          -           -      0         -     -            GRT-0183 in repair; taken out
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header

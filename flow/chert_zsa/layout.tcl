@@ -85,17 +85,10 @@ set link_boxes [list \
   [list $link_split $link_bottom $column_east $band_top] \
   [list $column_east $link_middle $west_end $band_top] \
   [list $column_east $link_bottom $west_end $link_middle]]
-# The response router's hold register joins the east bank, north of the
-# header's response pins. In the south band it stood in front of the request
-# pins, so that the 263 response bits crossed the request bus there, and 72%
-# of the first route's markers lay in that crossing (run chert_zsa-route-5).
 for {set core 0} {$core < 4} {incr core} {
   set patterns [list [format {g_link?\[%d?\]*} $core]]
   if {$core < 3} {
     lappend patterns [format {u_response_router.g_bank?\[%d?\]*} $core]
-  }
-  if {$core == 2} {
-    lappend patterns u_response_router.hold_*
   }
   lappend ::layout(fences) [list link$core $patterns [lindex $link_boxes $core]]
 }

@@ -22,6 +22,10 @@ one RTL change has followed it for the top's global route (the downlink banks,
 below). The channel gives SIGNOFF PASS on its handed-off round. The header and
 the top fail.
 
+- The sign-off figures below come from the runs named beside them. The
+  build folders were rebuilt from synthesis since then, and the rebuilt
+  partitions had not finished their ECO rounds when this was written, so no
+  level has been signed off on the rebuild.
 - The channel's fix round gives SIGNOFF PASS: setup +4.05 ps at SS, hold
   +2.09 ps at FF (run `zsa_channel-eco-5`).
 - The header is now built on its 52% outline, 171.936 x 95.04 um, with every
@@ -51,8 +55,16 @@ the top fail.
   103 hold buffers (run `chert_zsa-grt-7`). Its detailed route still held
   6,015 violations after five iterations in 90 minutes, against 0 after 54
   minutes on the first outline, and was stopped unfinished (run
-  `chert_zsa-route-4`). The
-  new outline has not been signed off.
+  `chert_zsa-route-4`). Rebuilt from synthesis with the scan chains
+  reordered along the built tree, the outline meets timing at global route
+  with 10 hold buffers (+11.0 ps at SS, run `chert_zsa-grt-8`). Its detailed
+  route held 11,876 markers after three iterations, 72% of them in the 25 um
+  in front of the header's request and response pins, where the response
+  bus runs south to the router's hold register across the request bus (run
+  `chert_zsa-route-5`). A trial that placed that register north of the
+  response pins took the bus out of the crossing but stopped in global
+  route's repair with the router's GRT-0183, so the flow keeps it where it
+  was (run `chert_zsa-grt-9`). The new outline has not been signed off.
 - The top's figures in the table still come from its first outline, 400.896 x
   326.16 um (1.23:1), routed on the earlier header (run
   `chert_zsa-signoff-3`): setup -58.3 ps at SS, hold -15.5 ps at FF, 192 pins
@@ -60,8 +72,9 @@ the top fail.
   levels.
 - The top's scan chains can be stitched again along the built clock tree
   with lockup latches, which removes every scan-input hold miss at FF on one
-  placement and 1,795 hold buffers (run `chert_zsa-scan-1`). It is switched off
-  until it has been routed.
+  placement and 1,795 hold buffers (run `chert_zsa-scan-1`). It is now on in
+  the flow: with it, global route of the new outline left 10 hold endpoints
+  instead of 101 (run `chert_zsa-grt-8`). It has not been routed to the end.
 - Sign-off's drop solver draws each partition's power from one node at the
   centre of its supply pins, which read 4.22% over the earlier header, on
   sign-off 1.6d as before (run `chert_zsa-ir-3`). With
@@ -139,9 +152,28 @@ estimates. A dash means not measured yet.
   wires buffered at placement, the repair is small and the pass ends in
   seconds, but the flow has no bound on it.
 - The new outline's detailed route converges slowly (32,734, 13,038, 12,362,
-  6,940 and 6,015 violations after its first five iterations), mostly end-of-line
-  keep-outs and shorts on M2 to M5, and where they lie has not been read (run
-  `chert_zsa-route-4`).
+  6,940 and 6,015 violations after its first five iterations, run
+  `chert_zsa-route-4`). Most markers lie where the header's response and
+  request buses cross in front of its west edge (run `chert_zsa-route-5`).
+  Moving the response router's hold register north of the response pins
+  clears the crossing on the placed top, but its global route stopped with
+  GRT-0183 in the repair, and global route's congestion lies elsewhere, so
+  it could not be judged (run `chert_zsa-grt-9`).
+- The partitions' views written from their clock-tree databases read the
+  channel's internal clock latency 48 ps above the routed view and the
+  header's 44 ps below it, so a top balanced on them is not balanced on the
+  routed views (run `chert_zsa-grt-8`).
+- The header's global-route stage no longer repairs timing, because its
+  reroute after 834 hold buffers did not end on the rebuild from synthesis.
+  Its ECO round then adds about 2,300 hold buffers on the routed database,
+  nearly all on scan inputs of the fill buffers, and the header's chains are
+  not yet reordered along its tree as the top's are.
+- The tracker compares header line addresses only, so commands to two
+  surfaces whose depth areas overlap and whose header areas differ are not
+  ordered. The interface notes make it a software rule (section 7.3).
+- The bench's probe of a request offered while a channel's write stage is
+  full is never reached, and one mutant of that path survives (run
+  `chert_zsa-bench-2`).
 - The workload holds at most two tracker entries a channel, so it cannot
   tell 32 entries from 16 (run `chert_zsa-bench-1`).
 - The earlier header's own insertion delay read 507.1 ps on its swap round
