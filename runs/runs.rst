@@ -94,6 +94,7 @@ zsa_header-eco-4           sign-off    -54.9      -1.19       -83.4  -         0
 chert_zsa-grt-8            global rt   +11.0      0           +1.1   0         -     -            chains along the tree; 10 hold buffers
 chert_zsa-route-5          route       -          -           -      0         -     -            11,876 after iteration 2; stopped
 chert_zsa-grt-9            global rt   -          -           -      0         -     -            GRT-0183 in repair; taken out
+zsa_header-grt-6           ECO round   -9.2       -0.04       +6.0   0         -     -            rebuild; ECO route 11,144 left
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header

@@ -163,11 +163,12 @@ estimates. A dash means not measured yet.
   channel's internal clock latency 48 ps above the routed view and the
   header's 44 ps below it, so a top balanced on them is not balanced on the
   routed views (run `chert_zsa-grt-8`).
-- The header's global-route stage no longer repairs timing, because its
-  reroute after 834 hold buffers did not end on the rebuild from synthesis.
-  Its ECO round then adds about 2,300 hold buffers on the routed database,
-  nearly all on scan inputs of the fill buffers, and the header's chains are
-  not yet reordered along its tree as the top's are.
+- The committed flow does not rebuild the header's adopted database. On the
+  rebuild from synthesis its global route's reroute after 834 hold buffers
+  did not end, so that repair is now skipped, and the ECO round then added
+  2,273 hold buffers, nearly all on scan inputs of the fill buffers, and its
+  route ended with 11,144 markers (run `zsa_header-grt-6`). The header's
+  chains are not yet reordered along its tree as the top's are.
 - The tracker compares header line addresses only, so commands to two
   surfaces whose depth areas overlap and whose header areas differ are not
   ordered. The interface notes make it a software rule (section 7.3).
