@@ -1021,12 +1021,12 @@ east and south to north (``flow/chert_zsa/layout.tcl``).
 =============  ==========================================  ==============================
 Fence          Registers                                   Region (um)
 =============  ==========================================  ==============================
-``top_logic``  every other top register: heads, arbiters,  12.96 to 217.3 in x, 12.96 to
+``top_logic``  every other top register: heads, arbiters,  12.96 to 222.48 in x, 12.96 to
                response router, register port, resets      58.32 in y
-``link0``      ``g_link*[0]``, downlink bank 0              2.16 to 100.2, 58.32 to 104.76
-``link1``      ``g_link*[1]``, downlink bank 1              100.2 to 159.0, 58.32 to 104.76
-``link2``      ``g_link*[2]``, the east downlink bank       159.0 to 217.3, 81.54 to 104.76
-``link3``      ``g_link*[3]``                               159.0 to 217.3, 58.32 to 81.54
+``link0``      ``g_link*[0]``, downlink bank 0              2.16 to 89.38, 58.32 to 104.76
+``link1``      ``g_link*[1]``, downlink bank 1              89.38 to 130.14, 58.32 to 104.76
+``link2``      ``g_link*[2]``, the east downlink bank       130.14 to 222.48, 81.54 to 104.76
+``link3``      ``g_link*[3]``                               130.14 to 222.48, 58.32 to 81.54
 =============  ==========================================  ==============================
 
 The link registers of channels 0 and 1 stand below their channels. Channel 2's
@@ -1350,11 +1350,11 @@ shift at 200 MHz. ``SDFHx1`` has only an inverted output, so a chain may invert
 its data. In the RTL the scan inputs are unused and the scan outputs are tied
 to 0.
 
-The chains are stitched by location after global placement. The top's flow
-stitches its chains again once the clock tree is built
-(``ZSA_SCAN_REORDER = 1``), leaf by leaf in the order of the tree, so that a
-hop seldom crosses a high branch point. The partitions keep the chains of
-global placement. A hop whose hold
+The chains are stitched by location after global placement. The flows of
+the top and the header stitch their chains again once the clock tree is
+built (``ZSA_SCAN_REORDER = 1``), leaf by leaf in the order of the tree, so
+that a hop seldom crosses a high branch point. The channel keeps the chains
+of global placement, which its sign-off passed with. A hop whose hold
 skew at FF is still over 8 ps, after credit for the common clock path, gets a
 lockup latch (``DLLx1``, transparent while its clock is low) clocked from the
 launching flop's leaf. The latch passes its bit within the same shift cycle,

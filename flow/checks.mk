@@ -193,6 +193,7 @@ checks-bad:
 	  --final zsa_channel=$(CHECKS_ROOT)/tests/checks/unit_cells_bad.v >$(CHECKS_BUILD)/bad/unit_cells.log 2>&1
 	grep 'unit_cells: FAIL: .*unit_cells_bad.v:16: positional connection' $(CHECKS_BUILD)/bad/unit_cells.log
 	cd $(CHECKS_ROOT) && $(CHECKS_PYTEST) -m pytest -q tests/test_ir_partitions.py -k 'not scaled_header'
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTEST) -m pytest -q tests/test_check_floorplan.py
 
 # The IR check's bad input needs the routed top, so it runs with make signoff
 # and not in CI

@@ -397,6 +397,50 @@ def check(level, data, odb_name, report):
                 report.require(gap >= CHANNEL_MIN_UM - 1e-6,
                                f"channel of {gap:.2f} um between {first['name']} and {second['name']} is below {CHANNEL_MIN_UM} um")
 
+        # Top registers and the header's shadow
+        print("Registers and the header's shadow")
+        shadow_registers(insts, macros, report)
+
+
+# Registers by group: the link registers of each channel and the downlink banks
+REGISTER_GROUPS = [(f"link registers of channel {k}", re.compile(rf"g_link\\?\[{k}\\?\]\.")) for k in range(4)] + \
+    [(f"downlink bank {k}", re.compile(rf"u_response_router\.g_bank\\?\[{k}\\?\]\.")) for k in range(3)]
+# Groups that stand west of the header's shadow (the specification's section
+# 9.2): the link registers of channels 2 and 3 and the east bank
+WEST_OF_SHADOW = {"link registers of channel 2", "link registers of channel 3", "downlink bank 2"}
+
+
+def is_register(inst):
+    return re.match(r"(SDF|DFF|ASYNC_DFF|DHL|DLL)", inst["master"]) is not None
+
+
+def shadow_registers(insts, macros, report):
+    """No top register stands over the header or in the channel above it, and
+    the groups fed across the shadow stand west of it."""
+    headers = [m for m in macros if m["master"] == "zsa_header"]
+    if len(headers) != 1:
+        report.require(False, f"{len(headers)} header partitions placed, not 1")
+        return
+    header = headers[0]["box"]
+    registers = [i for i in insts if not i["block"] and is_register(i)]
+    over = [i["name"] for i in registers
+            if header[0] < (i["box"][0] + i["box"][2]) / 2.0 < header[2] and (i["box"][1] + i["box"][3]) / 2.0 > header[1]]
+    report.measure("header's west edge (um)", f"{header[0]:.2f}")
+    report.measure("top registers over the header's shadow", len(over))
+    report.require(not over, f"{len(over)} top registers over the header's shadow, such as {over[:3]}")
+    for label, pattern in REGISTER_GROUPS:
+        members = [i for i in registers if pattern.match(i["name"])]
+        if not members:
+            report.require(False, f"no register of the {label}")
+            continue
+        box = [min(i["box"][0] for i in members), min(i["box"][1] for i in members),
+               max(i["box"][2] for i in members), max(i["box"][3] for i in members)]
+        report.measure(f"{label}, {len(members)} registers (um)",
+                       f"x {box[0]:.1f} to {box[2]:.1f}, y {box[1]:.1f} to {box[3]:.1f}")
+        if label in WEST_OF_SHADOW:
+            report.require(box[2] <= header[0] + 1e-6,
+                           f"the {label} reach x = {box[2]:.2f} um, east of the header's west edge at {header[0]:.2f} um")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])

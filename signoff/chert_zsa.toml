@@ -67,6 +67,13 @@ what = "constant_output"
 names = ["axi_wstrb[*]"]
 reason = "every write beat is a full 32-byte beat"
 
+# The scan chains are stitched again along the built clock tree, with a
+# lockup latch where a hop crosses branches (flow/common/scan_reorder.tcl)
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, transparent while the launching flop's clock is low; functional mode holds scan_en low, so they pass only scan data"
+
 # Register port crossings between reg_clk and clk
 [[crossing]]
 scheme = "synchroniser"

@@ -65,3 +65,10 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# The scan chains are stitched again along the built clock tree, with a
+# lockup latch where a hop crosses branches (flow/common/scan_reorder.tcl)
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, transparent while the launching flop's clock is low; functional mode holds scan_en low, so they pass only scan data"

@@ -128,7 +128,7 @@ foreach entry $::zsa_partition_clock_pins {
 
 # Scan chains along the built tree, ahead of hold repair
 if {$::env(ZSA_SCAN_REORDER)} {
-  source $::env(ZSA_LEVEL)/scan_reorder.tcl
+  source $::env(ZSA_COMMON)/scan_reorder.tcl
 }
 
 source $::env(ZSA_COMMON)/cts_post.tcl

@@ -90,6 +90,8 @@ export SKIP_REPORT_METRICS  = 0
 export PRE_CTS_TCL            = $(ZSA_COMMON)/cts_pre.tcl
 export POST_CTS_TCL           = $(ZSA_LEVEL)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Scan chains stitched again along the built tree (cts_post.tcl)
+export ZSA_SCAN_REORDER      ?= 1
 
 # SLVT buffers take about 15% off each stage at SS. The tree builder's own
 # balancing of clock gates (insertion delay) put 170 ps of delay buffers ahead
@@ -109,9 +111,10 @@ export SETUP_SLACK_MARGIN     = 10
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
-# The stage's timing repair is skipped. On the rebuild from synthesis, the
-# reroute after its 834 hold buffers had not ended after 55 minutes, still in
-# the global router's maze pass, where the whole stage used to take ten. Setup
-# and hold are repaired on the routed database by the ECO rounds instead.
-export SKIP_INCREMENTAL_REPAIR      = 1
+# The stage's timing repair runs. On the rebuild from synthesis with the
+# chains of global placement, the reroute after its 834 hold buffers had not
+# ended after 55 minutes, still in the global router's maze pass, where the
+# whole stage used to take ten (run zsa_header-grt-6); the chains now follow
+# the tree (cts_post.tcl), which removes most of those buffers.
+export SKIP_INCREMENTAL_REPAIR      = 0
 export FASTROUTE_TCL                = $(ZSA_LEVEL)/fastroute.tcl

@@ -305,4 +305,19 @@ foreach port [get_ports -quiet {scan_in*}] {
 }
 
 estimate_parasitics -placement
+
+# =============================================================================
+# Scan chains along the tree
+# =============================================================================
+
+# The chains are stitched by location before the tree exists. On the rebuild
+# from synthesis, global route's repair took 834 hold buffers on scan inputs
+# and the ECO round 2,273 more, nearly all on hops between branches, and the
+# round's route ended with 11,144 markers (run zsa_header-grt-6). The chains
+# are stitched again along the tree, with a lockup latch where a hop still
+# crosses branches, as at the top.
+if {$::env(ZSA_SCAN_REORDER)} {
+  source $::env(ZSA_COMMON)/scan_reorder.tcl
+}
+
 source $::env(ZSA_COMMON)/cts_post.tcl
