@@ -245,10 +245,10 @@ Case  Failing case                                    Severity  Fix, or reason f
                                                                 and 10.8 um above the 95.04 um trial outline,   check-floorplan measures it
                                                                 against the derived 4.32 um.                    (4.32 um, passes, run
                                                                                                                 chert_zsa-grt-5, trial C)
-32    The external pin orders were to be issued       low       The top's pins keep their edges and order.      make pin-table on the placed top;
-      again for no reason.                                                                                      no run records the comparison on
-                                                                                                                the new outline (run
-                                                                                                                chert_zsa-grt-5 does not), open
+32    The external pin orders were to be issued       low       The top's pins keep their edges and order.      make pin-table's script on the
+      again for no reason.                                                                                      placed 1.56:1 outline writes a
+                                                                                                                table identical to the issued one
+                                                                                                                (run chert_zsa-place-7)
 33    A LINE held behind an R beat for the other      medium    None in the RTL: a LINE behind its own          +test=downlink: round trips of 109
       eastern channel stops the header's response               channel's R beats stopped the port before, the  cycles (channel 3) and 108
       port, so LINEs for every channel wait, up to              wait is bounded, the 7-cycle round trip is      (channel 0) behind 128 back-to-
@@ -260,10 +260,11 @@ Case  Failing case                                    Severity  Fix, or reason f
                                                                                                                 the header trial's abstract, 3,253
                                                                                                                 with M6 pairs over the channels
                                                                                                                 (run chert_zsa-grt-5), open
-35    An unfenced east bank can be pulled east, and   low       Each bank is fenced with the link registers     the fence report of the top's
-      both of its input buses then cross the shadow             that it feeds.                                  floorplan; run chert_zsa-grt-5
-      again.                                                                                                    placed with the fences but
-                                                                                                                records no bank's position, open
+35    An unfenced east bank can be pulled east, and   low       Each bank is fenced with the link registers     make check-floorplan measures each
+      both of its input buses then cross the shadow             that it feeds.                                  bank and fails on one east of the
+      again.                                                                                                    header; the placed outline has the
+                                                                                                                east bank 3.9 um west of it (run
+                                                                                                                chert_zsa-place-7)
 36    Section 3.3 said that only one downlink bus     low       Section 3.3 now says one dn_data bus.           none needed
       crosses the shadow, but the dn_msg buses of
       channels 2 and 3 cross it too.

@@ -95,6 +95,7 @@ chert_zsa-grt-8            global rt   +11.0      0           +1.1   0         -
 chert_zsa-route-5          route       -          -           -      0         -     -            11,876 after iteration 2; stopped
 chert_zsa-grt-9            global rt   -          -           -      0         -     -            GRT-0183 in repair; taken out
 zsa_header-grt-6           ECO round   -9.2       -0.04       +6.0   0         -     -            rebuild; ECO route 11,144 left
+chert_zsa-place-7          placement   -          -           -      -         -     -            pin table as issued; banks west
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header
