@@ -82,19 +82,31 @@ set budget [expr {$mode eq "shift" ? 0.45 * $clk_period : 0.65 * $clk_period}]
 # outside (488.4 ps) and 45% inside
 set input_budget [expr {$mode eq "shift" ? $budget : 0.55 * $clk_period}]
 
-# North edge: OPEN lanes, request and response ports
+# Hold budget of the functional inputs: each arrives at least 20 ps after
+# the mean clock arrival. Every one leaves a top register beside the header,
+# whose clock-to-output and wire the top adds after the common mean. On the
+# placed 1.56:1 outline the earliest arrival at each input group of the
+# header was 42 ps (req_data) to 148 ps (OPEN lane 0) after the header's mean
+# register arrival at FF, at global route (run zsa_header-grt-7), which
+# leaves 22 ps or more to the top. With a budget of 0, the header's own hold
+# repair put about 2,900 buffers on these inputs in the 20 um along its west
+# edge, where its route then stuck. The specification's section 8.3 gives the
+# budget, and the flat check holds the top to it.
+set input_hold_budget 20.0
+
+# OPEN lanes, request and response ports
 set north_in  [get_ports -filter "direction == input" {open* req_* rsp_*}]
 set north_out [get_ports -filter "direction == output" {req_* rsp_*}]
 set_input_delay {*}$outside -max $input_budget $north_in
-set_input_delay {*}$outside -min 0 $north_in
+set_input_delay {*}$outside -min $input_hold_budget $north_in
 set_output_delay {*}$outside -max $budget $north_out
 set_output_delay {*}$outside -min 0 $north_out
 
-# West edge: L2 port and register bus
+# L2 port and register bus
 set west_in  [get_ports -filter "direction == input" {mem_* cfg_*}]
 set west_out [get_ports -filter "direction == output" {mem_* cfg_*}]
 set_input_delay {*}$outside -max $input_budget $west_in
-set_input_delay {*}$outside -min 0 $west_in
+set_input_delay {*}$outside -min $input_hold_budget $west_in
 set_output_delay {*}$outside -max $budget $west_out
 set_output_delay {*}$outside -min 0 $west_out
 

@@ -700,7 +700,10 @@ Period                              888 ps           5,000 ps
 Inside the partition                310.8 ps (35%)   2,750 ps (55%)
 Input delay, maximum                577.2 ps (65%)   2,250 ps (45%)
 Output delay, maximum               577.2 ps (65%)   2,250 ps (45%)
-Input and output delay, minimum     0 ps             0 ps
+Input delay, minimum                0 ps (header's   0 ps (header's
+                                    functional       functional
+                                    inputs 20 ps)    inputs 20 ps)
+Output delay, minimum               0 ps             0 ps
 ==================================  ===============  ===============
 
 Two groups of channel inputs are split differently in mode ``func``, because
@@ -751,6 +754,36 @@ The three tight paths cross most of the die's width, and each keeps at least
 25 ps at the slow corner before detailed routing. The link paths of channels 2
 and 3, which the first pass of the new outline missed, now stand west of the
 header's shadow with more than 280 ps to spare.
+
+The minimum delays are the hold side of the same budget: an input arrives no
+earlier than that long after the mean clock arrival of the partition's
+registers. At 0 ps the header's hold repair put about 2,900 buffers on its
+functional inputs, in the 20 um along its west edge where all its ports
+stand, and its route stuck there with 2,088 markers after eight iterations
+(run record "zsa_header global route 7"). Each of those inputs leaves a top
+register beside the header, so the top adds that register's clock-to-output
+and its wire after the common mean. On the same placed top, the earliest
+arrival of each group at the header's pins, less the header's mean register
+arrival at FF (131.7 ps after its clock pin on the rebuilt header's global
+route), was:
+
+==============================================  ==================
+Header input group                              Earliest, after
+                                                the mean at FF
+==============================================  ==================
+``req_data``                                    42 ps
+``req_line``, ``req_store``, ``req_entry``      47 to 50 ps
+``cfg_addr``                                    63 ps
+``mem_b_resp``                                  66 ps
+OPEN lanes 2 and 3 (``open2_*``, ``open3_*``)   71 to 80 ps
+``rsp_ready``                                   90 ps
+``mem_r_data``                                  121 ps
+==============================================  ==================
+
+So the header's functional inputs are given a hold budget of 20 ps, which
+leaves the top at least 22 ps on these estimates; its reset and scan inputs
+keep 0 ps. The flat check (``make flat-timing``) holds every input of the
+header to it and every other partition input to 0 ps.
 
 8.4 Header round trip
 ---------------------

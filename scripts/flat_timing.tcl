@@ -12,7 +12,8 @@
 # input's first loads inside, the output's driver), against the mean clock
 # arrival at that copy's own flops: inputs must arrive within the outside
 # share of the period, outputs within the inside share, and neither earlier
-# than the mean. Without ZSA_SPEF the wires carry no parasitics and every
+# than the mean (the header's functional inputs not earlier than 20 ps after
+# it). Without ZSA_SPEF the wires carry no parasitics and every
 # figure is an estimate.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
@@ -35,6 +36,11 @@ if {$mode ni {func shift} || $corner ni {slow fast}} {
 # constraints and sign-off port entries give it
 set partitions {u_channel0 u_channel1 u_channel2 u_channel3 u_header}
 set outside_share [dict get {func 0.65 shift 0.40} $mode]
+# Hold budget of the inputs: the earliest arrival after the mean clock
+# arrival that each copy's constraints assume (the header's functional
+# inputs 20 ps, every other input 0; the specification's section 8.3)
+set input_early_limit {u_channel0 0.0 u_channel1 0.0 u_channel2 0.0 u_channel3 0.0 u_header 20.0}
+set input_early_ports {u_header {open* req_* rsp_* mem_* cfg_*}}
 
 # =============================================================================
 # Design
@@ -197,7 +203,16 @@ foreach instance $partitions {
     dict set worst ${direction}_late [expr {max([dict get $worst ${direction}_late], $late)}]
     dict set worst ${direction}_early [expr {min([dict get $worst ${direction}_early], $early)}]
     set limit [expr {$direction eq "input" ? $input_limit : $output_limit}]
-    if {$late > $limit || $early < 0.0} {
+    set early_limit 0.0
+    if {$direction eq "input" && [dict exists $input_early_ports $instance]} {
+      set port_name [string range $name [string length $instance/] end]
+      foreach pattern [dict get $input_early_ports $instance] {
+        if {[string match $pattern $port_name]} {
+          set early_limit [dict get $input_early_limit $instance]
+        }
+      }
+    }
+    if {$late > $limit || $early < $early_limit} {
       lappend misses [format "%s late %.1f early %.1f" $name $late $early]
     }
   }
