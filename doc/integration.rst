@@ -277,15 +277,19 @@ each partition's hand-off constraints (section 1.3), bound the top's wiring,
 and the flat timing check holds each partition's boundary paths to them. The
 figures are those of the Chert-ZSA specification, section 8.3.
 
-===================================================  ========  ========
-Ports                                                Outside   Inside
-===================================================  ========  ========
-``zsa_channel`` ``link_*`` inputs                    500.0 ps  388.0 ps
-``zsa_channel`` ``up_req_ready``, ``up_data_ready``  488.4 ps  399.6 ps
-``zsa_header`` functional inputs                     488.4 ps  399.6 ps
-every other partition port                           577.2 ps  310.8 ps
-every partition port in mode ``shift``               2,250 ps  2,750 ps
-===================================================  ========  ========
+===================================================  ========  ========  ===========
+Ports                                                Outside   Inside    Outside,
+                                                                         min
+===================================================  ========  ========  ===========
+``zsa_channel`` ``link_*`` inputs                    500.0 ps  388.0 ps  0 ps
+``zsa_channel`` ``up_req_ready``, ``up_data_ready``  488.4 ps  399.6 ps  0 ps
+``zsa_header`` functional inputs                     488.4 ps  399.6 ps  20 ps
+every other partition port                           577.2 ps  310.8 ps  0 ps
+every partition port in mode ``shift``               2,250 ps  2,750 ps  as in func
+===================================================  ========  ========  ===========
+
+The minimum is the hold side of the budget: an input arrives no earlier than
+that long after the mean clock arrival of the partition's registers.
 
 5. RTL Freeze
 =============
@@ -329,8 +333,13 @@ Header pins                            every port moved to the west edge, on M4
                                        are unchanged
 Header outline                         171.936 x 95.04 um, from 177.12 x
                                        101.52 um, on the die's south edge
-Partition budgets (section 4.2)        none yet: to be derived again from the
-                                       new outline's routed wires
+Partition budgets (section 4.2)        maximum delays derived again on the
+                                       placed new outline and kept (run record
+                                       "chert_zsa global route 8"); the header's
+                                       functional inputs get a minimum of 20 ps
+                                       instead of 0 (specification, section
+                                       8.3); the routed outline has not
+                                       confirmed them
 =====================================  ==========================================
 
 The header's ports moved because its responses and OPEN lanes left its north
