@@ -96,6 +96,7 @@ chert_zsa-route-5          route       -          -           -      0         -
 chert_zsa-grt-9            global rt   -          -           -      0         -     -            GRT-0183 in repair; taken out
 zsa_header-grt-6           ECO round   -9.2       -0.04       +6.0   0         -     -            rebuild; ECO route 11,144 left
 chert_zsa-place-7          placement   -          -           -      -         -     -            pin table as issued; banks west
+zsa_header-grt-7           global rt   -51.2      -           -      0         -     -            route 2,088 at the inputs; stopped
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header
