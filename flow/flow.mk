@@ -54,7 +54,8 @@ FLOW_FLOORPLAN_INPUTS = $(call FLOW_SYNTH_INPUTS,$(1)) \
   $(FLOW_ROOT)/flow/common/scan_swap.tcl
 FLOW_PLACE_INPUTS = $(call FLOW_FLOORPLAN_INPUTS,$(1)) $(FLOW_ROOT)/flow/common/scan_stitch.tcl \
   $(FLOW_ROOT)/flow/common/supplies.tcl
-FLOW_CTS_INPUTS = $(call FLOW_PLACE_INPUTS,$(1)) $(FLOW_ROOT)/flow/common/cts_pre.tcl $(FLOW_ROOT)/flow/common/scan_reorder.tcl \
+FLOW_CTS_INPUTS = $(call FLOW_PLACE_INPUTS,$(1)) $(FLOW_ROOT)/flow/common/cts_pre.tcl \
+  $(if $(filter zsa_header chert_zsa,$(1)),$(FLOW_ROOT)/flow/common/scan_reorder.tcl) \
   $(FLOW_ROOT)/flow/common/cts_post.tcl $(wildcard $(FLOW_ROOT)/flow/$(1)/cts_*.tcl)
 FLOW_GRT_INPUTS = $(call FLOW_CTS_INPUTS,$(1)) $(wildcard $(FLOW_ROOT)/flow/common/grt_*.tcl)
 FLOW_ROUTE_INPUTS = $(call FLOW_GRT_INPUTS,$(1)) $(wildcard $(FLOW_ROOT)/flow/common/route_*.tcl)
