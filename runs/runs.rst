@@ -97,6 +97,7 @@ chert_zsa-grt-9            global rt   -          -           -      0         -
 zsa_header-grt-6           ECO round   -9.2       -0.04       +6.0   0         -     -            rebuild; ECO route 11,144 left
 chert_zsa-place-7          placement   -          -           -      -         -     -            pin table as issued; banks west
 zsa_header-grt-7           global rt   -51.2      -           -      0         -     -            route 2,088 at the inputs; stopped
+zsa_channel-eco-6          sign-off    +4.05      0           +2.1   -         0     6,463        rebuild; SIGNOFF PASS
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header

@@ -23,7 +23,7 @@ zsa_channel,excepted_endpoints,0
 zsa_channel,exceptions,2
 zsa_channel,hold_slack_ns,0.002088
 zsa_channel,period_ns,0.888
-zsa_channel,power_mw,26.6074
+zsa_channel,power_mw,26.6053
 zsa_channel,setup_slack_ns,0.004053
 zsa_channel,synth_cells,33831
 zsa_channel,timed_endpoints,35998
