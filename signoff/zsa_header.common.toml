@@ -26,17 +26,24 @@ name = ["rst_n", "scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.5772]
 
+# Functional inputs also arrive at least 20 ps after the mean clock arrival
+# (the hold side of the budget, section 8.3); reset and scan inputs at 0
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.4884]
+input_ns = [0.02, 0.4884]
 output_ns = [0.0, 0.5772]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 45.0]
+input_pct = [0.4, 45.0]
 output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = ["rst_n", "scan_*"]
+modes = ["shift"]
+input_pct = [0.0, 45.0]
 
 [[timing.port]]
 name = ["*"]
