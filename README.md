@@ -224,7 +224,7 @@ The project needs these installed tools, and copies none of their files:
 | `make header-eco-swap` | the header's swap round: SLVT twins on its last failing setup paths, on sign-off's extraction of the fix round, which its views and GDS come from (run `zsa_header-eco-2`) |
 | `make pin-table` | the top's pin table of the integration notes, from the placed top |
 | `make model` | the Murphi models of the header protocol and lookup pipeline |
-| `make check-floorplan` | utilization, pin sides, macro orientation, chains and channel widths of the placed levels |
+| `make check-floorplan` | utilization, pin sides, macro orientation, chains and channel widths of the placed levels, and the top's registers against the header's shadow |
 | `make project-checks` | scan shift, the scan exception's proof, clock tree, SLVT share, flat timing and the top's drop with the partitions' current spread, on sign-off's output |
 | `make checks-bad` | each project check on its bad input, which must fail |
 | `make xcheck` | the four-state Icarus run after reset |
@@ -233,12 +233,13 @@ The project needs these installed tools, and copies none of their files:
 
 The project's own checks cover what `signoff` does not measure. Each was run on
 a bad input and seen to fail, as listed below (`make checks-bad` repeats the
-last seven in CI, and `make signoff` the drop check's).
+last seven and the floorplan check's shadow rule in CI, and `make signoff` the
+drop check's).
 
 | Check | Measures | Seen to fail on |
 |---|---|---|
 | `scripts/xcheck.sh` | no control output of `chert_zsa` unknown after reset (Icarus, four-state) | `+skip_reset` |
-| `scripts/check_floorplan.py` | utilization, macro orientation and halos, pin sides, routing and supply layers, scan chains, channel widths | the channel's database checked as the header |
+| `scripts/check_floorplan.py` | utilization, macro orientation and halos, pin sides, routing and supply layers, scan chains, channel widths; at the top, no register over the header's shadow and the groups fed across it west of it | the channel's database checked as the header; a register over the header and an east bank east of it (`tests/test_check_floorplan.py`) |
 | `flow/common/ci_check.tcl` | unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies after global placement | a misspelled port in the SDC |
 | `tests/test_zsa_ref.py` | the reference model's forms, layouts, addresses and order | a mirrored delta column order |
 | `scripts/scan_shift.py` | every scan chain shifts a random pattern with scan_en high, out after its traced length and QN inversions (Verilator, two-state; the top with its partitions' netlists) | `tests/checks/scan_enable_tied.v` (one SE tied low) |
