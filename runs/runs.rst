@@ -98,6 +98,7 @@ zsa_header-grt-6           ECO round   -9.2       -0.04       +6.0   0         -
 chert_zsa-place-7          placement   -          -           -      -         -     -            pin table as issued; banks west
 zsa_header-grt-7           global rt   -51.2      -           -      0         -     -            route 2,088 at the inputs; stopped
 zsa_channel-eco-6          sign-off    +4.05      0           +2.1   -         0     6,463        rebuild; SIGNOFF PASS
+chert_zsa-grt-10           global rt   -          -           -      0         -     -            rules off; GRT-0183 again
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header
