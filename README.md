@@ -23,11 +23,12 @@ below). The channel gives SIGNOFF PASS on its handed-off round. The header and
 the top fail.
 
 - The sign-off figures below come from the runs named beside them. The
-  build folders were rebuilt from synthesis since then, and the rebuilt
-  partitions had not finished their ECO rounds when this was written, so no
-  level has been signed off on the rebuild.
+  build folders were rebuilt from synthesis since the header's and the top's
+  figures were taken.
 - The channel's fix round gives SIGNOFF PASS: setup +4.05 ps at SS, hold
-  +2.09 ps at FF (run `zsa_channel-eco-5`).
+  +2.09 ps at FF (run `zsa_channel-eco-5`). Rebuilt from synthesis by the
+  committed flow, it gave SIGNOFF PASS again with the same figures (run
+  `zsa_channel-eco-6`), and its views are written from that database.
 - The header is now built on its 52% outline, 171.936 x 95.04 um, with every
   port on its west edge and a clock tree without root delay buffers. Its ECO,
   fix and swap rounds run through to GDS, and its sign-off fails: setup
