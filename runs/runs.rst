@@ -99,6 +99,7 @@ chert_zsa-place-7          placement   -          -           -      -         -
 zsa_header-grt-7           global rt   -51.2      -           -      0         -     -            route 2,088 at the inputs; stopped
 zsa_channel-eco-6          sign-off    +4.05      0           +2.1   -         0     6,463        rebuild; SIGNOFF PASS
 chert_zsa-grt-10           global rt   -          -           -      0         -     -            rules off; GRT-0183 again
+chert_zsa-route-6          route       -55.5      -0.24       -      0         -     -            13,563 after iteration 1; stopped
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header
