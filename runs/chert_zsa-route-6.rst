@@ -48,7 +48,7 @@ OPEN lines (578) of channels 2 and 3, and ``dn_data_data`` (286).
 Cause
 -----
 
-Every one of the header's signal pins (about 1,100) stands on its 95 um west
+Every one of the header's 1,408 signal pins stands on its 95 um west
 edge, and the top logic's fence ends 4.32 um from it, at x = 222.48 um. The
 response bus, its 261-bit hold register, the east link registers and the
 east bank all meet in the 25 um in front of that edge, wherever the
