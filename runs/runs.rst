@@ -100,6 +100,7 @@ zsa_header-grt-7           global rt   -51.2      -           -      0         -
 zsa_channel-eco-6          sign-off    +4.05      0           +2.1   -         0     6,463        rebuild; SIGNOFF PASS
 chert_zsa-grt-10           global rt   -          -           -      0         -     -            rules off; GRT-0183 again
 chert_zsa-route-6          route       -55.5      -0.24       -      0         -     -            13,563 after iteration 1; stopped
+zsa_header-grt-8           sign-off    -62.6      -2.72       -6.9   0         9     4,542        hold budget; FAIL, port skew 67.6
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header
@@ -114,4 +115,7 @@ outline of run ``chert_zsa-grt-5``, and ``chert_zsa-grt-6.png`` the same
 outline placed without timing drive on the 52% header, trial T3 of run
 ``chert_zsa-grt-6``. ``zsa_header-eco-4.png`` is the header's swap round of
 run ``zsa_header-eco-4``, a trial that was not adopted. ``chert_zsa-grt-8.png`` is the
-global-route database of trial T8 of run ``chert_zsa-grt-8``.
+global-route database of trial T8 of run ``chert_zsa-grt-8``. ``zsa_channel-eco-6.png``
+is the channel's fix round rebuilt from synthesis (run ``zsa_channel-eco-6``),
+and ``zsa_header-grt-8.png`` the header's swap round of run
+``zsa_header-grt-8``, the database that its flow now builds.

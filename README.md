@@ -159,17 +159,27 @@ estimates. A dash means not measured yet.
   Moving the response router's hold register north of the response pins
   clears the crossing on the placed top, but its global route stopped with
   GRT-0183 in the repair, and global route's congestion lies elsewhere, so
-  it could not be judged (run `chert_zsa-grt-9`).
+  it could not be judged (run `chert_zsa-grt-9`). With every non-default
+  rule taken off, the stage stopped the same way, in the design repair's
+  reroute about 40,000 nets in, so the tree's rules are not the cause (run
+  `chert_zsa-grt-10`); no database is written at the stop, and the net was
+  not located.
 - The partitions' views written from their clock-tree databases read the
   channel's internal clock latency 48 ps above the routed view and the
   header's 44 ps below it, so a top balanced on them is not balanced on the
   routed views (run `chert_zsa-grt-8`).
 - The committed flow does not rebuild the header's adopted database. On the
   rebuild from synthesis its global route's reroute after 834 hold buffers
-  did not end, so that repair is now skipped, and the ECO round then added
-  2,273 hold buffers, nearly all on scan inputs of the fill buffers, and its
-  route ended with 11,144 markers (run `zsa_header-grt-6`). The header's
-  chains are not yet reordered along its tree as the top's are.
+  did not end, and with that repair skipped the ECO round added 2,273 hold
+  buffers and its route ended with 11,144 markers (run `zsa_header-grt-6`).
+  The header's chains now follow its tree and the repair runs again, which
+  ended the reroute in 152 s, but about 2,900 hold buffers then stood on the
+  functional inputs along the west edge and the route stuck there (run
+  `zsa_header-grt-7`). Those inputs now have a hold budget of 20 ps, derived
+  from the placed top's arrivals at global route, not from a routed top.
+  The header's response registers still clock too late for the port-skew
+  window (62.7 ps against 44.4 ps in the ECO round's estimate, run
+  `zsa_header-grt-8`).
 - The tracker compares header line addresses only, so commands to two
   surfaces whose depth areas overlap and whose header areas differ are not
   ordered. The interface notes make it a software rule (section 7.3).
