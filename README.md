@@ -37,6 +37,12 @@ the top fail.
   A trial that split the tree's wide nets routed the corner clean but failed
   sign-off further, on port skew 79.6 ps and hold -83.4 ps, and was taken out
   (runs `zsa_header-cts-2`, `-route-5`, `-eco-4`).
+  That database is not on this machine any more. Rebuilt from synthesis with
+  its chains along the tree and a 20 ps hold budget on its functional
+  inputs, the header's flow now builds a database whose sign-off fails with
+  setup -62.6 ps at SS, hold -6.9 ps at FF, port skew 67.6 ps, 190 router
+  markers and 23 LVS shorts (run `zsa_header-grt-8`); its response
+  register's leaves clock late, as before.
   The earlier header, 177.12 x 101.52 um, passed, but its north-edge ports
   made the top's new outline overflow 18,079 times at global route.
 - The top's flow builds the 1.56:1 outline that the outline goal asks for,
@@ -109,7 +115,7 @@ estimates. A dash means not measured yet.
 | Clock insertion / skew through both levels | 595 ps / 100 ps | 894.8 ps / 272.6 ps flat at SS on the routed top (miss); channel alone 364.4 / 123.8 ps, earlier header alone 507.1 / 176.5 ps with a nominal spread of 130.6 ps (limit 50), the 52% header alone 359.7 / 122.5 ps; at the clock-tree stage of the new outline the channel pins at 292 ps and the top's registers at 473 to 536 ps (estimates) | `make clock-tree`, `runs/chert_zsa-signoff-3`, `zsa_header-eco-3`, `chert_zsa-grt-6` |
 | Setup / hold at sign-off (channel, routed) | 0 / 0 | -20.2 ps at SS / -0.16 ps at FF; after the ECO and fix rounds +4.05 ps / +2.09 ps | `runs/zsa_channel-signoff-2`, `zsa_channel-eco-5` |
 | Static IR drop, DRC, LVS (channel) | 1% / 0 / 0 | 0.24% / 0 beyond stock markers / one M4 short; after the ECO and fix rounds 0.25% / 0 / 0 | `runs/zsa_channel-signoff-2`, `zsa_channel-eco-5` |
-| Setup / hold, IR, DRC, LVS at sign-off (header) | 0 / 0, 1%, 0, 0 | 52% outline after its swap round: -44.2 ps at SS / -20.5 ps at FF, 0.81%, 2 beyond stock, 5 shorts, with port skew 61.3 ps (miss); the earlier header gave SIGNOFF PASS (+0.2 ps / +3.1 ps, 0.78%, 0, 0) | `runs/zsa_header-eco-3`, `zsa_header-eco-2` |
+| Setup / hold, IR, DRC, LVS at sign-off (header) | 0 / 0, 1%, 0, 0 | the flow's rebuild: -62.6 ps at SS / -6.9 ps at FF, 0.79%, 9 beyond stock, 23 shorts, with port skew 67.6 ps (miss); the 52% outline's earlier swap round -44.2 ps / -20.5 ps, 0.81%, 2, 5 shorts, port skew 61.3 ps; the earlier header gave SIGNOFF PASS (+0.2 ps / +3.1 ps, 0.78%, 0, 0) | `runs/zsa_header-grt-8`, `zsa_header-eco-3`, `zsa_header-eco-2` |
 | Global-route overflow, header / top | 0 | 0 / 0; the top on the 1.56:1 outline after 38 iterations, placed without timing drive (18,079 with the earlier header) | `runs/zsa_header-grt-5`, `chert_zsa-grt-6` |
 | Top: setup / hold at sign-off | 0 / 0 | -58.3 ps at SS (266 endpoints) / +4.4 ps at SS, -4.9 ps at TT, -15.5 ps at FF (463 endpoints) | `runs/chert_zsa-signoff-3` |
 | Top: router markers, DRC, LVS | 0, 0, 0 | 0, 0 beyond stock markers, 0 | `runs/chert_zsa-signoff-3` |
