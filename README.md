@@ -169,7 +169,12 @@ estimates. A dash means not measured yet.
   rule taken off, the stage stopped the same way, in the design repair's
   reroute about 40,000 nets in, so the tree's rules are not the cause (run
   `chert_zsa-grt-10`); no database is written at the stop, and the net was
-  not located.
+  not located. Routed with that repair skipped, the move cleared the crossing
+  (102 markers there after iteration 1 instead of 5,433) but the box in
+  front of the header's west edge held 10,825 instead of 8,123, now where
+  the register stood (run `chert_zsa-route-6`). All 1,408 of the header's
+  signal pins stand on that 95 um edge, and the top logic's fence ends
+  4.32 um from it, so the pins' escapes have no channel of their own.
 - The partitions' views written from their clock-tree databases read the
   channel's internal clock latency 48 ps above the routed view and the
   header's 44 ps below it, so a top balanced on them is not balanced on the
