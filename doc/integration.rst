@@ -164,8 +164,10 @@ not yet met (at most 300 ps in the top and 260 ps in each partition).
 ----------
 
 Both resets are active low and asynchronous at their pins, and each is
-synchronized in its own clock domain. The core domain leaves reset within 8
-``clk`` cycles after ``rst_n`` rises at the pin. The effect of each reset
+synchronized in its own clock domain. ``rst_n`` must be held low for at least
+three ``clk`` cycles, and ``reg_rst_n`` for at least one ``reg_clk`` cycle. The
+core domain leaves reset within 8 ``clk`` cycles after ``rst_n`` rises at the
+pin. The effect of each reset
 alone, in mid-traffic, is given in the Chert-ZSA interface, section 7.8.
 
 2.3 Supplies

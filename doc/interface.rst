@@ -35,7 +35,8 @@ Port           Dir   Width  Meaning
 =============  ====  =====  ==============================================================
 ``clk``        in    1      core clock, 888 ps
 ``rst_n``      in    1      core domain reset, active low, asynchronous at the pin
-``reg_clk``    in    1      register port clock, 5.0 ns, asynchronous to ``clk``
+``reg_clk``    in    1      register port clock, 5.0 ns, asynchronous to ``clk``, may stop
+                            while ``reg_req`` and ``reg_ack`` are low
 ``reg_rst_n``  in    1      register port reset, active low, asynchronous at the pin
 ``scan_en``    in    1      scan shift enable, 0 in functional operation
 ``scan_in``    in    24     scan chain inputs, bits ``4K+3:4K`` to channel K, 19:16 to the
@@ -309,7 +310,8 @@ Address                    Target
 =========================  =============================================================
 
 A write to a descriptor word through a channel window (``w`` below 0x20) is
-ignored, so that the four channels always hold the same descriptors.
+ignored, so that the four channels always hold the same descriptors. Words that
+a window's table does not list read 0 and ignore writes.
 
 5.2 Channel map
 ---------------
@@ -341,8 +343,10 @@ Descriptor words read back the staged value. Every word resets to zero, so each
 surface is active with zero bases, zero pitch and a zero clear value until
 software commits it. The error address is the start address of the failing
 burst, and it is captured when an error arrives while bits 1:0 of ``STATUS`` are
-clear. A read error wins over a write error in the same cycle. A link framing
-error leaves the address unchanged.
+clear. A read error wins over a write error that reaches the AXI port in the
+same cycle, and over one whose B is still held in the block (section 7.11). A
+link framing error leaves the address unchanged. ``ERR_ADDR`` keeps its value
+until another error is captured.
 
 5.3 Header map
 --------------
@@ -361,10 +365,12 @@ Word        Name                 Access  Contents
 
 Busy is set by the CONTROL write that starts a flush or invalidate and cleared
 when done is set. Done is cleared when a flush or invalidate starts. A CONTROL
-write with both bits set starts an invalidate. A CONTROL write while busy is
-set is ignored, so software waits for busy to clear before it starts another.
-The error address is captured when an error arrives while bit 2 is clear, and a
-fill error wins over a write-back error in the same cycle.
+write with both bits set starts an invalidate, and one with bits 1:0 zero does
+nothing. A CONTROL write while busy is set is ignored, so software waits for
+busy to clear before it starts another. Writes to bits 1:0 of ``STATUS`` are
+ignored. The error address is captured when an error arrives while bit 2 is
+clear, and a fill error wins over a write-back error in the same cycle.
+``ERR_ADDR`` keeps its value until another error is captured.
 
 6. Register Port Handshake
 ==========================
@@ -534,17 +540,20 @@ with it the next acceptance, but never blocks them.
 
 Register accesses meet status events with the outcomes below.
 
-======================================================  ========================================
+======================================================  ===========================================
 Case                                                    Outcome
-======================================================  ========================================
+======================================================  ===========================================
 W1C of a status bit in the cycle a new error sets it    the bit stays set
-read and write error in one cycle, status clear         ``ERR_ADDR`` holds the read error's address
+read and write error, status clear                      ``ERR_ADDR`` holds the read error's address
+                                                        where the write error reaches the AXI port
+                                                        in the same cycle or its B is still held
+                                                        in the block (section 7.11)
 read of ``HIT_MAX`` or ``CREDITS`` while it changes     the old or the new value
 read of ``STATUS`` in the cycle an event changes it     the old or the new value
 ``ERR_ADDR_LO`` then ``ERR_ADDR_HI``, error bits clear  the halves may come from two errors
 read of a descriptor word during a commit               the staged value
 CONTROL write while the header is busy                  ignored
-======================================================  ========================================
+======================================================  ===========================================
 
 A W1C that leaves bits 1:0 of a channel's ``STATUS`` clear, or bit 2 of the
 header's, in the cycle in which a new read, write, fill or write-back error
@@ -556,7 +565,8 @@ address while the error bit is set, and clears the bit afterwards.
 ----------
 
 Each reset alone has the outcomes below. While either is asserted, no port
-behind it accepts a transfer.
+behind it accepts a transfer. ``rst_n`` must be held low for at least three
+``clk`` cycles, and ``reg_rst_n`` for at least one ``reg_clk`` cycle.
 
 ``rst_n`` asserted in mid-traffic:
 

@@ -132,7 +132,8 @@ that row. In a 16-bit delta beat, row ``r`` sits in bits
 ``128*(r%2)+127:128*(r%2)`` of delta beat ``r/2``, column ``c`` in bits ``16c+15:16c``
 of that row. The four compressed forms are 3, 5, 5 and 7 beats long. The
 decompressor holds the two stencil beats in a 64-byte register and expands one
-row per cycle from one delta beat.
+row per cycle from one delta beat. A load forms each depth as (base + delta)
+modulo 2\ :sup:`24`, and its stencil from the stencil field alone.
 
 A block of any form is written at the start of its slot as one INCR burst of
 its beats (``len = beats - 1``), and read back the same way.
