@@ -57,8 +57,8 @@
       "+test=downlink,slots",
       "+test=evict,hazards",
       "+test=uplink,write_queue",
-      "+test=core_reset",
-      "+test=reg_reset",
+      "+test=core_reset,reg_core_reset",
+      "+test=reg_reset,reg_port_reset",
       "+test=errors",
       "+test=descriptor",
       "+test=flush"

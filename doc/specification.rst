@@ -1412,11 +1412,14 @@ Reset          Effect
                tiles read back undefined headers until stored again or their headers
                rewritten. A planned reset therefore needs a completed flush first.
 ``reg_rst_n``  Returns the ``reg_clk`` side of the register port handshake to idle. Descriptors,
-               status and every core-domain state are kept.
+               status and every core-domain state are kept. The core side still completes an
+               access that the reset interrupted, and its answer raises no ``reg_ack``.
 =============  ==============================================================================
 
 A register request that is pending when the core domain enters reset waits,
-and completes after the core domain leaves reset. The Chert-ZSA interface,
+and completes after the core domain leaves reset. The register port takes an
+answer only while it sees the core domain up, so an access that the core side
+performed just before the reset is performed again after it. The Chert-ZSA interface,
 section 7.8, gives what a request in flight sees at each reset.
 
 14. Model Checking
@@ -1656,35 +1659,39 @@ Word     Contents
 
 The fifteen testbench runs are listed below. Each has a watchdog.
 
-================  =========================================================================
-Run               Checks
-================  =========================================================================
-``workload``      four channels store one raw bin and load the next, cold cache, prints
-                  ``FIGURE bin_cycles N`` and the idle R cycles
-``header_hit``    store then load one tile per channel, read HIT_MAX of all four, prints
-                  ``FIGURE header_hit_cycles N`` (the largest)
-``forms``         the block vectors, stored beats and headers against the model, loads back
-``order``         AWREADY low 300 cycles while core 1 loads a tile that core 0 stored 100
-                  cycles earlier, cross-core order on one tile
-``slots``         the two-channel slot case of section 4.3, header fills delayed 300 cycles,
-                  no-progress watchdog
-``evict``         two channels cycle three tiles of one set while a flush runs, invalidate
-``uplink``        back-to-back stores with the write prefetch running ahead, a full slice with
-                  CLOSE delayed behind W beats
-``core_reset``    ``rst_n`` alone in mid-traffic, an access in the first cycle after it ends
-``reg_reset``     ``reg_rst_n`` alone in mid-traffic of the register port, an access in the
-                  first ``reg_clk`` cycle after it ends
-``errors``        SLVERR on a read and on a write, status and error address read back
-``descriptor``    descriptors rewritten at random cycles while all cores issue commands
-``flush``         flush after the last store beat of stores still writing, and a load's fill
-                  raced against an older store's CLOSE
-``hazards``       lookup-pipeline joins, hit replays, decisions a cycle ahead and releases
-                  swept over their critical cycles (section 14.3)
-``downlink``      channel 2's R beats hold the shared east bank 128 cycles while hits for
-                  channels 3 and 0 wait behind its LINE
-``write_queue``   a store of 6 to 9 blocks with AWREADY low, then a load on the same
-                  channel, with no request lost or doubled
-================  =========================================================================
+==================  =========================================================================
+Run                 Checks
+==================  =========================================================================
+``workload``        four channels store one raw bin and load the next, cold cache, prints
+                    ``FIGURE bin_cycles N`` and the idle R cycles
+``header_hit``      store then load one tile per channel, read HIT_MAX of all four, prints
+                    ``FIGURE header_hit_cycles N`` (the largest)
+``forms``           the block vectors, stored beats and headers against the model, loads back
+``order``           AWREADY low 300 cycles while core 1 loads a tile that core 0 stored 100
+                    cycles earlier, cross-core order on one tile
+``slots``           the two-channel slot case of section 4.3, header fills delayed 300 cycles,
+                    no-progress watchdog
+``evict``           two channels cycle three tiles of one set while a flush runs, invalidate
+``uplink``          back-to-back stores with the write prefetch running ahead, a full slice with
+                    CLOSE delayed behind W beats
+``core_reset``      ``rst_n`` alone in mid-traffic, an access in the first cycle after it ends
+``reg_reset``       ``reg_rst_n`` alone in mid-traffic of the register port, an access in the
+                    first ``reg_clk`` cycle after it ends
+``reg_core_reset``  ``rst_n`` pulses of 3 to 200 cycles while a write, a read or a flush is
+                    pending, read back after each ``reg_ack``
+``reg_port_reset``  ``reg_rst_n`` pulses of one to three ``reg_clk`` periods in an access, the
+                    next access raised at release, read back after its ``reg_ack``
+``errors``          SLVERR on a read and on a write, status and error address read back
+``descriptor``      descriptors rewritten at random cycles while all cores issue commands
+``flush``           flush after the last store beat of stores still writing, and a load's fill
+                    raced against an older store's CLOSE
+``hazards``         lookup-pipeline joins, hit replays, decisions a cycle ahead and releases
+                    swept over their critical cycles (section 14.3)
+``downlink``        channel 2's R beats hold the shared east bank 128 cycles while hits for
+                    channels 3 and 0 wait behind its LINE
+``write_queue``     a store of 6 to 9 blocks with AWREADY low, then a load on the same
+                    channel, with no request lost or doubled
+==================  =========================================================================
 
 ``python3 -m pytest -q tests/test_zsa_ref.py`` tests the reference model itself,
 and ``python3 model/zsa_ref.py cases`` regenerates the vectors.

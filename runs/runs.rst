@@ -101,6 +101,7 @@ zsa_channel-eco-6          sign-off    +4.05      0           +2.1   -         0
 chert_zsa-grt-10           global rt   -          -           -      0         -     -            rules off; GRT-0183 again
 chert_zsa-route-6          route       -55.5      -0.24       -      0         -     -            13,563 after iteration 1; stopped
 zsa_header-grt-8           sign-off    -62.6      -2.72       -6.9   0         9     4,542        hold budget; FAIL, port skew 67.6
+chert_zsa-bench-3          bench       -          -           -      -         -     -            register port resets; 34 errors before
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header

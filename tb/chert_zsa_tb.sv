@@ -1633,6 +1633,216 @@ module chert_zsa_tb;
       void'(issue(core, 1'b0, 0, 60 + (core + 1) % 4, 9));
   endtask
 
+  // ===========================================================================
+  // Register accesses across resets
+  // ===========================================================================
+
+  // Time since the last rising clk edge
+  function automatic real clk_phase();
+    real since;
+    since = $realtime - period_ns / 2.0;
+    return since - period_ns * $floor(since / period_ns);
+  endfunction
+
+  function automatic string access_name(bit write, logic [11:0] address);
+    if (write)
+      return $sformatf("write of %h", address);
+    return $sformatf("read of %h", address);
+  endfunction
+
+  // One access raised OFFSET clk cycles before rst_n falls, with rst_n low for
+  // LENGTH rising clk edges. FALL and RISE place the two reset edges after a
+  // clk edge. An access whose reg_ack rose before the fall comes back EARLY.
+  task automatic reg_core_reset_case(bit write, logic [11:0] address, logic [31:0] data, int offset, int length,
+                                     int skew, real fall, real rise, output reg_request request, output bit early,
+                                     output string where);
+    real    raised;
+    real    phase;
+    longint released;
+
+    repeat (skew) @(posedge reg_clk);
+    request = post(write, address, data);
+    wait (reg_req);
+    raised = $realtime;
+    phase  = clk_phase();
+
+    repeat (offset) @(negedge clk);
+    #(fall);
+    early = reg_ack || request.acknowledged;
+    rst_n = 1'b0;
+    sb.core_reset();
+    repeat (length) @(posedge clk);
+    #(rise);
+    rst_n    = 1'b1;
+    released = cycle;
+
+    where = $sformatf("%s raised at %0.3f ns (%0.3f ns after a clk edge), rst_n low %0d cycles + %0.2f ns later for %0d clk edges",
+                      access_name(write, address), raised, phase, offset, fall, length);
+    if (!early) begin
+      while (!reg_ack)
+        @(negedge clk);
+      where = $sformatf("%s, reg_ack %0d cycles after rst_n rose", where, cycle - released);
+    end
+    while (!request.done)
+      @(posedge reg_clk);
+    if (request.aborted)
+      report_error($sformatf("%s: aborted", where));
+  endtask
+
+  task automatic run_reg_core_reset();
+    localparam logic [11:0] PITCH = 12'h010;
+    real         phases [4]  = '{0.13, 0.37, 0.61, 0.79};
+    int          lengths [5] = '{3, 4, 9, 40, 200};
+    reg_request  request;
+    logic [31:0] previous;
+    logic [31:0] written;
+    logic [31:0] value;
+    logic [31:0] status;
+    string       where;
+    bit          early;
+    int          early_count;
+    int          polls;
+    int          most_polls;
+
+    // the reset loses dirty lines, so none may be left
+    flush();
+    sb.checkpoint();
+    early_count = 0;
+    most_polls  = 0;
+
+    // a flush raised before rst_n falls runs after the reset
+    for (int index = 0; index < 3; index++) begin
+      reg_core_reset_case(1'b1, header_register(HD_CONTROL), 32'h1, 14 + 4 * index, lengths[2 * index], index,
+                          phases[index], phases[3 - index], request, early, where);
+      early_count += early;
+      polls = 0;
+      do begin
+        reg_read(header_register(HD_STATUS), status);
+        polls++;
+      end while (!status[0] && polls < 100);
+      most_polls = polls > most_polls ? polls : most_polls;
+      if (!status[0])
+        report_error($sformatf("%s: header status reads %h after %0d polls, flush never done", where, status, polls));
+    end
+
+    // Two writes and a read for each offset. Each write changes the word, so
+    // the read finds a value that the reset must clear.
+    reg_write(PITCH, 32'h155);
+    previous = 32'h155;
+    for (int offset = 10; offset <= 26; offset++) begin
+      for (int index = 0; index < 3; index++) begin
+        bit write;
+        int length;
+        write   = index < 2;
+        length  = write ? lengths[(2 * offset + index) % 5] : lengths[offset % 4];
+        written = 32'(9'h198 ^ 9'(offset << index));
+        reg_core_reset_case(write, PITCH, written, offset, length, (offset + index) % 7, phases[(offset + index) % 4],
+                            phases[(offset + 2 * index + 1) % 4], request, early, where);
+        early_count += early;
+        if (write) begin
+          // the reset may clear a write acknowledged before it
+          reg_read(PITCH, value);
+          if (value != written && !(early && value == 0))
+            report_error($sformatf("%s: word reads %h after reg_ack, expected %h", where, value, written));
+          previous = value;
+        end else if (request.read_data != (early ? previous : 0)) begin
+          report_error($sformatf("%s: returned %h, expected %h", where, request.read_data, early ? previous : 0));
+        end
+      end
+    end
+    $display("reg_core_reset: %0d accesses acknowledged before rst_n fell, flush done within %0d status reads",
+             early_count, most_polls);
+
+    reg_write(PITCH, descriptor_word(sb.staged[0], 4));
+  endtask
+
+  // An access interrupted by reg_rst_n, then another raised in the first
+  // reg_clk cycle after the release. Each write writes the other of two
+  // values, so the word tells whether it took effect.
+  task automatic run_reg_port_reset();
+    localparam logic [11:0] PITCH  = 12'h050;
+    localparam logic [11:0] HEADER = 12'h068;
+    logic [31:0] pitch_values [2]  = '{32'h0A5, 32'h173};
+    logic [31:0] header_values [2] = '{32'h0003_FFE0, 32'h8701_83A0};
+    real         widths [4] = '{5.1, 6.9, 9.7, 14.8};
+    real         phases [3] = '{0.17, 0.49, 0.71};
+    int          points [14] = '{2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 16, 22, 28};
+    reg_request  interrupted;
+    reg_request  first;
+    logic [31:0] pitch;
+    logic [31:0] header;
+    logic [31:0] value;
+    string       where;
+    real         phase;
+    longint      released;
+
+    reg_write(PITCH, pitch_values[0]);
+    reg_write(HEADER, header_values[0]);
+    pitch  = pitch_values[0];
+    header = header_values[0];
+
+    foreach (points[point])
+      foreach (widths[width]) begin
+        bit          interrupted_write;
+        bit          first_write;
+        logic [31:0] pitch_written;
+        logic [31:0] header_written;
+        interrupted_write = (point + width) % 2 == 0;
+        first_write       = (point + width) % 4 < 2;
+        pitch_written     = pitch == pitch_values[0] ? pitch_values[1] : pitch_values[0];
+        header_written    = header == header_values[0] ? header_values[1] : header_values[0];
+
+        // reg_rst_n falls POINT clk cycles after reg_req rose
+        interrupted = post(interrupted_write, PITCH, pitch_written);
+        wait (reg_req);
+        phase = clk_phase();
+        repeat (points[point]) @(negedge clk);
+        #(phases[(point + width) % 3]);
+        reg_rst_n = 1'b0;
+        first = post(first_write, HEADER, header_written);
+        #(widths[width]);
+        reg_rst_n = 1'b1;
+        released  = cycle;
+        where = $sformatf("%s raised %0.3f ns after a clk edge, reg_rst_n low %0d cycles + %0.2f ns later for %0.1f ns, then a %s",
+                          access_name(interrupted_write, PITCH), phase, points[point], phases[(point + width) % 3],
+                          widths[width], access_name(first_write, HEADER));
+        if (interrupted.acknowledged)
+          where = {where, ", the interrupted access acknowledged"};
+
+        @(posedge reg_clk);
+        #0.1;
+        if (!reg_req)
+          report_error($sformatf("bench: %s, not raised on the first reg_clk edge after the release", where));
+        while (!reg_ack)
+          @(negedge clk);
+        where = $sformatf("%s, reg_ack %0d cycles after the release", where, cycle - released);
+        while (!first.done)
+          @(posedge reg_clk);
+        if (first.aborted)
+          report_error($sformatf("%s: aborted", where));
+
+        if (first_write) begin
+          reg_read(HEADER, header);
+          if (header != header_written)
+            report_error($sformatf("%s: word reads %h after reg_ack, expected %h", where, header, header_written));
+        end else if (first.read_data != header) begin
+          report_error($sformatf("%s: returned %h, expected %h", where, first.read_data, header));
+        end
+
+        // the interrupted write may or may not take effect unless acknowledged
+        reg_read(PITCH, value);
+        if (interrupted_write ? (value != pitch_written && (interrupted.acknowledged || value != pitch))
+                              : value != pitch)
+          report_error($sformatf("%s: interrupted word reads %h, %h before", where, value, pitch));
+        if (!interrupted_write && interrupted.acknowledged && interrupted.read_data != pitch)
+          report_error($sformatf("%s: interrupted read returned %h, expected %h", where, interrupted.read_data, pitch));
+        pitch = value;
+      end
+
+    reg_write(PITCH, descriptor_word(sb.staged[2], 4));
+    reg_write(HEADER, descriptor_word(sb.staged[3], 2));
+  endtask
+
   task automatic run_errors();
     logic [39:0] read_address;
     logic [39:0] second_address;
@@ -2250,8 +2460,9 @@ module chert_zsa_tb;
   // Each test has its own process, which keeps the generated simulation code
   // small. A run names one test or several, separated by commas, which then
   // follow each other in the order given on one reset.
-  string known_tests [15] = '{"workload", "header_hit", "forms", "order", "slots", "evict", "uplink", "core_reset",
-                               "reg_reset", "errors", "descriptor", "flush", "hazards", "downlink", "write_queue"};
+  string known_tests [17] = '{"workload", "header_hit", "forms", "order", "slots", "evict", "uplink", "core_reset",
+                               "reg_reset", "errors", "descriptor", "flush", "hazards", "downlink", "write_queue",
+                               "reg_core_reset", "reg_port_reset"};
   string tests [$];
   int    current_test = -1;
   int    completed;
@@ -2425,6 +2636,20 @@ module chert_zsa_tb;
     wait (current_test == 14);
     cycle_cap = cycle + 10000;
     run_write_queue();
+    completed++;
+  end
+
+  initial begin
+    wait (current_test == 15);
+    cycle_cap = cycle + 40000;
+    run_reg_core_reset();
+    completed++;
+  end
+
+  initial begin
+    wait (current_test == 16);
+    cycle_cap = cycle + 20000;
+    run_reg_port_reset();
     completed++;
   end
 

@@ -37,6 +37,8 @@ module zsa_top_reg_port
   logic        core_up;
   logic        start;
   logic        complete;
+  logic        orphan;
+  logic        answer;
   logic        ack_register;
   logic        ack_next;
   logic        held_clk;
@@ -76,13 +78,17 @@ module zsa_top_reg_port
 
   // The internal request and acknowledge levels form their own four-phase
   // handshake, so a new request waits until the core side has dropped the
-  // acknowledge of the previous one.
+  // acknowledge of the previous one. An answer counts only while the core
+  // domain is up: a request that meets a core reset stays standing and is
+  // performed again after it. When core_reset_n rises, the synchronizer
+  // holds no acknowledge from before the reset, because the core side drops
+  // it by the third clk edge of a reset that lasts at least three cycles.
   assign start    = port_reset_n & reg_req & ~request_level & ~ack_register & ~acknowledge_sync;
-  assign complete = request_level & acknowledge_sync;
+  assign complete = request_level & acknowledge_sync & core_up;
+  assign answer   = complete & ~orphan & port_reset_n;
 
-  // A port reset leaves an open request standing until the core side answers,
-  // and the answer is then dropped. Only when both domains are in reset is
-  // the request withdrawn, which also gives the level its power-up value.
+  // Only when both domains are in reset is the request withdrawn, which also
+  // gives the level its power-up value.
   always_ff @(posedge reg_clk) begin
     if (complete) begin
       request_level <= 1'b0;
@@ -93,9 +99,20 @@ module zsa_top_reg_port
     end
   end
 
+  // A port reset leaves an open request standing until the core side answers
+  // it, and that answer raises no reg_ack, since it belongs to the request
+  // that the reset withdrew.
+  always_ff @(posedge reg_clk) begin
+    if (complete) begin
+      orphan <= 1'b0;
+    end else if (!port_reset_n) begin
+      orphan <= request_level & core_up;
+    end
+  end
+
   always_comb begin
     ack_next = ack_register;
-    if (complete) begin
+    if (answer) begin
       ack_next = 1'b1;
     end else if (!reg_req) begin
       ack_next = 1'b0;
@@ -137,7 +154,7 @@ module zsa_top_reg_port
   // read_data is stable from before the acknowledge level rose
   zsa_clock_gate u_read_gate (
     .clk         (reg_clk),
-    .enable      (complete),
+    .enable      (answer),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
