@@ -126,7 +126,7 @@ $(addprefix flat-timing-,$(CHECKS_FLAT_RUNS)): flat-timing-%: checks-netlists
 	SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) ZSA_CORNER=$(word 2,$(subst -, ,$*)) ZSA_CLOCKS=$(CHECKS_CLOCKS) \
 	ZSA_NETLISTS="$(CHECKS_FLAT_NETLISTS)" ZSA_SPEF="$(call checks_spef,$(word 2,$(subst -, ,$*)))" \
 	  $(CHECKS_STA) $(CHECKS_ROOT)/scripts/flat_timing.tcl >$(CHECKS_BUILD)/flat_timing/$*.log 2>&1; \
-	status=$$?; sed -n '/^flat_timing: chert_zsa/p;/^setup WNS/,$$p' $(CHECKS_BUILD)/flat_timing/$*.log; exit $$status
+	status=$$?; awk '/^setup WNS/ { shown = 1 } shown || /^flat_timing: /' $(CHECKS_BUILD)/flat_timing/$*.log; exit $$status
 
 # =============================================================================
 # Proof of the functional-mode scan exceptions
@@ -165,7 +165,9 @@ ir-partitions:
 # Each check on its bad input
 # =============================================================================
 
-# Passes only when every check fails on its fixture
+# Passes only when every check fails on its fixture. The flat timing check's
+# second fixture keeps its late inputs inside 577.2 ps, so that only the
+# ports' own budgets catch them.
 checks-bad:
 	mkdir -p $(CHECKS_BUILD)/bad
 	! $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py --level zsa_channel \
@@ -181,7 +183,13 @@ checks-bad:
 	grep 'over 35%' $(CHECKS_BUILD)/bad/slvt_share.log
 	! SIGNOFF_MODE=func ZSA_CORNER=slow ZSA_NETLISTS=$(CHECKS_ROOT)/tests/checks/flat_budget.v \
 	  $(CHECKS_STA) $(CHECKS_ROOT)/scripts/flat_timing.tcl >$(CHECKS_BUILD)/bad/flat_timing.log 2>&1
-	grep 'ports of u_channel2 outside the budget' $(CHECKS_BUILD)/bad/flat_timing.log
+	grep 'ports of u_channel2 outside their budgets (input link_\* within 0.0 to 500.0 ps: 1 of 1)' $(CHECKS_BUILD)/bad/flat_timing.log
+	! SIGNOFF_MODE=func ZSA_CORNER=slow ZSA_NETLISTS=$(CHECKS_ROOT)/tests/checks/flat_link_budget.v \
+	  $(CHECKS_STA) $(CHECKS_ROOT)/scripts/flat_timing.tcl >$(CHECKS_BUILD)/bad/flat_link_budget.log 2>&1
+	grep 'ports of u_channel2 outside their budgets (input link_\* within 0.0 to 500.0 ps: 1 of 1)' $(CHECKS_BUILD)/bad/flat_link_budget.log
+	grep 'ports of u_header outside their budgets (input \* within 20.0 to 488.4 ps: 1 of 1)' $(CHECKS_BUILD)/bad/flat_link_budget.log
+	grep -E 'outside budget: u_channel2/link_cmd_valid late (5[0-6][0-9]|57[0-6])\.' $(CHECKS_BUILD)/bad/flat_link_budget.log
+	grep -E 'outside budget: u_header/req_valid late (5[0-6][0-9]|57[0-6])\.' $(CHECKS_BUILD)/bad/flat_link_budget.log
 	! $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/scan_exception_proof.py --top scan_bad_top \
 	  --netlist $(CHECKS_ROOT)/tests/checks/scan_exception_bad.v \
 	  $(foreach lib,$(CHECKS_SCAN_LIBERTY),--liberty $(lib)) >$(CHECKS_BUILD)/bad/scan_exception.log 2>&1

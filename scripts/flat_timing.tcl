@@ -10,11 +10,11 @@
 # Setup is judged at the slow corner, hold at both. A partition's boundary
 # budget is judged from the arrival at its leaf pins next to each port (the
 # input's first loads inside, the output's driver), against the mean clock
-# arrival at that copy's own flops: inputs must arrive within the outside
-# share of the period, outputs within the inside share, and neither earlier
-# than the mean (the header's functional inputs not earlier than 20 ps after
-# it). Without ZSA_SPEF the wires carry no parasitics and every
-# figure is an estimate.
+# arrival at that copy's own flops. Each port is held to the [[timing.port]]
+# entry that binds it in its level's sign-off configuration: an input arrives
+# between the entry's minimum and maximum, an output between the negated
+# minimum and the period less the maximum. Without ZSA_SPEF the wires carry no
+# parasitics and every figure is an estimate.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set top [expr {[info exists ::env(ZSA_TOP)] ? $::env(ZSA_TOP) : "chert_zsa"}]
@@ -31,16 +31,6 @@ if {$mode ni {func shift} || $corner ni {slow fast}} {
   puts "flat_timing: FAIL: mode $mode or corner $corner is not known"
   exit 1
 }
-
-# Outside share of the period at every partition port, as the partitions'
-# constraints and sign-off port entries give it
-set partitions {u_channel0 u_channel1 u_channel2 u_channel3 u_header}
-set outside_share [dict get {func 0.65 shift 0.40} $mode]
-# Hold budget of the inputs: the earliest arrival after the mean clock
-# arrival that each copy's constraints assume (the header's functional
-# inputs 20 ps, every other input 0; the specification's section 8.3)
-set input_early_limit {u_channel0 0.0 u_channel1 0.0 u_channel2 0.0 u_channel3 0.0 u_header 20.0}
-set input_early_ports {u_header {open* req_* rsp_* mem_* cfg_*}}
 
 # =============================================================================
 # Design
@@ -122,6 +112,40 @@ if {$hold_wns < 0.0} {
 }
 
 # =============================================================================
+# Sign-off port entries
+# =============================================================================
+
+# Sign-off's pattern: * is a wildcard, and a bus's name stands for its bits
+proc pattern_regex {pattern} {
+  set parts {}
+  foreach part [split $pattern *] {
+    lappend parts [regsub -all {[][\\.^$|?+(){}]} $part {\\&}]
+  }
+  return "^(?:[join $parts {.*}])(\\\[\[0-9\]+\\\])*\$"
+}
+
+proc matches {patterns name} {
+  foreach pattern $patterns {
+    if {[regexp -- [pattern_regex $pattern] $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The first budget that names the port, as its index, or -1
+proc port_budget {budgets name} {
+  set index 0
+  foreach budget $budgets {
+    if {[matches [lindex $budget 1] $name]} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
+# =============================================================================
 # Partition boundary budgets
 # =============================================================================
 
@@ -139,11 +163,53 @@ proc arrival {pins key {edges {rise fall}}} {
   return $values
 }
 
+set partitions {u_channel0 u_channel1 u_channel2 u_channel3 u_header}
 set period [get_property [get_clocks clk] period]
-set input_limit [expr {$outside_share * $period}]
-set output_limit [expr {(1.0 - $outside_share) * $period}]
-puts [format "boundary budget: inputs within %.1f ps of the mean clock arrival, outputs within %.1f ps" \
-        $input_limit $output_limit]
+
+# Budgets of each partition level, and the entries that never bind. The
+# entries are resolved as sign-off reads them: an included limits file first,
+# then the other included files, then the file itself, and the first entry
+# that names the port and the mode and gives the key binds. A share in percent
+# is of the period of clk in this session.
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+set level_table {}
+foreach instance $partitions {
+  if {[get_cells -quiet $instance] eq ""} continue
+  set level [get_property [get_cells $instance] ref_name]
+  if {[dict exists $level_table $level]} continue
+  if {[catch {exec $python $root/scripts/port_budgets.py signoff/$level.toml $mode $period} output]} {
+    puts "flat_timing: FAIL: port budgets of $level not read: $output"
+    exit 1
+  }
+
+  # Direction, window in ps, source, budget given and port patterns
+  set budgets {input {} output {}}
+  foreach line [split $output "\n"] {
+    if {![regexp {^(input|output)\t(\S+)\t(\S+)\t([^\t]+)\t([^\t]+)\t([^\t]+)$} $line -> \
+            direction earliest latest source given patterns]
+        || ![string is double -strict $earliest] || ![string is double -strict $latest]} {
+      puts "flat_timing: FAIL: port_budgets.py line not read: $line"
+      exit 1
+    }
+    dict lappend budgets $direction [list $source [split $patterns " "] $given $earliest $latest]
+  }
+  dict set level_table $level $budgets
+  puts "port budgets of $level in mode $mode, from signoff/$level.toml (ps after the mean clock arrival):"
+  foreach direction {input output} {
+    set catch_all ""
+    foreach budget [dict get $budgets $direction] {
+      lassign $budget source patterns given earliest latest
+      puts [format "  %-6s %-28s %-26s %8.1f to %8.1f  %s" $direction [join $patterns ", "] $given \
+              $earliest $latest $source]
+      if {$catch_all ne ""} {
+        puts "flat_timing: note: $source never binds in mode $mode: the entry for every port at $catch_all comes first"
+      } elseif {"*" in $patterns} {
+        set catch_all $source
+      }
+    }
+  }
+}
+
 # Mean clock arrival of each copy's flops, midway between early and late on
 # the rising edge. SRAMs are left out, as in the partitions' own budgets. An
 # ideal clock arrives at 0, although the pins' own arrivals count the gates.
@@ -158,9 +224,7 @@ foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
   dict set clock_sums $instance [list [expr {$sum + ($max + $min) / 2.0}] [incr count]]
 }
 
-puts [format "%-12s %9s %7s %12s %12s %12s %12s %6s" copy "mean clk" ports "input late" "input early" \
-        "output late" "output early" misses]
-
+puts [format "%-12s %9s %7s %7s" copy "mean clk" ports untimed]
 foreach instance $partitions {
   if {[get_cells -quiet $instance] eq ""} {
     puts "flat_timing: FAIL: no partition copy $instance in $top"
@@ -175,11 +239,14 @@ foreach instance $partitions {
   }
   lassign [dict get $clock_sums $instance] sum count
   set mean [expr {$ideal ? 0.0 : $sum / $count}]
+  set budgets [dict get $level_table [get_property [get_cells $instance] ref_name]]
 
   # Leaf pins beside each port
-  set worst [dict create input_late -1e9 input_early 1e9 output_late -1e9 output_early 1e9]
+  set tally {}
   set ports 0
+  set untimed 0
   set misses {}
+  set unbudgeted {}
   foreach port [get_pins $instance/*] {
     set direction [get_property $port direction]
     set name [get_full_name $port]
@@ -196,29 +263,52 @@ foreach instance $partitions {
     $iterator finish
     set late [arrival $inside max]
     set early [arrival $inside min]
-    if {![llength $late] || ![llength $early]} continue
+    if {![llength $late] || ![llength $early]} {
+      incr untimed
+      continue
+    }
     incr ports
+    if {$direction ni {input output}} {
+      lappend unbudgeted "$name ($direction)"
+      continue
+    }
+    set port_name [string map {\\ ""} [string range $name [string length $instance/] end]]
+    set index [port_budget [dict get $budgets $direction] $port_name]
+    if {$index < 0} {
+      lappend unbudgeted $name
+      continue
+    }
     set late [expr {[tcl::mathfunc::max {*}$late] - $mean}]
     set early [expr {[tcl::mathfunc::min {*}$early] - $mean}]
-    dict set worst ${direction}_late [expr {max([dict get $worst ${direction}_late], $late)}]
-    dict set worst ${direction}_early [expr {min([dict get $worst ${direction}_early], $early)}]
-    set limit [expr {$direction eq "input" ? $input_limit : $output_limit}]
-    set early_limit 0.0
-    if {$direction eq "input" && [dict exists $input_early_ports $instance]} {
-      set port_name [string range $name [string length $instance/] end]
-      foreach pattern [dict get $input_early_ports $instance] {
-        if {[string match $pattern $port_name]} {
-          set early_limit [dict get $input_early_limit $instance]
-        }
-      }
+    lassign [lrange [lindex [dict get $budgets $direction] $index] 3 4] earliest latest
+    set key [list $direction $index]
+    if {![dict exists $tally $key]} {
+      dict set tally $key {0 0 1e9 -1e9}
     }
-    if {$late > $limit || $early < $early_limit} {
-      lappend misses [format "%s late %.1f early %.1f" $name $late $early]
+    lassign [dict get $tally $key] count missed worst_early worst_late
+    set miss [expr {$late > $latest || $early < $earliest}]
+    dict set tally $key [list [incr count] [expr {$missed + $miss}] \
+                           [expr {min($worst_early, $early)}] [expr {max($worst_late, $late)}]]
+    if {$miss} {
+      lappend misses [format "%s late %.1f early %.1f, %s %s within %.1f to %.1f ps" $name $late $early \
+                        $direction [join [lindex [dict get $budgets $direction] $index 1] ", "] $earliest $latest]
     }
   }
-  puts [format "%-12s %9.1f %7d %12.1f %12.1f %12.1f %12.1f %6d" $instance $mean $ports \
-          [dict get $worst input_late] [dict get $worst input_early] \
-          [dict get $worst output_late] [dict get $worst output_early] [llength $misses]]
+  puts [format "%-12s %9.1f %7d %7d" $instance $mean $ports $untimed]
+
+  # Ports and misses by budget
+  set outside {}
+  foreach key [lsort -index 0 [lsort -index 1 -integer [dict keys $tally]]] {
+    lassign $key direction index
+    lassign [lindex [dict get $budgets $direction] $index] source patterns given earliest latest
+    lassign [dict get $tally $key] count missed worst_early worst_late
+    puts [format "  %-6s %-28s %8.1f to %8.1f  worst %8.1f to %8.1f  %6d ports %6d outside" \
+            $direction [join $patterns ", "] $earliest $latest $worst_early $worst_late $count $missed]
+    if {$missed} {
+      lappend outside [format "%s %s within %.1f to %.1f ps: %d of %d" $direction [join $patterns ", "] \
+                         $earliest $latest $missed $count]
+    }
+  }
   foreach miss [lrange $misses 0 9] {
     puts "  outside budget: $miss"
   }
@@ -226,8 +316,12 @@ foreach instance $partitions {
     puts "flat_timing: FAIL: no timed port on $instance"
     incr failed
   }
+  if {[llength $unbudgeted]} {
+    puts "flat_timing: FAIL: [llength $unbudgeted] ports of $instance have no budget in mode $mode: [lrange $unbudgeted 0 4]"
+    incr failed
+  }
   if {[llength $misses]} {
-    puts "flat_timing: FAIL: [llength $misses] ports of $instance outside the budget"
+    puts "flat_timing: FAIL: [llength $misses] ports of $instance outside their budgets ([join $outside {; }])"
     incr failed
   }
 }

@@ -35,15 +35,15 @@ input_ns = [0.02, 0.4884]
 output_ns = [0.0, 0.5772]
 
 [[timing.port]]
+name = ["rst_n", "scan_*"]
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_pct = [0.4, 45.0]
 output_pct = [0.0, 45.0]
-
-[[timing.port]]
-name = ["rst_n", "scan_*"]
-modes = ["shift"]
-input_pct = [0.0, 45.0]
 
 [[timing.port]]
 name = ["*"]

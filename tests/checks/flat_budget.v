@@ -3,7 +3,8 @@
 // -----------------------------------------------------------------------------
 
 // The top's command register reaches u_channel2 through a string of delay
-// cells, so that input arrives after the partition's 577.2 ps outside budget.
+// cells, so that link input arrives after 577.2 ps, the longest outside budget
+// of any partition input.
 module zsa_channel (clk,
     link_cmd_valid,
     up_req_valid);

@@ -267,7 +267,7 @@ drop check's).
 | `scripts/scan_shift.py` | every scan chain shifts a random pattern with scan_en high, out after its traced length and QN inversions (Verilator, two-state; the top with its partitions' netlists) | `tests/checks/scan_enable_tied.v` (one SE tied low) |
 | `scripts/clock_tree.tcl` | clk insertion delay (late, SS, derates) at every flop and SRAM clock pin, skew with common-path credit, and without derates the nominal spread of all sinks and the unshared latency of the searched pairs; each partition and the top flat through both levels | `tests/checks/clock_skewed.v` (one flop behind delay cells) |
 | `scripts/slvt_share.py` | SLVT share of standard cells, by count, per level | `tests/checks/slvt_heavy.v` (40% SLVT) |
-| `scripts/flat_timing.tcl` | flat setup and hold of the top with the partitions' netlists and SPEF for each partition instance, each mode and corner, and each partition instance's port arrivals against its budget | `tests/checks/flat_budget.v` (a late channel input) |
+| `scripts/flat_timing.tcl`, `scripts/port_budgets.py` | flat setup and hold of the top with the partitions' netlists and SPEF for each partition instance, each mode and corner, and each partition instance's port arrivals against the budget of its own sign-off port entry, read from the partition's sign-off configuration | `tests/checks/flat_budget.v` (a channel input after 577.2 ps), `tests/checks/flat_link_budget.v` (a link input and a header input at 549 ps, inside 577.2 ps but outside their 500 and 488.4 ps budgets) |
 | `scripts/scan_exception_proof.py` | the proof behind the top's functional-mode cut of its scan ports: every scan_in port reaches only SI pins, every SE pin follows scan_en with even polarity, SDFHx1 ignores SI while SE is 0, every scan_out is driven by a scan flop, across partition ports | `tests/checks/scan_exception_bad.v` (four faults) |
 | `scripts/unit_cells.py` | each level's cells by unit of the specification's unit table, from a synthesis with the units kept as modules, from the flow's synthesis and from the handed-off layout's netlist (`make unit-cells`, which writes `doc/cells_by_unit.rst`) | `tests/checks/unit_cells_bad.v` (a positional connection) |
 | `scripts/ir_partitions.py` | the top's static drop with each partition's current spread over the vias under its supply pins (sign-off's solver draws it from one node), against the top's 2% and both levels' 3% | missing inputs, and the header at 1 W (`tests/test_ir_partitions.py`) |
