@@ -18,8 +18,8 @@ header beside the AXI and register pins, and the 64.8 um link register strip
 between the bands.
 
 **Status: not signed off.** RTL freeze is declared at commit `91c0614`, and
-one RTL change has followed it for the top's global route (the downlink banks,
-below). The channel gives SIGNOFF PASS on its handed-off round. The header and
+two RTL changes have followed it, the downlink banks for the top's global
+route and the register port's answers across resets (below). The channel gives SIGNOFF PASS on its handed-off round. The header and
 the top fail.
 
 - The sign-off figures below come from the runs named beside them. The
@@ -207,11 +207,14 @@ estimates. A dash means not measured yet.
 
 The RTL is frozen at commit `91c0614`. A later change to `rtl/` needs a reason
 from a report, a review finding or a failing test, named in its commit
-message. One has followed: the top's global route overflowed where about 1,550
+message. Two have followed. The top's global route overflowed where about 1,550
 nets crossed the header's shadow (run `chert_zsa-grt-3`), so the response
 router now keeps the downlink registers in three banks, channels 2 and 3
-sharing one, and 264 nets reach the eastern channels instead of 532. The
-bench still measures 629 and 7 cycles. The pin orders and the partition port
+sharing one, and 264 nets reach the eastern channels instead of 532. Two
+directed tests found the register port acknowledging accesses that a reset
+had undone (run `chert_zsa-bench-3`), so the port now takes an answer only
+while the core domain is up and raises no `reg_ack` for the answer to a
+request that `reg_rst_n` withdrew. The bench still measures 629 and 7 cycles. The pin orders and the partition port
 budgets handed to integration are in `doc/integration.rst`, with what changed
 since freeze.
 
