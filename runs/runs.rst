@@ -102,6 +102,7 @@ chert_zsa-grt-10           global rt   -          -           -      0         -
 chert_zsa-route-6          route       -55.5      -0.24       -      0         -     -            13,563 after iteration 1; stopped
 zsa_header-grt-8           sign-off    -62.6      -2.72       -6.9   0         9     4,542        hold budget; FAIL, port skew 67.6
 chert_zsa-bench-3          bench       -          -           -      -         -     -            register port resets; 34 errors before
+chert_zsa-grt-11           clock tree  -3.4       -0.05       -9.6   0         -     -            port change; GRT-0183 in repair
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header
@@ -120,3 +121,5 @@ global-route database of trial T8 of run ``chert_zsa-grt-8``. ``zsa_channel-eco-
 is the channel's fix round rebuilt from synthesis (run ``zsa_channel-eco-6``),
 and ``zsa_header-grt-8.png`` the header's swap round of run
 ``zsa_header-grt-8``, the database that its flow now builds.
+``chert_zsa-grt-11.png`` is the top's clock-tree database on the register
+port change (run ``chert_zsa-grt-11``).
