@@ -58,7 +58,10 @@ On the mended RTL both tests pass, and ``signoff run signoff/chert_zsa.toml
 --only lock,design,bench`` gives 16 of 16 bench items with 23.1 s of
 simulation against the 40 s allowance. The four-state check after reset
 (``make xcheck``) passes. The workload still measures 629 cycles and the
-header hit 7.
+header hit 7. ``signoff run signoff/chert_zsa.toml --only
+lock,design,bench,coverage,mutants`` gives 99.87% of lines and 99.85% of
+branches, and 28 of 30 mutants and 19 of 20 control mutants caught, with the
+same survivors 5, 11 and 90 as run ``chert_zsa-bench-2``.
 
 A flush of the empty cache after a reset took 41 reads of ``STATUS`` before
 done, against the test's limit of 100. Resets shorter than three ``clk``

@@ -95,7 +95,9 @@ run.
 
 ## Targets and results
 
-Results come from the RTL of commit `91c0614` unless a row says otherwise.
+Results come from the RTL of commit `91c0614` unless a row says otherwise. The
+register port change (run `chert_zsa-bench-3`) touches only the top, and its
+bench, mutant and coverage figures are those below.
 Timing figures from a stage before sign-off use the SRAMs' typical view and are
 estimates. A dash means not measured yet.
 
@@ -120,7 +122,7 @@ estimates. A dash means not measured yet.
 | Top: setup / hold at sign-off | 0 / 0 | -58.3 ps at SS (266 endpoints) / +4.4 ps at SS, -4.9 ps at TT, -15.5 ps at FF (463 endpoints) | `runs/chert_zsa-signoff-3` |
 | Top: router markers, DRC, LVS | 0, 0, 0 | 0, 0 beyond stock markers, 0 | `runs/chert_zsa-signoff-3` |
 | Top: static IR drop | 2% | 4.22% in sign-off's single-node partition model (tool limitation); 2.05% with the partitions' current spread (miss), 1.24% on a rebuilt copy of the grid with a narrow M6 pair over the channels, not in the flow | `make ir-partitions`, `runs/chert_zsa-ir-1`, `chert_zsa-ir-2` |
-| Flat timing with extracted parasitics (func, SS) | 0 / 0 | setup -38.4 ps, hold -15.9 ps; link ports of every channel outside their budget | `make flat-timing`, `runs/chert_zsa-signoff-3` |
+| Flat timing with extracted parasitics (func, SS) | 0 / 0, every partition port inside its own budget | routed first outline: setup -38.4 ps, hold -15.9 ps under the earlier, looser port budgets; the register port change on estimated wires at the clock-tree stage: setup -3.4 ps, hold -9.6 ps, 58 to 72 ports of each channel (link inputs up to 538 ps against 500) and 70 of the header outside their budgets | `make flat-timing`, `runs/chert_zsa-signoff-3`, `chert_zsa-grt-11` |
 
 ## Known weaknesses
 
