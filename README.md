@@ -71,7 +71,9 @@ the top fail.
   `chert_zsa-route-5`). A trial that placed that register north of the
   response pins took the bus out of the crossing but stopped in global
   route's repair with the router's GRT-0183, so the flow keeps it where it
-  was (run `chert_zsa-grt-9`). The new outline has not been signed off.
+  was (run `chert_zsa-grt-9`). On the register port change the stage stopped
+  with GRT-0183 on the flow's own placement too (run `chert_zsa-grt-11`). The
+  new outline has not been signed off.
 - The top's figures in the table still come from its first outline, 400.896 x
   326.16 um (1.23:1), routed on the earlier header (run
   `chert_zsa-signoff-3`): setup -58.3 ps at SS, hold -15.5 ps at FF, 192 pins
@@ -174,7 +176,11 @@ estimates. A dash means not measured yet.
   not located. Routed with that repair skipped, the move cleared the crossing
   (102 markers there after iteration 1 instead of 5,433) but the box in
   front of the header's west edge held 10,825 instead of 8,123, now where
-  the register stood (run `chert_zsa-route-6`). All 1,408 of the header's
+  the register stood (run `chert_zsa-route-6`). Rebuilt on the register
+  port change, the flow's own placement ended global route with no overflow
+  after 41 extra iterations and then stopped with GRT-0183 in the repair's
+  reroute as well (run `chert_zsa-grt-11`), so the flow as committed does not
+  build the top's global-route database. All 1,408 of the header's
   signal pins stand on that 95 um edge, and the top logic's fence ends
   4.32 um from it, so the pins' escapes have no channel of their own.
 - The partitions' views written from their clock-tree databases read the
