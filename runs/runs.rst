@@ -103,6 +103,7 @@ chert_zsa-route-6          route       -55.5      -0.24       -      0         -
 zsa_header-grt-8           sign-off    -62.6      -2.72       -6.9   0         9     4,542        hold budget; FAIL, port skew 67.6
 chert_zsa-bench-3          bench       -          -           -      -         -     -            register port resets; 34 errors before
 chert_zsa-grt-11           clock tree  -3.4       -0.05       -9.6   0         -     -            port change; GRT-0183 in repair
+zsa_header-grt-9           sign-off    -62.6      -2.72       -6.9   0         9     4,542        rebuild; same as grt-8, OPEN
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header

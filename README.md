@@ -42,7 +42,8 @@ the top fail.
   inputs, the header's flow now builds a database whose sign-off fails with
   setup -62.6 ps at SS, hold -6.9 ps at FF, port skew 67.6 ps, 190 router
   markers and 23 LVS shorts (run `zsa_header-grt-8`); its response
-  register's leaves clock late, as before.
+  register's leaves clock late, as before. Rebuilt again from an empty
+  build folder, it gave the same sign-off figures (run `zsa_header-grt-9`).
   The earlier header, 177.12 x 101.52 um, passed, but its north-edge ports
   made the top's new outline overflow 18,079 times at global route.
 - The top's flow builds the 1.56:1 outline that the outline goal asks for,
