@@ -1669,7 +1669,7 @@ Word     Contents
 9 to 16  the expected stored beats 0 to 7, zero past the block's length
 =======  =============================================================
 
-The fifteen testbench runs are listed below. Each has a watchdog.
+The testbench runs are listed below. Each has a watchdog.
 
 ==================  =========================================================================
 Run                 Checks
