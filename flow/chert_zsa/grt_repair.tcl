@@ -31,7 +31,12 @@ global_route -start_incremental
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
-detailed_placement
+# Repair buffers on the long nets across the header's shadow are put over
+# the header, and with the escape band blocked and the fences exclusive the
+# nearest free row can lie more than the placer's default reach away: four
+# such buffers at x 239 um, y 24.5 um needed 28 to 29 um and stopped the stage
+# with DPL-0036 (trial T14 of run chert_zsa-grt-13). The reach is set to 50 um.
+detailed_placement -max_displacement {50 50}
 check_placement -verbose
 global_route -end_incremental {*}$res_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
