@@ -105,6 +105,8 @@ chert_zsa-bench-3          bench       -          -           -      -         -
 chert_zsa-grt-11           clock tree  -3.4       -0.05       -9.6   0         -     -            port change; GRT-0183 in repair
 zsa_header-grt-9           sign-off    -62.6      -2.72       -6.9   0         9     4,542        rebuild; same as grt-8, OPEN
 chert_zsa-grt-12           clock tree  +12.1      0           0.0    52        -     -            escape band; GRT-0116, no database
+chert_zsa-grt-13           global rt   -92.9      -0.78       +2.1   0         -     -            reserve cut; repair, no GRT-0183
+zsa_channel-eco-7          sign-off    +4.05      0           +2.1   -         0     6,463        fix round repeated; SIGNOFF PASS
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header
@@ -126,4 +128,5 @@ and ``zsa_header-grt-8.png`` the header's swap round of run
 ``chert_zsa-grt-11.png`` is the top's clock-tree database on the register
 port change (run ``chert_zsa-grt-11``). ``chert_zsa-grt-12.png`` is the top's clock-tree database
 with the escape band in front of the header's west edge (run
-``chert_zsa-grt-12``).
+``chert_zsa-grt-12``). ``chert_zsa-grt-13.png`` is the top's global-route
+database as the flow now builds it, trial T17 of run ``chert_zsa-grt-13``.

@@ -28,7 +28,9 @@ the top fail.
 - The channel's fix round gives SIGNOFF PASS: setup +4.05 ps at SS, hold
   +2.09 ps at FF (run `zsa_channel-eco-5`). Rebuilt from synthesis by the
   committed flow, it gave SIGNOFF PASS again with the same figures (run
-  `zsa_channel-eco-6`), and its views are written from that database.
+  `zsa_channel-eco-6`), and its views are written from that database. Its fix
+  round and sign-off were run once more on this machine's build, with the
+  same marker sequence and figures (run `zsa_channel-eco-7`).
 - The header is now built on its 52% outline, 171.936 x 95.04 um, with every
   port on its west edge and a clock tree without root delay buffers. Its ECO,
   fix and swap rounds run through to GDS, and its sign-off fails: setup
@@ -79,9 +81,18 @@ the top fail.
   makes global route's repair after the route on placement parasitics, with
   one reroute of the changed nets (run `chert_zsa-grt-12`).
   Its congestion stayed out of the band, but 52 overflows were left north-west
-  of the header's corner after 60 extra iterations, so the stage stopped
-  before the repair, and the detailed route and the flat check on it have
-  not been run. The new outline has not been signed off.
+  of the header's corner after 60 extra iterations. The cause was the
+  header's routed view, whose abstract blocks M1 to M6 up to its north edge,
+  1.06 um more than the clock-tree view that earlier trials read; the band
+  adds 8 to 21% to the corner's congestion at iterations 10 and 20. With the top's global-route
+  reserve lowered to 0.15 on M2 and 0 on M4, global route now ends with no
+  overflow after 44 iterations, and the repair after it runs to the end
+  with no GRT-0183 (run `chert_zsa-grt-13`). On global-route estimates it
+  leaves setup at -92.9 ps on 15 inputs of channels 2 and 3 (the broadcast
+  configuration bus among them), hold met and 196 pins over the slew limit,
+  which the placement estimate that the repair reads does not show. The
+  top's ECO round, sign-off and the flat check on a routed top have not
+  been run. The new outline has not been signed off.
 - The top's figures in the table still come from its first outline, 400.896 x
   326.16 um (1.23:1), routed on the earlier header (run
   `chert_zsa-signoff-3`): setup -58.3 ps at SS, hold -15.5 ps at FF, 192 pins
@@ -128,7 +139,7 @@ estimates. A dash means not measured yet.
 | Setup / hold at sign-off (channel, routed) | 0 / 0 | -20.2 ps at SS / -0.16 ps at FF; after the ECO and fix rounds +4.05 ps / +2.09 ps | `runs/zsa_channel-signoff-2`, `zsa_channel-eco-5` |
 | Static IR drop, DRC, LVS (channel) | 1% / 0 / 0 | 0.24% / 0 beyond stock markers / one M4 short; after the ECO and fix rounds 0.25% / 0 / 0 | `runs/zsa_channel-signoff-2`, `zsa_channel-eco-5` |
 | Setup / hold, IR, DRC, LVS at sign-off (header) | 0 / 0, 1%, 0, 0 | the flow's rebuild: -62.6 ps at SS / -6.9 ps at FF, 0.79%, 9 beyond stock, 23 shorts, with port skew 67.6 ps (miss); the 52% outline's earlier swap round -44.2 ps / -20.5 ps, 0.81%, 2, 5 shorts, port skew 61.3 ps; the earlier header gave SIGNOFF PASS (+0.2 ps / +3.1 ps, 0.78%, 0, 0) | `runs/zsa_header-grt-8`, `zsa_header-eco-3`, `zsa_header-eco-2` |
-| Global-route overflow, header / top | 0 | 0 / 0; the top on the 1.56:1 outline after 38 iterations, placed without timing drive (18,079 with the earlier header); the flow as committed, with the escape band, 52 after 60 iterations (miss) | `runs/zsa_header-grt-5`, `chert_zsa-grt-6`, `chert_zsa-grt-12` |
+| Global-route overflow, header / top | 0 | 0 / 0; the top on the 1.56:1 outline as the flow now builds it, with the escape band and the header's routed view, after 44 iterations (52 after 60 iterations before the reserve on M2 and M4 was lowered) | `runs/zsa_header-grt-5`, `chert_zsa-grt-13`, `chert_zsa-grt-12` |
 | Top: setup / hold at sign-off | 0 / 0 | -58.3 ps at SS (266 endpoints) / +4.4 ps at SS, -4.9 ps at TT, -15.5 ps at FF (463 endpoints) | `runs/chert_zsa-signoff-3` |
 | Top: router markers, DRC, LVS | 0, 0, 0 | 0, 0 beyond stock markers, 0 | `runs/chert_zsa-signoff-3` |
 | Top: static IR drop | 2% | 4.22% in sign-off's single-node partition model (tool limitation); 2.05% with the partitions' current spread (miss), 1.24% on a rebuilt copy of the grid with a narrow M6 pair over the channels, not in the flow | `make ir-partitions`, `runs/chert_zsa-ir-1`, `chert_zsa-ir-2` |
@@ -187,18 +198,20 @@ estimates. A dash means not measured yet.
   the register stood (run `chert_zsa-route-6`). Rebuilt on the register
   port change, the flow's own placement ended global route with no overflow
   after 41 extra iterations and then stopped with GRT-0183 in the repair's
-  reroute as well (run `chert_zsa-grt-11`), so the flow as committed does not
-  build the top's global-route database. All 1,407 of the header's
+  reroute as well (run `chert_zsa-grt-11`). All 1,407 of the header's
   signal pins stand on that 95 um edge, and the top logic's fence ended
   4.32 um from it. The flow now keeps a 14.688 um band in front of the edge
   clear of cells and repairs after global route instead of inside it (run
-  `chert_zsa-grt-12`). Its detailed route has not been run, so whether the
-  band clears the markers is not known.
+  `chert_zsa-grt-12`), and the flow now builds the top's global-route
+  database with it (run `chert_zsa-grt-13`). Its detailed route has not been
+  run to the end, so whether the band clears the markers is not known.
 - The top's repair after global route reads placement parasitics, not the
   global route's, because the stage's own repair, which reads them, stopped
-  with GRT-0183 in FastRoute's incremental reroute. Its estimate is coarser,
-  and the routed ECO round that is meant to mend what it misses has not been
-  run on the top.
+  with GRT-0183 in FastRoute's incremental reroute. Its estimate is coarser:
+  on the flow's database it repairs one setup endpoint where global-route
+  parasitics show 15 at up to -92.9 ps, and 196 pins over the slew limit
+  (run `chert_zsa-grt-13`). The routed ECO round that is meant to mend what
+  it misses has not been run on the top.
 - The partitions' views written from their clock-tree databases read the
   channel's internal clock latency 48 ps above the routed view and the
   header's 44 ps below it, so a top balanced on them is not balanced on the
