@@ -156,6 +156,33 @@ for the channel's route, so the box in front of the header was not counted.
 These are on different placements, so the band's share of the difference
 is not measured.
 
+Detailed route of T17
+---------------------
+
+With no overflow left, T17's database was routed in detail at eight threads
+(``-droute_end_iter 2``, a marker report after each iteration), although
+setup on the global-route estimate was 92.9 ps short on 15 channel inputs,
+so as to see where the markers stand with the band. Iteration 0 ended with
+32,666 markers (T11: 30,192, T8: 31,562, run ``chert_zsa-route-6``), in
+about 40 minutes. After iteration 1 (about 45 minutes):
+
+=====================================  ============  =============  ============
+Markers after iteration 1              T8 (route-5)  T11 (route-6)  T17
+=====================================  ============  =============  ============
+whole die                              12,607        13,563         12,964
+box x 200 to 227, y 40 to 106 um       8,123         10,825         6,252
+crossing x 210 to 225, y 50 to 70 um   5,433         102            1,700
+the band, x 212 to 225, y 0 to 97 um   -             -              146
+=====================================  ============  =============  ============
+
+The band took about a quarter of the markers out of the box in front of the
+header against T8, but did not clear it: 4,133 of them now stand in the
+20 um bin at x 200, y 60 um, at the fences' east end just west of the band,
+and 146 in the band itself. By type: 5,443 end-of-line keep-outs, 2,885
+shorts and 1,733 spacing markers, on M2 (3,859), M4 (3,457) and M3 (3,103).
+The route was stopped in iteration 2 at the session's end, so it has no
+routed database.
+
 The picture ``chert_zsa-grt-13.png`` shows T17's global-route database,
 with the band clear before the header's west edge.
 

@@ -203,8 +203,11 @@ estimates. A dash means not measured yet.
   4.32 um from it. The flow now keeps a 14.688 um band in front of the edge
   clear of cells and repairs after global route instead of inside it (run
   `chert_zsa-grt-12`), and the flow now builds the top's global-route
-  database with it (run `chert_zsa-grt-13`). Its detailed route has not been
-  run to the end, so whether the band clears the markers is not known.
+  database with it (run `chert_zsa-grt-13`). After the detailed route's
+  iteration 1 the box in front of the header held 6,252 markers (8,123 on
+  the placement of run `chert_zsa-route-5`), 4,133 of them at the fences'
+  east end just west of the band, so the band does not clear them; that
+  route was stopped in iteration 2 (run `chert_zsa-grt-13`).
 - The top's repair after global route reads placement parasitics, not the
   global route's, because the stage's own repair, which reads them, stopped
   with GRT-0183 in FastRoute's incremental reroute. Its estimate is coarser:
