@@ -1119,11 +1119,15 @@ a long wire can land over a partition, beyond the legalizer's reach, so
 every cell over a partition or its halo is moved to its nearest edge before
 detailed placement.
 
-The placement estimate does not see the global route's detours, so after
-global route the top is repaired once more on global-route parasitics, with
-the changed nets rerouted incrementally. On the current placement this took
-setup from -128.9 ps to +11.45 ps and the slew violations from 352 to 55
-(run ``chert_zsa-grt-14``).
+The placement estimate does not see the global route's detours. On the
+current placement, global-route parasitics read -128.9 ps of setup on 36
+inputs of channels 2 and 3 and 352 pins over the slew limit after the
+stage's repair. A second repair on those parasitics, with its changed nets
+rerouted incrementally, met setup at +11.45 ps, but its reroute filled M6 in
+the channel above the header, and the detailed route held five times the
+markers there (runs ``chert_zsa-grt-14`` and ``chert_zsa-route-7``). The
+flow does not make it; those misses are left to the ECO round on routed
+parasitics.
 
 9.3 Pins
 --------

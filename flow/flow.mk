@@ -141,11 +141,14 @@ $(FLOW_BUILD)/%/cts.done: $(FLOW_BUILD)/%/place.done $(FLOW_BUILD)/%/stamps/cts.
 	$(call flow_orfs,$*) do-cts
 	touch $@
 
-# The top repairs once more on global-route parasitics, from the stage's
-# written database (flow/chert_zsa/grt_timing.tcl)
+# The top's second repair on global-route parasitics
+# (flow/chert_zsa/grt_timing.tcl) is not run: its reroute packed the gap
+# above the header, where the detailed route then held 12,081 markers after
+# iteration 1 against 2,325 without it (runs chert_zsa-grt-14 and
+# chert_zsa-route-7). What placement's estimate misses is left to the ECO
+# round on routed parasitics.
 $(FLOW_BUILD)/%/grt.done: $(FLOW_BUILD)/%/cts.done $(FLOW_BUILD)/%/stamps/grt.sha
 	$(call flow_orfs,$*) do-grt
-	$(if $(filter chert_zsa,$*),$(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/chert_zsa/grt_timing.tcl RUN_LOG_NAME_STEM=5_1_grt_timing)
 	touch $@
 
 # Detailed routing is most of a level's run time. It takes more threads, and

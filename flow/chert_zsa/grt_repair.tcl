@@ -11,8 +11,8 @@
 # is skipped (SKIP_INCREMENTAL_REPAIR in config.mk) and made here instead:
 # on placement parasitics, which the resizer updates without routing, with
 # every changed net rerouted in one incremental pass at the end. What this
-# estimate misses is repaired on global-route parasitics from the written
-# database (grt_timing.tcl).
+# estimate misses, the routes' detours, is left to the ECO round on routed
+# parasitics (see grt_timing.tcl for why not a second repair here).
 
 # The unrepaired route is written first, so that a stop in the reroute
 # below leaves a database to study

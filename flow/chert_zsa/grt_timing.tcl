@@ -12,6 +12,16 @@
 # stage with GRT-0183 when tens of thousands of nets changed (runs
 # chert_zsa-grt-9 to -grt-11), so it runs after the stage's own repair,
 # where a few hundred change.
+#
+# The flow does not run this step. It took setup on global-route parasitics
+# from -128.9 ps to +11.45 ps, but its reroute of 222 nets filled M6 in the
+# gap above the header: 15 to 22 guides a 0.57 um row at x = 250 um against
+# 9 to 11 before, 21,830 um of M6 guides at x 216 to 300 um against 13,302.
+# After iteration 1 the detailed route held 21,154 markers, 12,081 of them in
+# that gap; from the same database without this step, 9,707 and 2,325 (runs
+# chert_zsa-grt-14 and chert_zsa-route-7). It stays here, outside the flow,
+# and runs by hand from a global-route database:
+#   make -f $FLOW_ORFS/Makefile ... run RUN_SCRIPT=flow/chert_zsa/grt_timing.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 source $::env(ZSA_LEVEL)/fastroute.tcl
