@@ -109,6 +109,7 @@ chert_zsa-grt-13           global rt   -92.9      -0.78       +2.1   0         -
 zsa_channel-eco-7          sign-off    +4.05      0           +2.1   -         0     6,463        fix round repeated; SIGNOFF PASS
 zsa_header-cts-3           global rt   -7.3       -0.01       -3.1   0         -     -            leaf groups split; port skew met
 chert_zsa-grt-14           global rt   +11.5      0           0.0    0         -     -            pile cleared; markers above header
+zsa_header-eco-5           sign-off    -10.5      -0.16       +3.0   0         12    4,513        tree steps; port skew met, FAIL
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header
@@ -132,5 +133,6 @@ port change (run ``chert_zsa-grt-11``). ``chert_zsa-grt-12.png`` is the top's cl
 with the escape band in front of the header's west edge (run
 ``chert_zsa-grt-12``). ``chert_zsa-grt-13.png`` is the top's global-route
 database of trial T17 of run ``chert_zsa-grt-13``, and ``chert_zsa-grt-14.png``
-the top's global-route database as the flow now builds it, trial T18d of run
-``chert_zsa-grt-14``.
+the top's global-route database of trial T18d of run ``chert_zsa-grt-14``.
+``zsa_header-eco-5.png`` is the header's swap round as its flow now builds
+it (run ``zsa_header-eco-5``).

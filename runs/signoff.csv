@@ -44,18 +44,18 @@ zsa_channel_eco,timed_endpoints,35998
 zsa_channel_eco,wire_length_um,319499
 zsa_header,bench_bin_cycles,629
 zsa_header,bench_header_hit_cycles,7
-zsa_header,cell_area_um2,4541.82
+zsa_header,cell_area_um2,4513.12
 zsa_header,core_area_um2,15768.8
 zsa_header,die_area_um2,16340.8
 zsa_header,excepted_endpoints,0
 zsa_header,exceptions,2
-zsa_header,hold_slack_ns,-0.006887
+zsa_header,hold_slack_ns,0.003007
 zsa_header,period_ns,0.888
-zsa_header,power_mw,45.0422
-zsa_header,setup_slack_ns,-0.062551
+zsa_header,power_mw,45.1986
+zsa_header,setup_slack_ns,-0.010523
 zsa_header,synth_cells,22635
-zsa_header,timed_endpoints,24736
-zsa_header,wire_length_um,383312
+zsa_header,timed_endpoints,24724
+zsa_header,wire_length_um,380123
 zsa_header_eco,bench_bin_cycles,629
 zsa_header_eco,bench_header_hit_cycles,7
 zsa_header_eco,cell_area_um2,4904.38
