@@ -1358,13 +1358,18 @@ leaves more than 20 um from its branch buffer therefore gets a net of its
 own, from a new buffer of the same level beside the branch buffer, so that
 every register keeps its level count. With it, global route put every
 response port register inside the port-skew window, against 51 of 264
-outside before (run record "zsa_header clock tree 3").
+outside before (run record "zsa_header clock tree 3"), and the routed header
+meets port skew at sign-off (run record "zsa_header ECO 5").
 
 The two gates that decode ``rsp_ready`` into the response register's load
 selects, each of 256 loads, are placed at the centroid of those loads after
 global placement. Left to the placer they stood beside ``rsp_valid``, 100 um
 from the pin and from the loads, and the path from ``rsp_ready`` took 430 ps
-inside against its 399.6 ps.
+inside against its 399.6 ps. Placed at the loads, the routed header's worst
+path from ``rsp_ready`` takes 290 ps through the decode and its load-slew
+buffers and still misses by 10.5 ps on 40 registers, because their capture
+clock stands 62.6 ps before the reference register's (run record
+"zsa_header ECO 5").
 
 11. Power Grid
 ==============

@@ -9,129 +9,68 @@ and an ordering tracker keeps the loads and stores of one tile in order. The blo
 is built in ASAP7 at 1.125 GHz as four channel partitions (`zsa_channel`), one
 header partition (`zsa_header`) and top logic (`chert_zsa`), with 22 SRAMs.
 
-![chert_zsa layout](runs/chert_zsa-place.png)
+![chert_zsa layout](runs/chert_zsa-route-7.png)
 
-The picture is the routed top level of the first outline (run
-`chert_zsa-route-3`), on the partitions' abstracts: the four channels along the north edge in core order,
-the header at the east end of the south band, the top logic west of the
-header beside the AXI and register pins, and the 64.8 um link register strip
-between the bands.
+The picture is the routed top level of the 1.56:1 outline (run
+`chert_zsa-route-7`), on the partitions' abstracts: the four channels along
+the north edge in core order, the header on the die's south edge at the east
+end of the south band, and the top logic west of the header beside the AXI
+and register pins.
 
 **Status: not signed off.** RTL freeze is declared at commit `91c0614`, and
 two RTL changes have followed it, the downlink banks for the top's global
 route and the register port's answers across resets (below). The channel gives SIGNOFF PASS on its handed-off round. The header and
 the top fail.
 
-- The sign-off figures below come from the runs named beside them. The
-  build folders were rebuilt from synthesis since the header's and the top's
-  figures were taken.
+- The sign-off figures below come from the runs named beside them.
 - The channel's fix round gives SIGNOFF PASS: setup +4.05 ps at SS, hold
   +2.09 ps at FF (run `zsa_channel-eco-5`). Rebuilt from synthesis by the
   committed flow, it gave SIGNOFF PASS again with the same figures (run
   `zsa_channel-eco-6`), and its views are written from that database. Its fix
   round and sign-off were run once more on this machine's build, with the
   same marker sequence and figures (run `zsa_channel-eco-7`).
-- The header is now built on its 52% outline, 171.936 x 95.04 um, with every
-  port on its west edge and a clock tree without root delay buffers. Its ECO,
-  fix and swap rounds run through to GDS, and its sign-off fails: setup
-  -44.2 ps at SS, hold -20.5 ps at FF, port skew 61.3 ps, 13 router markers
-  and 5 LVS shorts in its crowded north-west corner (run `zsa_header-eco-3`).
-  A trial that split the tree's wide nets routed the corner clean but failed
-  sign-off further, on port skew 79.6 ps and hold -83.4 ps, and was taken out
-  (runs `zsa_header-cts-2`, `-route-5`, `-eco-4`).
-  That database is not on this machine any more. Rebuilt from synthesis with
-  its chains along the tree and a 20 ps hold budget on its functional
-  inputs, the header's flow now builds a database whose sign-off fails with
-  setup -62.6 ps at SS, hold -6.9 ps at FF, port skew 67.6 ps, 190 router
-  markers and 23 LVS shorts (run `zsa_header-grt-8`); its response
-  register's leaves clock late, as before. Rebuilt again from an empty
-  build folder, it gave the same sign-off figures (run `zsa_header-grt-9`).
-  The earlier header, 177.12 x 101.52 um, passed, but its north-edge ports
-  made the top's new outline overflow 18,079 times at global route.
-  The causes were traced on that build: the response data tree's one branch
-  level reached its west-edge leaves through 2.1 to 3.6 kOhm of wire, and
-  the gates that decode `rsp_ready` stood 100 um from their pin and loads
-  (run `zsa_header-grt-9`). The flow now splits distant leaf groups off
-  such branches at the clock-tree stage and places that decode at its
-  loads. At global route this puts all 264 response port registers inside
-  the port-skew window (51 outside before) and leaves setup at -7.3 ps on
-  2 endpoints (-41.7 ps on 60 before) and hold at -3.1 ps on 1 (run
-  `zsa_header-cts-3`). The header has not been rebuilt through detailed
-  route and sign-off with these steps, so its sign-off figures above are of
-  the earlier flow.
+- The header is built on its 52% outline, 171.936 x 95.04 um, with every
+  port on its west edge. Its flow splits distant leaf groups off the gated
+  trees' branch buffers and places the `rsp_ready` decode at its loads (run
+  `zsa_header-cts-3`). Rebuilt from synthesis by that flow through the ECO,
+  fix and swap rounds, its sign-off meets port skew, clock slew, hold
+  (+3.0 ps at FF) and IR drop, and fails with setup -10.5 ps at SS on 40
+  response registers behind the `rsp_ready` decode, 228 router markers,
+  19 LVS shorts and 12 DRC results, all beside the lookup's set gates, and
+  3 pins over the slew limit (run `zsa_header-eco-5`). The earlier header,
+  177.12 x 101.52 um, passed, but its north-edge ports made the top's new
+  outline overflow 18,079 times at global route.
 - The top's flow builds the 1.56:1 outline that the outline goal asks for,
-  400.896 x 257.04 um (103,046 um2): no link register strip, the link
-  registers of channels 2 and 3 and the downlink banks west of the header's
-  shadow, the header on the die's south edge, a clock trunk from the
-  south-west corner to the middle of the channel row with an H of arms to the
-  channel pins and no delay cell. Placed without timing drive, it ends global
-  route with no overflow (run `chert_zsa-grt-6`). The top's registers and the
-  header now hang from arms of the H that bring every group of registers
-  within 5 ps of the channels' at the clock-tree stage (run `chert_zsa-cts-4`).
-  On global-route wires the register bus and the eastern link buses were
-  unbuffered nets partly on M2 and M3, and their repair stopped at -194.4 ps
-  at channel 3's link data stage. With repeaters on every wire over 150 um
-  after placement and resistance-aware layer assignment, global route ends
-  with no overflow and its repair with setup at +11.6 ps and hold met after
-  103 hold buffers (run `chert_zsa-grt-7`). Its detailed route still held
-  6,015 violations after five iterations in 90 minutes, against 0 after 54
-  minutes on the first outline, and was stopped unfinished (run
-  `chert_zsa-route-4`). Rebuilt from synthesis with the scan chains
-  reordered along the built tree, the outline meets timing at global route
-  with 10 hold buffers (+11.0 ps at SS, run `chert_zsa-grt-8`). Its detailed
-  route held 11,876 markers after three iterations, 72% of them in the 25 um
-  in front of the header's request and response pins, where the response
-  bus runs south to the router's hold register across the request bus (run
-  `chert_zsa-route-5`). A trial that placed that register north of the
-  response pins took the bus out of the crossing but stopped in global
-  route's repair with the router's GRT-0183, so the flow keeps it where it
-  was (run `chert_zsa-grt-9`). On the register port change the stage stopped
-  with GRT-0183 on the flow's own placement too (run `chert_zsa-grt-11`).
-  The flow now keeps a 14.688 um escape band clear of cells in front of the
-  header's west edge, derived from the 816 header nets that turn there, and
-  makes global route's repair after the route on placement parasitics, with
-  one reroute of the changed nets (run `chert_zsa-grt-12`).
-  Its congestion stayed out of the band, but 52 overflows were left north-west
-  of the header's corner after 60 extra iterations. The cause was the
-  header's routed view, whose abstract blocks M1 to M6 up to its north edge,
-  1.06 um more than the clock-tree view that earlier trials read; the band
-  adds 8 to 21% to the corner's congestion at iterations 10 and 20. With the top's global-route
-  reserve lowered to 0.15 on M2 and 0 on M4, global route now ends with no
-  overflow after 44 iterations, and the repair after it runs to the end
-  with no GRT-0183 (run `chert_zsa-grt-13`). On global-route estimates it
-  leaves setup at -92.9 ps on 15 inputs of channels 2 and 3 (the broadcast
-  configuration bus among them), hold met and 196 pins over the slew limit,
-  which the placement estimate that the repair reads does not show.
-  The 4,029 detailed-route markers at the fences' east end came from the
-  response router's line multiplexer, which no fence held and which the
-  placer put on top of channel 3's link registers. The flow now fences it
-  with them, blocks the band only after global placement and places to an
-  overflow of 0.05, and repairs once more on global-route parasitics after
-  global route, which ends at +11.45 ps of setup and +0.01 ps of hold on
-  those estimates. Its detailed route held 111 markers at the former pile
-  after iteration 1, but 21,154 in all, 12,081 of them in the gap above the
-  header where the eastern buses and their repeaters cross, and 19,320
-  after iteration 2 with 11,997 still in that gap, where it was stopped
-  (run `chert_zsa-grt-14`). The top's ECO round, sign-off and the
-  flat check on a routed top have not been run. The new outline has not
-  been signed off.
-- The top's figures in the table still come from its first outline, 400.896 x
-  326.16 um (1.23:1), routed on the earlier header (run
-  `chert_zsa-signoff-3`): setup -58.3 ps at SS, hold -15.5 ps at FF, 192 pins
-  over the slew limit, 894.8 ps of insertion and 272.6 ps of skew through both
-  levels.
-- The top's scan chains can be stitched again along the built clock tree
-  with lockup latches, which removes every scan-input hold miss at FF on one
-  placement and 1,795 hold buffers (run `chert_zsa-scan-1`). It is now on in
-  the flow: with it, global route of the new outline left 10 hold endpoints
-  instead of 101 (run `chert_zsa-grt-8`). It has not been routed to the end.
+  400.896 x 257.04 um (103,046 um2), with the header on the die's south edge,
+  the link registers of channels 2 and 3 and the downlink banks west of the
+  header's shadow, a 14.688 um escape band clear of cells in front of the
+  header's west edge, and a clock trunk from the south-west corner with an H
+  of arms to the channel pins. Its global route ends with no overflow, and
+  its repair reads placement parasitics. A second repair on global-route
+  parasitics met setup on those estimates, but its reroute filled M6 above
+  the header and the detailed route held 12,081 markers there after
+  iteration 1, against 2,325 without it, so the flow no longer makes it
+  (runs `chert_zsa-grt-14` and `chert_zsa-route-7`). Its script,
+  `flow/chert_zsa/grt_timing.tcl`, stays in the tree outside the flow and
+  CI; it ran in the flow at commit `419f191`.
+- The flow's global-route database of the top, on the header's previous
+  views, was routed in detail to 527 markers after iteration 8, 495 of them
+  at the header's north-west corner, and signed off on the rebuilt header's
+  views (run `chert_zsa-route-7`). It fails, with no repair on routed
+  parasitics yet: setup -178.0 ps at SS on 37 endpoints, hold -5.1 ps at FF
+  on 69 (-11.2 ps in shift mode), 873 pins over the slew limit and 6 over
+  the capacitance limit, 527 router markers, and the header's abstract
+  differing from the one that the layout was made with in 12 obstruction
+  entries. Port skew, clock slew and the scan-out port buffers pass. The
+  top's ECO round has not been run.
 - Sign-off's drop solver draws each partition's power from one node at the
-  centre of its supply pins, which read 4.22% over the earlier header, on
-  sign-off 1.6d as before (run `chert_zsa-ir-3`). With
-  the partitions' current spread over their pins (`make ir-partitions`), the
-  first outline drops 2.05% over channel 3, against its 2% share (run
-  `chert_zsa-ir-2`). The solver's item stays open as a tool limitation, and
-  the project's check stands in.
+  centre of its supply pins. On the routed outline it reads 2.21% (VDD) and
+  2.42% (VSS) on channel 3's centre line, against 2% (run
+  `chert_zsa-route-7`). With the partitions' current spread over their pins
+  (`make ir-partitions`), the top's grid drops at most 1.92% of VDD at the
+  partitions' taps (limit 2%) and each partition at most 2.36% with its
+  own drop (limit 3%), which passes. The solver's item stays open as a tool limitation, and the
+  project's check stands in.
 
 Open items are listed in `signoff/pending`, and `runs/runs.rst` lists every
 run.
@@ -151,48 +90,51 @@ estimates. A dash means not measured yet.
 | Bin store and load, four channels, at 32 tracker entries | 640 cycles | 629 cycles at 32 on RTL; 629 at 16 on RTL and on the synthesized and final netlists of every level; 43 idle R cycles between the first and last R beat | `make bench-32`, bench `+test=workload`, `runs/chert_zsa-bench-1` |
 | Header hit to the farthest channel | 7 cycles | 7 cycles at 32 and 16, on RTL and netlists, and after the downlink banks | bench `+test=header_hit`, `runs/chert_zsa-bench-1` |
 | Utilization, channel / header | 54% / 52% | channel 54.7%; header 52.2% on its 171.936 x 95.04 um outline (43.9% on the earlier header) | `make check-floorplan`, `runs/zsa_header-place-6` |
-| Channels between partitions | 12 um | 4.32 um between channels and 10.8 um above the header in the flow, taken to global route; 64.8 um strip above the header in the routed first outline (miss) | `make check-floorplan`, `runs/chert_zsa-grt-6`, `chert_zsa-grt-4` |
+| Channels between partitions | 12 um | 4.32 um between channels and 10.8 um above the header, routed on the 1.56:1 outline | `make check-floorplan`, `runs/chert_zsa-route-7` |
 | Outline ratio and die area | near 1.6:1, 104,000 um2 | 1.56:1 and 103,046 um2 in the flow (400.896 x 257.04 um, global route only); the routed top 1.23:1 and 130,756 um2 (miss) | `flow/chert_zsa/config.mk`, `runs/chert_zsa-grt-5`, `chert_zsa-signoff-3` |
-| SLVT share | 35% | channel 8.0% (ECO fix round), header 15.9% (swap round of the 52% outline), top 12.2% (first outline's sign-off netlists) | `make slvt-share` |
+| SLVT share | 35% | channel 8.0% (ECO fix round), header 17.8% (swap round of run `zsa_header-eco-5`), top 18.0% (routed 1.56:1 outline) | `make slvt-share` on sign-off's netlists |
 | Cells, all levels | about 115,000 | 188,943 at synthesis, 255,336 in the final netlists; top logic 30,984 against 12,000 (deviation, broken down by unit in the specification, section 3.5) | `make unit-cells`, `runs/chert_zsa-sizes-1` |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 29, 18; header 27, 18; top 28, 19 | `signoff --only mutants` |
 | Coverage, lines and branches | 90% | 99.6% or more at every level | `signoff --only coverage` |
-| Clock insertion / skew through both levels | 595 ps / 100 ps | 894.8 ps / 272.6 ps flat at SS on the routed top (miss); channel alone 364.4 / 123.8 ps, earlier header alone 507.1 / 176.5 ps with a nominal spread of 130.6 ps (limit 50), the 52% header alone 359.7 / 122.5 ps; at the clock-tree stage of the new outline the channel pins at 292 ps and the top's registers at 473 to 536 ps (estimates) | `make clock-tree`, `runs/chert_zsa-signoff-3`, `zsa_header-eco-3`, `chert_zsa-grt-6` |
+| Clock insertion / skew through both levels | 595 ps / 100 ps | 613.4 ps / 210.8 ps flat at SS on the routed 1.56:1 outline, nominal spread 166.7 ps (limit 50) (miss); channel alone 364.4 / 123.8 ps, header alone 362.0 / 154.0 ps | `make clock-tree`, `runs/chert_zsa-route-7` |
 | Setup / hold at sign-off (channel, routed) | 0 / 0 | -20.2 ps at SS / -0.16 ps at FF; after the ECO and fix rounds +4.05 ps / +2.09 ps | `runs/zsa_channel-signoff-2`, `zsa_channel-eco-5` |
 | Static IR drop, DRC, LVS (channel) | 1% / 0 / 0 | 0.24% / 0 beyond stock markers / one M4 short; after the ECO and fix rounds 0.25% / 0 / 0 | `runs/zsa_channel-signoff-2`, `zsa_channel-eco-5` |
-| Setup / hold, IR, DRC, LVS at sign-off (header) | 0 / 0, 1%, 0, 0 | the flow's rebuild: -62.6 ps at SS / -6.9 ps at FF, 0.79%, 9 beyond stock, 23 shorts, with port skew 67.6 ps (miss); the 52% outline's earlier swap round -44.2 ps / -20.5 ps, 0.81%, 2, 5 shorts, port skew 61.3 ps; the earlier header gave SIGNOFF PASS (+0.2 ps / +3.1 ps, 0.78%, 0, 0) | `runs/zsa_header-grt-8`, `zsa_header-eco-3`, `zsa_header-eco-2` |
+| Setup / hold, IR, DRC, LVS at sign-off (header) | 0 / 0, 1%, 0, 0 | -10.5 ps at SS on 40 endpoints / +3.0 ps at FF, 0.84%, 12 beyond stock, 19 shorts, port skew met; 228 router markers, 3 pins over the slew limit (miss); the earlier header gave SIGNOFF PASS (+0.2 ps / +3.1 ps, 0.78%, 0, 0) | `runs/zsa_header-eco-5`, `zsa_header-eco-2` |
 | Global-route overflow, header / top | 0 | 0 / 0; the top on the 1.56:1 outline as the flow now builds it, with the escape band and the header's routed view, after 44 iterations (52 after 60 iterations before the reserve on M2 and M4 was lowered) | `runs/zsa_header-grt-5`, `chert_zsa-grt-13`, `chert_zsa-grt-12` |
-| Top: setup / hold at sign-off | 0 / 0 | -58.3 ps at SS (266 endpoints) / +4.4 ps at SS, -4.9 ps at TT, -15.5 ps at FF (463 endpoints) | `runs/chert_zsa-signoff-3` |
-| Top: router markers, DRC, LVS | 0, 0, 0 | 0, 0 beyond stock markers, 0 | `runs/chert_zsa-signoff-3` |
-| Top: static IR drop | 2% | 4.22% in sign-off's single-node partition model (tool limitation); 2.05% with the partitions' current spread (miss), 1.24% on a rebuilt copy of the grid with a narrow M6 pair over the channels, not in the flow | `make ir-partitions`, `runs/chert_zsa-ir-1`, `chert_zsa-ir-2` |
-| Flat timing with extracted parasitics (func, SS) | 0 / 0, every partition port inside its own budget | routed first outline: setup -38.4 ps, hold -15.9 ps under the earlier, looser port budgets; the register port change on estimated wires at the clock-tree stage: setup -3.4 ps, hold -9.6 ps, 58 to 72 ports of each channel (link inputs up to 538 ps against 500) and 70 of the header outside their budgets | `make flat-timing`, `runs/chert_zsa-signoff-3`, `chert_zsa-grt-11` |
+| Top: setup / hold at sign-off | 0 / 0 | routed 1.56:1 outline with no ECO round: -178.0 ps at SS (37 endpoints) / -5.1 ps at FF (69), -11.2 ps at FF in shift mode (70); 873 pins over the slew limit (miss) | `runs/chert_zsa-route-7` |
+| Top: router markers, DRC, LVS | 0, 0, 0 | routed 1.56:1 outline: 527 markers, DRC not yet read, 50 shorts (miss); the first outline gave 0, 0, 0 | `runs/chert_zsa-route-7`, `chert_zsa-signoff-3` |
+| Top: static IR drop | 2% | 2.21% (VDD) and 2.42% (VSS) on channel 3's centre line in sign-off's single-node partition model (tool limitation); with the partitions' current spread at most 1.92% at the partitions' taps, passes | `make ir-partitions`, `runs/chert_zsa-route-7` |
+| Flat timing with extracted parasitics (func, SS) | 0 / 0, every partition port inside its own budget | routed 1.56:1 outline with no ECO round: setup -269.7 ps, hold +12.5 ps (-5.1 ps at FF); 271 to 314 ports of each channel (link inputs from 21.6 ps early to 545.7 ps late against 0 to 500 ps) and 136 of the header outside their budgets (miss) | `make flat-timing`, `runs/chert_zsa-route-7` |
 
 ## Known weaknesses
 
-- The 52% header's north-west corner, beside its tracker, has rows 89 to 98%
-  full, and its router markers, shorts and DRC markers all lie there. Its
-  port registers on the response and tracker leaves arrive 47 to 61 ps late,
-  which the ECO round's port moves cannot mend (run `zsa_header-eco-3`).
+- The header's router markers, shorts and DRC results all lie at x 80 to
+  100 um, y 50 to 70 um, beside the lookup's set gates, on every rebuild
+  of the 52% outline (runs `zsa_header-grt-8`, `zsa_header-eco-5`).
 - The header's clock-tree stage reads long tree wires much faster than the
   router builds them: on the routed base, registers of the gated data
   branches arrived up to 60 ps later than that estimate, so the port
   registers cannot be balanced there. Splitting the wide nets moved the long
   wires to the branches' root nets, where one routed stage took 124.8 ps
   (runs `zsa_header-cts-2` and `zsa_header-route-5`). The step that now
-  splits distant leaf groups acts on distance, not on that estimate, and
-  has been judged at global route only (run `zsa_header-cts-3`).
+  splits distant leaf groups acts on distance, not on that estimate; with it
+  the header meets port skew at sign-off (runs `zsa_header-cts-3`,
+  `zsa_header-eco-5`).
 - The ECO round's port-register move does not count the loads that it adds
   to a clock leaf, and its hold-buffer step assumes pins on the north and
   south edges, while the 52% header has every pin on its west edge. On the
   header's build its buffered moves landed 33 ps later on average than its
   model (41 to 75 ps a stage against 20 ps), bringing 37 response registers
   into the port-skew window and pushing 33 out (run `zsa_header-grt-9`).
+  On the rebuild with distant leaf groups split it moved one register (run
+  `zsa_header-eco-5`).
 - The ECO round's header settings were added to `flow/common/eco.tcl`. By
   reading, the channel's default path does the same edits as before, but the
   channel's rounds were not run again with the new script.
-- The top's new outline was taken through global route on the 52% header's
-  routed base abstract, not on its swap round, whose pins and outline are the
-  same and whose timing views differ.
+- The top's routed database was placed and routed on the header's previous
+  views. Its sign-off reads the rebuilt header's views, whose pins are the
+  same, and sign-off's macros check fails on 12 obstruction entries (run
+  `chert_zsa-route-7`).
 - The SRAMs have a typical view only, so every figure on an SRAM path is an
   estimate, and sign-off counts both the SRAM model's power and the
   requirements' assumed SRAM power (specification, section 11.1).
@@ -208,60 +150,33 @@ estimates. A dash means not measured yet.
   `chert_zsa-grt-6`, `-grt-7`). With the clock groups balanced and the long
   wires buffered at placement, the repair is small and the pass ends in
   seconds, but the flow has no bound on it.
-- The new outline's detailed route converges slowly (32,734, 13,038, 12,362,
-  6,940 and 6,015 violations after its first five iterations, run
-  `chert_zsa-route-4`). Most markers lie where the header's response and
-  request buses cross in front of its west edge (run `chert_zsa-route-5`).
-  Moving the response router's hold register north of the response pins
-  clears the crossing on the placed top, but its global route stopped with
-  GRT-0183 in the repair, and global route's congestion lies elsewhere, so
-  it could not be judged (run `chert_zsa-grt-9`). With every non-default
-  rule taken off, the stage stopped the same way, in the design repair's
-  reroute about 40,000 nets in, so the tree's rules are not the cause (run
-  `chert_zsa-grt-10`); no database is written at the stop, and the net was
-  not located. Routed with that repair skipped, the move cleared the crossing
-  (102 markers there after iteration 1 instead of 5,433) but the box in
-  front of the header's west edge held 10,825 instead of 8,123, now where
-  the register stood (run `chert_zsa-route-6`). Rebuilt on the register
-  port change, the flow's own placement ended global route with no overflow
-  after 41 extra iterations and then stopped with GRT-0183 in the repair's
-  reroute as well (run `chert_zsa-grt-11`). All 1,407 of the header's
-  signal pins stand on that 95 um edge, and the top logic's fence ended
-  4.32 um from it. The flow now keeps a 14.688 um band in front of the edge
-  clear of cells and repairs after global route instead of inside it (run
-  `chert_zsa-grt-12`), and the flow now builds the top's global-route
-  database with it (run `chert_zsa-grt-13`). After the detailed route's
-  iteration 1 the box in front of the header held 6,252 markers (8,123 on
-  the placement of run `chert_zsa-route-5`), 4,133 of them at the fences'
-  east end just west of the band, so the band does not clear them; that
-  route was stopped in iteration 2 (run `chert_zsa-grt-13`). That pile is
-  gone on the current placement, but the markers after iteration 1 rose to
-  21,154, 12,081 of them in the gap above the header among the eastern
-  buses' repeaters (2,741 there before), and the cause of that rise was not
-  separated (run `chert_zsa-grt-14`).
+- The top's detailed route converges slowly, and its last markers gather
+  where the eastern buses turn south past the header's west-edge pins:
+  30,799, 9,707, 8,769 and 1,931 markers after its first four iterations,
+  527 after iteration 8, 495 of them at the header's north-west corner (run
+  `chert_zsa-route-7`). Earlier placements piled them in front of the
+  header's west edge and at the fences' east end (runs `chert_zsa-route-5`,
+  `-route-6`, `chert_zsa-grt-13`, `-grt-14`). The global route's incremental
+  reroute after a repair stopped with GRT-0183 when tens of thousands of
+  nets changed (runs `chert_zsa-grt-9` to `-grt-11`); the net was not
+  located.
 - The top's repair inside the global-route stage reads placement
-  parasitics, because the stage's own repair on global-route parasitics
-  stopped with GRT-0183 in FastRoute's incremental reroute. A second repair
-  on global-route parasitics now runs from the stage's written database and
-  ended without that error on two placements, where a few hundred nets
-  changed (run `chert_zsa-grt-14`); the flow has no guard should the
-  reroute stop again.
+  parasitics, and a second repair on global-route parasitics filled M6
+  above the header (run `chert_zsa-route-7`), so the routes' detours are
+  left to the ECO round, which has not been run on the top. The routed top
+  reads -178.0 ps of setup and 873 pins over the slew limit at sign-off.
+  The flow has no guard should the stage's reroute stop with GRT-0183
+  again.
 - The partitions' views written from their clock-tree databases read the
   channel's internal clock latency 48 ps above the routed view and the
   header's 44 ps below it, so a top balanced on them is not balanced on the
   routed views (run `chert_zsa-grt-8`).
-- The committed flow does not rebuild the header's adopted database. On the
-  rebuild from synthesis its global route's reroute after 834 hold buffers
-  did not end, and with that repair skipped the ECO round added 2,273 hold
-  buffers and its route ended with 11,144 markers (run `zsa_header-grt-6`).
-  The header's chains now follow its tree and the repair runs again, which
-  ended the reroute in 152 s, but about 2,900 hold buffers then stood on the
-  functional inputs along the west edge and the route stuck there (run
-  `zsa_header-grt-7`). Those inputs now have a hold budget of 20 ps, derived
-  from the placed top's arrivals at global route, not from a routed top.
-  The header's response registers still clock too late for the port-skew
-  window (62.7 ps against 44.4 ps in the ECO round's estimate, run
-  `zsa_header-grt-8`).
+- The header's functional inputs have a hold budget of 20 ps, derived from
+  the placed top's arrivals at global route, not from a routed top (run
+  `zsa_header-grt-7`). The header's signed-off build was made in two parts,
+  `make header-grt` and then `make header-views` from that build folder
+  (runs `zsa_header-cts-3`, `zsa_header-eco-5`); one run from an empty
+  folder was not made with these steps.
 - The tracker compares header line addresses only, so commands to two
   surfaces whose depth areas overlap and whose header areas differ are not
   ordered. The interface notes make it a software rule (section 7.3).
