@@ -1367,8 +1367,9 @@ global placement. Left to the placer they stood beside ``rsp_valid``, 100 um
 from the pin and from the loads, and the path from ``rsp_ready`` took 430 ps
 inside against its 399.6 ps. Placed at the loads, the routed header's worst
 path from ``rsp_ready`` takes 290 ps through the decode and its load-slew
-buffers and still misses by 10.5 ps on 40 registers, because their capture
-clock stands 62.6 ps before the reference register's (run record
+buffers and still misses by 10.5 ps at ``u_response.rsp_data[37]``, whose
+capture clock stands 62.6 ps before the reference register's; 40 endpoints
+miss in all (run record
 "zsa_header ECO 5").
 
 11. Power Grid

@@ -62,8 +62,10 @@ The worst setup path starts at ``rsp_ready``. With the input's external
 delay taken at the reference register's clock (274.3 ps), the path spends
 290 ps from the pin through the decode and a chain of load-slew buffers to
 its 512 loads, and the capturing ``u_response.rsp_data[37]`` clocks at
-211.7 ps, so it misses by 10.5 ps. The 40 failing endpoints are response
-registers on the same decode.
+211.7 ps, so it misses by 10.5 ps. The five worst paths that sign-off
+reports all end at ``u_response.rsp_data`` registers, four from
+``rsp_ready`` and one from ``u_lookup.g_select[3].high[15]``; the other 35
+failing endpoints were not listed.
 
 All 228 markers and the 19 shorts stand at x 80 to 100 um, y 50 to 70 um
 (215 at x 90 to 100 um, y 60 to 70 um), beside the lookup's set gates, as

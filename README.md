@@ -35,7 +35,7 @@ the top fail.
   `zsa_header-cts-3`). Rebuilt from synthesis by that flow through the ECO,
   fix and swap rounds, its sign-off meets port skew, clock slew, hold
   (+3.0 ps at FF) and IR drop, and fails with setup -10.5 ps at SS on 40
-  response registers behind the `rsp_ready` decode, 228 router markers,
+  endpoints, the worst behind the `rsp_ready` decode, 228 router markers,
   19 LVS shorts and 12 DRC results, all beside the lookup's set gates, and
   3 pins over the slew limit (run `zsa_header-eco-5`). The earlier header,
   177.12 x 101.52 um, passed, but its north-edge ports made the top's new
@@ -59,7 +59,7 @@ the top fail.
   views (run `chert_zsa-route-7`). It fails, with no repair on routed
   parasitics yet: setup -178.0 ps at SS on 37 endpoints, hold -5.1 ps at FF
   on 69 (-11.2 ps in shift mode), 873 pins over the slew limit and 6 over
-  the capacitance limit, 527 router markers, and the header's abstract
+  the capacitance limit, 527 router markers, 50 LVS shorts, and the header's abstract
   differing from the one that the layout was made with in 12 obstruction
   entries. Port skew, clock slew and the scan-out port buffers pass. The
   top's ECO round has not been run.
