@@ -112,8 +112,15 @@ router markers: ``dn_data_data`` bits, ``clock_header_net_1`` with
 106 um, around the header's north-west corner, and ``_02800_``, shorted to
 VDD, at 141.9 32.7 um in the south-west logic.
 
-Sign-off's DRC on its sampled windows had not finished when this record
-was first written; its figures are added below when read.
+Sign-off's DRC, on 214 sampled windows, finds 67 results beyond the stock
+blocks: 38 M4.S.2, 8 M5.S.2, 6 M6.S.2, 5 V4.S.1-2-3, 4 M4.S.1, and 2 each of
+M4.AUX.3, M7.AUX.3 and V6.S.1-2-3, most at x 226 to 234 um, y 96 to 105 um,
+at the markers. The ``levels`` check fails because the header's own
+sign-off of the same GDS does not pass (run ``zsa_header-eco-5``). The
+outline goals pass (103,046 um2 of die), and the goals pending row is
+removed. Verdict: ``SIGNOFF FAIL``, with 19 checks passed; failed: macros,
+routing, DRC, LVS, clocks (the stale pending row), levels and goals (the
+stale pending row); open: IR drop, slack and electrical.
 
 Project checks on this layout
 -----------------------------

@@ -110,7 +110,7 @@ zsa_channel-eco-7          sign-off    +4.05      0           +2.1   -         0
 zsa_header-cts-3           global rt   -7.3       -0.01       -3.1   0         -     -            leaf groups split; port skew met
 chert_zsa-grt-14           global rt   +11.5      0           0.0    0         -     -            pile cleared; markers above header
 zsa_header-eco-5           sign-off    -10.5      -0.16       +3.0   0         12    4,513        tree steps; port skew met, FAIL
-chert_zsa-route-7          sign-off    -178.0     -1.93       -5.1   0         -     -            no second repair; 527 left, FAIL
+chert_zsa-route-7          sign-off    -178.0     -1.93       -5.1   0         67    6,562        no second repair; 527 left, FAIL
 =========================  ==========  =========  ==========  =====  ========  ====  ===========  ===================================
 
 The model-checking runs are recorded in ``model.rst``. Run 2 of the header

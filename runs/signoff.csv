@@ -1,19 +1,19 @@
 name,figure,value
 chert_zsa,bench_bin_cycles,629
 chert_zsa,bench_header_hit_cycles,7
-chert_zsa,cell_area_um2,6903.19
-chert_zsa,core_area_um2,129190
-chert_zsa,die_area_um2,130756
+chert_zsa,cell_area_um2,6561.77
+chert_zsa,core_area_um2,101630
+chert_zsa,die_area_um2,103046
 chert_zsa,excepted_endpoints,384
 chert_zsa,exceptions,10
-chert_zsa,hold_slack_ns,-0.015483
+chert_zsa,hold_slack_ns,-0.011154
 chert_zsa,max_delays_ns,0.888
 chert_zsa,period_ns,0.888
-chert_zsa,power_mw,157.837
-chert_zsa,setup_slack_ns,-0.058343
-chert_zsa,synth_cells,30984
-chert_zsa,timed_endpoints,47558
-chert_zsa,wire_length_um,857720
+chert_zsa,power_mw,114.014
+chert_zsa,setup_slack_ns,-0.178035
+chert_zsa,synth_cells,30023
+chert_zsa,timed_endpoints,46678
+chert_zsa,wire_length_um,804097
 zsa_channel,bench_bin_cycles,629
 zsa_channel,bench_header_hit_cycles,7
 zsa_channel,cell_area_um2,6462.73

@@ -59,9 +59,11 @@ the top fail.
   views (run `chert_zsa-route-7`). It fails, with no repair on routed
   parasitics yet: setup -178.0 ps at SS on 37 endpoints, hold -5.1 ps at FF
   on 69 (-11.2 ps in shift mode), 873 pins over the slew limit and 6 over
-  the capacitance limit, 527 router markers, 50 LVS shorts, and the header's abstract
+  the capacitance limit, 527 router markers, 67 DRC results beyond stock, 50 LVS shorts, the
+  header's own sign-off not passing, and the header's abstract
   differing from the one that the layout was made with in 12 obstruction
-  entries. Port skew, clock slew and the scan-out port buffers pass. The
+  entries. Port skew, clock slew, the scan-out port buffers and the outline
+  goals pass. The
   top's ECO round has not been run.
 - Sign-off's drop solver draws each partition's power from one node at the
   centre of its supply pins. On the routed outline it reads 2.21% (VDD) and
@@ -91,7 +93,7 @@ estimates. A dash means not measured yet.
 | Header hit to the farthest channel | 7 cycles | 7 cycles at 32 and 16, on RTL and netlists, and after the downlink banks | bench `+test=header_hit`, `runs/chert_zsa-bench-1` |
 | Utilization, channel / header | 54% / 52% | channel 54.7%; header 52.2% on its 171.936 x 95.04 um outline (43.9% on the earlier header) | `make check-floorplan`, `runs/zsa_header-place-6` |
 | Channels between partitions | 12 um | 4.32 um between channels and 10.8 um above the header, routed on the 1.56:1 outline | `make check-floorplan`, `runs/chert_zsa-route-7` |
-| Outline ratio and die area | near 1.6:1, 104,000 um2 | 1.56:1 and 103,046 um2 in the flow (400.896 x 257.04 um, global route only); the routed top 1.23:1 and 130,756 um2 (miss) | `flow/chert_zsa/config.mk`, `runs/chert_zsa-grt-5`, `chert_zsa-signoff-3` |
+| Outline ratio and die area | near 1.6:1, 104,000 um2 | 1.56:1 and 103,046 um2 (400.896 x 257.04 um), routed; sign-off's outline goals pass | `flow/chert_zsa/config.mk`, `runs/chert_zsa-route-7` |
 | SLVT share | 35% | channel 8.0% (ECO fix round), header 17.8% (swap round of run `zsa_header-eco-5`), top 18.0% (routed 1.56:1 outline) | `make slvt-share` on sign-off's netlists |
 | Cells, all levels | about 115,000 | 188,943 at synthesis, 255,336 in the final netlists; top logic 30,984 against 12,000 (deviation, broken down by unit in the specification, section 3.5) | `make unit-cells`, `runs/chert_zsa-sizes-1` |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 29, 18; header 27, 18; top 28, 19 | `signoff --only mutants` |
@@ -102,7 +104,7 @@ estimates. A dash means not measured yet.
 | Setup / hold, IR, DRC, LVS at sign-off (header) | 0 / 0, 1%, 0, 0 | -10.5 ps at SS on 40 endpoints / +3.0 ps at FF, 0.84%, 12 beyond stock, 19 shorts, port skew met; 228 router markers, 3 pins over the slew limit (miss); the earlier header gave SIGNOFF PASS (+0.2 ps / +3.1 ps, 0.78%, 0, 0) | `runs/zsa_header-eco-5`, `zsa_header-eco-2` |
 | Global-route overflow, header / top | 0 | 0 / 0; the top on the 1.56:1 outline as the flow now builds it, with the escape band and the header's routed view, after 44 iterations (52 after 60 iterations before the reserve on M2 and M4 was lowered) | `runs/zsa_header-grt-5`, `chert_zsa-grt-13`, `chert_zsa-grt-12` |
 | Top: setup / hold at sign-off | 0 / 0 | routed 1.56:1 outline with no ECO round: -178.0 ps at SS (37 endpoints) / -5.1 ps at FF (69), -11.2 ps at FF in shift mode (70); 873 pins over the slew limit (miss) | `runs/chert_zsa-route-7` |
-| Top: router markers, DRC, LVS | 0, 0, 0 | routed 1.56:1 outline: 527 markers, DRC not yet read, 50 shorts (miss); the first outline gave 0, 0, 0 | `runs/chert_zsa-route-7`, `chert_zsa-signoff-3` |
+| Top: router markers, DRC, LVS | 0, 0, 0 | routed 1.56:1 outline: 527 markers, 67 beyond stock on the sampled windows, 50 shorts (miss); the first outline gave 0, 0, 0 | `runs/chert_zsa-route-7`, `chert_zsa-signoff-3` |
 | Top: static IR drop | 2% | 2.21% (VDD) and 2.42% (VSS) on channel 3's centre line in sign-off's single-node partition model (tool limitation); with the partitions' current spread at most 1.92% at the partitions' taps, passes | `make ir-partitions`, `runs/chert_zsa-route-7` |
 | Flat timing with extracted parasitics (func, SS) | 0 / 0, every partition port inside its own budget | routed 1.56:1 outline with no ECO round: setup -269.7 ps, hold +12.5 ps (-5.1 ps at FF); 271 to 314 ports of each channel (link inputs from 21.6 ps early to 545.7 ps late against 0 to 500 ps) and 136 of the header outside their budgets (miss) | `make flat-timing`, `runs/chert_zsa-route-7` |
 
